@@ -1,0 +1,421 @@
+Inula-PMA specification
+=======================
+
+Inula-PMA is the 16-channel heterodyne phase-meter array of a coherent
+beam-combining controller. Each channel receives the beat note of one fiber
+amplifier against the master local oscillator (LO) as 12-bit samples, tracks
+it with its own numerically controlled oscillator (NCO), measures its phase
+once per frame of 32 samples, and the block sends a 16-bit phase command per
+channel to the phase-modulator driver. The block is built on IHP SG13G2 with
+the compute clock ``clk`` at 133 MHz (7.52 ns).
+
+The design has two levels. The tile ``pma_tile`` holds four channel lanes and
+the tile's phase-locked loop. It is hardened once and placed four times
+(``u_tile0`` to ``u_tile3``, west to east). The top ``inula_pma`` holds the
+sample feeder, the master NCO, the broadcast registers, the collector, the
+actuator datapath, the AHB-Lite slave with the configuration, and eight SRAM
+macros.
+
+Ports, registers and the outcome of every conflict are given in
+:doc:`interface`. This document gives the function, the number formats, the
+fixed pipeline depths, resets, clocks and the physical plan.
+
+Channels and frames
+-------------------
+
+Channel ``c`` (0 to 15) is lane ``c % 4`` of tile ``c / 4``. Its sample is
+``sample_data[12*c +: 12]``, a 12-bit two's-complement value. One
+``sample_valid`` qualifies all sixteen samples. Cycles without
+``sample_valid`` are gaps and may be of any length.
+
+Valid samples are counted from the end of ``rst_n``, starting at ``n = 0``.
+Frame ``m`` holds samples ``32m`` to ``32m+31``. The feeder marks sample
+``32m+31`` with ``frame_last``. A frame therefore lasts 32 cycles or more.
+
+Sizing parameter
+----------------
+
+``SINE_DEPTH`` (written ``D`` below) is the number of entries in the
+quarter-wave sine table, a power of two from 128 to 512. ``L = log2(D)``.
+The value used for the implementation is recorded in the README with the cell
+counts of the first synthesis.
+
+Numerical definition
+--------------------
+
+All arithmetic below is two's complement. ``>>>`` is an arithmetic shift
+right, which rounds towards minus infinity. ``satN(x)`` limits ``x`` to
+``[-2^(N-1), 2^(N-1)-1]``. ``clamp(x, lo, hi)`` limits ``x`` to
+``[lo, hi]``. "mod" wraps to the stated width. The reference model
+implements exactly these formulas, and the RTL must match it bit for bit.
+
+Master NCO
+~~~~~~~~~~
+
+The master phase ``M`` is 24 bits. ``M[0] = 0`` and
+``M[n+1] = (M[n] + W[n]) mod 2^24``, where ``W[n]`` is the master frequency
+word in force for sample ``n``. The feeder loads ``MASTER_FREQ`` when it
+registers the last sample of a frame. The loaded word applies to every sample
+of the next frame. The samples of frame 0 use the reset value 0.
+
+Lane NCO
+~~~~~~~~
+
+Each lane has a 24-bit offset phase ``P`` and a 24-bit signed frequency
+offset ``F``. ``P[0] = 0``, ``F = 0`` after reset, and
+``P[n+1] = (P[n] + F[n]) mod 2^24``. The NCO phase of sample ``n`` is
+``theta[n] = (M[n] + P[n]) mod 2^24``.
+
+Sine table
+~~~~~~~~~~
+
+The table holds ``T[k] = round(2047 * sin(2*pi*(k + 0.5) / (4*D)))`` for
+``k = 0 .. D-1``, rounded half away from zero. The half-entry offset makes
+the quarter wave symmetric, so no entry is needed for a quarter turn.
+
+The quadrant is ``q = theta[23:22]`` and the index is
+``k = theta[21:22-L]``. With ``k' = D-1-k``:
+
+===  ==========  ==========
+q    sine        cosine
+===  ==========  ==========
+0    ``T[k]``    ``T[k']``
+1    ``T[k']``   ``-T[k]``
+2    ``-T[k]``   ``-T[k']``
+3    ``-T[k']``  ``T[k]``
+===  ==========  ==========
+
+Mixer
+~~~~~
+
+With sample ``x``, sine ``s`` and cosine ``c``, each product is a 24-bit
+value rounded to 16 bits by adding half an LSB::
+
+    I = (x*c + 128) >>> 8
+    Q = (-(x*s) + 128) >>> 8
+
+With this sign, ``atan2(Q, I)`` after the filter is the beat phase less the
+NCO phase.
+
+CIC decimator
+~~~~~~~~~~~~~
+
+Each lane filters ``I`` and ``Q`` in a third-order CIC with a decimation of
+32. The integrators are 31 bits wide, wrap mod ``2^31``, and advance only on
+valid samples. They are defined as a plain cascade, so that each integrator
+takes the value that the previous one has just computed for the same
+sample::
+
+    A1[n] = A1[n-1] + x[n]
+    A2[n] = A2[n-1] + A1[n]
+    A3[n] = A3[n-1] + A2[n]
+
+At the last sample of frame ``m`` (``n = 32m+31``) the comb takes
+``S[m] = A3[n]`` and forms, mod ``2^31``::
+
+    C1[m] = S[m]  - S[m-1]
+    C2[m] = C1[m] - C1[m-1]
+    C3[m] = C2[m] - C2[m-1]
+    y[m]  = C3[m] >>> 13         (18 bits, truncated)
+
+All integrator and comb state is zero after reset. The filter's impulse
+response is 94 samples long and symmetric about 46.5 samples before the
+frame's last sample. That instant is the group delay used for the offset
+phase below.
+
+Offset phase at the group delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phase of ``(I, Q)`` after the filter belongs to the middle of the filter
+window, 46.5 samples before the frame's last sample, and not to the last
+sample itself. The tile therefore reports the offset phase at that instant,
+the mean of ``P`` at samples ``n-47`` and ``n-46``. For frame ``m`` these are
+samples 16 and 17 of frame ``m-1``. With ``P16 = P[32(m-1)+16]`` and
+``F16 = F[32(m-1)+16]``::
+
+    R[m] = ((P16 + (F16 >>> 1)) mod 2^24)[23:8]
+
+For frame 0, ``P16`` and ``F16`` are 0. ``R`` is the 16-bit offset phase of
+the tile result.
+
+Tile loop
+~~~~~~~~~
+
+One PI loop per tile, shared by its four lanes, takes the filtered ``Q`` of
+each lane as its phase error ``e`` (18 bits). The gains ``KP`` and ``KI`` are
+signed Q1.15 values taken from ``TILE_GAIN`` when the feeder registers the
+frame's last sample. Each lane has a 40-bit integrator ``G``, zero after
+reset::
+
+    G'  = clamp(G + KI*e, -2^38, 2^38 - 1)
+    F'  = sat24((G' + KP*e) >>> 15)
+
+The four lanes' ``G'`` and ``F'`` are computed in turn and staged. They are
+committed together on one cycle: when sample 24 of the next frame reaches the
+lane register, so ``F'`` first advances ``P`` with that sample
+(``F[n] = F'`` for ``n >= 32(m+1) + 24`` until the next commit). The commit
+cycle is the same in every lane of every tile.
+
+If the loop hold is set at the lane register on the commit cycle, the staged
+values are discarded and ``G`` and ``F`` keep their values. Hold never splits
+an update between lanes, whatever cycle it arrives on.
+
+The integrator is clamped to the range whose shifted value fits ``F``, so it
+cannot wind up beyond the output range and cannot wrap.
+
+Tile result
+~~~~~~~~~~~
+
+For frame ``m`` each lane reports ``yI[m]``, ``yQ[m]`` (18 bits each),
+``R[m]`` (16 bits) and its lane number, one lane per cycle in lane order.
+
+Collector and issue order
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The collector buffers the sixteen results of a frame. On a fixed cycle after
+the last lane's result has arrived from every tile, it issues them to the
+actuator one per cycle: the selected reference channel first, then the other
+fifteen in rising channel order. The issue cycle does not depend on which
+lane holds the reference.
+
+Frame settings
+~~~~~~~~~~~~~~
+
+Each actuator frame uses one set of settings, latched from the configuration
+on the cycle the reference is issued and carried with the frame: the
+reference select, the sixteen setpoints, the actuator gains, the hold bit,
+the trace freeze bit, the restart bits, the state bank select and the trace
+address. A setting written after that cycle takes effect from the next frame.
+The restart bits are cleared in the configuration on the cycle they are
+latched.
+
+Actuator
+~~~~~~~~
+
+For each channel ``c`` of actuator frame ``m``, in issue order:
+
+1. CORDIC phase. With ``(I, Q) = (yI, yQ)``: if ``I < 0`` then
+   ``x = -I``, ``y = -Q``, ``z = 0x8000``, else ``x = I``, ``y = Q``,
+   ``z = 0``. ``x`` and ``y`` are 20 bits wide, ``z`` 16 bits. Then for
+   ``i = 0 .. 15``, with ``d = +1`` if ``y >= 0`` and ``d = -1``
+   otherwise, and with both right-hand sides using the old ``x`` and ``y``::
+
+       x = x + d*(y >>> i)
+       y = y - d*(x >>> i)
+       z = (z + d*A[i]) mod 2^16
+
+   where ``A[i] = round(65536 * atan(2^-i) / (2*pi))``, rounded half away
+   from zero. The phase is ``phi = z``, a 16-bit fraction of a turn. Two
+   iterations are done per cycle.
+2. Phase sum. ``s = (phi + R) mod 2^16``. The master phase is common to
+   every channel and is left out, since it cancels in the subtraction.
+3. Unwrap. If the channel's record is valid and its restart bit is clear:
+   ``U = (U_prev + sext32(signed16(s - s_prev))) mod 2^32``. Otherwise the
+   channel starts from its measured phase, ``U = sext32(s)``, and its
+   integrator ``H`` starts from 0.
+4. Reference subtraction. ``rel = (U - U_ref) mod 2^32``, where ``U_ref``
+   is the reference channel's ``U`` of the same frame (so ``rel = 0`` for
+   the reference).
+5. Setpoint error. ``e = sat24(signed32((sext32(SETPOINT[c]) - rel) mod 2^32))``.
+6. PI filter with the frame's ``KP`` and ``KI`` (signed Q1.15)::
+
+       H'  = clamp(H + KI*e, -2^30, 2^30 - 1)
+       cmd = sat16((H' + KP*e) >>> 15)
+
+   The integrator is clamped to the command range, so it can neither wind up
+   past a saturated command nor wrap.
+7. Hold. In a frame whose hold bit is set, ``H' = H`` and no command is sent
+   for any channel. The CORDIC, unwrap, records and trace go on.
+8. Command. ``cmd_data = cmd``, ``cmd_channel = c``, ``cmd_valid = 1`` for
+   one cycle, one channel per cycle in issue order.
+9. Record. ``s``, ``U``, ``H'`` and the last command are written back to the
+   channel's record, and the channel's valid flag is set.
+10. Trace. ``rel[15:0]`` of every channel is written to the trace at address
+    ``m mod 256``, unless the frame's freeze bit is set.
+
+The unwrap follows the phase correctly while the step of ``s`` per frame
+stays below half a turn. The master phase is excluded, so that step is the
+change of the beat phase relative to the lane NCO plus 32 times the lane's
+offset frequency. It stays below half a turn while every beat lies within
+1.95 MHz (``f_s / 64`` at 125 MSPS) of the master LO and the loop changes
+``F`` by less than the remaining margin in one frame.
+
+State records
+~~~~~~~~~~~~~
+
+Each channel has a 128-bit state record: ``s_prev`` (16), ``U`` (32),
+``H`` (40), the last command (16) and reserved bits. Records live in two
+ping-pong banks, each two 64x64 macros wide, at address ``c``. Actuator frame
+``m`` reads its records from bank ``m mod 2`` and writes them to bank
+``(m+1) mod 2``. A 16-bit flag register marks each channel's record valid.
+It is cleared by ``rst_n``, so the first frame after reset starts every
+channel from its measured phase with a zero integrator. A restart bit does
+the same for one channel in one frame.
+
+The read of a record is issued so that its write follows within 12 cycles.
+Frames follow each other by 32 cycles or more, so a bank never sees a read
+and a write in the same cycle. An assertion in the RTL checks this.
+
+Restart after dark periods
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the amplifiers are dark after reset, or when a channel loses light,
+its measured phase is noise and its unwrapped phase walks by whole turns.
+Firmware writes the channel's restart bit once the master LO is set and the
+beat is present. The restart discards the walk: the channel restarts from its
+measured phase and its actuator integrator from zero.
+
+Trace
+~~~~~
+
+Four 256x64 macros hold the last 256 frames of relative phase. Macro ``k``
+holds channels ``4k`` to ``4k+3`` (16 bits each, channel ``4k`` in bits
+15:0) at address ``m mod 256``. The four relative phases of each macro are
+gathered, and all four macros are written in one cycle, the cycle after the
+frame's last channel leaves the reference subtraction. A trace read from
+AHB-Lite that meets that write waits one cycle.
+
+The freeze bit is a frame setting. A frame that latched it is not written.
+``TRACE_STATUS.LAST`` holds the address of the last frame written.
+``TRACE_STATUS.FROZEN`` is set while the freeze bit is set in the
+configuration and no frame that latched it clear is still waiting for its
+trace write. Firmware sets the freeze bit, polls ``FROZEN``, then reads
+``LAST``: the oldest complete frame is at ``LAST + 1``. A full readout of
+2,048 words takes about 300 us, against a rewrite of the whole trace every
+62 us or more, so the freeze is required for a consistent readout.
+
+Pipeline depths
+---------------
+
+Cycles are counted from the clock cycle in which the frame's last sample is
+on the sample port with ``sample_valid`` high (cycle 0). A register "holds"
+a value in cycle ``k`` when it captured it on the edge that ends cycle
+``k-1``. These depths are fixed, and the testbench checks them at the ports.
+
+=====================================================  ======
+Point                                                  Cycle
+=====================================================  ======
+Feeder register (sample, valid, ``frame_last``)        1
+Master phase register (``M[n]`` paired with sample)    1
+Top broadcast register above each tile                 2
+Tile input register                                    3
+Lane register                                          4
+Lane ``l`` result in the tile result register          24 + l
+Collector register, lane ``l``                         25 + l
+Reference issued (issue register)                      29
+Command of the ``k``-th channel in issue order         45 + k
+=====================================================  ======
+
+The depth from the sample port to lane 0's tile result register is 24
+cycles. The loop latency, from a tile's result register to the command port
+register, is 21 cycles when the reference is on lane 0 and 18 when it is on
+lane 3, against the limit of 25. The budget is:
+
+=============================================  ======
+Stage                                          Cycles
+=============================================  ======
+Tile result register to collector register     1
+Wait for the last lane's result (lane 0)       3
+Reference-first selection                      1
+CORDIC quadrant fold                           1
+CORDIC iterations, two per cycle               8
+Phase sum and unwrap difference                1
+Unwrap accumulate                              1
+Reference subtraction and setpoint error       1
+PI products                                    2
+Integrator and sum                             1
+Saturation into the command port register      1
+=============================================  ======
+
+In the tile, the staged loop update of a frame must be ready 25 cycles after
+the frame's last sample reaches the lane register, because sample 24 of the
+next frame can arrive then at the earliest.
+
+Broadcast
+---------
+
+``sample_valid``, ``frame_last``, the samples, the master phase and the loop
+hold reach every lane of every tile after exactly three registers: the top
+broadcast register above the tile, the tile input register and the lane
+register. They originate in the feeder register, the master phase register
+and the configuration register respectively. Every lane therefore sees each
+of them on the same cycle, and no channel picks up a lane-dependent bias.
+The tile gains are loaded at ``frame_last``, so every lane of every tile
+uses the same gains in a frame.
+
+Valid and hold act on the integrator, NCO and loop registers through clock
+gates, one gate per register group, so each broadcast bit fans out to a few
+gate enables and not to thousands of flop enables.
+
+Loop hold
+---------
+
+The hold is a configuration bit. It reaches the lanes through its broadcast
+chain on the third cycle after it changes, not at a frame boundary, and
+reaches the actuator with the frame settings. While it is set, every lane's
+PI integrator and frequency offset and every actuator integrator keep their
+values, and no command is sent. The NCOs, filters, CORDIC, unwrap and trace
+keep running. Asserting hold freezes every lane's loop on the same commit
+cycle, and releasing it resumes every lane on the same commit cycle.
+
+Clocks
+------
+
+======  ========  ==========================================================
+Clock   Period    Use
+======  ========  ==========================================================
+clk     7.52 ns   Compute: datapath, configuration, SRAMs
+hclk    20 ns     AHB-Lite slave and its side of the bridge
+both    50 ns     Scan shift (mode ``shift``)
+======  ========  ==========================================================
+
+``clk`` and ``hclk`` are asynchronous. Every crossing is a two-stage
+synchronizer or data held stable by a toggle handshake, and every crossing
+and asynchronous input is bounded by ``set_max_delay`` of 7.52 ns or less.
+
+Resets
+------
+
+=========  ===========  ====================================================
+Reset      Min. length  Effect
+=========  ===========  ====================================================
+rst_n      100 ns       Resets the compute domain: configuration to reset
+                        values, record flags, loops, trace status. Samples
+                        are ignored and ``cmd_valid`` is low. AHB accesses,
+                        except to ``STATUS``, end with ERROR.
+hresetn    100 ns       Resets the ``hclk`` side of the bridge. ``hreadyout``
+                        is high and no transfer is accepted. The compute side
+                        keeps running with its configuration.
+=========  ===========  ====================================================
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer. If it rises between clock edges ``e0`` and ``e1``, the compute
+domain leaves reset after ``e2``, and the first sample counted is the one
+captured on ``e3``. Samples on ``e1`` and ``e2`` are ignored.
+
+``hresetn`` is released synchronously to ``hclk`` by the AHB-Lite rule, so
+the ``hclk`` logic uses it directly and accepts a transfer on the first
+``hclk`` edge after its release.
+
+The bridge's handshake flops on both sides are reset by either reset, so both
+toggles restart at zero together. Each reset enters the other domain through
+a two-stage synchronizer that passes its assertion as well as its release,
+and clears that side's handshake flops synchronously. A configuration write
+already crossing therefore completes on the compute side entirely or not at
+all, and the held write data is not reset by ``hresetn``.
+
+The minimum length of 100 ns is five ``hclk`` cycles: two for the
+synchronizer into the other domain, one for the synchronous clear, and two of
+margin for the phase between the clocks. It covers every pipeline and
+handshake that a reset must clear.
+
+Test
+----
+
+Every flop is a scan flop. Clock gates have a test enable driven by
+``scan_en`` or ``test_mode``. In mode ``shift`` both are 1 and the reset
+synchronizers are bypassed by ``test_mode``. A tile has four chains. The top
+has eight compute-clock chains, each joining a segment of the top's flops to
+two tile chains, and one ``hclk`` chain. A lockup latch stands wherever a
+chain crosses between the top's and a tile's clock branch. No chain ends on a
+synchronizer's first stage.
