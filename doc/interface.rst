@@ -147,8 +147,8 @@ in_valid           in   1     Sample valid
 in_frame_last      in   1     Last sample of a frame
 in_master_phase    in   24    Master phase ``M[n]`` paired with the sample
 in_hold            in   1     Loop hold
-in_kp              in   16    Tile loop KP, taken at ``in_frame_last``
-in_ki              in   16    Tile loop KI, taken at ``in_frame_last``
+in_kp              in   16    Tile loop KP, taken with ``in_frame_last``
+in_ki              in   16    Tile loop KI, taken with ``in_frame_last``
 res_valid          out  1     Result of one lane
 res_lane           out  2     Its lane
 res_i              out  18    Filtered I
@@ -160,10 +160,16 @@ scan_in            in   4     Chain inputs
 scan_out           out  4     Chain outputs
 =================  ===  ====  ===============================================
 
-Every input is captured by the tile input register, and every output comes
-from the tile result register. ``res_valid`` is high for four consecutive
+Every functional input is captured by the tile input register, and every
+output comes from the tile result register. ``res_lane``, ``res_i``,
+``res_q`` and ``res_phase`` are defined only while ``res_valid`` is high. ``res_valid`` is high for four consecutive
 cycles per frame, lanes 0 to 3 in order, with lane 0 in cycle 24 after the
 frame's last sample was on the top's sample port.
+
+The top carries ``TILE_GAIN`` through the feeder register and the broadcast
+register beside the samples, so the gains that reach the tile with
+``in_frame_last`` are those in force when the feeder registered the frame's
+last sample.
 
 The tile's port budgets, counted from the mean clock arrival, are 3.0 ns for
 inputs (the top's broadcast register above the tile and the wire to the

@@ -1,0 +1,205 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time against the
+requirements alone, by working concrete cases through it. Every finding below
+is fixed in the specification. The last column names the testbench run
+(``+test=NAME``), the model check or the layout run that covers it. Runs
+marked *open* have not passed yet; the README lists them.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Actuator shadows loaded at the feeder's ``frame_last`` land in the
+       middle of the actuator's frame. A reference change from 0 to 9 at
+       issue position 5 commands channel 4 twice and channel 9 never, and
+       leaves channel 9's record unwritten.
+     - serious
+     - All frame settings are latched at the reference issue and travel with
+       the frame.
+     - ``settings``: writes at every cycle offset of a frame, 16 commands
+       per frame, each channel once, reference first, trace against the
+       model's unwrapped phases.
+   * - 2
+     - The unwrap of the master phase slips whole turns. With master word
+       0x340000 the 16-bit sum steps by 0x8000 per frame, so channels at
+       -100 Hz and +100 Hz unwrap a turn apart every frame.
+     - serious
+     - The unwrap takes the CORDIC phase plus the lane's offset phase only.
+       The master phase cancels in the subtraction. Beats must lie within
+       1.95 MHz of the master LO.
+     - ``halfturn`` (model match); model check of relative phase within a
+       turn of the truth at +-100 Hz and at 1.953125 MHz with noise.
+   * - 3
+     - With ``Q = s*sin`` the sum of the CORDIC phase and the NCO phase is
+       twice the NCO phase less the beat. A model written from the same text
+       agrees, so a bit-exact bench cannot see it.
+     - serious
+     - ``Q = -(s*sin)``.
+     - Model check against an analytic beat: a +0.05 turn step moves the
+       traced phase by +0.05 turn. ``step`` repeats it on the RTL.
+   * - 4
+     - After an odd number of writes both toggles are 1. ``hresetn`` alone
+       drops the request toggle, and the compute side sees a request that was
+       never made.
+     - serious
+     - Every handshake flop is reset by either reset, each side released
+       through its own synchronizer.
+     - ``resets``: each reset alone at its minimum length in every cycle of
+       a configuration write and of a trace read, after even and odd write
+       counts.
+   * - 5
+     - An AHB-side copy of the configuration returns defaults after
+       ``hresetn`` alone while the loops run on firmware's values, and the
+       next read-modify-write sends the defaults.
+     - serious
+     - The configuration exists once, in the compute domain.
+     - ``resets``: program, pulse each reset alone, read back, write one
+       register and compare the commands with the model.
+   * - 6
+     - A two-stage synchronizer on ``hresetn`` keeps the slave in reset on
+       the first ``hclk`` edge after release, and a write there is lost
+       with OKAY.
+     - serious
+     - The ``hclk`` logic uses ``hresetn`` directly, timed with the AHB
+       input delay.
+     - ``resets``: a write on the first and on the second ``hclk`` edge
+       after release, then read back.
+   * - 7
+     - Three 784 um macros fill a row, so a clock trunk from the north edge
+       crosses macros, and nothing routes across a macro on Metal1 to
+       Metal4.
+     - serious
+     - Each SRAM row is one macro, a 400 um corridor, then two macros. The
+       clock trunk, AHB pins and slave use the corridor.
+     - The floorplan check in CI (corridor free of macros in every row);
+       the top's congestion map; tile clock pin latency at most 2.0 ns
+       (*open* until the clock tree stage).
+   * - 8
+     - Metal1 and Metal5 both run horizontally, so a Metal5 stripe reaches
+       only the rail beneath it, one rail in ten.
+     - serious
+     - Vertical Metal4 straps join the rails to the Metal5 stripes. Their
+       tracks are counted in the tile's routing budget.
+     - ``check_power_grid`` in the tile's grid stage; sign-off grid and
+       drop checks (*open* until routing).
+   * - 9
+     - 2,048 word reads across the handshake take about 300 us, the trace is
+       rewritten every 62 us, and firmware cannot find the newest frame.
+     - serious
+     - A freeze bit stops trace writes from the next frame, and
+       ``TRACE_STATUS.LAST`` gives the newest frame written.
+     - ``ahb``: freeze mid-workload, read all 2,048 words, check 256 frames
+       in order from ``LAST + 1`` against the model.
+   * - 10
+     - Starting the issue when the reference arrives moves it by up to 3
+       cycles, so frames can come 29 cycles apart and a bank sees a read
+       and a write in one cycle.
+     - minor
+     - A fixed issue cycle after the last lane, and each record written
+       within 12 cycles of its read, checked by an RTL assertion.
+     - ``settings``: back-to-back frames with the reference alternating
+       between a lane-3 and a lane-0 channel; the assertion in every run.
+   * - 11
+     - Masked 16-bit trace writes in issue order write a macro on up to four
+       cycles, so a read waits four cycles and can mix two frames.
+     - minor
+     - Each macro's four phases are gathered and written once per frame.
+     - ``ahb``: a trace read at each slot of the write window with
+       references 0 and 5, checking the wait and the frame of each word.
+   * - 12
+     - With 63.5 um2 scan flops and adders of xor and carry gates, the first
+       die would run 63% in the tile and 56% in the top.
+     - minor
+     - Estimates re-derived (die about 3,000 x 1,670 um). The top's
+       utilization is measured by the project's own script.
+     - Cell counts at first synthesis; the CI floorplan check of
+       utilization.
+   * - 13
+     - The slow Liberty gives up to 1.1 ns of hold on SRAM data and mask
+       pins, which balanced clocks turn into about 1,200 delay cells.
+     - minor
+     - The SRAM clock pins lead the registers by up to 0.4 ns inside the
+       skew cap.
+     - Hold at slow and fast after the clock tree with extracted parasitics,
+       with the delay cells on SRAM inputs counted (*open* until the clock
+       tree stage).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - After reset with the amplifiers dark, every record is marked valid on
+       noise and the unwrapped phases walk by different whole turns. When
+       the beats appear, the relative phases carry multiples of a turn that
+       the 16-bit trace cannot show, and only ``rst_n`` clears them.
+     - serious
+     - Per-channel restart bits, latched with the frame settings, restart a
+       channel from its measured phase with a zero integrator.
+     - ``restart``: noise-only frames, then beats, then a restart; model
+       check of relative phase within a turn of the truth after restart.
+   * - 15
+     - The CIC output belongs to 46.5 samples before the frame's last
+       sample, but the offset phase was taken at the last sample. Two
+       in-phase beats whose loops have reached different offsets read
+       0.19 turn apart, and the unwrap margin shrinks.
+     - serious
+     - The tile reports the offset phase at the filter's group delay, the
+       mean of samples 16 and 17 of the previous frame.
+     - Model check of relative phase during acquisition against the true
+       stimulus phase; every model-matched run on the RTL.
+   * - 16
+     - Hold arriving in the middle of the tile's PI sequence lets two lanes
+       integrate the frame's error and two not, so identical channels
+       differ after release.
+     - serious
+     - The four new integrators and offsets are staged and committed on one
+       cycle. Hold blocks that commit and discards the whole update.
+     - ``identical``: hold toggled at random cycles, channels stay
+       bit-identical after every release.
+   * - 17
+     - ``hresetn`` asserting just before a ``clk`` edge clears the compute
+       side's handshake flops at once, and a configuration write is torn
+       across bits.
+     - serious
+     - ``hresetn`` enters the compute domain through a synchronizer that
+       passes its assertion too, and clears the handshake synchronously.
+       The held write data is not reset by ``hresetn``. ``rst_n`` enters
+       the ``hclk`` side the same way.
+     - The sign-off crossing check (reset scheme) and ``resets``: each
+       reset in every cycle of a configuration write.
+   * - 18
+     - Overflow of the 40-bit integrators was undefined, and a wrap reverses
+       the command.
+     - serious
+     - Both integrators are clamped to the range of their outputs.
+     - ``saturation``: a run past the point where an unclamped integrator
+       would overflow; model check that the command never reverses.
+   * - 19
+     - The freeze acts at the next frame boundary, so a status read soon
+       after the freeze write returns a frame that is still to be written,
+       and the readout starts with the newest frame in the oldest place.
+     - serious
+     - ``TRACE_STATUS.FROZEN`` rises only once the last permitted trace
+       write has finished. Firmware polls it before reading ``LAST``.
+     - ``ahb``: freeze at every cycle offset of a frame, poll, read, check
+       order against the model.
