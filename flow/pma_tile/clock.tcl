@@ -1,0 +1,42 @@
+source flow/pma_tile/setup.tcl
+
+stage_load 3_place
+kit_set_rc
+read_constraints [flow_setting FLOW_SDC]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# CLOCK TREE
+# The skew bound of 2% of the period keeps the port registers together,
+# so the port budgets hold against their mean arrival. Clusters of eight
+# meet the kit's fanout limit, which binds clock nets too.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+
+# PORT BUDGETS BEHIND THE TREE
+# With the tree built, the SDC counts the port delays from the registers'
+# mean arrival.
+set ::clock_tree_built 1
+read_constraints [flow_setting FLOW_SDC]
+estimate_parasitics -placement
+
+# REPAIR
+# Hold is repaired at both corners with a small margin, which left nothing
+# to repair at sign-off on this kit.
+repair_timing -setup
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+estimate_parasitics -placement
+
+# CHECKS
+check_constraints [report_path 4_cts_setup.txt]
+check_supplies {VDD VSS} [report_path 4_cts_grid]
+check_legal
+set latency [report_clock_insertion clk $corners [report_path 4_cts_clock.txt]]
+if {$latency > $max_insertion} {
+    check_miss [format "clock insertion delay %.3f ns over the tile's %.1f ns" $latency $max_insertion]
+}
+
+# RESULTS
+stage_save 4_cts
+report_stage_area 4_cts
+report_stage_timing 4_cts $corners
+check_finish [report_path 4_cts_checks.txt]

@@ -1,0 +1,38 @@
+source flow/pma_tile/setup.tcl
+
+stage_load 2_floorplan
+kit_set_rc
+read_constraints [flow_setting FLOW_SDC]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# SCAN ORDER
+# A first placement gives the flops their places, and the chains are cut
+# and ordered from them, walking bands of two rows.
+set density 0.65
+global_placement -density $density
+set band [expr {2 * 3.78}]
+scan_stitch $scan_chains $band scan_in scan_out [report_path scan_chains.tsv]
+
+# PORTS
+buffer_ports
+
+# PLACEMENT
+# The second pass starts from the first and is timing-driven. The repair
+# then builds the scan enable and reset trees and meets the kit's fanout of 8.
+global_placement -timing_driven -skip_initial_place -density $density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# CHECKS
+check_constraints [report_path 3_place_setup.txt]
+check_supplies {VDD VSS} [report_path 3_place_grid]
+puts "macros: [check_macros]"
+check_legal
+
+# RESULTS
+stage_save 3_place
+report_stage_area 3_place
+report_stage_timing 3_place $corners
+check_finish [report_path 3_place_checks.txt]

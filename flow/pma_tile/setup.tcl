@@ -1,0 +1,33 @@
+foreach library {kit checks stage scan} {
+    source flow/common/$library.tcl
+}
+
+set design pma_tile
+set corners [flow_setting FLOW_CORNERS {slow fast}]
+set_thread_count [flow_setting FLOW_THREADS 4]
+
+# LIBRARIES
+# The slow corner times setup and the fast corner hold. Block views take
+# one corner a session.
+kit_read_liberty $corners
+kit_dont_use
+
+# LAYERS
+# Signals stay on Metal1 to Metal4. Metal5 is the tile's own grid, and the
+# top reaches it from above.
+set signal_layers Metal2-Metal4
+
+# SCAN
+# Each plain flop of the kit and its scan twin, pin for pin with SCD and SCE
+# added.
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_chains 4
+
+# CLOCK
+# The tile's share of the 4.6 ns insertion delay from the top's clock pin.
+set max_insertion 2.2

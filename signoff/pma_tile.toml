@@ -1,0 +1,48 @@
+include = "signoff/pma_tile.limits.toml"
+design = "designs/pma_tile.json"
+
+[files]
+synth = "build/pma_tile/1_synth.v"
+def = "build/pma_tile/6_final.def"
+gds = "build/pma_tile/6_final.gds"
+
+# MODES
+# One SDC serves both; SIGNOFF_MODE selects the case analysis and period.
+[[mode]]
+name = "func"
+sdc = ["constraints/pma_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pma_tile.sdc"]
+
+# PORT BUDGETS
+# Counted from the mean clock arrival at the tile's registers, as the
+# interface notes give them.
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the four chains; the RTL ties scan_out low"
