@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .DEFAULT_GOAL := all
-.PHONY: FORCE all ci signoff synth floorplan place cts route final views equiv early picture
+.PHONY: FORCE all ci signoff model-check cases-check synth floorplan place cts route final views equiv early picture
 
 # MACHINE
 # Every tool run is held to four threads, so that runs side by side do not
@@ -187,9 +187,22 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# MODEL AND CASES
+# The model's checks against analytic truths, with the known misses of the
+# pending list; the committed cases regenerated and compared, so that they
+# stay the generator's output.
+model-check:
+	$(PYTHON) model/test_model.py --pending signoff/pending
+
+cases-check:
+	@rm -rf $(BUILD)/cases
+	$(PYTHON) scripts/gen_cases.py --out $(BUILD)/cases > /dev/null
+	diff -r -q tests/cases $(BUILD)/cases
+	$(PYTHON) model/replay.py $(wildcard tests/cases/*)
+
 # ALL LEVELS
 synth floorplan place cts route final views equiv early picture: %: $(foreach level,$(LEVELS),$(level)-%)
-ci: $(foreach level,$(CI_LEVELS),$(level)-ci)
+ci: model-check cases-check $(foreach level,$(CI_LEVELS),$(level)-ci)
 signoff: $(foreach level,$(LEVELS),$(level)-signoff)
 all: final
 

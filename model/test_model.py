@@ -171,22 +171,35 @@ def check_restart():
 
 
 CHECKS = [
-    ("phase sign", check_phase_sign),
-    ("master half turn", check_master_half_turn),
-    ("beat half turn", check_beat_half_turn),
+    ("phase_sign", check_phase_sign),
+    ("master_half_turn", check_master_half_turn),
+    ("beat_half_turn", check_beat_half_turn),
     ("acquisition", check_acquisition),
-    ("identical channels", check_identical),
-    ("integrator saturation", check_saturation),
+    ("identical_channels", check_identical),
+    ("integrator_saturation", check_saturation),
     ("restart", check_restart),
 ]
+
+
+def read_pending(path):
+    # Rows "model_NAME reason" name the checks that are known misses.
+    listed = {}
+    with open(path) as rows:
+        for row in rows:
+            words = row.split(None, 1)
+            if words and words[0].startswith("model_"):
+                listed[words[0][len("model_"):]] = words[1].strip() if len(words) > 1 else ""
+    return listed
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--fault", choices=model.FAULT_NAMES, action="append", default=[])
     parser.add_argument("--only", help="run the checks whose names contain this text")
+    parser.add_argument("--pending", help="pending list whose model_NAME rows are known misses")
     arguments = parser.parse_args()
     model.faults.update(arguments.fault)
+    listed = read_pending(arguments.pending) if arguments.pending else {}
 
     passed = failed = 0
     for name, check in CHECKS:
@@ -196,6 +209,12 @@ def main():
             ok, detail = check()
         except Exception as error:
             ok, detail = False, f"crashed: {error!r}"
+        if name in listed and not ok:
+            print(f"MISS {name}: {detail} (listed: {listed[name]})", flush=True)
+            continue
+        if name in listed:
+            detail += " (listed as a miss, but passes: remove the row)"
+            ok = False
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
         passed += ok
         failed += not ok
