@@ -79,9 +79,15 @@ ERROR is the two-cycle response: ``hreadyout`` low with ``hresp`` high, then
 ``hreadyout`` and ``hresp`` high. A transfer ends with ERROR when:
 
 * ``hsize`` is not 2,
-* the compute domain is in reset, as seen by the ``hclk`` side
-  (``STATUS.READY`` is 0), and the address is not ``STATUS``,
+* the compute domain is in reset, as seen by the ``hclk`` side, and the
+  address is not ``STATUS``,
 * ``rst_n`` asserts while the transfer is waiting for the compute side.
+
+``READY`` also reads 0 for the first two ``hclk`` cycles after ``hresetn``
+rises, while its synchronizer refills. A transfer accepted then waits until
+the compute side's state is known, so the first transfer after ``hresetn``
+completes normally. Transfers wait six or seven ``hclk`` cycles in normal
+operation.
 
 Writes to read-only registers and to the trace window are ignored with OKAY.
 Reads of unmapped addresses return 0 with OKAY.
@@ -93,7 +99,8 @@ Register map
 Address      Name            Access  Reset      Fields
 ===========  ==============  ======  =========  ===============================
 0x000        STATUS          RO      0          [0] READY: compute domain out of
-                                                reset
+                                                reset, as seen on the ``hclk``
+                                                side
 0x004        CTRL            RW      0          [0] HOLD, [1] FREEZE,
                                                 [7:4] REF_SEL
 0x008        MASTER_FREQ     RW      0          [23:0] master LO frequency word
@@ -116,7 +123,7 @@ All others exist once, in the compute domain, and are reset by ``rst_n``
 alone. ``hresetn`` does not change them.
 
 ``MASTER_FREQ`` is loaded by the feeder at each frame's last sample.
-``TILE_GAIN`` is loaded by the tiles at each frame's last sample. ``CTRL``
+``TILE_GAIN`` is loaded by the tiles with each frame's last sample. ``CTRL``
 (except HOLD's path to the lanes), ``ACT_GAIN``, ``SETPOINT`` and
 ``RESTART`` are latched as frame settings at the reference issue. HOLD also
 reaches the lanes three cycles after it changes.
@@ -166,10 +173,9 @@ output comes from the tile result register. ``res_lane``, ``res_i``,
 cycles per frame, lanes 0 to 3 in order, with lane 0 in cycle 24 after the
 frame's last sample was on the top's sample port.
 
-The top carries ``TILE_GAIN`` through the feeder register and the broadcast
-register beside the samples, so the gains that reach the tile with
-``in_frame_last`` are those in force when the feeder registered the frame's
-last sample.
+The top's broadcast register takes ``TILE_GAIN`` beside the samples, so the
+gains that reach the tile with ``in_frame_last`` are those in force when the
+broadcast register took the frame's last sample.
 
 The tile's port budgets, counted from the mean clock arrival, are 3.0 ns for
 inputs (the top's broadcast register above the tile and the wire to the

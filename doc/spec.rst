@@ -143,8 +143,9 @@ Tile loop
 
 One PI loop per tile, shared by its four lanes, takes the filtered ``Q`` of
 each lane as its phase error ``e`` (18 bits). The gains ``KP`` and ``KI`` are
-signed Q1.15 values taken from ``TILE_GAIN`` when the feeder registers the
-frame's last sample. Each lane has a 40-bit integrator ``G``, zero after
+signed Q1.15 values taken from ``TILE_GAIN`` by the broadcast register on
+the cycle it takes the frame's last sample from the feeder, and loaded by the
+tile with that sample. Each lane has a 40-bit integrator ``G``, zero after
 reset::
 
     G'  = clamp(G + KI*e, -2^38, 2^38 - 1)
@@ -402,7 +403,10 @@ toggles restart at zero together. Each reset enters the other domain through
 a two-stage synchronizer that passes its assertion as well as its release,
 and clears that side's handshake flops synchronously. A configuration write
 already crossing therefore completes on the compute side entirely or not at
-all, and the held write data is not reset by ``hresetn``.
+all, and the held request (address, direction and write data) is not reset
+by ``hresetn``. Each toggle passes one more flop after its synchronizer, so
+the other domain's synchronous clear always arrives first or together with
+it, and a reset never replays the last transfer.
 
 The minimum length of 100 ns is five ``hclk`` cycles: two for the
 synchronizer into the other domain, one for the synchronous clear, and two of
