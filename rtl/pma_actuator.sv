@@ -1,0 +1,376 @@
+// Actuator datapath from the issue register to the command port.
+
+module pma_actuator (
+    input  logic               clk,
+    input  logic               rst_n,
+
+    // Issue register
+    input  logic               issue_valid,
+    input  logic               issue_first,
+    input  logic               issue_last,
+    input  logic [3:0]         issue_channel,
+    input  logic signed [17:0] issue_i,
+    input  logic signed [17:0] issue_q,
+    input  logic        [15:0] issue_offset,
+
+    // Frame settings
+    input  logic               frame_hold,
+    input  logic [15:0]        frame_restart,
+    input  logic [255:0]       frame_setpoints,
+    input  logic signed [15:0] frame_kp,
+    input  logic signed [15:0] frame_ki,
+    input  logic               frame_bank,
+
+    // Relative phase for the trace
+    output logic               trace_valid,
+    output logic               trace_last,
+    output logic [3:0]         trace_channel,
+    output logic [15:0]        trace_relative,
+
+    output logic [15:0]        record_valid,
+
+    output logic [15:0]        cmd_data,
+    output logic [3:0]         cmd_channel,
+    output logic               cmd_valid
+);
+
+    localparam int DEPTH = 9;
+
+    // CORDIC AND PHASE SUM
+    // The offset phase enters as the CORDIC's start angle, so the sum s = phi + R leaves it.
+    logic [15:0] phase_sum;
+
+    pma_cordic u_cordic (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .in_i     (issue_i),
+        .in_q     (issue_q),
+        .in_angle (issue_offset),
+        .phase    (phase_sum)
+    );
+
+    // SIDEBAND ALONGSIDE THE CORDIC
+    logic        side_valid   [1:DEPTH];
+    logic        side_first   [1:DEPTH];
+    logic        side_last    [1:DEPTH];
+    logic [3:0]  side_channel [1:DEPTH];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int j = 1; j <= DEPTH; j++) begin
+                side_valid[j] <= 1'b0;
+                side_first[j] <= 1'b0;
+                side_last[j] <= 1'b0;
+                side_channel[j] <= '0;
+            end
+        end else begin
+            side_valid[1] <= issue_valid;
+            side_first[1] <= issue_first;
+            side_last[1] <= issue_last;
+            side_channel[1] <= issue_channel;
+            for (int j = 2; j <= DEPTH; j++) begin
+                side_valid[j] <= side_valid[j - 1];
+                side_first[j] <= side_first[j - 1];
+                side_last[j] <= side_last[j - 1];
+                side_channel[j] <= side_channel[j - 1];
+            end
+        end
+    end
+
+    // STATE RECORDS
+    logic        [15:0] prev_sum;
+    logic        [31:0] prev_unwrapped;
+    logic signed [30:0] prev_integrator;
+    logic        [15:0] prev_command;
+
+    logic               sum_valid;
+    logic [3:0]         sum_channel;
+    logic               unwrap_valid;
+    logic [3:0]         unwrap_channel;
+    logic        [15:0] unwrap_sum;
+    logic        [31:0] unwrap_value;
+    logic               write_high;
+    logic [3:0]         write_high_channel;
+    logic signed [30:0] integrator_next;
+    logic        [15:0] command_next;
+
+    // The low half is read with the CORDIC's sixth stage so that it arrives with the phase. The
+    // high half is read four cycles later, in time for the integrator.
+    pma_state_store u_state (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .read_low           (side_valid[DEPTH - 3]),
+        .read_low_channel   (side_channel[DEPTH - 3]),
+        .read_high          (sum_valid),
+        .read_high_channel  (sum_channel),
+        .read_bank          (frame_bank),
+        .prev_sum           (prev_sum),
+        .prev_unwrapped     (prev_unwrapped),
+        .prev_integrator    (prev_integrator),
+        .prev_command       (prev_command),
+        .write_low          (unwrap_valid),
+        .write_low_channel  (unwrap_channel),
+        .write_sum          (unwrap_sum),
+        .write_unwrapped    (unwrap_value),
+        .write_high         (write_high),
+        .write_high_channel (write_high_channel),
+        .write_integrator   (integrator_next),
+        .write_command      (command_next),
+        .write_bank         (~frame_bank),
+        .record_valid       (record_valid)
+    );
+
+    // UNWRAP STEP
+    logic        sum_first;
+    logic        sum_last;
+    logic [15:0] sum_value;
+    logic [15:0] sum_step;
+    logic [31:0] sum_prev_unwrapped;
+    logic        sum_restart;
+    logic        sum_had_record;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_valid <= 1'b0;
+            sum_first <= 1'b0;
+            sum_last <= 1'b0;
+            sum_channel <= '0;
+            sum_value <= '0;
+            sum_step <= '0;
+            sum_prev_unwrapped <= '0;
+            sum_restart <= 1'b0;
+            sum_had_record <= 1'b0;
+        end else begin
+            sum_valid <= side_valid[DEPTH];
+            sum_first <= side_first[DEPTH];
+            sum_last <= side_last[DEPTH];
+            sum_channel <= side_channel[DEPTH];
+            sum_value <= phase_sum;
+            sum_step <= phase_sum - prev_sum;
+            sum_prev_unwrapped <= prev_unwrapped;
+            sum_restart <= ~record_valid[side_channel[DEPTH]] | frame_restart[side_channel[DEPTH]];
+            sum_had_record <= record_valid[side_channel[DEPTH]];
+        end
+    end
+
+    // UNWRAP ACCUMULATE
+    logic        unwrap_first;
+    logic        unwrap_last;
+    logic        unwrap_restart;
+    logic        unwrap_had_record;
+    logic [15:0] unwrap_setpoint;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            unwrap_valid <= 1'b0;
+            unwrap_first <= 1'b0;
+            unwrap_last <= 1'b0;
+            unwrap_channel <= '0;
+            unwrap_sum <= '0;
+            unwrap_value <= '0;
+            unwrap_restart <= 1'b0;
+            unwrap_had_record <= 1'b0;
+            unwrap_setpoint <= '0;
+        end else begin
+            unwrap_valid <= sum_valid;
+            unwrap_first <= sum_first;
+            unwrap_last <= sum_last;
+            unwrap_channel <= sum_channel;
+            unwrap_sum <= sum_value;
+            if (sum_restart) begin
+                unwrap_value <= {{16{sum_value[15]}}, sum_value};
+            end else begin
+                unwrap_value <= sum_prev_unwrapped + {{16{sum_step[15]}}, sum_step};
+            end
+            unwrap_restart <= sum_restart;
+            unwrap_had_record <= sum_had_record;
+            unwrap_setpoint <= frame_setpoints[16 * sum_channel +: 16];
+        end
+    end
+
+    // REFERENCE SUBTRACTION AND SETPOINT ERROR
+    logic        [31:0] reference_unwrapped;
+    logic        [31:0] reference_now;
+    logic        [31:0] error_wide;
+    logic               error_fits;
+    logic               error_valid;
+    logic [3:0]         error_channel;
+    logic signed [23:0] error_value;
+    logic               error_restart;
+    logic               error_had_record;
+
+    // The reference is issued first, so it meets its own unwrapped phase and gets rel = 0
+    assign reference_now = unwrap_first ? unwrap_value : reference_unwrapped;
+    assign error_wide = {{16{unwrap_setpoint[15]}}, unwrap_setpoint} + reference_now - unwrap_value;
+    assign error_fits = (error_wide[31:23] == {9{error_wide[23]}});
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reference_unwrapped <= '0;
+        end else if (unwrap_valid && unwrap_first) begin
+            reference_unwrapped <= unwrap_value;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error_valid <= 1'b0;
+            error_channel <= '0;
+            error_value <= '0;
+            error_restart <= 1'b0;
+            error_had_record <= 1'b0;
+            trace_valid <= 1'b0;
+            trace_last <= 1'b0;
+            trace_relative <= '0;
+        end else begin
+            error_valid <= unwrap_valid;
+            error_channel <= unwrap_channel;
+            if (error_fits) begin
+                error_value <= error_wide[23:0];
+            end else if (error_wide[31]) begin
+                error_value <= 24'sh800000;
+            end else begin
+                error_value <= 24'sh7fffff;
+            end
+            error_restart <= unwrap_restart;
+            error_had_record <= unwrap_had_record;
+            trace_valid <= unwrap_valid;
+            trace_last <= unwrap_last;
+            trace_relative <= unwrap_value[15:0] - reference_now[15:0];
+        end
+    end
+
+    assign trace_channel = error_channel;
+
+    // PI PRODUCTS
+    // Each 16x24 product is split at the gain's byte boundary and summed in the next stage.
+    logic               product_valid;
+    logic [3:0]         product_channel;
+    logic               product_restart;
+    logic               product_had_record;
+    logic signed [31:0] ki_low_product;
+    logic signed [31:0] ki_high_product;
+    logic signed [31:0] kp_low_product;
+    logic signed [31:0] kp_high_product;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_valid <= 1'b0;
+            product_channel <= '0;
+            product_restart <= 1'b0;
+            product_had_record <= 1'b0;
+            ki_low_product <= '0;
+            ki_high_product <= '0;
+            kp_low_product <= '0;
+            kp_high_product <= '0;
+        end else begin
+            product_valid <= error_valid;
+            product_channel <= error_channel;
+            product_restart <= error_restart;
+            product_had_record <= error_had_record;
+            ki_low_product <= error_value * $signed({1'b0, frame_ki[7:0]});
+            ki_high_product <= error_value * $signed(frame_ki[15:8]);
+            kp_low_product <= error_value * $signed({1'b0, frame_kp[7:0]});
+            kp_high_product <= error_value * $signed(frame_kp[15:8]);
+        end
+    end
+
+    // INTEGRATOR INPUT
+    logic               integrate_valid;
+    logic [3:0]         integrate_channel;
+    logic signed [30:0] integrate_start;
+    logic signed [40:0] integrate_sum;
+    logic signed [39:0] integrate_kp_term;
+    logic        [15:0] integrate_prev_command;
+    logic signed [30:0] integrator_start;
+
+    // A restart or a missing record starts the integrator from zero
+    assign integrator_start = product_restart ? 31'sd0 : prev_integrator;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            integrate_valid <= 1'b0;
+            integrate_channel <= '0;
+            integrate_start <= '0;
+            integrate_sum <= '0;
+            integrate_kp_term <= '0;
+            integrate_prev_command <= '0;
+        end else begin
+            integrate_valid <= product_valid;
+            integrate_channel <= product_channel;
+            integrate_start <= integrator_start;
+            integrate_sum <= 41'(integrator_start) + (41'(ki_high_product) <<< 8) + 41'(ki_low_product);
+            integrate_kp_term <= (40'(kp_high_product) <<< 8) + 40'(kp_low_product);
+            integrate_prev_command <= product_had_record ? prev_command : 16'd0;
+        end
+    end
+
+    // INTEGRATOR CLAMP AND COMMAND SUM
+    logic signed [30:0] clamped;
+    logic               total_valid;
+    logic [3:0]         total_channel;
+    logic signed [40:0] total;
+    logic signed [30:0] total_integrator;
+    logic        [15:0] total_prev_command;
+
+    always_comb begin
+        if (integrate_sum[40:30] == {11{integrate_sum[30]}}) begin
+            clamped = integrate_sum[30:0];
+        end else if (integrate_sum[40]) begin
+            clamped = -31'sd1073741824;
+        end else begin
+            clamped = 31'sd1073741823;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            total_valid <= 1'b0;
+            total_channel <= '0;
+            total <= '0;
+            total_integrator <= '0;
+            total_prev_command <= '0;
+        end else begin
+            total_valid <= integrate_valid;
+            total_channel <= integrate_channel;
+            total <= 41'(clamped) + 41'(integrate_kp_term);
+            total_integrator <= frame_hold ? integrate_start : clamped;
+            total_prev_command <= integrate_prev_command;
+        end
+    end
+
+    // SATURATION INTO THE COMMAND PORT
+    logic [15:0] command;
+    logic        send;
+
+    always_comb begin
+        if (total[40:30] == {11{total[30]}}) begin
+            command = total[30:15];
+        end else if (total[40]) begin
+            command = 16'h8000;
+        end else begin
+            command = 16'h7fff;
+        end
+    end
+
+    assign send = total_valid & ~frame_hold;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cmd_valid <= 1'b0;
+            cmd_channel <= '0;
+            cmd_data <= '0;
+        end else begin
+            cmd_valid <= send;
+            cmd_channel <= send ? total_channel : 4'd0;
+            cmd_data <= send ? command : 16'd0;
+        end
+    end
+
+    // Under hold no command is sent, so the record keeps the last one that was
+    assign write_high = total_valid;
+    assign write_high_channel = total_channel;
+    assign integrator_next = total_integrator;
+    assign command_next = frame_hold ? total_prev_command : command;
+
+endmodule
