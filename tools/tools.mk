@@ -64,6 +64,16 @@ define run_sim
 $(SIM) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -n 30 $(4); exit 1; }
 endef
 
+# run_cell_sim FILELIST,TOP,DEFINES,LOG: four states from X, with the kit's
+# cell models read without their specify blocks. A run that ends with an
+# error, or outlasts CELL_SIM_WALL seconds, fails. The log is judged after.
+CELL_SIM_WALL ?= 900
+
+define run_cell_sim
+timeout $(CELL_SIM_WALL) $(SIM) sim -f $(1) --top $(2) --seed 1 -nospecify --threads $(THREADS) \
+  $(foreach define,$(3),-D$(define)) > $(4) 2>&1 || { tail -n 30 $(4); exit 1; }
+endef
+
 # TOOL CHECK
 .PHONY: check-tools
 check-tools:
