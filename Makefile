@@ -186,6 +186,7 @@ $$($(1)_OUT)/$(2).odb: $$($(1)_OUT)/$(2).hash $(4)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+-include flow/common/checks.mk
 
 # MODEL AND CASES
 # The model's checks against analytic truths, with the known misses of the
