@@ -46,3 +46,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches the four chains; the RTL ties scan_out low"
+
+# MACROS OF THE BENCH
+# The tile is tested where it stands, in the top's bench, whose RTL holds the
+# top's SRAMs.
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
