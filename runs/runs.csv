@@ -2,3 +2,5 @@ run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2
 001,pma_tile,place,0.479,0.000,0.061,-,-,417913
 002,pma_tile,final,0.526,0.000,0.083,1,0,429835
 003,pma_tile,final,0.663,0.000,0.048,1,0,431608
+004,inula_pma,place,-1.914,-5.521,-0.683,17,-,422323
+005,inula_pma,place,-0.104,-0.104,-0.694,0,-,418879

@@ -1,0 +1,186 @@
+source flow/inula_pma/setup.tcl
+
+stage_load 2_floorplan
+kit_set_rc
+read_constraints [flow_setting FLOW_SDC]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+set block [ord::get_db_block]
+
+# SCAN ORDER
+# A first placement gives the flops their places, and the chains are cut
+# and ordered from them.
+set density 0.60
+global_placement -density $density
+
+# Clock domain of a flop: the port that its clock pin traces back to,
+# through buffers, inverters and clock gates.
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 50 && $net ne "NULL"} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} { return [[lindex $ports 0] getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set input NULL
+        foreach pin {CLK A} {
+            set input [$cell findITerm $pin]
+            if {$input ne "NULL"} break
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    error "scan: no clock port behind [$inst getName]"
+}
+
+# The synchronizer wrappers name their first stage stage1. A chain must not
+# end on one, or its output would feed more than the second stage.
+proc first_stage {inst} {
+    return [string match *stage1* [$inst getName]]
+}
+
+proc chain_end {order} {
+    set last [expr {[llength $order] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+        if {![first_stage [lindex $order $index]]} break
+    }
+    if {$index < 0} { error "scan: a chain holds only first stages" }
+    set end [lindex $order $index]
+    return [concat [lreplace $order $index $index] [list $end]]
+}
+
+proc connect_chain {start order} {
+    set previous $start
+    foreach inst $order {
+        [$inst findITerm SCD] connect $previous
+        set previous [scan_output_net $inst]
+    }
+    return $previous
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "scan: [$inst getName] has no pin $pin" }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc connect_pin {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "scan: [$inst getName] has no pin $pin" }
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    scan_remove_unloaded $old
+}
+
+# A lockup latch, open while the launching clock is low, holds the last bit
+# of a segment of the top for half a cycle, so that a tile whose clock
+# arrives later still takes it on the same edge.
+proc lockup_latch {name data clock near} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie]
+    set high [odb::dbNet_create $block ${name}_reset_b]
+    set out [odb::dbNet_create $block ${name}_q]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    [$latch findITerm D] connect $data
+    [$latch findITerm GATE_N] connect $clock
+    [$latch findITerm Q] connect $out
+    set box [$near getBBox]
+    foreach cell [list $latch $tie] {
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+    }
+    return $out
+}
+
+# SCAN CHAINS
+# The clk flops are cut into strips of equal count from west to east. Chain
+# k runs through strip k from north to south, through a lockup latch into
+# two chains of the tile below, and leaves on scan_out[k]. The hclk flops
+# form the ninth chain.
+set band [expr {2 * 3.78}]
+set clk_flops {}
+set hclk_flops {}
+foreach inst [scan_flops] {
+    switch [clock_port $inst] {
+        clk { lappend clk_flops $inst }
+        hclk { lappend hclk_flops $inst }
+        default { error "scan: [$inst getName] is clocked from [clock_port $inst]" }
+    }
+}
+
+set stream [open [report_path scan_chains.tsv] w]
+puts $stream "chain\tposition\tinstance"
+set keyed [lsort -real -index 0 [lmap inst $clk_flops { list [lindex [scan_location $inst] 0] $inst }]]
+set total [llength $keyed]
+set chains_per_tile [expr {$clk_chains / 4}]
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+    set strip [lrange $keyed [expr {$chain * $total / $clk_chains}] [expr {($chain + 1) * $total / $clk_chains - 1}]]
+    set order [chain_end [scan_snake [lmap item $strip { lindex $item 1 }] $band south]]
+    set last [connect_chain [port_net "scan_in\[$chain\]"] $order]
+    set clock [[[lindex $order end] findITerm CLK] getNet]
+    set next [lockup_latch scan_lockup_$chain $last $clock [lindex $order end]]
+
+    set tile [$block findInst u_tile[expr {$chain / $chains_per_tile}]]
+    set tile_chain_list {}
+    for {set index 0} {$index < $tile_chains / $chains_per_tile} {incr index} {
+        lappend tile_chain_list [expr {($chain % $chains_per_tile) * $tile_chains / $chains_per_tile + $index}]
+    }
+    foreach tile_chain $tile_chain_list {
+        connect_pin $tile "scan_in\[$tile_chain\]" $next
+        set next [pin_net $tile "scan_out\[$tile_chain\]"]
+    }
+    scan_drive_port "scan_out\[$chain\]" $next
+
+    set position 0
+    foreach inst $order { puts $stream "$chain\t[incr position]\t[$inst getName]" }
+    puts $stream "$chain\t[incr position]\tscan_lockup_$chain"
+    puts $stream "$chain\t[incr position]\t[$tile getName] chains $tile_chain_list"
+    puts "scan chain $chain: [llength $order] flops, [$tile getName] chains $tile_chain_list"
+}
+
+set order [chain_end [scan_snake $hclk_flops $band south]]
+scan_drive_port "scan_out\[$clk_chains\]" [connect_chain [port_net "scan_in\[$clk_chains\]"] $order]
+set position 0
+foreach inst $order { puts $stream "$clk_chains\t[incr position]\t[$inst getName]" }
+puts "scan chain $clk_chains: [llength $order] flops on hclk"
+close $stream
+global_connect
+
+# PORTS
+buffer_ports
+
+# PLACEMENT
+# The second pass starts from the first and is timing-driven. The repair
+# then builds the scan enable and reset trees and meets the kit's fanout of 8.
+global_placement -timing_driven -skip_initial_place -density $density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# CHECKS
+check_constraints [report_path 3_place_setup.txt]
+check_supplies {VDD VSS} [report_path 3_place_grid]
+puts "macros: [check_macros]"
+check_legal
+
+# RESULTS
+stage_save 3_place
+report_stage_area 3_place
+report_stage_timing 3_place $corners
+
+# CONGESTION
+# A global route of the placed cells, for its overflow only.
+global_route -allow_congestion -verbose -congestion_report_file [report_path 3_place_congestion.rpt]
+
+check_finish [report_path 3_place_checks.txt]

@@ -1,0 +1,30 @@
+foreach library {kit checks stage scan} {
+    source flow/common/$library.tcl
+}
+
+set design inula_pma
+set corners {slow fast}
+set_thread_count [flow_setting FLOW_THREADS 4]
+
+# LIBRARIES
+# The slow corner times setup and the fast corner hold. The tiles and the
+# SRAMs come in through MACRO_LEFS and MACRO_LIBS_*.
+kit_read_liberty $corners
+kit_dont_use
+
+# LAYERS
+# Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry the grid
+# alone, which drops onto the tiles' Metal5 pins and the SRAMs' stripes.
+set signal_layers Metal2-Metal5
+
+# SCAN
+# Eight chains on clk, each a segment of the top's flops followed by two
+# chains of one tile, and one chain on hclk.
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set clk_chains 8
+set tile_chains 4
