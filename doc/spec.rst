@@ -401,7 +401,11 @@ the ``hclk`` logic uses it directly and accepts a transfer on the first
 The bridge's handshake flops on both sides are reset by either reset, so both
 toggles restart at zero together. Each reset enters the other domain through
 a two-stage synchronizer that passes its assertion as well as its release,
-and clears that side's handshake flops synchronously. A configuration write
+and clears that side's handshake flops synchronously. ``hresetn`` is first
+registered on ``hclk`` by a plain flop, which also clears the ``hclk`` side's
+toggles, so that the crossing starts at a register and the port keeps its
+AHB-Lite input delay. Its assertion therefore reaches the compute side one
+``hclk`` cycle later. A configuration write
 already crossing therefore completes on the compute side entirely or not at
 all, and the held request (address, direction and write data) is not reset
 by ``hresetn``. Each toggle passes one more flop after its synchronizer, so

@@ -85,6 +85,7 @@ module inula_pma (
     );
 
     // AHB-LITE BRIDGE
+    logic        fabric_reset_n;
     logic        request_toggle;
     logic [11:0] request_address;
     logic        request_write;
@@ -111,6 +112,7 @@ module inula_pma (
         .hresp           (hresp),
         .hrdata          (hrdata),
         .compute_rst_n   (compute_rst_n),
+        .fabric_reset_n  (fabric_reset_n),
         .request_toggle  (request_toggle),
         .request_address (request_address),
         .request_write   (request_write),
@@ -122,7 +124,7 @@ module inula_pma (
     pma_bridge u_bridge (
         .clk               (clk),
         .rst_n             (compute_rst_n),
-        .hresetn           (hresetn),
+        .fabric_reset_n    (fabric_reset_n),
         .request_toggle    (request_toggle),
         .request_address   (request_address),
         .request_write     (request_write),

@@ -18,6 +18,9 @@ module pma_ahb_slave (
     // Compute domain reset after its synchronizer
     input  logic        compute_rst_n,
 
+    // Fabric reset registered on hclk, for the compute side
+    output logic        fabric_reset_n,
+
     // Bridge
     output logic        request_toggle,
     output logic [11:0] request_address,
@@ -26,6 +29,15 @@ module pma_ahb_slave (
     input  logic        ack_toggle,
     input  logic [31:0] response_data
 );
+
+    // FABRIC RESET FOR THE COMPUTE SIDE
+    // A plain register with no reset samples hresetn, so the crossing into clk starts at an
+    // hclk register. A reset pin here would carry the port's AHB input delay into the
+    // crossing's bound through the clear arc. Assertion reaches the compute side one hclk
+    // cycle later, which the 100 ns minimum reset length covers.
+    always_ff @(posedge hclk) begin
+        fabric_reset_n <= hresetn;
+    end
 
     // SYNCHRONIZERS
     logic ready;
@@ -83,26 +95,34 @@ module pma_ahb_slave (
 
     assign complete = (ack_seen == request_toggle);
 
-    always_ff @(posedge hclk or negedge hresetn) begin
-        if (!hresetn) begin
-            state <= IDLE;
+    // The toggles are cleared by the registered fabric reset, the same signal that clears the
+    // compute side, so the request toggle falls no earlier than the compute side's clear is
+    // on its way. hresetn itself already holds the state machine idle in that cycle.
+    always_ff @(posedge hclk or negedge fabric_reset_n) begin
+        if (!fabric_reset_n) begin
+            request_toggle <= 1'b0;
+            ack_seen <= 1'b0;
+        end else if (!ready) begin
             request_toggle <= 1'b0;
             ack_seen <= 1'b0;
         end else begin
-            if (!ready) begin
-                request_toggle <= 1'b0;
-                ack_seen <= 1'b0;
-            end else begin
-                ack_seen <= ack_sync;
+            ack_seen <= ack_sync;
+            if (state == LAUNCH && settle[1]) begin
+                request_toggle <= ~request_toggle;
             end
+        end
+    end
 
+    always_ff @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            state <= IDLE;
+        end else begin
             case (state)
                 LAUNCH: begin
                     if (settle[1] && !ready) begin
                         state <= ERROR1;
                     end else if (settle[1]) begin
                         state <= WAIT;
-                        request_toggle <= ~request_toggle;
                     end
                 end
                 WAIT: begin

@@ -3,7 +3,7 @@
 module pma_bridge (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        hresetn,
+    input  logic        fabric_reset_n,   // hresetn registered on hclk
 
     // Request from the hclk side, held until acknowledged
     input  logic        request_toggle,
@@ -34,7 +34,7 @@ module pma_bridge (
     pma_sync2 u_fabric_reset (
         .clk   (clk),
         .rst_n (rst_n),
-        .d     (hresetn),
+        .d     (fabric_reset_n),
         .q     (fabric_running)
     );
 

@@ -1,0 +1,96 @@
+include = "signoff/inula_pma.limits.toml"
+design = "designs/inula_pma.json"
+
+[vars]
+tile_views = "build/pma_tile/views"
+
+[files]
+synth = "build/inula_pma/1_synth.v"
+def = "build/inula_pma/6_final.def"
+gds = "build/inula_pma/6_final.gds"
+
+# MODES
+# One SDC serves both; SIGNOFF_MODE selects the periods, the case analysis
+# and the port budgets.
+[[mode]]
+name = "func"
+sdc = ["constraints/inula_pma.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/inula_pma.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The tile is hardened once and placed four times. Its views come from its
+# own routed layout.
+[[macro]]
+name = "pma_tile"
+lef = "$tile_views/pma_tile.lef"
+gds = "build/pma_tile/6_final.gds"
+lib = { slow = "$tile_views/pma_tile_slow.lib", typical = "$tile_views/pma_tile_typ.lib", fast = "$tile_views/pma_tile_fast.lib" }
+
+# RESETS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so rst_n reaches the flop resets directly while shifting"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the compute reset is asserted at any time and released through two-stage synchronizers in both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.fabric_reset_n"]
+to = ["u_bridge.u_fabric_reset.stage1"]
+reason = "hresetn, registered on hclk, enters the compute domain through a two-stage synchronizer that passes its assertion and its release and clears the handshake synchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reset_sync.stage2"]
+to = ["u_ahb.request_address", "u_ahb.request_data", "u_ahb.request_write"]
+reason = "the compute reset clears the held request registers; they load only once READY has passed its synchronizer, so a release that meets their clock edge finds them holding their reset value"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stage2"]
+to = ["u_ahb.u_compute_reset.stage1"]
+reason = "the synchronized compute reset enters the hclk domain through a two-stage synchronizer, which gives STATUS.READY"
+
+# BRIDGE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_toggle", "u_bridge.ack_toggle"]
+reason = "request and acknowledge toggles of the bridge handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_address", "u_ahb.request_data", "u_ahb.request_write"]
+reason = "the request is held from before its toggle until the acknowledge, and the compute side uses it only after the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response_data"]
+to = ["u_ahb.response_q"]
+reason = "the response is written before the acknowledge toggles, and the hclk side takes it only after the acknowledge synchronizer"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches nine chains through the tiles' chains; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a clk chain passes from the top's clock branch into a tile's"
