@@ -79,7 +79,8 @@
   "model": "model/pma_model.py",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "pma_tile"
   ],
   "platform": "ihp-sg13g2",
   "flow": null,

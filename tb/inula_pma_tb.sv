@@ -1,0 +1,2167 @@
+`timescale 1ns/1ps
+
+// Port-level testbench of the phase-meter array against the model's cases.
+module inula_pma_tb;
+
+  // SIZES AND DEPTHS
+  localparam int MAX_SAMPLES = 131072;
+  localparam int MAX_EVENTS = 4096;
+  localparam int MAX_FRAMES = 4096;
+  localparam int MAX_WRITES = 1024;
+  localparam int COMMAND_DEPTH = 45;
+  localparam int RESULT_DEPTH = 24;
+  localparam int ISSUE_DEPTH = 29;
+  localparam int DOUBT = 3;              // clk cycles of doubt where a write crosses clocks
+  localparam int PRINT_LIMIT = 12;
+  localparam int AHB_TIMEOUT = 200;      // hclk cycles
+  localparam real HCLK_HALF = 10.0;
+  localparam real RESET_NS = 100.0;
+  localparam real DRIVE_DELAY = 1.0;     // inputs change this long after their clock edge
+
+  // REGISTER MAP
+  localparam logic [13:0] STATUS = 14'h000;
+  localparam logic [13:0] CTRL = 14'h004;
+  localparam logic [13:0] MASTER_FREQ = 14'h008;
+  localparam logic [13:0] TILE_GAIN = 14'h00C;
+  localparam logic [13:0] ACT_GAIN = 14'h010;
+  localparam logic [13:0] RESTART = 14'h014;
+  localparam logic [13:0] TRACE_STATUS = 14'h018;
+  localparam logic [13:0] RECORD_VALID = 14'h01C;
+  localparam logic [13:0] SETPOINT = 14'h040;
+  localparam logic [13:0] TRACE = 14'h2000;
+
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] NONSEQ = 2'b10;
+
+  // PORTS
+  logic clk;
+  logic rst_n;
+  logic hclk;
+  logic hresetn;
+  logic [191:0] sample_data;
+  logic sample_valid;
+  wire [15:0] cmd_data;
+  wire [3:0] cmd_channel;
+  wire cmd_valid;
+  logic hsel;
+  logic [13:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  wire hready;
+  wire hreadyout;
+  wire hresp;
+  wire [31:0] hrdata;
+  logic scan_en;
+  logic test_mode;
+  logic [8:0] scan_in;
+  wire [8:0] scan_out;
+
+  inula_pma dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .sample_data(sample_data),
+    .sample_valid(sample_valid),
+    .cmd_data(cmd_data),
+    .cmd_channel(cmd_channel),
+    .cmd_valid(cmd_valid),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hrdata(hrdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // The bench is the only manager on the bus.
+  assign hready = hreadyout;
+
+  // RUN SELECTION AND RANDOM NUMBERS
+  string test_name;
+  int unsigned main_random;
+  int unsigned gap_random;
+  int errors;
+  int model_errors;
+
+  function automatic string run_name();
+    string name;
+    if (!$value$plusargs("test=%s", name))
+      name = "workload";
+    return name;
+  endfunction
+
+  function automatic int unsigned run_seed();
+    string name;
+    int unsigned value;
+    if ($value$plusargs("seed=%d", value))
+      return value | 1;
+    name = run_name();
+    value = 32'd2166136261;
+    for (int i = 0; i < name.len(); i++)
+      value = (value ^ 32'(name[i])) * 32'd16777619;
+    return value | 1;
+  endfunction
+
+  function automatic int unsigned next_random(inout int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic int pick(int low, int high);
+    return low + int'(next_random(main_random) % 32'(high - low + 1));
+  endfunction
+
+  function automatic int pick_gap(int low, int high);
+    return low + int'(next_random(gap_random) % 32'(high - low + 1));
+  endfunction
+
+  // CLOCKS
+  real clk_period;
+
+  initial begin
+    clk = 1'b0;
+    clk_period = 7.52;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 7.52;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // The hclk phase against clk follows the seed.
+  initial begin
+    hclk = 1'b0;
+    #(real'(run_seed() % 2000) / 100.0 + 0.13);
+    forever #(HCLK_HALF) hclk = ~hclk;
+  end
+
+  // BENCH STATE
+  int unsigned cycle;
+  bit observing;
+  int frames_sent;
+  int frames_judged;
+  int frames_judged_total;
+  int commands_checked;
+  int trace_words_checked;
+  int transfers;
+  int unsigned frame_end [MAX_FRAMES];
+  int unsigned first_command_cycle;
+  int fewest_commands;
+  int unsigned loose_from_cycle;         // frames issued after this are not model-compared
+  bit settings_run;
+  bit saturation_run;
+  logic [15:0] twins;                    // channels that must command alike
+  bit observed_valid [16];
+  logic [3:0] observed_channel [16];
+  logic [15:0] observed_data [16];
+  logic [255:0] settings_trace [MAX_FRAMES];
+  logic [255:0] settings_trace_other [MAX_FRAMES];
+  logic [15:0] saturated_value [16];
+  bit saturated [16];
+  event frame_ended;
+
+  // Bench sample tags, driven with the sample.
+  bit tag_valid;
+  int tag_index;
+
+  // Bench writes of the settings run
+  int write_count;
+  int write_landed;
+  int tracked_index;
+  logic [13:0] write_address [MAX_WRITES];
+  logic [31:0] write_data [MAX_WRITES];
+  int unsigned write_start [MAX_WRITES];
+  int unsigned write_end [MAX_WRITES];
+  int settings_guessed;
+  int settings_took_new;
+
+  // Freezes of the ahb run
+  int freeze_count;
+  int freeze_last [64];
+  int unsigned unfreeze_start [64];
+  int unsigned unfreeze_end [64];
+
+  // REPORTING
+  function automatic void mismatch(string text);
+    errors++;
+    if (errors <= PRINT_LIMIT)
+      $display("MISMATCH %s (cycle %0d)", text, cycle);
+    else if (errors == PRINT_LIMIT + 1)
+      $display("MISMATCH further mismatches are counted but not printed");
+  endfunction
+
+  function automatic void model_mismatch(string text);
+    model_errors++;
+    if (model_errors <= PRINT_LIMIT)
+      $display("MODEL %s", text);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0 && model_errors == 0) begin
+      $display("run %s: %0d frames judged, %0d commands, %0d trace words, %0d bus transfers",
+               test_name, frames_judged_total, commands_checked, trace_words_checked, transfers);
+      $display("BENCH PASS");
+    end else begin
+      $display("run %s: %0d mismatches, %0d case inconsistencies", test_name, errors, model_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // CASE DATA
+  string case_dir;
+  logic [31:0] counts [4];
+  logic [191:0] samples [MAX_SAMPLES];
+  logic [95:0] events [MAX_EVENTS];
+  logic [47:0] cmds [16 * MAX_FRAMES];
+  logic [31:0] frames [MAX_FRAMES];
+  logic [255:0] trace [MAX_FRAMES];
+  logic [511:0] unwrap [MAX_FRAMES];
+  int first_cmd [MAX_FRAMES];
+  int n_samples;
+  int n_events;
+  int n_cmds;
+  int n_frames;
+
+  function automatic bit file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 0;
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  task automatic load_case();
+    int total;
+    string names [6];
+    names = '{"counts.hex", "samples.hex", "cmds.hex", "frames.hex", "trace.hex", "unwrap.hex"};
+    case_dir = {"tests/cases/", test_name};
+    foreach (names[i])
+      if (!file_exists({case_dir, "/", names[i]})) begin
+        $display("MISMATCH case file %s/%s is missing", case_dir, names[i]);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    counts[0] = 0;
+    counts[1] = 0;
+    counts[2] = 0;
+    counts[3] = 0;
+    $readmemh({case_dir, "/counts.hex"}, counts);
+    n_samples = int'(counts[0]);
+    n_events = int'(counts[1]);
+    n_cmds = int'(counts[2]);
+    n_frames = int'(counts[3]);
+    if (n_samples > MAX_SAMPLES || n_events > MAX_EVENTS || n_frames > MAX_FRAMES || n_cmds > 16 * MAX_FRAMES
+        || n_samples < 32 || n_frames < 1) begin
+      $display("MISMATCH case %s has sizes the bench cannot hold: %0d samples, %0d events, %0d frames",
+               test_name, n_samples, n_events, n_frames);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $readmemh({case_dir, "/samples.hex"}, samples, 0, n_samples - 1);
+    if (n_events > 0) begin
+      if (!file_exists({case_dir, "/events.hex"}))
+        model_mismatch("events.hex is missing");
+      else
+        $readmemh({case_dir, "/events.hex"}, events, 0, n_events - 1);
+    end
+    if (n_cmds > 0)
+      $readmemh({case_dir, "/cmds.hex"}, cmds, 0, n_cmds - 1);
+    $readmemh({case_dir, "/frames.hex"}, frames, 0, n_frames - 1);
+    $readmemh({case_dir, "/trace.hex"}, trace, 0, n_frames - 1);
+    $readmemh({case_dir, "/unwrap.hex"}, unwrap, 0, n_frames - 1);
+
+    // Consistency of the case
+    total = 0;
+    for (int m = 0; m < n_frames; m++) begin
+      first_cmd[m] = total;
+      total += int'(frames[m][15:8]);
+    end
+    if (total != n_cmds)
+      model_mismatch($sformatf("frames.hex counts %0d commands, counts.hex %0d", total, n_cmds));
+    if (n_frames != n_samples / 32)
+      model_mismatch($sformatf("%0d frames for %0d samples", n_frames, n_samples));
+    $display("case %s: %0d samples, %0d events, %0d commands, %0d frames",
+             test_name, n_samples, n_events, n_cmds, n_frames);
+  endtask
+
+  // CONFIGURATION AS WRITTEN
+  // The frame settings in force, as the compute side has taken them. Events
+  // and bench writes that have surely landed update these copies.
+  logic [31:0] cfg_ctrl;
+  logic [31:0] cfg_master;
+  logic [31:0] cfg_tile_gain;
+  logic [31:0] cfg_act_gain;
+  logic [15:0] cfg_restart;
+  logic [15:0] cfg_setpoint [16];
+
+  function automatic void cfg_reset();
+    cfg_ctrl = 0;
+    cfg_master = 0;
+    cfg_tile_gain = 0;
+    cfg_act_gain = 0;
+    cfg_restart = 0;
+    for (int c = 0; c < 16; c++)
+      cfg_setpoint[c] = 0;
+  endfunction
+
+  function automatic void cfg_write(logic [13:0] address, logic [31:0] data);
+    case ({address[13:2], 2'b00})
+      CTRL: cfg_ctrl = data & 32'h0000_00F3;
+      MASTER_FREQ: cfg_master = data & 32'h00FF_FFFF;
+      TILE_GAIN: cfg_tile_gain = data;
+      ACT_GAIN: cfg_act_gain = data;
+      RESTART: cfg_restart = cfg_restart | data[15:0];
+      default:
+        if (address >= SETPOINT && address < SETPOINT + 14'h40)
+          cfg_setpoint[address[5:2]] = data[15:0];
+    endcase
+  endfunction
+
+  function automatic logic [31:0] cfg_value(logic [13:0] address);
+    case ({address[13:2], 2'b00})
+      CTRL: return cfg_ctrl;
+      MASTER_FREQ: return cfg_master;
+      TILE_GAIN: return cfg_tile_gain;
+      ACT_GAIN: return cfg_act_gain;
+      default:
+        if (address >= SETPOINT && address < SETPOINT + 14'h40)
+          return {16'h0, cfg_setpoint[address[5:2]]};
+    endcase
+    return 0;
+  endfunction
+
+  // ACTUATOR PI
+  // The bench recomputes the actuator's setpoint error and PI filter from the
+  // model's unwrapped phases. It checks the case itself, and in the settings
+  // run it tells which settings a frame used.
+  longint pi_integrator [16];
+  bit pi_valid [16];
+  logic [31:0] pi_offset [16];           // bench-side restarts, added to the model's U
+  longint guess_integrator [3][16];
+  logic [15:0] guess_command [3][16];
+  logic [31:0] guess_offset [3][16];
+  logic [255:0] guess_trace [3];
+
+  function automatic longint limit(longint value, longint low, longint high);
+    if (value < low)
+      return low;
+    if (value > high)
+      return high;
+    return value;
+  endfunction
+
+  // Where the bench restarts a channel that the model did not, the channel
+  // restarts from its phase sum, which is the low half of the model's U.
+  function automatic void pi_guess(int guess, int m, int reference, bit hold, logic [15:0] restart,
+                                   bit restart_moves_u, logic [31:0] gains, logic [255:0] setpoints);
+    logic [31:0] u [16];
+    logic [31:0] relative;
+    logic [31:0] difference;
+    longint kp;
+    longint ki;
+    longint error;
+    longint integrator;
+    longint sum;
+    kp = longint'(signed'(gains[15:0]));
+    ki = longint'(signed'(gains[31:16]));
+    for (int c = 0; c < 16; c++) begin
+      u[c] = unwrap[m][32 * c +: 32] + pi_offset[c];
+      if (restart_moves_u && restart[c])
+        u[c] = {{16{unwrap[m][32 * c + 15]}}, unwrap[m][32 * c +: 16]};
+      guess_offset[guess][c] = u[c] - unwrap[m][32 * c +: 32];
+    end
+    for (int c = 0; c < 16; c++) begin
+      relative = u[c] - u[reference];
+      guess_trace[guess][16 * c +: 16] = relative[15:0];
+      difference = {{16{setpoints[16 * c + 15]}}, setpoints[16 * c +: 16]} - relative;
+      error = limit(longint'(signed'(difference)), -64'sd8388608, 64'sd8388607);
+      integrator = (pi_valid[c] && !restart[c]) ? pi_integrator[c] : 64'sd0;
+      if (hold) begin
+        guess_integrator[guess][c] = integrator;
+      end else begin
+        guess_integrator[guess][c] = limit(integrator + ki * error, -64'sd1073741824, 64'sd1073741823);
+      end
+      sum = limit((guess_integrator[guess][c] + kp * error) >>> 15, -64'sd32768, 64'sd32767);
+      guess_command[guess][c] = sum[15:0];
+    end
+  endfunction
+
+  function automatic void pi_commit(int guess);
+    for (int c = 0; c < 16; c++) begin
+      pi_integrator[c] = guess_integrator[guess][c];
+      pi_offset[c] = guess_offset[guess][c];
+      pi_valid[c] = 1;
+    end
+  endfunction
+
+  function automatic logic [255:0] cfg_setpoints();
+    logic [255:0] packed_setpoints;
+    for (int c = 0; c < 16; c++)
+      packed_setpoints[16 * c +: 16] = cfg_setpoint[c];
+    return packed_setpoints;
+  endfunction
+
+  function automatic int issue_channel(int reference, int k);
+    if (k == 0)
+      return reference;
+    return (k - 1 < reference) ? k - 1 : k;
+  endfunction
+
+  // FRAME BOOKKEEPING
+  function automatic void epoch_start();
+    frames_sent = 0;
+    frames_judged = 0;
+    first_command_cycle = 0;
+    loose_from_cycle = 32'hFFFF_FFFF;
+    for (int c = 0; c < 16; c++) begin
+      pi_integrator[c] = 0;
+      pi_offset[c] = 0;
+      pi_valid[c] = 0;
+      saturated[c] = 0;
+      saturated_value[c] = 0;
+    end
+    freeze_count = 0;
+    write_count = 0;
+    write_landed = 0;
+    cfg_reset();
+  endfunction
+
+  // OBSERVER
+  // Everything at the ports is looked at once per clk cycle, at the falling
+  // edge, so the cycle count is the one the pipeline depths use.
+  always @(negedge clk) begin
+    cycle = cycle + 1;
+    if (observing) begin
+      if (sample_valid === 1'b1 && tag_valid && rst_n === 1'b1 && tag_index % 32 == 31) begin
+        frame_end[tag_index / 32] = cycle;
+        frames_sent = tag_index / 32 + 1;
+        -> frame_ended;
+      end
+      watch_commands();
+    end
+  end
+
+  function automatic void watch_commands();
+    int offset;
+    bit in_window;
+    if (cmd_valid !== 1'b0 && cmd_valid !== 1'b1) begin
+      mismatch($sformatf("cmd_valid is unknown"));
+      return;
+    end
+    if (rst_n !== 1'b1) begin
+      if (cmd_valid)
+        mismatch("cmd_valid high while rst_n is asserted");
+      return;
+    end
+    if (!cmd_valid && (cmd_data !== 16'h0 || cmd_channel !== 4'h0))
+      mismatch($sformatf("cmd_data %h and cmd_channel %h are not 0 while cmd_valid is low", cmd_data, cmd_channel));
+    if (cmd_valid && first_command_cycle == 0)
+      first_command_cycle = cycle;
+    in_window = 0;
+    if (frames_judged < frames_sent) begin
+      offset = int'(cycle - frame_end[frames_judged]) - COMMAND_DEPTH;
+      if (offset >= 0 && offset < 16) begin
+        in_window = 1;
+        observed_valid[offset] = cmd_valid;
+        observed_channel[offset] = cmd_channel;
+        observed_data[offset] = cmd_data;
+        if (offset == 15) begin
+          judge_frame(frames_judged);
+          frames_judged++;
+          frames_judged_total++;
+        end
+      end
+    end
+    if (!in_window && cmd_valid)
+      mismatch($sformatf("command outside every frame window: channel %0d data %h", cmd_channel, cmd_data));
+  endfunction
+
+  // JUDGING A FRAME
+  function automatic void judge_frame(int m);
+    int count;
+    count = 0;
+    for (int k = 0; k < 16; k++)
+      if (observed_valid[k])
+        count++;
+    if (m >= 1 && count < fewest_commands)
+      fewest_commands = count;
+    if (m >= n_frames) begin
+      mismatch($sformatf("frame %0d is beyond the case's %0d frames", m, n_frames));
+      return;
+    end
+    if (settings_run)
+      judge_settings(m, count);
+    else if (frame_end[m] + ISSUE_DEPTH + DOUBT < loose_from_cycle)
+      judge_model(m);
+    else
+      judge_loose(m, count);
+  endfunction
+
+  function automatic void judge_model(int m);
+    int reference;
+    int channel;
+    bit hold;
+    bit freeze;
+    logic [47:0] word;
+    logic [31:0] relative;
+    hold = frames[m][0];
+    freeze = frames[m][1];
+    reference = int'(frames[m][7:4]);
+
+    // Case against the settings written
+    if (frames[m][7:0] !== {cfg_ctrl[7:4], 2'b00, cfg_ctrl[1:0]})
+      model_mismatch($sformatf("frame %0d: frames.hex gives reference %0d hold %0d freeze %0d, the writes give CTRL %h",
+                               m, reference, hold, freeze, cfg_ctrl[7:0]));
+    if (frames[m][15:8] != (hold ? 8'd0 : 8'd16))
+      model_mismatch($sformatf("frame %0d: %0d commands with hold %0d", m, frames[m][15:8], hold));
+
+    // Commands
+    for (int k = 0; k < 16; k++) begin
+      channel = issue_channel(reference, k);
+      if (hold) begin
+        if (observed_valid[k])
+          mismatch($sformatf("frame %0d: command in a hold frame, channel %0d data %h",
+                             m, observed_channel[k], observed_data[k]));
+        continue;
+      end
+      word = cmds[first_cmd[m] + k];
+      if (word[47:32] != 16'(m) || word[31:16] != 16'(channel))
+        model_mismatch($sformatf("frame %0d: cmds.hex entry %0d is frame %0d channel %0d, expected channel %0d",
+                                 m, first_cmd[m] + k, word[47:32], word[31:16], channel));
+      commands_checked++;
+      if (!observed_valid[k])
+        mismatch($sformatf("frame %0d channel %0d: expected %h, got no command", m, channel, word[15:0]));
+      else if (observed_channel[k] != 4'(channel))
+        mismatch($sformatf("frame %0d position %0d: expected channel %0d data %h, got channel %0d data %h",
+                           m, k, channel, word[15:0], observed_channel[k], observed_data[k]));
+      else if (observed_data[k] !== word[15:0])
+        mismatch($sformatf("frame %0d channel %0d: expected %h, got %h", m, channel, word[15:0], observed_data[k]));
+      if (saturation_run && observed_valid[k])
+        watch_saturation(m, channel, observed_data[k]);
+    end
+    check_twins(m);
+
+    // Case against the specification's actuator formulas
+    pi_guess(0, m, reference, hold, cfg_restart, 0, cfg_act_gain, cfg_setpoints());
+    for (int k = 0; k < 16 && !hold; k++) begin
+      channel = issue_channel(reference, k);
+      if (guess_command[0][channel] !== cmds[first_cmd[m] + k][15:0])
+        model_mismatch($sformatf("frame %0d channel %0d: cmds.hex has %h, the PI of unwrap.hex gives %h",
+                                 m, channel, cmds[first_cmd[m] + k][15:0], guess_command[0][channel]));
+    end
+    pi_commit(0);
+    for (int c = 0; c < 16; c++) begin
+      relative = unwrap[m][32 * c +: 32] - unwrap[m][32 * reference +: 32];
+      if (trace[m][16 * c +: 16] !== relative[15:0])
+        model_mismatch($sformatf("frame %0d channel %0d: trace.hex has %h, unwrap.hex gives %h",
+                                 m, c, trace[m][16 * c +: 16], relative[15:0]));
+    end
+    cfg_restart = 0;
+  endfunction
+
+  // Frames after a bench write that the model has not seen: the hold must
+  // act wherever the write's timing leaves no doubt
+  function automatic void judge_loose(int m, int count);
+    int unsigned issue;
+    int reference;
+    bit hold;
+    bit other_hold;
+    issue = frame_end[m] + ISSUE_DEPTH;
+    land_writes(issue);
+    hold = cfg_ctrl[0];
+    other_hold = hold;
+    if (write_in_doubt(issue) && write_address[write_landed] == CTRL)
+      other_hold = write_data[write_landed][0];
+    reference = int'(cfg_ctrl[7:4]);
+    if (count != (hold ? 0 : 16) && count != (other_hold ? 0 : 16))
+      mismatch($sformatf("frame %0d: %0d commands with hold %0d%s", m, count, hold,
+                         other_hold != hold ? " or changing" : ""));
+    else if (other_hold != hold && count == (other_hold ? 0 : 16))
+      take_write();
+    for (int k = 0; k < 16 && count == 16; k++) begin
+      commands_checked++;
+      if (observed_channel[k] != 4'(issue_channel(reference, k)))
+        mismatch($sformatf("frame %0d position %0d: expected channel %0d, got %0d", m, k,
+                           issue_channel(reference, k), observed_channel[k]));
+    end
+    check_twins(m);
+  endfunction
+
+  // Channels fed alike must command alike, bit for bit
+  function automatic void check_twins(int m);
+    int first;
+    first = -1;
+    for (int k = 0; k < 16; k++) begin
+      if (!observed_valid[k] || !twins[observed_channel[k]])
+        continue;
+      if (first < 0)
+        first = k;
+      else if (observed_data[k] !== observed_data[first])
+        mismatch($sformatf("frame %0d: channel %0d commands %h, channel %0d %h", m, observed_channel[k],
+                           observed_data[k], observed_channel[first], observed_data[first]));
+    end
+  endfunction
+
+  function automatic void watch_saturation(int m, int channel, logic [15:0] data);
+    if (saturated[channel]) begin
+      if (data[15] != saturated_value[channel][15] || data == 16'h0000)
+        mismatch($sformatf("frame %0d channel %0d: command %h reversed after saturating at %h", m, channel,
+                           data, saturated_value[channel]));
+      else if (data != saturated_value[channel])
+        mismatch($sformatf("frame %0d channel %0d: command %h left saturation at %h", m, channel,
+                           data, saturated_value[channel]));
+    end else if (data == 16'h7FFF || data == 16'h8000) begin
+      saturated[channel] = 1;
+      saturated_value[channel] = data;
+    end
+  endfunction
+
+  // SETTINGS RUN
+  // Each bench write is either in force for a frame or not, as the frame's
+  // issue cycle falls against the write. Where it can be either, both
+  // settings are computed and the frame must match one of them in full.
+  function automatic bit guess_matches(int guess, int reference, bit hold, int count);
+    if (hold)
+      return count == 0;
+    if (count != 16)
+      return 0;
+    for (int k = 0; k < 16; k++)
+      if (observed_channel[k] != 4'(issue_channel(reference, k))
+          || observed_data[k] !== guess_command[guess][issue_channel(reference, k)])
+        return 0;
+    return 1;
+  endfunction
+
+  // Writes that surely came before the frame's issue are in force
+  function automatic void land_writes(int unsigned issue);
+    while (write_landed < write_count && write_end[write_landed] != 0
+           && write_end[write_landed] + DOUBT < issue) begin
+      cfg_write(write_address[write_landed], write_data[write_landed]);
+      write_landed++;
+    end
+  endfunction
+
+  // The oldest write still open, if the frame's issue may have seen it
+  function automatic bit write_in_doubt(int unsigned issue);
+    return write_landed < write_count && write_start[write_landed] != 0
+           && write_start[write_landed] <= issue + DOUBT;
+  endfunction
+
+  function automatic void take_write();
+    cfg_write(write_address[write_landed], write_data[write_landed]);
+    write_landed++;
+  endfunction
+
+  // Writes land in order, so a frame has taken the first g of those in doubt
+  function automatic void judge_settings(int m, int count);
+    int unsigned issue;
+    int doubtful;
+    logic [31:0] ctrl [3];
+    logic [31:0] gains [3];
+    logic [255:0] setpoints [3];
+    logic [15:0] restart [3];
+    bit fits [3];
+    int chosen;
+    int other;
+    int reference;
+    logic [13:0] address;
+    logic [31:0] data;
+    issue = frame_end[m] + ISSUE_DEPTH;
+    land_writes(issue);
+    doubtful = 0;
+    while (doubtful < 2 && write_landed + doubtful < write_count && write_start[write_landed + doubtful] != 0
+           && write_start[write_landed + doubtful] <= issue + DOUBT)
+      doubtful++;
+    if (doubtful > 0)
+      settings_guessed++;
+    ctrl[0] = cfg_ctrl;
+    gains[0] = cfg_act_gain;
+    setpoints[0] = cfg_setpoints();
+    restart[0] = cfg_restart;
+    for (int g = 1; g <= doubtful; g++) begin
+      ctrl[g] = ctrl[g - 1];
+      gains[g] = gains[g - 1];
+      setpoints[g] = setpoints[g - 1];
+      restart[g] = restart[g - 1];
+      address = write_address[write_landed + g - 1];
+      data = write_data[write_landed + g - 1];
+      if (address == CTRL)
+        ctrl[g] = data & 32'hF3;
+      else if (address == ACT_GAIN)
+        gains[g] = data;
+      else if (address == RESTART)
+        restart[g] = restart[g] | data[15:0];
+      else
+        setpoints[g][16 * address[5:2] +: 16] = data[15:0];
+    end
+    chosen = -1;
+    other = -1;
+    for (int g = 0; g <= doubtful; g++) begin
+      pi_guess(g, m, int'(ctrl[g][7:4]), ctrl[g][0], restart[g], 1, gains[g], setpoints[g]);
+      fits[g] = guess_matches(g, int'(ctrl[g][7:4]), ctrl[g][0], count);
+      if (fits[g] && chosen < 0)
+        chosen = g;
+      else if (fits[g] && other < 0)
+        other = g;
+    end
+    if (count == 16)
+      commands_checked += 16;
+    if (chosen < 0) begin
+      reference = int'(ctrl[0][7:4]);
+      mismatch($sformatf("frame %0d: %0d commands fit none of the settings around the writes (reference %0d or %0d, hold %0d or %0d)",
+                         m, count, reference, ctrl[doubtful][7:4], ctrl[0][0], ctrl[doubtful][0]));
+      for (int k = 0; k < 16 && count == 16; k++)
+        if (observed_data[k] !== guess_command[0][issue_channel(reference, k)] && errors < PRINT_LIMIT)
+          mismatch($sformatf("frame %0d channel %0d: expected %h (or %h), got channel %0d data %h", m,
+                             issue_channel(reference, k), guess_command[0][issue_channel(reference, k)],
+                             guess_command[doubtful][issue_channel(reference, k)], observed_channel[k],
+                             observed_data[k]));
+      chosen = 0;
+    end
+    settings_trace[m] = guess_trace[chosen];
+    settings_trace_other[m] = guess_trace[other < 0 ? chosen : other];
+    for (int g = 0; g < chosen; g++)
+      take_write();
+    if (chosen > 0)
+      settings_took_new++;
+    pi_commit(chosen);
+    cfg_restart = 0;
+  endfunction
+
+  // AHB-LITE MANAGER
+  bit ahb_busy;
+  int handshake_count;                   // transfers through the handshake since the last reset
+  int waits_lowest;
+  int waits_highest;
+  int unsigned transfer_start;
+  int unsigned transfer_end;
+  event address_driven;
+
+  task automatic ahb_idle();
+    hsel = 1'b0;
+    htrans = IDLE;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    haddr = 14'h0;
+  endtask
+
+  // One single transfer. Returns when it has completed, or at once when
+  // hresetn is asserted under it (aborted). The transfer itself runs in the
+  // bus process below, so that its code exists once in the compiled bench.
+  bit bus_request;
+  bit bus_write;
+  logic [13:0] bus_address;
+  logic [31:0] bus_data;
+  logic [2:0] bus_size;
+  logic [31:0] bus_read_data;
+  bit bus_error;
+  int bus_waits;
+  bit bus_aborted;
+
+  task automatic ahb_transfer(input bit write, input logic [13:0] address, input logic [31:0] data,
+                              input logic [2:0] size, output logic [31:0] read_data, output bit error,
+                              output int waits, output bit aborted);
+    while (ahb_busy)
+      @(posedge hclk);
+    ahb_busy = 1;
+    bus_write = write;
+    bus_address = address;
+    bus_data = data;
+    bus_size = size;
+    bus_request = 1;
+    wait (!bus_request);
+    read_data = bus_read_data;
+    error = bus_error;
+    waits = bus_waits;
+    aborted = bus_aborted;
+    ahb_busy = 0;
+  endtask
+
+  // BUS PROCESS
+  initial begin
+    bit error_first;
+    bus_request = 0;
+    forever begin
+      wait (bus_request);
+      bus_read_data = 32'h0;
+      bus_error = 0;
+      bus_waits = 0;
+      bus_aborted = 0;
+      error_first = 0;
+      transfers++;
+
+      // Address phase
+      @(posedge hclk);
+      #(DRIVE_DELAY);
+      hsel = 1'b1;
+      haddr = bus_address;
+      htrans = NONSEQ;
+      hwrite = bus_write;
+      hsize = bus_size;
+      transfer_start = cycle;
+      if (tracked_index >= 0)
+        write_start[tracked_index] = cycle;
+      -> address_driven;
+      forever begin
+        @(negedge hclk);
+        if (hresetn !== 1'b1) begin
+          bus_aborted = 1;
+          break;
+        end
+        if (hready === 1'b1)
+          break;
+        @(posedge hclk);
+      end
+
+      // Data phase
+      if (!bus_aborted) begin
+        @(posedge hclk);
+        #(DRIVE_DELAY);
+        ahb_idle();
+        if (bus_write)
+          hwdata = bus_data;
+        forever begin
+          @(negedge hclk);
+          if (hresetn !== 1'b1) begin
+            bus_aborted = 1;
+            break;
+          end
+          if (hreadyout === 1'b1) begin
+            bus_error = (hresp === 1'b1);
+            if (hresp !== 1'b0 && hresp !== 1'b1)
+              mismatch($sformatf("hresp unknown on a transfer to %h", bus_address));
+            if (bus_error && !error_first)
+              mismatch($sformatf("ERROR to %h without its first cycle", bus_address));
+            if (!bus_error && error_first)
+              mismatch($sformatf("ERROR to %h not held in its second cycle", bus_address));
+            bus_read_data = hrdata;
+            break;
+          end
+          if (hreadyout !== 1'b0)
+            mismatch($sformatf("hreadyout unknown on a transfer to %h", bus_address));
+          if (error_first)
+            mismatch($sformatf("ERROR to %h longer than two cycles", bus_address));
+          if (hresp === 1'b1)
+            error_first = 1;
+          bus_waits++;
+          if (bus_waits > AHB_TIMEOUT) begin
+            mismatch($sformatf("transfer to %h hangs", bus_address));
+            bus_aborted = 1;
+            break;
+          end
+          @(posedge hclk);
+        end
+        if (!bus_aborted)
+          @(posedge hclk);
+      end
+      if (bus_aborted)
+        ahb_idle();
+      transfer_end = cycle;
+      if (tracked_index >= 0 && !bus_aborted)
+        write_end[tracked_index] = cycle;
+      if (!bus_aborted && !bus_error && bus_address[13:2] != STATUS[13:2])
+        handshake_count++;
+      bus_request = 0;
+    end
+  end
+
+  task automatic note_waits(logic [13:0] address, int waits);
+    if (address[13:2] == STATUS[13:2]) begin
+      if (waits != 0)
+        mismatch($sformatf("STATUS read with %0d wait states", waits));
+      return;
+    end
+    if (waits < 3)
+      mismatch($sformatf("transfer to %h completed with %0d wait states", address, waits));
+    if (waits < waits_lowest)
+      waits_lowest = waits;
+    if (waits > waits_highest)
+      waits_highest = waits;
+  endtask
+
+  task automatic write_register(logic [13:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    bit error;
+    bit aborted;
+    int waits;
+    ahb_transfer(1, address, data, 3'd2, ignored, error, waits, aborted);
+    if (aborted || error)
+      mismatch($sformatf("write of %h to %h ended with %s", data, address, aborted ? "abort" : "ERROR"));
+    else if (address < TRACE)
+      note_waits(address, waits);
+  endtask
+
+  // A write whose crossing the judges follow
+  task automatic tracked_write(logic [13:0] address, logic [31:0] data);
+    write_address[write_count] = address;
+    write_data[write_count] = data;
+    write_start[write_count] = 0;
+    write_end[write_count] = 0;
+    tracked_index = write_count;
+    write_count++;
+    write_register(address, data);
+    tracked_index = -1;
+  endtask
+
+  function automatic void land_all_writes();
+    while (write_landed < write_count)
+      take_write();
+  endfunction
+
+  task automatic read_register(logic [13:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    int waits;
+    ahb_transfer(0, address, 32'h0, 3'd2, data, error, waits, aborted);
+    if (aborted || error)
+      mismatch($sformatf("read of %h ended with %s", address, aborted ? "abort" : "ERROR"));
+    else
+      note_waits(address, waits);
+  endtask
+
+  task automatic expect_register(logic [13:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected)
+      mismatch($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  task automatic expect_error(bit write, logic [13:0] address, logic [2:0] size, string what);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waits;
+    ahb_transfer(write, address, 32'h5A5A_A5A5, size, data, error, waits, aborted);
+    if (!error || aborted)
+      mismatch($sformatf("%s: %s of %h with size %0d ended with %s, expected ERROR", what,
+                         write ? "write" : "read", address, size, aborted ? "abort" : "OKAY"));
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] status;
+    for (int tries = 0; tries < 50; tries++) begin
+      read_register(STATUS, status);
+      if (status === 32'h1)
+        return;
+      if (status !== 32'h0)
+        mismatch($sformatf("STATUS reads %h", status));
+    end
+    mismatch("STATUS.READY does not rise after rst_n");
+    finish_run();
+  endtask
+
+  // SAMPLE DRIVER
+  int next_event;
+  bit stream_stop;
+  int gap_style;                         // 0 light, 1 converter, 2 heavy, 3 none
+  int frame_style;
+
+  task automatic drive_sample(int n);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    sample_data = samples[n];
+    sample_valid = 1'b1;
+    tag_valid = 1'b1;
+    tag_index = n;
+  endtask
+
+  // Garbage on the bus in gaps, so an ungated use of the data shows.
+  task automatic drive_gap(int length);
+    repeat (length) begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      sample_data = {6{next_random(gap_random)}};
+      sample_valid = 1'b0;
+      tag_valid = 1'b0;
+    end
+  endtask
+
+  function automatic int gap_before(int n);
+    if (n % 32 == 0)
+      frame_style = pick_gap(0, 9);
+    case (gap_style)
+      0: return (pick_gap(0, 19) == 0) ? 1 : 0;
+      1: begin
+        // A 125 MSPS converter on the 133 MHz clock, with a rare longer stall
+        if (pick_gap(0, 499) == 0)
+          return pick_gap(2, 12);
+        return (pick_gap(0, 15) == 0) ? 1 : 0;
+      end
+      2: case (frame_style)
+        0, 1, 2: return 0;
+        3, 4: return (pick_gap(0, 2) == 0) ? pick_gap(1, 3) : 0;
+        5: return (n % 32 == pick_gap(0, 31)) ? pick_gap(40, 700) : 0;
+        6: return 1;
+        7: return (pick_gap(0, 9) == 0) ? pick_gap(1, 20) : 0;
+        8: return (n % 32 == 31) ? pick_gap(1, 4) : 0;
+        default: return (n % 32 == 0) ? pick_gap(100, 300) : 0;
+      endcase
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int event_sample(int e);
+    return int'(events[e][95:64]);
+  endfunction
+
+  // Events of sample n, in a pause of the stream
+  task automatic play_events(int n);
+    logic [31:0] data;
+    logic [15:0] kind;
+    logic [13:0] address;
+    bit wrote;
+    wrote = 0;
+    while (next_event < n_events && event_sample(next_event) < n) begin
+      model_mismatch($sformatf("event %0d for sample %0d is out of order", next_event, event_sample(next_event)));
+      next_event++;
+    end
+    while (next_event < n_events && event_sample(next_event) == n) begin
+      kind = events[next_event][63:48];
+      address = events[next_event][45:32];
+      data = events[next_event][31:0];
+      if (kind == 16'd1) begin
+        if (!wrote && n != 0)
+          drive_gap(100);
+        wrote = 1;
+        write_register(address, data);
+        cfg_write(address, data);
+        if (address == RESTART)
+          expect_register(RESTART, {16'h0, cfg_restart}, "RESTART bits not yet taken");
+        else
+          expect_register(address, cfg_value(address), "read back of an event's write");
+      end else if (kind == 16'd2) begin
+        drive_gap(int'(data));
+      end else begin
+        model_mismatch($sformatf("event %0d has kind %0d", next_event, kind));
+      end
+      next_event++;
+    end
+    if (wrote)
+      drive_gap(100);
+  endtask
+
+  // The stream runs in its own process, so that its code exists once in the
+  // compiled bench. The runs hand it a range of samples, or the events of
+  // one sample alone.
+  bit stream_request;
+  bit stream_events_only;
+  int stream_first;
+  int stream_last;
+
+  task automatic stream(int first, int last);
+    stream_first = first;
+    stream_last = last;
+    stream_events_only = 0;
+    stream_request = 1;
+    wait (!stream_request);
+  endtask
+
+  task automatic run_events(int n);
+    stream_first = n;
+    stream_events_only = 1;
+    stream_request = 1;
+    wait (!stream_request);
+  endtask
+
+  initial begin
+    stream_request = 0;
+    forever begin
+      wait (stream_request);
+      if (stream_events_only) begin
+        play_events(stream_first);
+      end else begin
+        for (int n = stream_first; n < stream_last && n < n_samples && !stream_stop; n++) begin
+          play_events(n);
+          drive_gap(gap_before(n));
+          if (stream_stop)
+            break;
+          drive_sample(n);
+        end
+        drive_gap(1);
+      end
+      stream_request = 0;
+    end
+  end
+
+  // Long enough for the last frame's commands and trace write
+  task automatic drain();
+    drive_gap(200);
+    if (frames_judged != frames_sent)
+      mismatch($sformatf("%0d frames sent, %0d judged", frames_sent, frames_judged));
+  endtask
+
+  // RESETS
+  // rst_n rises away from a clk edge, so the edges e1 to e3 that the
+  // specification counts from are well defined.
+  task automatic release_rst_n();
+    real phase;
+    phase = $realtime / clk_period - 0.5;
+    phase = phase - $floor(phase);
+    if (phase < 0.2)
+      #((0.2 - phase) * clk_period);
+    else if (phase > 0.8)
+      #((1.2 - phase) * clk_period);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic assert_rst_n();
+    rst_n = 1'b0;
+    stream_stop = 1;
+    handshake_count = 0;
+    epoch_start();
+  endtask
+
+  task automatic assert_hresetn();
+    hresetn = 1'b0;
+    handshake_count = 0;
+  endtask
+
+  // hresetn is released on an hclk edge, as AHB-Lite has it
+  task automatic release_hresetn();
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic drive_garbage();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    sample_data = {6{next_random(gap_random)}};
+    sample_valid = 1'b1;
+    tag_valid = 1'b0;
+  endtask
+
+  // Both resets, then the configuration of the case. A precise start also
+  // checks the accesses around the releases and presents garbage samples on
+  // the two clk edges after the release of rst_n, which must be ignored, and
+  // sample 0 on the third.
+  task automatic do_reset_and_start(bit precise, real length, output int first_sample);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waits;
+    assert_hresetn();
+    assert_rst_n();
+    ahb_idle();
+    sample_valid = precise;
+    sample_data = {6{next_random(gap_random)}};
+    tag_valid = 1'b0;
+    #(length);
+    release_hresetn();
+    stream_stop = 0;
+    next_event = 0;
+    first_sample = precise ? 1 : 0;
+    if (!precise) begin
+      #(real'(pick(0, 400)) / 10.0);
+      release_rst_n();
+      wait_ready();
+      return;
+    end
+
+    // The first hclk edge after hresetn accepts a transfer
+    fork
+      ahb_transfer(0, STATUS, 32'h0, 3'd2, data, error, waits, aborted);
+      begin
+        @(address_driven);
+        @(negedge hclk);
+        if (hresetn !== 1'b1)
+          mismatch("hresetn not released with the address phase");
+      end
+    join
+    if (error || aborted || data !== 32'h0)
+      mismatch($sformatf("STATUS on the first hclk edge after hresetn: %s, %h",
+                         error ? "ERROR" : (aborted ? "abort" : "OKAY"), data));
+    expect_error(0, CTRL, 3'd2, "CTRL while rst_n is asserted");
+    expect_error(1, SETPOINT, 3'd2, "SETPOINT0 while rst_n is asserted");
+
+    // rst_n rises in the address phase of a read, which must see ERROR
+    fork
+      ahb_transfer(0, CTRL, 32'h0, 3'd2, data, error, waits, aborted);
+      begin
+        @(address_driven);
+        #(real'(pick(10, 170)) / 10.0);
+        release_rst_n();
+        drive_garbage();
+        drive_sample(0);
+        drive_gap(1);
+      end
+    join
+    if (!error || aborted)
+      mismatch("access in the first hclk cycle after rst_n did not end with ERROR");
+    wait_ready();
+    run_events(0);
+  endtask
+
+  // All registers at their reset values
+  task automatic do_expect_reset_values(string what);
+    expect_register(STATUS, 32'h1, what);
+    expect_register(CTRL, 32'h0, what);
+    expect_register(MASTER_FREQ, 32'h0, what);
+    expect_register(TILE_GAIN, 32'h0, what);
+    expect_register(ACT_GAIN, 32'h0, what);
+    expect_register(RESTART, 32'h0, what);
+    expect_register(TRACE_STATUS, 32'h0, what);
+    expect_register(RECORD_VALID, 32'h0, what);
+    for (int c = 0; c < 16; c += 5)
+      expect_register(SETPOINT + 14'(4 * c), 32'h0, what);
+  endtask
+
+  // A transfer with one reset pulse of the minimum length starting `delay`
+  // after its address phase. The transfer may complete, end with ERROR or
+  // be cut by hresetn.
+  task automatic transfer_under_reset(bit write, logic [13:0] address, logic [31:0] data, bit on_rst_n,
+                                      bit on_hresetn, real delay, output logic [31:0] read_data,
+                                      output bit error, output bit aborted);
+    int waits;
+    fork
+      ahb_transfer(write, address, data, 3'd2, read_data, error, waits, aborted);
+      begin
+        @(address_driven);
+        #(delay);
+        if (on_rst_n)
+          assert_rst_n();
+        if (on_hresetn)
+          assert_hresetn();
+        #(RESET_NS);
+        if (on_hresetn)
+          release_hresetn();
+        if (on_rst_n)
+          release_rst_n();
+      end
+    join
+  endtask
+
+  // Each reset alone, in every cycle of a configuration write and of a trace
+  // read, after an even and after an odd number of earlier transfers.
+  task automatic do_reset_sweep(bit on_rst_n, int trace_frame);
+    logic [31:0] data;
+    logic [31:0] old_gain;
+    logic [31:0] new_gain;
+    logic [31:0] expected;
+    bit error;
+    bit aborted;
+    int steps;
+    int cut;
+    int completed;
+    cut = 0;
+    completed = 0;
+    steps = 0;
+    for (int parity = 0; parity < 2; parity++)
+      for (int read = 0; read < 2; read++)
+        for (int step = 0; step < 26; step++) begin
+          if (handshake_count % 2 != parity)
+            write_register(SETPOINT + 14'h3C, {16'h0, cfg_setpoint[15]});
+          old_gain = cfg_act_gain;
+          new_gain = ~old_gain;
+          transfer_under_reset(!read, read ? TRACE + 14'(32 * (trace_frame % 256) + 4 * (step % 8)) : ACT_GAIN,
+                               new_gain, on_rst_n, !on_rst_n,
+                               real'(step) * clk_period + real'(pick(0, 70)) / 10.0, data, error, aborted);
+          steps++;
+          if (aborted || error)
+            cut++;
+          else
+            completed++;
+          if (on_rst_n) begin
+            // The configuration is back at its reset values
+            wait_ready();
+            expect_register(ACT_GAIN, 32'h0, "ACT_GAIN after rst_n in a transfer");
+            write_register(ACT_GAIN, 32'h1234_5678 ^ 32'(step));
+            expect_register(ACT_GAIN, 32'h1234_5678 ^ 32'(step), "ACT_GAIN written after rst_n");
+            expect_register(MASTER_FREQ, 32'h0, "MASTER_FREQ after rst_n in a transfer");
+            write_register(ACT_GAIN, 32'h0);
+          end else begin
+            // The write took effect in full or not at all, and nothing else moved
+            if (!read && !aborted && !error)
+              cfg_act_gain = new_gain;
+            if (read && !aborted && !error && trace_frame >= 0) begin
+              expected = trace_word(trace_frame, step % 8, 0);
+              if (data !== expected)
+                mismatch($sformatf("trace read completed under hresetn: %h, expected %h", data, expected));
+            end
+            read_register(ACT_GAIN, data);
+            if (data !== old_gain && data !== new_gain)
+              mismatch($sformatf("ACT_GAIN %h after hresetn in a write of %h over %h", data, new_gain, old_gain));
+            if (read && data !== old_gain)
+              mismatch($sformatf("ACT_GAIN %h after hresetn in a trace read, expected %h", data, old_gain));
+            expect_register(CTRL, cfg_ctrl, "CTRL after hresetn in a transfer");
+            if (trace_frame >= 0)
+              check_trace_address(trace_frame % 256, trace_frame, (step + 3) % 8, 1, trace_frame);
+            write_register(ACT_GAIN, old_gain);
+            cfg_act_gain = old_gain;
+            expect_register(ACT_GAIN, old_gain, "ACT_GAIN restored after hresetn");
+          end
+        end
+    $display("%s in %0d transfers: %0d completed, %0d cut", on_rst_n ? "rst_n" : "hresetn", steps, completed, cut);
+    if (cut == 0 || completed == 0)
+      mismatch("the reset sweep did not cover both outcomes");
+  endtask
+
+  task automatic run_resets();
+    int first;
+    int third;
+    int unsigned start;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waits;
+    third = (n_samples / 96) * 32;
+
+    // From the random start state, both resets together
+    reset_and_start(1, RESET_NS + real'(pick(0, 200)), first);
+    stream(first, third);
+
+    // hresetn alone in mid-traffic, with an access on the first edge after it
+    fork
+      stream(third, 2 * third);
+      begin
+        repeat (pick(300, 900))
+          @(posedge clk);
+        #(real'(pick(0, 100)) / 10.0);
+        assert_hresetn();
+        repeat (3) begin
+          @(negedge hclk);
+          if (hreadyout !== 1'b1 || hresp !== 1'b0)
+            mismatch("hreadyout low or hresp high while hresetn is asserted");
+        end
+        // A write presented in reset is not taken
+        #(DRIVE_DELAY);
+        hsel = 1'b1;
+        haddr = SETPOINT + 14'h3C;
+        htrans = NONSEQ;
+        hwrite = 1'b1;
+        hwdata = 32'h0000_7E57;
+        @(posedge hclk);
+        #(DRIVE_DELAY);
+        ahb_idle();
+        #(RESET_NS - 60.0);
+        fork
+          begin
+            @(address_driven);
+            @(negedge hclk);
+            if (hresetn !== 1'b1)
+              mismatch("hresetn not released with the address phase");
+          end
+          begin
+            release_hresetn();
+            expect_register(CTRL, cfg_ctrl, "first hclk edge after hresetn");
+          end
+        join
+        expect_register(SETPOINT + 14'h3C, {16'h0, cfg_setpoint[15]}, "SETPOINT15 written while hresetn asserted");
+        expect_register(ACT_GAIN, cfg_act_gain, "ACT_GAIN after hresetn");
+      end
+    join
+
+    // hresetn in every cycle of a transfer, in a pause, then the loop runs on
+    drive_gap(100);
+    reset_sweep(0, frames_judged - 2);
+    expect_register(TRACE_STATUS, {22'h0, 1'b0, 1'b1, 8'((frames_judged - 1) % 256)}, "after the hresetn sweep");
+    stream(2 * third, 3 * third);
+
+    // rst_n alone in mid-traffic
+    fork
+      stream(3 * third, n_samples);
+      begin
+        repeat (pick(300, 900))
+          @(posedge clk);
+        #(real'(pick(0, 100)) / 10.0);
+        start = cycle;
+        assert_rst_n();
+        repeat (4)
+          @(posedge hclk);
+        read_register(STATUS, data);
+        if (data !== 32'h0)
+          mismatch($sformatf("STATUS %h while rst_n is asserted", data));
+        expect_error(0, CTRL, 3'd2, "CTRL while rst_n is asserted");
+        wait (cycle > start + 14);
+        fork
+          ahb_transfer(0, CTRL, 32'h0, 3'd2, data, error, waits, aborted);
+          begin
+            @(address_driven);
+            #(real'(pick(10, 170)) / 10.0);
+            release_rst_n();
+          end
+        join
+        if (!error)
+          mismatch("access in the first hclk cycle after rst_n did not end with ERROR");
+        wait_ready();
+        expect_reset_values("after rst_n in mid-traffic");
+      end
+    join
+
+    // rst_n in every cycle of a transfer
+    reset_sweep(1, -1);
+
+    // Both together at the minimum length, idle and in a write
+    for (int i = 0; i < 4; i++) begin
+      if (i % 2 == 1)
+        write_register(ACT_GAIN, 32'h0);
+      transfer_under_reset(1, ACT_GAIN, 32'hCAFE_F00D, 1, 1, real'(pick(0, 200)), data, error, aborted);
+      wait_ready();
+      expect_reset_values("after both resets");
+    end
+
+    // A last start, both resets at the minimum length, and the whole case again
+    reset_and_start(1, RESET_NS, first);
+    stream(first, n_samples);
+    drain();
+    if (frames_sent != n_frames)
+      mismatch($sformatf("%0d frames after the last reset, the case has %0d", frames_sent, n_frames));
+  endtask
+
+  // TRACE CHECKS
+  // A frame's trace write is certain (1), ruled out (0) or possible (2).
+  function automatic int written(int m);
+    int unsigned issue;
+    if (m < 0 || m >= frames_sent || frames[m][1])
+      return 0;
+    issue = frame_end[m] + ISSUE_DEPTH;
+    for (int f = 0; f < freeze_count; f++)
+      if (m > freeze_last[f]) begin
+        if (unfreeze_start[f] == 0 || issue + DOUBT < unfreeze_start[f])
+          return 0;
+        if (unfreeze_end[f] == 0 || issue <= unfreeze_end[f] + DOUBT)
+          return 2;
+      end
+    return 1;
+  endfunction
+
+  function automatic logic [31:0] trace_word(int m, int w, bit other);
+    if (!settings_run)
+      return trace[m][32 * w +: 32];
+    return other ? settings_trace_other[m][32 * w +: 32] : settings_trace[m][32 * w +: 32];
+  endfunction
+
+  // Newest frame at or before `newest` at trace address a whose write is
+  // certain, with the possible ones in between. -1 when none is certain.
+  int owner_count;
+  int owners [8];
+  bit owners_certain;
+
+  function automatic int trace_owner(int a, int newest);
+    int m;
+    owner_count = 0;
+    owners_certain = 0;
+    m = newest - ((newest - a) % 256 + 256) % 256;
+    for (; m >= 0; m -= 256) begin
+      if (written(m) == 1) begin
+        owners[owner_count] = m;
+        owner_count++;
+        owners_certain = 1;
+        return m;
+      end
+      if (written(m) == 2 && owner_count < 7) begin
+        owners[owner_count] = m;
+        owner_count++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit word_fits(int w, logic [31:0] data);
+    for (int i = 0; i < owner_count; i++)
+      if (data === trace_word(owners[i], w, 0) || data === trace_word(owners[i], w, 1))
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic check_trace_address(int a, int newest, int first_word, int words, output int frame);
+    logic [31:0] data;
+    frame = trace_owner(a, newest);
+    for (int w = first_word; w < first_word + words; w++) begin
+      read_register(TRACE + 14'(32 * a + 4 * w), data);
+      if (frame < 0)
+        continue;
+      trace_words_checked++;
+      if (!word_fits(w, data))
+        mismatch($sformatf("trace address %0d word %0d (frame %0d, channels %0d and %0d): expected %h, got %h",
+                           a, w, frame, 2 * w, 2 * w + 1, trace_word(owners[0], w, 0), data));
+    end
+  endtask
+
+  // Frames newest-count+1 to newest, oldest first
+  task automatic check_trace_frames(int newest, int count);
+    int frame;
+    int previous;
+    previous = -1;
+    for (int j = count - 1; j >= 0; j--) begin
+      if (newest - j < 0)
+        continue;
+      check_trace_address((newest - j) % 256, newest, 0, 8, frame);
+      if (frame >= 0 && frame <= previous)
+        mismatch($sformatf("trace frames out of order: frame %0d after %0d", frame, previous));
+      if (frame >= 0)
+        previous = frame;
+    end
+  endtask
+
+  function automatic int newest_written();
+    for (int m = frames_judged - 1; m >= 0; m--)
+      if (written(m) != 0)
+        return m;
+    return -1;
+  endfunction
+
+  // Firmware's readout: freeze, wait for FROZEN, read LAST, then read
+  // `count` frames ending at LAST.
+  task automatic do_frozen_readout(int count);
+    logic [31:0] status;
+    int newest;
+    int tries;
+    write_register(CTRL, cfg_ctrl | 32'h2);
+    tries = 0;
+    do begin
+      read_register(TRACE_STATUS, status);
+      tries++;
+    end while (status[9] !== 1'b1 && tries < 40);
+    if (status[9] !== 1'b1)
+      mismatch($sformatf("TRACE_STATUS.FROZEN does not rise: %h", status));
+    newest = newest_written();
+    if (newest < 0) begin
+      if (status[8] !== 1'b0)
+        mismatch($sformatf("TRACE_STATUS %h with no frame written", status));
+    end else if (status[8] !== 1'b1 || status[7:0] != 8'(newest % 256)) begin
+      mismatch($sformatf("TRACE_STATUS %h, expected LAST %0d (frame %0d) and WRITTEN", status, newest % 256, newest));
+    end
+    if (newest >= 0)
+      check_trace_frames(newest, (count < newest + 1) ? count : newest + 1);
+    write_register(CTRL, cfg_ctrl);
+  endtask
+
+  // PROCEDURE PROCESS
+  // Long procedures used from several places run in this process, so that
+  // their code exists once in the compiled bench.
+  localparam int RESET_AND_START = 1;
+  localparam int RESET_SWEEP = 2;
+  localparam int FROZEN_READOUT = 3;
+  localparam int RESET_VALUES = 4;
+  int procedure;
+  int procedure_number;
+  real procedure_length;
+  string procedure_text;
+  bit procedure_flag;
+
+  task automatic call_procedure(int which);
+    procedure = which;
+    wait (procedure == 0);
+  endtask
+
+  task automatic reset_and_start(bit precise, real length, output int first_sample);
+    procedure_flag = precise;
+    procedure_length = length;
+    call_procedure(RESET_AND_START);
+    first_sample = procedure_number;
+  endtask
+
+  task automatic reset_sweep(bit on_rst_n, int trace_frame);
+    procedure_flag = on_rst_n;
+    procedure_number = trace_frame;
+    call_procedure(RESET_SWEEP);
+  endtask
+
+  task automatic frozen_readout(int count);
+    procedure_number = count;
+    call_procedure(FROZEN_READOUT);
+  endtask
+
+  task automatic expect_reset_values(string what);
+    procedure_text = what;
+    call_procedure(RESET_VALUES);
+  endtask
+
+  initial begin
+    int first;
+    procedure = 0;
+    forever begin
+      wait (procedure != 0);
+      case (procedure)
+        RESET_AND_START: begin
+          do_reset_and_start(procedure_flag, procedure_length, first);
+          procedure_number = first;
+        end
+        RESET_SWEEP: do_reset_sweep(procedure_flag, procedure_number);
+        FROZEN_READOUT: do_frozen_readout(procedure_number);
+        default: do_expect_reset_values(procedure_text);
+      endcase
+      procedure = 0;
+    end
+  end
+
+  // WORKLOAD FIGURES
+  // The first command after reset belongs to the first frame that the model
+  // gives commands, so its depth is measured even where the windows miss.
+  task automatic report_figures();
+    int depth;
+    int m;
+    m = 0;
+    while (m < n_frames && frames[m][15:8] == 8'd0)
+      m++;
+    if (first_command_cycle == 0 || m >= frames_sent) begin
+      mismatch("no command was seen");
+      return;
+    end
+    depth = int'(first_command_cycle - frame_end[m]);
+    if (depth != COMMAND_DEPTH)
+      mismatch($sformatf("reference command of frame %0d %0d cycles after its last sample, expected %0d",
+                         m, depth, COMMAND_DEPTH));
+    $display("FIGURE frame_updates %0d", fewest_commands);
+    $display("FIGURE loop_latency_cycles %0d", depth - RESULT_DEPTH);
+  endtask
+
+  // RUNS
+  task automatic run_model(int readout);
+    int first;
+    reset_and_start(0, RESET_NS + real'(pick(0, 1000)) / 10.0, first);
+    stream(first, n_samples);
+    drain();
+    if (frames_sent != n_frames)
+      mismatch($sformatf("%0d frames sent, the case has %0d", frames_sent, n_frames));
+    if (readout > 0)
+      frozen_readout(readout);
+  endtask
+
+  task automatic run_workload();
+    gap_style = 1;
+    run_model(64);
+    report_figures();
+  endtask
+
+  task automatic read_trace_frame(int m, output logic [255:0] value);
+    logic [31:0] data;
+    for (int w = 0; w < 8; w++) begin
+      read_register(TRACE + 14'(32 * (m % 256) + 4 * w), data);
+      value[32 * w +: 32] = data;
+      trace_words_checked++;
+      if (data !== trace[m][32 * w +: 32])
+        mismatch($sformatf("trace of frame %0d word %0d: expected %h, got %h", m, w, trace[m][32 * w +: 32], data));
+    end
+  endtask
+
+  // A +0.05 turn step of channel 6 in hold, between frames 48 and 58 of the case
+  task automatic run_step();
+    logic [255:0] before_step;
+    logic [255:0] after_step;
+    logic [15:0] moved;
+    run_model(0);
+    read_trace_frame(48, before_step);
+    read_trace_frame(58, after_step);
+    for (int c = 0; c < 16; c++) begin
+      moved = after_step[16 * c +: 16] - before_step[16 * c +: 16];
+      $display("step: channel %0d moved %0d", c, $signed(moved));
+      if (c == 6 && ($signed(moved) < 3277 - 40 || $signed(moved) > 3277 + 40))
+        mismatch($sformatf("step: channel 6 moved %0d, expected 3277 +-40", $signed(moved)));
+      if (c != 6 && ($signed(moved) < -40 || $signed(moved) > 40))
+        mismatch($sformatf("step: channel %0d moved %0d, expected within +-40", c, $signed(moved)));
+    end
+  endtask
+
+  task automatic run_restart();
+    run_model(16);
+    expect_register(RECORD_VALID, 32'h0000_FFFF, "after the run");
+    expect_register(RESTART, 32'h0, "after the run");
+  endtask
+
+  // Identical beats: the model run first, then hold toggled by the bench
+  // once a frame, at every cycle offset in turn, so that some toggles meet
+  // the lanes' commit cycle
+  task automatic run_identical();
+    int first;
+    int toggles;
+    int split;
+    logic [31:0] latest;
+    logic [31:0] status;
+    logic [31:0] data;
+    split = (n_samples / 64) * 32;
+    toggles = 0;
+    reset_and_start(0, RESET_NS, first);
+    stream(first, split);
+    fork
+      stream(split, n_samples);
+      begin
+        loose_from_cycle = cycle;
+        latest = cfg_ctrl;
+        for (int k = 0; frames_sent < n_frames - 3 && write_count < MAX_WRITES; k++) begin
+          @(frame_ended);
+          if (k % 8 == 7 && !latest[0]) begin
+            // Every channel still has the reference's phase
+            read_register(TRACE_STATUS, status);
+            for (int w = 0; w < 8; w++) begin
+              read_register(TRACE + 14'(32 * status[7:0] + 4 * w), data);
+              trace_words_checked++;
+              if (data !== 32'h0)
+                mismatch($sformatf("trace address %0d word %0d with hold toggling: %h, expected 0",
+                                   status[7:0], w, data));
+            end
+            continue;
+          end
+          repeat ((7 * k) % 32)
+            @(posedge clk);
+          latest = latest ^ 32'h1;
+          tracked_write(CTRL, latest);
+          toggles++;
+        end
+      end
+    join
+    drain();
+    land_all_writes();
+    $display("hold toggled %0d times from frame %0d on", toggles, split / 32);
+    frozen_readout(32);
+  endtask
+
+  // Settings written at every cycle offset of a frame while samples flow:
+  // the reference, a setpoint, the gains, the hold and a restart in turn
+  task automatic run_settings();
+    int first;
+    int kind;
+    int offset;
+    int writes;
+    logic [31:0] latest_ctrl;
+    logic [31:0] first_gain;
+    logic [31:0] latest_gain;
+    logic [13:0] address;
+    logic [31:0] data;
+    settings_run = 1;
+    reset_and_start(0, RESET_NS, first);
+    run_events(0);
+    latest_ctrl = cfg_ctrl;
+    first_gain = cfg_act_gain;
+    latest_gain = cfg_act_gain;
+    writes = 0;
+    fork
+      stream(first, n_samples);
+      begin
+        repeat (4)
+          @(frame_ended);
+        while (frames_sent < n_frames - 3 && write_count < MAX_WRITES) begin
+          @(frame_ended);
+          kind = writes % 5;
+          offset = (writes / 5) % 32;
+          repeat (offset)
+            @(posedge clk);
+          case (kind)
+            0: begin
+              // Channel 7 is lane 3 of tile 1, channel 8 lane 0 of tile 2
+              address = CTRL;
+              data = {latest_ctrl[31:8], (writes / 5) % 2 ? 4'd7 : 4'd8, latest_ctrl[3:0]};
+              latest_ctrl = data;
+            end
+            1: begin
+              address = SETPOINT + 14'(4 * ((writes / 5) % 16));
+              data = {16'h0, 16'(pick(-6000, 6000))};
+            end
+            2: begin
+              address = ACT_GAIN;
+              data = (latest_gain == first_gain)
+                     ? {first_gain[31:16] >>> 1, 16'(($signed(first_gain[15:0]) * 3) >>> 2)}
+                     : first_gain;
+              latest_gain = data;
+            end
+            3: begin
+              address = CTRL;
+              data = latest_ctrl ^ 32'h1;
+              latest_ctrl = data;
+            end
+            default: begin
+              // A second bit follows at once, so that one may land on the issue
+              // cycle while the other is still waiting to be taken
+              address = RESTART;
+              tracked_write(address, 32'h1 << ((writes / 5) % 16));
+              data = 32'h1 << ((writes / 5 + 9) % 16);
+            end
+          endcase
+          tracked_write(address, data);
+          writes++;
+        end
+      end
+    join
+    drain();
+    land_all_writes();
+    $display("settings: %0d writes, %0d frames had a write in flight, %0d of them took it",
+             writes, settings_guessed, settings_took_new);
+    if (writes < 160)
+      mismatch($sformatf("the case is too short for every kind of write at every offset (%0d of 160)", writes));
+    frozen_readout(128);
+  endtask
+
+  // Freeze at every cycle offset of a frame, while samples flow
+  task automatic freeze_sweep();
+    logic [31:0] status;
+    logic [31:0] data;
+    int unsigned issue;
+    int frame;
+    int low;
+    int high;
+    int tries;
+    for (int offset = 0; offset < 32 && frames_sent < n_frames - 4 && freeze_count < 64; offset++) begin
+      @(frame_ended);
+      repeat (offset)
+        @(posedge clk);
+      write_register(CTRL, cfg_ctrl | 32'h2);
+      freeze_last[freeze_count] = -1;
+      unfreeze_start[freeze_count] = 0;
+      unfreeze_end[freeze_count] = 0;
+
+      // LAST must be a frame issued before the write, or during it
+      low = -1;
+      high = -1;
+      for (int m = 0; m < frames_sent; m++) begin
+        issue = frame_end[m] + ISSUE_DEPTH;
+        if (issue + DOUBT < transfer_start && written(m) == 1)
+          low = m;
+        if (issue <= transfer_end + DOUBT && written(m) != 0)
+          high = m;
+      end
+      tries = 0;
+      do begin
+        read_register(TRACE_STATUS, status);
+        tries++;
+      end while (status[9] !== 1'b1 && tries < 20);
+      if (status[9] !== 1'b1)
+        mismatch($sformatf("freeze at offset %0d: FROZEN does not rise (%h)", offset, status));
+      frame = -1;
+      for (int m = low; m <= high; m++)
+        if (m >= 0 && written(m) != 0 && status[7:0] == 8'(m % 256))
+          frame = m;
+      if (frame < 0) begin
+        mismatch($sformatf("freeze at offset %0d: LAST %0d is none of frames %0d to %0d", offset,
+                           status[7:0], low, high));
+        frame = high;
+      end
+      freeze_last[freeze_count] = frame;
+      freeze_count++;
+      wait (frames_judged > frame);
+      check_trace_address(frame % 256, frame, offset % 8, 1, frame);
+      read_register(TRACE_STATUS, data);
+      if (data !== status)
+        mismatch($sformatf("freeze at offset %0d: TRACE_STATUS moved from %h to %h", offset, status, data));
+      write_register(CTRL, cfg_ctrl);
+      unfreeze_start[freeze_count - 1] = transfer_start;
+      unfreeze_end[freeze_count - 1] = transfer_end;
+    end
+    $display("freeze tried at %0d offsets", freeze_count);
+    if (freeze_count < 32)
+      mismatch($sformatf("the case is too short to freeze at every offset (%0d of 32)", freeze_count));
+  endtask
+
+  // One trace read of the newest frame, started `offset` clk cycles after
+  // its last sample. Returns 1 when it gave the new frame's word.
+  int slot_new;
+  int slot_old;
+  int slot_unknown;
+  int slot_waits_highest;
+
+  task automatic slot_read(int offset, int i, output bit fresh_word);
+    logic [31:0] data;
+    logic [31:0] fresh;
+    int m;
+    int w;
+    int waits;
+    bit error;
+    bit aborted;
+    @(frame_ended);
+    m = frames_sent - 1;
+
+    // Words holding the reference read 0 in both frames, so skip them
+    w = 1 + i % 7;
+    if (w == frames[m][7:5])
+      w = 1 + w % 7;
+    repeat (offset)
+      @(posedge clk);
+    ahb_transfer(0, TRACE + 14'(32 * (m % 256) + 4 * w), 32'h0, 3'd2, data, error, waits, aborted);
+    if (error || aborted)
+      mismatch($sformatf("trace read in the write window ended with %s", error ? "ERROR" : "abort"));
+    if (waits > slot_waits_highest)
+      slot_waits_highest = waits;
+    trace_words_checked++;
+    fresh = trace_word(m, w, 0);
+    fresh_word = (data === fresh);
+    if (fresh_word) begin
+      slot_new++;
+      return;
+    end
+
+    // The old word is known where the address was surely written before
+    if (trace_owner(m % 256, m - 1) >= 0 || owner_count > 0) begin
+      if (word_fits(w, data)) begin
+        slot_old++;
+        return;
+      end
+    end
+    if (owners_certain)
+      mismatch($sformatf("trace read of frame %0d word %0d in the write window: %h, neither new %h nor old %h",
+                         m, w, data, fresh, trace_word(owners[owner_count - 1], w, 0)));
+    else
+      slot_unknown++;
+  endtask
+
+  // Reads that land before, on and after the trace write: a coarse pass
+  // finds where the new word starts, and a fine pass steps one clk cycle at
+  // a time across that point.
+  task automatic slot_sweep(int register_waits);
+    bit fresh_word;
+    int turn;
+    slot_new = 0;
+    slot_old = 0;
+    slot_unknown = 0;
+    slot_waits_highest = 0;
+    turn = -1;
+    for (int offset = 4; offset <= 76 && frames_sent < n_frames - 2; offset += 8) begin
+      slot_read(offset, offset, fresh_word);
+      if (fresh_word && turn < 0)
+        turn = offset;
+    end
+    if (turn < 0)
+      turn = 76;
+    for (int offset = turn - 9; offset <= turn + 3 && frames_sent < n_frames - 2; offset++)
+      if (offset >= 0)
+        slot_read(offset, offset + 3, fresh_word);
+    $display("trace reads across the write: %0d new, %0d old, %0d of an unknown old word, new from about %0d cycles, up to %0d wait states (registers up to %0d)",
+             slot_new, slot_old, slot_unknown, turn, slot_waits_highest, register_waits);
+    if (slot_waits_highest > register_waits + 1)
+      mismatch($sformatf("a trace read in the write window waited %0d cycles, registers %0d",
+                         slot_waits_highest, register_waits));
+    if (slot_new == 0 || slot_old == 0)
+      mismatch("the trace reads did not straddle the trace write");
+  endtask
+
+  // Register map, freeze at every offset, trace reads against the trace
+  // write (after the trace has wrapped, where the case is long enough), and
+  // a full readout
+  task automatic run_ahb();
+    int first;
+    int register_waits;
+    reset_and_start(0, RESET_NS, first);
+    register_map();
+    register_waits = waits_highest;
+    run_events(0);
+    stream(first, 32 * 48);
+    fork
+      stream(32 * 48, n_samples);
+      begin
+        freeze_sweep();
+        if (n_frames - 257 >= 30)
+          wait (frames_sent >= 257);
+        slot_sweep(register_waits);
+      end
+    join
+    drain();
+    expect_register(RECORD_VALID, 32'h0000_FFFF, "after the run");
+    expect_register(RESTART, 32'h0, "after the run");
+    frozen_readout(256);
+  endtask
+
+  task automatic register_map();
+    logic [31:0] data;
+    logic [31:0] held;
+    logic [13:0] rw_address [20];
+    logic [31:0] rw_mask [20];
+    logic [13:0] unmapped [8];
+    rw_address[0] = CTRL;
+    rw_mask[0] = 32'h0000_00F3;
+    rw_address[1] = MASTER_FREQ;
+    rw_mask[1] = 32'h00FF_FFFF;
+    rw_address[2] = TILE_GAIN;
+    rw_mask[2] = 32'hFFFF_FFFF;
+    rw_address[3] = ACT_GAIN;
+    rw_mask[3] = 32'hFFFF_FFFF;
+    for (int c = 0; c < 16; c++) begin
+      rw_address[4 + c] = SETPOINT + 14'(4 * c);
+      rw_mask[4 + c] = 32'h0000_FFFF;
+    end
+
+    // Reset values
+    expect_register(STATUS, 32'h1, "reset value");
+    expect_register(TRACE_STATUS, 32'h0, "reset value");
+    expect_register(RECORD_VALID, 32'h0, "reset value");
+    expect_register(RESTART, 32'h0, "reset value");
+    for (int r = 0; r < 20; r++)
+      expect_register(rw_address[r], 32'h0, "reset value");
+
+    // Read and write
+    for (int r = 0; r < 20; r++) begin
+      write_register(rw_address[r], 32'hFFFF_FFFF);
+      expect_register(rw_address[r], rw_mask[r], "all ones");
+      data = next_random(main_random);
+      write_register(rw_address[r], data);
+      expect_register(rw_address[r], data & rw_mask[r], "pattern");
+      write_register(rw_address[r], 32'h0);
+    end
+    for (int r = 0; r < 20; r++) begin
+      data = next_random(main_random);
+      write_register(rw_address[r], data);
+      expect_register(rw_address[(r + 7) % 20], 32'h0, "neighbour after a write");
+      write_register(rw_address[r], 32'h0);
+    end
+
+    // Byte offsets are ignored
+    write_register(SETPOINT + 14'h0E, 32'h0000_1234);
+    expect_register(SETPOINT + 14'h0C, 32'h0000_1234, "write at byte offset 2");
+    expect_register(SETPOINT + 14'h0F, 32'h0000_1234, "read at byte offset 3");
+    write_register(SETPOINT + 14'h0C, 32'h0);
+
+    // Read-only registers and the trace window ignore writes
+    write_register(STATUS, 32'hFFFF_FFFF);
+    expect_register(STATUS, 32'h1, "STATUS after a write");
+    write_register(TRACE_STATUS, 32'hFFFF_FFFF);
+    expect_register(TRACE_STATUS, 32'h0, "TRACE_STATUS after a write");
+    write_register(RECORD_VALID, 32'hFFFF_FFFF);
+    expect_register(RECORD_VALID, 32'h0, "RECORD_VALID after a write");
+    read_register(TRACE + 14'h124, held);
+    write_register(TRACE + 14'h124, ~held);
+    expect_register(TRACE + 14'h124, held, "trace word after a write");
+
+    // RESTART sets bits and reads the ones not taken yet
+    write_register(RESTART, 32'h0000_00A5);
+    expect_register(RESTART, 32'h0000_00A5, "RESTART");
+    write_register(RESTART, 32'hFFFF_0100);
+    expect_register(RESTART, 32'h0000_01A5, "RESTART set twice");
+    write_register(RESTART, 32'h0);
+    expect_register(RESTART, 32'h0000_01A5, "RESTART after writing 0");
+    cfg_restart = 16'h01A5;
+
+    // Only word transfers
+    write_register(CTRL, 32'h0000_0050);
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      expect_error(1, CTRL, 3'(size), "wrong size");
+      expect_error(0, CTRL, 3'(size), "wrong size");
+    end
+    expect_error(0, STATUS, 3'd0, "wrong size");
+    expect_register(CTRL, 32'h0000_0050, "CTRL after writes of the wrong size");
+    write_register(CTRL, 32'h0);
+
+    // Unmapped addresses read 0
+    unmapped = '{14'h020, 14'h030, 14'h03C, 14'h080, 14'h0FC, 14'h100, 14'h1000, 14'h1FFC};
+    foreach (unmapped[i]) begin
+      bit error;
+      bit aborted;
+      int waits;
+      ahb_transfer(0, unmapped[i], 32'h0, 3'd2, data, error, waits, aborted);
+      if (error || aborted || data !== 32'h0)
+        mismatch($sformatf("unmapped address %h: %s, %h", unmapped[i], error ? "ERROR" : "OKAY", data));
+    end
+    $display("register map: transfers wait %0d to %0d cycles", waits_lowest, waits_highest);
+  endtask
+
+  // RUN DISPATCH
+  initial begin
+    int unsigned seed;
+    test_name = run_name();
+    seed = run_seed();
+    main_random = seed;
+    gap_random = seed ^ 32'h5EED_1234;
+    errors = 0;
+    model_errors = 0;
+    cycle = 0;
+    observing = 0;
+    frames_judged_total = 0;
+    commands_checked = 0;
+    trace_words_checked = 0;
+    transfers = 0;
+    fewest_commands = 16;
+    settings_run = 0;
+    saturation_run = 0;
+    twins = 16'h0;
+    settings_guessed = 0;
+    settings_took_new = 0;
+    tracked_index = -1;
+    ahb_busy = 0;
+    handshake_count = 0;
+    waits_lowest = 1000;
+    waits_highest = 0;
+    gap_style = 0;
+    frame_style = 0;
+    stream_stop = 0;
+    next_event = 0;
+    tag_valid = 0;
+    tag_index = 0;
+
+    // From a random start state the reset synchronizer's output may begin
+    // low, and only an edge on it resets the flops behind closed clock gates.
+    // So rst_n is released once and asserted again 0.5 ns after the second
+    // clk edge: the synchronized reset then rises and falls between two
+    // edges, before any clocked logic has run.
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    #(0.5);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(clk_period * 1.5);
+    release_rst_n();
+    repeat (2)
+      @(posedge clk);
+    #(0.5);
+    rst_n = 1'b0;
+    sample_data = '0;
+    sample_valid = 1'b0;
+    hsel = 1'b0;
+    haddr = 14'h0;
+    htrans = IDLE;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hwdata = 32'h0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 9'h0;
+    epoch_start();
+    $display("run %s, seed %0d, clk %.3f ns", test_name, seed, clk_period);
+    load_case();
+    #(clk_period * 1.5);
+    observing = 1;
+    case (test_name)
+      "workload": run_workload();
+      "identical": begin
+        twins = 16'hFFFF;
+        run_identical();
+      end
+      "gaps": begin
+        gap_style = 2;
+        run_model(16);
+      end
+      "settings": run_settings();
+      "saturation": begin
+        saturation_run = 1;
+        run_model(16);
+      end
+      "ahb": run_ahb();
+      "resets": run_resets();
+      "hold": begin
+        twins = 16'b0001_0010_1000_0100;
+        run_model(16);
+      end
+      "step": run_step();
+      "restart": run_restart();
+      "halfturn": run_model(16);
+      default: begin
+        $display("MISMATCH no run is named %s", test_name);
+        errors++;
+      end
+    endcase
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("watchdog_us=%f", limit_us))
+      limit_us = 3000.0;
+    #(limit_us * 1000.0);
+    $display("MISMATCH watchdog: run %s still going after %.0f us", run_name(), limit_us);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
