@@ -4,3 +4,5 @@ run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2
 003,pma_tile,final,0.663,0.000,0.048,1,0,431608
 004,inula_pma,place,-1.914,-5.521,-0.683,17,-,422323
 005,inula_pma,place,-0.104,-0.104,-0.694,0,-,418879
+006,inula_pma,cts,0.455,0.000,0.100,-,-,457020
+007,inula_pma,final,0.357,0.000,0.083,0,12,469824

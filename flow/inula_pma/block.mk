@@ -48,3 +48,22 @@ inula_pma-check-bad: $(BUILD)/inula_pma/3_place.odb scripts/check_floorplan.tcl
 # The constraints at every landing, judged on the synthesized netlist.
 inula_pma-early-synth: $(BUILD)/inula_pma/1_synth.v
 	$(SIGNOFF) run signoff/inula_pma.toml --early $< --out $(BUILD)/inula_pma/early
+
+# GDS MERGE
+# The SRAMs' drawn layout comes from the kit and the tiles' from the tile's
+# own final GDS.
+inula_pma_MACRO_GDS := $(foreach sram,$(INULA_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(BUILD)/pma_tile/6_final.gds
+
+$(BUILD)/inula_pma/6_final.gds: $(BUILD)/pma_tile/6_final.gds
+
+# ROUTED PICTURE
+# The routed top with its supply nets hidden, so that the signal and clock
+# wiring shows.
+inula_pma-routed-picture: doc/figures/inula_pma_routed.png
+
+doc/figures/inula_pma_routed.png: $(BUILD)/inula_pma/6_final.odb
+	env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit \
+	  <(echo 'foreach lef {$(TECH_LEF) $(CELL_LEF) $(inula_pma_MACRO_LEFS)} { read_lef $$lef }; \
+	  read_def $(BUILD)/inula_pma/6_final.def; \
+	  save_image -resolution 1.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} $@') \
+	  > $(BUILD)/inula_pma/logs/routed_picture.log 2>&1

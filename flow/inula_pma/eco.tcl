@@ -1,0 +1,168 @@
+source flow/inula_pma/setup.tcl
+
+stage_load 5_route
+kit_set_rc
+set ::clock_tree_built 1
+read_constraints [flow_setting FLOW_SDC]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+set block [ord::get_db_block]
+
+# The layout tool lists the inputs that nothing reads (haddr[1:0], htrans[0])
+# as unconstrained endpoints once the clocks are propagated and the input
+# delays have a reference pin. They time nothing, and OpenROAD's check_setup
+# passes them, so only other gaps count.
+proc check_tree_constraints {report} {
+    tee -file $report {check_setup -verbose}
+    set stream [open $report]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set unread {}
+    foreach term [$::block getBTerms] {
+        if {[$term getIoType] eq "INPUT" && ([$term getNet] eq "NULL" || [[$term getNet] getITermCount] == 0)} {
+            lappend unread [$term getName]
+        }
+    }
+    set listed {}
+    foreach line $lines {
+        if {[regexp {^Warning:.*} $line]} { lappend listed $line }
+        if {[regexp {^  (\S+)$} $line -> name] && $name ni $unread} { lappend listed "not an unread input: $name" }
+    }
+    foreach line $listed {
+        if {![string match "Warning: There are * unconstrained endpoints." $line]} { check_miss "constraint gap: $line" }
+    }
+}
+
+# Router markers, split into those that touch a signal or clock net and
+# those on the supply nets alone. The latter lie in the grid that the
+# floorplan stage built, which this stage does not change: they are written
+# to their own report and left to that stage and to sign-off's routing check.
+proc count_markers {violations} {
+    set markers 0
+    set grid 0
+    if {![file exists $violations]} { return {0 0} }
+    set stream [open $violations]
+    set text [read $stream]
+    close $stream
+    foreach {all sources} [regexp -all -inline {violation type[^\n]*\n\s*srcs:([^\n]*)} $text] {
+        set nets [regexp -all -inline {net:\S+} $sources]
+        if {[llength $nets] && [llength [lsearch -all -inline -not -regexp $nets {^net:(VDD|VSS)$}]] == 0} {
+            incr grid
+        } else {
+            incr markers
+        }
+    }
+    return [list $markers $grid]
+}
+
+# EXTRACTION
+# The kit's rules are nominal. Sign-off takes the capacitance 12% up at the
+# slow corner and 12% down at the fast one, and so does this stage: each
+# corner reads a copy of the SPEF with its capacitance unit scaled.
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set spef [stage_path 6_final spef]
+set capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
+
+proc extract_routed {} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::rules
+    write_spef $::spef
+    set stream [open $::spef]
+    set text [read $stream]
+    close $stream
+    if {![regexp {\*C_UNIT 1 PF} $text]} { error "eco: $::spef has no capacitance unit of 1 PF to scale" }
+    foreach corner $::corners {
+        set scaled [stage_path 6_final_$corner spef]
+        set stream [open $scaled w]
+        puts -nonewline $stream [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::capacitance_scale $corner] PF"]
+        close $stream
+        read_spef -corner $corner $scaled
+    }
+}
+
+# The database and DEF are written before each extraction, which would drop
+# the router's patches from them.
+stage_save 6_final
+extract_routed
+
+# REPAIR ROUND
+# Where the extracted layout misses setup, or holds by less than 0.05 ns:
+# the SRAMs' inputs lose up to 0.08 ns of hold between the estimate on
+# global routes and extraction, and sign-off read the extracted hold within
+# 5 ps of this stage. The fill goes first and comes back after the
+# incremental route, so the repair finds room.
+set hold_floor 0.05
+set rounds 0
+while {([worst_slack -max] < 0 || [worst_slack -min] < $hold_floor) && $rounds < 2} {
+    incr rounds
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_floor
+    detailed_placement
+    global_route -end_incremental
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    stage_save 6_final
+    extract_routed
+}
+puts "repair rounds: $rounds"
+
+# CHECKS
+check_tree_constraints [report_path 6_final_setup.txt]
+check_supplies {VDD VSS} [report_path 6_final_grid]
+check_legal
+if {[worst_slack -max] < 0} { check_miss [format "setup misses by %.3f ns" [worst_slack -max]] }
+if {[worst_slack -min] < 0} { check_miss [format "hold misses by %.3f ns" [worst_slack -min]] }
+
+set violations [report_path 6_final_drc.rpt]
+detailed_route -check_only -output_drc $violations -bottom_routing_layer Metal1 -top_routing_layer Metal5
+lassign [count_markers $violations] markers grid_markers
+if {$markers} { check_miss "$markers routing violations, see $violations" }
+set stream [open [report_path 6_final_grid_markers.txt] w]
+puts $stream "markers on supply nets alone\t$grid_markers"
+close $stream
+tee -file [report_path 6_final_antennas.txt] {check_antennas}
+if {[ant::antenna_violation_count]} { check_miss "[ant::antenna_violation_count] antenna violations" }
+
+# CLOCK TREE
+# The tiles' registers are counted through the tile's own tree, as its
+# Liberty view gives it.
+set max_insertion 4.6
+set max_tile_pin 2.0
+set report [report_path 6_final_clock.txt]
+report_clock_insertion clk $corners $report
+foreach corner $corners {
+    tee -append -file $report -quiet [list puts "CORNER $corner, through the tiles"]
+    tee -append -file $report -quiet [list report_clock_latency -clock clk -scenes $corner -digits 3 -include_internal_latency]
+    tee -variable text -quiet [list report_clock_latency -clock clk -scenes $corner -digits 3 -include_internal_latency]
+    foreach {line early late} [regexp -all -line -inline {^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$} $text] {
+        if {$late > $max_insertion} {
+            check_miss [format "%s: clock insertion %.3f ns through the tiles, over %.1f ns" $corner $late $max_insertion]
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "pma_tile"} continue
+    tee -variable text -quiet [list report_arrival -scene slow -digits 3 [$inst getName]/clk]
+    tee -append -file $report -quiet [list puts "[$inst getName]/clk at slow: $text"]
+    if {[regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late] && $late > $max_tile_pin} {
+        check_miss [format "clock at %s/clk %.3f ns, over %.1f ns" [$inst getName] $late $max_tile_pin]
+    }
+}
+
+# STATIC DROP
+# An estimate with every input toggling once in ten cycles, for the grid's
+# design. Sign-off measures it at the testbench's activity.
+set_power_activity -input -activity 0.1
+tee -file [report_path 6_final_power.txt] -quiet [list report_power -corner slow]
+foreach net {VDD VSS} {
+    tee -file [report_path 6_final_ir_$net.txt] -quiet [list analyze_power_grid -net $net -corner slow -source_type FULL]
+}
+
+# RESULTS
+report_stage_area 6_final
+report_stage_timing 6_final $corners
+check_finish [report_path 6_final_checks.txt]
