@@ -165,17 +165,17 @@ module inula_pma_tb;
   bit observed_valid [16];
   logic [3:0] observed_channel [16];
   logic [15:0] observed_data [16];
-  logic [255:0] settings_trace [MAX_FRAMES];
-  logic [255:0] settings_trace_other [MAX_FRAMES];
+  logic [255:0] settings_trace [MAX_FRAMES][4];
+  int settings_trace_count [MAX_FRAMES];
   logic [15:0] saturated_value [16];
   bit saturated [16];
   event frame_ended;
 
-  // Bench sample tags, driven with the sample.
+  // Bench tags, driven with each sample
   bit tag_valid;
   int tag_index;
 
-  // Bench writes of the settings run
+  // Bench writes whose crossing the judges follow
   int write_count;
   int write_landed;
   int tracked_index;
@@ -184,7 +184,6 @@ module inula_pma_tb;
   int unsigned write_start [MAX_WRITES];
   int unsigned write_end [MAX_WRITES];
   int settings_guessed;
-  int settings_took_new;
 
   // Freezes of the ahb run
   int freeze_count;
@@ -458,7 +457,7 @@ module inula_pma_tb;
     int offset;
     bit in_window;
     if (cmd_valid !== 1'b0 && cmd_valid !== 1'b1) begin
-      mismatch($sformatf("cmd_valid is unknown"));
+      mismatch("cmd_valid is unknown");
       return;
     end
     if (rst_n !== 1'b1) begin
@@ -629,10 +628,9 @@ module inula_pma_tb;
     end
   endfunction
 
-  // SETTINGS RUN
-  // Each bench write is either in force for a frame or not, as the frame's
-  // issue cycle falls against the write. Where it can be either, both
-  // settings are computed and the frame must match one of them in full.
+  // WRITES IN FLIGHT
+  // A bench write is in force for a frame or not, as the frame's issue cycle
+  // falls against the write's crossing.
   function automatic bit guess_matches(int guess, int reference, bit hold, int count);
     if (hold)
       return count == 0;
@@ -665,80 +663,174 @@ module inula_pma_tb;
     write_landed++;
   endfunction
 
-  // Writes land in order, so a frame has taken the first g of those in doubt
-  function automatic void judge_settings(int m, int count);
-    int unsigned issue;
-    int doubtful;
-    logic [31:0] ctrl [3];
-    logic [31:0] gains [3];
-    logic [255:0] setpoints [3];
-    logic [15:0] restart [3];
-    bit fits [3];
-    int chosen;
-    int other;
-    int reference;
+  // The settings run keeps every state that the commands so far allow. A
+  // frame has taken the first g of the writes in doubt, as writes land in
+  // order, and two readings can fit a frame (a saturated command hides a
+  // restart, for one) yet leave different integrators behind.
+  localparam int STATES = 8;
+  int state_count;
+  int state_landed [STATES];
+  logic [31:0] state_ctrl [STATES];
+  logic [31:0] state_gains [STATES];
+  logic [255:0] state_setpoints [STATES];
+  logic [15:0] state_restart [STATES];
+  longint state_integrator [STATES][16];
+  logic [31:0] state_offset [STATES][16];
+  int states_most;
+
+  function automatic void settings_start();
+    state_count = 1;
+    state_landed[0] = 0;
+    state_ctrl[0] = cfg_ctrl;
+    state_gains[0] = cfg_act_gain;
+    state_setpoints[0] = cfg_setpoints();
+    state_restart[0] = cfg_restart;
+    for (int c = 0; c < 16; c++) begin
+      state_integrator[0][c] = 0;
+      state_offset[0][c] = 0;
+    end
+    states_most = 1;
+  endfunction
+
+  function automatic void apply_write(int w, inout logic [31:0] ctrl, inout logic [31:0] gains,
+                                      inout logic [255:0] setpoints, inout logic [15:0] restart);
     logic [13:0] address;
     logic [31:0] data;
+    address = write_address[w];
+    data = write_data[w];
+    if (address == CTRL)
+      ctrl = data & 32'hF3;
+    else if (address == ACT_GAIN)
+      gains = data;
+    else if (address == RESTART)
+      restart = restart | data[15:0];
+    else
+      setpoints[16 * address[5:2] +: 16] = data[15:0];
+  endfunction
+
+  function automatic void judge_settings(int m, int count);
+    int unsigned issue;
+    int next_count;
+    int next_landed [STATES];
+    logic [31:0] next_ctrl [STATES];
+    logic [31:0] next_gains [STATES];
+    logic [255:0] next_setpoints [STATES];
+    longint next_integrator [STATES][16];
+    logic [31:0] next_offset [STATES][16];
+    logic [31:0] ctrl;
+    logic [31:0] gains;
+    logic [255:0] setpoints;
+    logic [15:0] restart;
+    int landed;
+    int reference;
+    bit same;
     issue = frame_end[m] + ISSUE_DEPTH;
-    land_writes(issue);
-    doubtful = 0;
-    while (doubtful < 2 && write_landed + doubtful < write_count && write_start[write_landed + doubtful] != 0
-           && write_start[write_landed + doubtful] <= issue + DOUBT)
-      doubtful++;
-    if (doubtful > 0)
-      settings_guessed++;
-    ctrl[0] = cfg_ctrl;
-    gains[0] = cfg_act_gain;
-    setpoints[0] = cfg_setpoints();
-    restart[0] = cfg_restart;
-    for (int g = 1; g <= doubtful; g++) begin
-      ctrl[g] = ctrl[g - 1];
-      gains[g] = gains[g - 1];
-      setpoints[g] = setpoints[g - 1];
-      restart[g] = restart[g - 1];
-      address = write_address[write_landed + g - 1];
-      data = write_data[write_landed + g - 1];
-      if (address == CTRL)
-        ctrl[g] = data & 32'hF3;
-      else if (address == ACT_GAIN)
-        gains[g] = data;
-      else if (address == RESTART)
-        restart[g] = restart[g] | data[15:0];
-      else
-        setpoints[g][16 * address[5:2] +: 16] = data[15:0];
-    end
-    chosen = -1;
-    other = -1;
-    for (int g = 0; g <= doubtful; g++) begin
-      pi_guess(g, m, int'(ctrl[g][7:4]), ctrl[g][0], restart[g], 1, gains[g], setpoints[g]);
-      fits[g] = guess_matches(g, int'(ctrl[g][7:4]), ctrl[g][0], count);
-      if (fits[g] && chosen < 0)
-        chosen = g;
-      else if (fits[g] && other < 0)
-        other = g;
-    end
+    next_count = 0;
+    settings_trace_count[m] = 0;
     if (count == 16)
       commands_checked += 16;
-    if (chosen < 0) begin
-      reference = int'(ctrl[0][7:4]);
-      mismatch($sformatf("frame %0d: %0d commands fit none of the settings around the writes (reference %0d or %0d, hold %0d or %0d)",
-                         m, count, reference, ctrl[doubtful][7:4], ctrl[0][0], ctrl[doubtful][0]));
+    for (int s = 0; s < state_count; s++) begin
+      ctrl = state_ctrl[s];
+      gains = state_gains[s];
+      setpoints = state_setpoints[s];
+      restart = state_restart[s];
+      landed = state_landed[s];
+
+      // Writes that surely came before the issue
+      while (landed < write_count && write_end[landed] != 0 && write_end[landed] + DOUBT < issue) begin
+        apply_write(landed, ctrl, gains, setpoints, restart);
+        landed++;
+      end
+      for (int c = 0; c < 16; c++) begin
+        pi_integrator[c] = state_integrator[s][c];
+        pi_offset[c] = state_offset[s][c];
+      end
+
+      // Then each number of those in doubt
+      for (int g = 0; g <= 2; g++) begin
+        if (g > 0) begin
+          if (landed + g - 1 >= write_count || write_start[landed + g - 1] == 0
+              || write_start[landed + g - 1] > issue + DOUBT)
+            break;
+          apply_write(landed + g - 1, ctrl, gains, setpoints, restart);
+        end
+        pi_guess(0, m, int'(ctrl[7:4]), ctrl[0], restart, 1, gains, setpoints);
+        if (!guess_matches(0, int'(ctrl[7:4]), ctrl[0], count))
+          continue;
+
+        // A new state, unless an equal one is kept already
+        same = 0;
+        for (int n = 0; n < next_count && !same; n++) begin
+          same = next_landed[n] == landed + g && next_ctrl[n] == ctrl && next_gains[n] == gains
+                 && next_setpoints[n] == setpoints;
+          for (int c = 0; c < 16 && same; c++)
+            same = next_integrator[n][c] == guess_integrator[0][c] && next_offset[n][c] == guess_offset[0][c];
+        end
+        if (same)
+          continue;
+        if (next_count == STATES) begin
+          mismatch($sformatf("frame %0d: more than %0d readings of the writes fit", m, STATES));
+          continue;
+        end
+        next_landed[next_count] = landed + g;
+        next_ctrl[next_count] = ctrl;
+        next_gains[next_count] = gains;
+        next_setpoints[next_count] = setpoints;
+        for (int c = 0; c < 16; c++) begin
+          next_integrator[next_count][c] = guess_integrator[0][c];
+          next_offset[next_count][c] = guess_offset[0][c];
+        end
+        next_count++;
+        if (settings_trace_count[m] < 4) begin
+          settings_trace[m][settings_trace_count[m]] = guess_trace[0];
+          settings_trace_count[m]++;
+        end
+      end
+    end
+    if (state_count > 1 || next_count != 1)
+      settings_guessed++;
+
+    if (next_count == 0) begin
+      // Report against the first state's reading without the writes in doubt
+      for (int c = 0; c < 16; c++) begin
+        pi_integrator[c] = state_integrator[0][c];
+        pi_offset[c] = state_offset[0][c];
+      end
+      reference = int'(state_ctrl[0][7:4]);
+      pi_guess(0, m, reference, state_ctrl[0][0], state_restart[0], 1, state_gains[0], state_setpoints[0]);
+      mismatch($sformatf("frame %0d: %0d commands fit no reading of the writes around it (reference %0d, hold %0d)",
+                         m, count, reference, state_ctrl[0][0]));
       for (int k = 0; k < 16 && count == 16; k++)
         if (observed_data[k] !== guess_command[0][issue_channel(reference, k)] && errors < PRINT_LIMIT)
-          mismatch($sformatf("frame %0d channel %0d: expected %h (or %h), got channel %0d data %h", m,
+          mismatch($sformatf("frame %0d channel %0d: expected %h, got channel %0d data %h", m,
                              issue_channel(reference, k), guess_command[0][issue_channel(reference, k)],
-                             guess_command[doubtful][issue_channel(reference, k)], observed_channel[k],
-                             observed_data[k]));
-      chosen = 0;
+                             observed_channel[k], observed_data[k]));
+      settings_trace[m][0] = guess_trace[0];
+      settings_trace_count[m] = 1;
+      state_count = 1;
+      state_restart[0] = 0;
+      for (int c = 0; c < 16; c++) begin
+        state_integrator[0][c] = guess_integrator[0][c];
+        state_offset[0][c] = guess_offset[0][c];
+      end
+    end else begin
+      state_count = next_count;
+      for (int n = 0; n < next_count; n++) begin
+        state_landed[n] = next_landed[n];
+        state_ctrl[n] = next_ctrl[n];
+        state_gains[n] = next_gains[n];
+        state_setpoints[n] = next_setpoints[n];
+        state_restart[n] = 0;
+        for (int c = 0; c < 16; c++) begin
+          state_integrator[n][c] = next_integrator[n][c];
+          state_offset[n][c] = next_offset[n][c];
+        end
+      end
     end
-    settings_trace[m] = guess_trace[chosen];
-    settings_trace_other[m] = guess_trace[other < 0 ? chosen : other];
-    for (int g = 0; g < chosen; g++)
-      take_write();
-    if (chosen > 0)
-      settings_took_new++;
-    pi_commit(chosen);
-    cfg_restart = 0;
+    if (state_count > states_most)
+      states_most = state_count;
+    for (int c = 0; c < 16; c++)
+      pi_valid[c] = 1;
   endfunction
 
   // AHB-LITE MANAGER
@@ -966,7 +1058,7 @@ module inula_pma_tb;
   // SAMPLE DRIVER
   int next_event;
   bit stream_stop;
-  int gap_style;                         // 0 light, 1 converter, 2 heavy, 3 none
+  int gap_style;                         // 0 light, 1 converter, 2 heavy
   int frame_style;
 
   task automatic drive_sample(int n);
@@ -978,12 +1070,15 @@ module inula_pma_tb;
     tag_index = n;
   endtask
 
-  // Garbage on the bus in gaps, so an ungated use of the data shows.
+  // Garbage on the bus in gaps, so that an ungated use of the data shows.
+  // The workload holds the last sample instead, as a converter does, to
+  // keep its activity for power realistic.
   task automatic drive_gap(int length);
     repeat (length) begin
       @(posedge clk);
       #(DRIVE_DELAY);
-      sample_data = {6{next_random(gap_random)}};
+      if (gap_style != 1)
+        sample_data = {6{next_random(gap_random)}};
       sample_valid = 1'b0;
       tag_valid = 1'b0;
     end
@@ -1160,11 +1255,11 @@ module inula_pma_tb;
     sample_data = {6{next_random(gap_random)}};
     tag_valid = 1'b0;
     #(length);
-    release_hresetn();
     stream_stop = 0;
     next_event = 0;
     first_sample = precise ? 1 : 0;
     if (!precise) begin
+      release_hresetn();
       #(real'(pick(0, 400)) / 10.0);
       release_rst_n();
       wait_ready();
@@ -1173,6 +1268,7 @@ module inula_pma_tb;
 
     // The first hclk edge after hresetn accepts a transfer
     fork
+      release_hresetn();
       ahb_transfer(0, STATUS, 32'h0, 3'd2, data, error, waits, aborted);
       begin
         @(address_driven);
@@ -1192,7 +1288,7 @@ module inula_pma_tb;
       ahb_transfer(0, CTRL, 32'h0, 3'd2, data, error, waits, aborted);
       begin
         @(address_driven);
-        #(real'(pick(10, 170)) / 10.0);
+        #(real'(pick(10, 130)) / 10.0);
         release_rst_n();
         drive_garbage();
         drive_sample(0);
@@ -1390,7 +1486,7 @@ module inula_pma_tb;
           ahb_transfer(0, CTRL, 32'h0, 3'd2, data, error, waits, aborted);
           begin
             @(address_driven);
-            #(real'(pick(10, 170)) / 10.0);
+            #(real'(pick(10, 130)) / 10.0);
             release_rst_n();
           end
         join
@@ -1438,10 +1534,14 @@ module inula_pma_tb;
     return 1;
   endfunction
 
-  function automatic logic [31:0] trace_word(int m, int w, bit other);
+  // The model's trace word, or in the settings run the one of a reading
+  // that fitted the frame's commands
+  function automatic logic [31:0] trace_word(int m, int w, int reading);
     if (!settings_run)
       return trace[m][32 * w +: 32];
-    return other ? settings_trace_other[m][32 * w +: 32] : settings_trace[m][32 * w +: 32];
+    if (reading >= settings_trace_count[m])
+      reading = 0;
+    return settings_trace[m][reading][32 * w +: 32];
   endfunction
 
   // Newest frame at or before `newest` at trace address a whose write is
@@ -1472,8 +1572,9 @@ module inula_pma_tb;
 
   function automatic bit word_fits(int w, logic [31:0] data);
     for (int i = 0; i < owner_count; i++)
-      if (data === trace_word(owners[i], w, 0) || data === trace_word(owners[i], w, 1))
-        return 1;
+      for (int r = 0; r < 4; r++)
+        if (data === trace_word(owners[i], w, r))
+          return 1;
     return 0;
   endfunction
 
@@ -1685,6 +1786,9 @@ module inula_pma_tb;
     logic [31:0] data;
     split = (n_samples / 64) * 32;
     toggles = 0;
+    for (int m = 0; m < n_frames; m++)
+      if (trace[m] !== 256'h0)
+        model_mismatch($sformatf("frame %0d: trace.hex has relative phases %h with identical beats", m, trace[m]));
     reset_and_start(0, RESET_NS, first);
     stream(first, split);
     fork
@@ -1726,6 +1830,8 @@ module inula_pma_tb;
     int first;
     int kind;
     int offset;
+    int start;
+    int used;
     int writes;
     logic [31:0] latest_ctrl;
     logic [31:0] first_gain;
@@ -1735,6 +1841,7 @@ module inula_pma_tb;
     settings_run = 1;
     reset_and_start(0, RESET_NS, first);
     run_events(0);
+    settings_start();
     latest_ctrl = cfg_ctrl;
     first_gain = cfg_act_gain;
     latest_gain = cfg_act_gain;
@@ -1742,14 +1849,19 @@ module inula_pma_tb;
     fork
       stream(first, n_samples);
       begin
-        repeat (4)
+        repeat (2)
           @(frame_ended);
+        used = -1;
         while (frames_sent < n_frames - 3 && write_count < MAX_WRITES) begin
-          @(frame_ended);
           kind = writes % 5;
           offset = (writes / 5) % 32;
-          repeat (offset)
-            @(posedge clk);
+          start = (kind == 4) ? 20 : offset;
+
+          // The newest frame serves if its offset has not passed yet
+          if (frames_sent - 1 <= used || cycle > frame_end[frames_sent - 1] + start)
+            @(frame_ended);
+          used = frames_sent - 1;
+          wait (cycle >= frame_end[used] + start);
           case (kind)
             0: begin
               // Channel 7 is lane 3 of tile 1, channel 8 lane 0 of tile 2
@@ -1758,14 +1870,21 @@ module inula_pma_tb;
               latest_ctrl = data;
             end
             1: begin
-              address = SETPOINT + 14'(4 * ((writes / 5) % 16));
+              // Channels late in the issue order show a setpoint that changes
+              // while the frame is under way
+              address = SETPOINT + 14'(4 * (15 - (writes / 5) % 4));
               data = {16'h0, 16'(pick(-6000, 6000))};
             end
             2: begin
+              // Negative gains, large gains, then the case's own. Their low
+              // bytes are not zero, unlike the cases', so that every partial
+              // product of the PI filter carries bits.
               address = ACT_GAIN;
-              data = (latest_gain == first_gain)
-                     ? {first_gain[31:16] >>> 1, 16'(($signed(first_gain[15:0]) * 3) >>> 2)}
-                     : first_gain;
+              case ((writes / 5) % 3)
+                0: data = 32'hF3CB_F5E7;
+                1: data = 32'h6A5B_4C3D;
+                default: data = first_gain;
+              endcase
               latest_gain = data;
             end
             3: begin
@@ -1774,10 +1893,13 @@ module inula_pma_tb;
               latest_ctrl = data;
             end
             default: begin
-              // A second bit follows at once, so that one may land on the issue
-              // cycle while the other is still waiting to be taken
+              // The first bit waits for the next issue, and the second follows
+              // it by a sweep of delays, so that it lands on that issue cycle
+              // with another bit pending
               address = RESTART;
               tracked_write(address, 32'h1 << ((writes / 5) % 16));
+              repeat (offset % 16)
+                @(posedge clk);
               data = 32'h1 << ((writes / 5 + 9) % 16);
             end
           endcase
@@ -1788,11 +1910,23 @@ module inula_pma_tb;
     join
     drain();
     land_all_writes();
-    $display("settings: %0d writes, %0d frames had a write in flight, %0d of them took it",
-             writes, settings_guessed, settings_took_new);
+    $display("settings: %0d writes, %0d frames read more than one way, up to %0d states at once",
+             writes, settings_guessed, states_most);
     if (writes < 160)
       mismatch($sformatf("the case is too short for every kind of write at every offset (%0d of 160)", writes));
     frozen_readout(128);
+  endtask
+
+  // Waits for `offset` clk cycles after a frame's last sample, on the
+  // newest frame if that point is still ahead and the frame is not used yet
+  int frame_used;
+
+  task automatic wait_frame_offset(int offset, output int m);
+    if (frames_sent - 1 <= frame_used || cycle > frame_end[frames_sent - 1] + offset)
+      @(frame_ended);
+    m = frames_sent - 1;
+    frame_used = m;
+    wait (cycle >= frame_end[m] + offset);
   endtask
 
   // Freeze at every cycle offset of a frame, while samples flow
@@ -1804,10 +1938,9 @@ module inula_pma_tb;
     int low;
     int high;
     int tries;
+    frame_used = -1;
     for (int offset = 0; offset < 32 && frames_sent < n_frames - 4 && freeze_count < 64; offset++) begin
-      @(frame_ended);
-      repeat (offset)
-        @(posedge clk);
+      wait_frame_offset(offset, frame);
       write_register(CTRL, cfg_ctrl | 32'h2);
       freeze_last[freeze_count] = -1;
       unfreeze_start[freeze_count] = 0;
@@ -1855,11 +1988,14 @@ module inula_pma_tb;
       mismatch($sformatf("the case is too short to freeze at every offset (%0d of 32)", freeze_count));
   endtask
 
-  // One trace read of the newest frame, started `offset` clk cycles after
-  // its last sample. Returns 1 when it gave the new frame's word.
+  // One trace read started `offset` clk cycles after a frame's last sample.
+  // Even reads take the newest frame's own address, which the trace write is
+  // about to change, and odd reads an older frame's, which it must not
+  // disturb. Returns 1 when the newest frame's word came back.
   int slot_new;
   int slot_old;
   int slot_unknown;
+  int slot_other;
   int slot_waits_highest;
 
   task automatic slot_read(int offset, int i, output bit fresh_word);
@@ -1867,18 +2003,33 @@ module inula_pma_tb;
     logic [31:0] fresh;
     int m;
     int w;
+    int older;
     int waits;
     bit error;
     bit aborted;
-    @(frame_ended);
-    m = frames_sent - 1;
+    fresh_word = 0;
+    wait_frame_offset(offset, m);
 
     // Words holding the reference read 0 in both frames, so skip them
     w = 1 + i % 7;
     if (w == frames[m][7:5])
       w = 1 + w % 7;
-    repeat (offset)
-      @(posedge clk);
+    older = m - 2 - i % 16;
+    while (older > 0 && trace_owner(older % 256, m - 1) != older)
+      older--;
+    if (i % 2 == 1 && older >= 0 && trace_owner(older % 256, m - 1) == older) begin
+      ahb_transfer(0, TRACE + 14'(32 * (older % 256) + 4 * w), 32'h0, 3'd2, data, error, waits, aborted);
+      if (error || aborted)
+        mismatch($sformatf("trace read in the write window ended with %s", error ? "ERROR" : "abort"));
+      if (waits > slot_waits_highest)
+        slot_waits_highest = waits;
+      trace_words_checked++;
+      slot_other++;
+      if (data !== trace_word(older, w, 0))
+        mismatch($sformatf("trace read of frame %0d word %0d while frame %0d is written: %h, expected %h",
+                           older, w, m, data, trace_word(older, w, 0)));
+      return;
+    end
     ahb_transfer(0, TRACE + 14'(32 * (m % 256) + 4 * w), 32'h0, 3'd2, data, error, waits, aborted);
     if (error || aborted)
       mismatch($sformatf("trace read in the write window ended with %s", error ? "ERROR" : "abort"));
@@ -1907,33 +2058,39 @@ module inula_pma_tb;
   endtask
 
   // Reads that land before, on and after the trace write: a coarse pass
-  // finds where the new word starts, and a fine pass steps one clk cycle at
-  // a time across that point.
-  task automatic slot_sweep(int register_waits);
+  // finds where the new word starts, then a fine pass steps one clk cycle at
+  // a time across that point, twice for each step. With `other` set, the
+  // fine pass reads other frames' addresses, which the write must not
+  // disturb.
+  int slot_turn;
+
+  task automatic slot_sweep(bit other, int register_waits);
     bit fresh_word;
-    int turn;
-    slot_new = 0;
-    slot_old = 0;
-    slot_unknown = 0;
-    slot_waits_highest = 0;
-    turn = -1;
-    for (int offset = 4; offset <= 76 && frames_sent < n_frames - 2; offset += 8) begin
-      slot_read(offset, offset, fresh_word);
-      if (fresh_word && turn < 0)
-        turn = offset;
+    if (slot_turn < 0) begin
+      for (int offset = 4; offset <= 76 && frames_sent < n_frames - 2 && slot_turn < 0; offset += 4) begin
+        slot_read(offset, 2 * offset, fresh_word);
+        if (fresh_word)
+          slot_turn = offset;
+      end
     end
-    if (turn < 0)
-      turn = 76;
-    for (int offset = turn - 9; offset <= turn + 3 && frames_sent < n_frames - 2; offset++)
-      if (offset >= 0)
-        slot_read(offset, offset + 3, fresh_word);
-    $display("trace reads across the write: %0d new, %0d old, %0d of an unknown old word, new from about %0d cycles, up to %0d wait states (registers up to %0d)",
-             slot_new, slot_old, slot_unknown, turn, slot_waits_highest, register_waits);
+    if (slot_turn < 0)
+      slot_turn = 76;
+    for (int offset = slot_turn - 9; offset <= slot_turn + 3 && frames_sent < n_frames - 2; offset++)
+      for (int i = 0; i < 2 && frames_sent < n_frames - 2; i++)
+        if (offset >= 0)
+          slot_read(offset, 2 * (offset + i) + other, fresh_word);
+  endtask
+
+  task automatic slot_report(int register_waits);
+    $display("trace reads across the write: %0d new, %0d old, %0d of an unknown old word, %0d of another frame, new from about %0d cycles, up to %0d wait states (registers up to %0d)",
+             slot_new, slot_old, slot_unknown, slot_other, slot_turn, slot_waits_highest, register_waits);
     if (slot_waits_highest > register_waits + 1)
       mismatch($sformatf("a trace read in the write window waited %0d cycles, registers %0d",
                          slot_waits_highest, register_waits));
     if (slot_new == 0 || slot_old == 0)
       mismatch("the trace reads did not straddle the trace write");
+    if (slot_other < 8)
+      mismatch($sformatf("only %0d trace reads of another frame across the write", slot_other));
   endtask
 
   // Register map, freeze at every offset, trace reads against the trace
@@ -1951,9 +2108,20 @@ module inula_pma_tb;
       stream(32 * 48, n_samples);
       begin
         freeze_sweep();
+        slot_new = 0;
+        slot_old = 0;
+        slot_unknown = 0;
+        slot_other = 0;
+        slot_waits_highest = 0;
+        slot_turn = -1;
+        frame_used = -1;
+        slot_sweep(1, register_waits);
+
+        // The old word is known once the trace has wrapped
         if (n_frames - 257 >= 30)
           wait (frames_sent >= 257);
-        slot_sweep(register_waits);
+        slot_sweep(0, register_waits);
+        slot_report(register_waits);
       end
     join
     drain();
@@ -2076,7 +2244,6 @@ module inula_pma_tb;
     saturation_run = 0;
     twins = 16'h0;
     settings_guessed = 0;
-    settings_took_new = 0;
     tracked_index = -1;
     ahb_busy = 0;
     handshake_count = 0;
@@ -2154,10 +2321,16 @@ module inula_pma_tb;
   end
 
   // WATCHDOG
+  // About three times each run's simulated time
   initial begin
     real limit_us;
     if (!$value$plusargs("watchdog_us=%f", limit_us))
-      limit_us = 3000.0;
+      case (run_name())
+        "ahb": limit_us = 1600.0;
+        "resets": limit_us = 1200.0;
+        "workload", "settings", "gaps": limit_us = 900.0;
+        default: limit_us = 300.0;
+      endcase
     #(limit_us * 1000.0);
     $display("MISMATCH watchdog: run %s still going after %.0f us", run_name(), limit_us);
     $display("BENCH FAIL");
