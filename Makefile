@@ -187,6 +187,25 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include flow/common/checks.mk
+-include flow/common/signoff_checks.mk
+
+# FUNCTION
+# The lock, the design file, the bench, coverage and the mutants, judged by
+# the sign-off command on the RTL alone, for each level.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+$(foreach level,$(LEVELS),$(eval $(level)-function: ; \
+	$(SIGNOFF) run signoff/$(level).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/$(level)-function))
+
+# FLOORPLAN CHECK OF THE TILE
+# The placed tile is held to its floorplan and scan targets on every
+# placement, as the top is in its block.mk.
+pma_tile-place: $(BUILD)/pma_tile/reports/floorplan_check.txt
+
+$(BUILD)/pma_tile/reports/floorplan_check.txt: $(BUILD)/pma_tile/3_place.odb scripts/check_floorplan.tcl
+	env $(pma_tile_FLOW_ENV) CHECK_LEVEL=pma_tile CHECK_DEF=$(BUILD)/pma_tile/3_place.def CHECK_REPORT=$@.new \
+	  $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/pma_tile/logs/floorplan_check.log)
+	mv $@.new $@
 
 # MODEL AND CASES
 # The model's checks against analytic truths, with the known misses of the
@@ -203,8 +222,10 @@ cases-check:
 
 # ALL LEVELS
 synth floorplan place cts route final views equiv early picture: %: $(foreach level,$(LEVELS),$(level)-%)
-ci: model-check cases-check $(foreach level,$(CI_LEVELS),$(level)-ci)
-signoff: $(foreach level,$(LEVELS),$(level)-signoff)
+ci: model-check cases-check $(foreach level,$(LEVELS),$(level)-function) $(foreach level,$(CI_LEVELS),$(level)-ci)
+# Sign-off of every level in order, the tile first, since the top's level
+# check needs the tile's verdict; then the project's own checks.
+signoff: $(foreach level,$(LEVELS),$(level)-signoff) checks layout-checks
 all: final
 
 FORCE:

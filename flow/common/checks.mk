@@ -124,4 +124,4 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 # ALL LEVELS
 .PHONY: checks checks-bad
 checks: $(foreach level,$(LEVELS),$(level)-scan $(level)-reset)
-checks-bad: $(foreach level,$(LEVELS),$(level)-scan-bad $(level)-reset-bad)
+checks-bad: $(foreach level,$(LEVELS),$(level)-scan-bad $(level)-reset-bad) layout-checks-bad
