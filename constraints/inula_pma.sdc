@@ -67,8 +67,12 @@ set scan_hclk_input [get_ports {scan_in[8]}]
 set scan_hclk_output [get_ports {scan_out[8]}]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk hclk}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat [get_ports rst_n] $sample_inputs $ahb_inputs $scan_clk_inputs $scan_hclk_input]
+# Block views are written without the driving cells, which would otherwise
+# be counted into every arc of the model.
+if {![info exists ::block_views]} {
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk hclk}]
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat [get_ports rst_n] $sample_inputs $ahb_inputs $scan_clk_inputs $scan_hclk_input]
+}
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS

@@ -6,3 +6,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2
 005,inula_pma,place,-0.104,-0.104,-0.694,0,-,418879
 006,inula_pma,cts,0.455,0.000,0.100,-,-,457020
 007,inula_pma,final,0.357,0.000,0.083,0,12,469824
+008,inula_pma,final,0.477,0.000,0.072,0,0,470532

@@ -32,13 +32,47 @@ proc read_constraints {sdc} {
 }
 
 # Every endpoint timed, every port with its delays, every register clocked.
+# Once the clocks are propagated, the layout tool lists an input that drives
+# nothing (haddr[1:0] and htrans[0] at the top) as an unconstrained endpoint,
+# where OpenROAD's check_setup does not. Such an input times nothing, so it is
+# taken off that list. Any other name on it is a miss, and so is a list whose
+# length differs from its count.
+proc unread_inputs {} {
+    set names {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {[$term getIoType] ne "INPUT"} continue
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getITermCount] == 0} { lappend names [$term getName] }
+    }
+    return $names
+}
+
 proc check_constraints {report} {
     tee -file $report {check_setup -verbose}
     set stream [open $report]
-    set text [read $stream]
+    set lines [split [read $stream] "\n"]
     close $stream
-    foreach line [regexp -all -line -inline {^Warning:.*$} $text] {
-        check_miss "constraint gap: $line"
+
+    set sections {}
+    foreach line $lines {
+        if {[regexp {^Warning:} $line]} {
+            lappend sections $line {}
+        } elseif {[llength $sections] && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+            lset sections end end+1 $name
+        }
+    }
+
+    set unread [unread_inputs]
+    foreach {warning names} $sections {
+        if {![regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $warning -> count]} {
+            check_miss "constraint gap: $warning"
+        } elseif {[llength $names] != $count} {
+            check_miss "constraint gap: $warning ([llength $names] listed)"
+        } else {
+            foreach name $names {
+                if {$name ni $unread} { check_miss "constraint gap: unconstrained endpoint $name" }
+            }
+        }
     }
 }
 

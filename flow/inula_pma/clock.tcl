@@ -54,31 +54,6 @@ proc move_pin {iterm net} {
     $iterm connect $net
 }
 
-# The layout tool lists the inputs that nothing reads (haddr[1:0], htrans[0])
-# as unconstrained endpoints once the clocks are propagated and the input
-# delays have a reference pin. They time nothing, and OpenROAD's check_setup
-# passes them, so only other gaps count.
-proc check_tree_constraints {report} {
-    tee -file $report {check_setup -verbose}
-    set stream [open $report]
-    set lines [split [read $stream] "\n"]
-    close $stream
-    set unread {}
-    foreach term [$::block getBTerms] {
-        if {[$term getIoType] eq "INPUT" && ([$term getNet] eq "NULL" || [[$term getNet] getITermCount] == 0)} {
-            lappend unread [$term getName]
-        }
-    }
-    set listed {}
-    foreach line $lines {
-        if {[regexp {^Warning:.*} $line]} { lappend listed $line }
-        if {[regexp {^  (\S+)$} $line -> name] && $name ni $unread} { lappend listed "not an unread input: $name" }
-    }
-    foreach line $listed {
-        if {![string match "Warning: There are * unconstrained endpoints." $line]} { check_miss "constraint gap: $line" }
-    }
-}
-
 # MEASURES
 # Rising-edge clock arrival at a pin, midway between early and late, as the
 # port budgets count it.
@@ -497,7 +472,7 @@ puts $stream "hold cells on SRAM inputs\t$held"
 close $stream
 
 # CHECKS
-check_tree_constraints [report_path 4_cts_setup.txt]
+check_constraints [report_path 4_cts_setup.txt]
 check_supplies {VDD VSS} [report_path 4_cts_grid]
 check_legal
 report_clock_insertion clk $corners [report_path 4_cts_clock.txt]

@@ -8,53 +8,6 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 
 set block [ord::get_db_block]
 
-# The layout tool lists the inputs that nothing reads (haddr[1:0], htrans[0])
-# as unconstrained endpoints once the clocks are propagated and the input
-# delays have a reference pin. They time nothing, and OpenROAD's check_setup
-# passes them, so only other gaps count.
-proc check_tree_constraints {report} {
-    tee -file $report {check_setup -verbose}
-    set stream [open $report]
-    set lines [split [read $stream] "\n"]
-    close $stream
-    set unread {}
-    foreach term [$::block getBTerms] {
-        if {[$term getIoType] eq "INPUT" && ([$term getNet] eq "NULL" || [[$term getNet] getITermCount] == 0)} {
-            lappend unread [$term getName]
-        }
-    }
-    set listed {}
-    foreach line $lines {
-        if {[regexp {^Warning:.*} $line]} { lappend listed $line }
-        if {[regexp {^  (\S+)$} $line -> name] && $name ni $unread} { lappend listed "not an unread input: $name" }
-    }
-    foreach line $listed {
-        if {![string match "Warning: There are * unconstrained endpoints." $line]} { check_miss "constraint gap: $line" }
-    }
-}
-
-# Router markers, split into those that touch a signal or clock net and
-# those on the supply nets alone. The latter lie in the grid that the
-# floorplan stage built, which this stage does not change: they are written
-# to their own report and left to that stage and to sign-off's routing check.
-proc count_markers {violations} {
-    set markers 0
-    set grid 0
-    if {![file exists $violations]} { return {0 0} }
-    set stream [open $violations]
-    set text [read $stream]
-    close $stream
-    foreach {all sources} [regexp -all -inline {violation type[^\n]*\n\s*srcs:([^\n]*)} $text] {
-        set nets [regexp -all -inline {net:\S+} $sources]
-        if {[llength $nets] && [llength [lsearch -all -inline -not -regexp $nets {^net:(VDD|VSS)$}]] == 0} {
-            incr grid
-        } else {
-            incr markers
-        }
-    }
-    return [list $markers $grid]
-}
-
 # EXTRACTION
 # The kit's rules are nominal. Sign-off takes the capacitance 12% up at the
 # slow corner and 12% down at the fast one, and so does this stage: each
@@ -111,7 +64,7 @@ while {([worst_slack -max] < 0 || [worst_slack -min] < $hold_floor) && $rounds <
 puts "repair rounds: $rounds"
 
 # CHECKS
-check_tree_constraints [report_path 6_final_setup.txt]
+check_constraints [report_path 6_final_setup.txt]
 check_supplies {VDD VSS} [report_path 6_final_grid]
 check_legal
 if {[worst_slack -max] < 0} { check_miss [format "setup misses by %.3f ns" [worst_slack -max]] }
@@ -119,11 +72,13 @@ if {[worst_slack -min] < 0} { check_miss [format "hold misses by %.3f ns" [worst
 
 set violations [report_path 6_final_drc.rpt]
 detailed_route -check_only -output_drc $violations -bottom_routing_layer Metal1 -top_routing_layer Metal5
-lassign [count_markers $violations] markers grid_markers
+set markers 0
+if {[file exists $violations]} {
+    set stream [open $violations]
+    set markers [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+}
 if {$markers} { check_miss "$markers routing violations, see $violations" }
-set stream [open [report_path 6_final_grid_markers.txt] w]
-puts $stream "markers on supply nets alone\t$grid_markers"
-close $stream
 tee -file [report_path 6_final_antennas.txt] {check_antennas}
 if {[ant::antenna_violation_count]} { check_miss "[ant::antenna_violation_count] antenna violations" }
 

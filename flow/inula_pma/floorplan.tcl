@@ -201,10 +201,13 @@ set strip_top [expr {$margin_y + $tile_y + $tile_height + $pin_keepout}]
 create_blockage -region [list $margin_x $margin_y [expr {$margin_x + $core_width}] $strip_top]
 
 # ROWS
-# Rows end a row's height from a macro, so that no rail touches it. Pieces
-# left in channels and margins lie under blockages, and those in the
-# corners mark the core's edge for every tool that reads the DEF.
-cut_rows -halo_width_x $site_width -halo_width_y $row_height
+# Rows end a row's height from a macro above and below it, and 10 sites
+# (4.8 um) beside it. With one site, a TopMetal1 strap that crosses an SRAM's
+# side edge dropped a via stack onto the end rail right beside the SRAM
+# grid's TopVia1, and the router marked both. Pieces left in channels and
+# margins lie under blockages, and those in the corners mark the core's edge
+# for every tool that reads the DEF.
+cut_rows -halo_width_x [expr {10 * $site_width}] -halo_width_y $row_height
 
 # PINS
 # Samples enter on the west edge beside the feeder, commands leave on the east

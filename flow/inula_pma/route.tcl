@@ -9,53 +9,6 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The layout tool lists the inputs that nothing reads (haddr[1:0], htrans[0])
-# as unconstrained endpoints once the clocks are propagated and the input
-# delays have a reference pin. They time nothing, and OpenROAD's check_setup
-# passes them, so only other gaps count.
-proc check_tree_constraints {report} {
-    tee -file $report {check_setup -verbose}
-    set stream [open $report]
-    set lines [split [read $stream] "\n"]
-    close $stream
-    set unread {}
-    foreach term [$::block getBTerms] {
-        if {[$term getIoType] eq "INPUT" && ([$term getNet] eq "NULL" || [[$term getNet] getITermCount] == 0)} {
-            lappend unread [$term getName]
-        }
-    }
-    set listed {}
-    foreach line $lines {
-        if {[regexp {^Warning:.*} $line]} { lappend listed $line }
-        if {[regexp {^  (\S+)$} $line -> name] && $name ni $unread} { lappend listed "not an unread input: $name" }
-    }
-    foreach line $listed {
-        if {![string match "Warning: There are * unconstrained endpoints." $line]} { check_miss "constraint gap: $line" }
-    }
-}
-
-# Router markers, split into those that touch a signal or clock net and
-# those on the supply nets alone. The latter lie in the grid that the
-# floorplan stage built, which this stage does not change: they are written
-# to their own report and left to that stage and to sign-off's routing check.
-proc count_markers {violations} {
-    set markers 0
-    set grid 0
-    if {![file exists $violations]} { return {0 0} }
-    set stream [open $violations]
-    set text [read $stream]
-    close $stream
-    foreach {all sources} [regexp -all -inline {violation type[^\n]*\n\s*srcs:([^\n]*)} $text] {
-        set nets [regexp -all -inline {net:\S+} $sources]
-        if {[llength $nets] && [llength [lsearch -all -inline -not -regexp $nets {^net:(VDD|VSS)$}]] == 0} {
-            incr grid
-        } else {
-            incr markers
-        }
-    }
-    return [list $markers $grid]
-}
-
 # An antenna diode on a pin's net, placed at x y (database units).
 proc diode_at {iterm name x y} {
     set diode [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_antennanp] $name]
@@ -129,14 +82,16 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 # CHECKS
-check_tree_constraints [report_path 5_route_setup.txt]
+check_constraints [report_path 5_route_setup.txt]
 check_supplies {VDD VSS} [report_path 5_route_grid]
 check_legal
-lassign [count_markers $violations] markers grid_markers
+set markers 0
+if {[file exists $violations]} {
+    set stream [open $violations]
+    set markers [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+}
 if {$markers} { check_miss "$markers routing violations, see $violations" }
-set stream [open [report_path 5_route_grid_markers.txt] w]
-puts $stream "markers on supply nets alone\t$grid_markers"
-close $stream
 tee -file [report_path 5_route_antennas.txt] {check_antennas}
 if {[ant::antenna_violation_count]} { check_miss "[ant::antenna_violation_count] antenna violations" }
 

@@ -3,12 +3,13 @@ foreach library {kit checks stage scan} {
 }
 
 set design inula_pma
-set corners {slow fast}
+set corners [flow_setting FLOW_CORNERS {slow fast}]
 set_thread_count [flow_setting FLOW_THREADS 4]
 
 # LIBRARIES
-# The slow corner times setup and the fast corner hold. The tiles and the
-# SRAMs come in through MACRO_LEFS and MACRO_LIBS_*.
+# The slow corner times setup and the fast corner hold. Block views take
+# one corner a session. The tiles and the SRAMs come in through MACRO_LEFS
+# and MACRO_LIBS_*.
 kit_read_liberty $corners
 kit_dont_use
 
