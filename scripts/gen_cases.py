@@ -17,6 +17,14 @@ HALF_TURN_MASTER = 0x340000
 RESTART_FRAME = 4
 CLOSE_FRAME = 8
 
+# Tile gains with many bits set, for the cases that do not need the standard pair.
+# The standard KI has one bit set, so the low partial products of the tile loop
+# never carry, and a fault in those bits would pass every case.
+WORKLOAD_TILE_GAINS = (0x6F3B, 0x081D)
+HOLD_TILE_GAINS = (0x5E91, 0x06B7)
+AHB_TILE_GAINS = (0x66C9, 0x07E5)
+RESETS_TILE_GAINS = (0x7A55, 0x0973)
+
 
 def write(n, address, data):
     return (n, AHB_WRITE, address, data & 0xFFFFFFFF)
@@ -81,16 +89,16 @@ def case_workload():
     beats = locked_beats(draw, 110e3, 400.0, 0.15)
     setpoints = random_setpoints(draw, 0)
     later = [value if c % 2 else -value for c, value in enumerate(random_setpoints(draw, 0))]
-    events = bring_up(0, setpoints)
+    events = bring_up(0, setpoints, tile_gain=gain_word(*WORKLOAD_TILE_GAINS))
     events += setpoint_writes(FRAME * 300, later)
     about = f"""Sustained tracking of sixteen channels with the loops closed.
 Beats share a 110 kHz offset from the LO (MASTER_FREQ 0x{HALF_TURN_MASTER:06X}) with distinct
 drifts of up to +-400 Hz, amplitudes of 1200 to 2000 LSB and +-2 LSB noise. The phase
 modulators are modelled: each command shifts its beat by cmd/65536 turn from the start of
 the frame two frames after it was issued. Reference channel 0.
-Tile gains KP 0x{TILE_KP:04X} KI 0x{TILE_KI:04X} from sample 0, RESTART of all channels at
-frame {RESTART_FRAME}, actuator gains KP 0x{ACT_KP:04X} KI 0x{ACT_KI:04X} from frame {CLOSE_FRAME}.
-Every setpoint changes at frame 300."""
+Tile gains KP 0x{WORKLOAD_TILE_GAINS[0]:04X} KI 0x{WORKLOAD_TILE_GAINS[1]:04X} from sample 0,
+RESTART of all channels at frame {RESTART_FRAME}, actuator gains KP 0x{ACT_KP:04X} KI 0x{ACT_KI:04X}
+from frame {CLOSE_FRAME}. Every setpoint changes at frame 300."""
     return Case("workload", about, beats, 600, events, seed=1, plant=True)
 
 
@@ -113,7 +121,7 @@ def case_hold():
     setpoints = random_setpoints(draw, 0)
     for c in (7, 9, 12):
         setpoints[c] = setpoints[2]
-    events = bring_up(0, setpoints)
+    events = bring_up(0, setpoints, tile_gain=gain_word(*HOLD_TILE_GAINS))
     hold_changes = [(40, 24, 1), (48, 25, 0), (60, 23, 1), (66, 24, 0), (80, 0, 1), (95, 31, 0),
                     (110, 24, 1), (110, 30, 0)]
     for frame, position, value in hold_changes:
@@ -126,7 +134,8 @@ def case_hold():
 0 to 3) carry one beat and one setpoint, so they stay bit-identical through every hold.
 Hold changes by sample index: {schedule}.
 The lane loops take a change in force at sample 24 of a frame, and the actuator at the next
-frame issue, so hold frames in frames.hex have no commands."""
+frame issue, so hold frames in frames.hex have no commands.
+Tile gains KP 0x{HOLD_TILE_GAINS[0]:04X} KI 0x{HOLD_TILE_GAINS[1]:04X}."""
     return Case("hold", about, beats, 130, events, seed=3, plant=True)
 
 
@@ -229,19 +238,20 @@ from frame 8 on. Open loop."""
 def case_ahb():
     draw = random.Random(109)
     beats = locked_beats(draw, 35e3, 400.0, 0.15)
-    events = bring_up(5, random_setpoints(draw, 5))
-    about = """Traffic for the register map and trace tests: closed loops, reference channel 5,
-35 kHz carrier with +-400 Hz drifts. 300 frames, so the trace wraps once before the
-testbench freezes it."""
+    events = bring_up(5, random_setpoints(draw, 5), tile_gain=gain_word(*AHB_TILE_GAINS))
+    about = f"""Traffic for the register map and trace tests: closed loops, reference channel 5,
+35 kHz carrier with +-400 Hz drifts, tile gains KP 0x{AHB_TILE_GAINS[0]:04X} KI 0x{AHB_TILE_GAINS[1]:04X}.
+300 frames, so the trace wraps once before the testbench freezes it."""
     return Case("ahb", about, beats, 300, events, seed=9, plant=True)
 
 
 def case_resets():
     draw = random.Random(110)
     beats = locked_beats(draw, -130e3, 400.0, 0.15)
-    events = bring_up(0, random_setpoints(draw, 0))
-    about = """Traffic for the reset tests: closed loops, reference channel 0, -130 kHz carrier
-with +-400 Hz drifts. After rst_n the stream starts again from sample 0 of this case."""
+    events = bring_up(0, random_setpoints(draw, 0), tile_gain=gain_word(*RESETS_TILE_GAINS))
+    about = f"""Traffic for the reset tests: closed loops, reference channel 0, -130 kHz carrier
+with +-400 Hz drifts, tile gains KP 0x{RESETS_TILE_GAINS[0]:04X} KI 0x{RESETS_TILE_GAINS[1]:04X}.
+After rst_n the stream starts again from sample 0 of this case."""
     return Case("resets", about, beats, 150, events, seed=10, plant=True)
 
 

@@ -1405,6 +1405,33 @@ module inula_pma_tb;
       mismatch("the reset sweep did not cover both outcomes");
   endtask
 
+  // rst_n at the minimum length, asserted `offset` clk cycles after the last
+  // sample of frame 2 while the tiles' result sequence runs. The observer
+  // fails any command before the next frame, and the registers are read once
+  // that frame's trace write would have come. Frame 2 is taken because the
+  // case's next write is at sample 128, which must not meet the reset.
+  localparam int LATE_TRACE_WRITE = 80;    // clk cycles after a frame's last sample
+
+  task automatic reset_after_frame(int offset);
+    int unsigned start;
+    stream_stop = 0;
+    next_event = 0;
+    fork
+      stream(0, 32 * 4);
+      begin
+        wait (frames_sent == 3);
+        start = frame_end[2];
+        wait (cycle >= start + offset);
+        assert_rst_n();
+        #(RESET_NS);
+        release_rst_n();
+      end
+    join
+    wait_ready();
+    wait (cycle >= start + LATE_TRACE_WRITE);
+    expect_reset_values($sformatf("rst_n %0d cycles after a frame's last sample", offset));
+  endtask
+
   task automatic run_resets();
     int first;
     int third;
@@ -1508,6 +1535,10 @@ module inula_pma_tb;
       wait_ready();
       expect_reset_values("after both resets");
     end
+
+    // rst_n in the first cycles of a frame's result sequence
+    for (int offset = 1; offset <= 12; offset++)
+      reset_after_frame(offset);
 
     // A last start, both resets at the minimum length, and the whole case again
     reset_and_start(1, RESET_NS, first);
