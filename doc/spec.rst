@@ -370,6 +370,22 @@ hclk    20 ns     AHB-Lite slave and its side of the bridge
 both    50 ns     Scan shift (mode ``shift``)
 ======  ========  ==========================================================
 
+The clock tree is held to these limits at every corner, with extracted
+parasitics:
+
+* insertion delay from the ``clk`` pin to any flop or SRAM clock pin,
+  through the tiles, at most 4.6 ns (judged on the late, derated arrival),
+* skew at most 0.7 ns (the spread of the arrivals midway between early and
+  late, over every flop, latch and SRAM clock pin),
+* the top's latency to each tile clock pin at most 2.0 ns and the tile's own
+  share at most 2.2 ns,
+* SRAM clock pins up to 0.4 ns ahead of the registers, inside the skew
+  limit, which gives the SRAM read path more time and covers part of the
+  SRAM inputs' hold requirement.
+
+The sample and command port registers are clocked near the mean arrival of
+the top's registers.
+
 ``clk`` and ``hclk`` are asynchronous. Every crossing is a two-stage
 synchronizer or data held stable by a toggle handshake, and every crossing
 and asynchronous input is bounded by ``set_max_delay`` of 7.52 ns or less.

@@ -85,7 +85,7 @@ reason = "the response is written before the acknowledge toggles, and the hclk s
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches nine chains through the tiles' chains; the RTL ties scan_out low"
@@ -94,3 +94,8 @@ reason = "the layout swaps every flop for its scan twin and stitches nine chains
 what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latches where a clk chain passes from the top's clock branch into a tile's"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "only word transfers are supported, so the byte lanes of the address are not decoded, and the slave treats SEQ and NONSEQ transfers alike"
