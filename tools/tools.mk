@@ -46,7 +46,7 @@ endef
 # so it runs in the real folder with its inputs in in/ below it. Only exit 0
 # is a pass: 2 (no answer) fails too.
 define run_equivalence
-sed -e 's|@TOP@|$(2)|g' -e 's|@CLOCKS@|$(3)|' -e 's|@CONSTANTS@|$(4)|' \
+sed -e 's|@TOP@|$(2)|g' -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(strip $(3)))|' -e 's|@CONSTANTS@|$(4)|' \
     -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(5)))|' \
     -e 's|@WALL@|$(EQUIV_WALL)|' -e 's|@THREADS@|$(THREADS)|' \
     tools/eqcheck/job.yaml > $(1)/job.yaml
