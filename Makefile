@@ -69,7 +69,7 @@ $(1)_MACRO_LIBS_TYP ?=
 $(1)_MACRO_GDS ?=
 $(1)_CLOCKS ?= clk
 $(1)_SCAN_OUTPUTS ?= scan_out
-$(1)_EQUIV_CONSTANTS ?= scan_en: 0
+$(1)_EQUIV_CONSTANTS ?= scan_en: 0, test_mode: 0
 $(1)_EQUIV_KEYS ?=
 $(1)_FLOW_TCL := $$(sort $$(wildcard flow/common/*.tcl)) flow/$(1)/setup.tcl
 

@@ -213,7 +213,7 @@ module inula_pma (
         .res_phase       (res_phase[15:0]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
-        .scan_in         (4'd0),
+        .scan_in         ({g_tile[0].tile_scan_out[2], 1'b0, g_tile[0].tile_scan_out[0], 1'b0}),
         .scan_out        (g_tile[0].tile_scan_out)
     );
 
@@ -234,7 +234,7 @@ module inula_pma (
         .res_phase       (res_phase[31:16]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
-        .scan_in         (4'd0),
+        .scan_in         ({g_tile[1].tile_scan_out[2], 1'b0, g_tile[1].tile_scan_out[0], 1'b0}),
         .scan_out        (g_tile[1].tile_scan_out)
     );
 
@@ -255,7 +255,7 @@ module inula_pma (
         .res_phase       (res_phase[47:32]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
-        .scan_in         (4'd0),
+        .scan_in         ({g_tile[2].tile_scan_out[2], 1'b0, g_tile[2].tile_scan_out[0], 1'b0}),
         .scan_out        (g_tile[2].tile_scan_out)
     );
 
@@ -276,7 +276,7 @@ module inula_pma (
         .res_phase       (res_phase[63:48]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
-        .scan_in         (4'd0),
+        .scan_in         ({g_tile[3].tile_scan_out[2], 1'b0, g_tile[3].tile_scan_out[0], 1'b0}),
         .scan_out        (g_tile[3].tile_scan_out)
     );
 

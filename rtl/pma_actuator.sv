@@ -50,25 +50,25 @@ module pma_actuator (
     );
 
     // SIDEBAND ALONGSIDE THE CORDIC
-    logic        side_valid   [1:DEPTH];
-    logic        side_first   [1:DEPTH];
-    logic        side_last    [1:DEPTH];
-    logic [3:0]  side_channel [1:DEPTH];
+    logic        side_valid   [DEPTH];
+    logic        side_first   [DEPTH];
+    logic        side_last    [DEPTH];
+    logic [3:0]  side_channel [DEPTH];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int j = 1; j <= DEPTH; j++) begin
+            for (int j = 0; j < DEPTH; j++) begin
                 side_valid[j] <= 1'b0;
                 side_first[j] <= 1'b0;
                 side_last[j] <= 1'b0;
                 side_channel[j] <= '0;
             end
         end else begin
-            side_valid[1] <= issue_valid;
-            side_first[1] <= issue_first;
-            side_last[1] <= issue_last;
-            side_channel[1] <= issue_channel;
-            for (int j = 2; j <= DEPTH; j++) begin
+            side_valid[0] <= issue_valid;
+            side_first[0] <= issue_first;
+            side_last[0] <= issue_last;
+            side_channel[0] <= issue_channel;
+            for (int j = 1; j < DEPTH; j++) begin
                 side_valid[j] <= side_valid[j - 1];
                 side_first[j] <= side_first[j - 1];
                 side_last[j] <= side_last[j - 1];
@@ -99,8 +99,8 @@ module pma_actuator (
     pma_state_store u_state (
         .clk                (clk),
         .rst_n              (rst_n),
-        .read_low           (side_valid[DEPTH - 3]),
-        .read_low_channel   (side_channel[DEPTH - 3]),
+        .read_low           (side_valid[DEPTH - 4]),
+        .read_low_channel   (side_channel[DEPTH - 4]),
         .read_high          (sum_valid),
         .read_high_channel  (sum_channel),
         .read_bank          (frame_bank),
@@ -141,15 +141,15 @@ module pma_actuator (
             sum_restart <= 1'b0;
             sum_had_record <= 1'b0;
         end else begin
-            sum_valid <= side_valid[DEPTH];
-            sum_first <= side_first[DEPTH];
-            sum_last <= side_last[DEPTH];
-            sum_channel <= side_channel[DEPTH];
+            sum_valid <= side_valid[DEPTH - 1];
+            sum_first <= side_first[DEPTH - 1];
+            sum_last <= side_last[DEPTH - 1];
+            sum_channel <= side_channel[DEPTH - 1];
             sum_value <= phase_sum;
             sum_step <= phase_sum - prev_sum;
             sum_prev_unwrapped <= prev_unwrapped;
-            sum_restart <= ~record_valid[side_channel[DEPTH]] | frame_restart[side_channel[DEPTH]];
-            sum_had_record <= record_valid[side_channel[DEPTH]];
+            sum_restart <= ~record_valid[side_channel[DEPTH - 1]] | frame_restart[side_channel[DEPTH - 1]];
+            sum_had_record <= record_valid[side_channel[DEPTH - 1]];
         end
     end
 

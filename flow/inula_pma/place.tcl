@@ -74,6 +74,7 @@ proc connect_pin {inst pin net} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "scan: [$inst getName] has no pin $pin" }
     set old [$iterm getNet]
+    if {$old eq $net} return
     $iterm disconnect
     $iterm connect $net
     scan_remove_unloaded $old
