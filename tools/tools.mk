@@ -34,10 +34,11 @@ $(SYNTH) ref --top $(1) -o $(2) --findings $(2).findings --threads $(THREADS) \
   || { tail -n 30 $(8); exit 1; }
 endef
 
-# remove_ports IN,OUT,PORTS: a copy of a netlist without the outputs that the
-# reference leaves out (scan outputs).
+# remove_ports IN,OUT,PORTS,TIED: a copy of a netlist without the outputs that
+# the reference leaves out (scan outputs), and with the loads of the TIED nets
+# (patterns with *) reading 0.
 define remove_ports
-python3 tools/eqcheck/remove_ports.py $(1) $(2) $(3)
+python3 tools/eqcheck/remove_ports.py $(foreach net,$(4),--tie '$(net)') $(1) $(2) $(3)
 endef
 
 # run_equivalence FOLDER,TOP,CLOCKS,CONSTANTS,LIBS,KEYS

@@ -2,9 +2,33 @@ import re
 import sys
 
 
+def tie_loads(text, pattern):
+    # Every load of the nets whose names match the pattern reads 0 instead;
+    # the declaration and the driving output pin keep the net.
+    word = re.compile(r"(?<![\w\\$])(" + pattern.replace("*", r"\w*") + r")(?![\w\[])")
+    kept = re.compile(r"^\s*(wire|output)\b|\.(Q|Q_N|X|Y)\(")
+    lines = text.split("\n")
+    tied = 0
+    for index, line in enumerate(lines):
+        if kept.search(line):
+            continue
+        lines[index], count = word.subn("1'b0", line)
+        tied += count
+    if not tied:
+        sys.exit(f"no load of {pattern} found")
+    return "\n".join(lines)
+
+
 def main():
-    source, target, *ports = sys.argv[1:]
+    arguments = sys.argv[1:]
+    patterns = []
+    while arguments and arguments[0] == "--tie":
+        patterns.append(arguments[1])
+        arguments = arguments[2:]
+    source, target, *ports = arguments
     text = open(source).read()
+    for pattern in patterns:
+        text = tie_loads(text, pattern)
     header = re.search(r"\bmodule\s+\S+\s*\((.*?)\);", text, re.S)
     if not header:
         sys.exit(f"{source}: no module header")
