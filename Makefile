@@ -41,7 +41,7 @@ VIEW_CORNERS := slow typ fast
 # adds the level to LEVELS and sets its NAME_* variables ahead of the
 # defaults below.
 LEVELS := pma_tile
-CI_LEVELS := pma_tile
+CI_LEVELS := pma_tile inula_pma
 -include $(wildcard flow/*/block.mk)
 
 design_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2) 2>/dev/null)
@@ -71,6 +71,7 @@ $(1)_CLOCKS ?= clk
 $(1)_SCAN_OUTPUTS ?= scan_out
 $(1)_EQUIV_CONSTANTS ?= scan_en: 0, test_mode: 0
 $(1)_EQUIV_KEYS ?=
+$(1)_EQUIV_TIED ?=
 $(1)_FLOW_TCL := $$(sort $$(wildcard flow/common/*.tcl)) flow/$(1)/setup.tcl
 
 $(1)_FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$$($(1)_OUT) FLOW_SDC=$$($(1)_SDC) \
@@ -142,13 +143,13 @@ $$($(1)_OUT)/views/done: $$($(1)_OUT)/views.hash
 $(1)-equiv: $$($(1)_OUT)/equiv/pass
 
 $$($(1)_OUT)/equiv.hash: $$($(1)_OUT)/3_place.odb FORCE
-	$$(call stamp,$$@,$$($(1)_OUT)/3_place.v $$($(1)_OUT)/1_synth.v $$($(1)_RTL) $(EQUIV_FILES),$(EQUIV_VERSION) $(SYNTH_VERSION) $$($(1)_EQUIV_CONSTANTS) $$($(1)_EQUIV_KEYS))
+	$$(call stamp,$$@,$$($(1)_OUT)/3_place.v $$($(1)_OUT)/1_synth.v $$($(1)_RTL) $(EQUIV_FILES),$(EQUIV_VERSION) $(SYNTH_VERSION) $$($(1)_EQUIV_CONSTANTS) $$($(1)_EQUIV_KEYS) $$($(1)_EQUIV_TIED))
 
 $$($(1)_OUT)/equiv/pass: $$($(1)_OUT)/equiv.hash $$($(1)_OUT)/3_place.odb
 	@rm -rf $$($(1)_OUT)/equiv
 	@mkdir -p $$($(1)_OUT)/equiv/in
 	$$(call run_reference,$(1),$$($(1)_OUT)/equiv/in/ref.v,$(CELL_LIB_SLOW) $$($(1)_MACRO_LIBS_SLOW),$$($(1)_BLACKBOXES),$$($(1)_SCAN_OUTPUTS),$$($(1)_RTL),$$($(1)_INCLUDES),$$($(1)_OUT)/equiv/reference.log)
-	$$(call remove_ports,$$($(1)_OUT)/3_place.v,$$($(1)_OUT)/equiv/in/net.v,$$($(1)_SCAN_OUTPUTS))
+	$$(call remove_ports,$$($(1)_OUT)/3_place.v,$$($(1)_OUT)/equiv/in/net.v,$$($(1)_SCAN_OUTPUTS),$$($(1)_EQUIV_TIED))
 	cp -r $$($(1)_OUT)/synth/stages $$($(1)_OUT)/equiv/in/stages
 	$$(call run_equivalence,$$($(1)_OUT)/equiv,$(1),$$($(1)_CLOCKS),$$($(1)_EQUIV_CONSTANTS),$$(realpath $(CELL_LIB_SLOW) $$($(1)_MACRO_LIBS_SLOW)),$$($(1)_EQUIV_KEYS))
 	touch $$@
@@ -222,7 +223,8 @@ cases-check:
 
 # ALL LEVELS
 synth floorplan place cts route final views equiv early picture: %: $(foreach level,$(LEVELS),$(level)-%)
-ci: model-check cases-check $(foreach level,$(LEVELS),$(level)-function) $(foreach level,$(CI_LEVELS),$(level)-ci)
+ci: model-check cases-check $(foreach level,$(LEVELS),$(level)-function) $(foreach level,$(CI_LEVELS),$(level)-ci) \
+  checks $(foreach level,$(LEVELS),$(level)-scan-bad $(level)-reset-bad)
 # Sign-off of every level in order, the tile first, since the top's level
 # check needs the tile's verdict; then the project's own checks.
 signoff: $(foreach level,$(LEVELS),$(level)-signoff) checks layout-checks

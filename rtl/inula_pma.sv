@@ -101,6 +101,7 @@ module inula_pma (
     pma_ahb_slave u_ahb (
         .hclk            (hclk),
         .hresetn         (hresetn),
+        .test_mode       (test_mode),
         .hsel            (hsel),
         .haddr           (haddr),
         .htrans          (htrans),

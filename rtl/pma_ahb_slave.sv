@@ -3,6 +3,7 @@
 module pma_ahb_slave (
     input  logic        hclk,
     input  logic        hresetn,
+    input  logic        test_mode,
 
     input  logic        hsel,
     input  logic [13:0] haddr,
@@ -38,6 +39,12 @@ module pma_ahb_slave (
     always_ff @(posedge hclk) begin
         fabric_reset_n <= hresetn;
     end
+
+    // In test mode the toggles take hresetn itself, so that shifting the chain through
+    // fabric_reset_n never clears them.
+    logic toggle_reset_n;
+
+    assign toggle_reset_n = test_mode ? hresetn : fabric_reset_n;
 
     // SYNCHRONIZERS
     logic ready;
@@ -98,8 +105,8 @@ module pma_ahb_slave (
     // The toggles are cleared by the registered fabric reset, the same signal that clears the
     // compute side, so the request toggle falls no earlier than the compute side's clear is
     // on its way. hresetn itself already holds the state machine idle in that cycle.
-    always_ff @(posedge hclk or negedge fabric_reset_n) begin
-        if (!fabric_reset_n) begin
+    always_ff @(posedge hclk or negedge toggle_reset_n) begin
+        if (!toggle_reset_n) begin
             request_toggle <= 1'b0;
             ack_seen <= 1'b0;
         end else if (!ready) begin

@@ -85,7 +85,7 @@ reason = "the response is written before the acknowledge toggles, and the hclk s
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_tile*/scan_in[0]" = 0, "u_tile*/scan_in[2]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches nine chains through the tiles' chains; the RTL ties scan_out low"

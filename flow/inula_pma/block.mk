@@ -14,6 +14,9 @@ inula_pma_MACRO_LIBS_FAST := $(foreach sram,$(INULA_SRAMS),$(SRAM_DIR)/lib/$(sra
 inula_pma_MACRO_LIBS_TYP := $(foreach sram,$(INULA_SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) $(TILE_VIEWS)/pma_tile_typ.lib
 inula_pma_CLOCKS := clk hclk
 inula_pma_EQUIV_KEYS := control_rule=off
+# The lockup latches feed only the tiles' first scan inputs, which no
+# functional path reads; the comparison holds them at 0 as sign-off does.
+inula_pma_EQUIV_TIED := scan_lockup_*_q
 
 # The tile's views are made by its own flow when they are the default ones.
 $(BUILD)/inula_pma/1_synth.hash: $(TILE_VIEWS)/pma_tile.lef $(TILE_VIEWS)/pma_tile_slow.lib
