@@ -443,3 +443,74 @@ has eight compute-clock chains, each joining a segment of the top's flops to
 two tile chains, and one ``hclk`` chain. A lockup latch stands wherever a
 chain crosses between the top's and a tile's clock branch. No chain ends on a
 synchronizer's first stage.
+
+Physical plan
+-------------
+
+Sizes
+~~~~~
+
+The sizes follow from the first synthesis (runs 001 and 004), with every
+flop counted at its scan twin's area.
+
+=====================================  ========================================
+Item                                   Figure
+=====================================  ========================================
+Tile cells, flops, clock gates         20,624 cells, 3,811 flops, 43 gates
+Tile cell area with scan flops         404,036 um2
+Tile core at 58%                       718.08 x 971.46 um (257 rows)
+Tile outline                           727.68 x 979.02 um
+Top cells and flops (own logic)        16,353 cells, 4,084 flops
+Top cell area with scan flops          378,900 um2, plus 8 SRAMs
+Die                                    3,071.52 x 1,640.52 um (1.87:1)
+Core                                   2,990.88 x 1,557.36 um
+Channels between tiles                 20.16, 20.16 and 19.68 um
+SRAM corridor                          400.16 um wide
+=====================================  ========================================
+
+The tile's width is its share of the row of four tiles, and its height
+follows from 58% utilization in whole rows. The die's width is the four
+tiles with their channels and margins. Its height is set so that the top's
+cells and SRAMs fill 53% of the core less the tiles' outlines, which the
+project's floorplan check measures (the sign-off figure counts the tiles as
+macros).
+
+Floorplan
+~~~~~~~~~
+
+The four tiles stand in a row along the south edge. All tile pins are on the
+tile's north edge, inputs to the west of the clock pin at the centre and
+results to the east, so that the broadcast registers above each tile and the
+collector face them across a short channel. The SRAMs stand in three rows
+along the north edge. Each row holds one macro west of a 400 um corridor and
+up to two to its east, and the corridor is at the same place in every row.
+The clock pin, the AHB-Lite pins and the slave stand in the corridor, since
+nothing routes across a macro on Metal1 to Metal4. The north and middle rows
+face a shared logic band that holds their capture registers, and the south
+row faces the main band above the tiles. The state macros stand east of
+centre, beside the actuator, and every macro is 40 um or more from the next.
+The sample pins are on the west edge beside the feeder and the command pins
+on the east edge beside the command register.
+
+Power
+~~~~~
+
+The tiles route signals on Metal1 to Metal4 and carry their grid on Metal5,
+with Metal5 supply pins. Metal1 and Metal5 both run horizontally, so
+vertical Metal4 straps every 37.8 um join the rails to the Metal5 stripes.
+They take 3.7% of the tile's Metal4 tracks (run 003). The top routes signals
+on Metal1 to Metal5 and runs its ring and straps on TopMetal1 and TopMetal2,
+which drop onto the tiles' Metal5 pins and onto Metal5 stripes over the
+SRAMs' Metal4 supply pins. TopMetal2 lines wider than 5 um keep 5 um of space
+where they run side by side for over 50 um. The static drop limit of 3% per
+rail is shared as 1.5% in the tile and 1.5% in the top, since the drops add.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters on the north edge at the corridor. A trunk runs south down
+the corridor to a node in the shared band and on to an H-shaped spine above
+the tiles, so the four tile clock pins see the same run. The top's own
+registers are balanced to the tile pin plus the tile's own insertion, and
+the SRAM clock pins lead them by about 0.3 ns. The plan gives the top 2.0 ns
+to the tile clock pins and the tile 2.2 ns inside.

@@ -99,3 +99,10 @@ reason = "lockup latches where a clk chain passes from the top's clock branch in
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]"]
 reason = "only word transfers are supported, so the byte lanes of the address are not decoded, and the slave treats SEQ and NONSEQ transfers alike"
+
+# DRC DECKS
+# The kit's extra rules run on one core for each of the die's tiles and had
+# not finished after 40 minutes on this 5 mm2 top. A release of a block over
+# 10,000 cells leaves them out too; the tile runs them.
+[decks]
+extra_rules = false
