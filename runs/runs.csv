@@ -7,3 +7,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2
 006,inula_pma,cts,0.455,0.000,0.100,-,-,457020
 007,inula_pma,final,0.357,0.000,0.083,0,12,469824
 008,inula_pma,final,0.477,0.000,0.072,0,0,470532
+009,both,signoff,0.546,0.000,0.059,0,0,472910

@@ -106,3 +106,8 @@ reason = "only word transfers are supported, so the byte lanes of the address ar
 # 10,000 cells leaves them out too; the tile runs them.
 [decks]
 extra_rules = false
+
+# REGISTERS THAT SYNTHESIS JOINS OR DROPS
+[[retimed]]
+registers = ["u_actuator.side_*", "u_actuator.sum_valid", "u_actuator.sum_first", "u_actuator.sum_last", "u_actuator.u_state.low_read_q", "u_actuator.u_cordic.*"]
+reason = "synthesis joins the actuator's valid, first and last pipeline with registers that equal it from reset, and drops CORDIC x and y bits that no output reads; make inula_pma-equiv proves the placed netlist equal to the RTL"
