@@ -70,3 +70,9 @@ The kit's extra DRC rules on the top, the strict antenna deck of the
 closing notes on the top's GDS, and density. The power of the tiles at the
 top comes from their Liberty views only, so the top's power and drop are
 estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 5c16348. A later RTL change needs a reason
+from a report, a review or a failing test, and goes with a new run record.
