@@ -83,16 +83,16 @@ First review
      - Each SRAM row is one macro, a 400 um corridor, then two macros. The
        clock trunk, AHB pins and slave use the corridor.
      - The floorplan check in CI (corridor free of macros in every row);
-       the top's congestion map; tile clock pin latency at most 2.0 ns
-       (*open* until the clock tree stage).
+       the top's congestion map (runs 004 and 007); tile clock pin latency
+       1.26 to 1.30 ns at the slow corner (``inula_pma-clock-insertion``).
    * - 8
      - Metal1 and Metal5 both run horizontally, so a Metal5 stripe reaches
        only the rail beneath it, one rail in ten.
      - serious
      - Vertical Metal4 straps join the rails to the Metal5 stripes. Their
        tracks are counted in the tile's routing budget.
-     - ``check_power_grid`` in the tile's grid stage; sign-off grid and
-       drop checks (*open* until routing).
+     - ``check_power_grid`` in the tile's grid stage; the sign-off grid
+       and drop checks (0.055% drop in the tile, run 009).
    * - 9
      - 2,048 word reads across the handshake take about 300 us, the trace is
        rewritten every 62 us, and firmware cannot find the newest frame.
@@ -131,9 +131,9 @@ First review
      - minor
      - The SRAM clock pins lead the registers by up to 0.4 ns inside the
        skew cap.
-     - Hold at slow and fast after the clock tree with extracted parasitics,
-       with the delay cells on SRAM inputs counted (*open* until the clock
-       tree stage).
+     - Hold at slow and fast after the clock tree with extracted
+       parasitics (sign-off slack check, run 009). The lead of about
+       0.3 ns still left 1,115 hold cells on SRAM inputs (run 007).
 
 Second review
 -------------
