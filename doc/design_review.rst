@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time against the
-requirements alone, by working concrete cases through it. Every finding below
-is fixed in the specification. The last column names the testbench run
-(``+test=NAME``), the model check or the layout run that covers it. Runs
-marked *open* have not passed yet; the README lists them.
+The plan was reviewed against the requirements alone, by working concrete
+cases through it, before design work began. A second set of cases came later
+from reading the plan and the requirements again. Every finding below is
+fixed in the specification. The last column names the testbench run
+(``+test=NAME``), the model check or the layout run that covers it. Each
+passed in run 009 unless the README lists it as open.
 
 First review
 ------------
