@@ -225,9 +225,13 @@ cases-check:
 synth floorplan place cts route final views equiv early picture: %: $(foreach level,$(LEVELS),$(level)-%)
 ci: model-check cases-check $(foreach level,$(LEVELS),$(level)-function) $(foreach level,$(CI_LEVELS),$(level)-ci) \
   checks $(foreach level,$(LEVELS),$(level)-scan-bad $(level)-reset-bad)
+
 # Sign-off of every level in order, the tile first, since the top's level
-# check needs the tile's verdict; then the project's own checks.
-signoff: $(foreach level,$(LEVELS),$(level)-signoff) checks layout-checks
+# check needs the tile's verdict; then the project's own checks on the
+# final layouts. Each step is a make of its own, so the order holds.
+signoff:
+	$(foreach level,$(LEVELS),$(MAKE) $(level)-signoff &&) true
+	$(MAKE) checks layout-checks
 all: final
 
 FORCE:
