@@ -76,3 +76,12 @@ RTL freeze
 
 The RTL is frozen from commit 5c16348. A later RTL change needs a reason
 from a report, a review or a failing test, and goes with a new run record.
+
+Clean rebuild
+-------------
+
+``make signoff`` in a fresh clone of commit 803a6f0, with an empty build
+folder, rebuilt both levels from the RTL to GDS in the same way and gave
+SIGNOFF PASS on both, with the same figures in ``runs/signoff.csv`` to the
+last digit. ``make checks layout-checks`` then passed on those layouts with
+the figures above.
