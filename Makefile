@@ -223,8 +223,15 @@ cases-check:
 
 # ALL LEVELS
 synth floorplan place cts route final views equiv early picture: %: $(foreach level,$(LEVELS),$(level)-%)
-ci: model-check cases-check $(foreach level,$(LEVELS),$(level)-function) $(foreach level,$(CI_LEVELS),$(level)-ci) \
-  checks $(foreach level,$(LEVELS),$(level)-scan-bad $(level)-reset-bad)
+
+# The CI steps run in this order, each a make of its own, so that the
+# netlist checks find the placed layouts.
+ci:
+	$(MAKE) model-check cases-check
+	$(foreach level,$(LEVELS),$(MAKE) $(level)-function &&) true
+	$(foreach level,$(CI_LEVELS),$(MAKE) $(level)-ci &&) true
+	$(MAKE) checks $(foreach level,$(LEVELS),$(level)-scan-bad $(level)-reset-bad)
+	@echo "ci: every step passed"
 
 # Sign-off of every level in order, the tile first, since the top's level
 # check needs the tile's verdict; then the project's own checks on the
