@@ -74,3 +74,7 @@ min = 16
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 25
+
+[[goal]]
+figure = "die_area_um2"
+max = 5100000
