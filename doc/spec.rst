@@ -61,10 +61,12 @@ of the next frame. The samples of frame 0 use the reset value 0.
 Lane NCO
 ~~~~~~~~
 
-Each lane has a 24-bit offset phase ``P`` and a 24-bit signed frequency
+Each lane has a 32-bit offset phase ``P`` and a 24-bit signed frequency
 offset ``F``. ``P[0] = 0``, ``F = 0`` after reset, and
-``P[n+1] = (P[n] + F[n]) mod 2^24``. The NCO phase of sample ``n`` is
-``theta[n] = (M[n] + P[n]) mod 2^24``.
+``P[n+1] = (P[n] + sext32(F[n])) mod 2^32``. Bits 23:0 of ``P`` are the
+fraction of a turn, and bits 31:24 count whole turns, which the top needs to
+unwrap the phase (see the actuator). The NCO phase of sample ``n`` is
+``theta[n] = (M[n] + P[n][23:0]) mod 2^24``.
 
 Sine table
 ~~~~~~~~~~
@@ -131,12 +133,21 @@ window, 46.5 samples before the frame's last sample, and not to the last
 sample itself. The tile therefore reports the offset phase at that instant,
 the mean of ``P`` at samples ``n-47`` and ``n-46``. For frame ``m`` these are
 samples 16 and 17 of frame ``m-1``. With ``P16 = P[32(m-1)+16]`` and
-``F16 = F[32(m-1)+16]``::
+``F16 = F[32(m-1)+16]``, the extended offset phase is::
 
-    R[m] = ((P16 + (F16 >>> 1)) mod 2^24)[23:8]
+    E[m] = ((P16 + sext32(F16 >>> 1)) mod 2^32)[31:8]
 
-For frame 0, ``P16`` and ``F16`` are 0. ``R`` is the 16-bit offset phase of
-the tile result.
+a 24-bit value with 8 bits of whole turns and 16 bits of fraction. The tile
+reports its fraction and its advance over the frame::
+
+    R[m] = E[m][15:0]
+    D[m] = signed24((E[m] - E[m-1]) mod 2^24)
+
+For frame 0, ``P16`` and ``F16`` are 0 and ``E[-1]`` is 0, so ``R[0]`` and
+``D[0]`` are 0. The advance over one frame is at most 32 samples of half a
+turn each plus half a sample, 16.25 turns, so ``D`` holds it with room to
+spare and is exact. ``D[m][15:0]`` always equals ``(R[m] - R[m-1]) mod
+2^16``.
 
 Tile loop
 ~~~~~~~~~
@@ -168,7 +179,8 @@ Tile result
 ~~~~~~~~~~~
 
 For frame ``m`` each lane reports ``yI[m]``, ``yQ[m]`` (18 bits each),
-``R[m]`` (16 bits) and its lane number, one lane per cycle in lane order.
+``R[m]`` (16 bits), ``D[m]`` (24 bits) and its lane number, one lane per
+cycle in lane order.
 
 Collector and issue order
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,10 +222,17 @@ For each channel ``c`` of actuator frame ``m``, in issue order:
    iterations are done per cycle.
 2. Phase sum. ``s = (phi + R) mod 2^16``. The master phase is common to
    every channel and is left out, since it cancels in the subtraction.
-3. Unwrap. If the channel's record is valid and its restart bit is clear:
-   ``U = (U_prev + sext32(signed16(s - s_prev))) mod 2^32``. Otherwise the
-   channel starts from its measured phase, ``U = sext32(s)``, and its
-   integrator ``H`` starts from 0.
+3. Unwrap. The CORDIC phase ``phi`` is the beat's phase against the lane
+   NCO, and ``D`` is the exact advance of the lane NCO's offset over the
+   frame. The unwrap therefore follows only ``phi``. If the channel's record
+   is valid and its restart bit is clear::
+
+       r = signed16((s - s_prev - D[15:0]) mod 2^16)
+       U = (U_prev + sext32(r) + sext32(D)) mod 2^32
+
+   ``r`` is the change of ``phi`` over the frame. Otherwise the channel
+   starts from its measured phase, ``U = sext32(s)``, and its integrator
+   ``H`` starts from 0.
 4. Reference subtraction. ``rel = (U - U_ref) mod 2^32``, where ``U_ref``
    is the reference channel's ``U`` of the same frame (so ``rel = 0`` for
    the reference).
@@ -234,12 +253,18 @@ For each channel ``c`` of actuator frame ``m``, in issue order:
 10. Trace. ``rel[15:0]`` of every channel is written to the trace at address
     ``m mod 256``, unless the frame's freeze bit is set.
 
-The unwrap follows the phase correctly while the step of ``s`` per frame
-stays below half a turn. The master phase is excluded, so that step is the
-change of the beat phase relative to the lane NCO plus 32 times the lane's
-offset frequency. It stays below half a turn while every beat lies within
-1.95 MHz (``f_s / 64`` at 125 MSPS) of the master LO and the loop changes
-``F`` by less than the remaining margin in one frame.
+The unwrap follows the phase correctly while ``|r|`` stays below half a
+turn, which is while the beat's mean frequency over a frame lies within
+1.95 MHz (``f_s / 64`` at 125 MSPS) of the lane NCO's. The lane's own offset
+enters through ``D`` in whole turns, so the range is measured from the lane
+NCO and not from the master LO. A beat that the tile loop tracks is followed
+at any offset from the master LO that ``F`` can hold. A beat that the loop
+has not acquired must lie within 1.95 MHz of the lane NCO. At exactly
+``f_s / 64`` from the lane NCO, ``phi`` steps by half a turn per frame and
+noise decides the unwrap's direction. The tile loop cannot pull in from
+there, since its error changes sign every frame, so a lane reaches a beat at
+that offset or beyond it only by tracking it there from inside its pull-in
+range.
 
 State records
 ~~~~~~~~~~~~~
