@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 design=${DESIGN:-designs/inula_pma.json}
 jobs=${JOBS:-4}
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out/logs"
 
