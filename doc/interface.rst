@@ -160,8 +160,8 @@ res_valid          out  1     Result of one lane
 res_lane           out  2     Its lane
 res_i              out  18    Filtered I
 res_q              out  18    Filtered Q
-res_phase          out  16    Offset phase at the group delay, ``R[m]``
-res_advance        out  24    Offset advance over the frame, ``D[m]``
+res_phase          out  24    Offset phase at the group delay, ``R[m]``,
+                              with its whole turns in bits 23:16
 scan_en            in   1     Scan shift enable
 test_mode          in   1     Test mode
 scan_in            in   4     Chain inputs
@@ -170,7 +170,7 @@ scan_out           out  4     Chain outputs
 
 Every functional input is captured by the tile input register, and every
 output comes from the tile result register. ``res_lane``, ``res_i``,
-``res_q``, ``res_phase`` and ``res_advance`` are defined only while ``res_valid`` is high. ``res_valid`` is high for four consecutive
+``res_q`` and ``res_phase`` are defined only while ``res_valid`` is high. ``res_valid`` is high for four consecutive
 cycles per frame, lanes 0 to 3 in order, with lane 0 in cycle 24 after the
 frame's last sample was on the top's sample port.
 

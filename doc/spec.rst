@@ -133,21 +133,13 @@ window, 46.5 samples before the frame's last sample, and not to the last
 sample itself. The tile therefore reports the offset phase at that instant,
 the mean of ``P`` at samples ``n-47`` and ``n-46``. For frame ``m`` these are
 samples 16 and 17 of frame ``m-1``. With ``P16 = P[32(m-1)+16]`` and
-``F16 = F[32(m-1)+16]``, the extended offset phase is::
+``F16 = F[32(m-1)+16]``::
 
-    E[m] = ((P16 + sext32(F16 >>> 1)) mod 2^32)[31:8]
+    R[m] = ((P16 + sext32(F16 >>> 1)) mod 2^32)[31:8]
 
-a 24-bit value with 8 bits of whole turns and 16 bits of fraction. The tile
-reports its fraction and its advance over the frame::
-
-    R[m] = E[m][15:0]
-    D[m] = signed24((E[m] - E[m-1]) mod 2^24)
-
-For frame 0, ``P16`` and ``F16`` are 0 and ``E[-1]`` is 0, so ``R[0]`` and
-``D[0]`` are 0. The advance over one frame is at most 32 samples of half a
-turn each plus half a sample, 16.25 turns, so ``D`` holds it with room to
-spare and is exact. ``D[m][15:0]`` always equals ``(R[m] - R[m-1]) mod
-2^16``.
+``R`` is 24 bits wide: bits 15:0 are the fraction of a turn and bits 23:16
+count whole turns mod 256. For frame 0, ``P16`` and ``F16`` are 0, so
+``R[0]`` is 0.
 
 Tile loop
 ~~~~~~~~~
@@ -179,8 +171,7 @@ Tile result
 ~~~~~~~~~~~
 
 For frame ``m`` each lane reports ``yI[m]``, ``yQ[m]`` (18 bits each),
-``R[m]`` (16 bits), ``D[m]`` (24 bits) and its lane number, one lane per
-cycle in lane order.
+``R[m]`` (24 bits) and its lane number, one lane per cycle in lane order.
 
 Collector and issue order
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,19 +211,21 @@ For each channel ``c`` of actuator frame ``m``, in issue order:
    where ``A[i] = round(65536 * atan(2^-i) / (2*pi))``, rounded half away
    from zero. The phase is ``phi = z``, a 16-bit fraction of a turn. Two
    iterations are done per cycle.
-2. Phase sum. ``s = (phi + R) mod 2^16``. The master phase is common to
+2. Phase sum. ``s = (phi + R[15:0]) mod 2^16``. The master phase is common to
    every channel and is left out, since it cancels in the subtraction.
 3. Unwrap. The CORDIC phase ``phi`` is the beat's phase against the lane
-   NCO, and ``D`` is the exact advance of the lane NCO's offset over the
-   frame. The unwrap therefore follows only ``phi``. If the channel's record
-   is valid and its restart bit is clear::
+   NCO, and the offset advance over the frame,
+   ``D = signed24((R - R_prev) mod 2^24)``, is exact. The unwrap therefore
+   follows only ``phi``. If the channel's record is valid and its restart bit
+   is clear::
 
-       r = signed16((s - s_prev - D[15:0]) mod 2^16)
+       r = signed16((s - U_prev[15:0] - D[15:0]) mod 2^16)
        U = (U_prev + sext32(r) + sext32(D)) mod 2^32
 
-   ``r`` is the change of ``phi`` over the frame. Otherwise the channel
-   starts from its measured phase, ``U = sext32(s)``, and its integrator
-   ``H`` starts from 0.
+   ``r`` is the change of ``phi`` over the frame. ``U_prev[15:0]`` is the
+   previous frame's ``s``, since every update keeps ``U[15:0] = s``.
+   Otherwise the channel starts from its measured phase, ``U = sext32(s)``,
+   and its integrator ``H`` starts from 0.
 4. Reference subtraction. ``rel = (U - U_ref) mod 2^32``, where ``U_ref``
    is the reference channel's ``U`` of the same frame (so ``rel = 0`` for
    the reference).
@@ -248,7 +241,7 @@ For each channel ``c`` of actuator frame ``m``, in issue order:
    for any channel. The CORDIC, unwrap, records and trace go on.
 8. Command. ``cmd_data = cmd``, ``cmd_channel = c``, ``cmd_valid = 1`` for
    one cycle, one channel per cycle in issue order.
-9. Record. ``s``, ``U``, ``H'`` and the last command are written back to the
+9. Record. ``R``, ``U``, ``H'`` and the last command are written back to the
    channel's record, and the channel's valid flag is set.
 10. Trace. ``rel[15:0]`` of every channel is written to the trace at address
     ``m mod 256``, unless the frame's freeze bit is set.
@@ -257,7 +250,9 @@ The unwrap follows the phase correctly while ``|r|`` stays below half a
 turn, which is while the beat's mean frequency over a frame lies within
 1.95 MHz (``f_s / 64`` at 125 MSPS) of the lane NCO's. The lane's own offset
 enters through ``D`` in whole turns, so the range is measured from the lane
-NCO and not from the master LO. A beat that the tile loop tracks is followed
+NCO and not from the master LO. ``D`` is exact while the offset advances by
+less than 128 turns a frame. ``|F| <= 2^23`` bounds the advance to 16.25
+turns, so it always is. A beat that the tile loop tracks is followed
 at any offset from the master LO that ``F`` can hold. A beat that the loop
 has not acquired must lie within 1.95 MHz of the lane NCO. At exactly
 ``f_s / 64`` from the lane NCO, ``phi`` steps by half a turn per frame and
@@ -269,8 +264,9 @@ range.
 State records
 ~~~~~~~~~~~~~
 
-Each channel has a 128-bit state record: ``s_prev`` (16), ``U`` (32),
-``H`` (40), the last command (16) and reserved bits. Records live in two
+Each channel has a 128-bit state record: ``R_prev`` (24), ``U`` (32),
+``H`` (40), the last command (16) and reserved bits. ``R_prev`` and ``U``
+are read together, ahead of the unwrap. Records live in two
 ping-pong banks, each two 64x64 macros wide, at address ``c``. Actuator frame
 ``m`` reads its records from bank ``m mod 2`` and writes them to bank
 ``(m+1) mod 2``. A 16-bit flag register marks each channel's record valid.
