@@ -204,8 +204,9 @@ $(foreach level,$(LEVELS),$(eval $(level)-function: ; \
 # placement, as the top is in its block.mk.
 pma_tile-place: $(BUILD)/pma_tile/reports/floorplan_check.txt
 
-$(BUILD)/pma_tile/reports/floorplan_check.txt: $(BUILD)/pma_tile/3_place.odb scripts/check_floorplan.tcl
-	env $(pma_tile_FLOW_ENV) CHECK_LEVEL=pma_tile CHECK_DEF=$(BUILD)/pma_tile/3_place.def CHECK_REPORT=$@.new \
+$(BUILD)/pma_tile/reports/floorplan_check.txt: $(BUILD)/pma_tile/3_place.odb $(BUILD)/pma_tile/2_floorplan.odb scripts/check_floorplan.tcl
+	env $(pma_tile_FLOW_ENV) CHECK_LEVEL=pma_tile CHECK_DEF=$(BUILD)/pma_tile/3_place.def \
+	  CHECK_FLOORPLAN_NETLIST=$(BUILD)/pma_tile/2_floorplan.v CHECK_REPORT=$@.new \
 	  $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/pma_tile/logs/floorplan_check.log)
 	mv $@.new $@
 

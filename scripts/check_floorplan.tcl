@@ -1,10 +1,11 @@
-foreach name {CHECK_LEVEL CHECK_DEF CHECK_REPORT} {
+foreach name {CHECK_LEVEL CHECK_DEF CHECK_FLOORPLAN_NETLIST CHECK_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "check_floorplan: set CHECK_LEVEL, CHECK_DEF and CHECK_REPORT"
+        error "check_floorplan: set CHECK_LEVEL, CHECK_DEF, CHECK_FLOORPLAN_NETLIST and CHECK_REPORT"
     }
 }
 set level $::env(CHECK_LEVEL)
 set def $::env(CHECK_DEF)
+set floorplan_netlist $::env(CHECK_FLOORPLAN_NETLIST)
 set report $::env(CHECK_REPORT)
 if {$level ni {inula_pma pma_tile}} {
     error "check_floorplan: no floorplan targets for $level"
@@ -119,6 +120,29 @@ proc area_of {insts} {
 set cells [lmap inst [$block getInsts] { expr {[is_core_cell $inst] ? $inst : [continue]} }]
 set cell_area [area_of $cells]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+# The targets hold at the floorplan: the cells of the floorplan's netlist,
+# where every flop is already its scan twin, before placement adds buffers.
+# Every instance line must name a known master, or the figure is not made.
+proc netlist_cell_area {path} {
+    set db [ord::get_db]
+    set area 0.0
+    set count 0
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^\s*(\S+)\s+(\S+)\s*\(} $line -> master_name inst_name]} continue
+        if {$master_name in {module input output inout wire assign}} continue
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} { error "check_floorplan: $path names an unknown cell $master_name" }
+        if {[$master isBlock] || [$master isFiller] || [$master isPad]} continue
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        incr count
+    }
+    close $file
+    if {$count == 0} { error "check_floorplan: no cells read from $path" }
+    return $area
+}
+set floorplan_cell_area [netlist_cell_area $floorplan_netlist]
 
 # ROUTING LAYERS
 # The flow's signal layers, the layers of the pins and of every signal wire,
@@ -340,8 +364,11 @@ if {$level eq "inula_pma"} {
     }
 
     # Utilization: the top's cells and SRAMs over the core less the tiles.
-    set util [expr {100 * ($cell_area + [area_of $srams]) / ($core_area - [area_of $tiles])}]
-    expect {abs($util - 53.0) <= 3.0} "top utilization" [format "%.1f%%, 53%% +/- 3 wanted" $util]
+    set free_area [expr {$core_area - [area_of $tiles]}]
+    set util [expr {100 * ($floorplan_cell_area + [area_of $srams]) / $free_area}]
+    set placed_util [expr {100 * ($cell_area + [area_of $srams]) / $free_area}]
+    expect {abs($util - 53.0) <= 0.5} "top utilization" \
+        [format "%.2f%% at the floorplan, 53%% +/- 0.5 wanted; %.2f%% placed" $util $placed_util]
 
     # Tiles in a row along the south edge, west to east.
     set tile_names [lmap inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $tiles] { $inst getName }]
@@ -505,8 +532,10 @@ if {$level eq "inula_pma"} {
 
 # TILE
 if {$level eq "pma_tile"} {
-    set util [expr {100 * $cell_area / $core_area}]
-    expect {abs($util - 58.0) <= 3.0} "tile utilization" [format "%.1f%%, 58%% +/- 3 wanted" $util]
+    set util [expr {100 * $floorplan_cell_area / $core_area}]
+    set placed_util [expr {100 * $cell_area / $core_area}]
+    expect {abs($util - 58.0) <= 0.5} "tile utilization" \
+        [format "%.2f%% at the floorplan, 58%% +/- 0.5 wanted; %.2f%% placed" $util $placed_util]
 
     check_side "all signals" {*} north
     set centre [microns [expr {([$die xMin] + [$die xMax]) / 2}]]

@@ -30,8 +30,9 @@ INULA_CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$(BUILD)/inula_pma FLOW_
 
 inula_pma-place: $(BUILD)/inula_pma/reports/floorplan_check.txt
 
-$(BUILD)/inula_pma/reports/floorplan_check.txt: $(BUILD)/inula_pma/3_place.odb scripts/check_floorplan.tcl
-	env $(INULA_CHECK_ENV) CHECK_LEVEL=inula_pma CHECK_DEF=$(BUILD)/inula_pma/3_place.def CHECK_REPORT=$@.new \
+$(BUILD)/inula_pma/reports/floorplan_check.txt: $(BUILD)/inula_pma/3_place.odb $(BUILD)/inula_pma/2_floorplan.odb scripts/check_floorplan.tcl
+	env $(INULA_CHECK_ENV) CHECK_LEVEL=inula_pma CHECK_DEF=$(BUILD)/inula_pma/3_place.def \
+	  CHECK_FLOORPLAN_NETLIST=$(BUILD)/inula_pma/2_floorplan.v CHECK_REPORT=$@.new \
 	  $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/inula_pma/logs/floorplan_check.log)
 	mv $@.new $@
 
@@ -44,6 +45,7 @@ inula_pma-check-bad: $(BUILD)/inula_pma/3_place.odb scripts/check_floorplan.tcl
 	  place_pin -pin_name {sample_data[0]} -layer Metal3 -location [list $$east 1200] -force_to_die_boundary; \
 	  write_def $(BUILD)/inula_pma/bad/moved_pin.def') > $(BUILD)/inula_pma/bad/make.log 2>&1
 	! env $(INULA_CHECK_ENV) CHECK_LEVEL=inula_pma CHECK_DEF=$(BUILD)/inula_pma/bad/moved_pin.def \
+	  CHECK_FLOORPLAN_NETLIST=$(BUILD)/inula_pma/2_floorplan.v \
 	  CHECK_REPORT=$(BUILD)/inula_pma/bad/floorplan_check.txt \
 	  $(PNR) $(PNR_OPTIONS) scripts/check_floorplan.tcl > $(BUILD)/inula_pma/bad/check.log 2>&1
 	grep -P '^miss\tpins sample\t.*sample_data\[0\] \(east\)' $(BUILD)/inula_pma/bad/floorplan_check.txt
