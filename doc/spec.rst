@@ -58,6 +58,11 @@ word in force for sample ``n``. The feeder loads ``MASTER_FREQ`` when it
 registers the last sample of a frame. The loaded word applies to every sample
 of the next frame. The samples of frame 0 use the reset value 0.
 
+A change of ``MASTER_FREQ`` moves every lane NCO against its beat by the
+step. A lane follows only steps within its loop's pull-in range (about
+150 kHz), so firmware moves the master LO in such steps while the lanes
+track, or restarts the channels once the lanes have acquired again.
+
 Lane NCO
 ~~~~~~~~
 
@@ -172,6 +177,9 @@ Tile result
 
 For frame ``m`` each lane reports ``yI[m]``, ``yQ[m]`` (18 bits each),
 ``R[m]`` (24 bits) and its lane number, one lane per cycle in lane order.
+When frames follow without gaps, ``R[m+1]`` and ``R[m+2]`` are captured
+before lane 3's result for frame ``m`` leaves the tile, so each lane holds
+``R`` through two further captures.
 
 Collector and issue order
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,8 +196,8 @@ Frame settings
 Each actuator frame uses one set of settings, latched from the configuration
 on the cycle the reference is issued and carried with the frame: the
 reference select, the sixteen setpoints, the actuator gains, the hold bit,
-the trace freeze bit, the restart bits, the state bank select and the trace
-address. A setting written after that cycle takes effect from the next frame.
+the trace freeze bit, the restart bits, the state bank (``m mod 2``) and the
+trace address. A setting written after that cycle takes effect from the next frame.
 The restart bits are cleared in the configuration on the cycle they are
 latched.
 
@@ -224,8 +232,18 @@ For each channel ``c`` of actuator frame ``m``, in issue order:
 
    ``r`` is the change of ``phi`` over the frame. ``U_prev[15:0]`` is the
    previous frame's ``s``, since every update keeps ``U[15:0] = s``.
-   Otherwise the channel starts from its measured phase, ``U = sext32(s)``,
-   and its integrator ``H`` starts from 0.
+
+   Otherwise the channel starts again and its integrator ``H`` starts from
+   0. The reference channel starts from its measured phase,
+   ``U = sext32(s)``. Any other channel starts from the reference, at its
+   measured phase relative to it::
+
+       U = (U_ref + sext32(signed16((s - U_ref[15:0]) mod 2^16))) mod 2^32
+
+   where ``U_ref`` is the reference's ``U`` of the same frame, so that its
+   ``rel`` starts within half a turn of the true relative phase. A restart
+   bit on the reference channel whose record is valid clears only its ``H``,
+   and its ``U`` is updated as above.
 4. Reference subtraction. ``rel = (U - U_ref) mod 2^32``, where ``U_ref``
    is the reference channel's ``U`` of the same frame (so ``rel = 0`` for
    the reference).
@@ -251,12 +269,12 @@ turn, which is while the beat's mean frequency over a frame lies within
 1.95 MHz (``f_s / 64`` at 125 MSPS) of the lane NCO's. The lane's own offset
 enters through ``D`` in whole turns, so the range is measured from the lane
 NCO and not from the master LO. ``D`` is exact while the offset advances by
-less than 128 turns a frame. ``|F| <= 2^23`` bounds the advance to 16.25
-turns, so it always is. A beat that the tile loop tracks is followed
+less than 128 turns a frame. ``F`` bounds the advance to 16 turns, so it
+always is. A beat that the tile loop tracks is followed
 at any offset from the master LO that ``F`` can hold. A beat that the loop
 has not acquired must lie within 1.95 MHz of the lane NCO. At exactly
-``f_s / 64`` from the lane NCO, ``phi`` steps by half a turn per frame and
-noise decides the unwrap's direction. The tile loop cannot pull in from
+``f_s / 64`` from the lane NCO, ``phi`` steps by half a turn per frame, and
+the noise and the lane loop's own dither decide the unwrap's direction. The tile loop cannot pull in from
 there, since its error changes sign every frame, so a lane reaches a beat at
 that offset or beyond it only by tracking it there from inside its pull-in
 range.
@@ -270,9 +288,10 @@ are read together, ahead of the unwrap. Records live in two
 ping-pong banks, each two 64x64 macros wide, at address ``c``. Actuator frame
 ``m`` reads its records from bank ``m mod 2`` and writes them to bank
 ``(m+1) mod 2``. A 16-bit flag register marks each channel's record valid.
-It is cleared by ``rst_n``, so the first frame after reset starts every
-channel from its measured phase with a zero integrator. A restart bit does
-the same for one channel in one frame.
+It is cleared by ``rst_n``, so the first frame after reset starts the
+reference from its measured phase and every other channel from the
+reference (step 3), with zero integrators. A restart bit does the same for
+one channel in one frame.
 
 The read of a record is issued so that its write follows within 12 cycles.
 Frames follow each other by 32 cycles or more, so a bank never sees a read
@@ -284,8 +303,12 @@ Restart after dark periods
 While the amplifiers are dark after reset, or when a channel loses light,
 its measured phase is noise and its unwrapped phase walks by whole turns.
 Firmware writes the channel's restart bit once the master LO is set and the
-beat is present. The restart discards the walk: the channel restarts from its
-measured phase and its actuator integrator from zero.
+beat is present. The restart discards the walk: the channel restarts at its
+measured phase relative to the reference, within half a turn, and its
+actuator integrator from zero. Every relative phase is taken against the
+reference's unwrapped phase, so a restart of the reference clears only its
+integrator. After the reference itself has been dark, firmware restarts
+every other channel.
 
 Trace
 ~~~~~
@@ -418,7 +441,9 @@ Resets
 Reset      Min. length  Effect
 =========  ===========  ====================================================
 rst_n      100 ns       Resets the compute domain: configuration to reset
-                        values, record flags, loops, trace status. Samples
+                        values, record flags, the lanes' offset phases,
+                        frequencies and integrators and their captured
+                        offset phases, loops, trace status. Samples
                         are ignored and ``cmd_valid`` is low. AHB accesses,
                         except to ``STATUS``, end with ERROR.
 hresetn    100 ns       Resets the ``hclk`` side of the bridge. ``hreadyout``
