@@ -423,9 +423,11 @@ parasitics:
   late, over every flop, latch and SRAM clock pin),
 * the top's latency to each tile clock pin at most 2.0 ns and the tile's own
   share at most 2.2 ns,
-* SRAM clock pins up to 0.4 ns ahead of the registers, inside the skew
-  limit, which gives the SRAM read path more time and covers part of the
-  SRAM inputs' hold requirement.
+* SRAM clock pins about 0.5 ns ahead of the registers at the slow corner
+  and at most 0.6 ns at any corner, inside the skew limit. The lead gives
+  the SRAM read path more time and covers part of the SRAM inputs' hold
+  time of up to 0.39 ns at the fast corner, where the lead shrinks to about
+  0.25 ns.
 
 The sample and command port registers are clocked near the mean arrival of
 the top's registers.
@@ -558,5 +560,5 @@ The clock enters on the north edge at the corridor. A trunk runs south down
 the corridor to a node in the shared band and on to an H-shaped spine above
 the tiles, so the four tile clock pins see the same run. The top's own
 registers are balanced to the tile pin plus the tile's own insertion, and
-the SRAM clock pins lead them by about 0.3 ns. The plan gives the top 2.0 ns
+the SRAM clock pins lead them by about 0.5 ns. The plan gives the top 2.0 ns
 to the tile clock pins and the tile 2.2 ns inside.

@@ -344,7 +344,7 @@ estimate_parasitics -placement
 # brought up to the latest one. A pad sharpens the edge at the tap's input,
 # which speeds the tap, so each branch is measured again after its pads.
 set tile_clock_arrival 1.095   ;# tile registers behind the clock pin, slow, from the tile's layout
-set sram_lead 0.32
+set sram_lead 0.5
 set pad_cell sg13g2_buf_2
 set pad_tolerance 0.04
 
@@ -420,7 +420,7 @@ set tile_tree {slow {0.952 1.186} fast {0.414 0.515}}   ;# from the tile's layou
 set max_insertion 4.6
 set max_skew 0.7
 set max_tile_pin 2.0
-set max_sram_lead 0.4
+set max_sram_lead 0.6
 
 # Delay cells and buffers that hold repair put in front of the SRAMs' inputs.
 set held 0
