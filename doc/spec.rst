@@ -272,7 +272,11 @@ NCO and not from the master LO. ``D`` is exact while the offset advances by
 less than 128 turns a frame. ``F`` bounds the advance to 16 turns, so it
 always is. A beat that the tile loop tracks is followed
 at any offset from the master LO that ``F`` can hold. A beat that the loop
-has not acquired must lie within 1.95 MHz of the lane NCO. At exactly
+has not acquired must lie within 1.95 MHz of the lane NCO, whose frequency
+then swings with the loop's dither (by about 0.08 MHz either way in a model
+run at 1.90 MHz), so such a beat is followed only within about 1.85 MHz of
+the master LO. Firmware sets the master LO within the lanes' pull-in range
+before it writes the restart bits. At exactly
 ``f_s / 64`` from the lane NCO, ``phi`` steps by half a turn per frame, and
 the noise and the lane loop's own dither decide the unwrap's direction. The tile loop cannot pull in from
 there, since its error changes sign every frame, so a lane reaches a beat at
@@ -444,7 +448,7 @@ Reset      Min. length  Effect
 =========  ===========  ====================================================
 rst_n      100 ns       Resets the compute domain: configuration to reset
                         values, record flags, the lanes' offset phases,
-                        frequencies and integrators and their captured
+                        frequencies, integrators, filters and captured
                         offset phases, loops, trace status. Samples
                         are ignored and ``cmd_valid`` is low. AHB accesses,
                         except to ``STATUS``, end with ERROR.
