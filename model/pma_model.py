@@ -9,7 +9,7 @@ TRACE_DEPTH = 256
 
 # Fault switches for the model checks, all off in normal use
 FAULT_NAMES = ("q-sign", "master-phase", "no-group-delay",
-               "lane-skew", "no-clamp", "no-restart")
+               "lane-skew", "no-clamp", "no-restart", "no-advance")
 faults = set()
 
 
@@ -106,13 +106,13 @@ def tile_loop_update(integrator, error, kp, ki):
     return integrator, frequency
 
 
-def offset_phase(phase, frequency):
-    return unsigned(phase + (frequency >> 1), 24) >> 8
+def offset_phase(phase, frequency, bits):
+    return unsigned(phase + (frequency >> 1), bits) >> 8
 
 
 class Lane:
     def __init__(self):
-        self.phase = 0                  # P, 24 bits unsigned
+        self.phase = 0                  # P, 32 bits unsigned
         self.frequency = 0              # F, 24 bits signed
         self.integrator = 0             # G, 40 bits signed
         self.staged = None
@@ -124,17 +124,17 @@ class Lane:
 
     def sample(self, x, master_phase, table, position):
         if position == 16:
-            self.offset_next = offset_phase(self.phase, self.frequency)
+            self.offset_next = offset_phase(self.phase, self.frequency, 32)
         if position == FRAME - 1:
             self.phase_last = self.phase
 
-        theta = unsigned(master_phase + self.phase, 24)
+        theta = unsigned(master_phase + unsigned(self.phase, 24), 24)
         sine, cosine = sine_cosine(theta, table)
         i, q = mix(x, sine, cosine)
         self.cic_i.integrate(i)
         self.cic_q.integrate(q)
 
-        self.phase = unsigned(self.phase + self.frequency, 24)
+        self.phase = unsigned(self.phase + self.frequency, 32)
 
     def frame_result(self):
         offset = self.offset_now
@@ -174,8 +174,16 @@ def cordic_phase(i, q):
     return z
 
 
-def unwrap(previous_unwrapped, previous_sum, phase_sum):
-    return unsigned(previous_unwrapped + wrap(phase_sum - previous_sum, 16), 32)
+def unwrap(previous_unwrapped, previous_offset, phase_sum, offset):
+    if "no-advance" in faults:
+        return unsigned(previous_unwrapped + wrap(phase_sum - previous_unwrapped, 16), 32)
+    advance = wrap(offset - previous_offset, 24)
+    change = wrap(phase_sum - previous_unwrapped - advance, 16)
+    return unsigned(previous_unwrapped + change + advance, 32)
+
+
+def start_from_reference(reference_unwrapped, phase_sum):
+    return unsigned(reference_unwrapped + wrap(phase_sum - reference_unwrapped, 16), 32)
 
 
 def setpoint_error(setpoint, relative):
@@ -195,8 +203,8 @@ def actuator_update(integrator, error, kp, ki):
 class Record:
     def __init__(self):
         self.valid = False
-        self.phase_sum = 0              # s_prev, 16 bits
-        self.unwrapped = 0              # U, 32 bits unsigned
+        self.offset = 0                 # R_prev, 24 bits
+        self.unwrapped = 0              # U, 32 bits unsigned, with U[15:0] = s
         self.integrator = 0             # H, 40 bits signed
         self.command = 0
 
@@ -223,13 +231,15 @@ class Actuator:
             i, q, offset = results[c]
             phase_sum = unsigned(cordic_phase(i, q) + offset, 16)
 
+            # A restarted reference keeps its unwrap and clears only H
             restart = (settings.restart >> c) & 1 and "no-restart" not in faults
-            if record.valid and not restart:
-                u = unwrap(record.unwrapped, record.phase_sum, phase_sum)
-                integrator = record.integrator
-            else:
+            if record.valid and (c == settings.reference or not restart):
+                u = unwrap(record.unwrapped, record.offset, phase_sum, offset)
+            elif c == settings.reference:
                 u = unsigned(wrap(phase_sum, 16), 32)
-                integrator = 0
+            else:
+                u = start_from_reference(reference_unwrapped, phase_sum)
+            integrator = record.integrator if record.valid and not restart else 0
 
             if c == settings.reference:
                 reference_unwrapped = u
@@ -244,7 +254,7 @@ class Actuator:
                 commands.append((c, unsigned(command, 16)))
 
             record.valid = True
-            record.phase_sum = phase_sum
+            record.offset = offset
             record.unwrapped = u
             record.integrator = integrator
             record.command = command
@@ -407,7 +417,7 @@ class PhaseMeterArray:
             lane.sample(samples[c], master, self.table, position)
 
         if position == 16:
-            self.master_offset_next = offset_phase(self.master_phase, self.master_word)
+            self.master_offset_next = offset_phase(self.master_phase, self.master_word, 24)
         self.master_previous = self.master_phase
         self.master_phase = unsigned(self.master_phase + self.master_word, 24)
         self.count = n + 1
@@ -427,7 +437,8 @@ class PhaseMeterArray:
         self.master_word = config.master_freq
 
         if "master-phase" in faults:
-            results = [(i, q, unsigned(offset + self.master_offset_now, 16)) for i, q, offset in results]
+            results = [(i, q, unsigned(offset + self.master_offset_now, 24))
+                       for i, q, offset in results]
         self.master_offset_now = self.master_offset_next
 
         settings = config.take_frame_settings()

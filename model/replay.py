@@ -38,7 +38,7 @@ def expected_files(chip):
             word = 0
             for lane in range(LANES):
                 i, q, offset = f.results[LANES * tile + lane]
-                word |= (((i & 0x3FFFF) << 34) | ((q & 0x3FFFF) << 16) | offset) << (54 * lane)
+                word |= (((i & 0x3FFFF) << 42) | ((q & 0x3FFFF) << 24) | offset) << (60 * lane)
             results.append(word)
     return {"cmds.hex": commands, "frames.hex": frame_words, "trace.hex": trace,
             "unwrap.hex": unwrapped, "results.hex": results}

@@ -7,6 +7,12 @@ from pma_model import FRAME, SAMPLE_RATE_HZ, round_half_away
 GROUP_DELAY = 46.5              # samples before the frame's last sample
 PLANT_DELAY_FRAMES = 2          # a frame's commands reach the beats two frames later
 
+# Beat offsets from the master LO at the edge of the unwrap range and beyond it. At f_s/48
+# the phase sum steps by two thirds of a turn per frame, which an unwrap of the phase sum
+# alone reads as a third of a turn backwards in every channel alike.
+EDGE_HZ = SAMPLE_RATE_HZ / 64
+BEYOND_HZ = SAMPLE_RATE_HZ / 48
+
 # Loop gains used by the checks and the cases (signed Q1.15)
 TILE_KP = 0x7000
 TILE_KI = 0x0800
@@ -23,17 +29,27 @@ def master_hz(word):
 
 
 class Beat:
-    def __init__(self, amplitude, offset_hz, phase=0.0, noise=0, steps=(), start=0):
+    def __init__(self, amplitude, offset_hz, phase=0.0, noise=0, steps=(), start=0, ramp=None):
         self.amplitude = amplitude
-        self.offset_hz = offset_hz      # from the master LO
+        self.offset_hz = offset_hz      # from the master LO, up to the ramp
         self.phase = phase              # turns at n = 0
         self.noise = noise              # uniform integer noise, +-noise LSB
         self.steps = list(steps)        # (n, turns) added from sample n on
         self.start = start              # first sample with the beat present; noise only before
+        self.ramp = ramp                # (first n, last n, final offset in Hz), linear in between
 
     def offset_phase(self, n):
         """Beat phase less the LO at sample n, in turns, unwrapped."""
-        turns = self.phase + self.offset_hz * n / SAMPLE_RATE_HZ
+        hertz_samples = self.offset_hz * n
+        if self.ramp is not None and n > self.ramp[0]:
+            # Exact integral of the ramp, so that the truth holds at half samples too
+            ramp_first, ramp_last, final_hz = self.ramp
+            ramped = min(n, ramp_last) - ramp_first
+            slope = (final_hz - self.offset_hz) / (ramp_last - ramp_first)
+            hertz_samples += slope * ramped * ramped / 2
+            if n > ramp_last:
+                hertz_samples += (final_hz - self.offset_hz) * (n - ramp_last)
+        turns = self.phase + hertz_samples / SAMPLE_RATE_HZ
         return turns + sum(step for first, step in self.steps if n >= first)
 
 
@@ -113,16 +129,44 @@ def wrapped(turns):
 
 
 def true_relative(beats, frame, anchor, reference, channel, master_word):
-    """Relative phase in turns that a restart at frame anchor should give.
+    """Relative phase in turns that a restart of the channel at frame anchor should give.
 
-    A restart takes each channel's phase into [-0.5, 0.5), and each channel then
-    follows its own beat.
+    The restart takes the channel's phase relative to the reference into [-0.5, 0.5),
+    and the relative phase then follows the two beats.
     """
-    def unwrapped(beat):
-        start = true_phase(beat, anchor, master_word)
-        return wrapped(start) + true_phase(beat, frame, master_word) - start
-    return unwrapped(beats[channel]) - unwrapped(beats[reference])
+    def relative(number):
+        return (true_phase(beats[channel], number, master_word)
+                - true_phase(beats[reference], number, master_word))
+    start = relative(anchor)
+    return wrapped(start) + relative(frame) - start
 
 
 def measured_relative(frame_result, channel):
     return model.wrap(frame_result.relative[channel], 32) / 65536
+
+
+def measured_unwrapped(frame_result, channel):
+    return model.wrap(frame_result.unwrapped[channel], 32) / 65536
+
+
+def offset_advances(chip, channel):
+    """The advance D = R - R_prev of a channel's lane offset for frames 1 on, in LSB."""
+    offsets = [frame.results[channel][2] for frame in chip.frames]
+    return [model.wrap(now - before, 24) for before, now in zip(offsets, offsets[1:])]
+
+
+def worst_unwrap_error(chip, beats, first, anchors, master_word):
+    """Largest error of U against each beat's own phase change since its anchor frame, in turns.
+
+    A channel's anchor is its last restart. Its measured U there is taken as the start, so
+    that only the whole turns of the unwrap are judged and not the branch of the restart.
+    """
+    worst = 0.0
+    for frame in chip.frames[first:]:
+        for c in range(model.CHANNELS):
+            anchor = anchors[c] if frame.number >= anchors[c] else first
+            truth = (true_phase(beats[c], frame.number, master_word)
+                     - true_phase(beats[c], anchor, master_word))
+            moved = measured_unwrapped(frame, c) - measured_unwrapped(chip.frames[anchor], c)
+            worst = max(worst, abs(moved - truth))
+    return worst

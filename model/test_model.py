@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import pma_model as model
-from pma_model import AHB_WRITE, CHANNELS, FRAME
-from stimulus import (ACT_KI, ACT_KP, TILE_KI, TILE_KP, Beat, gain_word, measured_relative,
-                      simulate, true_phase, true_relative)
+from pma_model import AHB_WRITE, CHANNELS, FRAME, SAMPLE_RATE_HZ
+from stimulus import (ACT_KI, ACT_KP, BEYOND_HZ, EDGE_HZ, TILE_KI, TILE_KP, Beat, gain_word,
+                      measured_relative, offset_advances, simulate, true_phase, true_relative,
+                      worst_unwrap_error)
 
 HALF_TURN_MASTER = 0x340000
 TURN = 65536
@@ -71,9 +73,10 @@ def check_master_half_turn():
 
 
 def check_beat_half_turn():
-    # At f_s/64 the phase sum steps by exactly half a turn per frame, and the unwrap follows
-    # whichever direction the noise picks in each channel. This check fails with the unwrap
-    # as specified and is kept as a known miss.
+    # The beats sit at f_s/64 from frame 0, beyond the tile loop's pull-in, so no lane tracks
+    # them and the CORDIC phase itself steps by exactly half a turn per frame. The unwrap then
+    # follows whichever direction the noise and the lane loop's dither pick in each channel.
+    # This check fails with the unwrap as specified and is kept as a known miss.
     master_word = HALF_TURN_MASTER
     beats = [Beat(1600, 1.953125e6, phase=0.05 * c + 0.013, noise=2) for c in range(CHANNELS)]
     chip, _ = simulate(beats, 150, setup(master_word), master_word, seed=13)
@@ -170,6 +173,199 @@ def check_restart():
                 f"after restart {worst:.4f} turn (limit 1)")
 
 
+# TRACKED BEATS AT AND BEYOND THE EDGE
+
+RAMP_START_HZ = 100e3
+RAMP_FIRST_FRAME = 40
+HELD_FRAMES = 150
+
+# In lock the tile loop is of type 2, so a ramp of a Hz per frame leaves the error e at which
+# KI*e/2^15 LSB of F (7.45 Hz) per frame matches it, e = a / 0.466 Hz. A beat of 1600 LSB gives
+# e = 25,600 sin(phase error), so tracking ends near 11.9 kHz per frame (lost between 11 and
+# 12 in the model). At 4 kHz per frame e is a third of its peak (0.055 turn of phase error).
+RAMP_HZ_PER_FRAME = 4e3
+
+TRACK_LIMIT = 1.0
+
+# U is judged against each beat's own phase change, where only the measurement noise of
+# about 0.006 turn remains, so a common error that cancels in rel still shows
+UNWRAP_LIMIT = 0.05
+
+
+def ramp_frames(final_hz):
+    return math.ceil((final_hz - RAMP_START_HZ) / RAMP_HZ_PER_FRAME)
+
+
+def edge_arrival(final_hz):
+    return RAMP_FIRST_FRAME + ramp_frames(final_hz)
+
+
+def ramped_beat(final_hz, phase, amplitude=1600):
+    first = FRAME * RAMP_FIRST_FRAME
+    last = FRAME * edge_arrival(final_hz)
+    return Beat(amplitude, RAMP_START_HZ, phase=phase, noise=2, ramp=(first, last, final_hz))
+
+
+def ramped_beats(final_hz):
+    # Relative phases stay 0.05 turn or more from half a turn, where a restart's choice of
+    # branch would be left to noise
+    return [ramped_beat(final_hz, 0.03 * c + 0.013) for c in range(CHANNELS)]
+
+
+def worst_anchored_relative_error(chip, beats, first, anchors, master_word, reference=0):
+    worst = 0.0
+    for frame in chip.frames[first:]:
+        for c in range(CHANNELS):
+            anchor = anchors[c] if frame.number >= anchors[c] else first
+            truth = true_relative(beats, frame.number, anchor, reference, c, master_word)
+            worst = max(worst, abs(measured_relative(frame, c) - truth))
+    return worst
+
+
+def worst_loop_error(chip, first, last):
+    """Largest tile-loop phase error atan2(Q, I) over a span of frames, in turns."""
+    return max(abs(math.atan2(q, i)) / (2 * math.pi)
+               for frame in chip.frames[first:last] for i, q, _ in frame.results)
+
+
+def lane_offset_hz(chip, frames):
+    """Lane NCO offset from the master LO over the last frames, from the mean of D."""
+    advances = [advance for c in range(CHANNELS) for advance in offset_advances(chip, c)[-frames:]]
+    return sum(advances) / len(advances) / TURN / FRAME * SAMPLE_RATE_HZ
+
+
+def tracked_run(final_hz, beats, events=(), held=HELD_FRAMES, seed=21):
+    master_word = HALF_TURN_MASTER
+    frames = edge_arrival(final_hz) + held
+    events = setup(master_word) + list(events)
+    return simulate(beats, frames, events, master_word, seed=seed)
+
+
+# The lanes must be seen at the final offset, or a pass would not show that they got there
+ARRIVAL_FRAMES = 100
+ARRIVAL_LIMIT_HZ = 1e3
+
+
+class Tracking:
+    def __init__(self, chip, beats, final_hz, anchors=None):
+        anchors = anchors or [4] * CHANNELS
+        self.final_hz = final_hz
+        self.relative = worst_anchored_relative_error(chip, beats, 4, anchors, HALF_TURN_MASTER)
+        self.unwrapped = worst_unwrap_error(chip, beats, 4, anchors, HALF_TURN_MASTER)
+        self.loop = worst_loop_error(chip, RAMP_FIRST_FRAME, len(chip.frames))
+        self.lane_hz = lane_offset_hz(chip, ARRIVAL_FRAMES)
+
+    def ok(self):
+        return (self.relative < TRACK_LIMIT and self.unwrapped < UNWRAP_LIMIT
+                and abs(self.lane_hz - self.final_hz) < ARRIVAL_LIMIT_HZ)
+
+    def detail(self):
+        return (f"ramp {RAMP_START_HZ / 1e3:.0f} kHz to {self.final_hz / 1e6:.6f} MHz over frames "
+                f"{RAMP_FIRST_FRAME}-{edge_arrival(self.final_hz)}, held {HELD_FRAMES} frames: "
+                f"worst relative error {self.relative:.4f} turn (limit {TRACK_LIMIT:.0f}), worst "
+                f"unwrap error {self.unwrapped:.4f} turn (limit {UNWRAP_LIMIT}), tile loop error "
+                f"up to {self.loop:.4f} turn, lane NCOs at {self.lane_hz / 1e6:.6f} MHz over the last "
+                f"{ARRIVAL_FRAMES} frames (limit +-{ARRIVAL_LIMIT_HZ / 1e3:.0f} kHz)")
+
+
+def check_beat_edge_tracked():
+    beats = ramped_beats(EDGE_HZ)
+    chip, _ = tracked_run(EDGE_HZ, beats)
+    tracking = Tracking(chip, beats, EDGE_HZ)
+    return tracking.ok(), tracking.detail()
+
+
+def check_beat_beyond_edge():
+    beats = ramped_beats(BEYOND_HZ)
+    chip, _ = tracked_run(BEYOND_HZ, beats)
+    tracking = Tracking(chip, beats, BEYOND_HZ)
+    return tracking.ok(), tracking.detail()
+
+
+def check_identical_edge():
+    beats = [ramped_beat(EDGE_HZ, 0.3)] * CHANNELS
+    chip, samples = tracked_run(EDGE_HZ, beats)
+
+    mismatches = sum(len(set(sample)) != 1 for sample in samples)
+    for frame in chip.frames:
+        same_results = len(set(frame.results)) == 1
+        zero_relative = not any(frame.relative)
+        same_commands = len({command for _, command in frame.commands}) <= 1
+        mismatches += not (same_results and zero_relative and same_commands)
+    tracking = Tracking(chip, beats, EDGE_HZ)
+    ok = mismatches == 0 and tracking.ok()
+    return ok, (f"{len(chip.frames)} frames, {mismatches} samples or frames with differing "
+                f"channels; {tracking.detail()}")
+
+
+# Channel 0 is the reference, whose restart clears only its integrator
+RESTARTED = (0, 3, 6, 9, 12, 15)
+
+
+def expected_restart(frame, before, c):
+    """U and command that the restart of channel c gives in a frame, from its inputs."""
+    i, q, offset = frame.results[c]
+    phase_sum = model.unsigned(model.cordic_phase(i, q) + offset, 16)
+    if c == frame.reference:
+        advance = model.wrap(offset - before.results[c][2], 24)
+        change = model.wrap(phase_sum - before.unwrapped[c] - advance, 16)
+        unwrapped = model.unsigned(before.unwrapped[c] + change + advance, 32)
+    else:
+        reference = frame.unwrapped[frame.reference]
+        unwrapped = model.unsigned(reference + model.wrap(phase_sum - reference, 16), 32)
+    relative = model.unsigned(unwrapped - frame.unwrapped[frame.reference], 32)
+    error = model.setpoint_error(0, relative)
+    _, command = model.actuator_update(0, error, ACT_KP, ACT_KI)
+    return unwrapped, model.unsigned(command, 16)
+
+
+def check_restart_edge():
+    restart = edge_arrival(EDGE_HZ) + 40
+    mask = sum(1 << c for c in RESTARTED)
+    beats = ramped_beats(EDGE_HZ)
+    chip, _ = tracked_run(EDGE_HZ, beats, [write(FRAME * restart, model.RESTART, mask)])
+    anchors = [restart if c in RESTARTED[1:] else 4 for c in range(CHANNELS)]
+    tracking = Tracking(chip, beats, EDGE_HZ, anchors)
+
+    # The others start at their measured phase against the reference, all with H = 0
+    frame = chip.frames[restart]
+    commands = dict(frame.commands)
+    wrong = []
+    for c in RESTARTED:
+        unwrapped, command = expected_restart(frame, chip.frames[restart - 1], c)
+        if frame.unwrapped[c] != unwrapped:
+            wrong.append(f"U of channel {c}")
+        if commands.get(c) != command:
+            wrong.append(f"command of channel {c}")
+    ok = tracking.ok() and not wrong
+    listing = f" ({', '.join(wrong)})" if wrong else ""
+    return ok, (f"restart of channels {', '.join(map(str, RESTARTED))} at frame {restart}, "
+                f"{len(wrong)} restart values wrong{listing}; {tracking.detail()}")
+
+
+HOLD_FRAMES = 12
+
+
+def check_hold_edge():
+    # The hold starts on arrival at the edge, while the loop still settles from the ramp
+    hold = edge_arrival(EDGE_HZ)
+    events = [write(FRAME * hold, model.CTRL, 1),
+              write(FRAME * (hold + HOLD_FRAMES), model.CTRL, 0)]
+    beats = ramped_beats(EDGE_HZ)
+    chip, _ = tracked_run(EDGE_HZ, beats, events)
+    tracking = Tracking(chip, beats, EDGE_HZ)
+
+    # The lanes skip the commit at sample 24 of the first held frame, so D stands still
+    # from two frames later
+    held = [frame.number for frame in chip.frames if frame.hold]
+    frozen = max(len(set(offset_advances(chip, c)[hold + 1:hold + HOLD_FRAMES - 1]))
+                 for c in range(CHANNELS))
+    ok = tracking.ok() and len(held) == HOLD_FRAMES and frozen <= 2
+    span = f"{held[0]}-{held[-1]}" if held else "none"
+    return ok, (f"hold in frames {span} ({len(held)} frames), at most {frozen} distinct D per "
+                f"channel while frozen (limit 2); {tracking.detail()}")
+
+
 CHECKS = [
     ("phase_sign", check_phase_sign),
     ("master_half_turn", check_master_half_turn),
@@ -178,6 +374,11 @@ CHECKS = [
     ("identical_channels", check_identical),
     ("integrator_saturation", check_saturation),
     ("restart", check_restart),
+    ("beat_edge_tracked", check_beat_edge_tracked),
+    ("beat_beyond_edge", check_beat_beyond_edge),
+    ("identical_edge", check_identical_edge),
+    ("restart_edge", check_restart_edge),
+    ("hold_edge", check_hold_edge),
 ]
 
 
