@@ -281,7 +281,10 @@ before it writes the restart bits. At exactly
 the noise and the lane loop's own dither decide the unwrap's direction. The tile loop cannot pull in from
 there, since its error changes sign every frame, so a lane reaches a beat at
 that offset or beyond it only by tracking it there from inside its pull-in
-range.
+range. The tile loop holds a beat whose frequency ramps at up to about
+12 kHz per frame for a 1600-LSB beat with ``KP = 0x7000`` and
+``KI = 0x0800`` (a model figure), and the limit scales with the beat's
+amplitude and ``KI``.
 
 State records
 ~~~~~~~~~~~~~
