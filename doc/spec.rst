@@ -59,9 +59,10 @@ registers the last sample of a frame. The loaded word applies to every sample
 of the next frame. The samples of frame 0 use the reset value 0.
 
 A change of ``MASTER_FREQ`` moves every lane NCO against its beat by the
-step. A lane follows only steps within its loop's pull-in range (about
-150 kHz), so firmware moves the master LO in such steps while the lanes
-track, or restarts the channels once the lanes have acquired again.
+step. A lane follows only steps within its loop's pull-in range (in model
+runs a step of 300 kHz was followed and one of 600 kHz was not), so
+firmware moves the master LO in such steps while the lanes track, or
+restarts the channels once the lanes have acquired again.
 
 Lane NCO
 ~~~~~~~~

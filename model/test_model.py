@@ -366,6 +366,42 @@ def check_hold_edge():
                 f"channel while frozen (limit 2); {tracking.detail()}")
 
 
+# A beat that the lanes have not acquired is followed while it stays within f_s/64 of the lane
+# NCO, which swings with the loop's dither, so the range from the master LO is narrower.
+UNACQUIRED_HZ = 1.80e6
+
+
+def check_beat_unacquired():
+    master_word = HALF_TURN_MASTER
+    beats = [Beat(1600, UNACQUIRED_HZ, phase=0.03 * c + 0.013, noise=2) for c in range(CHANNELS)]
+    chip, _ = simulate(beats, 150, setup(master_word), master_word, seed=23)
+    worst = worst_relative_error(chip, beats, 4, 4, master_word)
+    return worst < TRACK_LIMIT, (f"frames 4-149 at {UNACQUIRED_HZ / 1e6:.2f} MHz, not acquired, with "
+                                 f"+-2 LSB noise, worst error {worst:.4f} turn (limit {TRACK_LIMIT:.0f})")
+
+
+# A master LO step within the lanes' pull-in: the beats sit 100 kHz above the master LO until
+# frame 60, when the master moves down by 100 kHz, and every lane must follow to 200 kHz.
+BEAT_BEFORE_STEP_HZ = 100e3
+MASTER_STEP_HZ = -100e3
+
+
+def check_master_step():
+    master_word = HALF_TURN_MASTER
+    step_word = round(MASTER_STEP_HZ * (1 << 24) / SAMPLE_RATE_HZ)
+    beats = [Beat(1600, BEAT_BEFORE_STEP_HZ, phase=0.03 * c + 0.013, noise=2) for c in range(CHANNELS)]
+    events = setup(master_word) + [write(FRAME * 60, model.MASTER_FREQ, master_word + step_word)]
+    chip, _ = simulate(beats, 200, events, master_word, seed=24)
+    worst = worst_relative_error(chip, beats, 4, 4, master_word)
+    wanted_hz = BEAT_BEFORE_STEP_HZ - MASTER_STEP_HZ
+    final_hz = lane_offset_hz(chip, 50)
+    ok = worst < TRACK_LIMIT and abs(final_hz - wanted_hz) < ARRIVAL_LIMIT_HZ
+    return ok, (f"master LO moved {MASTER_STEP_HZ / 1e3:+.0f} kHz at frame 60: worst relative error "
+                f"{worst:.4f} turn (limit {TRACK_LIMIT:.0f}), lane NCOs at {final_hz / 1e3:.2f} kHz from "
+                f"the new master LO over the last 50 frames ({wanted_hz / 1e3:.0f} +-"
+                f"{ARRIVAL_LIMIT_HZ / 1e3:.0f} kHz wanted)")
+
+
 CHECKS = [
     ("phase_sign", check_phase_sign),
     ("master_half_turn", check_master_half_turn),
@@ -379,6 +415,8 @@ CHECKS = [
     ("identical_edge", check_identical_edge),
     ("restart_edge", check_restart_edge),
     ("hold_edge", check_hold_edge),
+    ("beat_unacquired", check_beat_unacquired),
+    ("master_step", check_master_step),
 ]
 
 
