@@ -3,10 +3,13 @@ Design review
 
 The plan was reviewed against the requirements alone, by working concrete
 cases through it, before design work began. A second set of cases came later
-from reading the plan and the requirements again. Every finding below is
-fixed in the specification. The last column names the testbench run
-(``+test=NAME``), the model check or the layout run that covers it. Each
-passed in run 009 unless the README lists it as open.
+from reading the plan and the requirements again. The third set reviews the
+change that carries each lane's whole offset turns to the top, against the
+requirements and the changed sections only. Every finding below is fixed in
+the specification. The last column names the testbench run
+(``+test=NAME``), the model check or the layout run that covers it. The
+first two sets passed in run 009 and the third in run 010, unless the README
+lists a case as open.
 
 First review
 ------------
@@ -204,3 +207,100 @@ Second review
        write has finished. Firmware polls it before reading ``LAST``.
      - ``ahb``: freeze at every cycle offset of a frame, poll, read, check
        order against the model.
+
+Third review
+------------
+
+The change under review: the lane's offset accumulator gains eight
+whole-turn bits, the tile result carries the offset phase ``R`` with its
+whole turns, and the top unwraps only the CIC phase and adds the exact
+advance ``D = R - R_prev`` from the channel's record. The cases were worked
+by hand and in a behavioural model of the reviewer's own, with loop gains of
+its own choosing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - A restart set ``U`` to the channel's own measured phase and dropped
+       every whole turn that ``D`` had added, while the reference kept them.
+       With beats 2.5 MHz from the master LO, a restart of channel 5 at
+       frame 4000 left ``rel`` at -1770 turns and the command saturated for
+       good, while the trace's 16 bits looked normal.
+     - serious
+     - A channel other than the reference starts from the reference at its
+       measured relative phase, within half a turn. A restart of the
+       reference clears only its integrator.
+     - Model check ``restart_edge`` (restarts while tracking at f_s/64,
+       every restart value against the rule); ``edge``: restart of
+       channels 0, 5, 10 and 15 while tracking at the edge.
+   * - 21
+     - In the first frame after reset every channel started in
+       [-0.5, 0.5) turn on its own, so ``rel`` could start nearly a turn
+       out (``s_ref`` = 0x8001 and ``s`` = 0x7FFF gave +1 turn less 2 LSB).
+     - moderate
+     - The same rule: the other channels start from the reference.
+     - Every model-matched run from reset (``workload``, ``gaps``,
+       ``restart``); model check ``restart``.
+   * - 22
+     - With the unwrap referred to the lane NCO, a beat the lane has not
+       acquired sees the NCO swing with the loop's dither: at 1.90 MHz from
+       the master LO, ``U`` slipped 327 turns in 2000 frames, where the
+       unwrap against the master LO held.
+     - moderate
+     - The range for beats the lanes have not acquired is stated as about
+       1.85 MHz from the master LO, and firmware sets the master LO within
+       the pull-in range before it restarts the channels.
+     - Model check ``beat_unacquired`` (1.80 MHz, within 0.0066 turn; the
+       same check misses at 1.93 MHz); ``beat_half_turn`` stays a listed
+       miss.
+   * - 23
+     - A step of ``MASTER_FREQ`` while the lanes track moves every lane NCO
+       off its beat by the step. A 2.5 MHz step left the lanes unlocked for
+       600 frames.
+     - moderate
+     - The step is limited to the lanes' pull-in range, with the model's
+       figures (300 kHz followed, 600 kHz not).
+     - Model check ``master_step`` (100 kHz step, lanes reach the new
+       offset, relative phases within 0.003 turn).
+   * - 24
+     - ``R[m+1]`` and ``R[m+2]`` are both captured before lane 3's result
+       for frame ``m`` leaves the tile when frames come without gaps. A tile
+       with one holding stage reports ``R`` a frame late.
+     - minor
+     - Each lane holds ``R`` through two further captures.
+     - ``workload`` (no gaps) and ``gaps``, both bit for bit against the
+       model, which reports ``R`` of the frame itself.
+   * - 25
+     - The reset row named only the loops, so a tile keeping its captured
+       ``R`` or its filters over ``rst_n`` would start each lane's ``U``
+       up to 128 turns out.
+     - minor
+     - The reset row names the offsets, frequencies, integrators, filters
+       and captured offset phases.
+     - Four-state reset check of the RTL and the netlist; ``resets``.
+   * - 26
+     - The stated largest advance, 16.25 turns, is 16 turns.
+     - minor
+     - Corrected.
+     - Read against the formulas.
+   * - 27
+     - At exactly f_s/64 without acquisition, the loop's own dither picks
+       each channel's direction as well as noise, so ``rel`` walks by whole
+       turns even without noise.
+     - minor
+     - Reworded. A restart recovers the channel once the lanes track.
+     - ``beat_half_turn`` (listed miss, 14.0 turns).
+   * - 28
+     - The frame settings named a "state bank select" next to the records'
+       fixed bank ``m mod 2``.
+     - minor
+     - The frame carries its bank, ``m mod 2``, and nothing else selects it.
+     - ``settings`` and ``workload`` (records read back every frame).
+
