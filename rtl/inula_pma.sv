@@ -166,7 +166,7 @@ module inula_pma (
     logic [7:0]  res_lane;
     logic [71:0] res_i;
     logic [71:0] res_q;
-    logic [63:0] res_phase;
+    logic [95:0] res_phase;
 
     for (genvar t = 0; t < 4; t++) begin : g_tile
         logic [47:0] tile_sample;
@@ -211,7 +211,7 @@ module inula_pma (
         .res_lane        (res_lane[1:0]),
         .res_i           (res_i[17:0]),
         .res_q           (res_q[17:0]),
-        .res_phase       (res_phase[15:0]),
+        .res_phase       (res_phase[23:0]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         ({g_tile[0].tile_scan_out[2], 1'b0, g_tile[0].tile_scan_out[0], 1'b0}),
@@ -232,7 +232,7 @@ module inula_pma (
         .res_lane        (res_lane[3:2]),
         .res_i           (res_i[35:18]),
         .res_q           (res_q[35:18]),
-        .res_phase       (res_phase[31:16]),
+        .res_phase       (res_phase[47:24]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         ({g_tile[1].tile_scan_out[2], 1'b0, g_tile[1].tile_scan_out[0], 1'b0}),
@@ -253,7 +253,7 @@ module inula_pma (
         .res_lane        (res_lane[5:4]),
         .res_i           (res_i[53:36]),
         .res_q           (res_q[53:36]),
-        .res_phase       (res_phase[47:32]),
+        .res_phase       (res_phase[71:48]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         ({g_tile[2].tile_scan_out[2], 1'b0, g_tile[2].tile_scan_out[0], 1'b0}),
@@ -274,7 +274,7 @@ module inula_pma (
         .res_lane        (res_lane[7:6]),
         .res_i           (res_i[71:54]),
         .res_q           (res_q[71:54]),
-        .res_phase       (res_phase[63:48]),
+        .res_phase       (res_phase[95:72]),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         ({g_tile[3].tile_scan_out[2], 1'b0, g_tile[3].tile_scan_out[0], 1'b0}),
@@ -289,6 +289,9 @@ module inula_pma (
     logic signed [17:0] issue_i;
     logic signed [17:0] issue_q;
     logic        [15:0] issue_offset;
+    logic               late_read;
+    logic [3:0]         late_channel;
+    logic        [23:0] late_offset;
     logic               frame_hold;
     logic               frame_freeze;
     logic [3:0]         frame_reference;
@@ -317,7 +320,10 @@ module inula_pma (
         .issue_channel   (issue_channel),
         .issue_i         (issue_i),
         .issue_q         (issue_q),
-        .issue_offset    (issue_offset)
+        .issue_offset    (issue_offset),
+        .late_read       (late_read),
+        .late_channel    (late_channel),
+        .late_offset     (late_offset)
     );
 
     pma_frame_settings u_settings (
@@ -358,6 +364,9 @@ module inula_pma (
         .issue_i         (issue_i),
         .issue_q         (issue_q),
         .issue_offset    (issue_offset),
+        .late_read       (late_read),
+        .late_channel    (late_channel),
+        .late_offset     (late_offset),
         .frame_hold      (frame_hold),
         .frame_restart   (frame_restart),
         .frame_setpoints (frame_setpoints),

@@ -13,6 +13,11 @@ module pma_actuator (
     input  logic signed [17:0] issue_q,
     input  logic        [15:0] issue_offset,
 
+    // Late offset register in the collector
+    output logic               late_read,
+    output logic [3:0]         late_channel,
+    input  logic        [23:0] late_offset,
+
     // Frame settings
     input  logic               frame_hold,
     input  logic [15:0]        frame_restart,
@@ -78,7 +83,7 @@ module pma_actuator (
     end
 
     // STATE RECORDS
-    logic        [15:0] prev_sum;
+    logic        [23:0] prev_offset;
     logic        [31:0] prev_unwrapped;
     logic signed [30:0] prev_integrator;
     logic        [15:0] prev_command;
@@ -87,7 +92,7 @@ module pma_actuator (
     logic [3:0]         sum_channel;
     logic               unwrap_valid;
     logic [3:0]         unwrap_channel;
-    logic        [15:0] unwrap_sum;
+    logic        [23:0] unwrap_offset;
     logic        [31:0] unwrap_value;
     logic               write_high;
     logic [3:0]         write_high_channel;
@@ -104,13 +109,13 @@ module pma_actuator (
         .read_high          (sum_valid),
         .read_high_channel  (sum_channel),
         .read_bank          (frame_bank),
-        .prev_sum           (prev_sum),
+        .prev_offset        (prev_offset),
         .prev_unwrapped     (prev_unwrapped),
         .prev_integrator    (prev_integrator),
         .prev_command       (prev_command),
         .write_low          (unwrap_valid),
         .write_low_channel  (unwrap_channel),
-        .write_sum          (unwrap_sum),
+        .write_offset       (unwrap_offset),
         .write_unwrapped    (unwrap_value),
         .write_high         (write_high),
         .write_high_channel (write_high_channel),
@@ -121,13 +126,23 @@ module pma_actuator (
     );
 
     // UNWRAP STEP
+    // D is the exact advance of the lane offset over the frame. U_prev takes it whole, and the step r
+    // is the change of the CORDIC phase alone, since U_prev[15:0] is the last frame's s.
+    logic [23:0] advance;
     logic        sum_first;
     logic        sum_last;
     logic [15:0] sum_value;
     logic [15:0] sum_step;
-    logic [31:0] sum_prev_unwrapped;
-    logic        sum_restart;
+    logic [31:0] sum_base;
+    logic [23:0] sum_offset;
+    logic        sum_restart;  // H starts from 0
+    logic        sum_follow;   // U follows the unwrap
     logic        sum_had_record;
+
+    // The late offset register loads a cycle ahead, so it holds the channel that leaves the CORDIC
+    assign late_read = side_valid[DEPTH - 2];
+    assign late_channel = side_channel[DEPTH - 2];
+    assign advance = late_offset - prev_offset;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -137,8 +152,10 @@ module pma_actuator (
             sum_channel <= '0;
             sum_value <= '0;
             sum_step <= '0;
-            sum_prev_unwrapped <= '0;
+            sum_base <= '0;
+            sum_offset <= '0;
             sum_restart <= 1'b0;
+            sum_follow <= 1'b0;
             sum_had_record <= 1'b0;
         end else begin
             sum_valid <= side_valid[DEPTH - 1];
@@ -146,19 +163,32 @@ module pma_actuator (
             sum_last <= side_last[DEPTH - 1];
             sum_channel <= side_channel[DEPTH - 1];
             sum_value <= phase_sum;
-            sum_step <= phase_sum - prev_sum;
-            sum_prev_unwrapped <= prev_unwrapped;
+            sum_step <= phase_sum - prev_unwrapped[15:0] - advance[15:0];
+            sum_base <= prev_unwrapped + {{8{advance[23]}}, advance};
+            sum_offset <= late_offset;
             sum_restart <= ~record_valid[side_channel[DEPTH - 1]] | frame_restart[side_channel[DEPTH - 1]];
+            // A restart of the reference clears only its integrator
+            sum_follow <= record_valid[side_channel[DEPTH - 1]]
+                        & (side_first[DEPTH - 1] | ~frame_restart[side_channel[DEPTH - 1]]);
             sum_had_record <= record_valid[side_channel[DEPTH - 1]];
         end
     end
 
     // UNWRAP ACCUMULATE
+    // A channel that starts again takes the reference's U of this frame, moved to its own phase
+    // within half a turn. The reference, issued first, takes its measured phase.
     logic        unwrap_first;
     logic        unwrap_last;
     logic        unwrap_restart;
     logic        unwrap_had_record;
     logic [15:0] unwrap_setpoint;
+    logic [31:0] reference_unwrapped;
+    logic [31:0] reference_now;
+    logic [15:0] start_step;
+
+    // This frame's reference U, in the unwrap register for one cycle and held after that
+    assign reference_now = unwrap_first ? unwrap_value : reference_unwrapped;
+    assign start_step = sum_value - reference_now[15:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -166,7 +196,7 @@ module pma_actuator (
             unwrap_first <= 1'b0;
             unwrap_last <= 1'b0;
             unwrap_channel <= '0;
-            unwrap_sum <= '0;
+            unwrap_offset <= '0;
             unwrap_value <= '0;
             unwrap_restart <= 1'b0;
             unwrap_had_record <= 1'b0;
@@ -176,11 +206,13 @@ module pma_actuator (
             unwrap_first <= sum_first;
             unwrap_last <= sum_last;
             unwrap_channel <= sum_channel;
-            unwrap_sum <= sum_value;
-            if (sum_restart) begin
+            unwrap_offset <= sum_offset;
+            if (sum_follow) begin
+                unwrap_value <= sum_base + {{16{sum_step[15]}}, sum_step};
+            end else if (sum_first) begin
                 unwrap_value <= {{16{sum_value[15]}}, sum_value};
             end else begin
-                unwrap_value <= sum_prev_unwrapped + {{16{sum_step[15]}}, sum_step};
+                unwrap_value <= reference_now + {{16{start_step[15]}}, start_step};
             end
             unwrap_restart <= sum_restart;
             unwrap_had_record <= sum_had_record;
@@ -189,8 +221,6 @@ module pma_actuator (
     end
 
     // REFERENCE SUBTRACTION AND SETPOINT ERROR
-    logic        [31:0] reference_unwrapped;
-    logic        [31:0] reference_now;
     logic        [31:0] error_wide;
     logic               error_fits;
     logic               error_valid;
@@ -200,7 +230,6 @@ module pma_actuator (
     logic               error_had_record;
 
     // The reference is issued first, so it meets its own unwrapped phase and gets rel = 0
-    assign reference_now = unwrap_first ? unwrap_value : reference_unwrapped;
     assign error_wide = {{16{unwrap_setpoint[15]}}, unwrap_setpoint} + reference_now - unwrap_value;
     assign error_fits = (error_wide[31:23] == {9{error_wide[23]}});
 

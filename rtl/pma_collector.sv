@@ -10,7 +10,7 @@ module pma_collector (
     input  logic [7:0]         res_lane,
     input  logic [71:0]        res_i,
     input  logic [71:0]        res_q,
-    input  logic [63:0]        res_phase,
+    input  logic [95:0]        res_phase,
 
     input  logic [3:0]         reference_live,
     input  logic [3:0]         reference_frame,
@@ -24,13 +24,18 @@ module pma_collector (
     output logic [3:0]         issue_channel,
     output logic signed [17:0] issue_i,
     output logic signed [17:0] issue_q,
-    output logic        [15:0] issue_offset
+    output logic        [15:0] issue_offset,
+
+    // Late offset register, read as the channel's phase leaves the CORDIC
+    input  logic               late_read,
+    input  logic [3:0]         late_channel,
+    output logic        [23:0] late_offset
 );
 
     // COLLECTOR REGISTER
     logic [17:0] entry_i      [0:15];
     logic [17:0] entry_q      [0:15];
-    logic [15:0] entry_offset [0:15];
+    logic [23:0] entry_offset [0:15];
 
     for (genvar c = 0; c < 16; c++) begin : g_entry
         localparam int TILE = c / 4;
@@ -56,7 +61,7 @@ module pma_collector (
             end else begin
                 entry_i[c] <= res_i[18 * TILE +: 18];
                 entry_q[c] <= res_q[18 * TILE +: 18];
-                entry_offset[c] <= res_phase[16 * TILE +: 16];
+                entry_offset[c] <= res_phase[24 * TILE +: 24];
             end
         end
     end
@@ -131,8 +136,32 @@ module pma_collector (
             issue_channel <= next_channel;
             issue_i <= entry_i[next_channel];
             issue_q <= entry_q[next_channel];
-            issue_offset <= entry_offset[next_channel];
+            issue_offset <= entry_offset[next_channel][15:0];
         end
     end
+
+    // LATE OFFSET REGISTER
+    // The unwrap needs the whole of R, which the CORDIC's start angle does not carry. The actuator
+    // reads it up to 24 cycles after the issue starts, and the next frame's results arrive 28
+    // cycles or more after it, so the entries still hold this frame's.
+    logic late_clk;
+
+    pma_clock_gate u_late_gate (
+        .clk         (clk),
+        .enable      (late_read),
+        .test_enable (test_enable),
+        .gated_clk   (late_clk)
+    );
+
+    always_ff @(posedge late_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            late_offset <= '0;
+        end else begin
+            late_offset <= entry_offset[late_channel];
+        end
+    end
+
+    entries_held: assert property (@(posedge clk) disable iff (!rst_n)
+        |res_valid |-> !(issue_start || issuing || late_read));
 
 endmodule

@@ -17,7 +17,7 @@ module pma_lane #(
     output logic               commit,
     output logic [30:0]        snapshot_i,        // S[m] of the I integrators
     output logic [30:0]        snapshot_q,
-    output logic [15:0]        report_phase       // R[m] for the tile result
+    output logic [23:0]        report_phase       // R[m] for the tile result
 );
 
     localparam int INDEX_BITS = $clog2(SINE_DEPTH);
@@ -54,7 +54,7 @@ module pma_lane #(
 
     // NCO
 
-    logic [23:0] nco_offset;     // P
+    logic [31:0] nco_offset;     // P, whole turns in 31:24
     logic [23:0] nco_frequency;  // F
     logic [23:0] nco_step;
     logic        offset_clk;
@@ -75,7 +75,7 @@ module pma_lane #(
         if (!rst_n) begin
             nco_offset <= '0;
         end else begin
-            nco_offset <= nco_offset + nco_step;
+            nco_offset <= nco_offset + {{8{nco_step[23]}}, nco_step};
         end
     end
 
@@ -96,13 +96,13 @@ module pma_lane #(
 
     // OFFSET PHASE AT THE GROUP DELAY
 
-    logic [23:0] group_offset;
-    logic [15:0] captured_phase;
-    logic [15:0] previous_phase;
+    logic [31:0] group_offset;
+    logic [23:0] captured_phase;
+    logic [23:0] previous_phase;
     logic        capture_clk;
     logic        report_clk;
 
-    assign group_offset = nco_offset + {nco_frequency[23], nco_frequency[23:1]};
+    assign group_offset = nco_offset + {{9{nco_frequency[23]}}, nco_frequency[23:1]};
 
     // Three copies are needed because the next frame's capture can land before this frame's
     // report has left the tile.
@@ -118,7 +118,7 @@ module pma_lane #(
             captured_phase <= '0;
             previous_phase <= '0;
         end else begin
-            captured_phase <= group_offset[23:8];
+            captured_phase <= group_offset[31:8];
             previous_phase <= captured_phase;
         end
     end
@@ -146,7 +146,7 @@ module pma_lane #(
     logic                      theta_valid;
     logic                      theta_last;
 
-    assign theta = lane_master + nco_offset;
+    assign theta = lane_master + nco_offset[23:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

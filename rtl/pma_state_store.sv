@@ -10,7 +10,7 @@ module pma_state_store (
     input  logic               read_high,
     input  logic [3:0]         read_high_channel,
     input  logic               read_bank,
-    output logic        [15:0] prev_sum,
+    output logic        [23:0] prev_offset,
     output logic        [31:0] prev_unwrapped,
     output logic signed [30:0] prev_integrator,
     output logic        [15:0] prev_command,
@@ -18,7 +18,7 @@ module pma_state_store (
     // Writes, one cycle before the macro pins
     input  logic               write_low,
     input  logic [3:0]         write_low_channel,
-    input  logic        [15:0] write_sum,
+    input  logic        [23:0] write_offset,
     input  logic        [31:0] write_unwrapped,
     input  logic               write_high,
     input  logic [3:0]         write_high_channel,
@@ -29,7 +29,7 @@ module pma_state_store (
     output logic [15:0]        record_valid
 );
 
-    // Low macro: s_prev [15:0], U [47:16]. High macro: H [39:0], command [55:40].
+    // Low macro: R_prev [23:0], U [55:24]. High macro: H [39:0], command [55:40].
 
     // REQUEST REGISTERS AT THE MACROS
     logic        low_read_q;
@@ -73,7 +73,7 @@ module pma_state_store (
             low_write_q <= write_low;
             low_write_bank_q <= write_bank;
             low_write_channel_q <= write_low_channel;
-            low_data_q <= {16'd0, write_unwrapped, write_sum};
+            low_data_q <= {8'd0, write_unwrapped, write_offset};
             high_write_q <= write_high;
             high_write_bank_q <= write_bank;
             high_write_channel_q <= write_high_channel;
@@ -128,15 +128,15 @@ module pma_state_store (
         if (!rst_n) begin
             low_capture_bank <= 1'b0;
             high_capture_bank <= 1'b0;
-            prev_sum <= '0;
+            prev_offset <= '0;
             prev_unwrapped <= '0;
             prev_integrator <= '0;
             prev_command <= '0;
         end else begin
             low_capture_bank <= low_read_bank_q;
             high_capture_bank <= high_read_bank_q;
-            prev_sum <= low_dout[low_capture_bank][15:0];
-            prev_unwrapped <= low_dout[low_capture_bank][47:16];
+            prev_offset <= low_dout[low_capture_bank][23:0];
+            prev_unwrapped <= low_dout[low_capture_bank][55:24];
             prev_integrator <= high_dout[high_capture_bank][30:0];
             prev_command <= high_dout[high_capture_bank][55:40];
         end

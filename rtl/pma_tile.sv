@@ -16,7 +16,7 @@ module pma_tile #(
     output logic [1:0]  res_lane,
     output logic [17:0] res_i,
     output logic [17:0] res_q,
-    output logic [15:0] res_phase,
+    output logic [23:0] res_phase,
     input  logic        scan_en,
     input  logic        test_mode,
     input  logic [3:0]  scan_in,
@@ -124,7 +124,7 @@ module pma_tile #(
     logic [3:0]       commit;
     logic [3:0][23:0] staged_frequency;
     logic [7:0][30:0] snapshots;
-    logic [3:0][15:0] report_phase;
+    logic [3:0][23:0] report_phase;
 
     for (genvar l = 0; l < 4; l++) begin : g_lane
         pma_lane #(
