@@ -17,9 +17,16 @@ module pma_cordic (
         16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1, 16'd1, 16'd0
     };
 
-    logic signed [19:0] x_stage [0:STAGES-1];
-    logic signed [19:0] y_stage [0:STAGES-1];
+    // The last iteration's angle rounds to 0, so its direction never reaches the phase. The last
+    // stage therefore needs only the sign of y for iteration 14, and no x at all.
+    if (ANGLE[2 * STAGES - 1] != 16'd0) begin : g_last_angle
+        $fatal(1, "the last stage assumes that the last CORDIC angle is 0");
+    end
+
+    logic signed [19:0] x_stage [0:STAGES-2];
+    logic signed [19:0] y_stage [0:STAGES-2];
     logic        [15:0] z_stage [0:STAGES];
+    logic               last_negative;  // sign of y before iteration 14
 
     // QUADRANT FOLD
     // The angle only ever accumulates mod 2^16, so a start angle comes out added to the phase.
@@ -46,7 +53,7 @@ module pma_cordic (
     end
 
     // ITERATIONS, TWO PER STAGE
-    for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    for (genvar s = 0; s < STAGES - 1; s++) begin : g_stage
         localparam int FIRST = 2 * s;
         localparam int SECOND = 2 * s + 1;
 
@@ -87,8 +94,7 @@ module pma_cordic (
             end
         end
 
-        // The last stage keeps only the angle
-        if (s < STAGES - 1) begin : g_vector
+        if (s < STAGES - 2) begin : g_vector
             always_ff @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     x_stage[s + 1] <= '0;
@@ -98,6 +104,25 @@ module pma_cordic (
                     y_stage[s + 1] <= y_next;
                 end
             end
+        end else begin : g_sign
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    last_negative <= 1'b0;
+                end else begin
+                    last_negative <= y_next[19];
+                end
+            end
+        end
+    end
+
+    // LAST STAGE
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            z_stage[STAGES] <= '0;
+        end else if (last_negative) begin
+            z_stage[STAGES] <= z_stage[STAGES - 1] - ANGLE[2 * STAGES - 2];
+        end else begin
+            z_stage[STAGES] <= z_stage[STAGES - 1] + ANGLE[2 * STAGES - 2];
         end
     end
 
