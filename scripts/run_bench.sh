@@ -20,9 +20,9 @@ print("runs=(" + " ".join(shlex.quote(p + f" +period_ns={period}") for p in benc
 PY
 source "$out/bench.env"
 
-# Build
+# Build, with the tile port checks that the sign-off's own build leaves out
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-  --timescale 1ns/1ps --top-module "$bench_top" +define+FUNCTIONAL \
+  --timescale 1ns/1ps --top-module "$bench_top" +define+FUNCTIONAL +define+TILE_PROBES \
   --Mdir "$out/obj" -o bench --build-jobs "$jobs" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \

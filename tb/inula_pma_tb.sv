@@ -11,6 +11,8 @@ module inula_pma_tb;
   localparam int COMMAND_DEPTH = 45;
   localparam int RESULT_DEPTH = 24;
   localparam int ISSUE_DEPTH = 29;
+  localparam int LANE_BITS = 60;         // one lane's result in results.hex
+  localparam int ADVANCE_LIMIT = 1048576;  // 16 turns of offset advance in a frame
   localparam int DOUBT = 3;              // clk cycles of doubt where a write crosses clocks
   localparam int PRINT_LIMIT = 12;
   localparam int AHB_TIMEOUT = 200;      // hclk cycles
@@ -99,6 +101,20 @@ module inula_pma_tb;
     if (!$value$plusargs("test=%s", name))
       name = "workload";
     return name;
+  endfunction
+
+  // A run may replay several cases in turn, named with commas between
+  function automatic void run_cases(output string names [$]);
+    string text;
+    int first;
+    names.delete();
+    text = run_name();
+    first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
   endfunction
 
   function automatic int unsigned run_seed();
@@ -209,10 +225,15 @@ module inula_pma_tb;
   task automatic finish_run();
     if (errors == 0 && model_errors == 0) begin
       $display("run %s: %0d frames judged, %0d commands, %0d trace words, %0d bus transfers",
-               test_name, frames_judged_total, commands_checked, trace_words_checked, transfers);
+               run_name(), frames_judged_total, commands_checked, trace_words_checked, transfers);
+      if (PROBED)
+        $display("tile results: %0d seen, %0d against the cases, %0d advances with the loop held (up to %0d frames in a row)",
+                 results_total, results_compared, advances_held, longest_held);
+      else
+        $display("tile results: not checked, as TILE_PROBES is not defined");
       $display("BENCH PASS");
     end else begin
-      $display("run %s: %0d mismatches, %0d case inconsistencies", test_name, errors, model_errors);
+      $display("run %s: %0d mismatches, %0d case inconsistencies", run_name(), errors, model_errors);
       $display("BENCH FAIL");
     end
     $finish;
@@ -227,6 +248,7 @@ module inula_pma_tb;
   logic [31:0] frames [MAX_FRAMES];
   logic [255:0] trace [MAX_FRAMES];
   logic [511:0] unwrap [MAX_FRAMES];
+  logic [4 * LANE_BITS - 1:0] results [4 * MAX_FRAMES];
   int first_cmd [MAX_FRAMES];
   int n_samples;
   int n_events;
@@ -244,8 +266,8 @@ module inula_pma_tb;
 
   task automatic load_case();
     int total;
-    string names [6];
-    names = '{"counts.hex", "samples.hex", "cmds.hex", "frames.hex", "trace.hex", "unwrap.hex"};
+    string names [7];
+    names = '{"counts.hex", "samples.hex", "cmds.hex", "frames.hex", "trace.hex", "unwrap.hex", "results.hex"};
     case_dir = {"tests/cases/", test_name};
     foreach (names[i])
       if (!file_exists({case_dir, "/", names[i]})) begin
@@ -281,6 +303,7 @@ module inula_pma_tb;
     $readmemh({case_dir, "/frames.hex"}, frames, 0, n_frames - 1);
     $readmemh({case_dir, "/trace.hex"}, trace, 0, n_frames - 1);
     $readmemh({case_dir, "/unwrap.hex"}, unwrap, 0, n_frames - 1);
+    $readmemh({case_dir, "/results.hex"}, results, 0, 4 * n_frames - 1);
 
     // Consistency of the case
     total = 0;
@@ -363,12 +386,14 @@ module inula_pma_tb;
   endfunction
 
   // Where the bench restarts a channel that the model did not, the channel
-  // restarts from its phase sum, which is the low half of the model's U.
+  // restarts from the reference's U at its own phase sum, which is the low
+  // half of the model's U. A restarted reference keeps its U.
   function automatic void pi_guess(int guess, int m, int reference, bit hold, logic [15:0] restart,
                                    bit restart_moves_u, logic [31:0] gains, logic [255:0] setpoints);
     logic [31:0] u [16];
     logic [31:0] relative;
     logic [31:0] difference;
+    logic [15:0] step;
     longint kp;
     longint ki;
     longint error;
@@ -376,10 +401,13 @@ module inula_pma_tb;
     longint sum;
     kp = longint'(signed'(gains[15:0]));
     ki = longint'(signed'(gains[31:16]));
-    for (int c = 0; c < 16; c++) begin
+    for (int c = 0; c < 16; c++)
       u[c] = unwrap[m][32 * c +: 32] + pi_offset[c];
-      if (restart_moves_u && restart[c])
-        u[c] = {{16{unwrap[m][32 * c + 15]}}, unwrap[m][32 * c +: 16]};
+    for (int c = 0; c < 16; c++) begin
+      if (restart_moves_u && restart[c] && c != reference) begin
+        step = unwrap[m][32 * c +: 16] - u[reference][15:0];
+        u[c] = u[reference] + {{16{step[15]}}, step};
+      end
       guess_offset[guess][c] = u[c] - unwrap[m][32 * c +: 32];
     end
     for (int c = 0; c < 16; c++) begin
@@ -444,11 +472,17 @@ module inula_pma_tb;
   always @(negedge clk) begin
     cycle = cycle + 1;
     if (observing) begin
+      if (sample_valid === 1'b1 && tag_valid && rst_n === 1'b1) begin
+        if (tag_index != next_tag)
+          tags_in_order = 0;
+        next_tag = tag_index + 1;
+      end
       if (sample_valid === 1'b1 && tag_valid && rst_n === 1'b1 && tag_index % 32 == 31) begin
         frame_end[tag_index / 32] = cycle;
         frames_sent = tag_index / 32 + 1;
         -> frame_ended;
       end
+      watch_tiles();
       watch_commands();
     end
   end
@@ -478,6 +512,7 @@ module inula_pma_tb;
         observed_channel[offset] = cmd_channel;
         observed_data[offset] = cmd_data;
         if (offset == 15) begin
+          check_results_seen(frames_judged);
           judge_frame(frames_judged);
           frames_judged++;
           frames_judged_total++;
@@ -486,6 +521,208 @@ module inula_pma_tb;
     end
     if (!in_window && cmd_valid)
       mismatch($sformatf("command outside every frame window: channel %0d data %h", cmd_channel, cmd_data));
+  endfunction
+
+  // TILE PORTS
+  // Probed through the hierarchy, since the top's ports never show a lane's
+  // whole turns or the hold that its loop commit saw. The bench script
+  // defines TILE_PROBES. The sign-off builds the bench without it, because
+  // it allows no reference inside the design, and the tile checks are then
+  // left out.
+  wire [3:0] tile_valid;
+  wire [1:0] tile_lane [4];
+  wire [17:0] tile_i [4];
+  wire [17:0] tile_q [4];
+  wire [23:0] tile_phase [4];
+  wire [3:0] tile_in_valid;
+  wire [3:0] tile_in_last;
+  wire [3:0] tile_in_hold;
+
+`define PROBE_TILE(t, name) \
+  assign tile_valid[t] = dut.name.res_valid; \
+  assign tile_lane[t] = dut.name.res_lane; \
+  assign tile_i[t] = dut.name.res_i; \
+  assign tile_q[t] = dut.name.res_q; \
+  assign tile_phase[t] = dut.name.res_phase; \
+  assign tile_in_valid[t] = dut.name.in_valid; \
+  assign tile_in_last[t] = dut.name.in_frame_last; \
+  assign tile_in_hold[t] = dut.name.in_hold;
+
+`ifdef TILE_PROBES
+  localparam bit PROBED = 1'b1;
+  `PROBE_TILE(0, u_tile0)
+  `PROBE_TILE(1, u_tile1)
+  `PROBE_TILE(2, u_tile2)
+  `PROBE_TILE(3, u_tile3)
+`else
+  localparam bit PROBED = 1'b0;
+`endif
+
+  // TILE RESULTS
+  int next_tag;
+  bit tags_in_order;                     // the samples since reset are the case's from sample 0
+  int result_count [16];                 // results of each channel since reset
+  logic [23:0] last_phase [16];
+  logic [LANE_BITS - 1:0] twin_result;
+  int twin_frame;
+  int twin_channel;
+  int input_position [4];
+  int input_frame [4];
+  bit commit_held [4][MAX_FRAMES];
+  int held_from [16];                    // first frame of the channel's held stretch, -1 outside one
+  int held_low [16];
+  int held_high [16];
+  int results_total;
+  int results_compared;
+  int advances_held;
+  int longest_held;
+  int corrupt_frame;
+  int corrupt_channel;
+  int corrupt_bit;
+
+  function automatic void tiles_reset();
+    tags_in_order = 1;
+    next_tag = 0;
+    twin_frame = -1;
+    for (int c = 0; c < 16; c++) begin
+      result_count[c] = 0;
+      last_phase[c] = 24'h0;
+      held_from[c] = -1;
+    end
+    for (int t = 0; t < 4; t++) begin
+      input_position[t] = 0;
+      input_frame[t] = 0;
+    end
+  endfunction
+
+  function automatic void watch_tiles();
+    if (!PROBED)
+      return;
+    if (rst_n !== 1'b1) begin
+      tiles_reset();
+      return;
+    end
+    for (int t = 0; t < 4; t++) begin
+      watch_tile_input(t);
+      if (tile_valid[t] === 1'b1)
+        judge_result(t);
+      else if (tile_valid[t] !== 1'b0)
+        mismatch($sformatf("res_valid of tile %0d is unknown", t));
+    end
+  endfunction
+
+  // The hold that a lane register holds with sample 24 of a frame decides
+  // that frame's commit, and it enters the tile with that sample.
+  function automatic void watch_tile_input(int t);
+    if (tile_in_valid[t] !== 1'b1)
+      return;
+    if (input_position[t] == 24 && input_frame[t] < MAX_FRAMES)
+      commit_held[t][input_frame[t]] = tile_in_hold[t] === 1'b1;
+    if (tile_in_last[t] === 1'b1) begin
+      if (input_position[t] != 31)
+        mismatch($sformatf("tile %0d: in_frame_last with sample %0d of frame %0d", t, input_position[t],
+                           input_frame[t]));
+      input_position[t] = 0;
+      input_frame[t]++;
+    end else begin
+      input_position[t]++;
+    end
+  endfunction
+
+  function automatic void judge_result(int t);
+    int lane;
+    int c;
+    int m;
+    int step;
+    logic [23:0] phase;
+    logic [23:0] advance;
+    logic [LANE_BITS - 1:0] seen;
+    logic [LANE_BITS - 1:0] expected;
+    lane = int'(tile_lane[t]);
+    c = 4 * t + lane;
+    m = result_count[c];
+    result_count[c]++;
+    results_total++;
+    seen = {tile_i[t], tile_q[t], tile_phase[t]};
+
+    // Lane l of frame m in cycle 24 + l
+    if (m >= frames_sent)
+      mismatch($sformatf("channel %0d: result of frame %0d, which has not ended", c, m));
+    else if (cycle != frame_end[m] + RESULT_DEPTH + lane)
+      mismatch($sformatf("channel %0d: result of frame %0d in cycle %0d after its last sample, expected %0d",
+                         c, m, int'(cycle - frame_end[m]), RESULT_DEPTH + lane));
+
+    // The advance over the frame, from the bench's own copy of the phase
+    phase = tile_phase[t];
+    if (m == corrupt_frame && c == corrupt_channel)
+      phase[corrupt_bit] = ~phase[corrupt_bit];
+    advance = phase - last_phase[c];
+    step = int'(signed'(advance));
+    last_phase[c] = phase;
+    if (m == 0 && phase !== 24'h0)
+      mismatch($sformatf("channel %0d: offset phase %h in frame 0", c, phase));
+    if (step > ADVANCE_LIMIT || step < -ADVANCE_LIMIT)
+      mismatch($sformatf("channel %0d frame %0d: offset advance %0d, beyond 16 turns", c, m, step));
+    judge_held_advance(t, c, m, step);
+
+    // Against the case, while the bench has written nothing that the model has not
+    if (tags_in_order && m < n_frames && frame_end[m] < loose_from_cycle) begin
+      expected = results[4 * m + t][LANE_BITS * lane +: LANE_BITS];
+      results_compared++;
+      if (seen !== expected)
+        mismatch($sformatf("frame %0d channel %0d: tile result I %h Q %h R %h, expected I %h Q %h R %h", m, c,
+                           seen[59:42], seen[41:24], seen[23:0], expected[59:42], expected[41:24],
+                           expected[23:0]));
+    end
+
+    // Lanes fed alike report alike, whole turns included
+    if (twins[c]) begin
+      if (twin_frame != m) begin
+        twin_frame = m;
+        twin_channel = c;
+        twin_result = seen;
+      end else if (seen !== twin_result) begin
+        mismatch($sformatf("frame %0d: channel %0d reports I %h Q %h R %h, channel %0d I %h Q %h R %h", m, c,
+                           seen[59:42], seen[41:24], seen[23:0], twin_channel, twin_result[59:42],
+                           twin_result[41:24], twin_result[23:0]));
+      end
+    end
+  endfunction
+
+  // D[m] spans samples 16 of frames m-2 and m-1, and the only commit in that
+  // span is frame m-2's. Where it was held, F stayed constant and the offset
+  // moved by exactly 32 F, so D[m] is floor(F/8) or one more. Every D of a
+  // run of such frames therefore lies within one LSB of the others. Frames
+  // 0 to 2 count as held, since F is still 0 from reset.
+  function automatic void judge_held_advance(int t, int c, int m, int step);
+    if (m >= 3 && (m - 2 >= MAX_FRAMES || !commit_held[t][m - 2])) begin
+      held_from[c] = -1;
+      return;
+    end
+    if (held_from[c] < 0) begin
+      held_from[c] = m;
+      held_low[c] = step;
+      held_high[c] = step;
+    end else begin
+      if (step < held_low[c])
+        held_low[c] = step;
+      if (step > held_high[c])
+        held_high[c] = step;
+    end
+    advances_held++;
+    if (m - held_from[c] + 1 > longest_held)
+      longest_held = m - held_from[c] + 1;
+    if (held_high[c] - held_low[c] > 1)
+      mismatch($sformatf("channel %0d frame %0d: offset advance %0d with the loop held since frame %0d, where it was %0d to %0d",
+                         c, m, step, held_from[c], held_low[c], held_high[c]));
+  endfunction
+
+  function automatic void check_results_seen(int m);
+    if (!PROBED)
+      return;
+    for (int c = 0; c < 16; c++)
+      if (result_count[c] <= m)
+        mismatch($sformatf("frame %0d: no tile result for channel %0d", m, c));
   endfunction
 
   // JUDGING A FRAME
@@ -526,6 +763,7 @@ module inula_pma_tb;
                                m, reference, hold, freeze, cfg_ctrl[7:0]));
     if (frames[m][15:8] != (hold ? 8'd0 : 8'd16))
       model_mismatch($sformatf("frame %0d: %0d commands with hold %0d", m, frames[m][15:8], hold));
+    pi_guess(0, m, reference, hold, cfg_restart, 0, cfg_act_gain, cfg_setpoints());
 
     // Commands
     for (int k = 0; k < 16; k++) begin
@@ -540,6 +778,8 @@ module inula_pma_tb;
       if (word[47:32] != 16'(m) || word[31:16] != 16'(channel))
         model_mismatch($sformatf("frame %0d: cmds.hex entry %0d is frame %0d channel %0d, expected channel %0d",
                                  m, first_cmd[m] + k, word[47:32], word[31:16], channel));
+      if (replica_channel >= 0)
+        word[15:0] = guess_command[0][channel];
       commands_checked++;
       if (!observed_valid[k])
         mismatch($sformatf("frame %0d channel %0d: expected %h, got no command", m, channel, word[15:0]));
@@ -554,8 +794,7 @@ module inula_pma_tb;
     check_twins(m);
 
     // Case against the specification's actuator formulas
-    pi_guess(0, m, reference, hold, cfg_restart, 0, cfg_act_gain, cfg_setpoints());
-    for (int k = 0; k < 16 && !hold; k++) begin
+    for (int k = 0; k < 16 && !hold && replica_channel < 0; k++) begin
       channel = issue_channel(reference, k);
       if (guess_command[0][channel] !== cmds[first_cmd[m] + k][15:0])
         model_mismatch($sformatf("frame %0d channel %0d: cmds.hex has %h, the PI of unwrap.hex gives %h",
@@ -1805,6 +2044,55 @@ module inula_pma_tb;
     expect_register(RESTART, 32'h0, "after the run");
   endtask
 
+  // IDENTICAL BEATS FROM A CASE
+  // The case is replayed with one channel's samples on all sixteen. Every
+  // lane must then report that channel's results and every channel its
+  // unwrapped phase, so every relative phase is 0. The setpoints are made
+  // equal, so that the commands are too, and a restart takes every channel
+  // or none, as the case takes that channel or not.
+  localparam logic [15:0] REPLICA_SETPOINT = 16'h0800;
+  int replica_channel;
+
+  function automatic void make_replica(int k);
+    logic [13:0] address;
+    logic [11:0] column;
+    logic [LANE_BITS - 1:0] lane_result;
+    replica_channel = k;
+    for (int n = 0; n < n_samples; n++) begin
+      column = samples[n][12 * k +: 12];
+      samples[n] = {16{column}};
+    end
+    for (int m = 0; m < n_frames; m++) begin
+      lane_result = results[4 * m + k / 4][LANE_BITS * (k % 4) +: LANE_BITS];
+      for (int t = 0; t < 4; t++)
+        results[4 * m + t] = {4{lane_result}};
+      unwrap[m] = {16{unwrap[m][32 * k +: 32]}};
+      trace[m] = '0;
+    end
+    for (int e = 0; e < n_events; e++) begin
+      if (events[e][63:48] != 16'd1)
+        continue;
+      address = events[e][45:32];
+      if ({address[13:2], 2'b00} == RESTART)
+        events[e][31:0] = events[e][k] ? 32'h0000_FFFF : 32'h0;
+      else if (address >= SETPOINT && address < SETPOINT + 14'h40)
+        events[e][31:0] = {16'h0, REPLICA_SETPOINT};
+    end
+  endfunction
+
+  // Beats tracked out to f_s/64, bit for bit, then one of them on every channel
+  localparam int EDGE_CHANNEL = 5;
+
+  task automatic run_edge();
+    run_model(16);
+    if (PROBED && longest_held < 4)
+      mismatch($sformatf("the offset advance was seen held for %0d frames at most, the case holds the loop for longer",
+                         longest_held));
+    make_replica(EDGE_CHANNEL);
+    twins = 16'hFFFF;
+    run_model(64);
+  endtask
+
   // Identical beats: the model run first, then hold toggled by the bench
   // once a frame, at every cycle offset in turn, so that some toggles meet
   // the lanes' commit cycle
@@ -2258,7 +2546,8 @@ module inula_pma_tb;
   // RUN DISPATCH
   initial begin
     int unsigned seed;
-    test_name = run_name();
+    string names [$];
+    run_cases(names);
     seed = run_seed();
     main_random = seed;
     gap_random = seed ^ 32'h5EED_1234;
@@ -2286,6 +2575,20 @@ module inula_pma_tb;
     next_event = 0;
     tag_valid = 0;
     tag_index = 0;
+    results_total = 0;
+    results_compared = 0;
+    advances_held = 0;
+    longest_held = 0;
+    tiles_reset();
+
+    // A bad input for the advance check: one bit of the bench's own copy of
+    // one channel's offset phase in one frame is flipped
+    if (!$value$plusargs("corrupt_frame=%d", corrupt_frame))
+      corrupt_frame = -1;
+    if (!$value$plusargs("corrupt_channel=%d", corrupt_channel))
+      corrupt_channel = 0;
+    if (!$value$plusargs("corrupt_bit=%d", corrupt_bit))
+      corrupt_bit = 16;
 
     // From a random start state the reset synchronizer's output may begin
     // low, and only an edge on it resets the flops behind closed clock gates.
@@ -2315,10 +2618,23 @@ module inula_pma_tb;
     test_mode = 1'b0;
     scan_in = 9'h0;
     epoch_start();
-    $display("run %s, seed %0d, clk %.3f ns", test_name, seed, clk_period);
-    load_case();
-    #(clk_period * 1.5);
-    observing = 1;
+    $display("run %s, seed %0d, clk %.3f ns", run_name(), seed, clk_period);
+    foreach (names[i]) begin
+      test_name = names[i];
+      replica_channel = -1;
+      twins = 16'h0;
+      gap_style = 0;
+      saturation_run = 0;
+      load_case();
+      if (i == 0)
+        #(clk_period * 1.5);
+      observing = 1;
+      run_case();
+    end
+    finish_run();
+  end
+
+  task automatic run_case();
     case (test_name)
       "workload": run_workload();
       "identical": begin
@@ -2343,25 +2659,34 @@ module inula_pma_tb;
       "step": run_step();
       "restart": run_restart();
       "halfturn": run_model(16);
+      "edge": run_edge();
+      "beyond": begin
+        twins = 16'b0000_1000_0100_0010;
+        run_model(16);
+      end
       default: begin
         $display("MISMATCH no run is named %s", test_name);
         errors++;
       end
     endcase
-    finish_run();
-  end
+  endtask
 
   // WATCHDOG
   // About three times each run's simulated time
   initial begin
     real limit_us;
-    if (!$value$plusargs("watchdog_us=%f", limit_us))
-      case (run_name())
-        "ahb": limit_us = 1600.0;
-        "resets": limit_us = 1200.0;
-        "workload", "settings", "gaps": limit_us = 900.0;
-        default: limit_us = 300.0;
-      endcase
+    string names [$];
+    run_cases(names);
+    if (!$value$plusargs("watchdog_us=%f", limit_us)) begin
+      limit_us = 0.0;
+      foreach (names[i])
+        case (names[i])
+          "ahb": limit_us += 1600.0;
+          "resets": limit_us += 1200.0;
+          "workload", "settings", "gaps", "edge", "beyond": limit_us += 900.0;
+          default: limit_us += 300.0;
+        endcase
+    end
     #(limit_us * 1000.0);
     $display("MISMATCH watchdog: run %s still going after %.0f us", run_name(), limit_us);
     $display("BENCH FAIL");
