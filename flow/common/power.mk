@@ -1,0 +1,103 @@
+# WORKLOAD POWER IN THE BLOCK VIEWS
+# Each level's Liberty views carry its workload power, so that an
+# integrator's power and drop analysis counts the block. The activity is the
+# sign-off's workload run on the final netlist, redone in a folder of its
+# own. A power run of the final netlist in sta with that activity gives the
+# power at each view corner, with the blocks inside counted by their own
+# power views. The SRAMs' clock pin power is then taken from their access
+# counts, because the power run weighs the macros' enable conditions as if
+# the enables were independent.
+POWER_CORNERS := $(VIEW_CORNERS)
+POWER_ACTIVITY_MIN_PCT ?= 99
+
+design_clock = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0][sys.argv[2]])' $(1) $(2) 2>/dev/null)
+
+define power_rules
+$(1)_POWER_DIR := $(BUILD)/$(1)/power
+$(1)_WORKLOAD_DIR := $(BUILD)/$(1)/power/workload
+$(1)_POWER_CLOCK = $$(call design_clock,$$($(1)_DESIGN),port)
+$(1)_POWER_PERIOD_NS = $$(call design_clock,$$($(1)_DESIGN),period_ns)
+$(1)_POWER_SRAMS ?= $$(filter RM_IHPSG13_1P_%,$$(patsubst %_typ_1p20V_25C.lib,%,$$(notdir $$($(1)_MACRO_LIBS_TYP))))
+
+# power_liberty CORNER: the kit's cells, the SRAMs, and each block inside by
+# its power view.
+$(1)_power_liberty = $$(CELL_LIB_$$(call corner_name,$$(1))) \
+  $$(filter-out $$(foreach block,$$($(1)_BLACKBOXES),%/$$(block)_$$(1).lib),$$($(1)_MACRO_LIBS_$$(call corner_name,$$(1)))) \
+  $$(foreach block,$$($(1)_BLACKBOXES),$(BUILD)/$$(block)/power_views/$$(block)_$$(1).lib)
+
+.PHONY: $(1)-power-views $(1)-power-views-bad
+$(1)-power-views: $$(foreach corner,$(POWER_CORNERS),$$($(1)_OUT)/power_views/$(1)_$$(corner).lib)
+
+# WORKLOAD ACTIVITY
+# Only the power check runs, into its own folder, so that the last whole
+# sign-off run is kept. The sign-off reads the layout under build/, which
+# must then be the one of this build.
+$$($(1)_WORKLOAD_DIR)/activity/activity.tcl: $$($(1)_OUT)/6_final.odb $$($(1)_DESIGN) signoff/$(1).toml $$(wildcard tb/*)
+	@test "$$$$(realpath $(BUILD))" = "$$$$(realpath build)" || { echo "the sign-off reads build/, not $(BUILD)"; exit 1; }
+	@rm -rf $$($(1)_WORKLOAD_DIR)
+	@mkdir -p $$($(1)_POWER_DIR)
+	$(SIGNOFF) run signoff/$(1).toml --only power --out $$($(1)_WORKLOAD_DIR) > $$($(1)_POWER_DIR)/workload.log 2>&1 \
+	  || { tail -n 30 $$($(1)_POWER_DIR)/workload.log; exit 1; }
+	test -s $$@
+
+# POWER RUN AT EACH CORNER
+$$(foreach corner,$(POWER_CORNERS),$$($(1)_POWER_DIR)/$(1)_$$(corner).json): $$($(1)_POWER_DIR)/$(1)_%.json: \
+  $$($(1)_WORKLOAD_DIR)/activity/activity.tcl $$($(1)_OUT)/6_final.odb $$($(1)_SDC) \
+  scripts/level_power.tcl scripts/timing_session.tcl \
+  $$(foreach block,$$($(1)_BLACKBOXES),$(BUILD)/$$(block)/power_views/$$(block)_%.lib)
+	@test -n "$$(CAP_SCALE_$$*)" || { echo "no capacitance scale for the corner $$*"; exit 1; }
+	@rm -f $$@ $$(basename $$@).txt
+	env CHECK_LEVEL=$(1) CHECK_THREADS=$(THREADS) CHECK_CORNER=$$* \
+	  CHECK_LIBERTY="$$(call $(1)_power_liberty,$$*)" CHECK_NETLISTS=$$($(1)_OUT)/6_final.v CHECK_BLOCKS= \
+	  CHECK_SPEF=$$($(1)_OUT)/6_final.spef CHECK_CAP_SCALE=$$(CAP_SCALE_$$*) CHECK_SCRATCH=$$(basename $$@)_spef \
+	  CHECK_SDC=$$($(1)_SDC) CHECK_ACTIVITY=$$($(1)_WORKLOAD_DIR)/activity/activity.tcl \
+	  CHECK_ACTIVITY_MIN_PCT=$(POWER_ACTIVITY_MIN_PCT) CHECK_SRAMS="$$($(1)_POWER_SRAMS)" \
+	  CHECK_BLOCK_CELLS="$$($(1)_BLACKBOXES)" CHECK_MACROS=$$(basename $$@)_macros.tsv \
+	  CHECK_SRAM_PINS=$$(basename $$@)_srams.tsv CHECK_POWER=$$@.new CHECK_REPORT=$$(basename $$@).txt \
+	  $$(call run_sta,scripts/level_power.tcl,$$(basename $$@).log)
+	$$(call judge_reports,$$(basename $$@).txt)
+	mv $$@.new $$@
+
+# SRAM CLOCK PIN POWER
+$$(foreach corner,$(POWER_CORNERS),$$($(1)_POWER_DIR)/sram_$$(corner).json): $$($(1)_POWER_DIR)/sram_%.json: \
+  $$($(1)_POWER_DIR)/$(1)_%.json scripts/sram_power.py
+	$(PYTHON) scripts/sram_power.py --corner $$* --pins $$($(1)_POWER_DIR)/$(1)_$$*_srams.tsv \
+	  --out $$@.new > $$(basename $$@).txt
+	mv $$@.new $$@
+
+# VIEWS WITH POWER
+$$(foreach corner,$(POWER_CORNERS),$$($(1)_OUT)/power_views/$(1)_$$(corner).lib): $$($(1)_OUT)/power_views/$(1)_%.lib: \
+  $$($(1)_OUT)/views/$(1)_%.lib $$($(1)_POWER_DIR)/$(1)_%.json scripts/liberty_power.py \
+  $$(if $$($(1)_POWER_SRAMS),$$($(1)_POWER_DIR)/sram_%.json)
+	@test -n "$$($(1)_POWER_PERIOD_NS)" || { echo "$$($(1)_DESIGN) gives no clock period"; exit 1; }
+	@mkdir -p $$(dir $$@)
+	$(PYTHON) scripts/liberty_power.py --view $$< --power $$($(1)_POWER_DIR)/$(1)_$$*.json \
+	  $$(if $$($(1)_POWER_SRAMS),--add $$($(1)_POWER_DIR)/sram_$$*.json) \
+	  --period-ns $$($(1)_POWER_PERIOD_NS) --clock $$($(1)_POWER_CLOCK) --rail VDD \
+	  --source "the power run $$($(1)_POWER_DIR)/$(1)_$$*.json on the workload activity of $$($(1)_WORKLOAD_DIR)$$(if $$($(1)_POWER_SRAMS), and the SRAM clock pin power of $$($(1)_POWER_DIR)/sram_$$*.json)" \
+	  --out $$@.new
+	mv $$@.new $$@
+
+# BAD INPUT
+# The activity of the ports alone must fail the power run's activity check.
+$(1)-power-views-bad: $$($(1)_WORKLOAD_DIR)/activity/activity.tcl \
+  $$(foreach block,$$($(1)_BLACKBOXES),$(BUILD)/$$(block)/power_views/$$(block)_typ.lib)
+	@rm -rf $$($(1)_POWER_DIR)/bad
+	@mkdir -p $$($(1)_POWER_DIR)/bad
+	grep -v '^set "::so::activity([^)]*\.' $$< > $$($(1)_POWER_DIR)/bad/ports.tcl
+	env CHECK_LEVEL=$(1) CHECK_THREADS=$(THREADS) CHECK_CORNER=typ \
+	  CHECK_LIBERTY="$$(call $(1)_power_liberty,typ)" CHECK_NETLISTS=$$($(1)_OUT)/6_final.v CHECK_BLOCKS= \
+	  CHECK_SPEF=$$($(1)_OUT)/6_final.spef CHECK_CAP_SCALE=1.0 CHECK_SDC=$$($(1)_SDC) \
+	  CHECK_ACTIVITY=$$($(1)_POWER_DIR)/bad/ports.tcl CHECK_ACTIVITY_MIN_PCT=$(POWER_ACTIVITY_MIN_PCT) \
+	  CHECK_SRAMS="$$($(1)_POWER_SRAMS)" CHECK_BLOCK_CELLS="$$($(1)_BLACKBOXES)" \
+	  CHECK_MACROS=$$($(1)_POWER_DIR)/bad/macros.tsv \
+	  CHECK_SRAM_PINS=$$($(1)_POWER_DIR)/bad/srams.tsv CHECK_POWER=$$($(1)_POWER_DIR)/bad/power.json \
+	  CHECK_REPORT=$$($(1)_POWER_DIR)/bad/report.txt \
+	  $$(call run_sta,scripts/level_power.tcl,$$($(1)_POWER_DIR)/bad/power.log)
+	$$(call expect_miss,$$($(1)_POWER_DIR)/bad/report.txt,^miss\tactivity\t)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call power_rules,$(level))))
+
+.PHONY: power-views
+power-views: $(foreach level,$(LEVELS),$(level)-power-views)
