@@ -15,6 +15,7 @@ design_clock = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.
 define power_rules
 $(1)_POWER_DIR := $(BUILD)/$(1)/power
 $(1)_WORKLOAD_DIR := $(BUILD)/$(1)/power/workload
+$(1)_ACTIVITY ?= $$($(1)_WORKLOAD_DIR)/activity/activity.tcl
 $(1)_POWER_CLOCK = $$(call design_clock,$$($(1)_DESIGN),port)
 $(1)_POWER_PERIOD_NS = $$(call design_clock,$$($(1)_DESIGN),period_ns)
 $(1)_POWER_SRAMS ?= $$(filter RM_IHPSG13_1P_%,$$(patsubst %_typ_1p20V_25C.lib,%,$$(notdir $$($(1)_MACRO_LIBS_TYP))))
@@ -31,7 +32,8 @@ $(1)-power-views: $$(foreach corner,$(POWER_CORNERS),$$($(1)_OUT)/power_views/$(
 # WORKLOAD ACTIVITY
 # Only the power check runs, into its own folder, so that the last whole
 # sign-off run is kept. The sign-off reads the layout under build/, which
-# must then be the one of this build.
+# must then be the one of this build. LEVEL_ACTIVITY can name the activity
+# of another run of the same layout instead.
 $$($(1)_WORKLOAD_DIR)/activity/activity.tcl: $$($(1)_OUT)/6_final.odb $$($(1)_DESIGN) signoff/$(1).toml $$(wildcard tb/*)
 	@test "$$$$(realpath $(BUILD))" = "$$$$(realpath build)" || { echo "the sign-off reads build/, not $(BUILD)"; exit 1; }
 	@rm -rf $$($(1)_WORKLOAD_DIR)
@@ -42,7 +44,7 @@ $$($(1)_WORKLOAD_DIR)/activity/activity.tcl: $$($(1)_OUT)/6_final.odb $$($(1)_DE
 
 # POWER RUN AT EACH CORNER
 $$(foreach corner,$(POWER_CORNERS),$$($(1)_POWER_DIR)/$(1)_$$(corner).json): $$($(1)_POWER_DIR)/$(1)_%.json: \
-  $$($(1)_WORKLOAD_DIR)/activity/activity.tcl $$($(1)_OUT)/6_final.odb $$($(1)_SDC) \
+  $$($(1)_ACTIVITY) $$($(1)_OUT)/6_final.odb $$($(1)_SDC) \
   scripts/level_power.tcl scripts/timing_session.tcl \
   $$(foreach block,$$($(1)_BLACKBOXES),$(BUILD)/$$(block)/power_views/$$(block)_%.lib)
 	@test -n "$$(CAP_SCALE_$$*)" || { echo "no capacitance scale for the corner $$*"; exit 1; }
@@ -50,7 +52,7 @@ $$(foreach corner,$(POWER_CORNERS),$$($(1)_POWER_DIR)/$(1)_$$(corner).json): $$(
 	env CHECK_LEVEL=$(1) CHECK_THREADS=$(THREADS) CHECK_CORNER=$$* \
 	  CHECK_LIBERTY="$$(call $(1)_power_liberty,$$*)" CHECK_NETLISTS=$$($(1)_OUT)/6_final.v CHECK_BLOCKS= \
 	  CHECK_SPEF=$$($(1)_OUT)/6_final.spef CHECK_CAP_SCALE=$$(CAP_SCALE_$$*) CHECK_SCRATCH=$$(basename $$@)_spef \
-	  CHECK_SDC=$$($(1)_SDC) CHECK_ACTIVITY=$$($(1)_WORKLOAD_DIR)/activity/activity.tcl \
+	  CHECK_SDC=$$($(1)_SDC) CHECK_ACTIVITY=$$($(1)_ACTIVITY) \
 	  CHECK_ACTIVITY_MIN_PCT=$(POWER_ACTIVITY_MIN_PCT) CHECK_SRAMS="$$($(1)_POWER_SRAMS)" \
 	  CHECK_BLOCK_CELLS="$$($(1)_BLACKBOXES)" CHECK_MACROS=$$(basename $$@)_macros.tsv \
 	  CHECK_SRAM_PINS=$$(basename $$@)_srams.tsv CHECK_POWER=$$@.new CHECK_REPORT=$$(basename $$@).txt \
@@ -74,13 +76,13 @@ $$(foreach corner,$(POWER_CORNERS),$$($(1)_OUT)/power_views/$(1)_$$(corner).lib)
 	$(PYTHON) scripts/liberty_power.py --view $$< --power $$($(1)_POWER_DIR)/$(1)_$$*.json \
 	  $$(if $$($(1)_POWER_SRAMS),--add $$($(1)_POWER_DIR)/sram_$$*.json) \
 	  --period-ns $$($(1)_POWER_PERIOD_NS) --clock $$($(1)_POWER_CLOCK) --rail VDD \
-	  --source "the power run $$($(1)_POWER_DIR)/$(1)_$$*.json on the workload activity of $$($(1)_WORKLOAD_DIR)$$(if $$($(1)_POWER_SRAMS), and the SRAM clock pin power of $$($(1)_POWER_DIR)/sram_$$*.json)" \
+	  --source "the power run $$($(1)_POWER_DIR)/$(1)_$$*.json on the workload activity of $$($(1)_ACTIVITY)$$(if $$($(1)_POWER_SRAMS), and the SRAM clock pin power of $$($(1)_POWER_DIR)/sram_$$*.json)" \
 	  --out $$@.new
 	mv $$@.new $$@
 
 # BAD INPUT
 # The activity of the ports alone must fail the power run's activity check.
-$(1)-power-views-bad: $$($(1)_WORKLOAD_DIR)/activity/activity.tcl \
+$(1)-power-views-bad: $$($(1)_ACTIVITY) \
   $$(foreach block,$$($(1)_BLACKBOXES),$(BUILD)/$$(block)/power_views/$$(block)_typ.lib)
 	@rm -rf $$($(1)_POWER_DIR)/bad
 	@mkdir -p $$($(1)_POWER_DIR)/bad
