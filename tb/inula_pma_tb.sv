@@ -1671,8 +1671,11 @@ module inula_pma_tb;
     expect_reset_values($sformatf("rst_n %0d cycles after a frame's last sample", offset));
   endtask
 
+  localparam int FIRST_FRAMES = 8;
+
   task automatic run_resets();
     int first;
+    int frame;
     int third;
     int unsigned start;
     logic [31:0] data;
@@ -1779,12 +1782,16 @@ module inula_pma_tb;
     for (int offset = 1; offset <= 12; offset++)
       reset_after_frame(offset);
 
-    // A last start, both resets at the minimum length, and the whole case again
+    // A last start, both resets at the minimum length, and the whole case
+    // again. The trace of its first frames shows any filter or offset state
+    // that the reset missed, since the earlier epochs left it far from 0.
     reset_and_start(1, RESET_NS, first);
     stream(first, n_samples);
     drain();
     if (frames_sent != n_frames)
       mismatch($sformatf("%0d frames after the last reset, the case has %0d", frames_sent, n_frames));
+    for (int m = 0; m < FIRST_FRAMES; m++)
+      check_trace_address(m, frames_sent - 1, 0, 8, frame);
   endtask
 
   // TRACE CHECKS
@@ -2095,7 +2102,11 @@ module inula_pma_tb;
 
   // Identical beats: the model run first, then hold toggled by the bench
   // once a frame, at every cycle offset in turn, so that some toggles meet
-  // the lanes' commit cycle
+  // the lanes' commit cycle. The cases' master word leaves bits 17:0 of the
+  // master phase at 0, so the bench also sets those bits of the word here,
+  // where every channel must still match every other.
+  localparam logic [23:0] MASTER_LOW_BITS = 24'h000A5B;
+
   task automatic run_identical();
     int first;
     int toggles;
@@ -2115,6 +2126,7 @@ module inula_pma_tb;
       begin
         loose_from_cycle = cycle;
         latest = cfg_ctrl;
+        tracked_write(MASTER_FREQ, cfg_master | MASTER_LOW_BITS);
         for (int k = 0; frames_sent < n_frames - 3 && write_count < MAX_WRITES; k++) begin
           @(frame_ended);
           if (k % 8 == 7 && !latest[0]) begin
