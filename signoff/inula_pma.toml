@@ -109,5 +109,5 @@ extra_rules = false
 
 # REGISTERS THAT SYNTHESIS JOINS OR DROPS
 [[retimed]]
-registers = ["u_actuator.side_*", "u_actuator.sum_valid", "u_actuator.sum_first", "u_actuator.sum_last", "u_actuator.u_state.low_read_q", "u_actuator.u_cordic.*"]
-reason = "synthesis joins the actuator's valid, first and last pipeline with registers that equal it from reset, and drops CORDIC x and y bits that no output reads; make inula_pma-equiv proves the placed netlist equal to the RTL"
+registers = ["u_actuator.side_*", "u_actuator.sum_valid", "u_actuator.sum_first", "u_actuator.sum_last", "u_actuator.u_state.low_read_q"]
+reason = "synthesis feeds the actuator's valid, first, last and channel pipeline and the state store's read strobe from registers that equal them from reset; make inula_pma-equiv proves the placed netlist equal to the RTL"

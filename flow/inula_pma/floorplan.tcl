@@ -120,9 +120,12 @@ set middle_state_y [expr {$middle_top - $state_height}]
 set south_y [snap_down [expr {$middle_state_y - $macro_gap - $state_height}] $row_height]
 
 # DIE
-# The margin holds the supply ring and is a whole number of sites and rows.
-set margin_x [snap_up 40.0 $site_width]
-set margin_y [snap_up 40.0 $row_height]
+# The margin holds the supply ring, 5 um off the core with two 10 um lines
+# 5 um apart, and is a whole number of sites and rows. Nothing else lies
+# there, so it is kept to the ring's 30 um.
+set ring_extent 30.0
+set margin_x [snap_up $ring_extent $site_width]
+set margin_y [snap_up $ring_extent $row_height]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
