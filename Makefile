@@ -237,10 +237,11 @@ ci:
 
 # Sign-off of every level in order, the tile first, since the top's level
 # check needs the tile's verdict; then the project's own checks on the
-# final layouts. Each step is a make of its own, so the order holds.
+# final layouts, with the stricter antenna deck on the top's GDS. Each step
+# is a make of its own, so the order holds.
 signoff:
 	$(foreach level,$(LEVELS),$(MAKE) $(level)-signoff &&) true
-	$(MAKE) checks layout-checks
+	$(MAKE) checks layout-checks inula_pma-antenna
 all: final
 
 FORCE:
