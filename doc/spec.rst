@@ -506,20 +506,22 @@ Physical plan
 Sizes
 ~~~~~
 
-The sizes follow from the first synthesis (runs 001 and 004), with every
-flop counted at its scan twin's area.
+The sizes follow from the synthesis of the RTL with the lanes' whole offset
+turns (run 010), with every flop counted at its scan twin's area. The first
+synthesis (runs 001 and 004) gave 20,624 tile cells and 16,037 top cells.
 
 =====================================  ========================================
 Item                                   Figure
 =====================================  ========================================
-Tile cells, flops, clock gates         20,624 cells, 3,811 flops, 43 gates
-Tile cell area with scan flops         404,036 um2
-Tile core at 58%                       718.08 x 971.46 um (257 rows)
-Tile outline                           727.68 x 979.02 um
-Top cells and flops (own logic)        16,353 cells, 4,084 flops
-Top cell area with scan flops          378,900 um2, plus 8 SRAMs
-Die                                    3,071.52 x 1,640.52 um (1.87:1)
-Core                                   2,990.88 x 1,557.36 um
+Tile cells, flops, clock gates         21,073 cells, 3,947 flops, 43 gates
+Tile cell area with scan flops         416,485 um2
+Tile core at 58%                       718.08 x 1,001.70 um (265 rows)
+Tile outline                           727.68 x 1,009.26 um
+Top cells, flops, clock gates          17,224 cells, 4,278 flops, 53 gates
+Top cell area with scan flops          398,700 um2, plus 574,677 um2 of SRAMs
+Die                                    3,051.36 x 1,659.42 um (1.84:1)
+Core                                   2,990.88 x 1,598.94 um
+Die margin (supply ring)               30.24 um
 Channels between tiles                 20.16, 20.16 and 19.68 um
 SRAM corridor                          400.16 um wide
 =====================================  ========================================
@@ -529,7 +531,40 @@ follows from 58% utilization in whole rows. The die's width is the four
 tiles with their channels and margins. Its height is set so that the top's
 cells and SRAMs fill 53% of the core less the tiles' outlines, which the
 project's floorplan check measures (the sign-off figure counts the tiles as
-macros).
+macros). The margin outside the core holds only the supply ring, 5 um off
+the core with two 10 um lines 5 um apart.
+
+The utilization targets of 58% and 53% hold at the floorplan: the cells of
+the floorplan's netlist, where every flop is already its scan twin, over
+the core (at the top, its cells and SRAMs over the core less the tiles'
+outlines). The floorplan check holds that figure within half a point.
+Placement adds the clock tree, buffers and repair, so the placed and routed
+figures are higher and are reported beside it, not judged.
+
+The top's own logic was planned at about 14,000 cells before the CORDIC and
+the actuator's products were sized. Synthesized one module at a time (run
+010), they come to:
+
+=====================================================  ==========
+Part of the top                                        Cells
+=====================================================  ==========
+CORDIC, 16 iterations on 20-bit x and y                3,830
+Rest of the actuator: unwrap, reference subtraction,   6,277
+setpoint error, the KP and KI products (two 16 x 24
+products split at the gain's byte boundary), the
+40-bit integrator and the command
+State store around the four record macros              594
+Collector with its sixteen-entry buffer                2,240
+Configuration, frame settings, trace, feeder,          4,283
+broadcast registers, AHB-Lite slave and bridge (the
+rest of the whole)
+Top, synthesized whole                                 17,224
+=====================================================  ==========
+
+The plan is therefore about 17,200 cells, 23% over the first estimate. The
+CORDIC and the products are the part of the function that the estimate left
+out, and the whole offset turns added about 1,200 cells (the collector's
+wider buffer, the record's offset field and the unwrap's advance).
 
 Floorplan
 ~~~~~~~~~
