@@ -61,7 +61,8 @@
       "+test=saturation",
       "+test=ahb",
       "+test=resets +verilator+rand+reset+2",
-      "+test=restart"
+      "+test=restart",
+      "+test=edge,beyond"
     ]
   },
   "spec": "doc/spec.rst",
