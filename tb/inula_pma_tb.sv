@@ -155,11 +155,21 @@ module inula_pma_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
-  // The hclk phase against clk follows the seed.
+  // The hclk phase against clk follows the seed. The hold sweep stretches
+  // one low phase at a time to place a rising edge where it needs it, which
+  // an asynchronous clock must allow.
+  real hclk_low_until;
+
   initial begin
     hclk = 1'b0;
+    hclk_low_until = 0.0;
     #(real'(run_seed() % 2000) / 100.0 + 0.13);
-    forever #(HCLK_HALF) hclk = ~hclk;
+    forever begin
+      #(HCLK_HALF) hclk = 1'b1;
+      #(HCLK_HALF) hclk = 1'b0;
+      if (hclk_low_until > $realtime + HCLK_HALF)
+        #(hclk_low_until - $realtime - HCLK_HALF);
+    end
   end
 
   // BENCH STATE
@@ -580,6 +590,20 @@ module inula_pma_tb;
   int corrupt_channel;
   int corrupt_bit;
 
+  // Hold changes at the tile inputs during the hold sweep
+  localparam int SWEEP_CHANGES = 256;
+  localparam int NO_OFFSET = 99;         // the change met a gap
+  localparam int RELEASE_MOVE = 16;      // least change of D after a released commit, in LSB of R
+  bit sweep_watch;
+  bit last_in_hold [4];
+  int hold_changes [4];
+  int change_offset [4][SWEEP_CHANGES];  // cycles from the commit to the hold's arrival at the lanes
+  bit change_level [4][SWEEP_CHANGES];
+  int release_check_from;                // first frame whose D is held to RELEASE_MOVE
+  int last_step [16];
+  int release_moves;
+  int release_least;
+
   function automatic void tiles_reset();
     tags_in_order = 1;
     next_tag = 0;
@@ -592,6 +616,7 @@ module inula_pma_tb;
     for (int t = 0; t < 4; t++) begin
       input_position[t] = 0;
       input_frame[t] = 0;
+      last_in_hold[t] = 0;
     end
   endfunction
 
@@ -614,6 +639,9 @@ module inula_pma_tb;
   // The hold that a lane register holds with sample 24 of a frame decides
   // that frame's commit, and it enters the tile with that sample.
   function automatic void watch_tile_input(int t);
+    if (sweep_watch && (tile_in_hold[t] === 1'b1) != last_in_hold[t])
+      note_hold_change(t);
+    last_in_hold[t] = tile_in_hold[t] === 1'b1;
     if (tile_in_valid[t] !== 1'b1)
       return;
     if (input_position[t] == 24 && input_frame[t] < MAX_FRAMES)
@@ -627,6 +655,28 @@ module inula_pma_tb;
     end else begin
       input_position[t]++;
     end
+  endfunction
+
+  // A hold change enters the tile beside a sample and reaches the lane
+  // register with it. Without gaps, its position against sample 24 is the
+  // offset in cycles from the commit, and an offset of 0 or less holds or
+  // releases that commit.
+  function automatic void note_hold_change(int t);
+    int k;
+    int offset;
+    k = hold_changes[t];
+    hold_changes[t]++;
+    if (k >= SWEEP_CHANGES)
+      return;
+    change_level[t][k] = tile_in_hold[t] === 1'b1;
+    if (tile_in_valid[t] !== 1'b1) begin
+      change_offset[t][k] = NO_OFFSET;
+      return;
+    end
+    offset = input_position[t] - 24;
+    if (offset < -16)
+      offset += 32;
+    change_offset[t][k] = offset;
   endfunction
 
   function automatic void judge_result(int t);
@@ -664,6 +714,7 @@ module inula_pma_tb;
     if (step > ADVANCE_LIMIT || step < -ADVANCE_LIMIT)
       mismatch($sformatf("channel %0d frame %0d: offset advance %0d, beyond 16 turns", c, m, step));
     judge_held_advance(t, c, m, step);
+    judge_release(t, c, m, step);
 
     // Against the case, while the bench has written nothing that the model has not
     if (tags_in_order && m < n_frames && frame_end[m] < loose_from_cycle) begin
@@ -715,6 +766,26 @@ module inula_pma_tb;
     if (held_high[c] - held_low[c] > 1)
       mismatch($sformatf("channel %0d frame %0d: offset advance %0d with the loop held since frame %0d, where it was %0d to %0d",
                          c, m, step, held_from[c], held_low[c], held_high[c]));
+  endfunction
+
+  // A commit changes D two frames later by 24.5/256 of its change of F. In
+  // the hold sweep every commit moves F by over a thousand LSB, so a commit
+  // released after a held one must move D by RELEASE_MOVE or more.
+  function automatic void judge_release(int t, int c, int m, int step);
+    int move;
+    if (m >= release_check_from && m >= 3 && m - 2 < MAX_FRAMES && !commit_held[t][m - 2]
+        && commit_held[t][m - 3]) begin
+      move = step - last_step[c];
+      if (move < 0)
+        move = -move;
+      release_moves++;
+      if (move < release_least)
+        release_least = move;
+      if (move < RELEASE_MOVE)
+        mismatch($sformatf("channel %0d frame %0d: offset advance moved by %0d after the loop was released in frame %0d, expected %0d or more",
+                           c, m, move, m - 2, RELEASE_MOVE));
+    end
+    last_step[c] = step;
   endfunction
 
   function automatic void check_results_seen(int m);
@@ -1297,7 +1368,7 @@ module inula_pma_tb;
   // SAMPLE DRIVER
   int next_event;
   bit stream_stop;
-  int gap_style;                         // 0 light, 1 converter, 2 heavy
+  int gap_style;                         // 0 light, 1 converter, 2 heavy, 3 none
   int frame_style;
 
   task automatic drive_sample(int n);
@@ -2087,7 +2158,8 @@ module inula_pma_tb;
     end
   endfunction
 
-  // Beats tracked out to f_s/64, bit for bit, then one of them on every channel
+  // Beats tracked out to f_s/64, bit for bit, then one of them on every
+  // channel, against the model and then with the hold swept
   localparam int EDGE_CHANNEL = 5;
 
   task automatic run_edge();
@@ -2098,7 +2170,109 @@ module inula_pma_tb;
     make_replica(EDGE_CHANNEL);
     twins = 16'hFFFF;
     run_model(64);
+    hold_sweep();
   endtask
+
+  // HOLD SWEEP
+  // The replica again, without gaps, with the hold set and cleared during
+  // the ramp. There the tile loop moves F by about a thousand LSB a frame,
+  // so a lane that took a commit one cycle apart from the others would
+  // leave them at once. Each write's address phase starts a chosen time
+  // after a frame's last sample, stepped by 2.5 ns (a third of a clk cycle),
+  // so the hold reaches the lane registers at every offset from -5 to +4
+  // cycles around the commit cycle, set and cleared alike.
+  localparam int SWEEP_FIRST_FRAME = 48;
+  localparam int SWEEP_STEPS = 27;
+  localparam real SWEEP_START_NS = 90.0;
+  localparam real SWEEP_STEP_NS = 2.5;
+
+  task automatic hold_sweep();
+    int first;
+    int toggles;
+    real target;
+    logic [31:0] latest;
+    toggles = 2 * SWEEP_STEPS;
+    gap_style = 3;
+    reset_and_start(0, RESET_NS, first);
+    stream(first, 32 * SWEEP_FIRST_FRAME);
+    fork
+      stream(32 * SWEEP_FIRST_FRAME, 32 * (SWEEP_FIRST_FRAME + 2 * toggles + 4));
+      begin
+        loose_from_cycle = cycle;
+        release_check_from = SWEEP_FIRST_FRAME + 2;
+        for (int t = 0; t < 4; t++)
+          hold_changes[t] = 0;
+        sweep_watch = 1;
+        latest = cfg_ctrl;
+        for (int i = 0; i < toggles; i++) begin
+          if (frames_sent > SWEEP_FIRST_FRAME + 2 * i)
+            mismatch($sformatf("hold sweep: write %0d is late for frame %0d", i, SWEEP_FIRST_FRAME + 2 * i));
+          while (frames_sent <= SWEEP_FIRST_FRAME + 2 * i)
+            @(frame_ended);
+          target = $realtime + SWEEP_START_NS + SWEEP_STEP_NS * real'(i / 2);
+
+          // From an hclk rising edge 20 to 40 ns ahead of the target, the
+          // next rising edge is held back to the target itself
+          while (target - $realtime >= 4.0 * HCLK_HALF)
+            @(posedge hclk);
+          hclk_low_until = target;
+          latest = latest ^ 32'h1;
+          tracked_write(CTRL, latest);
+          hclk_low_until = 0.0;
+        end
+      end
+    join
+    drain();
+    land_all_writes();
+    sweep_watch = 0;
+    release_check_from = 2 * MAX_FRAMES;
+    judge_sweep(toggles);
+  endtask
+
+  function automatic void judge_sweep(int toggles);
+    int hits [2][32];
+    int offset;
+    string name;
+    string text;
+    if (!PROBED) begin
+      $display("hold sweep: %0d changes, offsets at the lanes not measured, as TILE_PROBES is not defined", toggles);
+      return;
+    end
+    for (int t = 0; t < 4; t++)
+      if (hold_changes[t] != toggles)
+        mismatch($sformatf("hold sweep: %0d hold changes at tile %0d, the bench wrote %0d", hold_changes[t], t,
+                           toggles));
+    for (int level = 0; level < 2; level++)
+      for (int i = 0; i < 32; i++)
+        hits[level][i] = 0;
+    for (int k = 0; k < hold_changes[0] && k < SWEEP_CHANGES; k++) begin
+      offset = change_offset[0][k];
+      for (int t = 1; t < 4; t++)
+        if (k < hold_changes[t] && change_offset[t][k] != offset)
+          mismatch($sformatf("hold change %0d reached tile %0d at offset %0d and tile 0 at %0d", k, t,
+                             change_offset[t][k], offset));
+      if (offset == NO_OFFSET)
+        mismatch($sformatf("hold change %0d reached the tiles in a gap", k));
+      else
+        hits[change_level[0][k]][offset + 16]++;
+    end
+    for (int level = 1; level >= 0; level--) begin
+      if (level)
+        name = "set";
+      else
+        name = "cleared";
+      for (offset = -1; offset <= 1; offset++)
+        if (hits[level][offset + 16] == 0)
+          mismatch($sformatf("hold sweep: the hold was never %s at offset %0d from the commit cycle", name, offset));
+      text = "";
+      for (int i = 0; i < 32; i++)
+        if (hits[level][i] > 0)
+          text = {text, $sformatf(" %0d:%0d", i - 16, hits[level][i])};
+      $display("hold sweep: %s at the lane registers at offsets (offset:count)%s", name, text);
+    end
+    $display("hold sweep: %0d lane results after a released commit, least change of the advance %0d",
+             release_moves, release_least);
+  endfunction
 
   // Identical beats: the model run first, then hold toggled by the bench
   // once a frame, at every cycle offset in turn, so that some toggles meet
@@ -2591,6 +2765,10 @@ module inula_pma_tb;
     results_compared = 0;
     advances_held = 0;
     longest_held = 0;
+    sweep_watch = 0;
+    release_check_from = 2 * MAX_FRAMES;
+    release_moves = 0;
+    release_least = ADVANCE_LIMIT;
     tiles_reset();
 
     // A bad input for the advance check: one bit of the bench's own copy of
