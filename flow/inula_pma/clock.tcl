@@ -332,6 +332,20 @@ foreach net [$block getNets] {
     }
 }
 
+# The tile's registers behind its clock pin, at each corner, as the tile's
+# views give them beside its abstract.
+proc tile_clock {corner key} {
+    set lef [lsearch -inline -glob [flow_setting MACRO_LEFS] */pma_tile.lef]
+    if {$lef eq ""} { error "clock: no pma_tile abstract among the macro views" }
+    set stream [open [file join [file dirname $lef] pma_tile_clock_$corner.txt]]
+    set figures [read $stream]
+    close $stream
+    if {![regexp -line "^$key (-?\\d+\\.\\d+)\$" $figures -> value]} {
+        error "clock: no $key in the tile's $corner clock arrivals"
+    }
+    return $value
+}
+
 # The branches are measured on propagated clocks.
 set ::clock_tree_built 1
 read_constraints [flow_setting FLOW_SDC]
@@ -343,7 +357,7 @@ estimate_parasitics -placement
 # small buffers ahead of a tap delays its whole branch, and every branch is
 # brought up to the latest one. A pad sharpens the edge at the tap's input,
 # which speeds the tap, so each branch is measured again after its pads.
-set tile_clock_arrival 1.095   ;# tile registers behind the clock pin, slow, from the tile's layout
+set tile_clock_arrival [tile_clock slow mean]
 set sram_lead 0.5
 set pad_cell sg13g2_buf_2
 set pad_tolerance 0.04
@@ -416,7 +430,10 @@ estimate_parasitics -placement
 # Every branch at every corner. A tile's registers are counted at its pin's
 # arrival plus the range of the tile's own tree, so the insertion delay and
 # the skew run through the tiles.
-set tile_tree {slow {0.952 1.186} fast {0.414 0.515}}   ;# from the tile's layout
+set tile_tree [dict create]
+foreach corner {slow fast} {
+    dict set tile_tree $corner [list [tile_clock $corner earliest] [tile_clock $corner latest]]
+}
 set max_insertion 4.6
 set max_skew 0.7
 set max_tile_pin 2.0

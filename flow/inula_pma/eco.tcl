@@ -39,19 +39,26 @@ stage_save 6_final
 extract_routed
 
 # REPAIR ROUND
-# Where the extracted layout misses setup, or holds by less than 0.05 ns:
-# the SRAMs' inputs lose up to 0.08 ns of hold between the estimate on
-# global routes and extraction, and sign-off read the extracted hold within
-# 5 ps of this stage. The fill goes first and comes back after the
-# incremental route, so the repair finds room.
+# Where the extracted layout holds setup by less than 0.1 ns, or hold by
+# less than 0.05 ns. The SRAMs' inputs lose up to 0.08 ns of hold between
+# the estimate on global routes and extraction, and the trace's read paths
+# lost up to 0.4 ns of setup there, on long wires from the macros to the
+# read registers. Sign-off read the extracted slack within 5 ps of this
+# stage. The fill goes first and comes back after the incremental route, so
+# the repair finds room. Each kind is repaired only where the extracted
+# layout is short of it, since the repair itself times on global routes,
+# where the hold of paths that hold well once extracted looks short.
+set setup_floor 0.1
 set hold_floor 0.05
 set rounds 0
-while {([worst_slack -max] < 0 || [worst_slack -min] < $hold_floor) && $rounds < 2} {
+while {([worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor) && $rounds < 2} {
     incr rounds
+    set setup_short [expr {[worst_slack -max] < $setup_floor}]
+    set hold_short [expr {[worst_slack -min] < $hold_floor}]
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup
-    repair_timing -hold -hold_margin $hold_floor
+    if {$setup_short} { repair_timing -setup -setup_margin $setup_floor }
+    if {$hold_short} { repair_timing -hold -hold_margin $hold_floor }
     detailed_placement
     global_route -end_incremental
     repair_antennas sg13g2_antennanp -ratio_margin 20

@@ -19,4 +19,25 @@ write_timing_model -corner $corner -library_name ${design}_$corner $folder/${des
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 }
+
+# CLOCK ARRIVALS
+# The registers' clock arrivals behind the clock pin at this corner, midway
+# between early and late, which the top's clock tree is balanced to. The
+# model is written by now, so the clock pin can get the driver of the top's
+# tile taps for a true edge at the pin.
+set_driving_cell -lib_cell sg13g2_buf_8 [get_ports clk]
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 [get_full_name $pin]]
+    if {[regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+        lappend arrivals [expr {($early + $late) / 2}]
+    }
+}
+if {![llength $arrivals]} { check_miss "no register clock arrival found" }
+set stream [open $folder/${design}_clock_$corner.txt w]
+puts $stream "registers [llength $arrivals]"
+puts $stream [format "mean %.3f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+puts $stream [format "earliest %.3f" [tcl::mathfunc::min {*}$arrivals]]
+puts $stream [format "latest %.3f" [tcl::mathfunc::max {*}$arrivals]]
+close $stream
 check_finish [report_path views_${corner}_checks.txt]
