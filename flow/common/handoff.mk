@@ -1,0 +1,108 @@
+# HAND-OFF
+# make handoff packs the final layouts that $(BUILD) holds, with their
+# views, into one folder for chip integration. It rebuilds none of them, so
+# that the folder holds what was signed off: run it after make signoff, in
+# the checkout that built the layouts.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LEVELS := pma_tile inula_pma
+HANDOFF_MODES := func shift
+
+# Liberty with the workload's power once the power views exist, the timing
+# views alone until then. make handoff HANDOFF_POWER= packs the timing views
+# alone, and the manifest says so.
+HANDOFF_POWER := $(wildcard flow/common/power.mk)
+handoff_liberty = $(BUILD)/$(1)/$(if $(HANDOFF_POWER),power_views,views)/$(1)_$(2).lib
+handoff_liberty_target = $(1)-$(if $(HANDOFF_POWER),power-views,views)
+
+# The conditions that each corner's Liberty must state.
+HANDOFF_VOLTAGE_slow := 1.08
+HANDOFF_VOLTAGE_typ := 1.20
+HANDOFF_VOLTAGE_fast := 1.32
+HANDOFF_TEMPERATURE_slow := 125.0
+HANDOFF_TEMPERATURE_typ := 25.0
+HANDOFF_TEMPERATURE_fast := -40.0
+
+handoff_level_files = $(addprefix $(HANDOFF_DIR)/$(1),.gds .lef .v _physical.v \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(level)))
+
+define handoff_rules
+# LAYOUT AND ABSTRACT
+$(HANDOFF_DIR)/$(1).gds: FORCE
+	$$(call require_files,$(BUILD)/$(1)/6_final.gds)
+	@mkdir -p $$(dir $$@)
+	cp $(BUILD)/$(1)/6_final.gds $$@
+
+$(HANDOFF_DIR)/$(1).lef: FORCE
+	$$(call require_files,$(BUILD)/$(1)/views/$(1).lef)
+	@mkdir -p $$(dir $$@)
+	cp $(BUILD)/$(1)/views/$(1).lef $$@
+
+# NETLISTS
+# Both from the final database in one session.
+$(HANDOFF_DIR)/$(1)_physical.v: $(HANDOFF_DIR)/$(1).v ;
+
+$(HANDOFF_DIR)/$(1).v: FORCE
+	$$(call require_files,$(BUILD)/$(1)/6_final.odb)
+	@mkdir -p $$(dir $$@) $(BUILD)/$(1)/logs
+	@rm -f $(HANDOFF_DIR)/$(1)_physical.v
+	env HANDOFF_DATABASE=$(BUILD)/$(1)/6_final.odb HANDOFF_NETLIST=$$@ HANDOFF_PHYSICAL_NETLIST=$(HANDOFF_DIR)/$(1)_physical.v \
+	  $$(call run_layout,scripts/write_netlists.tcl,$(BUILD)/$(1)/logs/handoff_netlists.log)
+
+# PARASITICS
+# The nominal extraction with its capacitance scaled as sign-off scales it
+# at each corner.
+$$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)_$$(corner).spef): $(HANDOFF_DIR)/$(1)_%.spef: FORCE
+	$$(call require_files,$(BUILD)/$(1)/6_final.spef)
+	@mkdir -p $$(dir $$@)
+	test "$$$$(grep -c '^\*C_UNIT 1 PF$$$$' $(BUILD)/$(1)/6_final.spef)" = 1
+	sed 's/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(CAP_SCALE_$$*) PF/' $(BUILD)/$(1)/6_final.spef > $$@
+
+# LIBERTY
+$$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)_$$(corner).lib): $(HANDOFF_DIR)/$(1)_%.lib: FORCE
+	@test -f $$(call handoff_liberty,$(1),$$*) || { echo "$$(call handoff_liberty,$(1),$$*) is missing: make $$(call handoff_liberty_target,$(1))"; exit 1; }
+	@mkdir -p $$(dir $$@)
+	grep -qxF '  nom_voltage : $$(HANDOFF_VOLTAGE_$$*);' $$(call handoff_liberty,$(1),$$*)
+	grep -qxF '  nom_temperature : $$(HANDOFF_TEMPERATURE_$$*);' $$(call handoff_liberty,$(1),$$*)
+	test -z "$$(HANDOFF_POWER)" || grep -q '^ *cell_leakage_power :' $$(call handoff_liberty,$(1),$$*)
+	test -z "$$(HANDOFF_POWER)" || grep -q '^ *internal_power *(' $$(call handoff_liberty,$(1),$$*)
+	cp $$(call handoff_liberty,$(1),$$*) $$@
+
+# CONSTRAINTS
+# One file a mode, read on the flat layout at the slow corner and written
+# back as plain SDC. The reference registers of the port budgets are then
+# named, and the file reads without a variable or the sign-off's own files.
+$$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)_$$(mode).sdc): $(HANDOFF_DIR)/$(1)_%.sdc: \
+  $(HANDOFF_DIR)/$(1)_physical.v $(HANDOFF_DIR)/$(1)_slow.spef \
+  $$(foreach block,$$($(1)_BLACKBOXES),$(HANDOFF_DIR)/$$(block)_physical.v $(HANDOFF_DIR)/$$(block)_slow.spef)
+	$$(call require_files,$$($(1)_SDC))
+	env CHECK_LEVEL=$(1) CHECK_THREADS=$(THREADS) CHECK_CORNER=slow CHECK_LIBERTY="$$(call check_liberty,$(1),slow)" \
+	  CHECK_NETLISTS="$(HANDOFF_DIR)/$(1)_physical.v $$(foreach block,$$($(1)_BLACKBOXES),$(HANDOFF_DIR)/$$(block)_physical.v)" \
+	  CHECK_SPEF=$(HANDOFF_DIR)/$(1)_slow.spef CHECK_BLOCKS="$$(foreach block,$$($(1)_BLACKBOXES),$$(block) $(HANDOFF_DIR)/$$(block)_slow.spef)" \
+	  CHECK_CAP_SCALE=1.0 CHECK_SCRATCH=$(BUILD)/$(1)/handoff_spef CHECK_SDC=$$($(1)_SDC) CHECK_MODE=$$* HANDOFF_SDC=$$@ \
+	  $$(call run_sta,scripts/write_mode_sdc.tcl,$(BUILD)/$(1)/logs/handoff_sdc_$$*.log)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# MANIFEST
+# Every file with its checksum and size, the commit of the checkout that
+# packed them and whether its tree was clean, and each level's final-stage
+# stamp, which names the inputs that the layout was built from. Files of an
+# earlier pack that are no longer made are removed.
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/MANIFEST.tsv
+
+$(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_FILES)
+	$(call require_files,$(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/6_final.hash))
+	for file in $(HANDOFF_DIR)/*; do \
+	  case " $(notdir $(HANDOFF_FILES) $@) " in *" $${file##*/} "*) ;; *) echo "removing $$file"; rm -rf $$file ;; esac; \
+	done
+	{ printf 'commit\t%s\t%s\n' "$$(git rev-parse HEAD)" "$$(test -z "$$(git status --porcelain)" && echo clean || echo modified)"; \
+	  printf 'liberty\t%s\n' "$(if $(HANDOFF_POWER),power views with the workload power,timing views without power)"; \
+	  $(foreach level,$(HANDOFF_LEVELS),printf 'layout\t%s\t%s\n' $(level) "$$(cut -c1-64 $(BUILD)/$(level)/6_final.hash)";) \
+	  cd $(HANDOFF_DIR) && for file in $(notdir $(HANDOFF_FILES)); do \
+	    printf 'file\t%s\t%s\t%s\n' $$file "$$(sha256sum $$file | cut -c1-64)" "$$(stat -c %s $$file)"; \
+	  done; } > $@.new
+	mv $@.new $@
+
