@@ -106,3 +106,90 @@ $(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_FILES)
 	  done; } > $@.new
 	mv $@.new $@
 
+# VIEW CHECK
+# Each Liberty view against the flat design it models, at the slow and the
+# fast corner, from the hand-off files alone: the tile's view inside the
+# top, and the top's view in a context of its own ports. The figures of the
+# flat top serve both. The tolerance is derived in the integration notes.
+VIEW_CHECK_CORNERS := slow fast
+VIEW_CHECK_TOP := inula_pma
+VIEW_CHECK_BLOCKS := $($(VIEW_CHECK_TOP)_BLACKBOXES)
+VIEW_OPTIMISM ?= 0.05
+VIEW_PESSIMISM ?= 0.17
+VIEW_CHECK_DIR := $(LAYOUT_CHECKS_OUT)/views
+
+# The reset input is bounded by a maximum delay that ignores clock latency,
+# which a Liberty view can only hold as a setup check against the clock that
+# counts the clock tree inside. Its slack is reported and not judged.
+VIEW_UNCHECKED_PORTS := rst_n
+
+handoff_netlists = $(foreach level,$(1),$(HANDOFF_DIR)/$(level)_physical.v)
+
+# view_env CORNER: the flat top's files and figures at a corner.
+view_env = CHECK_LEVEL=$(VIEW_CHECK_TOP) CHECK_THREADS=$(THREADS) CHECK_CORNER=$(1) CHECK_CAP_SCALE=1.0 \
+  CHECK_SPEF=$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_$(1).spef CHECK_SDC=$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_func.sdc \
+  CHECK_FIGURES=$(VIEW_CHECK_DIR)/flat_$(1).tsv CHECK_VIEW_OPTIMISM=$(VIEW_OPTIMISM) CHECK_VIEW_PESSIMISM=$(VIEW_PESSIMISM)
+
+VIEW_CHECK_INPUTS = $(call handoff_netlists,$(VIEW_CHECK_TOP) $(VIEW_CHECK_BLOCKS)) $(HANDOFF_DIR)/$(VIEW_CHECK_TOP).v \
+  $(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_func.sdc $(foreach corner,$(VIEW_CHECK_CORNERS),$(foreach level,$(VIEW_CHECK_TOP) $(VIEW_CHECK_BLOCKS), \
+  $(HANDOFF_DIR)/$(level)_$(corner).spef $(HANDOFF_DIR)/$(level)_$(corner).lib))
+
+VIEW_REPORTS := $(foreach level,$(VIEW_CHECK_TOP) $(VIEW_CHECK_BLOCKS),$(foreach corner,$(VIEW_CHECK_CORNERS),$(LAYOUT_CHECKS_OUT)/$(level)/view_check_$(corner).txt))
+
+.PHONY: handoff-check handoff-check-bad
+handoff-check: $(VIEW_REPORTS)
+	$(call judge_reports,$^)
+
+# FLAT TOP
+$(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/flat_$(corner).tsv): $(VIEW_CHECK_DIR)/flat_%.tsv: FORCE
+	$(call require_files,$(VIEW_CHECK_INPUTS))
+	@rm -f $@
+	@mkdir -p $(dir $@)
+	env $(call view_env,$*) CHECK_VIEW_SESSION=flat CHECK_LIBERTY="$(call check_liberty,$(VIEW_CHECK_TOP),$*)" \
+	  CHECK_NETLISTS="$(call handoff_netlists,$(VIEW_CHECK_TOP) $(VIEW_CHECK_BLOCKS))" \
+	  CHECK_BLOCKS="$(foreach block,$(VIEW_CHECK_BLOCKS),$(block) $(HANDOFF_DIR)/$(block)_$*.spef)" \
+	  CHECK_SCRATCH=$(VIEW_CHECK_DIR)/flat_$*_spef \
+	  $(call run_sta,scripts/check_views.tcl,$(VIEW_CHECK_DIR)/flat_$*.log)
+
+# TOP IN A CONTEXT
+$(foreach corner,$(VIEW_CHECK_CORNERS),$(LAYOUT_CHECKS_OUT)/$(VIEW_CHECK_TOP)/view_check_$(corner).txt): \
+  $(LAYOUT_CHECKS_OUT)/$(VIEW_CHECK_TOP)/view_check_%.txt: $(VIEW_CHECK_DIR)/flat_%.tsv
+	@rm -f $@
+	@mkdir -p $(dir $@)
+	env $(call view_env,$*) CHECK_VIEW_SESSION=context CHECK_VIEW=$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_$*.lib \
+	  CHECK_LIBERTY="$(CELL_LIB_$(call corner_name,$*)) $(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_$*.lib" \
+	  CHECK_VIEW_NETLIST=$(HANDOFF_DIR)/$(VIEW_CHECK_TOP).v CHECK_VIEW_UNCHECKED="$(VIEW_UNCHECKED_PORTS)" CHECK_SCRATCH=$(dir $@)view_check_$* CHECK_REPORT=$@.new \
+	  $(call run_sta,scripts/check_views.tcl,$(basename $@).log)
+	mv $@.new $@
+
+# BLOCKS IN THE TOP
+# view_block_run BLOCK,CORNER,VIEW,REPORT
+define view_block_run
+@rm -f $(4)
+@mkdir -p $(dir $(4))
+env $(call view_env,$(2)) CHECK_VIEW_SESSION=block CHECK_VIEW_BLOCK=$(1) CHECK_VIEW=$(3) \
+  CHECK_LIBERTY="$(call check_liberty,$(VIEW_CHECK_TOP),$(2)) $(3)" CHECK_NETLISTS=$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_physical.v \
+  CHECK_BLOCKS= CHECK_SCRATCH=$(basename $(4)) CHECK_REPORT=$(4).new \
+  $(call run_sta,scripts/check_views.tcl,$(basename $(4)).log)
+mv $(4).new $(4)
+endef
+
+define view_block_rules
+$$(foreach corner,$(VIEW_CHECK_CORNERS),$(LAYOUT_CHECKS_OUT)/$(1)/view_check_$$(corner).txt): \
+  $(LAYOUT_CHECKS_OUT)/$(1)/view_check_%.txt: $(VIEW_CHECK_DIR)/flat_%.tsv
+	$$(call view_block_run,$(1),$$*,$(HANDOFF_DIR)/$(1)_$$*.lib,$$@)
+endef
+
+$(foreach block,$(VIEW_CHECK_BLOCKS),$(eval $(call view_block_rules,$(block))))
+
+# BAD INPUT
+# The fast view of the first block, timed in the top at the slow corner,
+# must show setup optimism.
+VIEW_BAD_BLOCK := $(firstword $(VIEW_CHECK_BLOCKS))
+VIEW_BAD_REPORT := $(LAYOUT_CHECKS_OUT)/$(VIEW_BAD_BLOCK)/bad/view_check_fast_at_slow.txt
+
+handoff-check-bad: $(VIEW_CHECK_DIR)/flat_slow.tsv
+	$(call view_block_run,$(VIEW_BAD_BLOCK),slow,$(HANDOFF_DIR)/$(VIEW_BAD_BLOCK)_fast.lib,$(VIEW_BAD_REPORT))
+	$(call expect_miss,$(VIEW_BAD_REPORT),^miss\tsetup optimism\t)
+
+checks-bad: handoff-check-bad
