@@ -11,7 +11,20 @@ set corner [lindex $corners 0]
 set ::clock_tree_built 1
 set ::block_views 1
 read_constraints [flow_setting FLOW_SDC]
-read_spef [stage_path 6_final spef]
+
+# The extraction is nominal. Sign-off moves the capacitance 12% up at the
+# slow corner and 12% down at the fast one, so each view is timed on a copy
+# scaled for its corner, as the top's are.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+set stream [open [stage_path 6_final spef]]
+set text [read $stream]
+close $stream
+if {![regexp {\*C_UNIT 1 PF} $text]} { error "views: the final SPEF has no capacitance unit of 1 PF to scale" }
+set spef [stage_path 6_final_$corner spef]
+set stream [open $spef w]
+puts -nonewline $stream [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $capacitance_scale $corner] PF"]
+close $stream
+read_spef $spef
 
 # VIEWS
 set folder [flow_setting FLOW_OUT]/views
