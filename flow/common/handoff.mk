@@ -1,8 +1,9 @@
 # HAND-OFF
 # make handoff packs the final layouts that $(BUILD) holds, with their
-# views, into one folder for chip integration. It rebuilds none of them, so
-# that the folder holds what was signed off: run it after make signoff, in
-# the checkout that built the layouts.
+# views, into one folder for chip integration. It rebuilds none of the
+# layouts, so that the folder holds what was signed off: run it after make
+# signoff, in the checkout that built them. It makes the power views from
+# them where they are missing.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LEVELS := pma_tile inula_pma
 HANDOFF_MODES := func shift
@@ -59,7 +60,9 @@ $$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)_$$(corner).spef): $(HANDOF
 	sed 's/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(CAP_SCALE_$$*) PF/' $(BUILD)/$(1)/6_final.spef > $$@
 
 # LIBERTY
-$$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)_$$(corner).lib): $(HANDOFF_DIR)/$(1)_%.lib: FORCE
+# The power views are made here from the final layout when they are missing
+# or older than it; the layout itself is not rebuilt.
+$$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)_$$(corner).lib): $(HANDOFF_DIR)/$(1)_%.lib: $$(call handoff_liberty,$(1),%) FORCE
 	@test -f $$(call handoff_liberty,$(1),$$*) || { echo "$$(call handoff_liberty,$(1),$$*) is missing: make $$(call handoff_liberty_target,$(1))"; exit 1; }
 	@mkdir -p $$(dir $$@)
 	grep -qxF '  nom_voltage : $$(HANDOFF_VOLTAGE_$$*);' $$(call handoff_liberty,$(1),$$*)

@@ -72,3 +72,13 @@ doc/figures/inula_pma_routed.png: $(BUILD)/inula_pma/6_final.odb
 	  read_def $(BUILD)/inula_pma/6_final.def; \
 	  save_image -resolution 1.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} $@') \
 	  > $(BUILD)/inula_pma/logs/routed_picture.log 2>&1
+
+# The same at 1,000 pixels across, for the README.
+doc/figures/inula_pma_routed_small.png: $(BUILD)/inula_pma/6_final.odb
+	env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit \
+	  <(echo 'foreach lef {$(TECH_LEF) $(CELL_LEF) $(inula_pma_MACRO_LEFS)} { read_lef $$lef }; \
+	  read_def $(BUILD)/inula_pma/6_final.def; \
+	  save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $@') \
+	  > $(BUILD)/inula_pma/logs/routed_small_picture.log 2>&1
+
+inula_pma-routed-picture: doc/figures/inula_pma_routed_small.png
