@@ -1,5 +1,5 @@
 010: whole offset turns in the tile result
-=========================================
+==========================================
 
 Run 009 left one model check open: sixteen noisy beats at exactly
 1.953125 MHz (f_s/64) from the master LO gave relative phases up to 9.999
@@ -64,15 +64,13 @@ frame, and phases sampled once a frame cannot tell +f_s/64 from -f_s/64.
 Three attempts missed it, each run on the model's checks and on the
 ``halfturn`` and ``gaps`` cases:
 
-==========================================  =============  ===================
-Attempt                                     beat_half_turn Other effect
-==========================================  =============  ===================
-Unwrap referred to the lane NCO (landed)    14.0 turn      none
-Predictive unwrap, each channel's step      145.0 turn     ``halfturn`` case
-against its previous step                                  195 turns out
-Unwrap against the reference's step         1.009 turn     ``gaps`` case 195
-                                                           turns out
-==========================================  =============  ===================
+================================================================  ==============  ===============================
+Attempt                                                           beat_half_turn  Other effect
+================================================================  ==============  ===============================
+Unwrap referred to the lane NCO (landed)                          14.0 turn       none
+Predictive unwrap, each channel's step against its previous step  145.0 turn      ``halfturn`` case 195 turns out
+Unwrap against the reference's step                               1.009 turn      ``gaps`` case 195 turns out
+================================================================  ==============  ===============================
 
 The predictor only freezes whichever direction noise picks first. The
 reference-step unwrap helps only while every beat has the same frequency,
@@ -82,18 +80,17 @@ new figure; lanes that track the beat there pass.
 RTL and size
 ------------
 
-==================================  ==================  ==================
-Figure                              Run 009             This run
-==================================  ==================  ==================
-Tile cells, flops                   20,624 / 3,811      21,073 / 3,947
-Top cells, flops                    16,037 / 4,084      17,224 / 4,278
-Tile core                           718.08 x 971.46     718.08 x 1,001.70
-Die                                 3,071.52 x 1,640.52 3,051.36 x 1,659.42
-Die area (mm2, goal 5.1)            5.039               5.063
-Utilization at the floorplan        57.92% / 52.95%     57.90% / 52.77%
-(tile / top)
-Loop latency (cycles)               21                  21
-==================================  ==================  ==================
+========================================  ===================  ===================
+Figure                                    Run 009              This run
+========================================  ===================  ===================
+Tile cells, flops                         20,624 / 3,811       21,073 / 3,947
+Top cells, flops                          16,037 / 4,084       17,224 / 4,278
+Tile core (um)                            718.08 x 971.46      718.08 x 1,001.70
+Die (um)                                  3,071.52 x 1,640.52  3,051.36 x 1,659.42
+Die area (mm2, goal 5.1)                  5.039                5.063
+Utilization at the floorplan, tile / top  57.92% / 52.95%      57.90% / 52.77%
+Loop latency (cycles)                     21                   21
+========================================  ===================  ===================
 
 With the 40 um die margin of run 009 the die came out at 3,071.52 x
 1,682.10 um (5.17 mm2), over the locked goal. The margin held 10 um of

@@ -11,12 +11,12 @@ Paths at the SRAM inputs
 
 Timed in OpenSTA on run 009's final netlist and SPEF, mode ``func``:
 
-======  =================================================  =========
-Corner  Worst path                                         Slack
-======  =================================================  =========
-slow    setup at ``u_trace.g_macro[2]`` ``A_ADDR[0]``      +1.224 ns
-fast    hold at ``u_state.g_bank[0].u_high`` ``A_DIN[41]`` +0.130 ns
-======  =================================================  =========
+======  ==================================================  =========
+Corner  Worst path                                          Slack
+======  ==================================================  =========
+slow    setup at ``u_trace.g_macro[2]`` ``A_ADDR[0]``       +1.224 ns
+fast    hold at ``u_state.g_bank[0].u_high`` ``A_DIN[41]``  +0.130 ns
+======  ==================================================  =========
 
 The fast hold path shows the cause::
 

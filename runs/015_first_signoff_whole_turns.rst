@@ -21,14 +21,14 @@ tile then gave SIGNOFF PASS. On the top::
 
 The project's own checks passed, but two figures were too close to be left:
 
-==========================================  ==========  ==========
-Figure                                      Run 009     This run
-==========================================  ==========  ==========
-Skew through the tiles, slow (limit 0.7)    0.459 ns    0.678 ns
-Setup slack of the top, slow                +0.546 ns   +0.189 ns
-Hold cells in the top                       1,524       1,909
-Hold cells on tile outputs to the collector 29          339
-==========================================  ==========  ==========
+===========================================  =========  =========
+Figure                                       Run 009    This run
+===========================================  =========  =========
+Skew through the tiles, slow (limit 0.7)     0.459 ns   0.678 ns
+Setup slack of the top, slow                 +0.546 ns  +0.189 ns
+Hold cells in the top                        1,524      1,909
+Hold cells on tile outputs to the collector  29         339
+===========================================  =========  =========
 
 Diagnosis
 ---------

@@ -8,3 +8,11 @@ run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2
 007,inula_pma,final,0.357,0.000,0.083,0,12,469824
 008,inula_pma,final,0.477,0.000,0.072,0,0,470532
 009,both,signoff,0.546,0.000,0.059,0,0,472910
+010,both,place,-,-,-,-,-,-
+011,inula_pma,cts,0.647,0.000,0.100,-,-,-
+012,inula_pma,final,0.494,0.000,0.099,0,0,472910
+013,inula_pma,signoff,-,-,-,-,0,-
+014,both,signoff,-,-,-,-,-,-
+015,pma_tile,signoff,0.535,0.000,0.051,0,0,443470
+015,inula_pma,signoff,0.189,0.000,0.088,0,0,499274
+016,inula_pma,signoff,0.255,0.000,0.081,0,0,491176
