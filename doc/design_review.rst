@@ -8,8 +8,8 @@ change that carries each lane's whole offset turns to the top, against the
 requirements and the changed sections only. Every finding below is fixed in
 the specification. The last column names the testbench run
 (``+test=NAME``), the model check or the layout run that covers it. The
-first two sets passed in run 009 and the third in run 010, unless the README
-lists a case as open.
+three sets passed in run 016 (the first two also in run 009), unless the
+README lists a case as open.
 
 First review
 ------------
@@ -88,7 +88,8 @@ First review
        clock trunk, AHB pins and slave use the corridor.
      - The floorplan check in CI (corridor free of macros in every row);
        the top's congestion map (runs 004 and 007); tile clock pin latency
-       1.26 to 1.30 ns at the slow corner (``inula_pma-clock-insertion``).
+       1.34 to 1.38 ns at the slow corner (``inula_pma-clock-insertion``,
+       run 016).
    * - 8
      - Metal1 and Metal5 both run horizontally, so a Metal5 stripe reaches
        only the rail beneath it, one rail in ten.
@@ -96,7 +97,7 @@ First review
      - Vertical Metal4 straps join the rails to the Metal5 stripes. Their
        tracks are counted in the tile's routing budget.
      - ``check_power_grid`` in the tile's grid stage; the sign-off grid
-       and drop checks (0.055% drop in the tile, run 009).
+       and drop checks (0.050% drop in the tile, run 016).
    * - 9
      - 2,048 word reads across the handshake take about 300 us, the trace is
        rewritten every 62 us, and firmware cannot find the newest frame.
@@ -133,11 +134,12 @@ First review
      - The slow Liberty gives up to 1.1 ns of hold on SRAM data and mask
        pins, which balanced clocks turn into about 1,200 delay cells.
      - minor
-     - The SRAM clock pins lead the registers by up to 0.4 ns inside the
-       skew cap.
+     - The SRAM clock pins lead the registers by about 0.5 ns at the slow
+       corner, inside the skew cap.
      - Hold at slow and fast after the clock tree with extracted
-       parasitics (sign-off slack check, run 009). The lead of about
-       0.3 ns still left 1,115 hold cells on SRAM inputs (run 007).
+       parasitics (sign-off slack check, run 016). The lead left 828 hold
+       cells on SRAM inputs, against 1,038 with the 0.3 ns lead of run 009
+       (run 011).
 
 Second review
 -------------
