@@ -138,7 +138,7 @@ First review
        corner, inside the skew cap.
      - Hold at slow and fast after the clock tree with extracted
        parasitics (sign-off slack check, run 016). The lead left 828 hold
-       cells on SRAM inputs, against 1,038 with the 0.3 ns lead of run 009
+       cells on SRAM inputs, against 1,044 with the 0.32 ns lead of run 009
        (run 011).
 
 Second review

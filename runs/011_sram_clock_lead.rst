@@ -1,9 +1,9 @@
 011: SRAM clock lead
 ====================
 
-Run 009 left 1,115 hold buffers in the top, most of them in front of the
-SRAM inputs, with the SRAM clocks 0.32 ns ahead of the registers at the
-slow corner. This run read the SRAM input paths of run 009's final layout
+Run 009 left 1,524 hold cells in the top's final netlist, 1,044 of them in
+front of the SRAM inputs, with the SRAM clocks 0.32 ns ahead of the
+registers at the slow corner. This run read the SRAM input paths of run 009's final layout
 and tried a larger lead on the same placement.
 
 Paths at the SRAM inputs
@@ -55,4 +55,6 @@ because another 0.1 ns would leave under 0.05 ns of the skew limit once
 extracted. The specification now sets the lead at about 0.5 ns at the slow
 corner and at most 0.6 ns at any corner.
 
-On the layout of run 015 the tree put 407 hold cells on the SRAM inputs.
+On the final layout of run 016, with the clock also balanced to the tile's
+measured arrivals, the final netlist holds 1,257 hold cells, 828 of them in
+front of the SRAM inputs, and the slow skew is 0.645 ns.
