@@ -9,48 +9,46 @@ block on the sample bus, the phase-modulator driver on the command bus and
 the fabric on AHB-Lite. Ports, registers and the outcome of every conflict
 are in *Inula-PMA interface*.
 
-The figures here come from the run-009 layouts and are marked so. They will
-be refreshed from the final run. The RTL has changed since run 009 (the tile
-result carries 24 bits of offset phase, see run 010), so pin counts and
-positions will move with it.
+The figures here come from the signed-off layouts of run 016 unless
+another run is named.
 
 Outline and pins
 ----------------
 
-The top is 3,071.52 x 1,636.74 um and the tile 727.68 x 979.02 um (LEF,
-run 009). The pins are 0.20 um wide shapes at the die edge. Inside the
+The top is 3,051.36 x 1,659.42 um and the tile 727.68 x 1,009.26 um (LEF,
+run 016). The pins are 0.20 um wide shapes at the die edge. Inside the
 outline the LEF obstructs all layers from Metal1 to TopMetal2, so nothing
 of the chip routes across the block.
 
-=============================================  ====  =====  ======  ==========================
-Top pins                                       Bits  Edge   Layer   Position along the edge
-=============================================  ====  =====  ======  ==========================
-``sample_data``, ``sample_valid``              193   west   Metal3  y 1,042.4 to 1,203.7 um
-``scan_en``, ``test_mode``, ``scan_in[7:0]``   10    west   Metal3  y 1,225.6 to 1,240.7 um
-``cmd_data``, ``cmd_channel``, ``cmd_valid``   21    east   Metal3  y 1,044.1 to 1,060.9 um
-``scan_out[7:0]``                              8     east   Metal3  y 1,136.5 to 1,144.1 um
-AHB-Lite with ``hresetn``                      89    north  Metal2  x 944.6 to 1,300.8 um
-``hclk``                                       1     north  Metal2  x 1,036.8 um
-``clk``                                        1     north  Metal2  x 1,123.2 um
-``rst_n``                                      1     north  Metal2  x 1,187.5 um
-``scan_in[8]``, ``scan_out[8]``                2     north  Metal2  x 943.7 and 1,144.3 um
-=============================================  ====  =====  ======  ==========================
+============================================  ====  =====  ======  =======================
+Top pins                                      Bits  Edge   Layer   Position along the edge
+============================================  ====  =====  ======  =======================
+``sample_data``, ``sample_valid``             193   west   Metal3  y 1,060.9 to 1,222.2 um
+``scan_en``, ``test_mode``, ``scan_in[7:0]``  10    west   Metal3  y 1,244.9 to 1,252.4 um
+``cmd_data``, ``cmd_channel``, ``cmd_valid``  21    east   Metal3  y 1,063.4 to 1,080.2 um
+``scan_out[7:0]``                             8     east   Metal3  y 1,150.8 to 1,158.4 um
+AHB-Lite with ``hresetn``                     89    north  Metal2  x 1,130.9 to 1,293.1 um
+``hclk``                                      1     north  Metal2  x 1,198.1 um
+``clk``                                       1     north  Metal2  x 1,113.1 um
+``rst_n``                                     1     north  Metal2  x 1,273.9 um
+``scan_in[8]``, ``scan_out[8]``               2     north  Metal2  x 934.1 and 1,075.2 um
+============================================  ====  =====  ======  =======================
 
 The tile's pins are all on its north edge on Metal2, facing the top's
 broadcast registers and collector across a short channel.
 
-==================================================================  ====  ====================
-Tile pins                                                           Bits  x from the west edge
-==================================================================  ====  ====================
-``in_sample``                                                       48    21.6 to 158.9 um
-``in_master_phase``                                                 24    162.2 to 229.4 um
-``in_valid``, ``in_frame_last``, ``in_hold``                        3     232.3 to 238.1 um
-``in_kp``, ``in_ki``                                                32    241.0 to 331.7 um
-``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``                  7     335.0 to 352.3 um
-``clk``                                                             1     363.8 um
-``res_valid``, ``res_lane``, ``res_i``, ``res_q``, ``res_phase``    55    376.8 to 682.1 um
-``scan_out``                                                        4     687.8 to 704.6 um
-==================================================================  ====  ====================
+================================================================  ====  ====================
+Tile pins                                                         Bits  x from the west edge
+================================================================  ====  ====================
+``in_sample``                                                     48    21.6 to 158.9 um
+``in_master_phase``                                               24    162.2 to 229.4 um
+``in_valid``, ``in_frame_last``, ``in_hold``                      3     232.3 to 238.1 um
+``in_kp``, ``in_ki``                                              32    241.0 to 331.7 um
+``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``                7     335.0 to 352.3 um
+``clk``                                                           1     363.8 um
+``res_valid``, ``res_lane``, ``res_i``, ``res_q``, ``res_phase``  63    376.3 to 685.4 um
+``scan_out``                                                      4     690.2 to 705.1 um
+================================================================  ====  ====================
 
 Port budgets
 ------------
@@ -61,8 +59,7 @@ be at our pin, and an output budget is what is left to the neighbour, from
 our pin to its register clocked at the same arrival. The minimums are 0, so
 data must hold until that arrival. The reference is the register whose
 arrival is nearest the mean over all the block's registers on that clock.
-The hand-off constraints name it (on run 009, a lane register of
-``u_tile0`` for ``clk`` and ``u_ahb.request_write`` for ``hclk``).
+The hand-off constraints name it.
 
 =============================================  =====  =========  ==========  =========
 Ports                                          Clock  Direction  Functional  Shift
@@ -91,15 +88,15 @@ sample registers are all 272 registers that capture straight from
 ``sample_data`` and ``sample_valid``, and the command registers are the 21
 that drive ``cmd_*``. The figures are the clock arrivals midway between
 early and late, with extracted parasitics, from ``make
-inula_pma-clock-insertion`` (run 009).
+inula_pma-clock-insertion`` (run 016).
 
 =======  ===========================  ===========================  =============
 Corner   Sample registers, ns         Command registers, ns        Latest late,
          mean (min to max)            mean (min to max)            sample / cmd
 =======  ===========================  ===========================  =============
-slow     2.291 (2.257 to 2.372)       2.370 (2.346 to 2.383)       2.491 / 2.502
-typ      1.429 (1.404 to 1.476)       1.475 (1.462 to 1.482)       1.550 / 1.556
-fast     0.953 (0.936 to 0.976)       0.981 (0.973 to 0.988)       1.025 / 1.037
+slow     2.310 (2.262 to 2.341)       2.289 (2.264 to 2.303)       2.458 / 2.419
+typ      1.440 (1.402 to 1.455)       1.424 (1.410 to 1.430)       1.527 / 1.502
+fast     0.964 (0.926 to 0.976)       0.948 (0.941 to 0.953)       1.024 / 1.001
 =======  ===========================  ===========================  =============
 
 The port budgets count from these arrivals, so the neighbours' own
@@ -107,16 +104,21 @@ registers should be clocked within a few hundred picoseconds of them.
 
 The specification caps the insertion delay from our ``clk`` pin to any flop
 or SRAM at 4.6 ns and the skew at 0.7 ns, at every corner. The block takes
-the following of that budget (run 009).
+the following of that budget (run 016).
 
 ===================================================  =========  ================  ================  ================
 Figure                                               Limit      slow              typ               fast
 ===================================================  =========  ================  ================  ================
-Insertion, latest late arrival                       4.6 ns     2.569 ns          1.598 ns          1.078 ns
-Skew, midway arrivals                                0.7 ns     0.459 ns          0.282 ns          0.193 ns
-Top's latency to the tile clock pins, late           2.0 ns     1.262 to 1.296    0.788 to 0.810    0.526 to 0.540
-Tile's own share, late                               2.2 ns     1.148 to 1.149    0.714 to 0.715    0.471 to 0.472
+Insertion, latest late arrival                       4.6 ns     2.494 ns          1.557 ns          1.050 ns
+Skew, midway arrivals                                0.7 ns     0.645 ns          0.399 ns          0.265 ns
+Top's latency to the tile clock pins, late           2.0 ns     1.342 to 1.383    0.838 to 0.864    0.560 to 0.577
+Tile's own share, late                               2.2 ns     1.048             0.650             0.432 to 0.433
 ===================================================  =========  ================  ================  ================
+
+The skew at the slow corner is 55 ps inside its limit. The SRAMs' clocks
+lead the registers by about 0.5 ns there, which is the earliest arrival
+(run 011), so a chip that adds to the block's clock tree adds to our
+insertion but not to this skew.
 
 Power
 -----
@@ -134,30 +136,33 @@ TopMetal2 lines wider than 5 um need 5 um to a neighbour that runs beside
 them for more than 50 um (TM2.bR). Our ring lines are 10 um wide, so a chip
 TopMetal2 line that runs along them must keep 5 um away, and a chip line
 wider than 5 um must keep 5 um from our 4 um straps too. Inside the block
-``make inula_pma-tm2-spacing`` found no pair too close (run 009).
+``make inula_pma-tm2-spacing`` found no pair too close (run 016).
 
 The static drop limit of 3% per rail is shared as 1.5% in the tile and 1.5%
-in the top, since their drops add. Sign-off measured 0.055% in the tile and
-0.105% in the top on the worst rail (run 009).
+in the top, since their drops add. Sign-off measured 0.050% (VDD) and
+0.047% (VSS) in the tile, and 0.099% and 0.101% in the top, with each
+tile's current drawn through the top's grid at its Metal5 supply pins
+(run 016).
 
 The power views carry the workload's power on ``VDD``, with ``VSS``
-returning it. The figures are an integrator's ``report_power`` on the power
-views at 7.52 ns (run 014, on the run-009 layouts). They are averages over
+returning it. The figures are the power runs behind the power views at
+7.52 ns (run 016). They are averages over
 the workload, whose samples come at 68.9 MSPS on average, so the power at
 the full 125 MSPS is higher.
 
 ==============================  ====  ========  ========  ========
 Level, rail ``VDD``             Unit  slow      typ       fast
 ==============================  ====  ========  ========  ========
-``pma_tile``, total             mW    19.23     23.18     28.31
-``pma_tile``, leakage           uW    24.5      5.4       11.9
-``inula_pma`` with its tiles    mW    104.39    125.32    153.24
-``inula_pma``, leakage          uW    133.0     29.1      63.7
+``pma_tile``, total             mW    19.10     23.00     28.08
+``pma_tile``, leakage           uW    24.9      5.5       12.1
+``inula_pma`` with its tiles    mW    104.32    125.16    152.94
+``inula_pma``, leakage          uW    135.3     29.6      64.9
 ==============================  ====  ========  ========  ========
 
 The top's figures take the SRAMs' clock pin power from their access counts,
-because the sign-off's power run reads 2.14 mW for the eight SRAMs where
-the access counts give 7.27 mW (run 014). The ``hclk`` domain's power is
+because the sign-off's power run reads 1.68 mW for the eight SRAMs' clock
+pins where the access counts give 6.81 mW at the typical corner (runs 014
+and 016). The ``hclk`` domain's power is
 counted on ``clk``.
 
 Resets
@@ -200,18 +205,19 @@ synchronizers and opens the clock gates. Each ``clk`` chain joins a
 segment of the top's flops to two tile chains, with a lockup latch where it
 crosses between the top's and a tile's clock branch. The lengths are from
 ``make checks``, which shifts a pattern through each chain of the routed
-netlist (run 009).
+netlist (run 016).
 
 ======  =====  ============================================  ============  ==============
 Chain   Clock  Ports                                         Flops         Lockup latches
 ======  =====  ============================================  ============  ==============
-0 to 7  clk    ``scan_in[k]`` west, ``scan_out[k]`` east     2,404 (even)  1
-                                                             2,406 (odd)
+0 to 7  clk    ``scan_in[k]`` west, ``scan_out[k]`` east     2,496 to      1
+                                                             2,498
 8       hclk   ``scan_in[8]``, ``scan_out[8]``, north        89            0
 ======  =====  ============================================  ============  ==============
 
-A full load takes 2,406 shift cycles, 120.3 us at 20 MHz. Each tile has four
-chains of 952 or 953 flops. Only the shift mode is timed. Capture is not a
+A full load takes 2,498 shift cycles, 124.9 us at 20 MHz. Each tile has four
+chains of 986 or 987 flops, and each top chain adds 523 or 524 of the top's
+own. Only the shift mode is timed. Capture is not a
 mode of the constraints.
 
 Hand-off files
@@ -282,54 +288,50 @@ slack less the design's:
 * Pessimism at most 0.17 ns. A path that leaves a block and comes back into
   it, such as a scan chain through the top, loses in the view the
   reconvergence credit of the block's clock tree. That is up to the derate
-  spread of 10% of the tile's own insertion, 0.115 ns at slow (run 009),
+  spread of 10% of the tile's own insertion, 0.105 ns at slow (run 016),
   and the 0.05 ns above come on top.
 
 ``rst_n`` is reported but not judged. Its bound ignores the clock latency,
 which a Liberty view can only hold as a setup check against ``clk`` that
-counts the tree inside, so the view is 3.25 ns pessimistic there at slow.
+counts the tree inside, so the view is 4.0 ns pessimistic there at slow
+(run 016).
 Pins and ports that neither side times (the clocks, and the test controls
 held by case analysis) are counted and skipped. A pin timed on one side only
 is a miss. ``make handoff-check-bad`` times the tile's fast view in the top
 at the slow corner and must see setup optimism. On the run-009 hand-off it
 saw +1.953 ns.
 
-Results on the run-009 hand-off, in ns:
+Results on the hand-off of run 016, in ns:
 
 ========  ======  ==============  ===============  =============  ==============  =======
 View      Corner  Setup optimism  Setup pessimism  Hold optimism  Hold pessimism  Verdict
 ========  ======  ==============  ===============  =============  ==============  =======
-tile      slow    +0.092          -0.041           +0.027         -0.127          miss
-tile      fast    +0.021          -0.059           +0.047         -0.025          pass
-top       slow    +0.062          -0.085           +0.038         -0.058          miss
-top       fast    +0.002          -0.048           +0.039         -0.008          pass
+tile      slow    +0.005          -0.087           +0.040         -0.088          pass
+tile      fast    +0.004          -0.036           +0.013         -0.037          pass
+top       slow    +0.008          -0.091           +0.032         -0.021          pass
+top       fast    +0.008          -0.036           +0.020         -0.010          pass
 ========  ======  ==============  ===============  =============  ==============  =======
 
-The tile's view is optimistic at slow because the tile writes its views from
-the nominal extraction at every corner, while sign-off and the flat design
-scale the capacitance by 1.12. The worst pin is ``res_phase[14]``, whose
-clock-to-output grows by about 0.1 ns with the scaled wires. The top's miss
-is at ``scan_out[2]``, whose path starts at a tile result register, so it
-takes the same error through the tile's view in the top's own view. A tile
-view rewritten from the scaled extraction came within the limits at slow
-(setup +0.012 and -0.095, hold +0.049 and -0.091), in a probe on the run-009
-tile that is not part of the flow. Its hold optimism, at ``res_i[12]``, is
-the lumped load above and sits 1 ps inside the limit. The fast views pass,
-with the tile's hold optimism 3 ps inside it.
+On the hand-off of run 009 the tile's slow view was +0.092 ns optimistic in
+setup, because the tile wrote its views from the nominal extraction at every
+corner while sign-off and the flat design scale the capacitance by 1.12.
+The tile now writes each view from a copy of the extraction scaled for its
+corner, as the top does. The largest optimism left is the tile's hold at
+``res_q[11]`` at slow, 10 ps inside the limit, where the view sees the
+result net as one lumped load.
 
 Open items
 ----------
 
 ================================================  ============================================
-Item                                              Figure (run 009)
+Item                                              Figure
 ================================================  ============================================
-Tile views from the nominal extraction            View check misses at slow by +0.092 ns
-                                                  (tile) and +0.062 ns (top) setup optimism
-``rst_n`` not judged by the view check            View 3.25 ns pessimistic at slow
-SRAM power in the sign-off's power run            2.14 mW read, 7.27 mW from access counts
-                                                  (run 014), the views carry the latter
-Beat at exactly 1.953125 MHz from the lane NCO    Unwrap direction decided by noise, in the
-                                                  sign-off's pending list
+``rst_n`` not judged by the view check            View 4.0 ns pessimistic at slow (run 016)
+SRAM power in the sign-off's power run            1.68 mW read for the clock pins, 6.81 mW
+                                                  from the access counts (run 016); the views
+                                                  carry the latter
+Beat at exactly 1.953125 MHz from the master LO,  14.0 turns against 1 (run 010), in the
+not acquired by the lanes                         pending list
 Shift mode of the views and constraints           Not covered by the view check
-Figures from run 009                              To be refreshed from the final run
+Skew at the slow corner                           0.645 ns against 0.7 ns (run 016)
 ================================================  ============================================
