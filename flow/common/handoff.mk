@@ -34,7 +34,8 @@ $(HANDOFF_DIR)/$(1).gds: FORCE
 	@mkdir -p $$(dir $$@)
 	cp $(BUILD)/$(1)/6_final.gds $$@
 
-$(HANDOFF_DIR)/$(1).lef: FORCE
+# The views are made from the final layout where they are missing.
+$(HANDOFF_DIR)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef FORCE
 	$$(call require_files,$(BUILD)/$(1)/views/$(1).lef)
 	@mkdir -p $$(dir $$@)
 	cp $(BUILD)/$(1)/views/$(1).lef $$@
