@@ -22,8 +22,11 @@ the project's own checks pass on the same layouts (run 016, built from
 commit 6a55d82; the figures below are from that run). Since run 009 each lane carries its offset phase's
 whole turns to the top, so that a beat that a lane tracks at or beyond
 f_s/64 of the master LO is unwrapped correctly (run 010), and a restarted
-channel starts from the reference. The release run from a fresh checkout
-is recorded in `runs/`.
+channel starts from the reference. Release 1.0 (run 017) rebuilt both
+levels from a fresh checkout with an empty build folder and reproduced run
+016's layouts byte for byte: `make signoff`, `make handoff` and `make
+handoff-check` passed, and `signoff run --release` gave SIGNOFF PASS on both
+levels.
 
 Open, and listed in `signoff/pending`:
 
@@ -102,8 +105,8 @@ them with the committed ones, runs `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, takes the tile and the
 top through global placement with the equivalence check, the early sign-off
 run and the floorplan check, and runs the scan shift and reset checks on
-both placed netlists, with each check's broken input. It takes about ten
-minutes.
+both placed netlists, with each check's broken input. It took 12 minutes
+on a loaded machine at release 1.0.
 
 Other targets:
 
