@@ -1,6 +1,21 @@
 include = "signoff/pma_tile.limits.toml"
 design = "designs/pma_tile.json"
 
+[vars]
+power_from = "power_from_ns"
+power_to = "power_to_ns"
+
+# POWER
+# The power is the sustained rate's: the workload run prints the ends of a
+# stretch of 190 frames (100 to 290) where samples come at the converter's
+# rate (123.9 MSPS in the bench's run), every loop is closed and no bus
+# transfer falls inside, and fails where the stretch breaks these terms.
+# -D power_from=workload_from_ns -D power_to=workload_to_ns gives the whole
+# workload.
+[power]
+from_ns = "$power_from"
+to_ns = "$power_to"
+
 [files]
 synth = "build/pma_tile/1_synth.v"
 def = "build/pma_tile/6_final.def"

@@ -1365,6 +1365,68 @@ module inula_pma_tb;
     finish_run();
   endtask
 
+  // POWER WINDOW
+  // The workload's power is taken over a stretch where samples come at the
+  // converter's rate, every loop is closed and no bus transfer falls inside:
+  // from the clk edge that presents the first sample of frame
+  // POWER_FIRST_FRAME to the one that presents the first sample of frame
+  // POWER_END_FRAME. The run prints both times as figures, which the power
+  // configuration names, and fails where the stretch breaks these terms.
+  // +power_end_frame=N moves its end (a bad input for the check).
+  localparam int POWER_FIRST_FRAME = 100;
+  localparam int POWER_END_FRAME = 290;
+  localparam int POWER_MIN_FRAMES = 100;
+  localparam real POWER_MIN_MSPS = 120.0;
+  bit power_window;
+  bit power_inside;
+  int power_end_frame;
+  real power_from_ns;
+  real power_to_ns;
+  int power_samples;
+  int power_bus_cycles;
+
+  task automatic power_mark(int n);
+    if (n == 32 * POWER_FIRST_FRAME) begin
+      power_inside = 1;
+      power_from_ns = $realtime;
+      if (cfg_value(TILE_GAIN) == 32'h0 || cfg_value(ACT_GAIN) == 32'h0)
+        mismatch("power window: a loop is still open at its start");
+    end
+    if (n == 32 * power_end_frame) begin
+      power_inside = 0;
+      power_to_ns = $realtime;
+    end
+    if (power_inside)
+      power_samples++;
+  endtask
+
+  always @(posedge hclk)
+    if (power_inside && hsel === 1'b1 && htrans !== IDLE)
+      power_bus_cycles++;
+
+  task automatic report_power_window();
+    real msps;
+    if (power_to_ns <= power_from_ns) begin
+      mismatch("power window: the stream did not reach its end");
+      return;
+    end
+    msps = 1000.0 * real'(power_samples) / (power_to_ns - power_from_ns);
+    $display("power window: frames %0d to %0d, %0d samples in %.1f ns (%.1f MSPS), %0d bus cycles inside",
+             POWER_FIRST_FRAME, power_end_frame, power_samples, power_to_ns - power_from_ns, msps,
+             power_bus_cycles);
+    if (power_end_frame - POWER_FIRST_FRAME < POWER_MIN_FRAMES)
+      mismatch($sformatf("power window: %0d frames, fewer than %0d", power_end_frame - POWER_FIRST_FRAME,
+                         POWER_MIN_FRAMES));
+    if (msps < POWER_MIN_MSPS)
+      mismatch($sformatf("power window: %.1f MSPS, under %.1f", msps, POWER_MIN_MSPS));
+    if (power_bus_cycles != 0)
+      mismatch($sformatf("power window: the bus is busy in %0d hclk cycles inside it", power_bus_cycles));
+    $display("FIGURE power_from_ns %0d", longint'($floor(power_from_ns)));
+    $display("FIGURE power_to_ns %0d", longint'($floor(power_to_ns)));
+    $display("FIGURE workload_from_ns 0");
+    $display("FIGURE workload_to_ns %0d", longint'($floor($realtime)));
+  endtask
+
   // SAMPLE DRIVER
   int next_event;
   bit stream_stop;
@@ -1373,6 +1435,8 @@ module inula_pma_tb;
 
   task automatic drive_sample(int n);
     @(posedge clk);
+    if (power_window)
+      power_mark(n);
     #(DRIVE_DELAY);
     sample_data = samples[n];
     sample_valid = 1'b1;
@@ -2083,8 +2147,10 @@ module inula_pma_tb;
 
   task automatic run_workload();
     gap_style = 1;
+    power_window = 1;
     run_model(64);
     report_figures();
+    report_power_window();
   endtask
 
   task automatic read_trace_frame(int m, output logic [255:0] value);
@@ -2770,6 +2836,14 @@ module inula_pma_tb;
     release_moves = 0;
     release_least = ADVANCE_LIMIT;
     tiles_reset();
+    power_window = 0;
+    power_inside = 0;
+    power_samples = 0;
+    power_bus_cycles = 0;
+    power_from_ns = 0.0;
+    power_to_ns = 0.0;
+    if (!$value$plusargs("power_end_frame=%d", power_end_frame))
+      power_end_frame = POWER_END_FRAME;
 
     // A bad input for the advance check: one bit of the bench's own copy of
     // one channel's offset phase in one frame is flipped
