@@ -509,6 +509,9 @@ Sizes
 The sizes follow from the synthesis of the RTL with the lanes' whole offset
 turns (run 010), with every flop counted at its scan twin's area. The first
 synthesis (runs 001 and 004) gave 20,624 tile cells and 16,037 top cells.
+Cell counts are standard cells. The top's count leaves out its eight SRAMs
+and four tile instances, which the synthesis log counts as twelve more
+cells (17,224).
 
 =====================================  ========================================
 Item                                   Figure
@@ -517,7 +520,7 @@ Tile cells, flops, clock gates         21,073 cells, 3,947 flops, 43 gates
 Tile cell area with scan flops         416,485 um2
 Tile core at 58%                       718.08 x 1,001.70 um (265 rows)
 Tile outline                           727.68 x 1,009.26 um
-Top cells, flops, clock gates          17,224 cells, 4,278 flops, 53 gates
+Top cells, flops, clock gates          17,212 cells, 4,278 flops, 53 gates
 Top cell area with scan flops          398,700 um2, plus 574,677 um2 of SRAMs
 Die                                    3,051.36 x 1,659.42 um (1.84:1)
 Core                                   2,990.88 x 1,598.94 um
@@ -555,10 +558,10 @@ products split at the gain's byte boundary), the
 40-bit integrator and the command
 State store around the four record macros              594
 Collector with its sixteen-entry buffer                2,240
-Configuration, frame settings, trace, feeder,          4,283
+Configuration, frame settings, trace, feeder,          4,271
 broadcast registers, AHB-Lite slave and bridge (the
 rest of the whole)
-Top, synthesized whole                                 17,224
+Top, synthesized whole                                 17,212
 =====================================================  ==========
 
 The plan is therefore about 17,200 cells, 23% over the first estimate. The

@@ -184,6 +184,7 @@ def workload(root, corner, pins_path, out_path):
     lines = ['instance\tcell\tclock_mhz\treads_pct\twrites_pct\tindependent_mw\tcorrelated_mw']
     independent_total = 0.0
     correlated_total = 0.0
+    cells = {}
     for instance, cell, density, men, wen, ren in rows:
         if cell not in macros:
             raise ValueError(f'{instance}: no model of {cell}')
@@ -197,6 +198,9 @@ def workload(root, corner, pins_path, out_path):
         correlated = cycles * (ren * access_energy(macro, READ) + wen * access_energy(macro, WRITE))
         independent_total += independent
         correlated_total += correlated
+        added = cells.setdefault(cell, {'instances': 0, 'added_w': 0.0})
+        added['instances'] += 1
+        added['added_w'] += correlated - independent
         lines.append(f'{instance}\t{cell}\t{cycles * 1e-6:.3f}\t{ren * 100:.4f}\t{wen * 100:.4f}\t'
                      f'{independent * 1e3:.6f}\t{correlated * 1e3:.6f}')
     if not rows:
@@ -207,7 +211,7 @@ def workload(root, corner, pins_path, out_path):
         with open(out_path, 'w') as stream:
             json.dump({'corner': corner, 'pins': pins_path, 'macros': len(rows),
                        'independent_w': independent_total, 'correlated_w': correlated_total,
-                       'added_w': correlated_total - independent_total}, stream, indent=1)
+                       'added_w': correlated_total - independent_total, 'cells': cells}, stream, indent=1)
             stream.write('\n')
 
 

@@ -1,58 +1,85 @@
 # WORKLOAD POWER IN THE BLOCK VIEWS
-# Each level's Liberty views carry its workload power, so that an
-# integrator's power and drop analysis counts the block. The activity is the
-# sign-off's workload run on the final netlist, redone in a folder of its
-# own. A power run of the final netlist in sta with that activity gives the
-# power at each view corner, with the blocks inside counted by their own
-# power views. The SRAMs' clock pin power is then taken from their access
-# counts, because the power run weighs the macros' enable conditions as if
-# the enables were independent.
+# Each level's Liberty views carry its power at the sustained rate, so that
+# an integrator's power and drop analysis counts the block. The activity is
+# the sign-off's workload run on the final netlist over the power window
+# that the configuration names, redone in a folder of its own. A power run
+# of the final netlist in sta with that activity gives the power at each
+# view corner, with the blocks inside counted by their own power views. The
+# SRAMs' clock pin power is then taken from their access counts, because
+# the power run weighs the macros' enable conditions as if the enables were
+# independent.
+#
+# The same runs on the whole workload (the window set to the run's ends)
+# give the average power of the workload for comparison. Its views stay in
+# the level's power folder and are not handed off.
 POWER_CORNERS := $(VIEW_CORNERS)
 POWER_ACTIVITY_MIN_PCT ?= 99
+POWER_KINDS := window whole
+POWER_ARGS_window :=
+POWER_ARGS_whole := -D power_from=workload_from_ns -D power_to=workload_to_ns
 
 design_clock = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0][sys.argv[2]])' $(1) $(2) 2>/dev/null)
 
-define power_rules
+# power_view_dir LEVEL,KIND: where the level's views with that activity's power stand.
+power_view_dir = $(if $(filter window,$(2)),$(BUILD)/$(1)/power_views,$(BUILD)/$(1)/power/$(2)/views)
+
+define power_level
 $(1)_POWER_DIR := $(BUILD)/$(1)/power
-$(1)_WORKLOAD_DIR := $(BUILD)/$(1)/power/workload
-$(1)_ACTIVITY ?= $$($(1)_WORKLOAD_DIR)/activity/activity.tcl
 $(1)_POWER_CLOCK = $$(call design_clock,$$($(1)_DESIGN),port)
 $(1)_POWER_PERIOD_NS = $$(call design_clock,$$($(1)_DESIGN),period_ns)
 $(1)_POWER_SRAMS ?= $$(filter RM_IHPSG13_1P_%,$$(patsubst %_typ_1p20V_25C.lib,%,$$(notdir $$($(1)_MACRO_LIBS_TYP))))
 
-# power_liberty CORNER: the kit's cells, the SRAMs, and each block inside by
-# its power view.
-$(1)_power_liberty = $$(CELL_LIB_$$(call corner_name,$$(1))) \
-  $$(filter-out $$(foreach block,$$($(1)_BLACKBOXES),%/$$(block)_$$(1).lib),$$($(1)_MACRO_LIBS_$$(call corner_name,$$(1)))) \
-  $$(foreach block,$$($(1)_BLACKBOXES),$(BUILD)/$$(block)/power_views/$$(block)_$$(1).lib)
+.PHONY: $(1)-power-views $(1)-power-views-bad $(1)-power-table
+$(1)-power-views: $$(foreach corner,$(POWER_CORNERS),$$(call power_view_dir,$(1),window)/$(1)_$$(corner).lib)
 
-.PHONY: $(1)-power-views $(1)-power-views-bad
-$(1)-power-views: $$(foreach corner,$(POWER_CORNERS),$$($(1)_OUT)/power_views/$(1)_$$(corner).lib)
+# POWER TABLE
+# Total and split per corner, for the window and the whole workload.
+$(1)-power-table: $$($(1)_POWER_DIR)/power_table.tsv
+	cat $$<
+
+$$($(1)_POWER_DIR)/power_table.tsv: scripts/power_table.py \
+  $$(foreach kind,$(POWER_KINDS),$$(foreach corner,$(POWER_CORNERS),$$($(1)_POWER_DIR)/$$(kind)/$(1)_$$(corner).json \
+    $$(if $$($(1)_POWER_SRAMS),$$($(1)_POWER_DIR)/$$(kind)/sram_$$(corner).json)))
+	$(PYTHON) scripts/power_table.py --level $(1) --folder $$($(1)_POWER_DIR) --kinds $(POWER_KINDS) \
+	  --corners $(POWER_CORNERS) --blocks "$$($(1)_BLACKBOXES)" --srams "$$($(1)_POWER_SRAMS)" > $$@.new
+	mv $$@.new $$@
+endef
+
+# power_rules LEVEL,KIND
+define power_rules
+$(1)_$(2)_DIR := $(BUILD)/$(1)/power/$(2)
+$(1)_$(2)_ACTIVITY ?= $$($(1)_$(2)_DIR)/signoff/activity/activity.tcl
+
+# power_liberty CORNER: the kit's cells, the SRAMs, and each block inside by
+# its power view of the same activity.
+$(1)_$(2)_liberty = $$(CELL_LIB_$$(call corner_name,$$(1))) \
+  $$(filter-out $$(foreach block,$$($(1)_BLACKBOXES),%/$$(block)_$$(1).lib),$$($(1)_MACRO_LIBS_$$(call corner_name,$$(1)))) \
+  $$(foreach block,$$($(1)_BLACKBOXES),$$(call power_view_dir,$$(block),$(2))/$$(block)_$$(1).lib)
 
 # WORKLOAD ACTIVITY
 # Only the power check runs, into its own folder, so that the last whole
 # sign-off run is kept. The sign-off reads the layout under build/, which
-# must then be the one of this build. LEVEL_ACTIVITY can name the activity
-# of another run of the same layout instead.
-$$($(1)_WORKLOAD_DIR)/activity/activity.tcl: $$($(1)_OUT)/6_final.odb $$($(1)_DESIGN) signoff/$(1).toml $$(wildcard tb/*)
+# must then be the one of this build. LEVEL_KIND_ACTIVITY can name the
+# activity of another run of the same layout instead.
+$$($(1)_$(2)_DIR)/signoff/activity/activity.tcl: $$($(1)_OUT)/6_final.odb $$($(1)_DESIGN) signoff/$(1).toml $$(wildcard tb/*)
 	@test "$$$$(realpath $(BUILD))" = "$$$$(realpath build)" || { echo "the sign-off reads build/, not $(BUILD)"; exit 1; }
-	@rm -rf $$($(1)_WORKLOAD_DIR)
-	@mkdir -p $$($(1)_POWER_DIR)
-	$(SIGNOFF) run signoff/$(1).toml --only power --out $$($(1)_WORKLOAD_DIR) > $$($(1)_POWER_DIR)/workload.log 2>&1 \
-	  || { tail -n 30 $$($(1)_POWER_DIR)/workload.log; exit 1; }
+	@rm -rf $$($(1)_$(2)_DIR)/signoff
+	@mkdir -p $$($(1)_$(2)_DIR)
+	$(SIGNOFF) run signoff/$(1).toml --only power $(POWER_ARGS_$(2)) --out $$($(1)_$(2)_DIR)/signoff \
+	  > $$($(1)_$(2)_DIR)/signoff.log 2>&1 || { tail -n 30 $$($(1)_$(2)_DIR)/signoff.log; exit 1; }
 	test -s $$@
 
 # POWER RUN AT EACH CORNER
-$$(foreach corner,$(POWER_CORNERS),$$($(1)_POWER_DIR)/$(1)_$$(corner).json): $$($(1)_POWER_DIR)/$(1)_%.json: \
-  $$($(1)_ACTIVITY) $$($(1)_OUT)/6_final.odb $$($(1)_SDC) \
+$$(foreach corner,$(POWER_CORNERS),$$($(1)_$(2)_DIR)/$(1)_$$(corner).json): $$($(1)_$(2)_DIR)/$(1)_%.json: \
+  $$($(1)_$(2)_ACTIVITY) $$($(1)_OUT)/6_final.odb $$($(1)_SDC) \
   scripts/level_power.tcl scripts/timing_session.tcl \
-  $$(foreach block,$$($(1)_BLACKBOXES),$(BUILD)/$$(block)/power_views/$$(block)_%.lib)
+  $$(foreach block,$$($(1)_BLACKBOXES),$$(call power_view_dir,$$(block),$(2))/$$(block)_%.lib)
 	@test -n "$$(CAP_SCALE_$$*)" || { echo "no capacitance scale for the corner $$*"; exit 1; }
 	@rm -f $$@ $$(basename $$@).txt
 	env CHECK_LEVEL=$(1) CHECK_THREADS=$(THREADS) CHECK_CORNER=$$* \
-	  CHECK_LIBERTY="$$(call $(1)_power_liberty,$$*)" CHECK_NETLISTS=$$($(1)_OUT)/6_final.v CHECK_BLOCKS= \
+	  CHECK_LIBERTY="$$(call $(1)_$(2)_liberty,$$*)" CHECK_NETLISTS=$$($(1)_OUT)/6_final.v CHECK_BLOCKS= \
 	  CHECK_SPEF=$$($(1)_OUT)/6_final.spef CHECK_CAP_SCALE=$$(CAP_SCALE_$$*) CHECK_SCRATCH=$$(basename $$@)_spef \
-	  CHECK_SDC=$$($(1)_SDC) CHECK_ACTIVITY=$$($(1)_ACTIVITY) \
+	  CHECK_SDC=$$($(1)_SDC) CHECK_ACTIVITY=$$($(1)_$(2)_ACTIVITY) \
 	  CHECK_ACTIVITY_MIN_PCT=$(POWER_ACTIVITY_MIN_PCT) CHECK_SRAMS="$$($(1)_POWER_SRAMS)" \
 	  CHECK_BLOCK_CELLS="$$($(1)_BLACKBOXES)" CHECK_MACROS=$$(basename $$@)_macros.tsv \
 	  CHECK_SRAM_PINS=$$(basename $$@)_srams.tsv CHECK_POWER=$$@.new CHECK_REPORT=$$(basename $$@).txt \
@@ -61,34 +88,36 @@ $$(foreach corner,$(POWER_CORNERS),$$($(1)_POWER_DIR)/$(1)_$$(corner).json): $$(
 	mv $$@.new $$@
 
 # SRAM CLOCK PIN POWER
-$$(foreach corner,$(POWER_CORNERS),$$($(1)_POWER_DIR)/sram_$$(corner).json): $$($(1)_POWER_DIR)/sram_%.json: \
-  $$($(1)_POWER_DIR)/$(1)_%.json scripts/sram_power.py
-	$(PYTHON) scripts/sram_power.py --corner $$* --pins $$($(1)_POWER_DIR)/$(1)_$$*_srams.tsv \
+$$(foreach corner,$(POWER_CORNERS),$$($(1)_$(2)_DIR)/sram_$$(corner).json): $$($(1)_$(2)_DIR)/sram_%.json: \
+  $$($(1)_$(2)_DIR)/$(1)_%.json scripts/sram_power.py
+	$(PYTHON) scripts/sram_power.py --corner $$* --pins $$($(1)_$(2)_DIR)/$(1)_$$*_srams.tsv \
 	  --out $$@.new > $$(basename $$@).txt
 	mv $$@.new $$@
 
 # VIEWS WITH POWER
-$$(foreach corner,$(POWER_CORNERS),$$($(1)_OUT)/power_views/$(1)_$$(corner).lib): $$($(1)_OUT)/power_views/$(1)_%.lib: \
-  $$($(1)_OUT)/views/$(1)_%.lib $$($(1)_POWER_DIR)/$(1)_%.json scripts/liberty_power.py \
-  $$(if $$($(1)_POWER_SRAMS),$$($(1)_POWER_DIR)/sram_%.json)
+$$(foreach corner,$(POWER_CORNERS),$$(call power_view_dir,$(1),$(2))/$(1)_$$(corner).lib): $$(call power_view_dir,$(1),$(2))/$(1)_%.lib: \
+  $$($(1)_OUT)/views/$(1)_%.lib $$($(1)_$(2)_DIR)/$(1)_%.json scripts/liberty_power.py \
+  $$(if $$($(1)_POWER_SRAMS),$$($(1)_$(2)_DIR)/sram_%.json)
 	@test -n "$$($(1)_POWER_PERIOD_NS)" || { echo "$$($(1)_DESIGN) gives no clock period"; exit 1; }
 	@mkdir -p $$(dir $$@)
-	$(PYTHON) scripts/liberty_power.py --view $$< --power $$($(1)_POWER_DIR)/$(1)_$$*.json \
-	  $$(if $$($(1)_POWER_SRAMS),--add $$($(1)_POWER_DIR)/sram_$$*.json) \
+	$(PYTHON) scripts/liberty_power.py --view $$< --power $$($(1)_$(2)_DIR)/$(1)_$$*.json \
+	  $$(if $$($(1)_POWER_SRAMS),--add $$($(1)_$(2)_DIR)/sram_$$*.json) \
 	  --period-ns $$($(1)_POWER_PERIOD_NS) --clock $$($(1)_POWER_CLOCK) --rail VDD \
-	  --source "the power run $$($(1)_POWER_DIR)/$(1)_$$*.json on the workload activity of $$($(1)_ACTIVITY)$$(if $$($(1)_POWER_SRAMS), and the SRAM clock pin power of $$($(1)_POWER_DIR)/sram_$$*.json)" \
+	  --source "the power run $$($(1)_$(2)_DIR)/$(1)_$$*.json on the $(2) activity of $$($(1)_$(2)_ACTIVITY)$$(if $$($(1)_POWER_SRAMS), and the SRAM clock pin power of $$($(1)_$(2)_DIR)/sram_$$*.json)" \
 	  --out $$@.new
 	mv $$@.new $$@
+endef
 
 # BAD INPUT
 # The activity of the ports alone must fail the power run's activity check.
-$(1)-power-views-bad: $$($(1)_ACTIVITY) \
-  $$(foreach block,$$($(1)_BLACKBOXES),$(BUILD)/$$(block)/power_views/$$(block)_typ.lib)
+define power_bad_rules
+$(1)-power-views-bad: $$($(1)_window_ACTIVITY) \
+  $$(foreach block,$$($(1)_BLACKBOXES),$$(call power_view_dir,$$(block),window)/$$(block)_typ.lib)
 	@rm -rf $$($(1)_POWER_DIR)/bad
 	@mkdir -p $$($(1)_POWER_DIR)/bad
 	grep -v '^set "::so::activity([^)]*\.' $$< > $$($(1)_POWER_DIR)/bad/ports.tcl
 	env CHECK_LEVEL=$(1) CHECK_THREADS=$(THREADS) CHECK_CORNER=typ \
-	  CHECK_LIBERTY="$$(call $(1)_power_liberty,typ)" CHECK_NETLISTS=$$($(1)_OUT)/6_final.v CHECK_BLOCKS= \
+	  CHECK_LIBERTY="$$(call $(1)_window_liberty,typ)" CHECK_NETLISTS=$$($(1)_OUT)/6_final.v CHECK_BLOCKS= \
 	  CHECK_SPEF=$$($(1)_OUT)/6_final.spef CHECK_CAP_SCALE=1.0 CHECK_SDC=$$($(1)_SDC) \
 	  CHECK_ACTIVITY=$$($(1)_POWER_DIR)/bad/ports.tcl CHECK_ACTIVITY_MIN_PCT=$(POWER_ACTIVITY_MIN_PCT) \
 	  CHECK_SRAMS="$$($(1)_POWER_SRAMS)" CHECK_BLOCK_CELLS="$$($(1)_BLACKBOXES)" \
@@ -99,7 +128,10 @@ $(1)-power-views-bad: $$($(1)_ACTIVITY) \
 	$$(call expect_miss,$$($(1)_POWER_DIR)/bad/report.txt,^miss\tactivity\t)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call power_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call power_level,$(level))))
+$(foreach level,$(LEVELS),$(foreach kind,$(POWER_KINDS),$(eval $(call power_rules,$(level),$(kind)))))
+$(foreach level,$(LEVELS),$(eval $(call power_bad_rules,$(level))))
 
-.PHONY: power-views
+.PHONY: power-views power-table
 power-views: $(foreach level,$(LEVELS),$(level)-power-views)
+power-table: $(foreach level,$(LEVELS),$(level)-power-table)

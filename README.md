@@ -61,7 +61,7 @@ Open, and listed in `signoff/pending`:
 | Outline | about 1.8:1 | 1.84:1 | met |
 | Channels between tiles | <= 30 um | 20 um | met |
 | Tile cells after synthesis (`SINE_DEPTH` 256) | about 20,000 | 21,073 | met |
-| Top cells after synthesis (own logic) | about 17,200 (plan corrected from 14,000) | 17,224 | met |
+| Top standard cells after synthesis (SRAMs and tiles aside) | about 17,200 (plan corrected from 14,000) | 17,212 | met |
 | TopMetal2 spacing (5 um beside lines over 5 um, runs over 50 um) | 0 pairs | 0 | met |
 | Antennas across the tile edge, stricter deck | ratio <= 200 (220 may stand) | 0 markers (run 016 GDS) | met |
 | Beat tracked to f_s/64 and beyond, relative phase | < 1 turn | 0.003 turn | met |
