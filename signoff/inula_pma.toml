@@ -17,6 +17,18 @@ tile_views = "build/pma_tile/views"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
+# The power run weighs each SRAM clock pin's conditions on A_MEN, A_WEN and
+# A_REN as if the three were independent, so a write (A_MEN and A_WEN high
+# together) counts only as the product of their duties. Each instance gets
+# the rest of its access energy here: the typical Liberty energy of a read
+# and of a write at the rates of the power window, less the independent
+# weighting (scripts/sram_power.py on the window's activity, run 019). The
+# record macros read and write in 23.30% of cycles each, 2.7748 mW against
+# 1.2271 mW. The trace macros write in 2.91% of cycles, 0.2457 mW against
+# 0.0091 mW.
+macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 1.5477
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.2366
+
 [files]
 synth = "build/inula_pma/1_synth.v"
 def = "build/inula_pma/6_final.def"
