@@ -1806,6 +1806,40 @@ module inula_pma_tb;
     expect_reset_values($sformatf("rst_n %0d cycles after a frame's last sample", offset));
   endtask
 
+  // TEST MODE
+  // With test_mode high and scan_en low every clock gate is open, so each
+  // configuration word takes the bridge's write data on every clk edge, and
+  // a write to one word lands in all of them. They keep what they took once
+  // test_mode falls. CTRL is a plain register with an enable and keeps its
+  // value. Only a reset brings the words back.
+  localparam logic [31:0] WORD_BEFORE = 32'h2B6D_4C19;
+  localparam logic [31:0] WORD_OPEN = 32'hD4A7_93E6;
+
+  task automatic test_mode_gates();
+    logic [31:0] ctrl;
+    write_register(CTRL, 32'h0000_0090);
+    write_register(SETPOINT, WORD_BEFORE);
+    expect_register(SETPOINT, {16'h0, WORD_BEFORE[15:0]}, "SETPOINT0 before test mode");
+    read_register(CTRL, ctrl);
+
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    test_mode = 1'b1;
+    write_register(SETPOINT + 14'h14, WORD_OPEN);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    test_mode = 1'b0;
+
+    expect_register(MASTER_FREQ, WORD_OPEN & 32'h00FF_FFFF, "MASTER_FREQ after a write in test mode");
+    expect_register(TILE_GAIN, WORD_OPEN, "TILE_GAIN after a write in test mode");
+    expect_register(ACT_GAIN, WORD_OPEN, "ACT_GAIN after a write in test mode");
+    for (int c = 0; c < 16; c++)
+      expect_register(SETPOINT + 14'(4 * c), {16'h0, WORD_OPEN[15:0]},
+                      $sformatf("SETPOINT%0d after a write to SETPOINT5 in test mode", c));
+    expect_register(CTRL, ctrl, "CTRL after a write in test mode");
+    $display("test mode: a write to SETPOINT5 reached every configuration word");
+  endtask
+
   localparam int FIRST_FRAMES = 8;
 
   task automatic run_resets();
@@ -1916,6 +1950,9 @@ module inula_pma_tb;
     // rst_n in the first cycles of a frame's result sequence
     for (int offset = 1; offset <= 12; offset++)
       reset_after_frame(offset);
+
+    // The clock gates in test mode, which the last start clears
+    test_mode_gates();
 
     // A last start, both resets at the minimum length, and the whole case
     // again. The trace of its first frames shows any filter or offset state
