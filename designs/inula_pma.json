@@ -63,7 +63,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=identical",
+      "+test=identical,master",
       "+test=hold",
       "+test=gaps",
       "+test=settings",

@@ -52,7 +52,7 @@
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
-      "+test=identical",
+      "+test=identical,master",
       "+test=hold",
       "+test=gaps",
       "+test=settings",

@@ -391,9 +391,144 @@ def case_beyond():
                 note=tracking_note(beats, [RESTART_FRAME] * CHANNELS, BEYOND_HZ, 20))
 
 
+# MASTER PHASE BITS
+# A master-phase bit below the table index reaches the sine table only through a carry out of
+# theta[13:0], the part of the NCO sum theta = M + P below the index. With MASTER_FREQ 0x340000
+# bits 17:0 of M are always 0, so the other cases never show one of these bits stuck at 0.
+# Here the lanes lock, TILE_GAIN 0 then freezes F in every lane (F' = G >>> 15 at each commit),
+# and a master word is picked that makes theta[13:0] step by an odd multiple of 8 per sample.
+# M is a multiple of 32 at every frame start and P at every commit, eight samples earlier, so
+# theta[13:0] starts each frame at 8F mod 32, and for an odd F it comes back to exactly 0 once
+# every 2048 samples. Of those words, the one nearest the lane NCO with bits 4:0 of M set at
+# that sample is taken. As theta stays a multiple of 8, bits 0 to 5 stuck at 1 are not reached.
+
+MASTER_BEAT_HZ = 45e3
+MASTER_ACT_GAINS = (0x4000, 0x2000)
+MASTER_SETTLE_FRAME = 48        # the lanes have locked by then
+MASTER_SEGMENT_FRAMES = 128     # two returns to the boundary
+MASTER_LOW_BITS = 18            # bits of M that W = 0x340000 leaves at 0
+MASTER_LEAST_HITS = 2           # samples per bit, stuck at 0, that must move the index
+INDEX_LOW = 14                  # theta[13:0] lies below the index at a depth of 256
+
+
+def lane_history(samples, events, lane=0):
+    """Per sample n: (M[n], P[n] as 32 bits, F in force after the sample, G after the sample)."""
+    chip = model.PhaseMeterArray()
+    pending = sorted(events, key=lambda event: event[0])
+    index = 0
+    history = []
+    for n, sample in enumerate(samples):
+        while index < len(pending) and pending[index][0] <= n:
+            _, kind, address, data = pending[index]
+            if kind == AHB_WRITE:
+                chip.write(address, data)
+            index += 1
+        master = chip.master_phase
+        chip.step(sample)
+        state = chip.lanes[lane]
+        history.append((master, model.unsigned(state.phase - state.frequency, 32), state.frequency,
+                        state.integrator))
+    return history
+
+
+def index_moves(history, first, last, bit, level):
+    """Samples in [first, last) whose table index moves when bit of M is held at level."""
+    moved = 0
+    for master, phase, _, _ in history[first:last]:
+        if (master >> bit) & 1 == level:
+            continue
+        forced = master | (1 << bit) if level else master & ~(1 << bit)
+        theta = model.unsigned(master + phase, 24)
+        if theta >> INDEX_LOW != model.unsigned(forced + phase, 24) >> INDEX_LOW:
+            moved += 1
+    return moved
+
+
+def boundary_word(master, phase, frequency, frames):
+    """The master word, nearest the lane NCO's frequency, whose theta[13:0] returns to 0 with
+    bits 4:0 of M set, counted from a frame start with M and P as given."""
+    span = 1 << INDEX_LOW
+    start = model.unsigned(master + phase, INDEX_LOW)
+    if start % 8:
+        raise SystemExit(f"master case: theta[13:0] is {start} at the frame start, not a multiple of 8")
+    nco = model.unsigned(HALF_TURN_MASTER + frequency, 24)
+    best = None
+    for odd in range(1, span // 8, 2):
+        step = nco - model.unsigned(nco, INDEX_LOW) + 8 * odd
+        if step - nco > span // 2:
+            step -= span
+        word = model.unsigned(step - frequency, 24)
+
+        # theta[13:0] = start + 8 * odd * n returns to 0 every span / 8 samples
+        first_return = (-(start // 8) * pow(odd, -1, span // 8)) % (span // 8)
+        if model.unsigned(master + word * first_return, 5) != 0x1F:
+            continue
+        if best is None or abs(step - nco) < best[0]:
+            best = (abs(step - nco), word)
+    if best is None:
+        raise SystemExit("master case: no master word puts bits 4:0 of M on the index boundary")
+    return best[1]
+
+
+def case_master():
+    draw = random.Random(114)
+    beat = Beat(1700, MASTER_BEAT_HZ, phase=draw.random(), noise=2)
+    beats = [beat] * CHANNELS
+    events = bring_up(0, act_gain=gain_word(*MASTER_ACT_GAINS))
+    settle = FRAME * (MASTER_SETTLE_FRAME + 40)
+    _, samples = simulate(beats, settle // FRAME, events, HALF_TURN_MASTER, seed=14)
+    history = lane_history(samples, events)
+
+    # Freeze where the frozen F is odd
+    freeze = next(m for m in range(MASTER_SETTLE_FRAME, settle // FRAME - 1)
+                  if model.sat(history[FRAME * m + 24][3] >> 15, 24) % 2)
+    frozen = model.sat(history[FRAME * freeze + 24][3] >> 15, 24)
+    commit = FRAME * (freeze + 1) + 24
+    first = FRAME * (freeze + 3)
+    master, _, _, _ = history[first]
+    phase = model.unsigned(history[commit][1] + frozen * (first - commit), 32)
+    word = boundary_word(master, phase, frozen, MASTER_SEGMENT_FRAMES)
+    events += [write(FRAME * freeze, model.TILE_GAIN, 0),
+               write(FRAME * (freeze + 2), model.MASTER_FREQ, word)]
+    frames = freeze + 3 + MASTER_SEGMENT_FRAMES
+
+    # Every bit of M below 18, stuck at 0, must move the index in every lane
+    _, samples = simulate(beats, frames, events, HALF_TURN_MASTER, seed=14)
+    history = lane_history(samples, events)
+    stuck_low = [index_moves(history, first, len(history), bit, 0) for bit in range(MASTER_LOW_BITS)]
+    stuck_high = [index_moves(history, first, len(history), bit, 1) for bit in range(MASTER_LOW_BITS)]
+    if history[first][2] != frozen or min(stuck_low) < MASTER_LEAST_HITS:
+        raise SystemExit(f"master case: F {history[first][2]} (frozen {frozen}), index moves with "
+                         f"bits of M stuck at 0: {stuck_low}")
+    if any(len(set(sample)) != 1 for sample in samples):
+        raise SystemExit("master case: the channels' samples differ")
+
+    offset_hz = model.wrap(word + frozen - HALF_TURN_MASTER, 24) * model.SAMPLE_RATE_HZ / (1 << 24)
+    about = textwrap.fill(
+        f"Master-phase bits below the table index. One beat on all sixteen channels, "
+        f"{MASTER_BEAT_HZ / 1e3:.0f} kHz from the LO (MASTER_FREQ 0x{HALF_TURN_MASTER:06X}) with "
+        f"+-2 LSB noise, every setpoint 0 and actuator gains KP 0x{MASTER_ACT_GAINS[0]:04X} KI "
+        f"0x{MASTER_ACT_GAINS[1]:04X} from frame {CLOSE_FRAME}, so that every relative phase and "
+        f"every command is 0. Open loop. The lanes lock with the standard tile gains, TILE_GAIN "
+        f"0 at sample {FRAME * freeze} freezes F at {frozen} from the commit in frame "
+        f"{freeze + 1}, and MASTER_FREQ 0x{word:06X} at sample {FRAME * (freeze + 2)} leaves the "
+        f"lane NCO {offset_hz / 1e3:.3f} kHz above the starting LO. From frame {freeze + 3} on, "
+        f"theta[13:0] steps by an odd multiple of 8 per sample and comes back to 0 every 2048 "
+        f"samples with bits 4:0 of the master phase set, so a master-phase bit stuck at 0 moves "
+        f"the table index there.", 90, break_on_hyphens=False)
+
+    def note(chip):
+        return textwrap.fill(
+            f"Samples from frame {freeze + 3} on whose table index moves with bit 0, 1, ... "
+            f"{MASTER_LOW_BITS - 1} of the master phase stuck at 0: {stuck_low}; stuck at 1: "
+            f"{stuck_high}. The lanes are fed alike, so the counts hold in every lane.", 90,
+            break_on_hyphens=False)
+    return Case("master", about, beats, frames, events, seed=14, note=note)
+
+
 CASES = [case_workload, case_identical, case_hold, case_gaps, case_settings, case_step,
          case_halfturn, case_saturation, case_ahb, case_resets, case_restart, case_edge,
-         case_beyond]
+         case_beyond, case_master]
 
 
 # HEX FILES

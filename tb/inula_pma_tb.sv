@@ -2965,6 +2965,10 @@ module inula_pma_tb;
         twins = 16'b0000_1000_0100_0010;
         run_model(16);
       end
+      "master": begin
+        twins = 16'hFFFF;
+        run_model(16);
+      end
       default: begin
         $display("MISMATCH no run is named %s", test_name);
         errors++;
