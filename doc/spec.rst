@@ -500,6 +500,13 @@ two tile chains, and one ``hclk`` chain. A lockup latch stands wherever a
 chain crosses between the top's and a tile's clock branch. No chain ends on a
 synchronizer's first stage.
 
+With ``test_mode`` high and ``scan_en`` low (capture), every clock gate is
+open, so each register behind a gate loads on every ``clk`` edge. A
+configuration word then takes the data of every write, whatever its
+address, and keeps it after ``test_mode`` falls. Registers with an enable
+on the ungated clock, such as ``CTRL``, keep their values. The block is
+reset after test mode, and firmware never raises ``test_mode``.
+
 Physical plan
 -------------
 

@@ -91,12 +91,9 @@ of y there is 9,242.
 
 The equivalence checker proved the mutated CORDIC equal to the original
 from reset, both ways round (the mutant's RTL against the original's
-netlist, and the original's RTL against the mutant's netlist)::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, ...
-
-The same check with bit 11 of ``y_stage[3]`` held at 1 instead, a bit that
-inputs do reach, gave ``Verdict: NOT-EQUIVALENT (exit 1)``.
+netlist, and the original's RTL against the mutant's netlist). The same
+check with bit 11 of ``y_stage[3]`` held at 1 instead, a bit that inputs
+do reach, found the two different.
 
 Pipeline registers without reset (tile, 16, 31, 94, 104)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
