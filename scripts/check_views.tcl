@@ -159,7 +159,7 @@ set sdc $scratch/view.sdc
 set moved [resolve_references [check_setting CHECK_SDC] $arrivals $sdc]
 set subject [dict get {block "a block in its level" context "the level in a context of its ports"} $session]
 report_line design $level "corner [check_setting CHECK_CORNER]" "view $view" $subject
-report_line constraints [check_setting CHECK_SDC] "mode func, $moved port delays moved to the flat arrival at their reference pin"
+report_line constraints [check_setting CHECK_SDC] "mode [check_setting CHECK_MODE], $moved port delays moved to the flat arrival at their reference pin"
 
 # BLOCK VIEW IN ITS LEVEL
 # The level above with the block as its Liberty view, against the flat

@@ -112,88 +112,106 @@ $(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_FILES)
 
 # VIEW CHECK
 # Each Liberty view against the flat design it models, at the slow and the
-# fast corner, from the hand-off files alone: the tile's view inside the
-# top, and the top's view in a context of its own ports. The figures of the
-# flat top serve both. The tolerance is derived in the integration notes.
+# fast corner, in the functional and the shift mode, from the hand-off files
+# alone: the tile's view inside the top, and the top's view in a context of
+# its own ports. The figures of the flat top serve both. The tolerance is
+# derived in the integration notes.
 VIEW_CHECK_CORNERS := slow fast
+VIEW_CHECK_MODES := func shift
 VIEW_CHECK_TOP := inula_pma
 VIEW_CHECK_BLOCKS := $($(VIEW_CHECK_TOP)_BLACKBOXES)
 VIEW_OPTIMISM ?= 0.05
 VIEW_PESSIMISM ?= 0.17
 VIEW_CHECK_DIR := $(LAYOUT_CHECKS_OUT)/views
 
+# One stem per mode and corner, such as shift_slow.
+VIEW_CHECK_CASES := $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(mode)_$(corner)))
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+
+# UNJUDGED PINS
 # The reset input is bounded by a maximum delay that ignores clock latency,
 # which a Liberty view can only hold as a setup check against the clock that
-# counts the clock tree inside. Its slack is reported and not judged.
-VIEW_UNCHECKED_PORTS := rst_n
+# counts the clock tree inside. Its slack is reported and not judged. In
+# shift mode test_mode passes the top's rst_n straight to the tiles' reset
+# pins, so the same bound reaches them and they are reported alone too. In
+# the functional mode the tiles' reset comes from the top's synchronizer and
+# is judged.
+VIEW_UNCHECKED_func := rst_n
+VIEW_UNCHECKED_shift := rst_n */rst_n
 
 handoff_netlists = $(foreach level,$(1),$(HANDOFF_DIR)/$(level)_physical.v)
 
-# view_env CORNER: the flat top's files and figures at a corner.
-view_env = CHECK_LEVEL=$(VIEW_CHECK_TOP) CHECK_THREADS=$(THREADS) CHECK_CORNER=$(1) CHECK_CAP_SCALE=1.0 \
-  CHECK_SPEF=$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_$(1).spef CHECK_SDC=$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_func.sdc \
-  CHECK_FIGURES=$(VIEW_CHECK_DIR)/flat_$(1).tsv CHECK_VIEW_OPTIMISM=$(VIEW_OPTIMISM) CHECK_VIEW_PESSIMISM=$(VIEW_PESSIMISM)
+# view_env CASE: the flat top's files and figures in a mode at a corner.
+view_env = CHECK_LEVEL=$(VIEW_CHECK_TOP) CHECK_THREADS=$(THREADS) CHECK_CORNER=$(call view_corner,$(1)) CHECK_CAP_SCALE=1.0 \
+  CHECK_MODE=$(call view_mode,$(1)) CHECK_SPEF=$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_$(call view_corner,$(1)).spef \
+  CHECK_SDC=$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_$(call view_mode,$(1)).sdc \
+  CHECK_FIGURES=$(VIEW_CHECK_DIR)/flat_$(1).tsv CHECK_VIEW_OPTIMISM=$(VIEW_OPTIMISM) CHECK_VIEW_PESSIMISM=$(VIEW_PESSIMISM) \
+  CHECK_VIEW_UNCHECKED="$(VIEW_UNCHECKED_$(call view_mode,$(1)))"
 
 VIEW_CHECK_INPUTS = $(call handoff_netlists,$(VIEW_CHECK_TOP) $(VIEW_CHECK_BLOCKS)) $(HANDOFF_DIR)/$(VIEW_CHECK_TOP).v \
-  $(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_func.sdc $(foreach corner,$(VIEW_CHECK_CORNERS),$(foreach level,$(VIEW_CHECK_TOP) $(VIEW_CHECK_BLOCKS), \
+  $(foreach mode,$(VIEW_CHECK_MODES),$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CHECK_CORNERS),$(foreach level,$(VIEW_CHECK_TOP) $(VIEW_CHECK_BLOCKS), \
   $(HANDOFF_DIR)/$(level)_$(corner).spef $(HANDOFF_DIR)/$(level)_$(corner).lib))
 
-VIEW_REPORTS := $(foreach level,$(VIEW_CHECK_TOP) $(VIEW_CHECK_BLOCKS),$(foreach corner,$(VIEW_CHECK_CORNERS),$(LAYOUT_CHECKS_OUT)/$(level)/view_check_$(corner).txt))
+VIEW_REPORTS := $(foreach level,$(VIEW_CHECK_TOP) $(VIEW_CHECK_BLOCKS),$(foreach case,$(VIEW_CHECK_CASES),$(LAYOUT_CHECKS_OUT)/$(level)/view_check_$(case).txt))
 
 .PHONY: handoff-check handoff-check-bad
 handoff-check: $(VIEW_REPORTS)
 	$(call judge_reports,$^)
 
 # FLAT TOP
-$(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/flat_$(corner).tsv): $(VIEW_CHECK_DIR)/flat_%.tsv: FORCE
+$(foreach case,$(VIEW_CHECK_CASES),$(VIEW_CHECK_DIR)/flat_$(case).tsv): $(VIEW_CHECK_DIR)/flat_%.tsv: FORCE
 	$(call require_files,$(VIEW_CHECK_INPUTS))
 	@rm -f $@
 	@mkdir -p $(dir $@)
-	env $(call view_env,$*) CHECK_VIEW_SESSION=flat CHECK_LIBERTY="$(call check_liberty,$(VIEW_CHECK_TOP),$*)" \
+	env $(call view_env,$*) CHECK_VIEW_SESSION=flat CHECK_LIBERTY="$(call check_liberty,$(VIEW_CHECK_TOP),$(call view_corner,$*))" \
 	  CHECK_NETLISTS="$(call handoff_netlists,$(VIEW_CHECK_TOP) $(VIEW_CHECK_BLOCKS))" \
-	  CHECK_BLOCKS="$(foreach block,$(VIEW_CHECK_BLOCKS),$(block) $(HANDOFF_DIR)/$(block)_$*.spef)" \
+	  CHECK_BLOCKS="$(foreach block,$(VIEW_CHECK_BLOCKS),$(block) $(HANDOFF_DIR)/$(block)_$(call view_corner,$*).spef)" \
 	  CHECK_SCRATCH=$(VIEW_CHECK_DIR)/flat_$*_spef \
 	  $(call run_sta,scripts/check_views.tcl,$(VIEW_CHECK_DIR)/flat_$*.log)
 
 # TOP IN A CONTEXT
-$(foreach corner,$(VIEW_CHECK_CORNERS),$(LAYOUT_CHECKS_OUT)/$(VIEW_CHECK_TOP)/view_check_$(corner).txt): \
+$(foreach case,$(VIEW_CHECK_CASES),$(LAYOUT_CHECKS_OUT)/$(VIEW_CHECK_TOP)/view_check_$(case).txt): \
   $(LAYOUT_CHECKS_OUT)/$(VIEW_CHECK_TOP)/view_check_%.txt: $(VIEW_CHECK_DIR)/flat_%.tsv
 	@rm -f $@
 	@mkdir -p $(dir $@)
-	env $(call view_env,$*) CHECK_VIEW_SESSION=context CHECK_VIEW=$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_$*.lib \
-	  CHECK_LIBERTY="$(CELL_LIB_$(call corner_name,$*)) $(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_$*.lib" \
-	  CHECK_VIEW_NETLIST=$(HANDOFF_DIR)/$(VIEW_CHECK_TOP).v CHECK_VIEW_UNCHECKED="$(VIEW_UNCHECKED_PORTS)" CHECK_SCRATCH=$(dir $@)view_check_$* CHECK_REPORT=$@.new \
+	env $(call view_env,$*) CHECK_VIEW_SESSION=context CHECK_VIEW=$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_$(call view_corner,$*).lib \
+	  CHECK_LIBERTY="$(CELL_LIB_$(call corner_name,$(call view_corner,$*))) $(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_$(call view_corner,$*).lib" \
+	  CHECK_VIEW_NETLIST=$(HANDOFF_DIR)/$(VIEW_CHECK_TOP).v CHECK_SCRATCH=$(dir $@)view_check_$* CHECK_REPORT=$@.new \
 	  $(call run_sta,scripts/check_views.tcl,$(basename $@).log)
 	mv $@.new $@
 
 # BLOCKS IN THE TOP
-# view_block_run BLOCK,CORNER,VIEW,REPORT
+# view_block_run BLOCK,CASE,VIEW,REPORT
 define view_block_run
 @rm -f $(4)
 @mkdir -p $(dir $(4))
 env $(call view_env,$(2)) CHECK_VIEW_SESSION=block CHECK_VIEW_BLOCK=$(1) CHECK_VIEW=$(3) \
-  CHECK_LIBERTY="$(call check_liberty,$(VIEW_CHECK_TOP),$(2)) $(3)" CHECK_NETLISTS=$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_physical.v \
+  CHECK_LIBERTY="$(call check_liberty,$(VIEW_CHECK_TOP),$(call view_corner,$(2))) $(3)" CHECK_NETLISTS=$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_physical.v \
   CHECK_BLOCKS= CHECK_SCRATCH=$(basename $(4)) CHECK_REPORT=$(4).new \
   $(call run_sta,scripts/check_views.tcl,$(basename $(4)).log)
 mv $(4).new $(4)
 endef
 
 define view_block_rules
-$$(foreach corner,$(VIEW_CHECK_CORNERS),$(LAYOUT_CHECKS_OUT)/$(1)/view_check_$$(corner).txt): \
+$$(foreach case,$(VIEW_CHECK_CASES),$(LAYOUT_CHECKS_OUT)/$(1)/view_check_$$(case).txt): \
   $(LAYOUT_CHECKS_OUT)/$(1)/view_check_%.txt: $(VIEW_CHECK_DIR)/flat_%.tsv
-	$$(call view_block_run,$(1),$$*,$(HANDOFF_DIR)/$(1)_$$*.lib,$$@)
+	$$(call view_block_run,$(1),$$*,$(HANDOFF_DIR)/$(1)_$$(call view_corner,$$*).lib,$$@)
 endef
 
 $(foreach block,$(VIEW_CHECK_BLOCKS),$(eval $(call view_block_rules,$(block))))
 
 # BAD INPUT
 # The fast view of the first block, timed in the top at the slow corner,
-# must show setup optimism.
+# must show setup optimism in either mode.
 VIEW_BAD_BLOCK := $(firstword $(VIEW_CHECK_BLOCKS))
-VIEW_BAD_REPORT := $(LAYOUT_CHECKS_OUT)/$(VIEW_BAD_BLOCK)/bad/view_check_fast_at_slow.txt
+view_bad_report = $(LAYOUT_CHECKS_OUT)/$(VIEW_BAD_BLOCK)/bad/view_check_$(1)_fast_at_slow.txt
 
-handoff-check-bad: $(VIEW_CHECK_DIR)/flat_slow.tsv
-	$(call view_block_run,$(VIEW_BAD_BLOCK),slow,$(HANDOFF_DIR)/$(VIEW_BAD_BLOCK)_fast.lib,$(VIEW_BAD_REPORT))
-	$(call expect_miss,$(VIEW_BAD_REPORT),^miss\tsetup optimism\t)
+handoff-check-bad: $(foreach mode,$(VIEW_CHECK_MODES),$(VIEW_CHECK_DIR)/flat_$(mode)_slow.tsv)
+	$(call view_block_run,$(VIEW_BAD_BLOCK),func_slow,$(HANDOFF_DIR)/$(VIEW_BAD_BLOCK)_fast.lib,$(call view_bad_report,func))
+	$(call expect_miss,$(call view_bad_report,func),^miss\tsetup optimism\t)
+	$(call view_block_run,$(VIEW_BAD_BLOCK),shift_slow,$(HANDOFF_DIR)/$(VIEW_BAD_BLOCK)_fast.lib,$(call view_bad_report,shift))
+	$(call expect_miss,$(call view_bad_report,shift),^miss\tsetup optimism\t)
 
 checks-bad: handoff-check-bad
