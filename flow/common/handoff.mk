@@ -103,7 +103,7 @@ $(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_FILES)
 	  case " $(notdir $(HANDOFF_FILES) $@) " in *" $${file##*/} "*) ;; *) echo "removing $$file"; rm -rf $$file ;; esac; \
 	done
 	{ printf 'commit\t%s\t%s\n' "$$(git rev-parse HEAD)" "$$(test -z "$$(git status --porcelain)" && echo clean || echo modified)"; \
-	  printf 'liberty\t%s\n' "$(if $(HANDOFF_POWER),power views with the workload power,timing views without power)"; \
+	  printf 'liberty\t%s\n' "$(if $(HANDOFF_POWER),power views with the power at the sustained rate,timing views without power)"; \
 	  $(foreach level,$(HANDOFF_LEVELS),printf 'layout\t%s\t%s\n' $(level) "$$(cut -c1-64 $(BUILD)/$(level)/6_final.hash)";) \
 	  cd $(HANDOFF_DIR) && for file in $(notdir $(HANDOFF_FILES)); do \
 	    printf 'file\t%s\t%s\t%s\n' $$file "$$(sha256sum $$file | cut -c1-64)" "$$(stat -c %s $$file)"; \
