@@ -10,7 +10,8 @@ the fabric on AHB-Lite. Ports, registers and the outcome of every conflict
 are in *Inula-PMA interface*.
 
 The figures here come from the signed-off layouts of run 016 unless
-another run is named.
+another run is named. Run 019 signed off the same layouts with the power at
+the sustained rate.
 
 Outline and pins
 ----------------
@@ -139,31 +140,55 @@ wider than 5 um must keep 5 um from our 4 um straps too. Inside the block
 ``make inula_pma-tm2-spacing`` found no pair too close (run 016).
 
 The static drop limit of 3% per rail is shared as 1.5% in the tile and 1.5%
-in the top, since their drops add. Sign-off measured 0.050% (VDD) and
-0.047% (VSS) in the tile, and 0.099% and 0.101% in the top, with each
-tile's current drawn through the top's grid at its Metal5 supply pins
-(run 016).
+in the top, since their drops add. Sign-off measures the drop at the power
+of the window below, with each tile's current drawn through the top's grid
+at its Metal5 supply pins and each SRAM's access energy added (run 019).
 
-The power views carry the workload's power on ``VDD``, with ``VSS``
-returning it. The figures are the power runs behind the power views at
-7.52 ns (run 016). They are averages over
-the workload, whose samples come at 68.9 MSPS on average, so the power at
-the full 125 MSPS is higher.
+==========================  =======  =======
+Level, static drop          ``VDD``  ``VSS``
+==========================  =======  =======
+``pma_tile``                0.074%   0.071%
+``inula_pma`` with tiles    0.148%   0.151%
+==========================  =======  =======
 
-==============================  ====  ========  ========  ========
-Level, rail ``VDD``             Unit  slow      typ       fast
-==============================  ====  ========  ========  ========
-``pma_tile``, total             mW    19.10     23.00     28.08
-``pma_tile``, leakage           uW    24.9      5.5       12.1
-``inula_pma`` with its tiles    mW    104.32    125.16    152.94
-``inula_pma``, leakage          uW    135.3     29.6      64.9
-==============================  ====  ========  ========  ========
+An integrator should size the chip's grid from the sustained rate. The
+power views carry the block's power over the workload's power window on
+``VDD``, with ``VSS`` returning it. The window is frames 100 to 290 of the
+workload run, 6,080 samples in 49,053 ns (123.9 MSPS), with every loop
+closed and no bus transfer inside. The whole workload averages 68.9 MSPS,
+because the sample stream stops for every bus event and for the trace
+readout at its end, and is given for comparison. The figures come from the
+power runs behind the views at 7.52 ns on the final layouts (run 019,
+``make power-table``).
 
-The top's figures take the SRAMs' clock pin power from their access counts,
-because the sign-off's power run reads 1.68 mW for the eight SRAMs' clock
-pins where the access counts give 6.81 mW at the typical corner (runs 014
-and 016). The ``hclk`` domain's power is
-counted on ``clk``.
+=====================  ========  ======  ======  ==========  =============  ======  =====
+Level, activity        Corner    Total   Clock   Sequential  Combinational  SRAMs   Tiles
+=====================  ========  ======  ======  ==========  =============  ======  =====
+``pma_tile``, window   slow      28.93   4.53    16.44       7.96           --      --
+``pma_tile``, window   typ       34.64   5.64    19.15       9.85           --      --
+``pma_tile``, window   fast      42.31   6.96    23.25       12.10          --      --
+``pma_tile``, whole    typ       23.00   4.51    13.03       5.46           --      --
+``inula_pma``, window  slow      154.27  6.37    15.29       4.21           12.68   115.72
+``inula_pma``, window  typ       182.52  7.94    18.16       4.96           12.92   138.55
+``inula_pma``, window  fast      223.18  9.79    21.83       5.80           16.52   169.23
+``inula_pma``, whole   typ       125.16  7.79    15.31       2.78           7.26    92.02
+=====================  ========  ======  ======  ==========  =============  ======  =====
+
+All figures are in mW. The top's total holds its four tiles, each at its
+own power view. Leakage is under 0.14 mW at every corner. The whole
+workload gives 19.10 and 28.08 mW for the tile and 104.32 and 152.94 mW for
+the top at the slow and fast corners. The ``hclk`` domain's power is counted
+on ``clk``.
+
+The power run weighs each SRAM clock pin's conditions on ``A_MEN``,
+``A_WEN`` and ``A_REN`` as if the three enables were independent, so it
+misses most of the access energy (4.94 of 12.08 mW for the eight clock pins
+in the window, typ). Our SRAM figures add the rest from the macros' Liberty
+energies and access counts, and the sign-off's power and drop add it per
+instance: 1.55 mW for each record macro and 0.24 mW for each trace macro.
+Sign-off reads 34.44 mW for the tile and 182.04 mW for the top in the
+window at the typical corner (run 019). Its tile figure is 0.6% under ours
+on the same activity.
 
 Resets
 ------
@@ -262,8 +287,8 @@ View check
 ----------
 
 ``make handoff-check`` times each Liberty view against the flat design it
-models, at the slow and the fast corner, in the functional mode, from the
-hand-off files alone.
+models, at the slow and the fast corner, in the functional and the shift
+mode, from the hand-off files alone.
 
 * The tile's view is checked inside the top. The top is timed once with the
   tile as its view and once flat with the tile's netlist and parasitics,
@@ -273,10 +298,17 @@ hand-off files alone.
   nothing else in it, under the same port constraints as the flat top, and
   the slack at each port is compared.
 
+Each mode is timed under the top's hand-off constraints for that mode, on
+both sides of the comparison. In shift mode ``scan_en`` and ``test_mode``
+are held at 1 by case analysis, ``clk`` and ``hclk`` run at 50 ns, and
+every port has a budget of 10 ns. The views were written once with both
+test controls free, so they hold the functional and the scan arcs, and the
+same view serves both modes.
+
 The view has no register to count the port budgets from, so each budget is
 moved by the flat design's arrival at its reference register, late for the
 maximum and early for the minimum. Both limits below are on the view's
-slack less the design's:
+slack less the design's, in either mode:
 
 * Optimism at most 0.05 ns. A view that shows more slack than the design
   hides misses at the level above. The abstraction may add the
@@ -291,34 +323,83 @@ slack less the design's:
   spread of 10% of the tile's own insertion, 0.105 ns at slow (run 016),
   and the 0.05 ns above come on top.
 
-``rst_n`` is reported but not judged. Its bound ignores the clock latency,
-which a Liberty view can only hold as a setup check against ``clk`` that
-counts the tree inside, so the view is 4.0 ns pessimistic there at slow
-(run 016).
 Pins and ports that neither side times (the clocks, and the test controls
 held by case analysis) are counted and skipped. A pin timed on one side only
-is a miss. ``make handoff-check-bad`` times the tile's fast view in the top
-at the slow corner and must see setup optimism. On the run-009 hand-off it
-saw +1.953 ns.
+is a miss.
 
 Results on the hand-off of run 016, in ns:
 
-========  ======  ==============  ===============  =============  ==============  =======
-View      Corner  Setup optimism  Setup pessimism  Hold optimism  Hold pessimism  Verdict
-========  ======  ==============  ===============  =============  ==============  =======
-tile      slow    +0.005          -0.087           +0.040         -0.088          pass
-tile      fast    +0.004          -0.036           +0.013         -0.037          pass
-top       slow    +0.008          -0.091           +0.032         -0.021          pass
-top       fast    +0.008          -0.036           +0.020         -0.010          pass
-========  ======  ==============  ===============  =============  ==============  =======
+========  ======  ======  ==============  ===============  =============  ==============  =======
+View      Mode    Corner  Setup optimism  Setup pessimism  Hold optimism  Hold pessimism  Verdict
+========  ======  ======  ==============  ===============  =============  ==============  =======
+tile      func    slow    +0.005          -0.087           +0.040         -0.088          pass
+tile      func    fast    +0.004          -0.036           +0.013         -0.037          pass
+tile      shift   slow    +0.005          -0.087           +0.040         -0.088          pass
+tile      shift   fast    +0.004          -0.036           +0.013         -0.037          pass
+top       func    slow    +0.008          -0.091           +0.032         -0.021          pass
+top       func    fast    +0.008          -0.036           +0.020         -0.010          pass
+top       shift   slow    +0.008          -0.033           +0.032         -0.021          pass
+top       shift   fast    +0.008          -0.024           +0.020         -0.010          pass
+========  ======  ======  ==============  ===============  =============  ==============  =======
+
+The tile's figures are the same in both modes. Its largest differences lie
+on the master phase and sample inputs, on the scan chains that leave a tile
+and come back into it through the top (``scan_in[3]``), and on
+``res_q[11]``. The view's arcs and the clock tree make them, not the period
+or the port budgets, so the longer shift period moves the view and the
+design alike. For the pins we read (``scan_in[3]``, ``res_q[11]``,
+``in_master_phase[19]`` and ``rst_n`` of the tiles, and ``scan_in[7]``,
+``scan_out[0]`` and ``hwdata[31]`` of the top at slow), the worst shift
+paths of the view and of the flat design start and end at the same
+registers, under the same 50 ns clocks and budgets.
+
+The top's setup pessimism is smaller in shift mode. In the functional mode
+it comes from ``hresetn``, where the view keeps a path to
+``u_ahb.request_toggle`` that the flat design times only with the test
+controls at 1. The view was written with them free, so it holds that path
+in both modes, and in shift mode the flat design times it too (+0.008 ns).
+
+``rst_n`` is reported but not judged. Its bound of 7.52 ns ignores the clock
+latency, which a Liberty view can only hold as a setup check against
+``clk`` that counts the clock tree inside. In shift mode ``test_mode``
+passes ``rst_n`` straight to the tiles' ``rst_n`` pins, so the same bound
+reaches them, and they are reported but not judged in that mode. In the
+functional mode the tiles' reset comes from the top's synchronizer, a
+clocked path, and is judged. The unjudged figures, the view's slack less
+the design's:
+
+==========================  ======  ================  ======
+Pin or port                 Mode    slow              fast
+==========================  ======  ================  ======
+Top ``rst_n``               func    -4.019            -1.482
+Top ``rst_n``               shift   +2.100            +0.870
+Tile ``rst_n``, all four    shift   +0.902 to +0.903  +0.373
+==========================  ======  ================  ======
+
+Both views are optimistic there in shift mode. At ``u_tile2`` at slow the
+flat path runs 2.874 ns in the top and 2.541 ns inside the tile to a reset
+pin with 0.310 ns of recovery, and meets the bound with 1.795 ns. The
+tile's view holds the same path as a setup time of 1.948 ns at the tile's
+pin, which is the 2.851 ns inside less 0.903 ns, the clock insertion inside
+the tile to that register that the view credits and the latency-free bound
+does not. The view shows 2.698 ns. The flat slack on this
+bound in shift mode is +1.021 ns at slow, at ``u_tile0``.
+
+``make handoff-check-bad`` times the tile's fast view in the top at the
+slow corner, once in each mode, and must see setup optimism. On the run-009
+hand-off the functional run saw +1.953 ns. On the hand-off of run 016 it
+saw +1.936 ns in the functional mode and +1.937 ns in shift mode, both at
+``u_tile0/res_phase[11]``, with the tiles' ``rst_n`` left unjudged in
+shift mode. Before the tiles' ``rst_n`` was left unjudged, the shift check
+on the real views missed with +0.903 ns at slow and +0.373 ns at fast.
 
 On the hand-off of run 009 the tile's slow view was +0.092 ns optimistic in
 setup, because the tile wrote its views from the nominal extraction at every
 corner while sign-off and the flat design scale the capacitance by 1.12.
 The tile now writes each view from a copy of the extraction scaled for its
 corner, as the top does. The largest optimism left is the tile's hold at
-``res_q[11]`` at slow, 10 ps inside the limit, where the view sees the
-result net as one lumped load.
+``res_q[11]`` at slow, 10 ps inside the limit in both modes, where the view
+sees the result net as one lumped load.
 
 Open items
 ----------
@@ -326,12 +407,10 @@ Open items
 ================================================  ============================================
 Item                                              Figure
 ================================================  ============================================
-``rst_n`` not judged by the view check            View 4.0 ns pessimistic at slow (run 016)
-SRAM power in the sign-off's power run            1.68 mW read for the clock pins, 6.81 mW
-                                                  from the access counts (run 016); the views
-                                                  carry the latter
+Top ``rst_n`` not judged by the view check        View 4.0 ns pessimistic at slow (run 016)
 Beat at exactly 1.953125 MHz from the master LO,  14.0 turns against 1 (run 010), in the
 not acquired by the lanes                         pending list
-Shift mode of the views and constraints           Not covered by the view check
+``rst_n`` into the tiles not judged by the view   Tile's view 0.903 ns optimistic at slow in
+check in shift mode                               shift mode, top's view 2.100 ns (run 016)
 Skew at the slow corner                           0.645 ns against 0.7 ns (run 016)
 ================================================  ============================================
