@@ -266,7 +266,7 @@ File                                       Contents
                                            scales it
 ``LEVEL_slow.lib``, ``_typ``, ``_fast``    Liberty at 1.08 V 125 C, 1.20 V 25 C and 1.32 V
                                            -40 C, each written in a session with only its
-                                           corner loaded, with the workload's power
+                                           corner loaded, with the window's power
 ``LEVEL_func.sdc``, ``_shift``             Constraints by mode, plain SDC that needs no variable
 ``MANIFEST.tsv``                           Checksum and size of each file, the commit and
                                            whether its tree was clean, each layout's stamp

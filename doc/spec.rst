@@ -605,11 +605,14 @@ which drop onto the tiles' Metal5 pins and onto Metal5 stripes over the
 SRAMs' Metal4 supply pins. TopMetal2 lines wider than 5 um keep 5 um of space
 where they run side by side for over 50 um. The static drop limit of 3% per
 rail is shared as 1.5% in the tile and 1.5% in the top, since the drops add.
-The top's drop analysis counts each tile at its own workload power, drawn
-through the tile's Metal5 supply pins, so the top's figure is the drop
-through the top's grid with the tiles' current, and the tile's own run
-gives the drop inside it. Each level's Liberty views carry its workload
-power for the same reason, so that an analysis above the block counts it.
+Power and drop are judged at the sustained rate, over a window of the
+workload where samples come at the converter's rate, every loop is closed
+and no bus transfer falls inside (frames 100 to 290). The top's drop
+analysis counts each tile at its own power over that window, drawn through
+the tile's Metal5 supply pins, so the top's figure is the drop through the
+top's grid with the tiles' current, and the tile's own run gives the drop
+inside it. Each level's Liberty views carry the same power, so that an
+analysis above the block counts it.
 
 Clock tree
 ~~~~~~~~~~

@@ -17,3 +17,6 @@ run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2
 015,inula_pma,signoff,0.189,0.000,0.088,0,0,499274
 016,inula_pma,signoff,0.255,0.000,0.081,0,0,491176
 017,both,release,0.255,0.000,0.081,0,0,491176
+018,both,signoff,-,-,-,-,-,-
+019,pma_tile,signoff,0.535,0.000,0.051,0,0,443470
+019,inula_pma,signoff,0.255,0.000,0.081,0,0,491176

@@ -8,7 +8,7 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LEVELS := pma_tile inula_pma
 HANDOFF_MODES := func shift
 
-# Liberty with the workload's power once the power views exist, the timing
+# Liberty with the window's power once the power views exist, the timing
 # views alone until then. make handoff HANDOFF_POWER= packs the timing views
 # alone, and the manifest says so.
 HANDOFF_POWER := $(wildcard flow/common/power.mk)
