@@ -20,3 +20,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2
 018,both,signoff,-,-,-,-,-,-
 019,pma_tile,signoff,0.535,0.000,0.051,0,0,443470
 019,inula_pma,signoff,0.255,0.000,0.081,0,0,491176
+020,both,release,0.255,0.000,0.081,0,0,491176

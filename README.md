@@ -18,15 +18,22 @@ SRAM macros.
 ## Status
 
 Both levels give **SIGNOFF PASS** from the sign-off command at 7.52 ns, and
-the project's own checks pass on the same layouts (run 016, built from
-commit 6a55d82; the figures below are from that run). Since run 009 each lane carries its offset phase's
-whole turns to the top, so that a beat that a lane tracks at or beyond
-f_s/64 of the master LO is unwrapped correctly (run 010), and a restarted
-channel starts from the reference. Release 1.0 (run 017) rebuilt both
-levels from a fresh checkout with an empty build folder and reproduced run
-016's layouts byte for byte: `make signoff`, `make handoff` and `make
-handoff-check` passed, and `signoff run --release` gave SIGNOFF PASS on both
-levels.
+the project's own checks pass on the same layouts. Release 1.0.1 (run 020,
+commit 63202b0) rebuilt both levels from a fresh checkout with an empty
+build folder: `make signoff`, `make handoff` and `make handoff-check`
+passed, `signoff run --release` gave SIGNOFF PASS on both levels, and the
+DEFs and netlists are run 016's byte for byte (the GDS files differ only in
+their dates). The figures below are from run 016
+for timing and layout and from run 019 for power, drop and mutants, all
+reproduced by run 020.
+
+Release 1.0.1 changes no RTL and no layout. The sign-off's power and the
+power views are now taken over a window of the workload where samples come
+at the converter's rate (123.9 MSPS, frames 100 to 290), with the SRAMs'
+access energy that the power run misses added per instance, and the top's
+drop is measured at that power (run 019). The view check times the views in
+the shift mode too, and two new tests catch the top's three mutants that a
+port can see (run 018).
 
 Open, and listed in `signoff/pending`:
 
@@ -34,13 +41,8 @@ Open, and listed in `signoff/pending`:
   have not acquired is unwrapped by noise (14.0 turns against a limit of 1).
   Phases sampled once a frame cannot tell +f_s/64 from -f_s/64; three
   attempts missed it. Lanes that track a beat there are within 0.003 turn.
-* The sign-off's power run weighs the SRAMs' clock-pin conditions as
-  independent signals and reads 1.68 mW for the eight SRAMs' clock pins
-  where their access counts give 6.81 mW (runs 014 and 016). The row's
-  reason starts with 'tool:', and the project's own figure stands in, which
-  puts the top at 125.2 mW on the workload instead of 119.7 mW.
 
-| Target | Limit | Measured (run 016) | State |
+| Target | Limit | Measured (run 016, power run 019) | State |
 | --- | --- | --- | --- |
 | Sign-off verdict, tile and top | SIGNOFF PASS | PASS (28 checks), PASS (31) | met |
 | Setup slack at slow, extracted (tile / top) | >= 0 | +0.535 / +0.255 ns | met |
@@ -53,8 +55,8 @@ Open, and listed in `signoff/pending`:
 | Commands per frame (`bench_frame_updates`) | >= 16 | 16 | met |
 | Loop latency, result register to command port | <= 25 cycles | 21 | met |
 | Workload matches the model bit for bit | every command | every command | met |
-| Static IR drop per rail, tile | <= 1.5% | 0.050% VDD, 0.047% VSS | met |
-| Static IR drop per rail, top with the tiles' current | <= 1.5% | 0.099% VDD, 0.101% VSS | met |
+| Static IR drop per rail at the window's power, tile | <= 1.5% | 0.074% VDD, 0.071% VSS | met |
+| Static IR drop per rail at the window's power, top with the tiles' current | <= 1.5% | 0.148% VDD, 0.151% VSS | met |
 | Tile utilization at the floorplan (placed, routed) | 58% +/- 0.5 | 57.90% (60.07%, 61.65%) | met |
 | Top utilization at the floorplan (placed, routed) | 53% +/- 0.5 | 52.77% (55.16%, 57.8%) | met |
 | Die area (locked goal) | <= 5.1 mm2 | 3,051.36 x 1,659.42 um, 5.063 mm2 | met |
@@ -66,7 +68,8 @@ Open, and listed in `signoff/pending`:
 | Antennas across the tile edge, stricter deck | ratio <= 200 (220 may stand) | 0 markers (run 016 GDS) | met |
 | Beat tracked to f_s/64 and beyond, relative phase | < 1 turn | 0.003 turn | met |
 | Beat at exactly f_s/64, not acquired | < 1 turn | 14.0 turns | open, listed |
-| Power on the workload, typ (tile / top) | none | 22.9 / 125.2 mW (top: own SRAM figure) | reported |
+| Power at the sustained rate, typ (tile / top) | none | 34.4 / 182.0 mW by sign-off | reported |
+| Mutants caught, all / control (tile; top) | >= 85% / 70% | 27 of 30 / 18 of 20; 29 of 30 / 20 of 20 | met |
 
 The top's plan of 14,000 cells was set before the CORDIC and the actuator's
 gain products were sized. The specification now gives the measured
@@ -84,9 +87,15 @@ Weaknesses found and left as they are: the slow skew is 55 ps inside its
 limit, the price of the SRAM clocks' 0.5 ns lead that holds their inputs
 with fewer delay cells (run 011); if every lane took the hold one register
 early or late together, only the bench's probed build would see it, not the
-sign-off's; three mutants survive at each level (the sign-off's report
-names them), among them resets of pipeline registers that reload within a
-cycle of any reset and a master-phase bit that the cases reach too rarely.
+sign-off's. One mutant survives the top's draw and five the tile's, and run
+018 gives for each why no port can tell it apart: pipeline registers
+without reset that reload from reset-cleared inputs at the first clock edge
+of any reset, a clock gate fed the inverted clock, which moves a capture by
+half a cycle and changes no value, and a CORDIC bit that no input reaches,
+which the equivalence checker proved from reset. In shift mode the views
+are optimistic on the tiles' `rst_n` (0.9 ns at slow), which the view
+check reports and does not judge; the flat design meets that bound with
+1.0 ns.
 
 ## Using the repository
 
@@ -105,8 +114,8 @@ them with the committed ones, runs `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, takes the tile and the
 top through global placement with the equivalence check, the early sign-off
 run and the floorplan check, and runs the scan shift and reset checks on
-both placed netlists, with each check's broken input. It took 12 minutes
-on a loaded machine at release 1.0.
+both placed netlists, with each check's broken input. It took 15 minutes
+on five cores at release 1.0.1.
 
 Other targets:
 
@@ -118,8 +127,9 @@ Other targets:
 | `make checks-bad` | the project's own checks, each failing on a broken input |
 | `make signoff` | every level rebuilt to GDS, then `signoff run` on the tile and the top, the own checks, and the stricter antenna deck on the top's GDS |
 | `make handoff` | the hand-off folder `build/handoff/`: GDS, LEF, netlists, SPEF and Liberty with power per corner, SDC per mode, and a manifest |
-| `make handoff-check` | each level's Liberty views timed against the flat design they model, at slow and fast |
-| `make LEVEL-power-views` | the level's Liberty views with its workload power per corner |
+| `make handoff-check` | each level's Liberty views timed against the flat design they model, at slow and fast, in the functional and the shift mode |
+| `make LEVEL-power-views` | the level's Liberty views with its power at the sustained rate per corner |
+| `make power-table` | each level's power per corner on the window and on the whole workload, split into clock, sequential, combinational, SRAMs and tiles |
 
 Reports of the own checks are in `build/checks/LEVEL/`. The runs that decided
 something are recorded in `runs/`.
