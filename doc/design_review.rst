@@ -5,7 +5,9 @@ The plan was reviewed against the requirements alone, by working concrete
 cases through it, before design work began. A second set of cases came later
 from reading the plan and the requirements again. The third set reviews the
 change that carries each lane's whole offset turns to the top, against the
-requirements and the changed sections only. Every finding below is fixed in
+requirements and the changed sections only. The fourth reviews the power
+plan of release 1.1 (run 021), against the requirements and the plan alone,
+before its RTL was written. Every finding below is fixed in
 the specification. The last column names the testbench run
 (``+test=NAME``), the model check or the layout run that covers it. The
 three sets passed in run 016 (the first two also in run 009), unless the
@@ -305,4 +307,121 @@ its own choosing.
      - minor
      - The frame carries its bank, ``m mod 2``, and nothing else selects it.
      - ``settings`` and ``workload`` (records read back every frame).
+
+Fourth review: the power plan
+-----------------------------
+
+The plan gates the clocks of register groups that load every cycle and
+carry new data only in valid cycles. Its claim is that every port equals
+release 1.0.1's in every cycle. Findings 29 to 32 are rows where the plan
+left out the fact on which that claim rests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - The master NCO's word was to load on ``sample_valid & frame_last``,
+       while ``phase_next`` reads it on every valid sample. If the word had
+       copied ``MASTER_FREQ`` every cycle, a write in mid-frame would shift
+       the master phase by up to 31 steps of the difference for good, and
+       the first frame after reset would run with a zero word.
+     - serious
+     - The word already loads only with a frame's last sample (the
+       specification's master NCO), so the gate would change no value.
+       Because its enable comes from the sample port, the measure was
+       dropped: no gate takes an enable from a port.
+     - ``settings`` and ``master`` (master word writes, against the model);
+       ``make lockstep``.
+   * - 30
+     - The trace read data loaded only on ``read_capture`` equals release
+       1.0.1's only if the bridge takes it in the next cycle or the macro's
+       output cannot change in between.
+     - moderate
+     - Stated: ``read_done`` is ``read_capture`` a cycle later and lasts one
+       cycle, and the bridge takes the word in that cycle, so the word it
+       takes was loaded on the same edge in both designs.
+     - ``ahb`` (trace reads against frame writes at every offset);
+       ``make lockstep``.
+   * - 31
+     - The queues shift on ``result_load`` without a comb valid and take
+       ``result`` into slot 3, which now holds the last result instead of
+       an idle difference. If such an entry reached a port, the tile's
+       result ports would differ between frames.
+     - moderate
+     - Stated: those four entries are pushed out by the next frame's four
+       comb results before the next ``result_load``, and the result
+       register, the queues' only reader, loads only on ``result_load``.
+     - ``make lockstep`` (the tiles' result ports are inputs of the top's
+       collector, compared through the command and trace ports); the
+       tile's own sign-off bench checks its ports in every cycle.
+   * - 32
+     - Registers left on the free clock were not shown to read gated data
+       only under its valid. ``trace_last`` decoded from a held channel
+       would stay high for 18 idle cycles.
+     - moderate
+     - The actuator's valid, first, last and channel fields stay free and
+       copy their predecessors; the plan lists each free register's reader.
+     - ``make lockstep``; ``workload`` (trace frames against the model).
+   * - 33
+     - With the test enable ``scan_en | test_mode`` every new gate is open
+       in capture, so logic that only forms a gate's enable is not observed
+       by scan. A comparator output stuck at 0 would freeze a tile's gains
+       and pass scan.
+     - moderate
+     - The new gates keep the test enable of the 96 gates there are now,
+       so capture clocks every flop; the enable logic's scan coverage is
+       listed as a weakness. The broadcast gains' comparators, the largest
+       such cone, were dropped from the plan.
+     - Scan shift check through every chain of both layouts;
+       ``resets`` (test mode with ``scan_en`` low).
+   * - 34
+     - A register-by-register equivalence with release 1.0.1 fails by
+       construction, since every gated register differs in idle cycles;
+       the plan named no check for "ports equal in every cycle".
+     - moderate
+     - Two checks: the equivalence checker at the ports of each level from
+       reset, with an undecided result reported as such, and a lockstep
+       run of both RTLs through every run of the locked bench, with each
+       port compared in every cycle.
+     - ``make lockstep``; the equivalence run recorded with release 1.1.
+   * - 35
+     - No case changes a gain in a single bit, so a mutant that drops one
+       bit of the broadcast gains' comparator would survive.
+     - moderate
+     - The broadcast gains stay on the free clock.
+     - The mutant runs of both levels.
+   * - 36
+     - Each gate adds about 0.2 ns to its branch against 55 ps of slow skew
+       to spare. A small group on one leaf either raises insertion, which
+       moves the port registers, or breaks the skew limit. Hold on paths
+       from free to gated flops is not shown.
+     - moderate
+     - Each attempt is judged after the clock tree on skew and insertion at
+       every corner, on the port registers' insertion, on hold at fast and
+       setup at slow, before it is routed. The lane datapath gates, which
+       would have put a gate between the tile's input register and the
+       lane register, were dropped.
+     - The attempts' records and the sign-off's skew, insertion, port and
+       hold checks.
+   * - 37
+     - The top was counted with 26 gates for 27, and its new cells were
+       said to be well under 0.5% of its area.
+     - minor
+     - Counts corrected to the revised plan (10 gates in the tile, 22 and
+       2 flops in the top); area from synthesis, the floorplan rederived.
+     - The floorplan check at 58% and 53%.
+   * - 38
+     - The lane gaps' saving was entered as 0.25 mW for a formula giving
+       0.22, and no line deducted the gates' own power; the broadcast
+       comparators were said to be fed from registers reset to zero.
+     - minor
+     - Savings corrected and each gate's 3.8 uW deducted; the lane gaps and
+       the comparators were dropped.
+     - The power runs of each attempt.
 

@@ -135,3 +135,60 @@ $(foreach level,$(LEVELS),$(eval $(call power_bad_rules,$(level))))
 .PHONY: power-views power-table
 power-views: $(foreach level,$(LEVELS),$(level)-power-views)
 power-table: $(foreach level,$(LEVELS),$(level)-power-table)
+
+# POWER BY UNIT
+# The sign-off's power on the window, split by unit and register group, from
+# a sign-off folder of the level: the last whole run by default.
+define power_unit_rules
+$(1)_POWER_UNITS_FROM ?= $(BUILD)/signoff/$(1)
+
+.PHONY: $(1)-power-units
+$(1)-power-units:
+	@mkdir -p $$($(1)_POWER_DIR)
+	$(PYTHON) scripts/power_units.py --level $(1) --period-ns $$($(1)_POWER_PERIOD_NS) \
+	  --instances $$($(1)_POWER_UNITS_FROM)/power/instances.tsv \
+	  --netlist $$($(1)_POWER_UNITS_FROM)/layout/final.v \
+	  --activity $$($(1)_POWER_UNITS_FROM)/activity/activity.tcl \
+	  --units $$($(1)_POWER_DIR)/units.tsv --groups $$($(1)_POWER_DIR)/groups.tsv
+	column -t -s '	' $$($(1)_POWER_DIR)/units.tsv
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call power_unit_rules,$(level))))
+
+# POWER BEFORE ROUTING
+# The layout after the clock tree, with wires estimated from placement, on
+# the activity that the sign-off's simulation gives for its netlist
+# (LEVEL-power-placed-activity, the power check's first steps; the check
+# itself stops there for want of routed wires). The SRAMs and blocks
+# count with their timing views' power, so the level's own cells compare.
+define power_placed_rules
+$(1)_PLACED_DIR := $$($(1)_POWER_DIR)/placed
+
+$$($(1)_PLACED_DIR)/signoff/activity/activity.tcl: $$($(1)_OUT)/4_cts.def $$($(1)_DESIGN) $$(wildcard tb/*)
+	@test "$$$$(realpath $(BUILD))" = "$$$$(realpath build)" || { echo "the sign-off reads build/, not $(BUILD)"; exit 1; }
+	@rm -rf $$($(1)_PLACED_DIR)/signoff
+	@mkdir -p $$($(1)_PLACED_DIR)
+	-$(SIGNOFF) run signoff/$(1).toml --only power -D layout=$$($(1)_OUT)/4_cts --out $$($(1)_PLACED_DIR)/signoff \
+	  > $$($(1)_PLACED_DIR)/signoff.log 2>&1
+	@test -s $$@ || { tail -n 30 $$($(1)_PLACED_DIR)/signoff.log; echo "no activity for the placed layout"; exit 1; }
+
+$$($(1)_PLACED_DIR)/instances.tsv: $$($(1)_PLACED_DIR)/signoff/activity/activity.tcl scripts/placed_power.tcl
+	env POWER_LEFS="$(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LEFS)" \
+	  POWER_LIBS="$(CELL_LIB_TYP) $$($(1)_MACRO_LIBS_TYP)" POWER_DEF=$$($(1)_OUT)/4_cts.def \
+	  POWER_SDC=$$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) POWER_ACTIVITY=$$< POWER_TABLE=$$@.new \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/placed_power.tcl > $$($(1)_PLACED_DIR)/power.log 2>&1 \
+	  || { tail -n 30 $$($(1)_PLACED_DIR)/power.log; exit 1; }
+	grep -q 'PLACED POWER DONE' $$($(1)_PLACED_DIR)/power.log
+	mv $$@.new $$@
+
+.PHONY: $(1)-power-placed
+$(1)-power-placed: $$($(1)_PLACED_DIR)/instances.tsv scripts/power_units.py
+	$(PYTHON) scripts/power_units.py --level $(1) --period-ns $$($(1)_POWER_PERIOD_NS) --instances $$< \
+	  --netlist $$($(1)_PLACED_DIR)/signoff/layout/final.v \
+	  --activity $$($(1)_PLACED_DIR)/signoff/activity/activity.tcl \
+	  --units $$($(1)_PLACED_DIR)/units.tsv --groups $$($(1)_PLACED_DIR)/groups.tsv
+	column -t -s '	' $$($(1)_PLACED_DIR)/units.tsv
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call power_placed_rules,$(level))))
