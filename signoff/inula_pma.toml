@@ -2,6 +2,7 @@ include = "signoff/inula_pma.limits.toml"
 design = "designs/inula_pma.json"
 
 [vars]
+layout = "build/inula_pma/6_final"
 power_from = "power_from_ns"
 power_to = "power_to_ns"
 tile_views = "build/pma_tile/views"
@@ -31,7 +32,7 @@ macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.2366
 
 [files]
 synth = "build/inula_pma/1_synth.v"
-def = "build/inula_pma/6_final.def"
+def = "$layout.def"
 gds = "build/inula_pma/6_final.gds"
 
 # MODES
@@ -137,3 +138,10 @@ extra_rules = false
 [[retimed]]
 registers = ["u_actuator.side_*", "u_actuator.sum_valid", "u_actuator.sum_first", "u_actuator.sum_last", "u_actuator.u_state.low_read_q"]
 reason = "synthesis feeds the actuator's valid, first, last and channel pipeline and the state store's read strobe from registers that equal them from reset; make inula_pma-equiv proves the placed netlist equal to the RTL"
+
+# POWER GOAL
+# Release 1.0.1 signed off 182.04 mW with the tiles on the power window at
+# the typical corner (run 019). This release aims at 10% less.
+[[goal]]
+figure = "power_mw"
+max = 163.8

@@ -2,6 +2,7 @@ include = "signoff/pma_tile.limits.toml"
 design = "designs/pma_tile.json"
 
 [vars]
+layout = "build/pma_tile/6_final"
 power_from = "power_from_ns"
 power_to = "power_to_ns"
 
@@ -18,7 +19,7 @@ to_ns = "$power_to"
 
 [files]
 synth = "build/pma_tile/1_synth.v"
-def = "build/pma_tile/6_final.def"
+def = "$layout.def"
 gds = "build/pma_tile/6_final.gds"
 
 # MODES
@@ -70,3 +71,10 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# POWER GOAL
+# Release 1.0.1 signed off 34.44 mW on the power window at the typical
+# corner (run 019). This release aims at 10% less.
+[[goal]]
+figure = "power_mw"
+max = 31.0
