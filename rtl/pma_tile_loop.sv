@@ -52,20 +52,35 @@ module pma_tile_loop (
     assign error_high = error[17:9];
     assign error_low = {1'b0, error[8:0]};
 
+    logic               partial_clk;
+
+    pma_clock_gate u_partial_gate (
+        .clk         (clk),
+        .enable      (error_valid),
+        .test_enable (test_enable),
+        .gated_clk   (partial_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            partial_valid <= 1'b0;
+        end else begin
+            partial_valid <= error_valid;
+        end
+    end
+
+    always_ff @(posedge partial_clk or negedge rst_n) begin
         if (!rst_n) begin
             partial_p_high <= '0;
             partial_p_low <= '0;
             partial_i_high <= '0;
             partial_i_low <= '0;
-            partial_valid <= 1'b0;
             partial_lane <= '0;
         end else begin
             partial_p_high <= gain_p * error_high;
             partial_p_low <= gain_p * error_low;
             partial_i_high <= gain_i * error_high;
             partial_i_low <= gain_i * error_low;
-            partial_valid <= error_valid;
             partial_lane <= error_lane;
         end
     end
@@ -77,16 +92,31 @@ module pma_tile_loop (
     logic               product_valid;
     logic [1:0]         product_lane;
 
+    logic               product_clk;
+
+    pma_clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (partial_valid),
+        .test_enable (test_enable),
+        .gated_clk   (product_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_valid <= 1'b0;
+        end else begin
+            product_valid <= partial_valid;
+        end
+    end
+
+    always_ff @(posedge product_clk or negedge rst_n) begin
         if (!rst_n) begin
             product_p <= '0;
             product_i <= '0;
-            product_valid <= 1'b0;
             product_lane <= '0;
         end else begin
             product_p <= (34'(partial_p_high) <<< 9) + 34'(partial_p_low);
             product_i <= (34'(partial_i_high) <<< 9) + 34'(partial_i_low);
-            product_valid <= partial_valid;
             product_lane <= partial_lane;
         end
     end
@@ -115,15 +145,30 @@ module pma_tile_loop (
         end
     end
 
+    logic               update_clk;
+
+    pma_clock_gate u_update_gate (
+        .clk         (clk),
+        .enable      (product_valid),
+        .test_enable (test_enable),
+        .gated_clk   (update_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_valid <= 1'b0;
+        end else begin
+            update_valid <= product_valid;
+        end
+    end
+
+    always_ff @(posedge update_clk or negedge rst_n) begin
         if (!rst_n) begin
             update_integrator <= '0;
             update_product_p <= '0;
-            update_valid <= 1'b0;
         end else begin
             update_integrator <= integrator_clamped;
             update_product_p <= product_p;
-            update_valid <= product_valid;
         end
     end
 
