@@ -125,6 +125,7 @@ module inula_pma (
     pma_bridge u_bridge (
         .clk               (clk),
         .rst_n             (compute_rst_n),
+        .test_enable       (test_enable),
         .fabric_reset_n    (fabric_reset_n),
         .request_toggle    (request_toggle),
         .request_address   (request_address),
@@ -357,6 +358,7 @@ module inula_pma (
     pma_actuator u_actuator (
         .clk             (clk),
         .rst_n           (compute_rst_n),
+        .test_enable     (test_enable),
         .issue_valid     (issue_valid),
         .issue_first     (issue_first),
         .issue_last      (issue_last),

@@ -3,6 +3,7 @@
 module pma_actuator (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               test_enable,
 
     // Issue register
     input  logic               issue_valid,
@@ -41,24 +42,33 @@ module pma_actuator (
 
     localparam int DEPTH = 9;
 
-    // CORDIC AND PHASE SUM
-    // The offset phase enters as the CORDIC's start angle, so the sum s = phi + R leaves it.
-    logic [15:0] phase_sum;
-
-    pma_cordic u_cordic (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .in_i     (issue_i),
-        .in_q     (issue_q),
-        .in_angle (issue_offset),
-        .phase    (phase_sum)
-    );
-
     // SIDEBAND ALONGSIDE THE CORDIC
     logic        side_valid   [DEPTH];
     logic        side_first   [DEPTH];
     logic        side_last    [DEPTH];
     logic [3:0]  side_channel [DEPTH];
+    logic [DEPTH-2:0] stage_valid;
+
+    for (genvar j = 0; j < DEPTH - 1; j++) begin : g_stage_valid
+        assign stage_valid[j] = side_valid[j];
+    end
+
+    // CORDIC AND PHASE SUM
+    // The offset phase enters as the CORDIC's start angle, so the sum s = phi + R leaves it. Each
+    // stage loads only with the valid that travels beside it.
+    logic [15:0] phase_sum;
+
+    pma_cordic u_cordic (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .in_valid    (issue_valid),
+        .stage_valid (stage_valid),
+        .in_i        (issue_i),
+        .in_q        (issue_q),
+        .in_angle    (issue_offset),
+        .phase       (phase_sum)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -104,6 +114,7 @@ module pma_actuator (
     pma_state_store u_state (
         .clk                (clk),
         .rst_n              (rst_n),
+        .test_enable        (test_enable),
         .read_low           (side_valid[DEPTH - 4]),
         .read_low_channel   (side_channel[DEPTH - 4]),
         .read_high          (sum_valid),
@@ -150,6 +161,25 @@ module pma_actuator (
             sum_first <= 1'b0;
             sum_last <= 1'b0;
             sum_channel <= '0;
+        end else begin
+            sum_valid <= side_valid[DEPTH - 1];
+            sum_first <= side_first[DEPTH - 1];
+            sum_last <= side_last[DEPTH - 1];
+            sum_channel <= side_channel[DEPTH - 1];
+        end
+    end
+
+    logic sum_clk;
+
+    pma_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (side_valid[DEPTH - 1]),
+        .test_enable (test_enable),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk or negedge rst_n) begin
+        if (!rst_n) begin
             sum_value <= '0;
             sum_step <= '0;
             sum_base <= '0;
@@ -158,10 +188,6 @@ module pma_actuator (
             sum_follow <= 1'b0;
             sum_had_record <= 1'b0;
         end else begin
-            sum_valid <= side_valid[DEPTH - 1];
-            sum_first <= side_first[DEPTH - 1];
-            sum_last <= side_last[DEPTH - 1];
-            sum_channel <= side_channel[DEPTH - 1];
             sum_value <= phase_sum;
             sum_step <= phase_sum - prev_unwrapped[15:0] - advance[15:0];
             sum_base <= prev_unwrapped + {{8{advance[23]}}, advance};
@@ -196,16 +222,31 @@ module pma_actuator (
             unwrap_first <= 1'b0;
             unwrap_last <= 1'b0;
             unwrap_channel <= '0;
+        end else begin
+            unwrap_valid <= sum_valid;
+            unwrap_first <= sum_first;
+            unwrap_last <= sum_last;
+            unwrap_channel <= sum_channel;
+        end
+    end
+
+    logic unwrap_clk;
+
+    pma_clock_gate u_unwrap_gate (
+        .clk         (clk),
+        .enable      (sum_valid),
+        .test_enable (test_enable),
+        .gated_clk   (unwrap_clk)
+    );
+
+    always_ff @(posedge unwrap_clk or negedge rst_n) begin
+        if (!rst_n) begin
             unwrap_offset <= '0;
             unwrap_value <= '0;
             unwrap_restart <= 1'b0;
             unwrap_had_record <= 1'b0;
             unwrap_setpoint <= '0;
         end else begin
-            unwrap_valid <= sum_valid;
-            unwrap_first <= sum_first;
-            unwrap_last <= sum_last;
-            unwrap_channel <= sum_channel;
             unwrap_offset <= sum_offset;
             if (sum_follow) begin
                 unwrap_value <= sum_base + {{16{sum_step[15]}}, sum_step};
@@ -245,15 +286,32 @@ module pma_actuator (
         if (!rst_n) begin
             error_valid <= 1'b0;
             error_channel <= '0;
-            error_value <= '0;
-            error_restart <= 1'b0;
-            error_had_record <= 1'b0;
             trace_valid <= 1'b0;
             trace_last <= 1'b0;
-            trace_relative <= '0;
         end else begin
             error_valid <= unwrap_valid;
             error_channel <= unwrap_channel;
+            trace_valid <= unwrap_valid;
+            trace_last <= unwrap_last;
+        end
+    end
+
+    logic error_clk;
+
+    pma_clock_gate u_error_gate (
+        .clk         (clk),
+        .enable      (unwrap_valid),
+        .test_enable (test_enable),
+        .gated_clk   (error_clk)
+    );
+
+    always_ff @(posedge error_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error_value <= '0;
+            error_restart <= 1'b0;
+            error_had_record <= 1'b0;
+            trace_relative <= '0;
+        end else begin
             if (error_fits) begin
                 error_value <= error_wide[23:0];
             end else if (error_wide[31]) begin
@@ -263,8 +321,6 @@ module pma_actuator (
             end
             error_restart <= unwrap_restart;
             error_had_record <= unwrap_had_record;
-            trace_valid <= unwrap_valid;
-            trace_last <= unwrap_last;
             trace_relative <= unwrap_value[15:0] - reference_now[15:0];
         end
     end
@@ -286,6 +342,23 @@ module pma_actuator (
         if (!rst_n) begin
             product_valid <= 1'b0;
             product_channel <= '0;
+        end else begin
+            product_valid <= error_valid;
+            product_channel <= error_channel;
+        end
+    end
+
+    logic product_clk;
+
+    pma_clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (error_valid),
+        .test_enable (test_enable),
+        .gated_clk   (product_clk)
+    );
+
+    always_ff @(posedge product_clk or negedge rst_n) begin
+        if (!rst_n) begin
             product_restart <= 1'b0;
             product_had_record <= 1'b0;
             ki_low_product <= '0;
@@ -293,8 +366,6 @@ module pma_actuator (
             kp_low_product <= '0;
             kp_high_product <= '0;
         end else begin
-            product_valid <= error_valid;
-            product_channel <= error_channel;
             product_restart <= error_restart;
             product_had_record <= error_had_record;
             ki_low_product <= error_value * $signed({1'b0, frame_ki[7:0]});
@@ -320,13 +391,28 @@ module pma_actuator (
         if (!rst_n) begin
             integrate_valid <= 1'b0;
             integrate_channel <= '0;
+        end else begin
+            integrate_valid <= product_valid;
+            integrate_channel <= product_channel;
+        end
+    end
+
+    logic integrate_clk;
+
+    pma_clock_gate u_integrate_gate (
+        .clk         (clk),
+        .enable      (product_valid),
+        .test_enable (test_enable),
+        .gated_clk   (integrate_clk)
+    );
+
+    always_ff @(posedge integrate_clk or negedge rst_n) begin
+        if (!rst_n) begin
             integrate_start <= '0;
             integrate_sum <= '0;
             integrate_kp_term <= '0;
             integrate_prev_command <= '0;
         end else begin
-            integrate_valid <= product_valid;
-            integrate_channel <= product_channel;
             integrate_start <= integrator_start;
             integrate_sum <= 41'(integrator_start) + (41'(ki_high_product) <<< 8) + 41'(ki_low_product);
             integrate_kp_term <= (40'(kp_high_product) <<< 8) + 40'(kp_low_product);
@@ -356,12 +442,27 @@ module pma_actuator (
         if (!rst_n) begin
             total_valid <= 1'b0;
             total_channel <= '0;
+        end else begin
+            total_valid <= integrate_valid;
+            total_channel <= integrate_channel;
+        end
+    end
+
+    logic total_clk;
+
+    pma_clock_gate u_total_gate (
+        .clk         (clk),
+        .enable      (integrate_valid),
+        .test_enable (test_enable),
+        .gated_clk   (total_clk)
+    );
+
+    always_ff @(posedge total_clk or negedge rst_n) begin
+        if (!rst_n) begin
             total <= '0;
             total_integrator <= '0;
             total_prev_command <= '0;
         end else begin
-            total_valid <= integrate_valid;
-            total_channel <= integrate_channel;
             total <= 41'(clamped) + 41'(integrate_kp_term);
             total_integrator <= frame_hold ? integrate_start : clamped;
             total_prev_command <= integrate_prev_command;

@@ -3,6 +3,9 @@
 module pma_cordic (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               test_enable,
+    input  logic               in_valid,
+    input  logic [7:0]         stage_valid,  // data valid in stage s
     input  logic signed [17:0] in_i,
     input  logic signed [17:0] in_q,
     input  logic        [15:0] in_angle,
@@ -36,7 +39,16 @@ module pma_cordic (
     assign wide_i = 20'(in_i);
     assign wide_q = 20'(in_q);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic first_clk;
+
+    pma_clock_gate u_first_gate (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (test_enable),
+        .gated_clk   (first_clk)
+    );
+
+    always_ff @(posedge first_clk or negedge rst_n) begin
         if (!rst_n) begin
             x_stage[0] <= '0;
             y_stage[0] <= '0;
@@ -86,7 +98,16 @@ module pma_cordic (
             end
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        logic stage_clk;
+
+        pma_clock_gate u_stage_gate (
+            .clk         (clk),
+            .enable      (stage_valid[s]),
+            .test_enable (test_enable),
+            .gated_clk   (stage_clk)
+        );
+
+        always_ff @(posedge stage_clk or negedge rst_n) begin
             if (!rst_n) begin
                 z_stage[s + 1] <= '0;
             end else begin
@@ -95,7 +116,7 @@ module pma_cordic (
         end
 
         if (s < STAGES - 2) begin : g_vector
-            always_ff @(posedge clk or negedge rst_n) begin
+            always_ff @(posedge stage_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     x_stage[s + 1] <= '0;
                     y_stage[s + 1] <= '0;
@@ -105,7 +126,7 @@ module pma_cordic (
                 end
             end
         end else begin : g_sign
-            always_ff @(posedge clk or negedge rst_n) begin
+            always_ff @(posedge stage_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     last_negative <= 1'b0;
                 end else begin
@@ -116,7 +137,16 @@ module pma_cordic (
     end
 
     // LAST STAGE
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic last_clk;
+
+    pma_clock_gate u_last_gate (
+        .clk         (clk),
+        .enable      (stage_valid[STAGES - 1]),
+        .test_enable (test_enable),
+        .gated_clk   (last_clk)
+    );
+
+    always_ff @(posedge last_clk or negedge rst_n) begin
         if (!rst_n) begin
             z_stage[STAGES] <= '0;
         end else if (last_negative) begin

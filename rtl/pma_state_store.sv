@@ -3,6 +3,7 @@
 module pma_state_store (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               test_enable,
 
     // Reads, one cycle before the macro pins
     input  logic               read_low,
@@ -58,11 +59,9 @@ module pma_state_store (
             low_write_q <= 1'b0;
             low_write_bank_q <= 1'b0;
             low_write_channel_q <= '0;
-            low_data_q <= '0;
             high_write_q <= 1'b0;
             high_write_bank_q <= 1'b0;
             high_write_channel_q <= '0;
-            high_data_q <= '0;
         end else begin
             low_read_q <= read_low;
             low_read_bank_q <= read_bank;
@@ -73,10 +72,42 @@ module pma_state_store (
             low_write_q <= write_low;
             low_write_bank_q <= write_bank;
             low_write_channel_q <= write_low_channel;
-            low_data_q <= {8'd0, write_unwrapped, write_offset};
             high_write_q <= write_high;
             high_write_bank_q <= write_bank;
             high_write_channel_q <= write_high_channel;
+        end
+    end
+
+    // The write data is taken only for a write, since the macros read it only then.
+    logic low_data_clk;
+    logic high_data_clk;
+
+    pma_clock_gate u_low_data_gate (
+        .clk         (clk),
+        .enable      (write_low),
+        .test_enable (test_enable),
+        .gated_clk   (low_data_clk)
+    );
+
+    pma_clock_gate u_high_data_gate (
+        .clk         (clk),
+        .enable      (write_high),
+        .test_enable (test_enable),
+        .gated_clk   (high_data_clk)
+    );
+
+    always_ff @(posedge low_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            low_data_q <= '0;
+        end else begin
+            low_data_q <= {8'd0, write_unwrapped, write_offset};
+        end
+    end
+
+    always_ff @(posedge high_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            high_data_q <= '0;
+        end else begin
             high_data_q <= {8'd0, write_command, {9{write_integrator[30]}}, write_integrator};
         end
     end
@@ -123,20 +154,55 @@ module pma_state_store (
     // macros and used a cycle later.
     logic low_capture_bank;
     logic high_capture_bank;
+    logic low_capture;
+    logic high_capture;
+    logic low_capture_clk;
+    logic high_capture_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             low_capture_bank <= 1'b0;
             high_capture_bank <= 1'b0;
-            prev_offset <= '0;
-            prev_unwrapped <= '0;
-            prev_integrator <= '0;
-            prev_command <= '0;
+            low_capture <= 1'b0;
+            high_capture <= 1'b0;
         end else begin
             low_capture_bank <= low_read_bank_q;
             high_capture_bank <= high_read_bank_q;
+            low_capture <= low_read_q;
+            high_capture <= high_read_q;
+        end
+    end
+
+    // Each record is used in the cycle after its capture, so the capture registers load only then.
+    pma_clock_gate u_low_capture_gate (
+        .clk         (clk),
+        .enable      (low_capture),
+        .test_enable (test_enable),
+        .gated_clk   (low_capture_clk)
+    );
+
+    pma_clock_gate u_high_capture_gate (
+        .clk         (clk),
+        .enable      (high_capture),
+        .test_enable (test_enable),
+        .gated_clk   (high_capture_clk)
+    );
+
+    always_ff @(posedge low_capture_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prev_offset <= '0;
+            prev_unwrapped <= '0;
+        end else begin
             prev_offset <= low_dout[low_capture_bank][23:0];
             prev_unwrapped <= low_dout[low_capture_bank][55:24];
+        end
+    end
+
+    always_ff @(posedge high_capture_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prev_integrator <= '0;
+            prev_command <= '0;
+        end else begin
             prev_integrator <= high_dout[high_capture_bank][30:0];
             prev_command <= high_dout[high_capture_bank][55:40];
         end
