@@ -120,20 +120,35 @@ module pma_collector (
     end
 
     // ISSUE REGISTER
+    logic issue_clk;
+
+    pma_clock_gate u_issue_gate (
+        .clk         (clk),
+        .enable      (issue_start | issuing),
+        .test_enable (test_enable),
+        .gated_clk   (issue_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             issue_valid <= 1'b0;
             issue_first <= 1'b0;
             issue_last <= 1'b0;
             issue_channel <= '0;
-            issue_i <= '0;
-            issue_q <= '0;
-            issue_offset <= '0;
         end else begin
             issue_valid <= issue_start | issuing;
             issue_first <= issue_start;
             issue_last <= issuing & (issue_index == 4'd15);
             issue_channel <= next_channel;
+        end
+    end
+
+    always_ff @(posedge issue_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_i <= '0;
+            issue_q <= '0;
+            issue_offset <= '0;
+        end else begin
             issue_i <= entry_i[next_channel];
             issue_q <= entry_q[next_channel];
             issue_offset <= entry_offset[next_channel][15:0];
