@@ -3,6 +3,7 @@
 module pma_bridge (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     input  logic        fabric_reset_n,   // hresetn registered on hclk
 
     // Request from the hclk side, held until acknowledged
@@ -61,7 +62,6 @@ module pma_bridge (
             request_seen <= 1'b0;
             ack_toggle <= 1'b0;
             busy <= 1'b0;
-            response_data <= '0;
         end else if (!fabric_running) begin
             request_seen <= 1'b0;
             ack_toggle <= 1'b0;
@@ -73,11 +73,34 @@ module pma_bridge (
             end else if (busy && trace_done) begin
                 busy <= 1'b0;
                 ack_toggle <= ~ack_toggle;
-                response_data <= trace_data;
             end else if (start) begin
                 ack_toggle <= ~ack_toggle;
-                response_data <= request_write ? 32'd0 : config_read_data;
             end
+        end
+    end
+
+    // RESPONSE
+    // The response loads with the acknowledge toggle: a trace read's data when it is done, else
+    // the configuration word or zero for a write.
+    logic respond;
+    logic response_clk;
+
+    assign respond = fabric_running & ((busy & trace_done) | (start & ~(trace_hit & ~request_write)));
+
+    pma_clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (respond),
+        .test_enable (test_enable),
+        .gated_clk   (response_clk)
+    );
+
+    always_ff @(posedge response_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            response_data <= '0;
+        end else if (busy && trace_done) begin
+            response_data <= trace_data;
+        end else begin
+            response_data <= request_write ? 32'd0 : config_read_data;
         end
     end
 

@@ -113,12 +113,27 @@ module pma_trace (
 
     assign selected_dout = macro_dout[capture_word[2:1]];
 
+    logic read_clk;
+
+    pma_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_capture),
+        .test_enable (test_enable),
+        .gated_clk   (read_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_done <= 1'b0;
-            read_data <= '0;
         end else begin
             read_done <= read_capture;
+        end
+    end
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_data <= '0;
+        end else begin
             read_data <= capture_word[0] ? selected_dout[63:32] : selected_dout[31:0];
         end
     end
