@@ -281,16 +281,25 @@ detailed_placement
 # trees above them see their delay and balance the gated branches. With the
 # nets named, the tree builder leaves the trunk, spine and taps as they
 # stand. hclk gets its own small tree. Clusters of eight meet the kit's
-# fanout limit, which binds clock nets too.
+# fanout limit, which binds clock nets too. The free registers among the
+# gated groups are delayed to meet the gated branches, and the builder did
+# that with buf_1 and buf_2 cells on long wires, which came out up to 0.4 ns
+# later once routed, and with gated trees that waited up to 0.21 ns to spare
+# hold cells. Both broke the skew limit, so the trees take no cell weaker
+# than a buf_4, the leaves are buf_8, no tree waits, and hold repair takes
+# those paths.
 set gated_nets {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net ne "NULL"} { lappend gated_nets [$net getName] }
 }
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 8 -max_skew 0.15
+set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 8 -max_skew 0.15 -buf_list $tree_cells \
+    -sink_clustering_buffer sg13g2_buf_8 -no_tree_balance
 clock_tree_synthesis -clk_nets [concat [lmap net $register_taps { $net getName }] [list hclk]] \
-    -sink_clustering_size 8 -max_skew 0.15
+    -sink_clustering_size 8 -max_skew 0.15 -buf_list $tree_cells -sink_clustering_buffer sg13g2_buf_8 \
+    -no_tree_balance
 
 # The tree builder can leave a root driving more leaves than the kit's
 # fanout limit of 8: hclk's 89 registers gave twelve leaf buffers on the
