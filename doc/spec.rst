@@ -400,6 +400,29 @@ Valid and hold act on the integrator, NCO and loop registers through clock
 gates, one gate per register group, so each broadcast bit fans out to a few
 gate enables and not to thousands of flop enables.
 
+Clock gating
+------------
+
+A register group whose data is used only in the cycles that a valid marks
+loads through a clock gate on that valid, and holds in the other cycles:
+
+* in the tile, the lanes' NCO, integrators, snapshot, captured offsets and
+  report, the comb's stream select, state, third difference and result,
+  the result queues and register, and the loop's gains, partial products,
+  products, update, staging and commit registers;
+* in the top, the collector's entries, issue data and late offset, the
+  CORDIC's stages, the actuator's stages from the unwrap step to the
+  integrator sum, the state store's write data and read capture, the
+  configuration words, the frame settings, the trace's gathered words and
+  read word, and the bridge's response.
+
+The valid, first, last, channel and hold bits, the broadcast and port
+registers and the command register stay on the free clock. Every use of a
+gated register is qualified by the valid that loads it, so the ports carry
+the same values in every cycle as they would if every register loaded on
+every cycle. The comb keeps the state of streams ``r`` and ``r + 4`` in a
+ring of two that turns only when one of its streams comes.
+
 Loop hold
 ---------
 
@@ -504,8 +527,10 @@ With ``test_mode`` high and ``scan_en`` low (capture), every clock gate is
 open, so each register behind a gate loads on every ``clk`` edge. A
 configuration word then takes the data of every write, whatever its
 address, and keeps it after ``test_mode`` falls. Registers with an enable
-on the ungated clock, such as ``CTRL``, keep their values. The block is
-reset after test mode, and firmware never raises ``test_mode``.
+on the ungated clock, such as ``CTRL``, keep their values. The comb's rings
+and every other gated group also load on every edge, so the filters' state
+after test mode is not defined. The block is reset after test mode, and
+firmware never raises ``test_mode``.
 
 Physical plan
 -------------
