@@ -85,3 +85,4 @@ check-tools:
 comma := ,
 empty :=
 space := $(empty) $(empty)
+include tools/release.mk
