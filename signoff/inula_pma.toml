@@ -145,3 +145,10 @@ reason = "synthesis feeds the actuator's valid, first, last and channel pipeline
 [[goal]]
 figure = "power_mw"
 max = 163.8
+
+# SCAN ENABLE BENCH
+# The main bench never raises scan_en alone, which opens the clock gates too.
+[[extra_bench]]
+top = "inula_pma_scan_tb"
+files = ["tb/inula_pma_scan_tb.sv"]
+plusargs = ["+test=scan_en", "+test=control"]
