@@ -9,30 +9,31 @@ block on the sample bus, the phase-modulator driver on the command bus and
 the fabric on AHB-Lite. Ports, registers and the outcome of every conflict
 are in *Inula-PMA interface*.
 
-The figures here come from the signed-off layouts of run 016 unless
-another run is named. Run 019 signed off the same layouts with the power at
-the sustained rate.
+The figures here come from the signed-off layouts of release 1.1 (run
+022) unless another run is named. Release 1.1 gated the clocks of register
+groups that take new data only in valid cycles, which moved the clock
+arrivals at the port registers and the outline (see below).
 
 Outline and pins
 ----------------
 
-The top is 3,051.36 x 1,659.42 um and the tile 727.68 x 1,009.26 um (LEF,
-run 016). The pins are 0.20 um wide shapes at the die edge. Inside the
+The top is 3,051.36 x 1,666.98 um and the tile 727.68 x 1,016.82 um (LEF,
+run 022), 7.56 um taller each than in release 1.0.1. The pins are 0.20 um wide shapes at the die edge. Inside the
 outline the LEF obstructs all layers from Metal1 to TopMetal2, so nothing
 of the chip routes across the block.
 
 ============================================  ====  =====  ======  =======================
 Top pins                                      Bits  Edge   Layer   Position along the edge
 ============================================  ====  =====  ======  =======================
-``sample_data``, ``sample_valid``             193   west   Metal3  y 1,060.9 to 1,222.2 um
-``scan_en``, ``test_mode``, ``scan_in[7:0]``  10    west   Metal3  y 1,244.9 to 1,252.4 um
-``cmd_data``, ``cmd_channel``, ``cmd_valid``  21    east   Metal3  y 1,063.4 to 1,080.2 um
-``scan_out[7:0]``                             8     east   Metal3  y 1,150.8 to 1,158.4 um
-AHB-Lite with ``hresetn``                     89    north  Metal2  x 1,130.9 to 1,293.1 um
-``hclk``                                      1     north  Metal2  x 1,198.1 um
+``sample_data``, ``sample_valid``             193   west   Metal3  y 1,068.5 to 1,229.8 um
+``scan_en``, ``test_mode``, ``scan_in[7:0]``  10    west   Metal3  y 1,252.4 to 1,260.0 um
+``cmd_data``, ``cmd_channel``, ``cmd_valid``  21    east   Metal3  y 1,071.0 to 1,087.8 um
+``scan_out[7:0]``                             8     east   Metal3  y 1,172.6 to 1,181.0 um
+AHB-Lite with ``hresetn``                     89    north  Metal2  x 963.8 to 1,293.1 um
+``hclk``                                      1     north  Metal2  x 1,016.6 um
 ``clk``                                       1     north  Metal2  x 1,113.1 um
-``rst_n``                                     1     north  Metal2  x 1,273.9 um
-``scan_in[8]``, ``scan_out[8]``               2     north  Metal2  x 934.1 and 1,075.2 um
+``rst_n``                                     1     north  Metal2  x 938.9 um
+``scan_in[8]``, ``scan_out[8]``               2     north  Metal2  x 934.1 and 1,081.0 um
 ============================================  ====  =====  ======  =======================
 
 The tile's pins are all on its north edge on Metal2, facing the top's
@@ -89,34 +90,40 @@ sample registers are all 272 registers that capture straight from
 ``sample_data`` and ``sample_valid``, and the command registers are the 21
 that drive ``cmd_*``. The figures are the clock arrivals midway between
 early and late, with extracted parasitics, from ``make
-inula_pma-clock-insertion`` (run 016).
+inula_pma-clock-insertion`` (run 022).
 
 =======  ===========================  ===========================  =============
 Corner   Sample registers, ns         Command registers, ns        Latest late,
          mean (min to max)            mean (min to max)            sample / cmd
 =======  ===========================  ===========================  =============
-slow     2.310 (2.262 to 2.341)       2.289 (2.264 to 2.303)       2.458 / 2.419
-typ      1.440 (1.402 to 1.455)       1.424 (1.410 to 1.430)       1.527 / 1.502
-fast     0.964 (0.926 to 0.976)       0.948 (0.941 to 0.953)       1.024 / 1.001
+slow     2.405 (2.393 to 2.424)       2.460 (2.447 to 2.475)       2.546 / 2.598
+typ      1.499 (1.493 to 1.508)       1.532 (1.524 to 1.540)       1.583 / 1.617
+fast     0.998 (0.988 to 1.004)       1.022 (1.016 to 1.026)       1.054 / 1.077
 =======  ===========================  ===========================  =============
 
-The port budgets count from these arrivals, so the neighbours' own
-registers should be clocked within a few hundred picoseconds of them.
+Against release 1.0.1 (run 016) the sample registers' mean moved 95, 59
+and 34 ps later at slow, typical and fast, and the command registers' 171,
+108 and 74 ps later. The tile's own tree grew by its new gates, and the
+top's registers are balanced to the tiles' registers. The port budgets
+count from these arrivals, so the neighbours' own registers should be
+clocked within a few hundred picoseconds of them, and a neighbour that
+registered against release 1.0.1's arrivals should move its clock by the
+same amount.
 
 The specification caps the insertion delay from our ``clk`` pin to any flop
 or SRAM at 4.6 ns and the skew at 0.7 ns, at every corner. The block takes
-the following of that budget (run 016).
+the following of that budget (run 022).
 
 ===================================================  =========  ================  ================  ================
 Figure                                               Limit      slow              typ               fast
 ===================================================  =========  ================  ================  ================
-Insertion, latest late arrival                       4.6 ns     2.494 ns          1.557 ns          1.050 ns
-Skew, midway arrivals                                0.7 ns     0.645 ns          0.399 ns          0.265 ns
-Top's latency to the tile clock pins, late           2.0 ns     1.342 to 1.383    0.838 to 0.864    0.560 to 0.577
-Tile's own share, late                               2.2 ns     1.048             0.650             0.432 to 0.433
+Insertion, latest late arrival                       4.6 ns     2.658 ns          1.672 ns          1.129 ns
+Skew, midway arrivals                                0.7 ns     0.638 ns          0.412 ns          0.283 ns
+Top's latency to the tile clock pins, late           2.0 ns     1.264 to 1.296    0.788 to 0.810    0.526 to 0.541
+Tile's own share, late                               2.2 ns     1.216 to 1.217    0.754 to 0.755    0.496
 ===================================================  =========  ================  ================  ================
 
-The skew at the slow corner is 55 ps inside its limit. The SRAMs' clocks
+The skew at the slow corner is 62 ps inside its limit. The SRAMs' clocks
 lead the registers by about 0.5 ns there, which is the earliest arrival
 (run 011), so a chip that adds to the block's clock tree adds to our
 insertion but not to this skew.
@@ -137,18 +144,18 @@ TopMetal2 lines wider than 5 um need 5 um to a neighbour that runs beside
 them for more than 50 um (TM2.bR). Our ring lines are 10 um wide, so a chip
 TopMetal2 line that runs along them must keep 5 um away, and a chip line
 wider than 5 um must keep 5 um from our 4 um straps too. Inside the block
-``make inula_pma-tm2-spacing`` found no pair too close (run 016).
+``make inula_pma-tm2-spacing`` found no pair too close (run 022).
 
 The static drop limit of 3% per rail is shared as 1.5% in the tile and 1.5%
 in the top, since their drops add. Sign-off measures the drop at the power
 of the window below, with each tile's current drawn through the top's grid
-at its Metal5 supply pins and each SRAM's access energy added (run 019).
+at its Metal5 supply pins and each SRAM's access energy added (run 022).
 
 ==========================  =======  =======
 Level, static drop          ``VDD``  ``VSS``
 ==========================  =======  =======
-``pma_tile``                0.074%   0.071%
-``inula_pma`` with tiles    0.148%   0.151%
+``pma_tile``                0.069%   0.061%
+``inula_pma`` with tiles    0.126%   0.129%
 ==========================  =======  =======
 
 An integrator should size the chip's grid from the sustained rate. The
@@ -158,26 +165,29 @@ workload run, 6,080 samples in 49,053 ns (123.9 MSPS), with every loop
 closed and no bus transfer inside. The whole workload averages 68.9 MSPS,
 because the sample stream stops for every bus event and for the trace
 readout at its end, and is given for comparison. The figures come from the
-power runs behind the views at 7.52 ns on the final layouts (run 019,
+power runs behind the views at 7.52 ns on the final layouts (run 022,
 ``make power-table``).
 
 =====================  ========  ======  ======  ==========  =============  ======  =====
 Level, activity        Corner    Total   Clock   Sequential  Combinational  SRAMs   Tiles
 =====================  ========  ======  ======  ==========  =============  ======  =====
-``pma_tile``, window   slow      28.93   4.53    16.44       7.96           --      --
-``pma_tile``, window   typ       34.64   5.64    19.15       9.85           --      --
-``pma_tile``, window   fast      42.31   6.96    23.25       12.10          --      --
-``pma_tile``, whole    typ       23.00   4.51    13.03       5.46           --      --
-``inula_pma``, window  slow      154.27  6.37    15.29       4.21           12.68   115.72
-``inula_pma``, window  typ       182.52  7.94    18.16       4.96           12.92   138.55
-``inula_pma``, window  fast      223.18  9.79    21.83       5.80           16.52   169.23
-``inula_pma``, whole   typ       125.16  7.79    15.31       2.78           7.26    92.02
+``pma_tile``, window   slow      24.54   3.95    13.41       7.18           --      --
+``pma_tile``, window   typ       29.41   4.92    15.61       8.88           --      --
+``pma_tile``, window   fast      35.94   6.05    18.98       10.91          --      --
+``pma_tile``, whole    typ       18.91   3.70    10.28       4.93           --      --
+``inula_pma``, window  slow      135.49  8.19    12.52       4.11           12.51   98.17
+``inula_pma``, window  typ       160.19  10.23   14.63       4.83           12.86   117.64
+``inula_pma``, window  fast      195.99  12.66   17.52       5.63           16.42   143.76
+``inula_pma``, whole   typ       104.52  8.43    10.51       2.71           7.23    75.65
 =====================  ========  ======  ======  ==========  =============  ======  =====
 
 All figures are in mW. The top's total holds its four tiles, each at its
-own power view. Leakage is under 0.14 mW at every corner. The whole
-workload gives 19.10 and 28.08 mW for the tile and 104.32 and 152.94 mW for
-the top at the slow and fast corners. The ``hclk`` domain's power is counted
+own power view. Leakage is at most 0.14 mW at every corner. The whole
+workload gives 15.71 and 23.10 mW for the tile and 87.37 and 127.83 mW for
+the top at the slow and fast corners. Release 1.0.1 drew 34.64 mW in the
+tile and 182.52 mW in the top on the window at typ (run 019): the tile's
+gates saved 5.2 mW, and the top's own cells 1.4 mW, since its clock tree,
+rebuilt to hold the skew around the new gates, takes 2.3 mW more. The ``hclk`` domain's power is counted
 on ``clk``.
 
 The power run weighs each SRAM clock pin's conditions on ``A_MEN``,
@@ -186,9 +196,10 @@ misses most of the access energy (4.94 of 12.08 mW for the eight clock pins
 in the window, typ). Our SRAM figures add the rest from the macros' Liberty
 energies and access counts, and the sign-off's power and drop add it per
 instance: 1.55 mW for each record macro and 0.24 mW for each trace macro.
-Sign-off reads 34.44 mW for the tile and 182.04 mW for the top in the
-window at the typical corner (run 019). Its tile figure is 0.6% under ours
-on the same activity.
+Sign-off reads 29.24 mW for the tile and 159.84 mW for the top in the
+window at the typical corner (run 022), against 34.44 and 182.04 mW in
+release 1.0.1 (run 019). Its tile figure is 0.6% under ours on the same
+activity.
 
 Resets
 ------
@@ -230,7 +241,7 @@ synchronizers and opens the clock gates. Each ``clk`` chain joins a
 segment of the top's flops to two tile chains, with a lockup latch where it
 crosses between the top's and a tile's clock branch. The lengths are from
 ``make checks``, which shifts a pattern through each chain of the routed
-netlist (run 016).
+netlist (run 022).
 
 ======  =====  ============================================  ============  ==============
 Chain   Clock  Ports                                         Flops         Lockup latches
@@ -320,44 +331,41 @@ slack less the design's, in either mode:
 * Pessimism at most 0.17 ns. A path that leaves a block and comes back into
   it, such as a scan chain through the top, loses in the view the
   reconvergence credit of the block's clock tree. That is up to the derate
-  spread of 10% of the tile's own insertion, 0.105 ns at slow (run 016),
+  spread of 10% of the tile's own insertion, 0.122 ns at slow (run 022),
   and the 0.05 ns above come on top.
 
 Pins and ports that neither side times (the clocks, and the test controls
 held by case analysis) are counted and skipped. A pin timed on one side only
 is a miss.
 
-Results on the hand-off of run 016, in ns:
+Results on the hand-off of run 022, in ns:
 
 ========  ======  ======  ==============  ===============  =============  ==============  =======
 View      Mode    Corner  Setup optimism  Setup pessimism  Hold optimism  Hold pessimism  Verdict
 ========  ======  ======  ==============  ===============  =============  ==============  =======
-tile      func    slow    +0.005          -0.087           +0.040         -0.088          pass
-tile      func    fast    +0.004          -0.036           +0.013         -0.037          pass
-tile      shift   slow    +0.005          -0.087           +0.040         -0.088          pass
-tile      shift   fast    +0.004          -0.036           +0.013         -0.037          pass
-top       func    slow    +0.008          -0.091           +0.032         -0.021          pass
-top       func    fast    +0.008          -0.036           +0.020         -0.010          pass
-top       shift   slow    +0.008          -0.033           +0.032         -0.021          pass
-top       shift   fast    +0.008          -0.024           +0.020         -0.010          pass
+tile      func    slow    +0.013          -0.129           +0.027         -0.108          pass
+tile      func    fast    +0.009          -0.052           +0.013         -0.046          pass
+tile      shift   slow    +0.013          -0.129           +0.027         -0.108          pass
+tile      shift   fast    +0.009          -0.052           +0.013         -0.046          pass
+top       func    slow    +0.002          -0.030           +0.028         -0.019          pass
+top       func    fast    +0.001          -0.021           +0.018         -0.006          pass
+top       shift   slow    +0.002          -0.030           +0.028         -0.019          pass
+top       shift   fast    +0.001          -0.021           +0.018         -0.006          pass
 ========  ======  ======  ==============  ===============  =============  ==============  =======
 
-The tile's figures are the same in both modes. Its largest differences lie
-on the master phase and sample inputs, on the scan chains that leave a tile
-and come back into it through the top (``scan_in[3]``), and on
-``res_q[11]``. The view's arcs and the clock tree make them, not the period
-or the port budgets, so the longer shift period moves the view and the
-design alike. For the pins we read (``scan_in[3]``, ``res_q[11]``,
-``in_master_phase[19]`` and ``rst_n`` of the tiles, and ``scan_in[7]``,
-``scan_out[0]`` and ``hwdata[31]`` of the top at slow), the worst shift
-paths of the view and of the flat design start and end at the same
-registers, under the same 50 ns clocks and budgets.
-
-The top's setup pessimism is smaller in shift mode. In the functional mode
-it comes from ``hresetn``, where the view keeps a path to
-``u_ahb.request_toggle`` that the flat design times only with the test
-controls at 1. The view was written with them free, so it holds that path
-in both modes, and in shift mode the flat design times it too (+0.008 ns).
+Each view's figures are the same in both modes. The tile's largest
+differences lie on ``in_hold`` and ``in_kp`` (setup optimism), on the scan
+chains that leave a tile and come back into it through the top
+(``scan_in[1]`` and ``scan_in[3]``), and on ``res_q[2]`` (hold optimism);
+the top's on ``hwdata[29]``, ``scan_in[7]`` and ``sample_valid``. The
+view's arcs and the clock tree make them, not the period or the port
+budgets, so the longer shift period moves the view and the design alike.
+On the hand-off of run 016 we read the worst shift paths of the view and
+of the flat design at ``scan_in[3]``, ``res_q[11]``, ``in_master_phase[19]``
+and the tiles' ``rst_n``, and at the top's ``scan_in[7]``, ``scan_out[0]``
+and ``hwdata[31]`` at slow: each started and ended at the same registers,
+under the same 50 ns clocks and budgets. Those paths were not read again
+on run 022's hand-off.
 
 ``rst_n`` is reported but not judged. Its bound of 7.52 ns ignores the clock
 latency, which a Liberty view can only hold as a setup check against
@@ -371,19 +379,21 @@ the design's:
 ==========================  ======  ================  ======
 Pin or port                 Mode    slow              fast
 ==========================  ======  ================  ======
-Top ``rst_n``               func    -4.019            -1.482
-Top ``rst_n``               shift   +2.100            +0.870
-Tile ``rst_n``, all four    shift   +0.902 to +0.903  +0.373
+Top ``rst_n``               func    -3.173            -1.180
+Top ``rst_n``               shift   +2.189            +0.907
+Tile ``rst_n``, all four    shift   +1.066 to +1.069  +0.438
 ==========================  ======  ================  ======
 
-Both views are optimistic there in shift mode. At ``u_tile2`` at slow the
-flat path runs 2.874 ns in the top and 2.541 ns inside the tile to a reset
+Both views are optimistic there in shift mode, the tile's by more than in
+release 1.0.1 (+0.903 ns at slow), since its own clock tree, which the
+view credits, grew. On run 016's hand-off, at ``u_tile2`` at slow the
+flat path ran 2.874 ns in the top and 2.541 ns inside the tile to a reset
 pin with 0.310 ns of recovery, and meets the bound with 1.795 ns. The
-tile's view holds the same path as a setup time of 1.948 ns at the tile's
-pin, which is the 2.851 ns inside less 0.903 ns, the clock insertion inside
+tile's view held the same path as a setup time of 1.948 ns at the tile's
+pin, which was the 2.851 ns inside less 0.903 ns, the clock insertion inside
 the tile to that register that the view credits and the latency-free bound
-does not. The view shows 2.698 ns. The flat slack on this
-bound in shift mode is +1.021 ns at slow, at ``u_tile0``.
+does not. The flat slack on this bound in shift mode is +1.628 ns at slow,
+at ``u_tile0`` (run 022).
 
 ``make handoff-check-bad`` times the tile's fast view in the top at the
 slow corner, once in each mode, and must see setup optimism. On the run-009
@@ -398,8 +408,8 @@ setup, because the tile wrote its views from the nominal extraction at every
 corner while sign-off and the flat design scale the capacitance by 1.12.
 The tile now writes each view from a copy of the extraction scaled for its
 corner, as the top does. The largest optimism left is the tile's hold at
-``res_q[11]`` at slow, 10 ps inside the limit in both modes, where the view
-sees the result net as one lumped load.
+``res_q[2]`` at slow, +0.027 ns, 23 ps inside the limit in both modes
+(run 022), where the view sees the result net as one lumped load.
 
 Open items
 ----------
@@ -407,10 +417,10 @@ Open items
 ================================================  ============================================
 Item                                              Figure
 ================================================  ============================================
-Top ``rst_n`` not judged by the view check        View 4.0 ns pessimistic at slow (run 016)
+Top ``rst_n`` not judged by the view check        View 3.2 ns pessimistic at slow (run 022)
 Beat at exactly 1.953125 MHz from the master LO,  14.0 turns against 1 (run 010), in the
 not acquired by the lanes                         pending list
-``rst_n`` into the tiles not judged by the view   Tile's view 0.903 ns optimistic at slow in
-check in shift mode                               shift mode, top's view 2.100 ns (run 016)
-Skew at the slow corner                           0.645 ns against 0.7 ns (run 016)
+``rst_n`` into the tiles not judged by the view   Tile's view 1.066 ns optimistic at slow in
+check in shift mode                               shift mode, top's view 2.189 ns (run 022)
+Skew at the slow corner                           0.638 ns against 0.7 ns (run 022)
 ================================================  ============================================

@@ -21,3 +21,6 @@ run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2
 019,pma_tile,signoff,0.535,0.000,0.051,0,0,443470
 019,inula_pma,signoff,0.255,0.000,0.081,0,0,491176
 020,both,release,0.255,0.000,0.081,0,0,491176
+021,both,analysis,-,-,-,-,-,-
+022,pma_tile,signoff,0.532,0.000,0.083,0,0,449298
+022,inula_pma,signoff,0.202,0.000,0.064,0,0,506590
