@@ -413,7 +413,7 @@ left out the fact on which that claim rests.
      - The top was counted with 26 gates for 27, and its new cells were
        said to be well under 0.5% of its area.
      - minor
-     - Counts corrected to the revised plan (10 gates in the tile, 22 and
+     - Counts corrected to the revised plan (9 more gates in the tile, 22 and
        2 flops in the top); area from synthesis, the floorplan rederived.
      - The floorplan check at 58% and 53%.
    * - 38

@@ -538,28 +538,31 @@ Physical plan
 Sizes
 ~~~~~
 
-The sizes follow from the synthesis of the RTL with the lanes' whole offset
-turns (run 010), with every flop counted at its scan twin's area. The first
-synthesis (runs 001 and 004) gave 20,624 tile cells and 16,037 top cells.
-Cell counts are standard cells. The top's count leaves out its eight SRAMs
-and four tile instances, which the synthesis log counts as twelve more
-cells (17,224).
+The sizes follow from the synthesis of release 1.1's RTL (run 022), with
+every flop counted at its scan twin's area. The first synthesis (runs 001
+and 004) gave 20,624 tile cells and 16,037 top cells. Cell counts are
+standard cells. The top's count leaves out its eight SRAMs and four tile
+instances, which the synthesis log counts as twelve more cells (17,116).
 
 =====================================  ========================================
 Item                                   Figure
 =====================================  ========================================
-Tile cells, flops, clock gates         21,073 cells, 3,947 flops, 43 gates
-Tile cell area with scan flops         416,485 um2
-Tile core at 58%                       718.08 x 1,001.70 um (265 rows)
-Tile outline                           727.68 x 1,009.26 um
-Top cells, flops, clock gates          17,212 cells, 4,278 flops, 53 gates
-Top cell area with scan flops          398,700 um2, plus 574,677 um2 of SRAMs
-Die                                    3,051.36 x 1,659.42 um (1.84:1)
-Core                                   2,990.88 x 1,598.94 um
+Tile cells, flops, clock gates         21,284 cells, 3,947 flops, 52 gates
+Tile cell area with scan flops         418,865 um2
+Tile core at 58%                       718.08 x 1,009.26 um (267 rows)
+Tile outline                           727.68 x 1,016.82 um
+Top cells, flops, clock gates          17,104 cells, 4,280 flops, 75 gates
+Top cell area with scan flops          398,281 um2, plus 574,679 um2 of SRAMs
+Die                                    3,051.36 x 1,666.98 um (1.83:1)
+Core                                   2,990.88 x 1,606.50 um
 Die margin (supply ring)               30.24 um
 Channels between tiles                 20.16, 20.16 and 19.68 um
 SRAM corridor                          400.16 um wide
 =====================================  ========================================
+
+Release 1.1's clock gates and the comb's rings added 211 cells and two
+rows to the tile, whose height the top follows, and took 108 cells from the
+top, where load enables became gates.
 
 The tile's width is its share of the row of four tiles, and its height
 follows from 58% utilization in whole rows. The die's width is the four
@@ -593,7 +596,7 @@ Collector with its sixteen-entry buffer                2,240
 Configuration, frame settings, trace, feeder,          4,271
 broadcast registers, AHB-Lite slave and bridge (the
 rest of the whole)
-Top, synthesized whole                                 17,212
+Top, synthesized whole (release 1.0.1)                 17,212
 =====================================================  ==========
 
 The plan is therefore about 17,200 cells, 23% over the first estimate. The

@@ -489,8 +489,8 @@ insertion, on hold at the fast corner and on setup at the slow corner
 before it is routed. The enables come from registers and reach the gates
 inside a cycle.
 
-Area: 10 gates and 93 bits of 4-to-1 select in the tile, 22 gates and 2
-flops in the top. The select is about 200 cells, 1% of the tile's cells.
+Area: 9 more gates (the comb's one ring gate becomes four) and 93 bits of
+4-to-1 select in the tile, 22 gates and 2 flops in the top. The select is about 200 cells, 1% of the tile's cells.
 The floorplan's derivation is rerun with the new area and the outlines
 move if the utilization target asks for it.
 
