@@ -379,7 +379,9 @@ left out the fact on which that claim rests.
        listed as a weakness. The broadcast gains' comparators, the largest
        such cone, were dropped from the plan.
      - Scan shift check through every chain of both layouts;
-       ``resets`` (test mode with ``scan_en`` low).
+       ``resets`` (test mode with ``scan_en`` low); the scan-enable bench
+       (``scan_en`` alone around a configuration write), which catches the
+       test enable's ``scan_en`` stuck at 0 that the locked bench missed.
    * - 34
      - A register-by-register equivalence with release 1.0.1 fails by
        construction, since every gated register differs in idle cycles;
@@ -389,7 +391,9 @@ left out the fact on which that claim rests.
        reset, with an undecided result reported as such, and a lockstep
        run of both RTLs through every run of the locked bench, with each
        port compared in every cycle.
-     - ``make lockstep``; the equivalence run recorded with release 1.1.
+     - ``make lockstep``: every port equal in every cycle of the twelve
+       runs in functional mode (run 022). ``make LEVEL-equiv-release``:
+       undecided on both levels (run 022), listed as not proved.
    * - 35
      - No case changes a gain in a single bit, so a mutant that drops one
        bit of the broadcast gains' comparator would survive.
