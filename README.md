@@ -25,7 +25,14 @@ load through clock gates on those valids, and the comb keeps its state in
 four small rings that turn only for their own streams (runs 021 and 022).
 The sign-off's power on the window at the typical corner fell from 34.44 to
 29.24 mW in the tile and from 182.04 to 159.84 mW in the top with its tiles,
-within both goals of 10% less. The figures below are from run 022.
+within both goals of 10% less. Release 1.1 is run 023, commit f13fefe: a
+fresh checkout with an empty build folder passed `make signoff`, `make
+handoff` and `make handoff-check`, `signoff run --release` gave SIGNOFF
+PASS on both levels, and the netlists and DEFs are run 022's byte for
+byte. The figures below are from run 022, reproduced by run 023. At
+`--release` the scan-enable bench does not count and the top's draw
+catches 26 of 30 mutants; the one that only that bench catches is
+`scan_en` stuck at 0 in the top's test enable.
 
 Release 1.0.1 stays buildable from its commit: a checkout of 63202b0 and
 `make signoff` rebuild it (run 020).
@@ -127,8 +134,8 @@ them with the committed ones, runs `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, takes the tile and the
 top through global placement with the equivalence check, the early sign-off
 run and the floorplan check, and runs the scan shift and reset checks on
-both placed netlists, with each check's broken input. It took 15 minutes
-on five cores at release 1.0.1.
+both placed netlists, with each check's broken input. It took 13 minutes
+at commit f13fefe.
 
 Other targets:
 
