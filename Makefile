@@ -154,6 +154,21 @@ $$($(1)_OUT)/equiv/pass: $$($(1)_OUT)/equiv.hash $$($(1)_OUT)/3_place.odb
 	$$(call run_equivalence,$$($(1)_OUT)/equiv,$(1),$$($(1)_CLOCKS),$$($(1)_EQUIV_CONSTANTS),$$(realpath $(CELL_LIB_SLOW) $$($(1)_MACRO_LIBS_SLOW)),$$($(1)_EQUIV_KEYS))
 	touch $$@
 
+# The final netlist the same way, with its hold buffers, diodes and fill.
+$(1)-equiv-final: $$($(1)_OUT)/equiv_final/pass
+
+$$($(1)_OUT)/equiv_final.hash: $$($(1)_OUT)/6_final.odb FORCE
+	$$(call stamp,$$@,$$($(1)_OUT)/6_final.v $$($(1)_OUT)/1_synth.v $$($(1)_RTL) $(EQUIV_FILES),$(EQUIV_VERSION) $(SYNTH_VERSION) $$($(1)_EQUIV_CONSTANTS) $$($(1)_EQUIV_KEYS) $$($(1)_EQUIV_TIED))
+
+$$($(1)_OUT)/equiv_final/pass: $$($(1)_OUT)/equiv_final.hash $$($(1)_OUT)/6_final.odb
+	@rm -rf $$($(1)_OUT)/equiv_final
+	@mkdir -p $$($(1)_OUT)/equiv_final/in
+	$$(call run_reference,$(1),$$($(1)_OUT)/equiv_final/in/ref.v,$(CELL_LIB_SLOW) $$($(1)_MACRO_LIBS_SLOW),$$($(1)_BLACKBOXES),$$($(1)_SCAN_OUTPUTS),$$($(1)_RTL),$$($(1)_INCLUDES),$$($(1)_OUT)/equiv_final/reference.log)
+	$$(call remove_ports,$$($(1)_OUT)/6_final.v,$$($(1)_OUT)/equiv_final/in/net.v,$$($(1)_SCAN_OUTPUTS),$$($(1)_EQUIV_TIED))
+	cp -r $$($(1)_OUT)/synth/stages $$($(1)_OUT)/equiv_final/in/stages
+	$$(call run_equivalence,$$($(1)_OUT)/equiv_final,$(1),$$($(1)_CLOCKS),$$($(1)_EQUIV_CONSTANTS),$$(realpath $(CELL_LIB_SLOW) $$($(1)_MACRO_LIBS_SLOW)),$$($(1)_EQUIV_KEYS))
+	touch $$@
+
 # SIGN-OFF
 # The early run judges the constraints on the placed layout. The full run
 # reads the files that signoff/NAME.toml names.

@@ -149,8 +149,9 @@ in idle cycles until the next reset, because the gated groups then load on
 every edge and the comb's rings turn differently from one ring of eight.
 The top's ports stay equal there too.
 
-The equivalence checker proved each placed netlist equal to the new RTL
-(``make LEVEL-equiv``). Against release 1.0.1's RTL it decided neither
+The equivalence checker proved each placed and each final netlist equal to
+the new RTL (``make LEVEL-equiv`` and ``make LEVEL-equiv-final``, the
+latter on the release run's layouts, which are these byte for byte). Against release 1.0.1's RTL it decided neither
 level (``make LEVEL-equiv-release``): the tile, with its frame ends kept at
 least 24 cycles apart as the sequencer assumes, was undecided after
 1,124 s, and the top, with the SRAMs' idle pins masked, after 842 s. Without
