@@ -1,0 +1,99 @@
+# COMMAND LIMIT ECO
+# Release 1.2 adds the CMD_LIMIT register as a functional ECO on release
+# 1.1's routed top. rtl/, tb/, model/ and scripts/ stay as release 1.1 has
+# them. The patch in eco/ is applied to a copy of them in the build folder,
+# which the ECO synthesizes with release 1.1's synthesis settings.
+ECO := inula_pma_command_limit
+ECO_OUT := $(BUILD)/$(ECO)
+ECO_SRC := $(ECO_OUT)/src
+ECO_PATCH := eco/command_limit.patch
+ECO_FROZEN := rtl tb model scripts
+ECO_DESIGN := designs/$(ECO).json
+ECO_RTL = $(call design_list,$(ECO_DESIGN),files)
+
+.PHONY: $(ECO)-source $(ECO)-synth
+
+# PATCHED SOURCES
+$(ECO)-source: $(ECO_SRC)/applied
+
+$(ECO_OUT)/source.hash: FORCE
+	$(call stamp,$@,$(ECO_PATCH) $(shell find $(ECO_FROZEN) -type f | sort),)
+
+$(ECO_SRC)/applied: $(ECO_OUT)/source.hash
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_FROZEN) $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward --batch < $(ECO_PATCH) > $(ECO_OUT)/patch.log
+	touch $@
+
+# SYNTHESIS
+# The same script, settings, constraints and tile views as release 1.1's top.
+$(ECO)-synth: $(ECO_OUT)/1_synth.v
+
+$(ECO_OUT)/1_synth.hash: $(ECO_SRC)/applied $(inula_pma_MACRO_LIBS_SLOW) $(inula_pma_MACRO_LEFS) FORCE
+	$(call stamp,$@,$(ECO_RTL) $(inula_pma_SDC) $(SYNTH_SCRIPT) $(CELL_LIB_SLOW) $(inula_pma_MACRO_LIBS_SLOW) $(inula_pma_MACRO_LEFS),$(SYNTH_VERSION) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(inula_pma_BLACKBOXES))
+
+$(ECO_OUT)/1_synth.v: $(ECO_OUT)/1_synth.hash
+	@mkdir -p $(ECO_OUT)/synth $(ECO_OUT)/logs
+	@rm -rf $(ECO_OUT)/synth/stages
+	env DESIGN=inula_pma SYNTH_DIR=$(ECO_OUT)/synth NETLIST=$@ THREADS=$(THREADS) \
+	  LIB_FILES="$(CELL_LIB_SLOW)" MACRO_LIB_FILES="$(inula_pma_MACRO_LIBS_SLOW)" \
+	  TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) MACRO_LEFS="$(inula_pma_MACRO_LEFS)" \
+	  RTL_FILES="$(ECO_RTL)" RTL_INCLUDES="" BLACKBOXES="$(inula_pma_BLACKBOXES)" \
+	  SDC_FILE=$(inula_pma_SDC) DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  $(call run_synth,$(ECO_OUT)/logs/1_synth.log)
+
+# NETLIST DIFFERENCE
+# The registers that the patch changes are listed by name. Every other
+# register must keep its next-state function, which the difference checks
+# by simulation and the equivalence check proves on the result.
+ECO_START := $(BUILD)/inula_pma/6_final
+ECO_REGISTERS := flow/inula_pma/command_limit.registers
+
+$(ECO)-edits: $(ECO_OUT)/edits.tcl
+
+$(ECO_OUT)/edits.hash: $(ECO_OUT)/1_synth.v $(ECO_START).odb FORCE
+	$(call stamp,$@,$(ECO_OUT)/1_synth.v $(ECO_START).v $(ECO_REGISTERS) flow/inula_pma/eco_netlist.py $(CELL_LIB_SLOW) $(inula_pma_MACRO_LEFS),)
+
+$(ECO_OUT)/edits.tcl: $(ECO_OUT)/edits.hash
+	$(PYTHON) flow/inula_pma/eco_netlist.py --layout $(ECO_START).v --synth $(ECO_OUT)/1_synth.v \
+	  --changed $(ECO_REGISTERS) --liberty $(CELL_LIB_SLOW) $(foreach lef,$(inula_pma_MACRO_LEFS),--lef $(lef)) \
+	  --tcl $@.new --summary $(ECO_OUT)/edits.json
+	mv $@.new $@
+
+# ECO STAGE
+# Release 1.1's final database with the edits, placed, joined to the clock
+# tree and the scan chains, routed, filled and extracted.
+$(ECO)-final: $(ECO_OUT)/6_final.gds
+
+ECO_FLOW_ENV = $(subst FLOW_OUT=$(inula_pma_OUT),FLOW_OUT=$(ECO_OUT),$(inula_pma_FLOW_ENV))
+
+$(ECO_OUT)/6_final.hash: $(ECO_OUT)/edits.tcl FORCE
+	$(call stamp,$@,$(ECO_OUT)/edits.tcl $(ECO_START).odb $(inula_pma_FLOW_TCL) $(inula_pma_SDC) flow/inula_pma/command_limit.tcl $(inula_pma_MACRO_LEFS) $(inula_pma_MACRO_LIBS_SLOW) $(inula_pma_MACRO_LIBS_FAST),$(PNR_VERSION) $(THREADS) $(DONT_USE))
+
+$(ECO_OUT)/6_final.odb: $(ECO_OUT)/6_final.hash
+	@mkdir -p $(ECO_OUT)/logs
+	env $(ECO_FLOW_ENV) ECO_START=$(ECO_START).odb ECO_EDITS=$(ECO_OUT)/edits.tcl \
+	  $(call run_layout,flow/inula_pma/command_limit.tcl,$(ECO_OUT)/logs/6_final.log)
+
+$(ECO_OUT)/6_final.gds: $(ECO_OUT)/6_final.odb flow/common/merge_gds.py $(BUILD)/pma_tile/6_final.gds
+	$(KLAYOUT) -b -zz -r flow/common/merge_gds.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(inula_pma_MACRO_LEFS)" \
+	  -rd cells="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(inula_pma_MACRO_GDS)" \
+	  -rd design=$(ECO_OUT)/6_final.def -rd out=$@ > $(ECO_OUT)/logs/6_final_gds.log 2>&1
+
+# SIGN-OFF
+$(ECO)-signoff: $(ECO_OUT)/6_final.gds
+	$(SIGNOFF) run signoff/$(ECO).toml
+
+# FROZEN TABLE
+# The sign-off's [frozen] table lists what the patch removes and adds, from
+# the stage's report. The committed copy in signoff/ must equal it.
+$(ECO)-frozen: $(ECO_OUT)/frozen.toml
+	cp $< signoff/$(ECO).frozen.toml
+
+$(ECO_OUT)/frozen.toml: $(ECO_OUT)/6_final.odb flow/inula_pma/frozen_except.py
+	$(PYTHON) flow/inula_pma/frozen_except.py $(ECO_OUT)/reports/6_final_eco.txt --start $(ECO_START).def \
+	  --target $(ECO)-frozen --out $@
+
+$(ECO_OUT)/6_final.gds: $(ECO_OUT)/frozen.toml
