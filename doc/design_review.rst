@@ -7,7 +7,10 @@ from reading the plan and the requirements again. The third set reviews the
 change that carries each lane's whole offset turns to the top, against the
 requirements and the changed sections only. The fourth reviews the power
 plan of release 1.1 (run 021), against the requirements and the plan alone,
-before its RTL was written. Every finding below is fixed in
+before its RTL was written. The fifth reviews the plan of release 1.2's
+command limit (run 024) against the requirements, the specification and the
+plan alone, before the patch was written, by working concrete cases through
+it. Every finding below is fixed in
 the specification. The last column names the testbench run
 (``+test=NAME``), the model check or the layout run that covers it. The
 three sets passed in run 016 (the first two also in run 009), unless the
@@ -429,3 +432,106 @@ left out the fact on which that claim rests.
        the comparators were dropped.
      - The power runs of each attempt.
 
+Fifth review: the command limit
+-------------------------------
+
+The change adds ``CMD_LIMIT``, a frame setting that narrows the command range
+of step 6, as a functional ECO on release 1.1's routed top. The cases were
+worked by hand and in a short model of the plan's formulas, of its hardware
+form and of release 1.1's step 6. The arithmetic held in every case, among
+them the integrator's boundary sums for all 65,536 limits and bit-exactness
+with release 1.1 at full scale. The findings concern how the ECO clocks the
+new flops, its sign-off and verification, one signedness trap in the RTL's
+wording, and the documents. Their fixes are in the ECO's flow, its sign-off
+configuration, the model, the testbench and the RTL as well as in the
+documents. The bench runs named below are those of the ECO's sign-off,
+run 025.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 39
+     - The ECO joined new flops to leaves near them, so the 31 flops of the
+       frame's command range could land on a free-running leaf and follow
+       ``CMD_LIMIT`` mid-frame. With 0x1000 written in cycle 50 of a frame
+       latched at 0x8000, channels 0 to 7 run at full scale, channel 8 mixes
+       both and channels 9 to 15 are limited to 4096. Channel 12 (``H`` =
+       100,000,000, ``KP`` 0x7000, ``KI`` 0x0800, ``e`` = 20,000) sends 4096
+       with ``H'`` = 134,250,495 instead of 21,801 with 140,960,000. At the
+       reset value gated and free flops hold the same bounds, so a release
+       1.1 regression passes.
+     - moderate
+     - The ECO stage finds the frame settings' clock gate by query in the
+       routed database and hangs the 31 frame flops on leaves of its
+       branch. The 16 ``CMD_LIMIT`` flops join free-running leaves. The
+       equivalence check on the ECO's final netlist proves the gate as an
+       enable, so a flop on the wrong clock fails it.
+     - Run 025: the equivalence check on the final netlist and the timing
+       of the gated branch. ``command_limit/writes``: writes swept across
+       the latch, every frame's sixteen commands against one limit. The
+       write in the latch cycle itself is judged only in the bench's probed
+       build.
+   * - 40
+     - The plan ended at the incremental route and named no patch, sign-off
+       configuration, ``[frozen]`` table or equivalence run. ``make
+       signoff`` would judge only release 1.1's levels, and the top handed
+       over would go unchecked for equivalence, timing, DRC, LVS and drop.
+       Meanwhile the integrator stage gains two 41-bit adders on ``KP*e``
+       and two comparisons whose flags drive 81 selects each, with no
+       timing argument beyond the flags running beside the adders.
+     - moderate
+     - The ECO has its own sign-off configuration,
+       ``signoff/inula_pma_command_limit.toml``, with release 1.1's limits,
+       a ``[frozen]`` table generated from the ECO stage's report and its
+       own goals on cells added, cells removed and nets rerouted.
+     - Run 025.
+   * - 41
+     - The plan changed step 6 and left the model and the bench alone. At
+       ``CMD_LIMIT`` = 0x1000 the case of finding 39 gives 4096 where
+       release 1.1's model gives 21,801, so the bench fails against an
+       unchanged model and no limit can be checked bit for bit. A bench
+       that never writes 0x020 lets a mutant with ``lo = -LIMIT - 1``
+       below 0x8000 survive (-4097 at 0x1000).
+     - moderate
+     - The model and the bench gain the limit. New runs cover both ends of
+       the range, the limits 0, 1 and full scale, writes mid-frame and on
+       the issue cycle, recovery from the limit, a limit lowered under
+       hold, restart, read-back and both resets.
+     - ``command_limit/closed`` (0x0600, 0x8000, 0x0001, 0x0000, 0xFFFF and
+       0x7FFF in closed loops, both ends, restart under a limit of 0);
+       ``command_limit/recovery`` (frames to leave each bound against the
+       closed form, a limit lowered under hold); ``command_limit/writes``;
+       ``command_limit/resets``; model checks ``limit_bounds``,
+       ``limit_recovery`` and ``limit_chip``.
+   * - 42
+     - The plan wrote the flags as ``S[40:15] > hi`` and
+       ``S[40:15] < lo``. Read as SystemVerilog, a part-select is unsigned:
+       at the reset value ``S`` = -5 reads as 67,108,863 and sets ``H'`` to
+       ``2^30 - 1``. At 0x1000, ``S`` = -134,217,729, one below the
+       integrator's range, is clamped to the top instead of the bottom.
+     - minor
+     - The RTL declares the compared words, bits 40:15 of the sum and of
+       the total, as signed 26-bit values, and extends both bounds from
+       signed 16-bit values.
+     - Every run at the reset value, where an unsigned compare would send
+       every negative sum to the top (``workload`` among them);
+       ``command_limit/closed`` at both ends.
+   * - 43
+     - The plan listed no document change. A bench written from the
+       interface of release 1.1 reads 0x020 as unmapped and expects 0, but
+       release 1.2 returns 0x8000 after reset and takes writes there.
+     - minor
+     - The interface gives the register, its place among the frame
+       settings, the issue-cycle write and the read of 0x020 as the only
+       port difference at the reset value. The specification gives the
+       limit in step 6, its ranges, its stages, the frame settings and test
+       mode.
+     - ``command_limit/writes``: the reset value, read-back of 0, 1,
+       0x7FFF, 0x8000, 0xFFFF and 0xFFFFFFFF (bits 31:16 read 0), and the
+       unmapped word at 0x024.

@@ -112,6 +112,8 @@ Address      Name            Access  Reset      Fields
 0x018        TRACE_STATUS    RO      0          [7:0] LAST, [8] WRITTEN,
                                                 [9] FROZEN
 0x01C        RECORD_VALID    RO      0          [15:0] record flag per channel
+0x020        CMD_LIMIT       RW      0x8000     [15:0] LIMIT, the largest
+                                                command magnitude, unsigned
 0x040-0x07C  SETPOINT0-15    RW      0          [15:0] signed setpoint, a
                                                 fraction of a turn
 0x2000-      TRACE           RO      -          See below
@@ -124,9 +126,15 @@ alone. ``hresetn`` does not change them.
 
 ``MASTER_FREQ`` is loaded by the feeder at each frame's last sample.
 ``TILE_GAIN`` is loaded by the tiles with each frame's last sample. ``CTRL``
-(except HOLD's path to the lanes), ``ACT_GAIN``, ``SETPOINT`` and
-``RESTART`` are latched as frame settings at the reference issue. HOLD also
-reaches the lanes three cycles after it changes.
+(except HOLD's path to the lanes), ``ACT_GAIN``, ``SETPOINT``, ``RESTART``
+and ``CMD_LIMIT`` are latched as frame settings at the reference issue. HOLD
+also reaches the lanes three cycles after it changes.
+
+``CMD_LIMIT`` sets the range of every channel's command (see :doc:`spec`,
+Actuator). Its reset value gives release 1.1's full range. Note that a read
+of 0x020 after reset returns 0x8000, where release 1.1 returned 0 for an
+unmapped address. While the register holds its reset value, this read is
+the only difference from release 1.1 at the ports.
 
 ``TRACE_STATUS.WRITTEN`` is set by the first trace write after reset. ``LAST``
 is the trace address of the newest frame written. ``FROZEN`` is defined in
@@ -197,6 +205,10 @@ Setting written mid-frame                It takes effect from the next frame
                                          compute side has written it. A
                                          frame never mixes old and new
                                          settings.
+``CMD_LIMIT`` written on the issue       The frame issued in that cycle keeps
+cycle                                    the old limit, and the next frame
+                                         takes the new one. A write
+                                         mid-frame follows the row above.
 Restart bit written on the issue cycle   The bit is kept for the next frame.
 Hold written mid-frame                   Lanes: from the next commit cycle
                                          that sees it; all lanes alike.

@@ -196,9 +196,10 @@ Frame settings
 
 Each actuator frame uses one set of settings, latched from the configuration
 on the cycle the reference is issued and carried with the frame: the
-reference select, the sixteen setpoints, the actuator gains, the hold bit,
-the trace freeze bit, the restart bits, the state bank (``m mod 2``) and the
-trace address. A setting written after that cycle takes effect from the next frame.
+reference select, the sixteen setpoints, the actuator gains, the command
+limit, the hold bit, the trace freeze bit, the restart bits, the state bank
+(``m mod 2``) and the trace address. A setting written in or after that
+cycle takes effect from the next frame.
 The restart bits are cleared in the configuration on the cycle they are
 latched.
 
@@ -249,21 +250,46 @@ For each channel ``c`` of actuator frame ``m``, in issue order:
    is the reference channel's ``U`` of the same frame (so ``rel = 0`` for
    the reference).
 5. Setpoint error. ``e = sat24(signed32((sext32(SETPOINT[c]) - rel) mod 2^32))``.
-6. PI filter with the frame's ``KP`` and ``KI`` (signed Q1.15)::
+6. PI filter with the frame's ``KP`` and ``KI`` (signed Q1.15) and the
+   frame's command limit ``LIMIT`` (``CMD_LIMIT``, unsigned), which gives
+   the command range ``[lo, hi]``::
 
-       H'  = clamp(H + KI*e, -2^30, 2^30 - 1)
-       cmd = sat16((H' + KP*e) >>> 15)
+       hi  = min(LIMIT, 32767)
+       lo  = -min(LIMIT, 32768)
+       H'  = clamp(H + KI*e, lo*2^15, hi*2^15 + 2^15 - 1)
+       cmd = clamp((H' + KP*e) >>> 15, lo, hi)
 
-   The integrator is clamped to the command range, so it can neither wind up
-   past a saturated command nor wrap.
+   Every comparison is between signed values. ``H' >>> 15`` lies in
+   ``[lo, hi]`` exactly when ``H'`` lies in the integrator's range, so the
+   integrator can neither wind up past a limited command nor wrap.
 7. Hold. In a frame whose hold bit is set, ``H' = H`` and no command is sent
    for any channel. The CORDIC, unwrap, records and trace go on.
 8. Command. ``cmd_data = cmd``, ``cmd_channel = c``, ``cmd_valid = 1`` for
    one cycle, one channel per cycle in issue order.
-9. Record. ``R``, ``U``, ``H'`` and the last command are written back to the
-   channel's record, and the channel's valid flag is set.
+9. Record. ``R``, ``U``, ``H'`` and the last command, as limited, are
+   written back to the channel's record, and the channel's valid flag is
+   set.
 10. Trace. ``rel[15:0]`` of every channel is written to the trace at address
     ``m mod 256``, unless the frame's freeze bit is set.
+
+The limit gives these ranges:
+
+==============  =================  ==========================  ==================
+``LIMIT``       Command range      Integrator range            Note
+==============  =================  ==========================  ==================
+0x0000          [0, 0]             [0, 32767]                  every command is 0
+0x0001          [-1, 1]            [-32768, 65535]
+0x7FFF          [-32767, 32767]    [-2^30 + 2^15, 2^30 - 1]    symmetric
+0x8000          [-32768, 32767]    [-2^30, 2^30 - 1]           reset value
+0x8001-0xFFFF   [-32768, 32767]    [-2^30, 2^30 - 1]           as 0x8000
+==============  =================  ==========================  ==================
+
+At 0x8000 and above, the integrator's range and the command's clamp are
+release 1.1's, whose command was ``sat16((H' + KP*e) >>> 15)``. At the reset
+value, every command, record and trace word therefore equals release
+1.1's. Under hold ``H' = H``, so a limit lowered while hold is set reaches
+the integrator in the first frame without hold, which clamps it to the new
+range. A restart starts ``H`` from 0, which lies inside every range.
 
 The unwrap follows the phase correctly while ``|r|`` stays below half a
 turn, which is while the beat's mean frequency over a frame lies within
@@ -377,8 +403,16 @@ Unwrap accumulate                              1
 Reference subtraction and setpoint error       1
 PI products                                    2
 Integrator and sum                             1
-Saturation into the command port register      1
+Limit into the command port register           1
 =============================================  ======
+
+The command limit acts in the last two stages, which are the two that use
+the frame's hold bit. The integrator-and-sum stage compares the sum
+``H + KI*e`` with both ends of the integrator's range and, beside the
+comparison, adds ``KP*e`` to the sum and to each end. The comparison then
+selects the total among the three and the integrator that is written back.
+The last stage clamps the total's command to ``[lo, hi]``. The limit adds
+no cycle.
 
 In the tile, the staged loop update of a frame must be ready 25 cycles after
 the frame's last sample reaches the lane register, because sample 24 of the
@@ -527,7 +561,10 @@ With ``test_mode`` high and ``scan_en`` low (capture), every clock gate is
 open, so each register behind a gate loads on every ``clk`` edge. A
 configuration word then takes the data of every write, whatever its
 address, and keeps it after ``test_mode`` falls. Registers with an enable
-on the ungated clock, such as ``CTRL``, keep their values. The comb's rings
+on the ungated clock, such as ``CTRL`` and the 16 flops of ``CMD_LIMIT``,
+keep their values. The 31 flops that hold the frame's command range are on
+the frame settings' gate like the other frame settings, so they reload
+from ``CMD_LIMIT`` on every edge. The comb's rings
 and every other gated group also load on every edge, so the filters' state
 after test mode is not defined. The block is reset after test mode, and
 firmware never raises ``test_mode``.
@@ -559,6 +596,9 @@ Die margin (supply ring)               30.24 um
 Channels between tiles                 20.16, 20.16 and 19.68 um
 SRAM corridor                          400.16 um wide
 =====================================  ========================================
+
+Release 1.2's top is release 1.1's layout with the cells that the command
+limit's ECO adds and removes. Its figures are in :doc:`integration`.
 
 Release 1.1's clock gates and the comb's rings added 211 cells and two
 rows to the tile, whose height the top follows, and took 108 cells from the
