@@ -25,3 +25,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2
 022,pma_tile,signoff,0.532,0.000,0.083,0,0,449298
 022,inula_pma,signoff,0.202,0.000,0.064,0,0,506590
 023,both,release,0.202,0.000,0.064,0,0,506590
+024,inula_pma,plan,-,-,-,-,-,-
