@@ -301,6 +301,7 @@ class Pairing:
         self.mask = (1 << self.WIDTH) - 1
         self.random = random.Random(seed)
         self.leaves = {}
+        self.words = {}
         self.layout_values = self.evaluate(layout)
         self.synth_values = self.evaluate(synthesized)
         self.by_value = {}
@@ -322,21 +323,40 @@ class Pairing:
         return rank(net) < rank(current)
 
     def leaf(self, key):
-        """A random word for an input, a quarter of whose patterns are sparse and a quarter dense.
+        """A random word for an input bit, in four quarters of patterns.
 
-        Sparse and dense patterns reach the all-zero and all-one values of
-        a bus, such as a limit of 0, which uniform patterns almost never do.
+        The quarters are uniform, sparse (bits mostly 0), dense (bits mostly
+        1) and small words, where each bus takes a value below 64 in every
+        pattern. The last three reach the values that decodes and compares
+        look for, such as a limit of 0 or a register address, which uniform
+        patterns almost never hit.
         """
         if key not in self.leaves:
             quarter = self.WIDTH // 4
-            uniform = self.random.getrandbits(2 * quarter)
+            uniform = self.random.getrandbits(quarter)
             sparse = 0
             dense = 0
             for bit in range(quarter):
                 sparse |= (self.random.random() < 0.1) << bit
                 dense |= (self.random.random() < 0.9) << bit
-            self.leaves[key] = uniform | (sparse << (2 * quarter)) | (dense << (3 * quarter))
+            bus, index = self.bus_bit(key)
+            if bus not in self.words:
+                self.words[bus] = [self.random.randrange(64) for _ in range(quarter)]
+            small = 0
+            for pattern, value in enumerate(self.words[bus]):
+                small |= ((value >> index) & 1) << pattern
+            self.leaves[key] = (uniform | (sparse << quarter) | (dense << (2 * quarter))
+                                | (small << (3 * quarter)))
         return self.leaves[key]
+
+    @staticmethod
+    def bus_bit(key):
+        """The bus that an input bit belongs to, and its index in it."""
+        name = key[1] if key[0] == 'port' else key[1] + '/' + key[2]
+        match = re.match(r'^(.*)\[(\d+)\]([^\[\]]*)$', name)
+        if match:
+            return match.group(1) + match.group(3), int(match.group(2))
+        return name, 0
 
     def evaluate(self, netlist):
         values = {}
@@ -412,6 +432,13 @@ class Pairing:
         value = self.layout_values.get(net)
         return self.by_value.get(value, net) if value is not None else net
 
+    def complement(self, net):
+        """The layout net whose inverse a synthesized net equals, or None."""
+        value = self.synth_values.get(net)
+        if value is None or value in (0, self.mask):
+            return None
+        return self.by_value.get(value ^ self.mask)
+
     def net(self, net):
         """The layout net that a synthesized net equals, or None."""
         if net.startswith("1'b"):
@@ -419,10 +446,15 @@ class Pairing:
         value = self.synth_values.get(net)
         if value is None:
             return None
-        if value == 0:
-            return "1'b0"
-        if value == self.mask:
-            return "1'b1"
+        if value in (0, self.mask):
+            # A constant only where a tie cell drives it: a net that the
+            # patterns never move is built from its own cone.
+            driver = self.synth.driver.get(net)
+            while driver and BUFFERS.match(self.synth.instances[driver[0]][0]):
+                driver = self.synth.driver.get(self.synth.instances[driver[0]][1]['A'])
+            if driver and self.synth.instances[driver[0]][0] in TIES:
+                return "1'b1" if value else "1'b0"
+            return None
         return self.by_value.get(value)
 
 
@@ -492,6 +524,14 @@ def main():
         if paired is not None:
             return ('layout', paired)
         if net in new_nets:
+            return ('new', new_nets[net])
+        inverse = pairing.complement(net)
+        if inverse is not None:
+            new_nets[net] = f'{arguments.prefix}net_{len(new_nets)}'
+            cell = {'name': f'{arguments.prefix}cell_{order}', 'master': 'sg13g2_inv_1',
+                    'pins': {'A': ('layout', inverse), 'Y': ('new', new_nets[net])}, 'source': 'inverse'}
+            order += 1
+            new_cells.append(cell)
             return ('new', new_nets[net])
         driver = synthesized.driver.get(net)
         if driver is None:
