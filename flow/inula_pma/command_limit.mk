@@ -97,3 +97,22 @@ $(ECO_OUT)/frozen.toml: $(ECO_OUT)/6_final.odb flow/inula_pma/frozen_except.py
 	  --target $(ECO)-frozen --out $@
 
 $(ECO_OUT)/6_final.gds: $(ECO_OUT)/frozen.toml
+
+# EQUIVALENCE
+# The ECO's final netlist against the patched RTL, as make inula_pma-equiv-final
+# compares release 1.1's: scan enable and test mode held at 0, the scan
+# outputs and the lockup latches' loads taken off, the SRAMs compared at
+# their pins and the tiles as black boxes.
+$(ECO)-equiv-final: $(ECO_OUT)/equiv_final/pass
+
+$(ECO_OUT)/equiv_final.hash: $(ECO_OUT)/6_final.odb FORCE
+	$(call stamp,$@,$(ECO_OUT)/6_final.v $(ECO_OUT)/1_synth.v $(ECO_RTL) $(EQUIV_FILES),$(EQUIV_VERSION) $(SYNTH_VERSION) $(inula_pma_EQUIV_CONSTANTS) $(inula_pma_EQUIV_KEYS) $(inula_pma_EQUIV_TIED))
+
+$(ECO_OUT)/equiv_final/pass: $(ECO_OUT)/equiv_final.hash $(ECO_OUT)/6_final.odb
+	@rm -rf $(ECO_OUT)/equiv_final
+	@mkdir -p $(ECO_OUT)/equiv_final/in
+	$(call run_reference,inula_pma,$(ECO_OUT)/equiv_final/in/ref.v,$(CELL_LIB_SLOW) $(inula_pma_MACRO_LIBS_SLOW),$(inula_pma_BLACKBOXES),$(inula_pma_SCAN_OUTPUTS),$(ECO_RTL),,$(ECO_OUT)/equiv_final/reference.log)
+	$(call remove_ports,$(ECO_OUT)/6_final.v,$(ECO_OUT)/equiv_final/in/net.v,$(inula_pma_SCAN_OUTPUTS),$(inula_pma_EQUIV_TIED))
+	cp -r $(ECO_OUT)/synth/stages $(ECO_OUT)/equiv_final/in/stages
+	$(call run_equivalence,$(ECO_OUT)/equiv_final,inula_pma,$(inula_pma_CLOCKS),$(inula_pma_EQUIV_CONSTANTS),$(realpath $(CELL_LIB_SLOW) $(inula_pma_MACRO_LIBS_SLOW)),$(inula_pma_EQUIV_KEYS))
+	touch $@

@@ -219,9 +219,11 @@ detailed_placement
 dict for {inst status} $held { $inst setPlacementStatus $status }
 
 # MARGINS
-# Setup read 0.58 ns worse once extracted than on the placement's estimate
-# in the first ECO runs, on the long wires to the command port registers.
-set setup_margin 0.3
+# Setup read up to 0.6 ns worse once extracted than on the placement's
+# estimate, on the long wires from the command limit to the command port
+# and the state store's write registers. A first repair to 0.3 ns left
+# -0.21 ns after extraction, and sizing rounds stopped at -0.04 ns.
+set setup_margin 0.6
 set hold_margin 0.05
 
 # CLOCK
@@ -469,18 +471,21 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # REPAIR ROUNDS
-# As in release 1.1's last stage, but only on cells that the start lacks.
+# As in release 1.1's last stage, but only on cells that the start lacks,
+# and by sizing alone: rounds that could buffer added some 350 buffers on
+# the global routes' estimate and gained nothing once extracted.
 set setup_floor 0.1
+set round_margin 0.3
 set hold_floor 0.05
 set rounds 0
-while {([worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor) && $rounds < 3} {
+while {([worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor) && $rounds < 4} {
     incr rounds
     set setup_short [expr {[worst_slack -max] < $setup_floor}]
     set hold_short [expr {[worst_slack -min] < $hold_floor}]
     remove_fillers
     global_route -start_incremental
     hold_start 1
-    if {$setup_short} { repair_timing -setup -setup_margin $setup_floor }
+    if {$setup_short} { repair_timing -setup -setup_margin $round_margin -skip_buffering }
     if {$hold_short} { repair_timing -hold -hold_margin $hold_floor }
     detailed_placement
     hold_start 0
