@@ -206,6 +206,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include flow/common/signoff_checks.mk
 include $(wildcard flow/common/antenna.mk flow/common/power.mk flow/common/handoff.mk flow/common/lockstep.mk flow/common/scan_tb.mk)
 include flow/inula_pma/command_limit.mk
+include flow/inula_pma/command_limit_checks.mk
 -include flow/inula_pma/command_limit_function.mk
 
 # FUNCTION

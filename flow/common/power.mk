@@ -24,13 +24,14 @@ design_clock = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.
 power_view_dir = $(if $(filter window,$(2)),$(BUILD)/$(1)/power_views,$(BUILD)/$(1)/power/$(2)/views)
 
 define power_level
+$(1)_MODULE ?= $(1)
 $(1)_POWER_DIR := $(BUILD)/$(1)/power
 $(1)_POWER_CLOCK = $$(call design_clock,$$($(1)_DESIGN),port)
 $(1)_POWER_PERIOD_NS = $$(call design_clock,$$($(1)_DESIGN),period_ns)
 $(1)_POWER_SRAMS ?= $$(filter RM_IHPSG13_1P_%,$$(patsubst %_typ_1p20V_25C.lib,%,$$(notdir $$($(1)_MACRO_LIBS_TYP))))
 
 .PHONY: $(1)-power-views $(1)-power-views-bad $(1)-power-table
-$(1)-power-views: $$(foreach corner,$(POWER_CORNERS),$$(call power_view_dir,$(1),window)/$(1)_$$(corner).lib)
+$(1)-power-views: $$(foreach corner,$(POWER_CORNERS),$$(call power_view_dir,$(1),window)/$$($(1)_MODULE)_$$(corner).lib)
 
 # POWER TABLE
 # Total and split per corner, for the window and the whole workload.
@@ -76,7 +77,7 @@ $$(foreach corner,$(POWER_CORNERS),$$($(1)_$(2)_DIR)/$(1)_$$(corner).json): $$($
   $$(foreach block,$$($(1)_BLACKBOXES),$$(call power_view_dir,$$(block),$(2))/$$(block)_%.lib)
 	@test -n "$$(CAP_SCALE_$$*)" || { echo "no capacitance scale for the corner $$*"; exit 1; }
 	@rm -f $$@ $$(basename $$@).txt
-	env CHECK_LEVEL=$(1) CHECK_THREADS=$(THREADS) CHECK_CORNER=$$* \
+	env CHECK_LEVEL=$$($(1)_MODULE) CHECK_THREADS=$(THREADS) CHECK_CORNER=$$* \
 	  CHECK_LIBERTY="$$(call $(1)_$(2)_liberty,$$*)" CHECK_NETLISTS=$$($(1)_OUT)/6_final.v CHECK_BLOCKS= \
 	  CHECK_SPEF=$$($(1)_OUT)/6_final.spef CHECK_CAP_SCALE=$$(CAP_SCALE_$$*) CHECK_SCRATCH=$$(basename $$@)_spef \
 	  CHECK_SDC=$$($(1)_SDC) CHECK_ACTIVITY=$$($(1)_$(2)_ACTIVITY) \
@@ -95,8 +96,8 @@ $$(foreach corner,$(POWER_CORNERS),$$($(1)_$(2)_DIR)/sram_$$(corner).json): $$($
 	mv $$@.new $$@
 
 # VIEWS WITH POWER
-$$(foreach corner,$(POWER_CORNERS),$$(call power_view_dir,$(1),$(2))/$(1)_$$(corner).lib): $$(call power_view_dir,$(1),$(2))/$(1)_%.lib: \
-  $$($(1)_OUT)/views/$(1)_%.lib $$($(1)_$(2)_DIR)/$(1)_%.json scripts/liberty_power.py \
+$$(foreach corner,$(POWER_CORNERS),$$(call power_view_dir,$(1),$(2))/$$($(1)_MODULE)_$$(corner).lib): $$(call power_view_dir,$(1),$(2))/$$($(1)_MODULE)_%.lib: \
+  $$($(1)_OUT)/views/$$($(1)_MODULE)_%.lib $$($(1)_$(2)_DIR)/$(1)_%.json scripts/liberty_power.py \
   $$(if $$($(1)_POWER_SRAMS),$$($(1)_$(2)_DIR)/sram_%.json)
 	@test -n "$$($(1)_POWER_PERIOD_NS)" || { echo "$$($(1)_DESIGN) gives no clock period"; exit 1; }
 	@mkdir -p $$(dir $$@)
@@ -116,7 +117,7 @@ $(1)-power-views-bad: $$($(1)_window_ACTIVITY) \
 	@rm -rf $$($(1)_POWER_DIR)/bad
 	@mkdir -p $$($(1)_POWER_DIR)/bad
 	grep -v '^set "::so::activity([^)]*\.' $$< > $$($(1)_POWER_DIR)/bad/ports.tcl
-	env CHECK_LEVEL=$(1) CHECK_THREADS=$(THREADS) CHECK_CORNER=typ \
+	env CHECK_LEVEL=$$($(1)_MODULE) CHECK_THREADS=$(THREADS) CHECK_CORNER=typ \
 	  CHECK_LIBERTY="$$(call $(1)_window_liberty,typ)" CHECK_NETLISTS=$$($(1)_OUT)/6_final.v CHECK_BLOCKS= \
 	  CHECK_SPEF=$$($(1)_OUT)/6_final.spef CHECK_CAP_SCALE=1.0 CHECK_SDC=$$($(1)_SDC) \
 	  CHECK_ACTIVITY=$$($(1)_POWER_DIR)/bad/ports.tcl CHECK_ACTIVITY_MIN_PCT=$(POWER_ACTIVITY_MIN_PCT) \

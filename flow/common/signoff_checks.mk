@@ -2,7 +2,8 @@
 # Each report ends in a verdict line. A session that cannot run leaves no
 # report and fails. The checks always run afresh, on the final layout or on
 # a copy of it named by LEVEL_CHECK_FINAL (the path without its suffix),
-# so that a layout being rebuilt is not read halfway.
+# so that a layout being rebuilt is not read halfway. LEVEL_MODULE names the
+# top module where it differs from the level's name.
 STA ?= sta
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 LAYOUT_CHECKS_OUT ?= $(BUILD)/checks
@@ -86,6 +87,7 @@ grep -qP '$(2)' $(1)
 endef
 
 define layout_check_rules
+$(1)_MODULE ?= $(1)
 $(1)_CHECK_DIR := $(LAYOUT_CHECKS_OUT)/$(1)
 $(1)_CHECK_BAD := $(LAYOUT_CHECKS_OUT)/$(1)/bad
 $(1)_CHECK_FINAL ?= $(BUILD)/$(1)/6_final
@@ -96,7 +98,7 @@ $(1)_CHECK_FILES = $$($(1)_CHECK_NETLISTS) $$($(1)_CHECK_FINAL).spef \
 $(1)_TM2_LAYOUT ?= $$(firstword $$(wildcard $$($(1)_CHECK_FINAL).gds) $$($(1)_CHECK_FINAL).def)
 $(1)_TM2_LEFS = $(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LEFS)
 
-$(1)_CHECK_ENV = CHECK_LEVEL=$(1) CHECK_THREADS=$(THREADS) CHECK_NETLISTS="$$($(1)_CHECK_NETLISTS)" \
+$(1)_CHECK_ENV = CHECK_LEVEL=$$($(1)_MODULE) CHECK_THREADS=$(THREADS) CHECK_NETLISTS="$$($(1)_CHECK_NETLISTS)" \
   CHECK_SPEF=$$($(1)_CHECK_FINAL).spef CHECK_BLOCKS="$$($(1)_CHECK_BLOCKS)" CHECK_SDC=$$($(1)_SDC) \
   CHECK_INSERTION_MAX=$$($(1)_INSERTION_MAX) CHECK_SKEW_MAX=$$($(1)_SKEW_MAX) \
   CHECK_BLOCK_SHARE_MAX=$$($(1)_BLOCK_SHARE_MAX) CHECK_BLOCK_PIN_MAX=$$($(1)_BLOCK_PIN_MAX) \
@@ -139,7 +141,7 @@ $$($(1)_CHECK_DIR)/tm2_spacing.txt: FORCE
 	$$(call require_files,$$($(1)_TM2_LAYOUT))
 	@rm -f $$@
 	@mkdir -p $$(dir $$@)
-	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py check --layout $$($(1)_TM2_LAYOUT) --top $(1) --tech $(KLAYOUT_TECH) \
+	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py check --layout $$($(1)_TM2_LAYOUT) --top $$($(1)_MODULE) --tech $(KLAYOUT_TECH) \
 	  --lef $$($(1)_TM2_LEFS) --report $$@.new $$($(1)_TM2_EMPTY) > $$(basename $$@).log 2>&1 \
 	  || { tail -n 30 $$(basename $$@).log; exit 1; }
 	mv $$@.new $$@
@@ -192,9 +194,9 @@ $(1)-tm2-spacing-bad:
 	$$(call require_files,$$($(1)_TM2_LAYOUT))
 	@rm -rf $$($(1)_CHECK_BAD)/tm2
 	@mkdir -p $$($(1)_CHECK_BAD)/tm2
-	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py break --layout $$($(1)_TM2_LAYOUT) --top $(1) --tech $(KLAYOUT_TECH) \
+	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py break --layout $$($(1)_TM2_LAYOUT) --top $$($(1)_MODULE) --tech $(KLAYOUT_TECH) \
 	  --lef $$($(1)_TM2_LEFS) --out $$($(1)_CHECK_BAD)/tm2/lines.gds --expected $$($(1)_CHECK_BAD)/tm2/expected.txt
-	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py check --layout $$($(1)_CHECK_BAD)/tm2/lines.gds --top $(1) \
+	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py check --layout $$($(1)_CHECK_BAD)/tm2/lines.gds --top $$($(1)_MODULE) \
 	  --report $$($(1)_CHECK_BAD)/tm2/tm2_spacing.txt
 	$$(call expect_miss,$$($(1)_CHECK_BAD)/tm2/tm2_spacing.txt,^miss\tTopMetal2 spacing\t)
 	test "$$$$(grep -c '^violation' $$($(1)_CHECK_BAD)/tm2/tm2_spacing.txt)" = 1
