@@ -8,12 +8,18 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LEVELS := pma_tile inula_pma
 HANDOFF_MODES := func shift
 
+# LEVEL_HANDOFF_FROM is the build folder that a level is packed from. The
+# top of release 1.2 is the command-limit ECO on release 1.1's routed top,
+# packed under the top's own name. make handoff
+# inula_pma_HANDOFF_FROM=build/inula_pma packs release 1.1's top instead.
+inula_pma_HANDOFF_FROM ?= $(BUILD)/inula_pma_command_limit
+
 # Liberty with the window's power once the power views exist, the timing
 # views alone until then. make handoff HANDOFF_POWER= packs the timing views
 # alone, and the manifest says so.
 HANDOFF_POWER := $(wildcard flow/common/power.mk)
-handoff_liberty = $(BUILD)/$(1)/$(if $(HANDOFF_POWER),power_views,views)/$(1)_$(2).lib
-handoff_liberty_target = $(1)-$(if $(HANDOFF_POWER),power-views,views)
+handoff_liberty = $($(1)_HANDOFF_FROM)/$(if $(HANDOFF_POWER),power_views,views)/$(1)_$(2).lib
+handoff_liberty_target = $(notdir $($(1)_HANDOFF_FROM))-$(if $(HANDOFF_POWER),power-views,views)
 
 # The conditions that each corner's Liberty must state.
 HANDOFF_VOLTAGE_slow := 1.08
@@ -28,37 +34,39 @@ handoff_level_files = $(addprefix $(HANDOFF_DIR)/$(1),.gds .lef .v _physical.v \
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(level)))
 
 define handoff_rules
+$(1)_HANDOFF_FROM ?= $(BUILD)/$(1)
+
 # LAYOUT AND ABSTRACT
 $(HANDOFF_DIR)/$(1).gds: FORCE
-	$$(call require_files,$(BUILD)/$(1)/6_final.gds)
+	$$(call require_files,$$($(1)_HANDOFF_FROM)/6_final.gds)
 	@mkdir -p $$(dir $$@)
-	cp $(BUILD)/$(1)/6_final.gds $$@
+	cp $$($(1)_HANDOFF_FROM)/6_final.gds $$@
 
 # The views are made from the final layout where they are missing.
-$(HANDOFF_DIR)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef FORCE
-	$$(call require_files,$(BUILD)/$(1)/views/$(1).lef)
+$(HANDOFF_DIR)/$(1).lef: $$($(1)_HANDOFF_FROM)/views/$(1).lef FORCE
+	$$(call require_files,$$($(1)_HANDOFF_FROM)/views/$(1).lef)
 	@mkdir -p $$(dir $$@)
-	cp $(BUILD)/$(1)/views/$(1).lef $$@
+	cp $$($(1)_HANDOFF_FROM)/views/$(1).lef $$@
 
 # NETLISTS
 # Both from the final database in one session.
 $(HANDOFF_DIR)/$(1)_physical.v: $(HANDOFF_DIR)/$(1).v ;
 
 $(HANDOFF_DIR)/$(1).v: FORCE
-	$$(call require_files,$(BUILD)/$(1)/6_final.odb)
-	@mkdir -p $$(dir $$@) $(BUILD)/$(1)/logs
+	$$(call require_files,$$($(1)_HANDOFF_FROM)/6_final.odb)
+	@mkdir -p $$(dir $$@) $$($(1)_HANDOFF_FROM)/logs
 	@rm -f $(HANDOFF_DIR)/$(1)_physical.v
-	env HANDOFF_DATABASE=$(BUILD)/$(1)/6_final.odb HANDOFF_NETLIST=$$@ HANDOFF_PHYSICAL_NETLIST=$(HANDOFF_DIR)/$(1)_physical.v \
-	  $$(call run_layout,scripts/write_netlists.tcl,$(BUILD)/$(1)/logs/handoff_netlists.log)
+	env HANDOFF_DATABASE=$$($(1)_HANDOFF_FROM)/6_final.odb HANDOFF_NETLIST=$$@ HANDOFF_PHYSICAL_NETLIST=$(HANDOFF_DIR)/$(1)_physical.v \
+	  $$(call run_layout,scripts/write_netlists.tcl,$$($(1)_HANDOFF_FROM)/logs/handoff_netlists.log)
 
 # PARASITICS
 # The nominal extraction with its capacitance scaled as sign-off scales it
 # at each corner.
 $$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)_$$(corner).spef): $(HANDOFF_DIR)/$(1)_%.spef: FORCE
-	$$(call require_files,$(BUILD)/$(1)/6_final.spef)
+	$$(call require_files,$$($(1)_HANDOFF_FROM)/6_final.spef)
 	@mkdir -p $$(dir $$@)
-	test "$$$$(grep -c '^\*C_UNIT 1 PF$$$$' $(BUILD)/$(1)/6_final.spef)" = 1
-	sed 's/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(CAP_SCALE_$$*) PF/' $(BUILD)/$(1)/6_final.spef > $$@
+	test "$$$$(grep -c '^\*C_UNIT 1 PF$$$$' $$($(1)_HANDOFF_FROM)/6_final.spef)" = 1
+	sed 's/^\*C_UNIT 1 PF$$$$/*C_UNIT $$(CAP_SCALE_$$*) PF/' $$($(1)_HANDOFF_FROM)/6_final.spef > $$@
 
 # LIBERTY
 # The power views are made here from the final layout when they are missing
@@ -83,8 +91,8 @@ $$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)_$$(mode).sdc): $(HANDOFF_DI
 	env CHECK_LEVEL=$(1) CHECK_THREADS=$(THREADS) CHECK_CORNER=slow CHECK_LIBERTY="$$(call check_liberty,$(1),slow)" \
 	  CHECK_NETLISTS="$(HANDOFF_DIR)/$(1)_physical.v $$(foreach block,$$($(1)_BLACKBOXES),$(HANDOFF_DIR)/$$(block)_physical.v)" \
 	  CHECK_SPEF=$(HANDOFF_DIR)/$(1)_slow.spef CHECK_BLOCKS="$$(foreach block,$$($(1)_BLACKBOXES),$$(block) $(HANDOFF_DIR)/$$(block)_slow.spef)" \
-	  CHECK_CAP_SCALE=1.0 CHECK_SCRATCH=$(BUILD)/$(1)/handoff_spef CHECK_SDC=$$($(1)_SDC) CHECK_MODE=$$* HANDOFF_SDC=$$@ \
-	  $$(call run_sta,scripts/write_mode_sdc.tcl,$(BUILD)/$(1)/logs/handoff_sdc_$$*.log)
+	  CHECK_CAP_SCALE=1.0 CHECK_SCRATCH=$$($(1)_HANDOFF_FROM)/handoff_spef CHECK_SDC=$$($(1)_SDC) CHECK_MODE=$$* HANDOFF_SDC=$$@ \
+	  $$(call run_sta,scripts/write_mode_sdc.tcl,$$($(1)_HANDOFF_FROM)/logs/handoff_sdc_$$*.log)
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
@@ -98,13 +106,13 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 handoff: $(HANDOFF_DIR)/MANIFEST.tsv
 
 $(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_FILES)
-	$(call require_files,$(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/6_final.hash))
+	$(call require_files,$(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_FROM)/6_final.hash))
 	for file in $(HANDOFF_DIR)/*; do \
 	  case " $(notdir $(HANDOFF_FILES) $@) " in *" $${file##*/} "*) ;; *) echo "removing $$file"; rm -rf $$file ;; esac; \
 	done
 	{ printf 'commit\t%s\t%s\n' "$$(git rev-parse HEAD)" "$$(test -z "$$(git status --porcelain)" && echo clean || echo modified)"; \
 	  printf 'liberty\t%s\n' "$(if $(HANDOFF_POWER),power views with the power at the sustained rate,timing views without power)"; \
-	  $(foreach level,$(HANDOFF_LEVELS),printf 'layout\t%s\t%s\n' $(level) "$$(cut -c1-64 $(BUILD)/$(level)/6_final.hash)";) \
+	  $(foreach level,$(HANDOFF_LEVELS),printf 'layout\t%s\t%s\n' $(level) "$$(cut -c1-64 $($(level)_HANDOFF_FROM)/6_final.hash)";) \
 	  cd $(HANDOFF_DIR) && for file in $(notdir $(HANDOFF_FILES)); do \
 	    printf 'file\t%s\t%s\t%s\n' $$file "$$(sha256sum $$file | cut -c1-64)" "$$(stat -c %s $$file)"; \
 	  done; } > $@.new
