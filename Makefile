@@ -249,17 +249,22 @@ synth floorplan place cts route final views equiv early picture: %: $(foreach le
 ci:
 	$(MAKE) model-check cases-check
 	$(foreach level,$(LEVELS),$(MAKE) $(level)-function &&) true
+	$(MAKE) inula_pma_command_limit-source
+	$(MAKE) inula_pma_command_limit-function
 	$(foreach level,$(CI_LEVELS),$(MAKE) $(level)-ci &&) true
 	$(MAKE) checks $(foreach level,$(LEVELS),$(level)-scan-bad $(level)-reset-bad)
 	@echo "ci: every step passed"
 
 # Sign-off of every level in order, the tile first, since the top's level
-# check needs the tile's verdict; then the project's own checks on the
-# final layouts, with the stricter antenna deck on the top's GDS. Each step
-# is a make of its own, so the order holds.
+# check needs the tile's verdict, and then of the command-limit ECO, which
+# starts from release 1.1's routed top. The project's own checks and the
+# stricter antenna deck follow on both tops' final layouts. Each step is a
+# make of its own, so the order holds.
 signoff:
 	$(foreach level,$(LEVELS),$(MAKE) $(level)-signoff &&) true
+	$(MAKE) inula_pma_command_limit-signoff
 	$(MAKE) checks layout-checks inula_pma-antenna
+	$(MAKE) inula_pma_command_limit-checks inula_pma_command_limit-layout-checks inula_pma_command_limit-antenna
 all: final
 
 FORCE:
