@@ -14,6 +14,7 @@ session and a summary.
 import argparse
 import fnmatch
 import json
+import os
 import re
 import sys
 from collections import defaultdict
@@ -210,6 +211,7 @@ class Liberty:
 
     def __init__(self, path):
         self.functions = {}
+        self.formulas = {}
         cell = pin = None
         for line in open(path):
             match = re.match(r'\s*cell\s*\(\s*"?([\w]+)"?\s*\)', line)
@@ -223,6 +225,7 @@ class Liberty:
             match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
             if match and cell and pin:
                 self.functions[(cell, pin)] = self.compile(match.group(1))
+                self.formulas[(cell, pin)] = self.formula(match.group(1))
 
     @staticmethod
     def compile(text):
@@ -281,6 +284,62 @@ class Liberty:
         return names, compile(expression, text, 'eval')
 
 
+    @staticmethod
+    def formula(text):
+        """The function as an SMT-LIB term over its pin names, for the proofs."""
+        tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!*+^()&|']", text)
+        position = 0
+
+        def peek():
+            return tokens[position] if position < len(tokens) else None
+
+        def take():
+            nonlocal position
+            position += 1
+            return tokens[position - 1]
+
+        def either():
+            left = exclusive()
+            while peek() in ('+', '|'):
+                take()
+                left = f'(or {left} {exclusive()})'
+            return left
+
+        def exclusive():
+            left = both()
+            while peek() == '^':
+                take()
+                left = f'(xor {left} {both()})'
+            return left
+
+        def both():
+            left = unary()
+            while peek() in ('*', '&'):
+                take()
+                left = f'(and {left} {unary()})'
+            return left
+
+        def unary():
+            token = take()
+            if token == '!':
+                result = f'(not {unary()})'
+            elif token == '(':
+                result = either()
+                take()
+            elif token == '0':
+                result = 'false'
+            elif token == '1':
+                result = 'true'
+            else:
+                result = '{' + token + '}'
+            while peek() == "'":
+                take()
+                result = f'(not {result})'
+            return result
+
+        return either()
+
+
 class Pairing:
     """Nets of the two netlists paired by their values on the same random inputs.
 
@@ -291,7 +350,7 @@ class Pairing:
     inputs, so the patched layout is proved against the RTL afterwards.
     """
 
-    WIDTH = 2048
+    WIDTH = 4096
 
     def __init__(self, layout, synthesized, liberty, seed=1):
         import random
@@ -304,6 +363,13 @@ class Pairing:
         self.words = {}
         self.layout_values = self.evaluate(layout)
         self.synth_values = self.evaluate(synthesized)
+        # A second, independent set of patterns confirms each pairing
+        self.search = (self.leaves, self.words, self.layout_values, self.synth_values)
+        self.leaves = {}
+        self.words = {}
+        self.layout_check = self.evaluate(layout)
+        self.synth_check = self.evaluate(synthesized)
+        self.leaves, self.words, self.layout_values, self.synth_values = self.search
         self.by_value = {}
         for net, value in self.layout_values.items():
             if value is None:
@@ -437,7 +503,7 @@ class Pairing:
         value = self.synth_values.get(net)
         if value is None or value in (0, self.mask):
             return None
-        return self.by_value.get(value ^ self.mask)
+        return self.confirmed(net, self.by_value.get(value ^ self.mask), True)
 
     def net(self, net):
         """The layout net that a synthesized net equals, or None."""
@@ -455,7 +521,22 @@ class Pairing:
             if driver and self.synth.instances[driver[0]][0] in TIES:
                 return "1'b1" if value else "1'b0"
             return None
-        return self.by_value.get(value)
+        return self.confirmed(net, self.by_value.get(value), False)
+
+    refuted = set()
+    used = set()
+
+    def confirmed(self, net, paired, inverse):
+        if paired is None or (net, paired, inverse) in self.refuted:
+            return None
+        wanted = self.synth_check.get(net)
+        present = self.layout_check.get(paired)
+        if wanted is None or present is None:
+            return None
+        if wanted != (present ^ self.mask if inverse else present):
+            return None
+        self.used.add((net, paired, inverse))
+        return paired
 
 
 # PATCH
@@ -467,6 +548,189 @@ def tcl_word(text):
     return '{' + text + '}'
 
 
+# PROOF
+class Prover:
+    """Proves pairings with an SMT solver: both nets are written as formulas
+    over the shared inputs (register outputs, ports and macro outputs, by
+    name), and a pairing stands only where their difference is unsatisfiable."""
+
+    def __init__(self, layout, synthesized, liberty, solver):
+        self.netlists = {'l': layout, 's': synthesized}
+        self.liberty = liberty
+        self.solver = solver
+
+    def leaf(self, side, net):
+        netlist = self.netlists[side]
+        if net.startswith("1'b"):
+            return 'true' if net.endswith('1') else 'false'
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return 'port:' + net
+        instance, pin = driver
+        master, pins = netlist.instances[instance]
+        if master in TIES:
+            return 'true' if TIES[master] else 'false'
+        if netlist.is_register(instance) or (master, pin.split('[')[0]) in Netlist.macro_outputs:
+            return f'cell:{instance}/{pin}'
+        if (master, pin) not in self.liberty.formulas:
+            return f'{side}:{instance}/{pin}'
+        return None
+
+    def prove(self, pairs):
+        names = {}
+        lines = ['(set-option :produce-models false)']
+        defined = set()
+
+        def symbol(key):
+            if key not in names:
+                names[key] = f'v{len(names)}'
+            return names[key]
+
+        def define(side, net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                key = (side, current)
+                if key in defined:
+                    stack.pop()
+                    continue
+                leaf = self.leaf(side, current)
+                if leaf in ('true', 'false'):
+                    lines.append(f'(define-fun {symbol(key)} () Bool {leaf})')
+                    defined.add(key)
+                    stack.pop()
+                    continue
+                if leaf is not None:
+                    if ('leaf', leaf) not in defined:
+                        lines.append(f'(declare-const {symbol(("leaf", leaf))} Bool)')
+                        defined.add(('leaf', leaf))
+                    lines.append(f'(define-fun {symbol(key)} () Bool {symbol(("leaf", leaf))})')
+                    defined.add(key)
+                    stack.pop()
+                    continue
+                instance, pin = self.netlists[side].driver[current]
+                master, pins = self.netlists[side].instances[instance]
+                formula = self.liberty.formulas[(master, pin)]
+                inputs = re.findall(r'\{(\w+)\}', formula)
+                missing = [pins[name] for name in inputs if (side, pins[name]) not in defined]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                term = re.sub(r'\{(\w+)\}', lambda m: symbol((side, pins[m.group(1)])), formula)
+                lines.append(f'(define-fun {symbol(key)} () Bool {term})')
+                defined.add(key)
+                stack.pop()
+
+        queries = []
+        for net, paired, inverse in sorted(pairs):
+            define('s', net)
+            define('l', paired)
+            other = symbol(('l', paired))
+            if inverse:
+                other = f'(not {other})'
+            lines.append('(push 1)')
+            lines.append(f'(assert (not (= {symbol(("s", net))} {other})))')
+            lines.append('(check-sat)')
+            lines.append('(pop 1)')
+            queries.append((net, paired, inverse))
+        import subprocess
+        import tempfile
+        with tempfile.NamedTemporaryFile('w', suffix='.smt2', delete=False) as stream:
+            stream.write('\n'.join(lines) + '\n')
+            script = stream.name
+        result = subprocess.run([self.solver, '-smt2', script], capture_output=True, text=True)
+        os.unlink(script)
+        answers = result.stdout.split()
+        if len(answers) != len(queries) or any(answer not in ('sat', 'unsat', 'unknown') for answer in answers):
+            raise SystemExit(f'eco: the solver gave {len(answers)} answers for {len(queries)} pairings: '
+                             + result.stderr[-500:])
+        return [query for query, answer in zip(queries, answers) if answer != 'unsat']
+
+
+# PATCHED NETLIST
+def write_patched(path, out, netlist, new_cells, new_registers, connections, clock_nets):
+    """The netlist with the new cells and registers, the moved data pins and
+    without the gates that no load reads any more, written by editing its text."""
+    def reference(net):
+        if net.startswith("1'b"):
+            return net
+        base = net.split('[')[0]
+        if netlist.ranges.get(base) and net != base:
+            return net
+        return '\\' + net + ' ' if re.search(r'[^A-Za-z0-9_]', net) else net
+
+    def value(entry):
+        kind, net = entry
+        return reference(net)
+
+    # Moved data pins, then the gates that nothing reads
+    loads = defaultdict(set)
+    for instance, (master, pins) in netlist.instances.items():
+        for pin, net in pins.items():
+            if (instance, pin) != netlist.driver.get(net):
+                loads[net].add((instance, pin))
+    for cell in list(new_cells) + list(new_registers):
+        for pin, (kind, net) in cell['pins'].items():
+            if kind == 'layout':
+                loads[net].add((cell['name'], pin))
+    moved = {}
+    for name, pin, entry in connections:
+        old = netlist.instances[name][1][pin]
+        loads[old].discard((name, pin))
+        moved[name] = (pin, value(entry))
+    outputs = set(net for net, kind in netlist.ports.items() if kind == 'output')
+    removed = set()
+    changed = True
+    while changed:
+        changed = False
+        for instance, (master, pins) in netlist.instances.items():
+            if instance in removed or netlist.is_register(instance) or master.startswith('RM_') \
+                    or master == 'pma_tile' or 'slgcp' in master or 'dll' in master:
+                continue
+            driven = [net for pin, net in pins.items() if netlist.driver.get(net) == (instance, pin)]
+            if not driven or any(loads[net] or net in outputs or net.split('[')[0] in outputs for net in driven):
+                continue
+            removed.add(instance)
+            for pin, net in pins.items():
+                loads[net].discard((instance, pin))
+            changed = True
+
+    text = open(path).read()
+    body = []
+    declarations = 0
+    for block in re.split(r'(?<=;\n)', text):
+        match = re.match(r'\s*(\S+)\s+(\\\S+|\S+)\s*\(', block)
+        if match and not match.group(1) in ('module', 'input', 'output', 'wire', 'assign', 'inout'):
+            name = match.group(2)[1:] if match.group(2).startswith('\\') else match.group(2)
+            if name in removed:
+                continue
+            if name in moved:
+                pin, net = moved[name]
+                block, count = re.subn(r'(\.' + pin + r'\()([^()]*)(\))', lambda m: m.group(1) + net + m.group(3), block)
+                if count != 1:
+                    raise SystemExit(f'eco: cannot move {name}/{pin}')
+        if re.match(r'\s*(input|output|inout|wire)\b', block):
+            declarations = len(body) + 1
+        if block.strip() == 'endmodule':
+            for cell in new_cells:
+                pins = ', '.join(f'.{pin}({value(entry)})' for pin, entry in sorted(cell['pins'].items()))
+                body.append(f'  {cell["master"]} {cell["name"]} ({pins});\n')
+            for register in new_registers:
+                pins = []
+                for pin, entry in sorted(register['pins'].items()):
+                    if entry[0] == 'clock':
+                        pins.append(f'.{pin}({reference(clock_nets[entry[1]])})')
+                    else:
+                        pins.append(f'.{pin}({value(entry)})')
+                body.append(f'  {register["master"]} {reference(register["name"])}({", ".join(pins)});\n')
+        body.append(block)
+    new_nets = sorted(set(net for cell in new_cells for kind, net in cell['pins'].values() if kind == 'new')
+                      | set(net for reg in new_registers for kind, net in reg['pins'].values() if kind == 'new'))
+    body[declarations:declarations] = [f'  wire {net};\n' for net in new_nets]
+    open(out, 'w').write(''.join(body))
+    return removed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--layout', required=True, help='netlist of the routed layout')
@@ -476,6 +740,8 @@ def main():
     parser.add_argument('--liberty', required=True, help='the cells\' Liberty, for their functions')
     parser.add_argument('--lef', action='append', default=[], help='LEF of a macro, for its pin directions')
     parser.add_argument('--prefix', default='eco_')
+    parser.add_argument('--solver', default='z3', help='an SMT-LIB solver that reads a script with -smt2')
+    parser.add_argument('--netlist-out', help='write the --layout netlist with the patch applied')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--summary', required=True)
     arguments = parser.parse_args()
@@ -513,79 +779,95 @@ def main():
 
     # NEW CELLS
     # The cone of each listed register's data pin, back to the nets that the
-    # layout already has.
-    new_nets = {}
-    new_cells = []
-    order = 0
+    # layout already has. Every pairing that the cones use is then proved,
+    # and the cones are built again without the pairings that fail, until
+    # all that are used hold.
+    prover = Prover(layout, synthesized, pairing.liberty, arguments.solver)
+    refuted_total = 0
+    for attempt in range(20):
+        pairing.used = set()
+        new_nets = {}
+        new_cells = []
+        order = 0
 
-    def build(net):
-        nonlocal order
-        paired = pairing.net(net)
-        if paired is not None:
-            return ('layout', paired)
-        if net in new_nets:
-            return ('new', new_nets[net])
-        inverse = pairing.complement(net)
-        if inverse is not None:
+        def build(net):
+            nonlocal order
+            paired = pairing.net(net)
+            if paired is not None:
+                return ('layout', paired)
+            if net in new_nets:
+                return ('new', new_nets[net])
+            inverse = pairing.complement(net)
+            if inverse is not None:
+                new_nets[net] = f'{arguments.prefix}net_{len(new_nets)}'
+                cell = {'name': f'{arguments.prefix}cell_{order}', 'master': 'sg13g2_inv_1',
+                        'pins': {'A': ('layout', inverse), 'Y': ('new', new_nets[net])}, 'source': 'inverse'}
+                order += 1
+                new_cells.append(cell)
+                return ('new', new_nets[net])
+            driver = synthesized.driver.get(net)
+            if driver is None:
+                raise SystemExit(f'eco: net {net} has no driver in the synthesized netlist')
+            instance, pin = driver
+            master, pins = synthesized.instances[instance]
+            if synthesized.is_register(instance):
+                new_nets[net] = f'{arguments.prefix}q_{len(new_nets)}'
+                return ('new', new_nets[net])
+            if master.startswith('RM_') or master == 'pma_tile':
+                raise SystemExit(f'eco: macro output {instance}/{pin} is not in the layout')
             new_nets[net] = f'{arguments.prefix}net_{len(new_nets)}'
-            cell = {'name': f'{arguments.prefix}cell_{order}', 'master': 'sg13g2_inv_1',
-                    'pins': {'A': ('layout', inverse), 'Y': ('new', new_nets[net])}, 'source': 'inverse'}
+            cell = {'name': f'{arguments.prefix}cell_{order}', 'master': master, 'pins': {}, 'source': instance}
             order += 1
             new_cells.append(cell)
+            cell['pins'][pin] = ('new', new_nets[net])
+            for other, other_net in pins.items():
+                if other == pin:
+                    continue
+                if other in OUTPUT_PINS:
+                    cell['pins'][other] = ('new', build_output(other_net))
+                    continue
+                cell['pins'][other] = build(other_net)
             return ('new', new_nets[net])
-        driver = synthesized.driver.get(net)
-        if driver is None:
-            raise SystemExit(f'eco: net {net} has no driver in the synthesized netlist')
-        instance, pin = driver
-        master, pins = synthesized.instances[instance]
-        if synthesized.is_register(instance):
-            new_nets[net] = f'{arguments.prefix}q_{len(new_nets)}'
-            return ('new', new_nets[net])
-        if master.startswith('RM_') or master == 'pma_tile':
-            raise SystemExit(f'eco: macro output {instance}/{pin} is not in the layout')
-        new_nets[net] = f'{arguments.prefix}net_{len(new_nets)}'
-        cell = {'name': f'{arguments.prefix}cell_{order}', 'master': master, 'pins': {}, 'source': instance}
-        order += 1
-        new_cells.append(cell)
-        cell['pins'][pin] = ('new', new_nets[net])
-        for other, other_net in pins.items():
-            if other == pin:
+
+        def build_output(net):
+            if net not in new_nets:
+                new_nets[net] = f'{arguments.prefix}net_{len(new_nets)}'
+            return new_nets[net]
+
+        connections = []
+        for name in registers:
+            if not matches(name, patterns) or name not in differing:
                 continue
-            if other in OUTPUT_PINS:
-                cell['pins'][other] = ('new', build_output(other_net))
+            master, pins = synthesized.instances[name]
+            for pin in arguments.data_pins.split(','):
+                if pin in pins:
+                    connections.append((name, pin, build(pins[pin])))
+
+        new_registers = []
+        for name in added:
+            if not matches(name, patterns):
                 continue
-            cell['pins'][other] = build(other_net)
-        return ('new', new_nets[net])
+            master, pins = synthesized.instances[name]
+            register = {'name': name, 'master': master, 'pins': {}}
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    register['pins'][pin] = ('new', build_output(net))
+                elif pin == 'CLK':
+                    driver = synthesized.driver.get(net)
+                    register['pins'][pin] = ('clock', f'{driver[0]}/{driver[1]}' if driver else f'port:{net}')
+                else:
+                    register['pins'][pin] = build(net)
+            new_registers.append(register)
 
-    def build_output(net):
-        if net not in new_nets:
-            new_nets[net] = f'{arguments.prefix}net_{len(new_nets)}'
-        return new_nets[net]
 
-    connections = []
-    for name in registers:
-        if not matches(name, patterns) or name not in differing:
-            continue
-        master, pins = synthesized.instances[name]
-        for pin in arguments.data_pins.split(','):
-            if pin in pins:
-                connections.append((name, pin, build(pins[pin])))
-
-    new_registers = []
-    for name in added:
-        if not matches(name, patterns):
-            continue
-        master, pins = synthesized.instances[name]
-        register = {'name': name, 'master': master, 'pins': {}}
-        for pin, net in pins.items():
-            if pin in OUTPUT_PINS:
-                register['pins'][pin] = ('new', build_output(net))
-            elif pin == 'CLK':
-                driver = synthesized.driver.get(net)
-                register['pins'][pin] = ('clock', f'{driver[0]}/{driver[1]}' if driver else f'port:{net}')
-            else:
-                register['pins'][pin] = build(net)
-        new_registers.append(register)
+        failed = prover.prove(pairing.used)
+        print(f'eco: build {attempt + 1}: {len(pairing.used)} pairings used, {len(failed)} not proved')
+        if not failed:
+            break
+        refuted_total += len(failed)
+        pairing.refuted.update(failed)
+    else:
+        raise SystemExit('eco: pairings still fail after 20 builds')
 
     # TCL
     lines = ['# Written by flow/inula_pma/eco_netlist.py: the netlist part of the ECO.']
@@ -608,6 +890,19 @@ def main():
         value = f'{{const{net[1][-1]}}}' if net[0] == 'layout' and net[1].startswith("1'b") else tcl_word(net[1])
         lines.append(f'eco_connect {tcl_word(name)} {pin} {value}')
     open(arguments.tcl, 'w').write('\n'.join(lines) + '\n')
+
+    if arguments.netlist_out:
+        clock_nets = {}
+        for register in new_registers:
+            clock = register['pins']['CLK'][1]
+            if clock.startswith('port:'):
+                clock_nets[clock] = clock[5:]
+            else:
+                instance, pin = clock.split('/')
+                clock_nets[clock] = layout.instances[instance][1][pin]
+        swept = write_patched(arguments.layout, arguments.netlist_out, layout, new_cells, new_registers,
+                              connections, clock_nets)
+        print(f'eco: patched netlist written with {len(swept)} cells removed')
 
     masters = defaultdict(int)
     for cell in new_cells:
