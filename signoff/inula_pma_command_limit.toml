@@ -31,8 +31,13 @@ to_ns = "$power_to"
 macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 1.5477
 macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.2366
 
+# The patched RTL's synthesized netlist: the cones of the registers that the
+# patch adds or changes as the patched RTL synthesizes them, in release 1.1's
+# synthesized netlist (make inula_pma_command_limit-synth-patched). The
+# equivalence checker proves it equal to the patched RTL
+# (make inula_pma_command_limit-equiv-synth).
 [files]
-synth = "build/inula_pma_command_limit/1_synth.v"
+synth = "build/inula_pma_command_limit/1_synth_patched.v"
 def = "$layout.def"
 gds = "build/inula_pma_command_limit/6_final.gds"
 

@@ -61,6 +61,25 @@ $(ECO_OUT)/edits.tcl: $(ECO_OUT)/edits.hash
 	  --tcl $@.new --summary $(ECO_OUT)/edits.json
 	mv $@.new $@
 
+# PATCHED SYNTHESIS
+# The same difference against release 1.1's synthesized netlist gives the
+# patched RTL's netlist that sign-off compares the ECO's layout with: the
+# changed registers' cones as the patched RTL synthesizes them, and every
+# other cone as release 1.1 synthesized it, which release 1.1's layout
+# already matches. A fresh synthesis of the whole patched RTL builds the
+# products differently, and sign-off could not decide those.
+$(ECO)-synth-patched: $(ECO_OUT)/1_synth_patched.v
+
+$(ECO_OUT)/1_synth_patched.hash: $(ECO_OUT)/1_synth.v $(BUILD)/inula_pma/1_synth.v FORCE
+	$(call stamp,$@,$(ECO_OUT)/1_synth.v $(BUILD)/inula_pma/1_synth.v $(ECO_REGISTERS) flow/inula_pma/eco_netlist.py $(CELL_LIB_SLOW) $(inula_pma_MACRO_LEFS),)
+
+$(ECO_OUT)/1_synth_patched.v: $(ECO_OUT)/1_synth_patched.hash
+	@mkdir -p $(ECO_OUT)/synth_patched
+	$(PYTHON) flow/inula_pma/eco_netlist.py --layout $(BUILD)/inula_pma/1_synth.v --synth $(ECO_OUT)/1_synth.v \
+	  --changed $(ECO_REGISTERS) --liberty $(CELL_LIB_SLOW) $(foreach lef,$(inula_pma_MACRO_LEFS),--lef $(lef)) \
+	  --tcl $(ECO_OUT)/synth_patched/edits.tcl --summary $(ECO_OUT)/synth_patched/edits.json --netlist-out $@.new
+	mv $@.new $@
+
 # ECO STAGE
 # Release 1.1's final database with the edits, placed, joined to the clock
 # tree and the scan chains, routed, filled and extracted.
@@ -115,4 +134,19 @@ $(ECO_OUT)/equiv_final/pass: $(ECO_OUT)/equiv_final.hash $(ECO_OUT)/6_final.odb
 	$(call remove_ports,$(ECO_OUT)/6_final.v,$(ECO_OUT)/equiv_final/in/net.v,$(inula_pma_SCAN_OUTPUTS),$(inula_pma_EQUIV_TIED))
 	cp -r $(ECO_OUT)/synth/stages $(ECO_OUT)/equiv_final/in/stages
 	$(call run_equivalence,$(ECO_OUT)/equiv_final,inula_pma,$(inula_pma_CLOCKS),$(inula_pma_EQUIV_CONSTANTS),$(realpath $(CELL_LIB_SLOW) $(inula_pma_MACRO_LIBS_SLOW)),$(inula_pma_EQUIV_KEYS))
+	touch $@
+
+# The patched synthesized netlist against the patched RTL, the same way.
+$(ECO)-equiv-synth: $(ECO_OUT)/equiv_synth/pass
+
+$(ECO_OUT)/equiv_synth.hash: $(ECO_OUT)/1_synth_patched.v FORCE
+	$(call stamp,$@,$(ECO_OUT)/1_synth_patched.v $(ECO_RTL) $(EQUIV_FILES),$(EQUIV_VERSION) $(SYNTH_VERSION) $(inula_pma_EQUIV_CONSTANTS) $(inula_pma_EQUIV_KEYS))
+
+$(ECO_OUT)/equiv_synth/pass: $(ECO_OUT)/equiv_synth.hash
+	@rm -rf $(ECO_OUT)/equiv_synth
+	@mkdir -p $(ECO_OUT)/equiv_synth/in
+	$(call run_reference,inula_pma,$(ECO_OUT)/equiv_synth/in/ref.v,$(CELL_LIB_SLOW) $(inula_pma_MACRO_LIBS_SLOW),$(inula_pma_BLACKBOXES),$(inula_pma_SCAN_OUTPUTS),$(ECO_RTL),,$(ECO_OUT)/equiv_synth/reference.log)
+	$(call remove_ports,$(ECO_OUT)/1_synth_patched.v,$(ECO_OUT)/equiv_synth/in/net.v,$(inula_pma_SCAN_OUTPUTS),)
+	cp -r $(ECO_OUT)/synth/stages $(ECO_OUT)/equiv_synth/in/stages
+	$(call run_equivalence,$(ECO_OUT)/equiv_synth,inula_pma,$(inula_pma_CLOCKS),$(inula_pma_EQUIV_CONSTANTS),$(realpath $(CELL_LIB_SLOW) $(inula_pma_MACRO_LIBS_SLOW)),$(inula_pma_EQUIV_KEYS))
 	touch $@
