@@ -235,11 +235,13 @@ $(BUILD)/pma_tile/reports/floorplan_check.txt: $(BUILD)/pma_tile/3_place.odb $(B
 model-check:
 	$(PYTHON) model/test_model.py --pending signoff/pending
 
+# The command limit's cases in tests/cases/command_limit come from the
+# patched generator and are checked by make inula_pma_command_limit-cases-check.
 cases-check:
 	@rm -rf $(BUILD)/cases
 	$(PYTHON) scripts/gen_cases.py --out $(BUILD)/cases > /dev/null
-	diff -r -q tests/cases $(BUILD)/cases
-	$(PYTHON) model/replay.py $(wildcard tests/cases/*)
+	diff -r -q -x command_limit tests/cases $(BUILD)/cases
+	$(PYTHON) model/replay.py $(filter-out tests/cases/command_limit,$(wildcard tests/cases/*))
 
 # ALL LEVELS
 synth floorplan place cts route final views equiv early picture: %: $(foreach level,$(LEVELS),$(level)-%)
