@@ -70,22 +70,25 @@ $(ECO_OUT)/views/done: $(ECO_OUT)/views.hash
 	touch $@
 
 # ANTENNAS
-# The stricter deck on the ECO's GDS, with the tile's DEF as for the top.
+# The stricter deck on the ECO's GDS, with the tile's DEF as for the top. It
+# reads the same final layout as the layout checks, or the copy that
+# inula_pma_command_limit_CHECK_FINAL names.
 ECO_ANTENNA_OUT := $(CHECKS_OUT)/$(ECO)/antenna
-ECO_ANTENNA_FILES := $(ECO_OUT)/6_final.gds $(ECO_OUT)/6_final.def $(ANTENNA_TILE_DEF)
+ECO_ANTENNA_FINAL = $($(ECO)_CHECK_FINAL)
+ECO_ANTENNA_FILES = $(ECO_ANTENNA_FINAL).gds $(ECO_ANTENNA_FINAL).def $(ANTENNA_TILE_DEF)
 
 $(ECO)-antenna: $(ANTENNA_DECK)
 	$(call need_files,$(ECO_ANTENNA_FILES))
 	@mkdir -p $(ECO_ANTENNA_OUT)
-	$(call run_antenna,$(ECO_OUT)/6_final.gds,$(ECO_OUT)/6_final.def,$(ECO_ANTENNA_OUT))
+	$(call run_antenna,$(ECO_ANTENNA_FINAL).gds,$(ECO_ANTENNA_FINAL).def,$(ECO_ANTENNA_OUT))
 
 $(ECO)-antenna-bad: $(ANTENNA_DECK)
 	$(call need_files,$(ECO_ANTENNA_FILES))
 	@rm -rf $(ECO_ANTENNA_OUT)/bad
 	@mkdir -p $(ECO_ANTENNA_OUT)/bad
-	$(ANTENNA_PYTHON) scripts/antenna_check.py strip --gds $(ECO_OUT)/6_final.gds --top inula_pma \
+	$(ANTENNA_PYTHON) scripts/antenna_check.py strip --gds $(ECO_ANTENNA_FINAL).gds --top inula_pma \
 	  --out $(ECO_ANTENNA_OUT)/bad/no_diodes.gds
-	! $(call run_antenna,$(ECO_ANTENNA_OUT)/bad/no_diodes.gds,$(ECO_OUT)/6_final.def,$(ECO_ANTENNA_OUT)/bad)
+	! $(call run_antenna,$(ECO_ANTENNA_OUT)/bad/no_diodes.gds,$(ECO_ANTENNA_FINAL).def,$(ECO_ANTENNA_OUT)/bad)
 	test "$$(tail -n 1 $(ECO_ANTENNA_OUT)/bad/antenna.txt)" = "$$(printf 'verdict\tmiss')"
 	grep -qP '^violation\tAnt\.b_\S+\tratio [\d.]+\tlimit 200\t\(\S+, \S+\) in u_tile\d/' $(ECO_ANTENNA_OUT)/bad/antenna.txt
 
