@@ -18,6 +18,25 @@ inula_pma,setup_slack_ns,0.202015
 inula_pma,synth_cells,17104
 inula_pma,timed_endpoints,28001
 inula_pma,wire_length_um,2.5874e+06
+inula_pma_command_limit,bench_frame_updates,16
+inula_pma_command_limit,bench_loop_latency_cycles,21
+inula_pma_command_limit,bench_power_from_ns,37385
+inula_pma_command_limit,bench_power_to_ns,86438
+inula_pma_command_limit,bench_workload_from_ns,0
+inula_pma_command_limit,bench_workload_to_ns,278556
+inula_pma_command_limit,cell_area_um2,524008
+inula_pma_command_limit,core_area_um2,4.80485e+06
+inula_pma_command_limit,die_area_um2,5.08656e+06
+inula_pma_command_limit,excepted_endpoints,10706
+inula_pma_command_limit,exceptions,10
+inula_pma_command_limit,hold_slack_ns,0.022312
+inula_pma_command_limit,max_delays_ns,7.52
+inula_pma_command_limit,period_ns,7.52
+inula_pma_command_limit,power_mw,160.359
+inula_pma_command_limit,setup_slack_ns,0.237248
+inula_pma_command_limit,synth_cells,17732
+inula_pma_command_limit,timed_endpoints,28283
+inula_pma_command_limit,wire_length_um,2.75463e+06
 pma_tile,bench_frame_updates,16
 pma_tile,bench_loop_latency_cycles,21
 pma_tile,bench_power_from_ns,37385
