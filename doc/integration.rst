@@ -9,10 +9,64 @@ block on the sample bus, the phase-modulator driver on the command bus and
 the fabric on AHB-Lite. Ports, registers and the outcome of every conflict
 are in *Inula-PMA interface*.
 
-The figures here come from the signed-off layouts of release 1.1 (run
-022) unless another run is named. Release 1.1 gated the clocks of register
+Release 1.2 adds the command limit (``CMD_LIMIT``) as a functional ECO on
+release 1.1's routed top; the tile is release 1.1's, byte for byte. The
+figures here come from the ECO's signed-off layout (run 025) where they
+concern the top, and from release 1.1's layouts (run 022) for the tile and
+where another run is named. Release 1.1 gated the clocks of register
 groups that take new data only in valid cycles, which moved the clock
 arrivals at the port registers and the outline (see below).
+
+Release 1.2: the command-limit ECO
+----------------------------------
+
+Firmware limits every command to the range that ``CMD_LIMIT`` gives, and
+the actuator's integrator is clamped to the same range. The register, its
+format and its timing as a frame setting are in *Inula-PMA interface*, and
+the arithmetic in *Inula-PMA specification*, Actuator. At its reset value
+(0x8000) every command, record and trace word is release 1.1's; the one
+difference at the ports is that a read of 0x020 returns 0x8000 where
+release 1.1 returned 0.
+
+The change was made on release 1.1's routed and filled top by a scripted
+stage (``make inula_pma_command_limit-final``). The layout had no spare
+cells, so this is an all-layer ECO: new standard cells went into the free
+sites between release 1.1's cells, and the router changed wires on every
+signal layer.
+
+=============================================================  ===============
+Figure (sign-off's frozen check, run 025)                      Value
+=============================================================  ===============
+Registers added: 16 for ``CMD_LIMIT``, 31 frame bounds         47
+Registers with new next-state logic: ``total``, the            105
+integrator, ``cmd_data``, the record's command field and the
+bus response
+Cells added: new logic, repair buffers, 7 clock leaves         2,258
+Cells removed: the old cones and their antenna diodes          623
+Cells of release 1.1 resized or moved                          0
+Nets rerouted: new, removed and rewired                        4,747
+Placed cells in the top, fill aside (release 1.1)              27,880 (26,245)
+=============================================================  ===============
+
+Release 1.1's ports, pins, pin order, outline, placement and clock tree
+were kept, and the sign-off's frozen check compares them with release
+1.1's final DEF. The exceptions are the removed cells, the new registers
+and the seven new clock leaves, each a copy of a neighbouring leaf on the
+same parent net. The 16 ``CMD_LIMIT`` registers hang on the free-running
+tree and the 31 frame bounds on the frame settings' gated branch, beside
+the other frame settings.
+
+The abstract is release 1.1's but for the antenna figures of five input
+pins (``sample_data[9]``, ``sample_data[99]``, ``sample_data[136]``,
+``scan_in[0]`` and ``scan_in[4]``), whose nets inside the block were
+rerouted. Outline, pins, layers and obstructions are unchanged, so the
+chip's floorplan and routing need no change, but the chip's antenna check
+should read the new LEF.
+
+Setup slack at slow went from +0.202 to +0.237 ns and hold slack at fast
+from +0.064 to +0.022 ns, the latter on a new scan splice in functional
+mode. The power on the window at typ rose from 160.19 to 160.71 mW (clock
++0.09, sequential +0.11, combinational +0.31 mW).
 
 Outline and pins
 ----------------
@@ -90,40 +144,45 @@ sample registers are all 272 registers that capture straight from
 ``sample_data`` and ``sample_valid``, and the command registers are the 21
 that drive ``cmd_*``. The figures are the clock arrivals midway between
 early and late, with extracted parasitics, from ``make
-inula_pma-clock-insertion`` (run 022).
+inula_pma_command_limit-layout-checks`` on the ECO's layout (run 025).
 
 =======  ===========================  ===========================  =============
 Corner   Sample registers, ns         Command registers, ns        Latest late,
          mean (min to max)            mean (min to max)            sample / cmd
 =======  ===========================  ===========================  =============
-slow     2.405 (2.393 to 2.424)       2.460 (2.447 to 2.475)       2.546 / 2.598
-typ      1.499 (1.493 to 1.508)       1.532 (1.524 to 1.540)       1.583 / 1.617
-fast     0.998 (0.988 to 1.004)       1.022 (1.016 to 1.026)       1.054 / 1.077
+slow     2.419 (2.404 to 2.459)       2.466 (2.454 to 2.480)       2.582 / 2.604
+typ      1.508 (1.500 to 1.525)       1.535 (1.528 to 1.544)       1.601 / 1.621
+fast     1.003 (0.999 to 1.008)       1.024 (1.018 to 1.028)       1.058 / 1.079
 =======  ===========================  ===========================  =============
 
-Against release 1.0.1 (run 016) the sample registers' mean moved 95, 59
-and 34 ps later at slow, typical and fast, and the command registers' 171,
-108 and 74 ps later. The tile's own tree grew by its new gates, and the
-top's registers are balanced to the tiles' registers. The port budgets
-count from these arrivals, so the neighbours' own registers should be
-clocked within a few hundred picoseconds of them, and a neighbour that
-registered against release 1.0.1's arrivals should move its clock by the
-same amount.
+Against release 1.1 (run 022) the ECO moved the sample registers' mean 14,
+9 and 5 ps later at slow, typical and fast, and the command registers' 6,
+3 and 2 ps later. The latest sample register moved most, 35 ps at slow
+(2.424 to 2.459 ns). The ECO added sinks to leaves and leaves to their
+parents, which loads the tree's upper levels a little more; no port
+register's own leaf changed. Release 1.1 had moved the sample registers'
+mean 95, 59 and 34 ps later than release 1.0.1 (run 016), and the command
+registers' 171, 108 and 74 ps, when the tile's own tree grew by its new
+gates and the top's registers were balanced to the tiles'. The port
+budgets count from these arrivals, so the neighbours' own registers should
+be clocked within a few hundred picoseconds of them.
 
 The specification caps the insertion delay from our ``clk`` pin to any flop
 or SRAM at 4.6 ns and the skew at 0.7 ns, at every corner. The block takes
-the following of that budget (run 022).
+the following of that budget (run 025; release 1.1's figure of run 022 in
+brackets where it differs).
 
 ===================================================  =========  ================  ================  ================
 Figure                                               Limit      slow              typ               fast
 ===================================================  =========  ================  ================  ================
-Insertion, latest late arrival                       4.6 ns     2.658 ns          1.672 ns          1.129 ns
-Skew, midway arrivals                                0.7 ns     0.638 ns          0.412 ns          0.283 ns
-Top's latency to the tile clock pins, late           2.0 ns     1.264 to 1.296    0.788 to 0.810    0.526 to 0.541
+Insertion, latest late arrival                       4.6 ns     2.664 (2.658)     1.683 (1.672)     1.137 (1.129)
+Skew, midway arrivals                                0.7 ns     0.638             0.418 (0.412)     0.287 (0.283)
+Top's latency to the tile clock pins, late           2.0 ns     1.270 to 1.301    0.792 to 0.813    0.528 to 0.542
 Tile's own share, late                               2.2 ns     1.216 to 1.217    0.754 to 0.755    0.496
 ===================================================  =========  ================  ================  ================
 
-The skew at the slow corner is 62 ps inside its limit. The SRAMs' clocks
+The skew at the slow corner is 62 ps inside its limit, as in release 1.1:
+the ECO's new leaves spent none of it. The SRAMs' clocks
 lead the registers by about 0.5 ns there, which is the earliest arrival
 (run 011), so a chip that adds to the block's clock tree adds to our
 insertion but not to this skew.
@@ -165,8 +224,9 @@ workload run, 6,080 samples in 49,053 ns (123.9 MSPS), with every loop
 closed and no bus transfer inside. The whole workload averages 68.9 MSPS,
 because the sample stream stops for every bus event and for the trace
 readout at its end, and is given for comparison. The figures come from the
-power runs behind the views at 7.52 ns on the final layouts (run 022,
-``make power-table``).
+power runs behind the views at 7.52 ns on the final layouts: the tile's
+from run 022 (``make power-table``), the top's from the ECO's layout (run
+025, ``make inula_pma_command_limit-power-table``).
 
 =====================  ========  ======  ======  ==========  =============  ======  =====
 Level, activity        Corner    Total   Clock   Sequential  Combinational  SRAMs   Tiles
@@ -175,16 +235,17 @@ Level, activity        Corner    Total   Clock   Sequential  Combinational  SRAM
 ``pma_tile``, window   typ       29.41   4.92    15.61       8.88           --      --
 ``pma_tile``, window   fast      35.94   6.05    18.98       10.91          --      --
 ``pma_tile``, whole    typ       18.91   3.70    10.28       4.93           --      --
-``inula_pma``, window  slow      135.49  8.19    12.52       4.11           12.51   98.17
-``inula_pma``, window  typ       160.19  10.23   14.63       4.83           12.86   117.64
-``inula_pma``, window  fast      195.99  12.66   17.52       5.63           16.42   143.76
-``inula_pma``, whole   typ       104.52  8.43    10.51       2.71           7.23    75.65
+``inula_pma``, window  slow      135.93  8.27    12.61       4.38           12.51   98.17
+``inula_pma``, window  typ       160.71  10.32   14.75       5.15           12.86   117.64
+``inula_pma``, window  fast      196.60  12.77   17.66       5.99           16.42   143.76
+``inula_pma``, whole   typ       104.88  8.51    10.62       2.89           7.23    75.65
 =====================  ========  ======  ======  ==========  =============  ======  =====
 
 All figures are in mW. The top's total holds its four tiles, each at its
 own power view. Leakage is at most 0.14 mW at every corner. The whole
-workload gives 15.71 and 23.10 mW for the tile and 87.37 and 127.83 mW for
-the top at the slow and fast corners. Release 1.0.1 drew 34.64 mW in the
+workload gives 15.71 and 23.10 mW for the tile and 87.67 and 128.25 mW for
+the top at the slow and fast corners. The command limit's ECO added 0.52
+mW to the top's own cells on the window at typ (release 1.1: 160.19 mW). Release 1.0.1 drew 34.64 mW in the
 tile and 182.52 mW in the top on the window at typ (run 019): the tile's
 gates saved 5.2 mW, and the top's own cells 1.4 mW, since its clock tree,
 rebuilt to hold the skew around the new gates, takes 2.3 mW more. The ``hclk`` domain's power is counted
@@ -196,10 +257,10 @@ misses most of the access energy (4.94 of 12.08 mW for the eight clock pins
 in the window, typ). Our SRAM figures add the rest from the macros' Liberty
 energies and access counts, and the sign-off's power and drop add it per
 instance: 1.55 mW for each record macro and 0.24 mW for each trace macro.
-Sign-off reads 29.24 mW for the tile and 159.84 mW for the top in the
-window at the typical corner (run 022), against 34.44 and 182.04 mW in
-release 1.0.1 (run 019). Its tile figure is 0.6% under ours on the same
-activity.
+Sign-off reads 29.24 mW for the tile (run 022) and 160.36 mW for the top
+with the command limit (run 025; release 1.1's top 159.84 mW) in the window
+at the typical corner, against 34.44 and 182.04 mW in release 1.0.1 (run
+019). Its tile figure is 0.6% under ours on the same activity.
 
 Resets
 ------
@@ -240,20 +301,24 @@ All flops are scan flops. Shift runs at 20 MHz on both clocks with
 synchronizers and opens the clock gates. Each ``clk`` chain joins a
 segment of the top's flops to two tile chains, with a lockup latch where it
 crosses between the top's and a tile's clock branch. The lengths are from
-``make checks``, which shifts a pattern through each chain of the routed
-netlist (run 022).
+``make inula_pma_command_limit-scan``, which shifts a pattern through each
+chain of the routed netlist (run 025).
 
 ======  =====  ============================================  ============  ==============
 Chain   Clock  Ports                                         Flops         Lockup latches
 ======  =====  ============================================  ============  ==============
-0 to 7  clk    ``scan_in[k]`` west, ``scan_out[k]`` east     2,496 to      1
-                                                             2,498
+0, 1,   clk    ``scan_in[k]`` west, ``scan_out[k]`` east     2,496 to      1
+4 to 7                                                       2,498
+2       clk    ``scan_in[2]`` west, ``scan_out[2]`` east     2,513         1
+3       clk    ``scan_in[3]`` west, ``scan_out[3]`` east     2,529         1
 8       hclk   ``scan_in[8]``, ``scan_out[8]``, north        89            0
 ======  =====  ============================================  ============  ==============
 
-A full load takes 2,498 shift cycles, 124.9 us at 20 MHz. Each tile has four
+A full load takes 2,529 shift cycles, 126.5 us at 20 MHz. Each tile has four
 chains of 986 or 987 flops, and each top chain adds 523 or 524 of the top's
-own. Only the shift mode is timed. Capture is not a
+own. The command limit's ECO spliced its 16 ``CMD_LIMIT`` registers into
+chain 2 and its 31 frame bounds into chain 3, each beside the nearest
+register of the same clock (release 1.1: 2,497 and 2,498 flops). Only the shift mode is timed. Capture is not a
 mode of the constraints.
 
 Hand-off files
@@ -261,7 +326,10 @@ Hand-off files
 
 ``make handoff`` packs the final layouts that the build folder holds into
 ``handoff/`` under it. It rebuilds none of them, so it runs after ``make
-signoff`` in the checkout that built them. It fails if a layout or a view is
+signoff`` in the checkout that built them. For release 1.2 the top's files
+come from the command limit's ECO and keep the name ``inula_pma``; the
+manifest names the ECO stage's stamp. ``make handoff
+inula_pma_HANDOFF_FROM=build/inula_pma`` packs release 1.1's top instead. It fails if a layout or a view is
 missing. The folder is a build product and is not kept in the repository.
 
 =========================================  ====================================================
