@@ -102,7 +102,7 @@ $(ECO_OUT)/6_final.gds: $(ECO_OUT)/6_final.odb flow/common/merge_gds.py $(BUILD)
 	  -rd design=$(ECO_OUT)/6_final.def -rd out=$@ > $(ECO_OUT)/logs/6_final_gds.log 2>&1
 
 # SIGN-OFF
-$(ECO)-signoff: $(ECO_OUT)/6_final.gds
+$(ECO)-signoff: $(ECO_OUT)/6_final.gds $(ECO_OUT)/1_synth_patched.v
 	$(SIGNOFF) run signoff/$(ECO).toml
 
 # FROZEN TABLE
