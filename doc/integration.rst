@@ -490,5 +490,7 @@ Beat at exactly 1.953125 MHz from the master LO,  14.0 turns against 1 (run 010)
 not acquired by the lanes                         pending list
 ``rst_n`` into the tiles not judged by the view   Tile's view 1.066 ns optimistic at slow in
 check in shift mode                               shift mode, top's view 2.189 ns (run 022)
-Skew at the slow corner                           0.638 ns against 0.7 ns (run 022)
+Skew at the slow corner                           0.638 ns against 0.7 ns (runs 022 and 025)
+The ECO's own goals on cells added and nets       2,258 cells against 1,530 and 4,747 nets
+rerouted                                          against 2,040 (run 025), in the pending list
 ================================================  ============================================
