@@ -150,3 +150,15 @@ $(ECO_OUT)/equiv_synth/pass: $(ECO_OUT)/equiv_synth.hash
 	cp -r $(ECO_OUT)/synth/stages $(ECO_OUT)/equiv_synth/in/stages
 	$(call run_equivalence,$(ECO_OUT)/equiv_synth,inula_pma,$(inula_pma_CLOCKS),$(inula_pma_EQUIV_CONSTANTS),$(realpath $(CELL_LIB_SLOW) $(inula_pma_MACRO_LIBS_SLOW)),$(inula_pma_EQUIV_KEYS))
 	touch $@
+
+# ROUTED PICTURE
+# Release 1.2's top at 1,000 pixels across, for the README, with its supply
+# nets hidden.
+$(ECO)-routed-picture: doc/figures/inula_pma_command_limit_routed_small.png
+
+doc/figures/inula_pma_command_limit_routed_small.png: $(ECO_OUT)/6_final.odb
+	env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit \
+	  <(echo 'foreach lef {$(TECH_LEF) $(CELL_LEF) $(inula_pma_MACRO_LEFS)} { read_lef $$lef }; \
+	  read_def $(ECO_OUT)/6_final.def; \
+	  save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $@') \
+	  > $(ECO_OUT)/logs/routed_small_picture.log 2>&1
