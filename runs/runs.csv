@@ -27,3 +27,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2
 023,both,release,0.202,0.000,0.064,0,0,506590
 024,inula_pma,plan,-,-,-,-,-,-
 025,inula_pma_command_limit,signoff,0.237,0.000,0.022,0,0,524008
+026,inula_pma_command_limit,release,0.237,0.000,0.022,0,0,524008
