@@ -406,7 +406,8 @@ Pins and ports that neither side times (the clocks, and the test controls
 held by case analysis) are counted and skipped. A pin timed on one side only
 is a miss.
 
-Results on the hand-off of run 022, in ns:
+Results on the hand-off of release 1.2 (run 026), with the top from the
+command limit's ECO, in ns:
 
 ========  ======  ======  ==============  ===============  =============  ==============  =======
 View      Mode    Corner  Setup optimism  Setup pessimism  Hold optimism  Hold pessimism  Verdict
@@ -415,11 +416,15 @@ tile      func    slow    +0.013          -0.129           +0.027         -0.108
 tile      func    fast    +0.009          -0.052           +0.013         -0.046          pass
 tile      shift   slow    +0.013          -0.129           +0.027         -0.108          pass
 tile      shift   fast    +0.009          -0.052           +0.013         -0.046          pass
-top       func    slow    +0.002          -0.030           +0.028         -0.019          pass
-top       func    fast    +0.001          -0.021           +0.018         -0.006          pass
-top       shift   slow    +0.002          -0.030           +0.028         -0.019          pass
-top       shift   fast    +0.001          -0.021           +0.018         -0.006          pass
+top       func    slow    +0.002          -0.035           +0.033         -0.017          pass
+top       func    fast    +0.001          -0.025           +0.022         -0.005          pass
+top       shift   slow    +0.002          -0.035           +0.033         -0.017          pass
+top       shift   fast    +0.001          -0.025           +0.022         -0.005          pass
 ========  ======  ======  ==============  ===============  =============  ==============  =======
+
+The tile's figures are release 1.1's (run 022). The top's moved by at most
+5 ps against release 1.1's top (hold optimism +0.028 and +0.018 ns there),
+and its largest hold optimism, +0.033 ns, is 17 ps inside the limit.
 
 Each view's figures are the same in both modes. The tile's largest
 differences lie on ``in_hold`` and ``in_kp`` (setup optimism), on the scan
@@ -447,10 +452,13 @@ the design's:
 ==========================  ======  ================  ======
 Pin or port                 Mode    slow              fast
 ==========================  ======  ================  ======
-Top ``rst_n``               func    -3.173            -1.180
-Top ``rst_n``               shift   +2.189            +0.907
-Tile ``rst_n``, all four    shift   +1.066 to +1.069  +0.438
+Top ``rst_n``               func    -3.567            -1.352
+Top ``rst_n``               shift   +2.217            +0.909
+Tile ``rst_n``, all four    shift   +1.066 to +1.070  +0.438
 ==========================  ======  ================  ======
+
+These are run 026's; release 1.1's top read -3.173 and +2.189 ns at slow
+(run 022).
 
 Both views are optimistic there in shift mode, the tile's by more than in
 release 1.0.1 (+0.903 ns at slow), since its own clock tree, which the
@@ -485,11 +493,11 @@ Open items
 ================================================  ============================================
 Item                                              Figure
 ================================================  ============================================
-Top ``rst_n`` not judged by the view check        View 3.2 ns pessimistic at slow (run 022)
+Top ``rst_n`` not judged by the view check        View 3.6 ns pessimistic at slow (run 026)
 Beat at exactly 1.953125 MHz from the master LO,  14.0 turns against 1 (run 010), in the
 not acquired by the lanes                         pending list
 ``rst_n`` into the tiles not judged by the view   Tile's view 1.066 ns optimistic at slow in
-check in shift mode                               shift mode, top's view 2.189 ns (run 022)
+check in shift mode                               shift mode, top's view 2.217 ns (run 026)
 Skew at the slow corner                           0.638 ns against 0.7 ns (runs 022 and 025)
 The ECO's own goals on cells added and nets       2,258 cells against 1,530 and 4,747 nets
 rerouted                                          against 2,040 (run 025), in the pending list
