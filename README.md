@@ -147,7 +147,8 @@ limit's patch and runs `signoff run --only lock,design,bench` on the ECO's
 configuration, takes the tile and the top through global placement with the
 equivalence check, the early sign-off run and the floorplan check, and runs
 the scan shift and reset checks on both placed netlists, with each check's
-broken input. It took 12 minutes at commit 41cd1fa.
+broken input. It took 12 minutes at commit 41cd1fa, and 17.5 minutes at
+d2cd30e beside the release run.
 
 Other targets:
 
