@@ -72,7 +72,7 @@ cycle (`make inula_pma_command_limit-lockstep`).
 
 | Target | Limit | Measured (run 025, reproduced by run 026; tile run 022) | State |
 | --- | --- | --- | --- |
-| Sign-off verdict: tile, release 1.1's top, release 1.2's top (ECO) | SIGNOFF PASS | PASS (29 checks), PASS (31), OPEN (31 pass, goals open) | ECO open |
+| Sign-off verdict: tile, release 1.1's top, release 1.2's top (ECO), run 026 | SIGNOFF PASS | PASS (29 checks), PASS (31), OPEN (32 pass, goals open) | ECO open |
 | ECO: cells added, removed (own goals) | <= 1,530, <= 1,020 | 2,258, 623 | cells added missed |
 | ECO: nets rerouted (own goal) | <= 2,040 | 4,747 | missed |
 | ECO: release 1.1 cells resized or moved, ports, pins, outline, clock tree kept | frozen | 0, all kept but the listed exceptions | met |
