@@ -205,9 +205,6 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include flow/common/checks.mk
 -include flow/common/signoff_checks.mk
 include $(wildcard flow/common/antenna.mk flow/common/power.mk flow/common/handoff.mk flow/common/lockstep.mk flow/common/scan_tb.mk)
-include flow/inula_pma/command_limit.mk
-include flow/inula_pma/command_limit_checks.mk
--include flow/inula_pma/command_limit_function.mk
 
 # FUNCTION
 # The lock, the design file, the bench, coverage and the mutants, judged by
@@ -235,13 +232,11 @@ $(BUILD)/pma_tile/reports/floorplan_check.txt: $(BUILD)/pma_tile/3_place.odb $(B
 model-check:
 	$(PYTHON) model/test_model.py --pending signoff/pending
 
-# The command limit's cases in tests/cases/command_limit come from the
-# patched generator and are checked by make inula_pma_command_limit-cases-check.
 cases-check:
 	@rm -rf $(BUILD)/cases
 	$(PYTHON) scripts/gen_cases.py --out $(BUILD)/cases > /dev/null
-	diff -r -q -x command_limit tests/cases $(BUILD)/cases
-	$(PYTHON) model/replay.py $(filter-out tests/cases/command_limit,$(wildcard tests/cases/*))
+	diff -r -q tests/cases $(BUILD)/cases
+	$(PYTHON) model/replay.py $(filter-out tests/cases/command_limit,$(wildcard tests/cases/*)) $(wildcard tests/cases/command_limit/*)
 
 # ALL LEVELS
 synth floorplan place cts route final views equiv early picture: %: $(foreach level,$(LEVELS),$(level)-%)
@@ -251,22 +246,17 @@ synth floorplan place cts route final views equiv early picture: %: $(foreach le
 ci:
 	$(MAKE) model-check cases-check
 	$(foreach level,$(LEVELS),$(MAKE) $(level)-function &&) true
-	$(MAKE) inula_pma_command_limit-source
-	$(MAKE) inula_pma_command_limit-function
 	$(foreach level,$(CI_LEVELS),$(MAKE) $(level)-ci &&) true
 	$(MAKE) checks $(foreach level,$(LEVELS),$(level)-scan-bad $(level)-reset-bad)
 	@echo "ci: every step passed"
 
 # Sign-off of every level in order, the tile first, since the top's level
-# check needs the tile's verdict, and then of the command-limit ECO, which
-# starts from release 1.1's routed top. The project's own checks and the
-# stricter antenna deck follow on both tops' final layouts. Each step is a
-# make of its own, so the order holds.
+# check needs the tile's verdict. The project's own checks and the stricter
+# antenna deck follow on the final layouts. Each step is a make of its own,
+# so the order holds.
 signoff:
 	$(foreach level,$(LEVELS),$(MAKE) $(level)-signoff &&) true
-	$(MAKE) inula_pma_command_limit-signoff
 	$(MAKE) checks layout-checks inula_pma-antenna
-	$(MAKE) inula_pma_command_limit-checks inula_pma_command_limit-layout-checks inula_pma_command_limit-antenna
 all: final
 
 FORCE:

@@ -67,12 +67,12 @@
       "+test=hold",
       "+test=gaps",
       "+test=settings",
-      "+test=step",
-      "+test=halfturn",
-      "+test=saturation",
+      "+test=step,command_limit/writes +seed=3343129103",
+      "+test=halfturn,command_limit/closed +seed=3840769467",
+      "+test=saturation,command_limit/resets +seed=4121092745",
       "+test=ahb",
       "+test=resets +verilator+rand+reset+2",
-      "+test=restart",
+      "+test=restart,command_limit/recovery +seed=4271641069",
       "+test=edge,beyond"
     ]
   },

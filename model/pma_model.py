@@ -9,7 +9,7 @@ TRACE_DEPTH = 256
 
 # Fault switches for the model checks, all off in normal use
 FAULT_NAMES = ("q-sign", "master-phase", "no-group-delay",
-               "lane-skew", "no-clamp", "no-restart", "no-advance")
+               "lane-skew", "no-clamp", "no-restart", "no-advance", "low-complement")
 faults = set()
 
 
@@ -190,13 +190,28 @@ def setpoint_error(setpoint, relative):
     return sat(wrap(setpoint - relative, 32), 24)
 
 
-def actuator_update(integrator, error, kp, ki):
+FULL_SCALE = 0x8000
+
+
+def command_range(limit):
+    low = -min(limit, 0x8000)
+    if "low-complement" in faults and limit < 0x8000:
+        low = -limit - 1
+    return low, min(limit, 0x7FFF)
+
+
+def integrator_range(limit):
+    low, high = command_range(limit)
+    return low << 15, (high << 15) + (1 << 15) - 1
+
+
+def actuator_update(integrator, error, kp, ki, limit=FULL_SCALE):
     integrator = integrator + ki * error
     if "no-clamp" in faults:
         integrator = wrap(integrator, 40)
     else:
-        integrator = clamp(integrator, -(1 << 30), (1 << 30) - 1)
-    command = sat((integrator + kp * error) >> 15, 16)
+        integrator = clamp(integrator, *integrator_range(limit))
+    command = clamp((integrator + kp * error) >> 15, *command_range(limit))
     return integrator, command
 
 
@@ -250,7 +265,8 @@ class Actuator:
             if settings.hold:
                 command = record.command
             else:
-                integrator, command = actuator_update(integrator, error, settings.kp, settings.ki)
+                integrator, command = actuator_update(integrator, error, settings.kp, settings.ki,
+                                                      settings.cmd_limit)
                 commands.append((c, unsigned(command, 16)))
 
             record.valid = True
@@ -292,6 +308,7 @@ ACT_GAIN = 0x010
 RESTART = 0x014
 TRACE_STATUS = 0x018
 RECORD_VALID = 0x01C
+CMD_LIMIT = 0x020
 SETPOINT0 = 0x040
 TRACE_BASE = 0x2000
 
@@ -305,6 +322,7 @@ class FrameSettings:
         self.kp = signed_field(config.act_gain, 0, 16)
         self.ki = signed_field(config.act_gain, 16, 16)
         self.restart = config.restart
+        self.cmd_limit = config.cmd_limit
 
 
 class Config:
@@ -315,6 +333,7 @@ class Config:
         self.act_gain = 0
         self.restart = 0
         self.setpoints = [0] * CHANNELS
+        self.cmd_limit = FULL_SCALE
 
     def write(self, address, data):
         address &= 0x3FFC
@@ -328,6 +347,8 @@ class Config:
             self.act_gain = data & 0xFFFFFFFF
         elif address == RESTART:
             self.restart |= data & 0xFFFF
+        elif address == CMD_LIMIT:
+            self.cmd_limit = data & 0xFFFF
         elif SETPOINT0 <= address < SETPOINT0 + 4 * CHANNELS:
             self.setpoints[(address - SETPOINT0) // 4] = data & 0xFFFF
 
@@ -348,6 +369,7 @@ class Frame:
         self.hold = settings.hold
         self.freeze = settings.freeze
         self.reference = settings.reference
+        self.cmd_limit = settings.cmd_limit
         self.results = results          # per channel (yI, yQ, R)
         self.commands = commands        # (channel, cmd_data) in port order
         self.relative = relative
@@ -384,6 +406,7 @@ class PhaseMeterArray:
             RESTART: config.restart,
             TRACE_STATUS: self.trace_status(),
             RECORD_VALID: self.actuator.record_valid(),
+            CMD_LIMIT: config.cmd_limit,
         }
         if address in registers:
             return registers[address]

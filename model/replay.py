@@ -29,7 +29,7 @@ def expected_files(chip):
     frames = chip.frames
     commands = [(f.number << 32) | (c << 16) | command for f in frames for c, command in f.commands]
     frame_words = [f.hold | (f.freeze << 1) | (f.reference << 4) | (len(f.commands) << 8)
-                   for f in frames]
+                   | ((f.cmd_limit ^ 0x8000) << 16) for f in frames]
     trace = [sum((rel & 0xFFFF) << (16 * c) for c, rel in enumerate(f.relative)) for f in frames]
     unwrapped = [sum(u << (32 * c) for c, u in enumerate(f.unwrapped)) for f in frames]
     results = []

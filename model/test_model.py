@@ -2,6 +2,7 @@
 import argparse
 import math
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -402,6 +403,136 @@ def check_master_step():
                 f"{ARRIVAL_LIMIT_HZ / 1e3:.0f} kHz wanted)")
 
 
+# COMMAND LIMIT
+
+LIMIT_RANGES = {0x0000: (0, 0), 0x0001: (-1, 1), 0x0400: (-1024, 1024), 0x1000: (-4096, 4096),
+                0x7FFF: (-32767, 32767), 0x8000: (-32768, 32768 - 1), 0xFFFF: (-32768, 32768 - 1)}
+
+
+def release_update(integrator, error, kp, ki):
+    """Step 6 as release 1.1 has it, for the full-scale comparison."""
+    integrator = model.clamp(integrator + ki * error, -(1 << 30), (1 << 30) - 1)
+    return integrator, model.sat((integrator + kp * error) >> 15, 16)
+
+
+def check_limit_bounds():
+    wrong = []
+    for limit, (low, high) in LIMIT_RANGES.items():
+        if model.command_range(limit) != (low, high):
+            wrong.append(f"0x{limit:04X} gives {model.command_range(limit)}")
+            continue
+
+        # Integrator sums one LSB either side of each bound, with KP = 0 so the command is H' >>> 15
+        bottom, top = low << 15, (high << 15) + (1 << 15) - 1
+        cases = [(bottom - 1, bottom, low), (bottom, bottom, low), (top, top, high), (top + 1, top, high)]
+        for total, integrator, command in cases:
+            for start, error in ((total - 1000, 1000), (total + 1000, -1000)):
+                got = model.actuator_update(start, error, 0, 1, limit)
+                if got != (integrator, command):
+                    wrong.append(f"0x{limit:04X} sum {total}: H' {got[0]} cmd {got[1]}, expected {integrator} {command}")
+
+    # The worked case of the plan's review, both signs
+    for sign in (1, -1):
+        got = model.actuator_update(sign * 100_000_000, sign * 20_000, 0x7000, 0x0800, 0x1000)
+        expected = (134_250_495, 4096) if sign > 0 else (-134_217_728, -4096)
+        if got != expected:
+            wrong.append(f"0x1000 with H {sign * 100_000_000}: {got}, expected {expected}")
+
+    # Full scale is release 1.1's step 6, and every limit keeps H' and cmd in range
+    draw = random.Random(31)
+    differ = 0
+    for _ in range(20000):
+        integrator = draw.randint(-(1 << 30), (1 << 30) - 1)
+        error = draw.choice((draw.randint(-(1 << 23), (1 << 23) - 1), draw.randint(-64, 64)))
+        kp, ki = draw.randint(-32768, 32767), draw.randint(-32768, 32767)
+        released = release_update(integrator, error, kp, ki)
+        differ += any(model.actuator_update(integrator, error, kp, ki, limit) != released
+                      for limit in (0x8000, 0xC000, 0xFFFF))
+    outside = 0
+    for limit in range(0x10000):
+        low, high = model.command_range(limit)
+        integrator = draw.randint(-(1 << 30), (1 << 30) - 1)
+        error = draw.randint(-(1 << 23), (1 << 23) - 1)
+        held, command = model.actuator_update(integrator, error, draw.randint(-32768, 32767),
+                                              draw.randint(-32768, 32767), limit)
+        outside += not (low <= command <= high and low <= held >> 15 <= high)
+    ok = not wrong and differ == 0 and outside == 0
+    listing = f" ({'; '.join(wrong[:4])})" if wrong else ""
+    return ok, (f"{len(LIMIT_RANGES)} limits at their bounds and the worked case, {len(wrong)} wrong{listing}; "
+                f"{differ} of 20000 draws differ from release 1.1 at full scale; "
+                f"{outside} of 65536 limits leave their range")
+
+
+def recovery_closed_form(kp, ki, error):
+    """Frames from the error's reversal to the command leaving the limit, with H at the bound."""
+    magnitude = abs(error)
+    return max(1, -(-((1 << 15) - kp * magnitude) // (ki * magnitude)))
+
+
+# A spell of the largest error drives H to the bound, then the error reverses to a small one
+RECOVERY_SPELL = 400
+RECOVERY_SETTINGS = [(0x1000, 0, 0x0800, 10), (0x1000, 0x7000, 0x0800, 10), (0x1000, 0x1000, 0x0010, 37),
+                     (0x0001, 0x0100, 0x0020, 3), (0x7FFF, 0x0200, 0x0003, 5), (0x0400, 0x1000, 0x1800, 1),
+                     (0x8000, 0, 0x0040, 100), (0xFFFF, 0x0100, 0x0040, 100)]
+
+
+def recovery_frames(limit, kp, ki, error):
+    """Frames from the reversal to the command leaving the bound that the spell drove it to."""
+    low, high = LIMIT_RANGES[limit]
+    bound = high if error < 0 else low
+    integrator = 0
+    spell = (1 << 23) - 1 if error < 0 else -(1 << 23)
+    for _ in range(RECOVERY_SPELL):
+        integrator, command = model.actuator_update(integrator, spell, kp, ki, limit)
+    if command != bound or integrator >> 15 != bound:
+        return None
+    for frames in range(1, 1 << 16):
+        integrator, command = model.actuator_update(integrator, error, kp, ki, limit)
+        if command != bound:
+            return frames
+    return None
+
+
+def check_limit_recovery():
+    rows = []
+    wrong = 0
+    for limit, kp, ki, magnitude in RECOVERY_SETTINGS:
+        for error in (-magnitude, magnitude):
+            frames = recovery_frames(limit, kp, ki, error)
+            expected = recovery_closed_form(kp, ki, error)
+            wrong += frames != expected
+            rows.append(f"0x{limit:04X} KP 0x{kp:04X} KI 0x{ki:04X} e {error:+d}: {frames} ({expected})")
+    return wrong == 0, (f"frames from the reversal to leaving the limit after {RECOVERY_SPELL} frames "
+                        f"of the largest error (closed form): " + "; ".join(rows))
+
+
+def check_limit_chip():
+    # Identical beats make every rel 0, so each channel's error is its setpoint
+    master_word = HALF_TURN_MASTER
+    beats = [Beat(1600, 30e3, phase=0.2, noise=2)] * CHANNELS
+    setpoints = [(-1) ** c * (2000 + 2050 * c) for c in range(CHANNELS)]
+    events = setup(master_word, act_gain=gain_word(0x4000, 0x1000))
+    events += [write(0, model.SETPOINT0 + 4 * c, value & 0xFFFF) for c, value in enumerate(setpoints)]
+    limits = [(8, 0x1000), (20, 0x0001), (26, 0x0000), (32, 0x7FFF), (44, 0xFFFF), (56, 0x8000)]
+    events += [write(FRAME * frame + 9, model.CMD_LIMIT, limit) for frame, limit in limits]
+    chip, _ = simulate(beats, 70, events, master_word, seed=31)
+
+    outside = 0
+    ends = set()
+    for frame in chip.frames[4:]:
+        limit = frame.cmd_limit
+        low, high = LIMIT_RANGES[limit]
+        for channel, command in frame.commands:
+            command = model.wrap(command, 16)
+            outside += not low <= command <= high
+            if command in (low, high) and low != high:
+                ends.add((limit, command))
+    both = all((limit, end) in ends for _, limit in limits if limit for end in LIMIT_RANGES[limit])
+    return outside == 0 and both, (f"limits {', '.join(f'0x{limit:04X}' for _, limit in limits)} in turn: "
+                                   f"{outside} commands outside the range, both ends reached at every "
+                                   f"limit but 0: {both}")
+
+
 CHECKS = [
     ("phase_sign", check_phase_sign),
     ("master_half_turn", check_master_half_turn),
@@ -417,6 +548,9 @@ CHECKS = [
     ("hold_edge", check_hold_edge),
     ("beat_unacquired", check_beat_unacquired),
     ("master_step", check_master_step),
+    ("limit_bounds", check_limit_bounds),
+    ("limit_recovery", check_limit_recovery),
+    ("limit_chip", check_limit_chip),
 ]
 
 

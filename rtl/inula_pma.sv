@@ -59,6 +59,7 @@ module inula_pma (
     logic [31:0]  cfg_act_gain;
     logic [15:0]  cfg_restart;
     logic [255:0] cfg_setpoints;
+    logic [15:0]  cfg_cmd_limit;
     logic         issue_start;
     logic [9:0]   trace_status;
     logic [15:0]  record_valid;
@@ -81,7 +82,8 @@ module inula_pma (
         .tile_gain    (cfg_tile_gain),
         .act_gain     (cfg_act_gain),
         .restart      (cfg_restart),
-        .setpoints    (cfg_setpoints)
+        .setpoints    (cfg_setpoints),
+        .cmd_limit    (cfg_cmd_limit)
     );
 
     // AHB-LITE BRIDGE
@@ -298,6 +300,8 @@ module inula_pma (
     logic [3:0]         frame_reference;
     logic signed [15:0] frame_kp;
     logic signed [15:0] frame_ki;
+    logic signed [15:0] frame_cmd_high;
+    logic signed [15:0] frame_cmd_low;
     logic [15:0]        frame_restart;
     logic [255:0]       frame_setpoints;
     logic               frame_bank;
@@ -338,6 +342,7 @@ module inula_pma (
         .config_act_gain  (cfg_act_gain),
         .config_restart   (cfg_restart),
         .config_setpoints (cfg_setpoints),
+        .config_cmd_limit (cfg_cmd_limit),
         .frame_hold       (frame_hold),
         .frame_freeze     (frame_freeze),
         .frame_reference  (frame_reference),
@@ -345,6 +350,8 @@ module inula_pma (
         .frame_ki         (frame_ki),
         .frame_restart    (frame_restart),
         .frame_setpoints  (frame_setpoints),
+        .frame_cmd_high   (frame_cmd_high),
+        .frame_cmd_low    (frame_cmd_low),
         .frame_bank       (frame_bank),
         .frame_address    (frame_address)
     );
@@ -374,6 +381,8 @@ module inula_pma (
         .frame_setpoints (frame_setpoints),
         .frame_kp        (frame_kp),
         .frame_ki        (frame_ki),
+        .frame_cmd_high  (frame_cmd_high),
+        .frame_cmd_low   (frame_cmd_low),
         .frame_bank      (frame_bank),
         .trace_valid     (phase_valid),
         .trace_last      (phase_last),

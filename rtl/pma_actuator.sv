@@ -25,6 +25,8 @@ module pma_actuator (
     input  logic [255:0]       frame_setpoints,
     input  logic signed [15:0] frame_kp,
     input  logic signed [15:0] frame_ki,
+    input  logic signed [15:0] frame_cmd_high,
+    input  logic signed [15:0] frame_cmd_low,
     input  logic               frame_bank,
 
     // Relative phase for the trace
@@ -421,20 +423,40 @@ module pma_actuator (
     end
 
     // INTEGRATOR CLAMP AND COMMAND SUM
+    // The integrator is held to the values whose command lies within the frame's range. The flags
+    // compare beside the three sums rather than ahead of a single one, to keep the adder's path, so
+    // each sum is kept whole and synthesis does not fold the choice in front of one adder.
     logic signed [30:0] clamped;
     logic               total_valid;
     logic [3:0]         total_channel;
     logic signed [40:0] total;
     logic signed [30:0] total_integrator;
     logic        [15:0] total_prev_command;
+    logic signed [25:0] integrate_command;
+    logic               over_high;
+    logic               under_low;
+    logic signed [30:0] integrator_high;
+    logic signed [30:0] integrator_low;
+    (* keep *) logic signed [40:0] sum_within;
+    (* keep *) logic signed [40:0] sum_high;
+    (* keep *) logic signed [40:0] sum_low;
+
+    assign integrate_command = integrate_sum[40:15];
+    assign over_high = integrate_command > 26'(frame_cmd_high);
+    assign under_low = integrate_command < 26'(frame_cmd_low);
+    assign integrator_high = {frame_cmd_high, 15'h7fff};
+    assign integrator_low = {frame_cmd_low, 15'h0000};
+    assign sum_within = integrate_sum + 41'(integrate_kp_term);
+    assign sum_high = 41'(integrator_high) + 41'(integrate_kp_term);
+    assign sum_low = 41'(integrator_low) + 41'(integrate_kp_term);
 
     always_comb begin
-        if (integrate_sum[40:30] == {11{integrate_sum[30]}}) begin
-            clamped = integrate_sum[30:0];
-        end else if (integrate_sum[40]) begin
-            clamped = -31'sd1073741824;
+        if (over_high) begin
+            clamped = integrator_high;
+        end else if (under_low) begin
+            clamped = integrator_low;
         end else begin
-            clamped = 31'sd1073741823;
+            clamped = integrate_sum[30:0];
         end
     end
 
@@ -463,23 +485,32 @@ module pma_actuator (
             total_integrator <= '0;
             total_prev_command <= '0;
         end else begin
-            total <= 41'(clamped) + 41'(integrate_kp_term);
+            if (over_high) begin
+                total <= sum_high;
+            end else if (under_low) begin
+                total <= sum_low;
+            end else begin
+                total <= sum_within;
+            end
             total_integrator <= frame_hold ? integrate_start : clamped;
             total_prev_command <= integrate_prev_command;
         end
     end
 
-    // SATURATION INTO THE COMMAND PORT
-    logic [15:0] command;
-    logic        send;
+    // LIMIT INTO THE COMMAND PORT
+    logic [15:0]        command;
+    logic               send;
+    logic signed [25:0] total_command;
+
+    assign total_command = total[40:15];
 
     always_comb begin
-        if (total[40:30] == {11{total[30]}}) begin
-            command = total[30:15];
-        end else if (total[40]) begin
-            command = 16'h8000;
+        if (total_command > 26'(frame_cmd_high)) begin
+            command = frame_cmd_high;
+        end else if (total_command < 26'(frame_cmd_low)) begin
+            command = frame_cmd_low;
         end else begin
-            command = 16'h7fff;
+            command = total[30:15];
         end
     end
 

@@ -24,7 +24,8 @@ module pma_config (
     output logic [31:0]  tile_gain,
     output logic [31:0]  act_gain,
     output logic [15:0]  restart,
-    output logic [255:0] setpoints
+    output logic [255:0] setpoints,
+    output logic [15:0]  cmd_limit
 );
 
     // WORD ADDRESSES
@@ -35,6 +36,7 @@ module pma_config (
     localparam logic [11:0] RESTART = 12'h005;
     localparam logic [11:0] TRACE_STATUS = 12'h006;
     localparam logic [11:0] RECORD_VALID = 12'h007;
+    localparam logic [11:0] CMD_LIMIT = 12'h008;
     localparam logic [7:0] SETPOINT_BASE = 8'h01;
 
     logic setpoint_hit;
@@ -64,6 +66,21 @@ module pma_config (
             restart <= '0;
         end
     end
+
+    // COMMAND LIMIT
+    // The register holds the limit with bit 15 inverted, so that it resets to 0x8000 with flops
+    // that have a reset and no set. It loads on the ungated clock, like CTRL.
+    logic [15:0] cmd_limit_code;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cmd_limit_code <= '0;
+        end else if (write && address == CMD_LIMIT) begin
+            cmd_limit_code <= write_data[15:0] ^ 16'h8000;
+        end
+    end
+
+    assign cmd_limit = cmd_limit_code ^ 16'h8000;
 
     // WORD REGISTERS
     logic [23:0] word_master_freq;
@@ -127,6 +144,7 @@ module pma_config (
                 RESTART: read_data[15:0] = restart;
                 TRACE_STATUS: read_data[9:0] = trace_status;
                 RECORD_VALID: read_data[15:0] = record_valid;
+                CMD_LIMIT: read_data[15:0] = cmd_limit;
                 default: read_data = '0;
             endcase
         end

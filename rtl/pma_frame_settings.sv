@@ -12,6 +12,7 @@ module pma_frame_settings (
     input  logic [31:0]        config_act_gain,
     input  logic [15:0]        config_restart,
     input  logic [255:0]       config_setpoints,
+    input  logic [15:0]        config_cmd_limit,
 
     output logic               frame_hold,
     output logic               frame_freeze,
@@ -20,6 +21,8 @@ module pma_frame_settings (
     output logic signed [15:0] frame_ki,
     output logic [15:0]        frame_restart,
     output logic [255:0]       frame_setpoints,
+    output logic signed [15:0] frame_cmd_high,
+    output logic signed [15:0] frame_cmd_low,
     output logic               frame_bank,
     output logic [7:0]         frame_address
 );
@@ -29,6 +32,17 @@ module pma_frame_settings (
 
     logic [7:0] frame_count;
     logic       latch_clk;
+
+    // COMMAND RANGE
+    // The bounds are kept as ~hi and lo with bit 15 inverted, so that the flops reset to 0 and
+    // the reset state is the full range.
+    logic [14:0] limit_high;
+    logic [15:0] limit_low;
+    logic [14:0] frame_high_code;
+    logic [15:0] frame_low_code;
+
+    assign limit_high = config_cmd_limit[15] ? 15'h7fff : config_cmd_limit[14:0];
+    assign limit_low = (config_cmd_limit > 16'h8000) ? 16'h8000 : 16'(-config_cmd_limit);
 
     pma_clock_gate u_gate (
         .clk         (clk),
@@ -46,6 +60,8 @@ module pma_frame_settings (
             frame_ki <= '0;
             frame_restart <= '0;
             frame_setpoints <= '0;
+            frame_high_code <= '0;
+            frame_low_code <= '0;
             frame_address <= '0;
             frame_count <= '0;
         end else begin
@@ -56,11 +72,15 @@ module pma_frame_settings (
             frame_ki <= config_act_gain[31:16];
             frame_restart <= config_restart;
             frame_setpoints <= config_setpoints;
+            frame_high_code <= ~limit_high;
+            frame_low_code <= limit_low ^ 16'h8000;
             frame_address <= frame_count;
             frame_count <= frame_count + 8'd1;
         end
     end
 
     assign frame_bank = frame_address[0];
+    assign frame_cmd_high = {1'b0, ~frame_high_code};
+    assign frame_cmd_low = frame_low_code ^ 16'h8000;
 
 endmodule

@@ -526,9 +526,174 @@ def case_master():
     return Case("master", about, beats, frames, events, seed=14, note=note)
 
 
+# COMMAND LIMIT
+# Identical beats on every channel make every rel 0, so each channel's error is exactly its
+# setpoint and the PI filter's path to the limit is set by the events alone.
+
+LIMIT_TILE_GAINS = (0x6B17, 0x0A39)
+
+
+def limit_write(n, limit):
+    # Bits 31:16 are set in every write, since they must read 0
+    return write(n, model.CMD_LIMIT, 0xA5C30000 | limit)
+
+
+def limit_schedule(schedule):
+    return ", ".join(f"0x{limit:04X} at sample {n}" for n, limit in schedule)
+
+
+def case_limit_closed():
+    draw = random.Random(121)
+    beats = locked_beats(draw, 75e3, 400.0, 0.15)
+    setpoints = random_setpoints(draw, 0)
+    schedule = [(0, 0x0600), (FRAME * 60 + 17, 0x8000), (FRAME * 85 + 3, 0x0001), (FRAME * 95 + 30, 0x0000),
+                (FRAME * 105, 0xFFFF), (FRAME * 125 + 11, 0x7FFF)]
+    restarted = 0x0F0F
+    events = bring_up(0, setpoints, tile_gain=gain_word(*LIMIT_TILE_GAINS))
+    events += [limit_write(n, limit) for n, limit in schedule]
+    events.append(write(FRAME * 100 + 5, model.RESTART, restarted))
+    about = textwrap.fill(
+        f"Closed loops under a command limit. Beats share a 75 kHz offset from the LO with +-400 Hz "
+        f"drifts and +-2 LSB noise, the phase modulators are modelled as in the workload, and the "
+        f"setpoints reach +-0.15 turn, so most loops need more than the first limit gives and "
+        f"rest on one end of the range or the other. CMD_LIMIT is written {limit_schedule(schedule)}, "
+        f"each write with bits 31:16 set. RESTART of channels 0x{restarted:04X} at sample "
+        f"{FRAME * 100 + 5}, under the limit of 0. Tile gains KP 0x{LIMIT_TILE_GAINS[0]:04X} KI "
+        f"0x{LIMIT_TILE_GAINS[1]:04X}, actuator gains KP 0x{ACT_KP:04X} KI 0x{ACT_KI:04X} from "
+        f"frame {CLOSE_FRAME}.", 90, break_on_hyphens=False)
+
+    def note(chip):
+        ends = {}
+        for frame in chip.frames:
+            low, high = model.command_range(frame.cmd_limit)
+            for _, command in frame.commands:
+                command = model.wrap(command, 16)
+                if command in (low, high) and low < high:
+                    key = (frame.cmd_limit, "high" if command == high else "low")
+                    ends[key] = ends.get(key, 0) + 1
+        listing = ", ".join(f"0x{limit:04X} {side} {count}" for (limit, side), count in sorted(ends.items()))
+        return textwrap.fill(f"Commands on an end of the range, by limit and end: {listing}.", 90)
+    return Case("command_limit/closed", about, beats, 140, events, seed=21, plant=True, note=note)
+
+
+# The recovery gains give 16 frames at |e| = 8 down to 1 frame from |e| = 256, and with KP 0 at
+# full scale 11 frames at |e| = 1 down to 1 frame at |e| = 11
+RECOVERY_GAINS = (0x0080, 0x0100)
+RECOVERY_REVERSAL = 60
+RECOVERY_ERRORS = (8, 9, 11, 13, 16, 20, 25, 32, 40, 50, 64, 80, 100, 128, 180, 256)
+RECOVERY_HOLD = (96, 101)
+FULL_SCALE_FRAME = 110
+FULL_SCALE_GAINS = (0x0000, 0x0C00)
+FULL_SCALE_REVERSAL = 136
+FULL_SCALE_ERRORS = (1, 2, 3, 4, 5, 6, 8, 11) * 2
+
+
+def recovery_closed_form(kp, ki, error):
+    """Frames from the reversal of a constant error to the command leaving the limit."""
+    magnitude = abs(error)
+    return max(1, -(-((1 << 15) - kp * magnitude) // (ki * magnitude)))
+
+
+def recovery_rows(chip, reversal, gains, bounds, errors):
+    """Frames from the reversal to each channel's command leaving its bound, checked against the
+    closed form."""
+    rows = []
+    for c in range(CHANNELS):
+        left = next(k for k in range(1, 40)
+                    if model.wrap(dict(chip.frames[reversal + k - 1].commands)[c], 16) != bounds[c])
+        expected = recovery_closed_form(*gains, errors[c])
+        if left != expected:
+            raise SystemExit(f"recovery case: channel {c} leaves the limit {left} frames after frame "
+                             f"{reversal}, the closed form gives {expected}")
+        rows.append(f"{c}:{left}")
+    return " ".join(rows)
+
+
+def case_limit_recovery():
+    beat = Beat(1650, -25e3, phase=0.41, noise=2)
+    spell = [(1 if c % 2 else -1) * 0x7FFF for c in range(CHANNELS)]
+    reversed_errors = [(-1 if c % 2 else 1) * RECOVERY_ERRORS[c] for c in range(CHANNELS)]
+    events = bring_up(0, spell, act_gain=gain_word(*RECOVERY_GAINS))
+    events.append(limit_write(0, 0x1000))
+    events += setpoint_writes(FRAME * RECOVERY_REVERSAL, reversed_errors)
+
+    # Hold across a lower limit
+    hold, release = RECOVERY_HOLD
+    events += [write(FRAME * hold, model.CTRL, 1), limit_write(FRAME * (hold + 2) + 20, 0x0400),
+               write(FRAME * release, model.CTRL, 0)]
+
+    # Full scale on both ends with a strong KP, then with KP 0, where the command is H' >>> 15
+    full_scale = [0x7FFF if c % 2 else (-0x8000 if c % 4 == 2 else -0x7FFF) for c in range(CHANNELS)]
+    full_reversed = [(-1 if c % 2 else 1) * FULL_SCALE_ERRORS[c] for c in range(CHANNELS)]
+    events += setpoint_writes(FRAME * FULL_SCALE_FRAME, full_scale)
+    events += [write(FRAME * FULL_SCALE_FRAME, model.ACT_GAIN, gain_word(0x7FFF, FULL_SCALE_GAINS[1])),
+               limit_write(FRAME * FULL_SCALE_FRAME, 0xFFFF), limit_write(FRAME * 124, 0x8000),
+               write(FRAME * 124, model.ACT_GAIN, gain_word(*FULL_SCALE_GAINS))]
+    events += setpoint_writes(FRAME * FULL_SCALE_REVERSAL, full_reversed)
+    about = textwrap.fill(
+        f"Recovery from a long spell at the command limit. One beat on all sixteen channels "
+        f"(-25 kHz from the LO, +-2 LSB noise), so every rel is 0 and each channel's error is its "
+        f"setpoint. Open loop. CMD_LIMIT 0x1000 from sample 0 and actuator gains KP "
+        f"0x{RECOVERY_GAINS[0]:04X} KI 0x{RECOVERY_GAINS[1]:04X} from frame {CLOSE_FRAME}. The "
+        f"setpoints are 0x7FFF on odd channels and -0x7FFF on even ones until frame "
+        f"{RECOVERY_REVERSAL}, which puts the integrators on the bounds of the limit, and then "
+        f"reverse to errors of {', '.join(map(str, RECOVERY_ERRORS))} by channel. CTRL.HOLD is "
+        f"set at frame {hold}, CMD_LIMIT falls to 0x0400 under it, and the hold is released at "
+        f"frame {release}. From frame {FULL_SCALE_FRAME} the setpoints are 0x7FFF, -0x7FFF and "
+        f"-0x8000, the actuator gains KP 0x7FFF KI 0x{FULL_SCALE_GAINS[1]:04X} and the limit 0xFFFF. "
+        f"From frame 124 the limit is 0x8000 and KP is 0, and at frame {FULL_SCALE_REVERSAL} the "
+        f"errors reverse to {', '.join(map(str, FULL_SCALE_ERRORS[:8]))} by channel, twice over.",
+        90, break_on_hyphens=False)
+
+    def note(chip):
+        limited = recovery_rows(chip, RECOVERY_REVERSAL, RECOVERY_GAINS,
+                                [4096 if c % 2 else -4096 for c in range(CHANNELS)], reversed_errors)
+        full = recovery_rows(chip, FULL_SCALE_REVERSAL, FULL_SCALE_GAINS,
+                             [32767 if c % 2 else -32768 for c in range(CHANNELS)], full_reversed)
+        return textwrap.fill(f"Frames from the reversal to the command leaving the limit, by channel "
+                             f"(channel:frames), equal to the closed form ceil((2^15 - KP|e|) / (KI|e|)): "
+                             f"at frame {RECOVERY_REVERSAL} {limited}; at frame {FULL_SCALE_REVERSAL} "
+                             f"{full}.", 90)
+    return Case("command_limit/recovery", about, [beat] * CHANNELS, 152, events, seed=22, note=note)
+
+
+# Only sample 0 has events, as the bench tracks its own writes from there
+def case_limit_writes():
+    beat = Beat(1550, 55e3, phase=0.77, noise=2)
+    setpoints = [(1 if c % 3 else -1) * (9000 + 1400 * c) for c in range(CHANNELS)]
+    events = [write(0, model.MASTER_FREQ, HALF_TURN_MASTER),
+              write(0, model.TILE_GAIN, gain_word(TILE_KP, TILE_KI)),
+              write(0, model.ACT_GAIN, gain_word(0x3000, 0x0200)),
+              write(0, model.CTRL, 0)] + setpoint_writes(0, setpoints)
+    about = textwrap.fill(
+        f"Traffic for CMD_LIMIT writes at every offset of a frame. One beat on all sixteen "
+        f"channels (55 kHz from the LO, +-2 LSB noise), so each channel's error is its setpoint, of "
+        f"9000 to 30000 LSB with both signs. Actuator gains KP 0x3000 KI 0x0200 from sample 0, "
+        f"so every command is beyond the limits that the testbench writes. Open loop. Commands in "
+        f"this folder hold for the reset value of the limit only.", 90, break_on_hyphens=False)
+    return Case("command_limit/writes", about, [beat] * CHANNELS, 144, events, seed=23)
+
+
+def case_limit_resets():
+    draw = random.Random(124)
+    beats = locked_beats(draw, 95e3, 400.0, 0.15)
+    setpoints = [value * 3 for value in random_setpoints(draw, 0)]
+    events = bring_up(0, setpoints, tile_gain=gain_word(*RESETS_TILE_GAINS),
+                      act_gain=gain_word(0x4000, 0x0800))
+    events.append(limit_write(FRAME * 20 + 3, 0x0300))
+    about = textwrap.fill(
+        f"Traffic for the reset tests of CMD_LIMIT: closed loops, reference channel 0, 95 kHz "
+        f"carrier with +-400 Hz drifts, setpoints up to +-0.45 turn, actuator gains KP 0x4000 KI "
+        f"0x0800 from frame {CLOSE_FRAME}. CMD_LIMIT 0x0300 is written at sample {FRAME * 20 + 3}, so "
+        f"frames 8 to 19 run at full scale with commands well beyond it, and a limit that a reset "
+        f"left in place would show there.", 90, break_on_hyphens=False)
+    return Case("command_limit/resets", about, beats, 110, events, seed=24, plant=True)
+
+
 CASES = [case_workload, case_identical, case_hold, case_gaps, case_settings, case_step,
          case_halfturn, case_saturation, case_ahb, case_resets, case_restart, case_edge,
-         case_beyond, case_master]
+         case_beyond, case_master, case_limit_closed, case_limit_recovery, case_limit_writes,
+         case_limit_resets]
 
 
 # HEX FILES
@@ -542,9 +707,10 @@ def event_word(event):
     return (n << 64) | (kind << 48) | ((address & 0xFFFF) << 32) | (data & 0xFFFFFFFF)
 
 
+# The limit is stored with bit 15 inverted, so that frames at its reset value read as before
 def frame_word(frame):
     return (frame.hold | (frame.freeze << 1) | (frame.reference << 4)
-            | (len(frame.commands) << 8))
+            | (len(frame.commands) << 8) | ((frame.cmd_limit ^ 0x8000) << 16))
 
 
 def trace_word(frame):

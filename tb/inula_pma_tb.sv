@@ -29,6 +29,7 @@ module inula_pma_tb;
   localparam logic [13:0] RESTART = 14'h014;
   localparam logic [13:0] TRACE_STATUS = 14'h018;
   localparam logic [13:0] RECORD_VALID = 14'h01C;
+  localparam logic [13:0] CMD_LIMIT = 14'h020;
   localparam logic [13:0] SETPOINT = 14'h040;
   localparam logic [13:0] TRACE = 14'h2000;
 
@@ -209,7 +210,9 @@ module inula_pma_tb;
   logic [31:0] write_data [MAX_WRITES];
   int unsigned write_start [MAX_WRITES];
   int unsigned write_end [MAX_WRITES];
+  int unsigned write_cycle [MAX_WRITES];  // on the compute side, where probed
   int settings_guessed;
+  bit limit_writes_run;
 
   // Freezes of the ahb run
   int freeze_count;
@@ -338,6 +341,7 @@ module inula_pma_tb;
   logic [31:0] cfg_act_gain;
   logic [15:0] cfg_restart;
   logic [15:0] cfg_setpoint [16];
+  logic [15:0] cfg_cmd_limit;
 
   function automatic void cfg_reset();
     cfg_ctrl = 0;
@@ -345,6 +349,7 @@ module inula_pma_tb;
     cfg_tile_gain = 0;
     cfg_act_gain = 0;
     cfg_restart = 0;
+    cfg_cmd_limit = 16'h8000;
     for (int c = 0; c < 16; c++)
       cfg_setpoint[c] = 0;
   endfunction
@@ -356,6 +361,7 @@ module inula_pma_tb;
       TILE_GAIN: cfg_tile_gain = data;
       ACT_GAIN: cfg_act_gain = data;
       RESTART: cfg_restart = cfg_restart | data[15:0];
+      CMD_LIMIT: cfg_cmd_limit = data[15:0];
       default:
         if (address >= SETPOINT && address < SETPOINT + 14'h40)
           cfg_setpoint[address[5:2]] = data[15:0];
@@ -368,6 +374,7 @@ module inula_pma_tb;
       MASTER_FREQ: return cfg_master;
       TILE_GAIN: return cfg_tile_gain;
       ACT_GAIN: return cfg_act_gain;
+      CMD_LIMIT: return {16'h0, cfg_cmd_limit};
       default:
         if (address >= SETPOINT && address < SETPOINT + 14'h40)
           return {16'h0, cfg_setpoint[address[5:2]]};
@@ -383,6 +390,7 @@ module inula_pma_tb;
   bit pi_valid [16];
   logic [31:0] pi_offset [16];           // bench-side restarts, added to the model's U
   longint guess_integrator [3][16];
+  longint guess_error [3][16];
   logic [15:0] guess_command [3][16];
   logic [31:0] guess_offset [3][16];
   logic [255:0] guess_trace [3];
@@ -399,7 +407,8 @@ module inula_pma_tb;
   // restarts from the reference's U at its own phase sum, which is the low
   // half of the model's U. A restarted reference keeps its U.
   function automatic void pi_guess(int guess, int m, int reference, bit hold, logic [15:0] restart,
-                                   bit restart_moves_u, logic [31:0] gains, logic [255:0] setpoints);
+                                   bit restart_moves_u, logic [31:0] gains, logic [255:0] setpoints,
+                                   logic [15:0] cmd_limit);
     logic [31:0] u [16];
     logic [31:0] relative;
     logic [31:0] difference;
@@ -409,8 +418,12 @@ module inula_pma_tb;
     longint error;
     longint integrator;
     longint sum;
+    longint high;
+    longint low;
     kp = longint'(signed'(gains[15:0]));
     ki = longint'(signed'(gains[31:16]));
+    high = (cmd_limit > 16'h7FFF) ? 64'sd32767 : longint'(cmd_limit);
+    low = (cmd_limit > 16'h8000) ? -64'sd32768 : -longint'(cmd_limit);
     for (int c = 0; c < 16; c++)
       u[c] = unwrap[m][32 * c +: 32] + pi_offset[c];
     for (int c = 0; c < 16; c++) begin
@@ -425,13 +438,14 @@ module inula_pma_tb;
       guess_trace[guess][16 * c +: 16] = relative[15:0];
       difference = {{16{setpoints[16 * c + 15]}}, setpoints[16 * c +: 16]} - relative;
       error = limit(longint'(signed'(difference)), -64'sd8388608, 64'sd8388607);
+      guess_error[guess][c] = error;
       integrator = (pi_valid[c] && !restart[c]) ? pi_integrator[c] : 64'sd0;
       if (hold) begin
         guess_integrator[guess][c] = integrator;
       end else begin
-        guess_integrator[guess][c] = limit(integrator + ki * error, -64'sd1073741824, 64'sd1073741823);
+        guess_integrator[guess][c] = limit(integrator + ki * error, low <<< 15, (high <<< 15) + 64'sd32767);
       end
-      sum = limit((guess_integrator[guess][c] + kp * error) >>> 15, -64'sd32768, 64'sd32767);
+      sum = limit((guess_integrator[guess][c] + kp * error) >>> 15, low, high);
       guess_command[guess][c] = sum[15:0];
     end
   endfunction
@@ -474,6 +488,7 @@ module inula_pma_tb;
     write_count = 0;
     write_landed = 0;
     cfg_reset();
+    recovery_reset();
   endfunction
 
   // OBSERVER
@@ -558,12 +573,20 @@ module inula_pma_tb;
   assign tile_in_last[t] = dut.name.in_frame_last; \
   assign tile_in_hold[t] = dut.name.in_hold;
 
+  // The configuration write and the frame settings' latch, for the limit writes run
+  wire probe_config_write;
+  wire [11:0] probe_config_address;
+  wire probe_latch;
+
 `ifdef TILE_PROBES
   localparam bit PROBED = 1'b1;
   `PROBE_TILE(0, u_tile0)
   `PROBE_TILE(1, u_tile1)
   `PROBE_TILE(2, u_tile2)
   `PROBE_TILE(3, u_tile3)
+  assign probe_config_write = dut.u_config.write;
+  assign probe_config_address = dut.u_config.address;
+  assign probe_latch = dut.issue_start;
 `else
   localparam bit PROBED = 1'b0;
 `endif
@@ -589,6 +612,8 @@ module inula_pma_tb;
   int corrupt_frame;
   int corrupt_channel;
   int corrupt_bit;
+  int issues_seen;                       // latch cycles since reset
+  int unsigned issue_cycle [MAX_FRAMES];
 
   // Hold changes at the tile inputs during the hold sweep
   localparam int SWEEP_CHANGES = 256;
@@ -605,6 +630,7 @@ module inula_pma_tb;
   int release_least;
 
   function automatic void tiles_reset();
+    issues_seen = 0;
     tags_in_order = 1;
     next_tag = 0;
     twin_frame = -1;
@@ -627,6 +653,12 @@ module inula_pma_tb;
       tiles_reset();
       return;
     end
+    if (probe_latch === 1'b1 && issues_seen < MAX_FRAMES) begin
+      issue_cycle[issues_seen] = cycle;
+      issues_seen++;
+    end
+    if (probe_config_write === 1'b1 && probe_config_address == CMD_LIMIT[13:2] && tracked_index >= 0)
+      write_cycle[tracked_index] = cycle;
     for (int t = 0; t < 4; t++) begin
       watch_tile_input(t);
       if (tile_valid[t] === 1'b1)
@@ -834,7 +866,10 @@ module inula_pma_tb;
                                m, reference, hold, freeze, cfg_ctrl[7:0]));
     if (frames[m][15:8] != (hold ? 8'd0 : 8'd16))
       model_mismatch($sformatf("frame %0d: %0d commands with hold %0d", m, frames[m][15:8], hold));
-    pi_guess(0, m, reference, hold, cfg_restart, 0, cfg_act_gain, cfg_setpoints());
+    if ((frames[m][31:16] ^ 16'h8000) !== cfg_cmd_limit)
+      model_mismatch($sformatf("frame %0d: frames.hex gives the limit %h, the writes give %h", m,
+                               frames[m][31:16] ^ 16'h8000, cfg_cmd_limit));
+    pi_guess(0, m, reference, hold, cfg_restart, 0, cfg_act_gain, cfg_setpoints(), cfg_cmd_limit);
 
     // Commands
     for (int k = 0; k < 16; k++) begin
@@ -871,6 +906,7 @@ module inula_pma_tb;
         model_mismatch($sformatf("frame %0d channel %0d: cmds.hex has %h, the PI of unwrap.hex gives %h",
                                  m, channel, cmds[first_cmd[m] + k][15:0], guess_command[0][channel]));
     end
+    watch_recovery(m, hold);
     pi_commit(0);
     for (int c = 0; c < 16; c++) begin
       relative = unwrap[m][32 * c +: 32] - unwrap[m][32 * reference +: 32];
@@ -907,6 +943,110 @@ module inula_pma_tb;
                            issue_channel(reference, k), observed_channel[k]));
     end
     check_twins(m);
+  endfunction
+
+  // RECOVERY FROM THE LIMIT
+  // A channel whose command and integrator have sat on one bound of the limit for a spell, and
+  // whose error then reverses to a constant value, must leave the bound after exactly
+  // ceil((2^15 - KP*|e|) / (KI*|e|)) frames, at least one. The count stops at a hold or at a
+  // change of the error, the gains or the limit.
+  localparam int RECOVERY_SPELL = 8;
+  int recovery_side [16];                // bound of the last frame: 1 high, -1 low, 0 neither
+  int recovery_spell [16];
+  int recovery_frames [16];              // frames since the reversal, 0 outside a recovery
+  longint recovery_error [16];
+  logic [31:0] recovery_gains [16];
+  logic [15:0] recovery_limit [16];
+  int recoveries;
+  int recovery_shortest_spell;
+  string recovery_text;
+
+  function automatic void recovery_reset();
+    for (int c = 0; c < 16; c++) begin
+      recovery_side[c] = 0;
+      recovery_spell[c] = 0;
+      recovery_frames[c] = 0;
+    end
+  endfunction
+
+  function automatic void recovery_done(int m, int c, int frames);
+    longint kp;
+    longint ki;
+    longint magnitude;
+    longint expected;
+    kp = longint'(signed'(recovery_gains[c][15:0]));
+    ki = longint'(signed'(recovery_gains[c][31:16]));
+    magnitude = (recovery_error[c] < 0) ? -recovery_error[c] : recovery_error[c];
+    recovery_frames[c] = 0;
+    if (kp < 0 || ki <= 0)
+      return;
+    expected = ((64'sd32768 - kp * magnitude) + ki * magnitude - 1) / (ki * magnitude);
+    if (expected < 1)
+      expected = 1;
+    recoveries++;
+    recovery_text = {recovery_text, $sformatf(" %0d:%0d", c, frames)};
+    if (frames != expected)
+      mismatch($sformatf("frame %0d channel %0d: left the limit %0d frames after the error reversed to %0d, expected %0d",
+                         m, c, frames, recovery_error[c], expected));
+  endfunction
+
+  function automatic void watch_recovery(int m, bit hold);
+    logic [15:0] command [16];
+    longint value;
+    longint high;
+    longint low;
+    int side;
+    if (hold) begin
+      recovery_reset();
+      return;
+    end
+    for (int k = 0; k < 16; k++)
+      command[observed_channel[k]] = observed_data[k];
+    high = (cfg_cmd_limit > 16'h7FFF) ? 64'sd32767 : longint'(cfg_cmd_limit);
+    low = (cfg_cmd_limit > 16'h8000) ? -64'sd32768 : -longint'(cfg_cmd_limit);
+    for (int c = 0; c < 16; c++) begin
+      value = longint'(signed'(command[c]));
+      if (cfg_restart[c]) begin
+        recovery_frames[c] = 0;
+        recovery_side[c] = 0;
+        recovery_spell[c] = 0;
+        continue;
+      end
+      if (recovery_frames[c] > 0) begin
+        if (guess_error[0][c] != recovery_error[c] || cfg_act_gain != recovery_gains[c]
+            || cfg_cmd_limit != recovery_limit[c]) begin
+          recovery_frames[c] = 0;
+        end else begin
+          recovery_frames[c]++;
+          if (value != (recovery_error[c] < 0 ? high : low))
+            recovery_done(m, c, recovery_frames[c]);
+        end
+      end else if (recovery_side[c] != 0 && recovery_spell[c] >= RECOVERY_SPELL
+                   && guess_error[0][c] * recovery_side[c] < 0 && cfg_act_gain == recovery_gains[c]
+                   && cfg_cmd_limit == recovery_limit[c]) begin
+        if (recovery_spell[c] < recovery_shortest_spell)
+          recovery_shortest_spell = recovery_spell[c];
+        recovery_error[c] = guess_error[0][c];
+        recovery_frames[c] = 1;
+        if (value != (recovery_side[c] > 0 ? high : low))
+          recovery_done(m, c, 1);
+      end
+
+      // The spell on a bound, with the integrator there too
+      side = 0;
+      if (low != high && value == high && guess_integrator[0][c] == (high <<< 15) + 64'sd32767)
+        side = 1;
+      if (low != high && value == low && guess_integrator[0][c] == (low <<< 15))
+        side = -1;
+      if (side != 0 && side == recovery_side[c] && cfg_act_gain == recovery_gains[c]
+          && cfg_cmd_limit == recovery_limit[c])
+        recovery_spell[c]++;
+      else
+        recovery_spell[c] = (side != 0) ? 1 : 0;
+      recovery_side[c] = side;
+      recovery_gains[c] = cfg_act_gain;
+      recovery_limit[c] = cfg_cmd_limit;
+    end
   endfunction
 
   // Channels fed alike must command alike, bit for bit
@@ -953,6 +1093,19 @@ module inula_pma_tb;
     return 1;
   endfunction
 
+  // Whether write w is in force for frame m: 1 surely, 0 surely not, 2 maybe. In the limit
+  // writes run with the probes, the cycle of the write on the compute side against the
+  // frame's latch cycle decides, and a write in the latch cycle itself is not in force.
+  function automatic int write_landing(int w, int m, int unsigned issue);
+    if (limit_writes_run && PROBED && write_cycle[w] != 0 && m < issues_seen)
+      return (write_cycle[w] < issue_cycle[m]) ? 1 : 0;
+    if (write_end[w] != 0 && write_end[w] + DOUBT < issue)
+      return 1;
+    if (write_start[w] != 0 && write_start[w] <= issue + DOUBT)
+      return 2;
+    return 0;
+  endfunction
+
   // Writes that surely came before the frame's issue are in force
   function automatic void land_writes(int unsigned issue);
     while (write_landed < write_count && write_end[write_landed] != 0
@@ -982,6 +1135,7 @@ module inula_pma_tb;
   int state_landed [STATES];
   logic [31:0] state_ctrl [STATES];
   logic [31:0] state_gains [STATES];
+  logic [15:0] state_limit [STATES];
   logic [255:0] state_setpoints [STATES];
   logic [15:0] state_restart [STATES];
   longint state_integrator [STATES][16];
@@ -993,6 +1147,7 @@ module inula_pma_tb;
     state_landed[0] = 0;
     state_ctrl[0] = cfg_ctrl;
     state_gains[0] = cfg_act_gain;
+    state_limit[0] = cfg_cmd_limit;
     state_setpoints[0] = cfg_setpoints();
     state_restart[0] = cfg_restart;
     for (int c = 0; c < 16; c++) begin
@@ -1003,7 +1158,8 @@ module inula_pma_tb;
   endfunction
 
   function automatic void apply_write(int w, inout logic [31:0] ctrl, inout logic [31:0] gains,
-                                      inout logic [255:0] setpoints, inout logic [15:0] restart);
+                                      inout logic [255:0] setpoints, inout logic [15:0] restart,
+                                      inout logic [15:0] cmd_limit);
     logic [13:0] address;
     logic [31:0] data;
     address = write_address[w];
@@ -1014,6 +1170,8 @@ module inula_pma_tb;
       gains = data;
     else if (address == RESTART)
       restart = restart | data[15:0];
+    else if (address == CMD_LIMIT)
+      cmd_limit = data[15:0];
     else
       setpoints[16 * address[5:2] +: 16] = data[15:0];
   endfunction
@@ -1024,6 +1182,7 @@ module inula_pma_tb;
     int next_landed [STATES];
     logic [31:0] next_ctrl [STATES];
     logic [31:0] next_gains [STATES];
+    logic [15:0] next_limit [STATES];
     logic [255:0] next_setpoints [STATES];
     longint next_integrator [STATES][16];
     logic [31:0] next_offset [STATES][16];
@@ -1031,6 +1190,7 @@ module inula_pma_tb;
     logic [31:0] gains;
     logic [255:0] setpoints;
     logic [15:0] restart;
+    logic [15:0] cmd_limit;
     int landed;
     int reference;
     bit same;
@@ -1042,13 +1202,14 @@ module inula_pma_tb;
     for (int s = 0; s < state_count; s++) begin
       ctrl = state_ctrl[s];
       gains = state_gains[s];
+      cmd_limit = state_limit[s];
       setpoints = state_setpoints[s];
       restart = state_restart[s];
       landed = state_landed[s];
 
       // Writes that surely came before the issue
-      while (landed < write_count && write_end[landed] != 0 && write_end[landed] + DOUBT < issue) begin
-        apply_write(landed, ctrl, gains, setpoints, restart);
+      while (landed < write_count && write_landing(landed, m, issue) == 1) begin
+        apply_write(landed, ctrl, gains, setpoints, restart, cmd_limit);
         landed++;
       end
       for (int c = 0; c < 16; c++) begin
@@ -1059,12 +1220,11 @@ module inula_pma_tb;
       // Then each number of those in doubt
       for (int g = 0; g <= 2; g++) begin
         if (g > 0) begin
-          if (landed + g - 1 >= write_count || write_start[landed + g - 1] == 0
-              || write_start[landed + g - 1] > issue + DOUBT)
+          if (landed + g - 1 >= write_count || write_landing(landed + g - 1, m, issue) != 2)
             break;
-          apply_write(landed + g - 1, ctrl, gains, setpoints, restart);
+          apply_write(landed + g - 1, ctrl, gains, setpoints, restart, cmd_limit);
         end
-        pi_guess(0, m, int'(ctrl[7:4]), ctrl[0], restart, 1, gains, setpoints);
+        pi_guess(0, m, int'(ctrl[7:4]), ctrl[0], restart, 1, gains, setpoints, cmd_limit);
         if (!guess_matches(0, int'(ctrl[7:4]), ctrl[0], count))
           continue;
 
@@ -1072,7 +1232,7 @@ module inula_pma_tb;
         same = 0;
         for (int n = 0; n < next_count && !same; n++) begin
           same = next_landed[n] == landed + g && next_ctrl[n] == ctrl && next_gains[n] == gains
-                 && next_setpoints[n] == setpoints;
+                 && next_setpoints[n] == setpoints && next_limit[n] == cmd_limit;
           for (int c = 0; c < 16 && same; c++)
             same = next_integrator[n][c] == guess_integrator[0][c] && next_offset[n][c] == guess_offset[0][c];
         end
@@ -1085,6 +1245,7 @@ module inula_pma_tb;
         next_landed[next_count] = landed + g;
         next_ctrl[next_count] = ctrl;
         next_gains[next_count] = gains;
+        next_limit[next_count] = cmd_limit;
         next_setpoints[next_count] = setpoints;
         for (int c = 0; c < 16; c++) begin
           next_integrator[next_count][c] = guess_integrator[0][c];
@@ -1107,7 +1268,8 @@ module inula_pma_tb;
         pi_offset[c] = state_offset[0][c];
       end
       reference = int'(state_ctrl[0][7:4]);
-      pi_guess(0, m, reference, state_ctrl[0][0], state_restart[0], 1, state_gains[0], state_setpoints[0]);
+      pi_guess(0, m, reference, state_ctrl[0][0], state_restart[0], 1, state_gains[0], state_setpoints[0],
+               state_limit[0]);
       mismatch($sformatf("frame %0d: %0d commands fit no reading of the writes around it (reference %0d, hold %0d)",
                          m, count, reference, state_ctrl[0][0]));
       for (int k = 0; k < 16 && count == 16; k++)
@@ -1129,6 +1291,7 @@ module inula_pma_tb;
         state_landed[n] = next_landed[n];
         state_ctrl[n] = next_ctrl[n];
         state_gains[n] = next_gains[n];
+        state_limit[n] = next_limit[n];
         state_setpoints[n] = next_setpoints[n];
         state_restart[n] = 0;
         for (int c = 0; c < 16; c++) begin
@@ -1312,6 +1475,7 @@ module inula_pma_tb;
     write_data[write_count] = data;
     write_start[write_count] = 0;
     write_end[write_count] = 0;
+    write_cycle[write_count] = 0;
     tracked_index = write_count;
     write_count++;
     write_register(address, data);
@@ -2820,7 +2984,7 @@ module inula_pma_tb;
     write_register(CTRL, 32'h0);
 
     // Unmapped addresses read 0
-    unmapped = '{14'h020, 14'h030, 14'h03C, 14'h080, 14'h0FC, 14'h100, 14'h1000, 14'h1FFC};
+    unmapped = '{14'h024, 14'h030, 14'h03C, 14'h080, 14'h0FC, 14'h100, 14'h1000, 14'h1FFC};
     foreach (unmapped[i]) begin
       bit error;
       bit aborted;
@@ -2830,6 +2994,274 @@ module inula_pma_tb;
         mismatch($sformatf("unmapped address %h: %s, %h", unmapped[i], error ? "ERROR" : "OKAY", data));
     end
     $display("register map: transfers wait %0d to %0d cycles", waits_lowest, waits_highest);
+  endtask
+
+  // COMMAND LIMIT RUNS
+  // Read-back of CMD_LIMIT, bits 31:16 reading 0, and its neighbours
+  task automatic limit_registers();
+    logic [31:0] values [8];
+    logic [31:0] data;
+    values = '{32'h0, 32'h1, 32'h7FFF, 32'h8000, 32'hFFFF, 32'h1000, 32'hFFFF_FFFF, 32'h0};
+    values[7] = next_random(main_random);
+    expect_register(CMD_LIMIT, 32'h8000, "CMD_LIMIT reset value");
+    foreach (values[i]) begin
+      write_register(CMD_LIMIT, values[i]);
+      expect_register(CMD_LIMIT, values[i] & 32'hFFFF, "CMD_LIMIT read back");
+    end
+    expect_register(RECORD_VALID, 32'h0, "RECORD_VALID beside CMD_LIMIT");
+    expect_register(14'h024, 32'h0, "unmapped word after CMD_LIMIT");
+    expect_register(CTRL, cfg_ctrl, "CTRL after CMD_LIMIT writes");
+
+    // Writes beside it, at a byte offset and of the wrong size
+    write_register(CMD_LIMIT, 32'h0000_2468);
+    write_register(RECORD_VALID, 32'hFFFF_FFFF);
+    write_register(14'h024, 32'hFFFF_FFFF);
+    expect_register(CMD_LIMIT, 32'h0000_2468, "CMD_LIMIT after writes beside it");
+    write_register(CMD_LIMIT + 14'h2, 32'h0000_1357);
+    expect_register(CMD_LIMIT + 14'h3, 32'h0000_1357, "CMD_LIMIT at byte offsets");
+    expect_error(1, CMD_LIMIT, 3'd1, "wrong size");
+    expect_register(CMD_LIMIT, 32'h0000_1357, "CMD_LIMIT after a write of the wrong size");
+    read_register(14'h024, data);
+    if (data !== 32'h0)
+      mismatch($sformatf("unmapped word after CMD_LIMIT reads %h", data));
+  endtask
+
+  // The integrator leaves each bound in the frames that the closed form gives, sixteen channels
+  // at 0x1000 and sixteen at full scale
+  localparam int LIMIT_RECOVERIES = 32;
+
+  task automatic run_limit_recovery();
+    recoveries = 0;
+    recovery_text = "";
+    recovery_shortest_spell = MAX_FRAMES;
+    run_model(16);
+    $display("limit recovery: %0d reversals after %0d frames or more on a bound, frames to leave it (channel:frames)%s",
+             recoveries, recovery_shortest_spell, recovery_text);
+    if (recoveries < LIMIT_RECOVERIES)
+      mismatch($sformatf("only %0d recoveries from the limit were seen, the case has %0d", recoveries,
+                         LIMIT_RECOVERIES));
+  endtask
+
+  // CMD_LIMIT written at offsets swept across the frame settings' latch. Each write's address
+  // phase starts a chosen time after a frame's last sample, stepped by 2.5 ns, and the write
+  // reaches the compute side at offsets around the latch cycle. Then writes start every 20 ns
+  // across the whole frame, so that some land surely before the latch and some surely after it
+  // while the frame's commands are still being computed. Every frame must use the old or the
+  // new limit for all its channels; with the probes, a write in the latch cycle must leave that
+  // frame at the old limit.
+  localparam int LIMIT_FIRST_FRAME = 6;
+  localparam int LIMIT_FINE_WRITES = 48;
+  localparam int LIMIT_WRITES = 64;
+  localparam real LIMIT_SWEEP_START_NS = 120.0;
+  localparam real LIMIT_SWEEP_STEP_NS = 2.5;
+  localparam real LIMIT_COARSE_STEP_NS = 20.0;
+  localparam int LIMIT_OFFSETS = 16;
+
+  // 0x8001 is the first value past full scale, where lo stays at -32768
+  function automatic logic [15:0] limit_value(int i);
+    case (i % 8)
+      6: return 16'h0001;
+      7: return (i % 16 == 7) ? 16'hFFFF : 16'h8001;
+      default: return (i % 2) ? 16'h0C00 : 16'h0800;
+    endcase
+  endfunction
+
+  task automatic run_limit_writes();
+    int first;
+    int offset;
+    int hits [2 * LIMIT_OFFSETS + 1];
+    real target;
+    string text;
+    settings_run = 1;
+    limit_writes_run = 1;
+    gap_style = 3;
+    reset_and_start(0, RESET_NS, first);
+    run_events(0);
+    limit_registers();
+    write_register(CMD_LIMIT, 32'h0000_0800);
+    cfg_write(CMD_LIMIT, 32'h0000_0800);
+    settings_start();
+    fork
+      stream(first, n_samples);
+      begin
+        for (int i = 0; i < LIMIT_WRITES; i++) begin
+          if (frames_sent > LIMIT_FIRST_FRAME + 2 * i)
+            mismatch($sformatf("limit writes: write %0d is late for frame %0d", i, LIMIT_FIRST_FRAME + 2 * i));
+          while (frames_sent <= LIMIT_FIRST_FRAME + 2 * i)
+            @(frame_ended);
+          if (i < LIMIT_FINE_WRITES)
+            target = $realtime + LIMIT_SWEEP_START_NS + LIMIT_SWEEP_STEP_NS * real'(i / 2);
+          else
+            target = $realtime + LIMIT_COARSE_STEP_NS * real'(i - LIMIT_FINE_WRITES);
+          while (target - $realtime >= 4.0 * HCLK_HALF)
+            @(posedge hclk);
+          hclk_low_until = target;
+          tracked_write(CMD_LIMIT, 32'h5A5A_0000 | 32'(limit_value(i)));
+          hclk_low_until = 0.0;
+        end
+      end
+    join
+    drain();
+    land_all_writes();
+    $display("limit writes: %0d writes, %0d frames read more than one way, up to %0d states at once",
+             write_count, settings_guessed, states_most);
+    expect_register(CMD_LIMIT, {16'h0, cfg_cmd_limit}, "CMD_LIMIT after the writes");
+    frozen_readout(32);
+    if (!PROBED) begin
+      $display("limit writes: cycles against the latch not measured, as TILE_PROBES is not defined");
+      return;
+    end
+
+    // Offsets of the writes from the latch of the frame they were aimed at
+    foreach (hits[i])
+      hits[i] = 0;
+    for (int w = 0; w < LIMIT_FINE_WRITES; w++) begin
+      offset = int'(write_cycle[w]) - int'(issue_cycle[LIMIT_FIRST_FRAME + 2 * w]);
+      if (write_cycle[w] == 0 || offset < -LIMIT_OFFSETS || offset > LIMIT_OFFSETS)
+        mismatch($sformatf("limit write %0d reached the compute side in cycle %0d, the latch was in %0d", w,
+                           write_cycle[w], issue_cycle[LIMIT_FIRST_FRAME + 2 * w]));
+      else
+        hits[offset + LIMIT_OFFSETS]++;
+    end
+    text = "";
+    foreach (hits[i])
+      if (hits[i] > 0)
+        text = {text, $sformatf(" %0d:%0d", i - LIMIT_OFFSETS, hits[i])};
+    $display("limit writes: cycles from the latch to the write in the fine sweep (offset:count)%s", text);
+    for (offset = -1; offset <= 1; offset++)
+      if (hits[offset + LIMIT_OFFSETS] == 0)
+        mismatch($sformatf("limit writes: no write reached the compute side %0d cycles from the latch", offset));
+  endtask
+
+  // CMD_LIMIT across the resets: rst_n clears it, hresetn alone keeps it, and the accesses at
+  // the ends of each reset behave as for the other registers
+  localparam int LIMIT_RESET_STEPS = 26;
+
+  task automatic run_limit_resets();
+    int first;
+    int cut;
+    int unsigned start;
+    logic [31:0] data;
+    logic [15:0] old_limit;
+    logic [15:0] new_limit;
+    bit error;
+    bit aborted;
+    int waits;
+    reset_and_start(1, RESET_NS, first);
+    expect_register(CMD_LIMIT, 32'h8000, "CMD_LIMIT after both resets");
+    stream(first, 32 * 40);
+
+    // hresetn alone in mid-traffic, with a write presented in reset and a read on the first edge
+    fork
+      stream(32 * 40, 32 * 70);
+      begin
+        repeat (pick(100, 400))
+          @(posedge clk);
+        assert_hresetn();
+        repeat (3)
+          @(negedge hclk);
+        #(DRIVE_DELAY);
+        hsel = 1'b1;
+        haddr = CMD_LIMIT;
+        htrans = NONSEQ;
+        hwrite = 1'b1;
+        hwdata = 32'h0000_7E57;
+        @(posedge hclk);
+        #(DRIVE_DELAY);
+        ahb_idle();
+        #(RESET_NS - 60.0);
+        fork
+          begin
+            @(address_driven);
+            @(negedge hclk);
+            if (hresetn !== 1'b1)
+              mismatch("hresetn not released with the address phase");
+          end
+          begin
+            release_hresetn();
+            expect_register(CMD_LIMIT, {16'h0, cfg_cmd_limit}, "CMD_LIMIT on the first hclk edge after hresetn");
+          end
+        join
+        expect_register(CMD_LIMIT, {16'h0, cfg_cmd_limit}, "CMD_LIMIT written while hresetn asserted");
+      end
+    join
+
+    // hresetn in every cycle of a CMD_LIMIT write, in a pause: the write lands whole or not at all
+    drive_gap(100);
+    cut = 0;
+    for (int step = 0; step < LIMIT_RESET_STEPS; step++) begin
+      old_limit = cfg_cmd_limit;
+      new_limit = ~old_limit;
+      transfer_under_reset(1, CMD_LIMIT, {16'hFFFF, new_limit}, 0, 1,
+                           real'(step) * clk_period + real'(pick(0, 70)) / 10.0, data, error, aborted);
+      if (aborted || error)
+        cut++;
+      read_register(CMD_LIMIT, data);
+      if (data !== {16'h0, old_limit} && data !== {16'h0, new_limit})
+        mismatch($sformatf("CMD_LIMIT %h after hresetn in a write of %h over %h", data, new_limit, old_limit));
+      if (!aborted && !error && data !== {16'h0, new_limit})
+        mismatch($sformatf("CMD_LIMIT %h after a completed write of %h", data, new_limit));
+      write_register(CMD_LIMIT, {16'h0, old_limit});
+      expect_register(CMD_LIMIT, {16'h0, old_limit}, "CMD_LIMIT restored after hresetn");
+    end
+    $display("hresetn in %0d writes of CMD_LIMIT: %0d cut", LIMIT_RESET_STEPS, cut);
+    if (cut == 0 || cut == LIMIT_RESET_STEPS)
+      mismatch("the hresetn sweep of CMD_LIMIT did not cover both outcomes");
+    stream(32 * 70, 32 * 85);
+
+    // rst_n alone in mid-traffic, with accesses in reset and in the first hclk cycle after it
+    fork
+      stream(32 * 85, n_samples);
+      begin
+        repeat (pick(100, 400))
+          @(posedge clk);
+        start = cycle;
+        assert_rst_n();
+        repeat (4)
+          @(posedge hclk);
+        expect_error(0, CMD_LIMIT, 3'd2, "CMD_LIMIT while rst_n is asserted");
+        expect_error(1, CMD_LIMIT, 3'd2, "CMD_LIMIT while rst_n is asserted");
+        wait (cycle > start + 14);
+        fork
+          ahb_transfer(1, CMD_LIMIT, 32'h0000_0123, 3'd2, data, error, waits, aborted);
+          begin
+            @(address_driven);
+            #(real'(pick(10, 130)) / 10.0);
+            release_rst_n();
+          end
+        join
+        if (!error)
+          mismatch("write of CMD_LIMIT in the first hclk cycle after rst_n did not end with ERROR");
+        wait_ready();
+        expect_register(CMD_LIMIT, 32'h8000, "CMD_LIMIT after rst_n alone");
+      end
+    join
+
+    // The case again: frames 8 to 19 are at full scale only if rst_n cleared the limit
+    stream_stop = 0;
+    next_event = 0;
+    stream(0, n_samples);
+    drain();
+    if (frames_sent != n_frames)
+      mismatch($sformatf("%0d frames after rst_n, the case has %0d", frames_sent, n_frames));
+
+    // In test mode every clock gate is open, and CMD_LIMIT, on the ungated clock with an enable
+    // like CTRL, must keep its value through a write to another word
+    write_register(CMD_LIMIT, 32'h0000_0123);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    test_mode = 1'b1;
+    write_register(SETPOINT + 14'h14, WORD_OPEN);
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    test_mode = 1'b0;
+    expect_register(SETPOINT, {16'h0, WORD_OPEN[15:0]}, "SETPOINT0 after a write in test mode");
+    expect_register(CMD_LIMIT, 32'h0000_0123, "CMD_LIMIT after a write to another word in test mode");
+
+    // Both resets in a CMD_LIMIT write
+    transfer_under_reset(1, CMD_LIMIT, 32'h0000_0055, 1, 1, real'(pick(0, 200)), data, error, aborted);
+    wait_ready();
+    expect_register(CMD_LIMIT, 32'h8000, "CMD_LIMIT after both resets in a write");
   endtask
 
   // RUN DISPATCH
@@ -2853,6 +3285,10 @@ module inula_pma_tb;
     saturation_run = 0;
     twins = 16'h0;
     settings_guessed = 0;
+    limit_writes_run = 0;
+    recoveries = 0;
+    recovery_shortest_spell = MAX_FRAMES;
+    recovery_text = "";
     tracked_index = -1;
     ahb_busy = 0;
     handshake_count = 0;
@@ -2926,6 +3362,7 @@ module inula_pma_tb;
       twins = 16'h0;
       gap_style = 0;
       saturation_run = 0;
+      limit_writes_run = 0;
       load_case();
       if (i == 0)
         #(clk_period * 1.5);
@@ -2969,6 +3406,10 @@ module inula_pma_tb;
         twins = 16'hFFFF;
         run_model(16);
       end
+      "command_limit/closed": run_model(16);
+      "command_limit/recovery": run_limit_recovery();
+      "command_limit/writes": run_limit_writes();
+      "command_limit/resets": run_limit_resets();
       default: begin
         $display("MISMATCH no run is named %s", test_name);
         errors++;

@@ -8,11 +8,8 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LEVELS := pma_tile inula_pma
 HANDOFF_MODES := func shift
 
-# LEVEL_HANDOFF_FROM is the build folder that a level is packed from. The
-# top of release 1.2 is the command-limit ECO on release 1.1's routed top,
-# packed under the top's own name. make handoff
-# inula_pma_HANDOFF_FROM=build/inula_pma packs release 1.1's top instead.
-inula_pma_HANDOFF_FROM ?= $(BUILD)/inula_pma_command_limit
+# LEVEL_HANDOFF_FROM is the build folder that a level is packed from, by
+# default the level's own.
 
 # Liberty with the window's power once the power views exist, the timing
 # views alone until then. make handoff HANDOFF_POWER= packs the timing views

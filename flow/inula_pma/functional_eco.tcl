@@ -1,3 +1,14 @@
+# FUNCTIONAL ECO STAGE
+# The all-layer functional ECO that made release 1.2's top from release
+# 1.1's routed database: the edits of flow/inula_pma/eco_netlist.py (the
+# netlist difference, every net pairing proved), a sweep of the dead cones,
+# placement of the new cells with every start cell locked, clock leaves
+# found by query, a scan splice, repair of the new cells only, incremental
+# routing, antenna repair, fill, extraction and sizing rounds. Main builds
+# no ECO since the command limit went into the sources; the steps that name
+# release 1.2's registers (the clock leaves and the scan splice) are to be
+# adapted by a later ECO. Settings: ECO_START (the routed database) and
+# ECO_EDITS (the edit list), with the level's usual FLOW_* settings.
 source flow/inula_pma/setup.tcl
 
 # START
