@@ -76,34 +76,70 @@ def drive_value(port, width, rule):
     raise ValueError(f'unknown drive {rule!r} for {port}')
 
 
-AHB_PORTS = ('hsel', 'haddr', 'htrans', 'hwrite', 'hsize', 'hready', 'hreadyout')
+AHB_PORTS = ('hsel', 'haddr', 'htrans', 'hwrite', 'hsize', 'hready', 'hreadyout', 'hresp', 'hrdata')
 
 
-def ahb_reads(clock):
-    return [
+def ahb_reads(clock, address_bits, expected):
+    for address, value in expected.items():
+        if address % 4 or not 0 <= address < 1 << address_bits or not 0 <= value < 1 << 32:
+            raise ValueError(f'cannot expect 0x{value:x} from the address 0x{address:x}')
+    transfers = [(0x0, 2), (0x4, 2), (0x4, 0)] + [(address, 2) for address in expected]
+    lines = [
         '    // AHB-LITE READS',
-        '    // From the release on, STATUS, CTRL and a byte of CTRL are read in turn.',
-        '    // The byte read ends with ERROR. hready follows hreadyout, as it does',
-        '    // with one slave on the bus.',
+        '    // From the release on, STATUS, CTRL, a byte of CTRL and each word with an expected',
+        '    // value are read in turn. The byte read ends with ERROR. hready follows hreadyout,',
+        '    // as it does with one slave on the bus.',
         '    int reads = 0;',
+        "    bit data_phase = 1'b0;",
+        f"    logic [{address_bits - 1}:0] data_address = '0;",
+        "    logic [2:0] data_size = '0;",
         '',
         '    always @* hready = hreadyout;',
         '',
         f'    always @(posedge {clock}) begin',
         "        if (released && hreadyout === 1'b1) begin",
+        '            data_phase <= hsel && htrans[1];',
+        '            data_address <= haddr;',
+        '            data_size <= hsize;',
         "            hsel <= 1'b1;",
         "            htrans <= 2'b10;",
         "            hwrite <= 1'b0;",
-        "            hsize <= reads % 3 == 2 ? 3'd0 : 3'd2;",
-        "            haddr <= reads % 3 == 0 ? 'h0 : 'h4;",
-        '            reads <= reads + 1;',
-        '        end',
-        '    end',
-        '',
+        f'            case (reads % {len(transfers)})',
     ]
+    for number, (address, size) in enumerate(transfers):
+        lines.append(f"                {number}: begin haddr <= 'h{address:x}; hsize <= 3'd{size}; end")
+    lines += ['            endcase', '            reads <= reads + 1;', '        end', '    end', '']
+    if not expected:
+        return lines
+
+    # The data phase ends at the rising edge after a half cycle with hreadyout high, so the
+    # response is taken at the falling edge, clear of the edge that the slave's flops change on
+    lines += ['    // EXPECTED READ DATA']
+    for number in range(len(expected)):
+        lines.append(f'    int read_okay_{number} = 0;')
+        lines.append(f'    int read_wrong_{number} = 0;')
+        lines.append(f'    int read_error_{number} = 0;')
+    lines += ['', f'    always @(negedge {clock}) begin',
+              "        if (data_phase && hreadyout === 1'b1 && data_size == 3'd2) begin"]
+    for number, (address, value) in enumerate(expected.items()):
+        lines += [f"            if (data_address[{address_bits - 1}:2] == {address_bits - 2}'h{address >> 2:x}) begin",
+                  "                if (hresp !== 1'b0) begin",
+                  f'                    read_error_{number}++;',
+                  f"                end else if (hrdata === 32'h{value:08x}) begin",
+                  f'                    read_okay_{number}++;',
+                  '                end else begin',
+                  f'                    read_wrong_{number}++;',
+                  f'                    if (read_wrong_{number} <= 20)',
+                  f'                        $display("wrong read %0.2f ns: 0x{address:03x} = 0x%h, expected '
+                  f'0x{value:08x}", $realtime, hrdata);',
+                  '                end',
+                  '            end']
+    lines += ['        end', '    end', '']
+    return lines
 
 
-def testbench(top, ports, clocks, resets, releases, outputs, drives, reset_ns, cycles, ahb_clock=None):
+def testbench(top, ports, clocks, resets, releases, outputs, drives, reset_ns, cycles, ahb_clock=None,
+              expected=None):
     names = {port: (direction, width) for port, direction, width in ports}
     needed = list(AHB_PORTS) + [ahb_clock] if ahb_clock else []
     for port in list(outputs) + list(drives) + list(resets) + [clock for clock, _ in clocks] + needed:
@@ -148,7 +184,7 @@ def testbench(top, ports, clocks, resets, releases, outputs, drives, reset_ns, c
         lines.append(f'        {port} <= {drive_value(port, names[port][1], rule)};')
     lines += ['    end', '']
     if ahb_clock:
-        lines += ahb_reads(ahb_clock)
+        lines += ahb_reads(ahb_clock, names['haddr'][1], expected or {})
 
     lines += ['    // CHECK', '    int after = 0;', '    int checked = 0;', '    int samples = 0;',
               '    int unknown = 0;']
@@ -178,6 +214,9 @@ def testbench(top, ports, clocks, resets, releases, outputs, drives, reset_ns, c
         lines.append(f'            $display("active {port} %0d", active_{port});')
     if ahb_clock:
         lines.append('            $display("reads %0d", reads);')
+    for number, address in enumerate(expected or {}):
+        lines.append(f'            $display("read 0x{address:03x} okay %0d wrong %0d error %0d", '
+                     f'read_okay_{number}, read_wrong_{number}, read_error_{number});')
     lines += ['            $finish;', '        end', '    end', '']
     for clock, _ in clocks[1:]:
         lines += [f'    always @(negedge {clock})', f'        if ({checking})',
@@ -213,11 +252,17 @@ def prepare(args):
     out.mkdir(parents=True, exist_ok=True)
     if args.ahb and args.ahb not in dict(clocks):
         raise ValueError(f'{args.ahb} is not a clock of {top}')
+    expected = {}
+    for address, value in pairs(args.expect_read).items():
+        expected[int(address, 0)] = int(value, 0)
+    if expected and not args.ahb:
+        raise ValueError('an expected read needs the AHB-Lite clock (--ahb)')
     (out / 'reset_check_tb.sv').write_text(testbench(
         top, ports, clocks, resets, releases, args.outputs, pairs(args.drive), args.reset_ns, args.cycles,
-        args.ahb))
+        args.ahb, expected))
     record = {'level': top, 'source': args.netlist or 'rtl', 'cycles': args.cycles,
-              'outputs': args.outputs, 'reset_ns': args.reset_ns, 'ahb': args.ahb}
+              'outputs': args.outputs, 'reset_ns': args.reset_ns, 'ahb': args.ahb,
+              'expected_reads': {f'0x{address:03x}': f'0x{value:08x}' for address, value in expected.items()}}
     (out / 'reset.json').write_text(json.dumps(record, indent=1) + '\n')
 
 
@@ -226,7 +271,9 @@ def prepare(args):
 SUMMARY = re.compile(r'^reset check: cycles (\d+) samples (\d+) unknown (\d+)$')
 ACTIVE = re.compile(r'^active (\w+) (\d+)$')
 READS = re.compile(r'^reads (\d+)$')
+EXPECTED_READ = re.compile(r'^read (0x[0-9a-f]+) okay (\d+) wrong (\d+) error (\d+)$')
 UNKNOWN = re.compile(r'^unknown .*')
+WRONG = re.compile(r'^wrong read .*')
 
 
 def judge(args):
@@ -236,6 +283,8 @@ def judge(args):
     reads = None
     active = {}
     unknown_lines = []
+    expected_counts = {}
+    wrong_lines = []
     for line in (out / 'sim.log').read_text().splitlines():
         line = line.strip()
         if SUMMARY.match(line):
@@ -245,10 +294,16 @@ def judge(args):
             active[name] = int(count)
         elif READS.match(line):
             reads = int(READS.match(line).group(1))
+        elif EXPECTED_READ.match(line):
+            address, *counts = EXPECTED_READ.match(line).groups()
+            expected_counts[address] = [int(count) for count in counts]
         elif UNKNOWN.match(line):
             unknown_lines.append(line)
+        elif WRONG.match(line):
+            wrong_lines.append(line)
+    expected = record.get('expected_reads') or {}
     if (summary is None or summary[0] != record['cycles'] or sorted(active) != sorted(record['outputs'])
-            or (reads is None) != (record['ahb'] is None)):
+            or (reads is None) != (record['ahb'] is None) or sorted(expected_counts) != sorted(expected)):
         raise SystemExit('reset check: the simulation ended without its summary')
     cycles, samples, unknown = summary
     lines = [f"source: {record['source']}",
@@ -258,13 +313,29 @@ def judge(args):
     lines += [f'{name:<12} {active[name]}' for name in record['outputs']]
     if reads is not None:
         lines += ['', f'AHB-Lite reads started: {reads}']
+
+    # Every completed read of an expected word must return its value, and one at least must complete
+    wrong = 0
+    missing = []
+    if expected:
+        lines += ['', 'address  expected    OKAY  wrong  ERROR']
+        for address, value in expected.items():
+            okay, wrong_reads, errors = expected_counts[address]
+            lines.append(f'{address:<8} {value}  {okay:<5} {wrong_reads:<6} {errors}')
+            wrong += wrong_reads
+            if okay + wrong_reads == 0:
+                missing.append(address)
     lines.append('')
     lines += unknown_lines
-    verdict = 'FAIL' if unknown else 'PASS'
-    lines.append(f"reset check {record['level']}: {unknown} unknown of {samples} samples, {verdict}")
+    lines += wrong_lines
+    lines += [f'no read of {address} completed with OKAY' for address in missing]
+    failed = unknown or wrong or missing
+    verdict = 'FAIL' if failed else 'PASS'
+    reads_text = f', {wrong} wrong reads' if expected else ''
+    lines.append(f"reset check {record['level']}: {unknown} unknown of {samples} samples{reads_text}, {verdict}")
     (out / 'report.txt').write_text('\n'.join(lines) + '\n')
     print('\n'.join(lines))
-    return 1 if unknown else 0
+    return 1 if failed else 0
 
 
 # BAD INPUT
@@ -325,6 +396,8 @@ def main():
     command.add_argument('--drive', nargs='*', default=[])
     command.add_argument('--release', nargs='*', default=[])
     command.add_argument('--ahb', help='the clock of an AHB-Lite slave port to read from')
+    command.add_argument('--expect-read', nargs='*', default=[], metavar='ADDRESS=VALUE',
+                         help='a word read over AHB-Lite after the resets, which must return VALUE')
     command.add_argument('--reset-ns', type=float, required=True)
     command.add_argument('--cycles', type=int, required=True)
     command.add_argument('--out', required=True)

@@ -30,13 +30,22 @@ pma_tile_RESET_BREAK ?= res_lane[0]
 pma_tile_RESET_SHOWS ?= res_lane
 
 # hresetn is released just after an hclk edge, as AHB-Lite has it. The bus
-# reads STATUS, CTRL and a byte of CTRL in turn from the release on.
+# reads STATUS, CTRL, a byte of CTRL and CMD_LIMIT in turn from the release
+# on, and every read of CMD_LIMIT that completes must return its reset value.
 inula_pma_CONTROL_OUTPUTS ?= cmd_valid cmd_channel hreadyout hresp
 inula_pma_RESET_DRIVE ?= sample_valid=1 sample_data=random
 inula_pma_RESET_RELEASE ?= hresetn@hclk
 inula_pma_RESET_AHB ?= hclk
+inula_pma_RESET_READS ?= 0x020=0x00008000
 inula_pma_RESET_BREAK ?= u_config.hold
 inula_pma_RESET_SHOWS ?= cmd_valid
+
+# The bad input for the expected reads: a copy of the RTL whose CMD_LIMIT
+# resets to 0x4000. The register holds the limit with bit 15 inverted.
+inula_pma_RESET_VALUE_FILE ?= rtl/pma_config.sv
+inula_pma_RESET_VALUE_FROM ?= cmd_limit_code <= '0;
+inula_pma_RESET_VALUE_TO ?= cmd_limit_code <= 16'hC000;
+inula_pma_RESET_VALUE_SHOWS ?= 0x020 = 0x00004000, expected 0x00008000
 
 define check_rules
 $(1)_NETLIST = $$(call layout_netlist,$(1))
@@ -45,7 +54,7 @@ $(1)_CHECK_LIBS = $(CELL_LIB_SLOW) $$(filter-out $$(foreach block,$$($(1)_BLACKB
 $(1)_SRAM_MODELS = $$(call sram_models,$$(filter RM_IHPSG13_%,$$(call design_list,$$($(1)_DESIGN),macros)))
 $(1)_CHECKS = $(CHECKS_OUT)/$(1)
 
-.PHONY: $(1)-scan $(1)-scan-bad $(1)-reset $(1)-reset-rtl $(1)-reset-netlist $(1)-reset-bad
+.PHONY: $(1)-scan $(1)-scan-bad $(1)-reset $(1)-reset-rtl $(1)-reset-netlist $(1)-reset-bad $(1)-reset-value-bad
 
 # SCAN SHIFT
 $(1)-scan:
@@ -86,8 +95,9 @@ $(1)-reset-netlist:
 	$(PYTHON) scripts/reset_check.py judge --out $$($(1)_CHECKS)/reset_netlist
 
 # The register named by LEVEL_RESET_BREAK (or the one behind that output),
-# without its reset, must leave LEVEL_RESET_SHOWS unknown in the window.
-$(1)-reset-bad:
+# without its reset, must leave LEVEL_RESET_SHOWS unknown in the window. A
+# level with expected reads also runs their bad input.
+$(1)-reset-bad: $$(if $$($(1)_RESET_READS),$(1)-reset-value-bad)
 	$$(call need_files,$$($(1)_NETLIST) $$($(1)_BLOCK_NETLISTS))
 	@test -n "$$($(1)_RESET_BREAK)" -a -n "$$($(1)_RESET_SHOWS)" || { echo "$(1)_RESET_BREAK or _SHOWS is not set"; exit 1; }
 	@rm -rf $$($(1)_CHECKS)/bad_reset
@@ -97,6 +107,21 @@ $(1)-reset-bad:
 	$$(call reset_run,$(1),$$($(1)_CHECKS)/bad_reset/netlist.v $$($(1)_BLOCK_NETLISTS),$$($(1)_CHECKS)/bad_reset/netlist.v,$$($(1)_CHECKS)/bad_reset/run)
 	! $(PYTHON) scripts/reset_check.py judge --out $$($(1)_CHECKS)/bad_reset/run
 	grep -q '^unknown .*: $$($(1)_RESET_SHOWS) = ' $$($(1)_CHECKS)/bad_reset/run/report.txt
+
+# A copy of the RTL with one register's reset value changed must fail the
+# expected reads with the wrong value.
+$(1)-reset-value-bad:
+	@test -n "$$($(1)_RESET_READS)" -a -n "$$($(1)_RESET_VALUE_FILE)" || { echo "$(1)_RESET_READS or _VALUE_FILE is not set"; exit 1; }
+	$$(call need_files,$$($(1)_RTL))
+	@rm -rf $$($(1)_CHECKS)/bad_value
+	@mkdir -p $$($(1)_CHECKS)/bad_value/rtl
+	cp $$($(1)_RTL) $$($(1)_CHECKS)/bad_value/rtl/
+	sed -i "s/$$($(1)_RESET_VALUE_FROM)/$$($(1)_RESET_VALUE_TO)/" $$($(1)_CHECKS)/bad_value/rtl/$$(notdir $$($(1)_RESET_VALUE_FILE))
+	test "$$$$(grep -cF "$$($(1)_RESET_VALUE_TO)" $$($(1)_CHECKS)/bad_value/rtl/$$(notdir $$($(1)_RESET_VALUE_FILE)))" = 1
+	$$(call reset_run,$(1),$$(addprefix $$($(1)_CHECKS)/bad_value/rtl/,$$(notdir $$($(1)_RTL))),,$$($(1)_CHECKS)/bad_value/run)
+	! $(PYTHON) scripts/reset_check.py judge --out $$($(1)_CHECKS)/bad_value/run
+	grep -qF 'wrong read ' $$($(1)_CHECKS)/bad_value/run/report.txt
+	grep -qF '$$($(1)_RESET_VALUE_SHOWS)' $$($(1)_CHECKS)/bad_value/run/report.txt
 endef
 
 # scan_run LEVEL,NETLIST,FOLDER
@@ -113,7 +138,7 @@ define reset_run
 @rm -rf $(4)
 $(PYTHON) scripts/reset_check.py prepare --design $($(1)_DESIGN) $(if $(3),--netlist $(3)) \
   --outputs $($(1)_CONTROL_OUTPUTS) --drive $($(1)_RESET_DRIVE) --release $($(1)_RESET_RELEASE) \
-  $(if $($(1)_RESET_AHB),--ahb $($(1)_RESET_AHB)) \
+  $(if $($(1)_RESET_AHB),--ahb $($(1)_RESET_AHB)) $(if $($(1)_RESET_READS),--expect-read $($(1)_RESET_READS)) \
   --reset-ns $(RESET_CHECK_NS) --cycles $(RESET_CHECK_CYCLES) --out $(4)
 printf '%s\n' $(CELL_MODELS) $($(1)_SRAM_MODELS) $(2) $(4)/reset_check_tb.sv > $(4)/files.f
 $(call run_cell_sim,$(4)/files.f,reset_check_tb,$(CHECK_DEFINES),$(4)/sim.log)
