@@ -225,6 +225,30 @@ $(BUILD)/pma_tile/reports/floorplan_check.txt: $(BUILD)/pma_tile/3_place.odb $(B
 	  $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/pma_tile/logs/floorplan_check.log)
 	mv $@.new $@
 
+# SPARE CHECK ON A BAD LAYOUT
+# The placed layout without spare group 0, and with group 1's first NAND
+# driving its second NAND's input, must fail the floorplan check's spare
+# items.
+define spares_bad_rule
+$(1)-spares-bad: $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/2_floorplan.odb scripts/check_floorplan.tcl
+	@rm -rf $(BUILD)/$(1)/bad_spares
+	@mkdir -p $(BUILD)/$(1)/bad_spares
+	env $$($(1)_FLOW_ENV) $(PNR) $(PNR_OPTIONS) <(echo 'source flow/common/kit.tcl; kit_read_lefs; \
+	  read_def $(BUILD)/$(1)/3_place.def; set block [ord::get_db_block]; \
+	  foreach inst [$$$$block getInsts] { if {[string match spare_00_* [$$$$inst getName]]} { odb::dbInst_destroy $$$$inst } }; \
+	  set net [odb::dbNet_create $$$$block bad_spare_net]; \
+	  [[$$$$block findInst spare_01_nand_a] findITerm Y] connect $$$$net; \
+	  set pin [[$$$$block findInst spare_01_nand_b] findITerm A]; $$$$pin disconnect; $$$$pin connect $$$$net; \
+	  write_def $(BUILD)/$(1)/bad_spares/bad.def') > $(BUILD)/$(1)/bad_spares/make.log 2>&1
+	! env $$($(1)_FLOW_ENV) CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/bad_spares/bad.def \
+	  CHECK_FLOORPLAN_NETLIST=$(BUILD)/$(1)/2_floorplan.v CHECK_REPORT=$(BUILD)/$(1)/bad_spares/floorplan_check.txt \
+	  $(PNR) $(PNR_OPTIONS) scripts/check_floorplan.tcl > $(BUILD)/$(1)/bad_spares/check.log 2>&1
+	grep -P '^miss\tspare groups\t' $(BUILD)/$(1)/bad_spares/floorplan_check.txt
+	grep -P '^miss\tspare outputs open\t.*spare_01_nand_a/Y' $(BUILD)/$(1)/bad_spares/floorplan_check.txt
+	grep -P '^miss\tspare inputs tied\t.*spare_01_nand_b/A' $(BUILD)/$(1)/bad_spares/floorplan_check.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call spares_bad_rule,$(level))))
+
 # MODEL AND CASES
 # The model's checks against analytic truths, with the known misses of the
 # pending list; the committed cases regenerated and compared, so that they
@@ -247,7 +271,7 @@ ci:
 	$(MAKE) model-check cases-check
 	$(foreach level,$(LEVELS),$(MAKE) $(level)-function &&) true
 	$(foreach level,$(CI_LEVELS),$(MAKE) $(level)-ci &&) true
-	$(MAKE) checks $(foreach level,$(LEVELS),$(level)-scan-bad $(level)-reset-bad)
+	$(MAKE) checks $(foreach level,$(LEVELS),$(level)-scan-bad $(level)-reset-bad $(level)-spares-bad)
 	@echo "ci: every step passed"
 
 # Sign-off of every level in order, the tile first, since the top's level

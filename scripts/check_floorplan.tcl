@@ -353,6 +353,144 @@ proc check_scan {chains} {
     return $walks
 }
 
+# SPARE GROUPS
+# One group on each site of the grid that the level's settings give, with
+# every cell of the group, inputs on the group's own tie nets, gate outputs
+# open, flops on the clock and the scan enable, and every logic cell within
+# the level's distance of a group's centre.
+proc drives_from_port {net port} {
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        foreach term [$net getBTerms] {
+            if {[$term getName] eq $port} { return 1 }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![passes_through [$driver getInst]]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+proc tie_driver {net master} {
+    if {$net eq "NULL"} { return "" }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $master} { return "" }
+    return [[$driver getInst] getName]
+}
+
+proc check_spares {columns rows region distance_max share_max} {
+    set planned [spare_sites $columns $rows $region 1]
+    set groups [spare_groups]
+    expect {[dict size $groups] == [llength $planned]} "spare groups" \
+        "[dict size $groups] groups placed, [llength $planned] planned on a grid of $columns x $rows"
+
+    lassign [spare_layout] layout width height_rows
+    set roles [lmap entry $layout { lindex $entry 0 }]
+    set misplaced {}
+    set incomplete {}
+    set untied {}
+    set driven {}
+    set unclocked {}
+    set centres {}
+    set spare_area 0.0
+    set index 0
+    foreach site $planned {
+        if {![dict exists $groups $index]} {
+            lappend incomplete "group $index missing"
+            incr index
+            continue
+        }
+        set insts [dict get $groups $index]
+        set by_role {}
+        foreach inst $insts {
+            regexp {^spare_\d+_(.+)$} [$inst getName] -> role
+            dict set by_role $role $inst
+            set master [$inst getMaster]
+            set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight])}]
+        }
+        foreach entry $layout {
+            lassign $entry role master row offset
+            if {![dict exists $by_role $role] || [[[dict get $by_role $role] getMaster] getName] ne $master} {
+                lappend incomplete "[spare_name $index $role] ($master)"
+            }
+        }
+        set x1 1e12; set y1 1e12; set x2 -1e12; set y2 -1e12
+        foreach inst $insts {
+            set box [$inst getBBox]
+            set x1 [expr {min($x1, [$box xMin])}]
+            set y1 [expr {min($y1, [$box yMin])}]
+            set x2 [expr {max($x2, [$box xMax])}]
+            set y2 [expr {max($y2, [$box yMax])}]
+        }
+        lassign $site site_x site_y
+        if {$x1 != $site_x || $y1 != $site_y} {
+            lappend misplaced [format "group %d at %.2f %.2f, planned %.2f %.2f" $index \
+                [microns $x1] [microns $y1] [microns $site_x] [microns $site_y]]
+        }
+        lappend centres [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+
+        dict for {role inst} $by_role {
+            if {[string match tie_* $role]} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal]} {
+                    if {[string match flop_* $role]} continue
+                    if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+                        lappend driven "[$inst getName]/$pin"
+                    }
+                } elseif {$pin eq "CLK"} {
+                    if {![drives_from_port $net clk]} { lappend unclocked "[$inst getName]/CLK" }
+                } elseif {$pin eq "SCE"} {
+                    if {![drives_from_port $net scan_en]} { lappend unclocked "[$inst getName]/SCE" }
+                } elseif {$pin eq "RESET_B"} {
+                    if {![string match [spare_name $index tie_hi] [tie_driver $net sg13g2_tiehi]]} {
+                        lappend untied "[$inst getName]/RESET_B"
+                    }
+                } elseif {$pin ne "SCD"} {
+                    if {![string match [spare_name $index tie_lo_*] [tie_driver $net sg13g2_tielo]]} {
+                        lappend untied "[$inst getName]/$pin"
+                    }
+                }
+            }
+        }
+        incr index
+    }
+    expect {![llength $incomplete]} "spare cells" "[llength $incomplete] missing or other cells: [lrange $incomplete 0 4]"
+    expect {![llength $misplaced]} "spare sites" "[llength $misplaced] groups off their sites: [lrange $misplaced 0 2]"
+    expect {![llength $untied]} "spare inputs tied" "[llength $untied] inputs not on their group's tie cells: [lrange $untied 0 4]"
+    expect {![llength $driven]} "spare outputs open" "[llength $driven] gate outputs drive a net: [lrange $driven 0 4]"
+    expect {![llength $unclocked]} "spare flops clocked" \
+        "[llength $unclocked] flop pins not on clk or scan_en: [lrange $unclocked 0 4]"
+
+    set logic_area 0.0
+    set farthest 0.0
+    set farthest_name none
+    foreach inst [$::block getInsts] {
+        if {![is_core_cell $inst] || [spare_is_spare $inst]} continue
+        set master [$inst getMaster]
+        set logic_area [expr {$logic_area + [$master getWidth] * double([$master getHeight])}]
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest 1e15
+        foreach centre $centres {
+            lassign $centre cx cy
+            set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_name [$inst getName]
+        }
+    }
+    set farthest [microns $farthest]
+    expect {$farthest <= $distance_max} "spare distance" \
+        [format "farthest logic cell %.1f um from a group (%s), %.0f um at most" $farthest $farthest_name $distance_max]
+    set share [expr {100 * $spare_area / ($spare_area + $logic_area)}]
+    expect {$share <= $share_max} "spare area" \
+        [format "%.0f um2, %.2f%% of the placed cell area, %.1f%% at most" [microns [microns $spare_area]] $share $share_max]
+}
+
 # TOP
 if {$level eq "inula_pma"} {
     set tiles {}
@@ -517,6 +655,10 @@ if {$level eq "inula_pma"} {
     # Scan: eight chains on clk through two tile chains each, and one on hclk.
     expect {$clk_chains == 8 && $tile_chains == 4} "scan settings" "flow sets $clk_chains clk chains over $tile_chains chains a tile"
     set walks [check_scan 9]
+
+    set core [$block getCoreArea]
+    set tiles_top [tcl::mathfunc::max {*}[lmap tile $tiles { [$tile getBBox] yMax }]]
+    check_spares $spare_columns $spare_rows [list [$core xMin] $tiles_top [$core xMax] [$core yMax]] 260.0 2.25
     foreach walk $walks {
         lassign $walk chain ok end flops latches blocks
         if {!$ok} continue
@@ -549,6 +691,7 @@ if {$level eq "pma_tile"} {
 
     expect {$scan_chains == 4} "scan settings" "flow sets $scan_chains chains"
     check_scan 4
+    check_spares $spare_columns $spare_rows {} 170.0 2.0
 }
 
 # REPORT

@@ -78,8 +78,13 @@ set tile_margin 10.0
 set core_width [snap_up [expr {4 * $tile_width + 3 * $tile_channel + 2 * $tile_margin}] $site_width]
 
 # CORE HEIGHT
-set free_area [expr {($cell_area + $sram_area) / $utilization}]
-set core_height [snap_up [expr {($free_area + $tile_area) / $core_width}] $row_height]
+# The outline stays release 1.1's, 425 rows, so that the integrators' views
+# stay valid. The command limit's cells then raise the utilization a little
+# above the target, which the floorplan check holds to half a point.
+set core_rows 425
+set core_height [expr {$core_rows * $row_height}]
+set free_area [expr {$core_height * $core_width - $tile_area}]
+puts [format "floorplan: utilization %.1f%%, target %.0f%%" [expr {100 * ($cell_area + $sram_area) / $free_area}] [expr {100 * $utilization}]]
 
 # SRAM ROWS
 # Three rows hang from the north edge: one macro, the corridor, then two. The

@@ -13,6 +13,18 @@ set block [ord::get_db_block]
 set density 0.60
 global_placement -density $density
 
+# SPARE GROUPS
+# The grid covers the core above the tiles, where all the top's cells
+# stand. The groups are fixed on their sites before the chains are cut, so
+# that the spare flops join the clk chains where they stand.
+set core [$block getCoreArea]
+set tiles_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "pma_tile"} { set tiles_top [expr {max($tiles_top, [[$inst getBBox] yMax])}] }
+}
+set spare_region [list [$core xMin] $tiles_top [$core xMax] [$core yMax]]
+puts "spares: [spare_insert $spare_columns $spare_rows clk scan_en $spare_region] groups"
+
 # Clock domain of a flop: the port that its clock pin traces back to,
 # through buffers, inverters and clock gates.
 proc clock_port {inst} {
@@ -178,6 +190,7 @@ check_legal
 # RESULTS
 stage_save 3_place
 report_stage_area 3_place
+spare_report [report_path 3_place_spares.tsv]
 report_stage_timing 3_place $corners
 
 # CONGESTION

@@ -1,4 +1,4 @@
-foreach library {kit checks stage scan} {
+foreach library {kit checks stage scan spares} {
     source flow/common/$library.tcl
 }
 
@@ -29,3 +29,9 @@ set scan_twins {
 }
 set clk_chains 8
 set tile_chains 4
+
+# SPARES
+# One group in each cell of a grid of twelve columns by three rows over the
+# core above the tiles, where the cell has free rows.
+set spare_columns 12
+set spare_rows 3

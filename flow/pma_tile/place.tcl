@@ -10,6 +10,11 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # and ordered from them, walking bands of two rows.
 set density 0.65
 global_placement -density $density
+
+# SPARE GROUPS
+# The groups are fixed on their sites before the chains are cut, so that
+# the spare flops join the chains where they stand.
+puts "spares: [spare_insert $spare_columns $spare_rows clk scan_en] groups"
 set band [expr {2 * 3.78}]
 scan_stitch $scan_chains $band scan_in scan_out [report_path scan_chains.tsv]
 
@@ -34,5 +39,6 @@ check_legal
 # RESULTS
 stage_save 3_place
 report_stage_area 3_place
+spare_report [report_path 3_place_spares.tsv]
 report_stage_timing 3_place $corners
 check_finish [report_path 3_place_checks.txt]

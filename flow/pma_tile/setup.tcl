@@ -1,4 +1,4 @@
-foreach library {kit checks stage scan} {
+foreach library {kit checks stage scan spares} {
     source flow/common/$library.tcl
 }
 
@@ -31,3 +31,9 @@ set scan_chains 4
 # CLOCK
 # The tile's share of the 4.6 ns insertion delay from the top's clock pin.
 set max_insertion 2.2
+
+# SPARES
+# One group in each cell of a grid of five columns by six rows over the
+# core.
+set spare_columns 5
+set spare_rows 6
