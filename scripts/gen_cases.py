@@ -690,10 +690,82 @@ def case_limit_resets():
     return Case("command_limit/resets", about, beats, 110, events, seed=24, plant=True)
 
 
+# UNWRAP STEPS NEAR HALF A TURN
+# Bit 3 of U_prev enters the unwrap's step and its base with opposite signs and cancels, unless
+# the step, taken 8 LSB higher, wraps past half a turn. That needs a step of 0x7FF8 to 0x7FFF
+# with bit 3 of U_prev set, and no other case lands there. With TILE_GAIN 0 the lane NCOs stay
+# on the LO, so D is 0 and the step is the beat's own phase change over a frame. Beats 6 LSB a
+# frame short of f_s/64 put it near 0x7FFA in every channel, and the measured steps spread by
+# about 20 LSB either way. Small actuator gains keep the commands clear of saturation, where a
+# turn of rel could leave a command unchanged.
+
+HALF_STEP_SHORT = 6             # LSB of a 16-bit turn below half a turn, per frame
+HALF_STEP_GAINS = (0x0400, 0x0040)
+HALF_STEP_FRAMES = 48
+HALF_STEP_LEAST_FRAMES = 64     # frames of all channels together with such a step
+HALF_STEP_LEAST_CHANNELS = 12
+
+
+def half_steps(chip):
+    """Unwrap steps of the frames with commands after the restart, by channel, each with bit 3
+    of the channel's U_prev."""
+    steps = [[] for c in range(CHANNELS)]
+    for before, frame in zip(chip.frames, chip.frames[1:]):
+        if frame.number <= RESTART_FRAME or not frame.commands:
+            continue
+        for c in range(CHANNELS):
+            i, q, offset = frame.results[c]
+            phase_sum = model.unsigned(model.cordic_phase(i, q) + offset, 16)
+            advance = model.wrap(offset - before.results[c][2], 24)
+            step = model.unsigned(phase_sum - before.unwrapped[c] - advance, 16)
+            steps[c].append((step, (before.unwrapped[c] >> 3) & 1))
+    return steps
+
+
+def case_unwrap_half_turn():
+    draw = random.Random(131)
+    offset_hz = model.SAMPLE_RATE_HZ / 64 * (1 - HALF_STEP_SHORT / 32768)
+    beats = [Beat(draw.randint(1500, 2000), offset_hz, phase=draw.random(), noise=1)
+             for c in range(CHANNELS)]
+    setpoints = random_setpoints(draw, 0, spread=4096)
+    events = bring_up(0, setpoints, tile_gain=0, act_gain=gain_word(*HALF_STEP_GAINS))
+    about = textwrap.fill(
+        f"Unwrap steps just below half a turn. Sixteen beats {offset_hz / 1e6:.6f} MHz from the LO "
+        f"(MASTER_FREQ 0x{HALF_TURN_MASTER:06X}), {HALF_STEP_SHORT} LSB of a 16-bit turn a frame "
+        f"short of f_s/64, with distinct phases, amplitudes of 1500 to 2000 LSB and +-1 LSB noise. "
+        f"TILE_GAIN is 0, so the lane NCOs stay on the LO, D is 0 and the unwrap step is the "
+        f"change of the CORDIC phase alone, close to 0x7FFA. Where it lies between 0x7FF8 and "
+        f"0x7FFF and bit 3 of U_prev is set, a U_prev whose bit 3 reads as 0 moves U by a whole "
+        f"turn. Open loop. Reference channel 0, setpoints within +-4096 LSB, actuator gains KP "
+        f"0x{HALF_STEP_GAINS[0]:04X} KI 0x{HALF_STEP_GAINS[1]:04X} from frame {CLOSE_FRAME}, small "
+        f"enough that a turn of rel moves every command without saturating it.", 90,
+        break_on_hyphens=False)
+
+    def note(chip):
+        steps = half_steps(chip)
+        counts = [sum(1 for step, bit in channel if 0x7FF8 <= step <= 0x7FFF and bit) for channel in steps]
+        every = [step for channel in steps for step, _ in channel]
+        inside = sum(1 for step in every if 0x7FF8 <= step <= 0x7FFF)
+        backwards = sum(1 for step in every if step >= 0x8000)
+        largest = max(abs(model.wrap(command, 16)) for frame in chip.frames for _, command in frame.commands)
+        if (sum(counts) < HALF_STEP_LEAST_FRAMES or sum(1 for count in counts if count) < HALF_STEP_LEAST_CHANNELS
+                or largest >= 0x7FFF):
+            raise SystemExit(f"unwrap_half_turn case: frames with the step in 0x7FF8 to 0x7FFF and bit 3 "
+                             f"of U_prev set, by channel: {counts}; largest command {largest}")
+        return textwrap.fill(
+            f"Unwrap steps from frame {RESTART_FRAME + 1} on: 0x{min(every):04X} to 0x{max(every):04X}, "
+            f"{inside} of {len(every)} between 0x7FF8 and 0x7FFF, and {backwards} of half a turn or "
+            f"more, which the unwrap takes backwards, so that rel moves by whole turns. Frames with "
+            f"the step between 0x7FF8 and 0x7FFF and bit 3 of U_prev set, by channel: "
+            f"{' '.join(f'{c}:{count}' for c, count in enumerate(counts))}. Largest command "
+            f"magnitude: {largest}.", 90)
+    return Case("unwrap_half_turn", about, beats, HALF_STEP_FRAMES, events, seed=31, note=note)
+
+
 CASES = [case_workload, case_identical, case_hold, case_gaps, case_settings, case_step,
          case_halfturn, case_saturation, case_ahb, case_resets, case_restart, case_edge,
          case_beyond, case_master, case_limit_closed, case_limit_recovery, case_limit_writes,
-         case_limit_resets]
+         case_limit_resets, case_unwrap_half_turn]
 
 
 # HEX FILES
