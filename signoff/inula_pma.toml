@@ -152,3 +152,11 @@ max = 163.8
 top = "inula_pma_scan_tb"
 files = ["tb/inula_pma_scan_tb.sv"]
 plusargs = ["+test=scan_en", "+test=control"]
+
+# UNWRAP STEP BENCH
+# The locked main bench runs only the cases named in it, and none of those
+# puts the unwrap step within 8 LSB of half a turn.
+[[extra_bench]]
+top = "inula_pma_case_tb"
+files = ["tb/inula_pma_case_tb.sv"]
+plusargs = ["+test=unwrap_half_turn"]
