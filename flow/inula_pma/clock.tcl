@@ -3,7 +3,7 @@ source flow/inula_pma/setup.tcl
 stage_load 3_place
 kit_set_rc
 read_constraints [flow_setting FLOW_SDC]
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -17,7 +17,7 @@ read_db [flow_setting ECO_START]
 kit_set_rc
 set ::clock_tree_built 1
 read_constraints [flow_setting FLOW_SDC]
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -18,6 +18,12 @@ kit_dont_use
 # alone, which drops onto the tiles' Metal5 pins and the SRAMs' stripes.
 set signal_layers Metal2-Metal5
 
+# Clock nets keep to Metal3 to Metal5, a quarter of Metal2's resistance, so
+# the long gated branches above the tiles come out of routing as fast as the
+# tree builder timed them. Routed on Metal2 as well, they came out up to
+# 0.3 ns later than the SRAMs' short taps, and broke the skew limit.
+set clock_layers Metal3-Metal5
+
 # SCAN
 # Eight chains on clk, each a segment of the top's flops followed by two
 # chains of one tile, and one chain on hclk.
