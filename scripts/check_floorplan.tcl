@@ -488,7 +488,7 @@ proc check_spares {columns rows region distance_max share_max} {
         [format "farthest logic cell %.1f um from a group (%s), %.0f um at most" $farthest $farthest_name $distance_max]
     set share [expr {100 * $spare_area / ($spare_area + $logic_area)}]
     expect {$share <= $share_max} "spare area" \
-        [format "%.0f um2, %.2f%% of the placed cell area, %.1f%% at most" [microns [microns $spare_area]] $share $share_max]
+        [format "%.0f um2, %.2f%% of the placed cell area, %.2f%% at most" [microns [microns $spare_area]] $share $share_max]
 }
 
 # TOP
