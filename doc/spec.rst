@@ -557,6 +557,15 @@ two tile chains, and one ``hclk`` chain. A lockup latch stands wherever a
 chain crosses between the top's and a tile's clock branch. No chain ends on a
 synchronizer's first stage.
 
+The spare flops (see Spare cells) are in the chains. The chains are cut and
+ordered after the spare groups are fixed, so each spare flop joins the chain
+where it stands and its ``Q`` feeds the next flop's scan input. In the
+release 1.3 layout build a tile chain holds 1,001 or 1,002 flops, 60 of
+them spares over the four chains, and each of the top's eight compute-clock
+segments holds 538 or 539 flops and a lockup latch, 72 of the flops spares
+over the eight. The longest chain, a top segment with its two tile chains,
+has 2,543 flops, about 40 more than without the spares.
+
 With ``test_mode`` high and ``scan_en`` low (capture), every clock gate is
 open, so each register behind a gate loads on every ``clk`` edge. A
 configuration word then takes the data of every write, whatever its
@@ -691,3 +700,231 @@ the tiles, so the four tile clock pins see the same run. The top's own
 registers are balanced to the tile pin plus the tile's own insertion, and
 the SRAM clock pins lead them by about 0.5 ns. The plan gives the top 2.0 ns
 to the tile clock pins and the tile 2.2 ns inside.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of unused cells, so that a later logic fix can be
+made in metal and vias alone. Every group holds the same 19 cells in a
+footprint of two rows, 38.4 um wide:
+
+==========================  ======================  =====
+Role                        Cell                    Count
+==========================  ======================  =====
+``flop_a``, ``flop_b``      ``sg13g2_sdfrbpq_1``    2
+``mux``                     ``sg13g2_mux2_1``       1
+``xor``                     ``sg13g2_xor2_1``       1
+``buf_a``                   ``sg13g2_buf_4``        1
+``buf_b``                   ``sg13g2_buf_2``        1
+``inv_a``, ``inv_b``        ``sg13g2_inv_2``        2
+``nand_a``, ``nand_b``      ``sg13g2_nand2_1``      2
+``nor_a``, ``nor_b``        ``sg13g2_nor2_1``       2
+``aoi``                     ``sg13g2_a21oi_1``      1
+``oai``                     ``sg13g2_o21ai_1``      1
+``tie_lo_0`` to ``_3``      ``sg13g2_tielo``        4
+``tie_hi``                  ``sg13g2_tiehi``        1
+==========================  ======================  =====
+
+These are the gates that a small fix most often needs. The inverters and
+buffers invert, buffer or repower a net, the NAND and NOR gates form
+two-input terms, the AOI and OAI gates an and-or term with its inversion,
+the mux a select and the XOR gate a compare or a parity bit. The two scan
+flops with reset hold a state bit or retime a signal on ``clk``.
+
+Every gate input and each flop's ``D`` is tied low. A group has 25 such
+pins, and its four tie-low cells hold eight, eight, eight and one of them,
+so that no tie cell drives more than the kit's fanout limit of 8. The
+tie-high cell holds both flops' ``RESET_B``. Gate outputs are left
+unconnected. The gates, the tie cells and the tie nets are dont_touch, so
+repair neither sizes, buffers nor removes them. The flops are not, because
+the clock tree builder stops on a dont_touch sink.
+
+The spare flops are connected to the level's ``clk`` port net and to
+``scan_en`` before the clock tree is built. The tree builder therefore
+takes them like every other register, and they count in the skew and
+insertion limits. They are also in the scan chains (see Test). A fix that
+uses a spare flop thus gets a flop that is already clocked, balanced and in
+a chain, so no chain is restitched, and the scan shift simulation covers
+the spare flops with the rest.
+
+Sites
+^^^^^
+
+The groups stand on a grid over each level. The top has no cells beside or
+between the tiles, so its grid covers only the band above them.
+
+=====  =================================  ===============  ======  =============
+Level  Grid                               Pitch (um)       Groups  Half-diagonal
+=====  =================================  ===============  ======  =============
+Tile   5 columns by 6 rows, whole core    143.6 x 168.2    30      156 um
+Top    12 columns by 3 rows, core above   249.2 x 192.8    36      221 um
+       the tiles
+=====  =================================  ===============  ======  =============
+
+The half-diagonal is the Manhattan distance from a grid cell's centre to
+its farthest corner. Each group is fixed right after the first global
+placement, before the scan chains are cut, at the free place nearest its
+grid cell's centre where the whole footprint lies on rows, clear of macros,
+blockages and fixed cells. A grid cell with no such place, such as one
+inside an SRAM, gets no group. In the release 1.3 layout build every grid
+cell has its group. The tile's groups stand within 1.3 um of their cells'
+centres, while the SRAMs push 22 of the top's groups off centre, by up to
+86 um.
+
+Distance to a group
+^^^^^^^^^^^^^^^^^^^
+
+A fix that puts a spare gate into a path adds a detour from the path to the
+group and back, 2D of wire for a group at distance D. The detour is modelled
+as 2D of wire on the spare gate's output with one ``sg13g2_nand2_1`` input
+at its end. Its cost is the delay from the spare gate's input to the output
+of the gate it drives, less the same delay with the spare gate beside its
+load. The figures below were computed with OpenSTA on a small netlist at the
+slow corner (1.08 V, 125 C), with the kit's wire figures of 2.073 ohm and
+0.1731 fF per um, the capacitance raised by 12% as the slow corner's
+extraction is, and the 5% late derate.
+
+========  ========  ==============  =================  ===========
+D (um)    Wire 2D   nand2_1 alone   nand2_1 + buf_4    buf_4 alone
+========  ========  ==============  =================  ===========
+156       312 um    0.54 ns         0.26 ns            0.12 ns
+170       340 um    0.59 ns         0.28 ns            0.14 ns
+221       442 um    0.75 ns         0.32 ns            0.18 ns
+260       520 um    0.87 ns         0.35 ns            0.21 ns
+========  ========  ==============  =================  ===========
+
+"nand2_1 + buf_4" is a spare ``sg13g2_nand2_1`` that drives the group's
+``sg13g2_buf_4``, which drives the detour. "buf_4 alone" repowers a net. The
+wire's own delay is small (26 ps over 340 um). Most of the cost is the
+``sg13g2_nand2_1`` charging the wire's 66 fF, as much as 23 of its own
+inputs. At 170 um the gate itself takes 0.54 ns and leaves a 0.64 ns edge.
+
+The largest distance that a fix can afford is set by the slack of the path
+that it changes. The endpoint slacks below were computed with OpenSTA on the
+final netlist and extraction of the release 1.3 layout build, in the
+functional mode at the slow corner with the same 12%:
+
+* The tile's worst setup slack is +0.477 ns (its final stage, which times
+  the extraction without the 12%, reports +0.568 ns). On that path a
+  ``sg13g2_nand2_1`` alone reaches a group 137 um away, and behind the
+  ``sg13g2_buf_4`` more than 260 um.
+* The top's worst setup slack is +0.262 ns. On that path a
+  ``sg13g2_nand2_1`` alone reaches a group 72 um away and behind the
+  ``sg13g2_buf_4`` 155 um, while a ``sg13g2_buf_4`` alone can repower a
+  net over more than 260 um. A gate fix on the top's worst paths therefore
+  fits only where a group happens to lie within about 155 um, which the
+  grid does not promise, and otherwise needs a layout revision.
+
+Every logic cell of the tile must lie within 170 um of a group's centre,
+and every logic cell of the top within 260 um (Manhattan distance from cell
+centre to group centre). The tile's bound leaves 14 um over its grid's
+half-diagonal and the top's 39 um, for groups off centre. The floorplan
+check holds both bounds on the placed layout. In the release 1.3 layout
+build the farthest logic cell is 157.1 um from a group in the tile and
+243.5 um in the top.
+
+At the tile's bound a ``sg13g2_nand2_1`` alone costs 0.59 ns, which all but
+47 of the tile's 12,020 timing endpoints can take. Behind the
+``sg13g2_buf_4`` it costs 0.28 ns, so a fix that drives its detour through
+the group's buffer fits every path of the tile. At the top's bound the
+costs are 0.87 ns, which 257 of its 14,212 endpoints cannot take, and
+0.35 ns, which 9 cannot take. Most of the top's paths can therefore take a
+fix, but not those within a few tenths of a nanosecond of the limit.
+
+Cost
+^^^^
+
+The spares take about 2% of each level's standard-cell area. The area
+counts every placed standard cell, antenna diodes included, and leaves out
+fill cells and macros. Release 1.3 layout build:
+
+=====  ======  =====  ==========  ==================  =====  ==================
+Level  Groups  Cells  Spare area  Standard-cell area  Share  Share at placement
+=====  ======  =====  ==========  ==================  =====  ==================
+Tile   30      570    8,437 um2   459,335 um2         1.84%  1.91%
+Top    36      684    10,124 um2  521,479 um2         1.94%  2.20%
+=====  ======  =====  ==========  ==================  =====  ==================
+
+The spare flops are 1.5% of the tile's 4,054 clock sinks and 1.6% of the
+top's 4,464. At the leaf nets' mean of 6.8 and 6.3 sinks, that is the load
+of about 9 and 12 leaf buffers (an estimate, since no layout without spares
+was built for comparison). They lengthen the chains, as the Test section
+gives. They sit on the ungated clock, so each one burns its clock pin's
+power every cycle. OpenSTA's estimate from the final netlist and
+extraction at the typical corner gives 7 to 8 uW a flop, 0.46 mW in a tile
+and 0.50 mW in the top, about 2.4 mW for the block with its four tiles.
+Release 1.2 stayed 3.4 mW under the power goal of the top with its tiles,
+so the spares may take most of that margin. The power on the window is
+measured in the release record.
+
+Finding and using a spare
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Spare instances are named ``spare_NN_ROLE``, with the group number ``NN``
+and a role from the table above. The tie nets are ``spare_NN_lo_K`` (K from
+0 to 3) and ``spare_NN_hi``. The placement stage lists each group's centre
+in its spare report. The layout flow's spare procedures answer queries on
+the database:
+
+=================================  ==============================================
+Procedure                          Result
+=================================  ==============================================
+``spare_groups``                   a dict from group number to its instances
+``spare_nearest MASTER X Y``       the nearest unused spare of a master to a
+                                   point in microns
+``spare_unused INST``              true while the instance's inputs (a flop's
+                                   ``D``) are all on spare tie-low nets and a
+                                   gate's output is open
+=================================  ==============================================
+
+A fix moves the spare's inputs from the tie net to the logic and connects
+its output. A spare flop keeps its clock, scan enable and scan input, so it
+stays in its chain. A metal-only fix may change these layers:
+
+* in the tile, Metal1 to Metal4 and Via1 to Via3, never the tile's Metal5
+  grid or Via4,
+* in the top, Metal1 to Metal5 and Via1 to Via4, never the grid on
+  TopVia1, TopMetal1, TopVia2 and TopMetal2.
+
+The supply nets keep their shapes on every layer. The base layers never
+change: Activ, GatPoly, the implants pSD and nSD, Cont, and the wells NWell
+and PWell. A change to the tile changes all four tile instances.
+
+Clock-gate test enable
+^^^^^^^^^^^^^^^^^^^^^^
+
+The fix foreseen for the spares moves the clock gates' test enable from
+``test_mode`` to ``scan_en``. A scan capture (``test_mode`` 1, ``scan_en``
+0) then leaves each gate to its enable, so the capture observes the logic
+that forms each gate's enable, which it now misses because every gate is
+open. In the RTL of both levels, ``test_enable = scan_en | test_mode``
+drives the ``SCE`` pin of every ``sg13g2_slgcp_1`` clock gate. In the
+release 1.3 layout build, synthesis kept it as one OR gate in each level:
+
+=========================  ==============================  ==============================
+Item                       Tile                            Top
+=========================  ==============================  ==============================
+OR gate                    ``_17337_``, ``sg13g2_or2_1``   ``_14201_``, ``sg13g2_or2_1``
+``test_mode`` pin          ``A``, after 1 cell             ``B``, after 7 cells
+``scan_en`` pin            ``B``, after 4 cells            ``A``, after 12 cells
+Clock gates on its output  52                              75
+Cells to the clock gates   11                              20
+Nearest spare tie-low net  ``spare_27_lo_3``, 40 um        ``spare_28_lo_3``, 100 um
+=========================  ==============================  ==============================
+
+The cells on the way are the input buffers and the buffers and inverters
+that repair added. The distance is from the OR gate to the tie cell.
+
+The smallest metal-only change moves the OR gate's ``test_mode`` pin onto
+the nearest group's ``spare_NN_lo_3``. That net is the only tie-low net of a
+group with room, since the other three carry eight loads each. One pin
+changes in each level, the enable net and its repeaters stay, and no spare
+gate is used. The tile's ``test_mode`` input buffer is then left without a
+load. The RTL would change with it to ``test_enable = scan_en``, so that
+equivalence still holds.
+
+The modes ``func`` (both 0) and ``shift`` (both 1) see the same enable as
+before, so sign-off's timing in both modes is unchanged. Only capture
+changes. Synthesis names change with every build, so the fix is taken again
+from the layout that it is made on. It is not part of release 1.3, and
+capture behaves as the Test section describes.
