@@ -222,39 +222,23 @@ cut_rows -halo_width_x [expr {10 * $site_width}] -halo_width_y $row_height
 # edge beside the command register, and AHB-Lite with both clocks and resets
 # sits on the north edge over the corridor. Scan inputs share the west edge and
 # scan outputs the east edge, except the hclk chain, which stays with AHB-Lite.
-set band_low [expr {$margin_y + $tile_y + $tile_height + 10.0}]
-set west_high [expr {$margin_y + $middle_trace_y - $side_keepout}]
-set east_high [expr {$margin_y + $south_y - 10.0}]
-set corridor_low [expr {$margin_x + $corridor_x + $side_keepout}]
-set corridor_high [expr {$margin_x + $east1_x - $side_keepout}]
-set corridor_middle [snap_down [expr {($corridor_low + $corridor_high) / 2}] $site_width]
-
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
-    }
-    return $names
+# Every pin keeps release 1.1's shape, so that the integrators' views and the
+# neighbours' wiring stay valid: the table holds each pin as release 1.1's
+# floorplan placed it.
+set tech [[ord::get_db] getTech]
+set stream [open flow/inula_pma/pins.tsv]
+set table [split [read $stream] "\n"]
+close $stream
+foreach line $table {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line "\t"] name layer x1 y1 x2 y2
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} { error "floorplan: the pin table names $name, which is no port" }
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin [$tech findLayer $layer] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    $pin setPlacementStatus PLACED
 }
-
-set sample_pins [port_names {sample_data[*] sample_valid}]
-set west_scan_pins [port_names {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set command_pins [port_names {cmd_data[*] cmd_channel[*] cmd_valid}]
-set east_scan_pins [port_names {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set north_pins [port_names {hclk hresetn rst_n hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hreadyout hresp hrdata[*] scan_in[8] scan_out[8]}]
-
-# Pins stand two Metal3 tracks apart, with a tenth to spare.
-set pin_pitch [expr {2 * 0.42 * 1.1}]
-set sample_high [expr {$band_low + [llength $sample_pins] * $pin_pitch}]
-set command_high [expr {$band_low + [llength $command_pins] * $pin_pitch}]
-set_io_pin_constraint -pin_names $sample_pins -region left:$band_low-$sample_high
-set_io_pin_constraint -pin_names $west_scan_pins -region left:[expr {$sample_high + 5}]-$west_high
-set_io_pin_constraint -pin_names $command_pins -region right:$band_low-$command_high
-set_io_pin_constraint -pin_names $east_scan_pins -region right:[expr {$command_high + 5}]-$east_high
-set_io_pin_constraint -pin_names $north_pins -region top:$corridor_low-$corridor_high
-
-place_pin -pin_name clk -layer Metal2 -location [list $corridor_middle $die_height] -force_to_die_boundary
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
 set unplaced [llength [lsearch -all -inline [lmap term [$block getBTerms] { $term getFirstPinPlacementStatus }] NONE]]
 if {$unplaced} { check_miss "$unplaced ports have no pin" }
