@@ -7,6 +7,7 @@ read_constraints [flow_setting FLOW_SDC]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # EXTRACTION
 # The kit's rules are nominal. Sign-off takes the capacitance 12% up at the
@@ -37,6 +38,96 @@ proc extract_routed {} {
 # the router's patches from them.
 stage_save 6_final
 extract_routed
+
+# SRAM CLOCK TRIM
+# Routed, the registers' gated branches come out later than the tree builder
+# timed them, while each SRAM's tap stands beside its pin, so the skew
+# through the tiles grows past what the tree was built for. An SRAM whose
+# clock leads the latest register by more than the goal gets pads ahead of
+# its tap until it is within the goal. Its read paths lose the same time, and
+# the repair round below takes the hold that the later clock costs at its
+# inputs. The tiles' registers count at their pin's arrival plus the latest
+# of the tile's own tree, as its views give it.
+set skew_goal 0.63
+set trim_tolerance 0.01
+set trim_cell sg13g2_buf_1
+
+proc midway_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} { return {} }
+    return [expr {($early + $late) / 2}]
+}
+
+proc tile_latest {} {
+    set lef [lsearch -inline -glob [flow_setting MACRO_LEFS] */pma_tile.lef]
+    set stream [open [file join [file dirname $lef] pma_tile_clock_slow.txt]]
+    set figures [read $stream]
+    close $stream
+    if {![regexp -line {^latest (-?\d+\.\d+)$} $figures -> value]} { error "eco: no latest arrival in the tile's slow clock figures" }
+    return $value
+}
+
+proc clock_extremes {} {
+    set latest 0.0
+    set srams {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] eq "pma_tile"} {
+            set arrival [midway_arrival [$inst getName]/clk]
+            if {$arrival ne ""} { set latest [expr {max($latest, $arrival + [tile_latest])}] }
+        } elseif {[$master isBlock]} {
+            dict set srams $inst [midway_arrival [$inst getName]/A_CLK]
+        } elseif {[$master isSequential]} {
+            foreach pin {CLK GATE_N} {
+                if {[$inst findITerm $pin] eq "NULL"} continue
+                set arrival [midway_arrival [$inst getName]/$pin]
+                if {$arrival ne ""} { set latest [expr {max($latest, $arrival)}] }
+            }
+        }
+    }
+    return [list $latest $srams]
+}
+
+lassign [clock_extremes] latest srams
+set short {}
+dict for {sram arrival} $srams {
+    if {$latest - $arrival > $skew_goal + $trim_tolerance} { lappend short $sram }
+}
+puts [format "eco: latest register at %.3f ns, %d SRAMs lead it by more than %.2f ns" $latest [llength $short] $skew_goal]
+if {[llength $short]} {
+    remove_fillers
+    global_route -start_incremental
+    set pads 0
+    foreach sram $short {
+        set pin [$sram getName]/A_CLK
+        set tap [[[$sram findITerm A_CLK] getNet] getFirstOutput]
+        set driver [$tap getInst]
+        set input [$driver getName]/A
+        # The tap is dont_touch from the tree stage, and stays so.
+        unset_dont_touch [$driver getName]
+        while {$latest - [midway_arrival $pin] > $skew_goal + $trim_tolerance && $pads < 40} {
+            lassign [[$driver findITerm A] getAvgXY] found x y
+            insert_buffer -buffer_cell $trim_cell -load_pins [get_pins $input] \
+                -location [list [expr {$x / double($dbu) - 3.0}] [expr {$y / double($dbu)}]] \
+                -buffer_name [$driver getName]_trim -net_name [$driver getName]_trim
+            incr pads
+        }
+        set_dont_touch [$driver getName]
+        puts [format "eco: %s clock at %.3f ns" [$sram getName] [midway_arrival $pin]]
+    }
+    puts "eco: $pads trim pads"
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    stage_save 6_final
+    extract_routed
+    lassign [clock_extremes] latest srams
+    dict for {sram arrival} $srams {
+        puts [format "eco: extracted, %s clock %.3f ns, %.3f ns before the latest register" [$sram getName] $arrival [expr {$latest - $arrival}]]
+    }
+}
 
 # REPAIR ROUND
 # Where the extracted layout holds setup by less than 0.1 ns, or hold by
