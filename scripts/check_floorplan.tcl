@@ -358,8 +358,22 @@ proc check_scan {chains} {
 # every cell of the group, inputs on the group's own tie nets, gate outputs
 # open, flops on the clock and the scan enable, and every logic cell within
 # the level's distance of a group's centre.
+# The spares are placed after the floorplan, so the utilization targets hold
+# for the logic alone; the figure with them is reported beside it.
+proc spare_area {} {
+    set area 0.0
+    foreach inst [$::block getInsts] {
+        if {![spare_is_spare $inst]} continue
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+    return [expr {$area / $::dbu / $::dbu}]
+}
+
+# A net traced back to a port through buffers and inverters. Repair strings
+# long chains of buffers on the scan enable, 40 deep in the top.
 proc drives_from_port {net port} {
-    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 400 && $net ne "NULL"} {incr depth} {
         foreach term [$net getBTerms] {
             if {[$term getName] eq $port} { return 1 }
         }
@@ -463,6 +477,13 @@ proc check_spares {columns rows region distance_max share_max} {
     expect {![llength $unclocked]} "spare flops clocked" \
         "[llength $unclocked] flop pins not on clk or scan_en: [lrange $unclocked 0 4]"
 
+    # A group counts for a cell only where the box between them holds no
+    # macro, since no layer that a fix may use crosses an SRAM or a tile
+    # north to south; the route is then as long as the Manhattan distance.
+    set macros {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros [box_list [$inst getBBox]] }
+    }
     set logic_area 0.0
     set farthest 0.0
     set farthest_name none
@@ -474,9 +495,20 @@ proc check_spares {columns rows region distance_max share_max} {
         set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
         set nearest 1e15
-        foreach centre $centres {
+        foreach entry [lsort -real -index 0 [lmap centre $centres {
             lassign $centre cx cy
-            set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+            list [expr {abs($x - $cx) + abs($y - $cy)}] $cx $cy
+        }]] {
+            lassign $entry distance cx cy
+            set reach [list [expr {min($x, $cx)}] [expr {min($y, $cy)}] [expr {max($x, $cx)}] [expr {max($y, $cy)}]]
+            set clear 1
+            foreach macro $macros {
+                if {[overlaps $reach $macro]} { set clear 0; break }
+            }
+            if {$clear} {
+                set nearest $distance
+                break
+            }
         }
         if {$nearest > $farthest} {
             set farthest $nearest
@@ -485,7 +517,8 @@ proc check_spares {columns rows region distance_max share_max} {
     }
     set farthest [microns $farthest]
     expect {$farthest <= $distance_max} "spare distance" \
-        [format "farthest logic cell %.1f um from a group (%s), %.0f um at most" $farthest $farthest_name $distance_max]
+        [format "farthest logic cell %.1f um from a group that a route reaches without crossing a macro (%s), %.0f um at most" \
+        $farthest $farthest_name $distance_max]
     set share [expr {100 * $spare_area / ($spare_area + $logic_area)}]
     expect {$share <= $share_max} "spare area" \
         [format "%.0f um2, %.2f%% of the placed cell area, %.2f%% at most" [microns [microns $spare_area]] $share $share_max]
@@ -505,8 +538,9 @@ if {$level eq "inula_pma"} {
     set free_area [expr {$core_area - [area_of $tiles]}]
     set util [expr {100 * ($floorplan_cell_area + [area_of $srams]) / $free_area}]
     set placed_util [expr {100 * ($cell_area + [area_of $srams]) / $free_area}]
+    set spare_util [expr {100 * ($floorplan_cell_area + [spare_area] + [area_of $srams]) / $free_area}]
     expect {abs($util - 53.0) <= 0.5} "top utilization" \
-        [format "%.2f%% at the floorplan, 53%% +/- 0.5 wanted; %.2f%% placed" $util $placed_util]
+        [format "%.2f%% at the floorplan, 53%% +/- 0.5 wanted; %.2f%% with the spares; %.2f%% placed" $util $spare_util $placed_util]
 
     # Tiles in a row along the south edge, west to east.
     set tile_names [lmap inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $tiles] { $inst getName }]
@@ -676,8 +710,9 @@ if {$level eq "inula_pma"} {
 if {$level eq "pma_tile"} {
     set util [expr {100 * $floorplan_cell_area / $core_area}]
     set placed_util [expr {100 * $cell_area / $core_area}]
+    set spare_util [expr {100 * ($floorplan_cell_area + [spare_area]) / $core_area}]
     expect {abs($util - 58.0) <= 0.5} "tile utilization" \
-        [format "%.2f%% at the floorplan, 58%% +/- 0.5 wanted; %.2f%% placed" $util $placed_util]
+        [format "%.2f%% at the floorplan, 58%% +/- 0.5 wanted; %.2f%% with the spares; %.2f%% placed" $util $spare_util $placed_util]
 
     check_side "all signals" {*} north
     set centre [microns [expr {([$die xMin] + [$die xMax]) / 2}]]

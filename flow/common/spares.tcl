@@ -91,11 +91,13 @@ proc spare_tie_pin_count {} {
 
 # SITES
 # A grid of columns by rows over the core, or over a region of it given in
-# database units. Each site is the free place
-# nearest the centre of its grid cell where the whole footprint lies on
-# rows, clear of blockages and fixed cells. A cell with no such place,
-# such as one inside a macro, has no group. A check of a placed layout
-# finds the same sites with the spares themselves left out.
+# database units. Each site is the place nearest the centre of the free
+# part of its grid cell (rows clear of blockages and fixed cells, sampled
+# every 10 um) where the whole footprint lies on rows, clear of blockages
+# and fixed cells. Beside an SRAM that centre keeps the group on the side
+# where most of the cell's logic can stand. A cell with no free part, such
+# as one inside a macro, has no group. A check of a placed layout finds the
+# same sites with the spares themselves left out.
 proc spare_row_spans {} {
     set spans [dict create]
     foreach row [[ord::get_db_block] getRows] {
@@ -130,6 +132,31 @@ proc spare_clear {box obstacles} {
     return 1
 }
 
+proc spare_free_centre {x1 y1 dx dy spans row_ys row_pitch obstacles} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set step [expr {10 * $dbu}]
+    set first [lindex $row_ys 0]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    for {set y [expr {$y1 + $step / 2.0}]} {$y < $y1 + $dy} {set y [expr {$y + $step}]} {
+        set row_y [expr {$first + int(floor(($y - $first) / $row_pitch)) * $row_pitch}]
+        if {![dict exists $spans $row_y]} continue
+        for {set x [expr {$x1 + $step / 2.0}]} {$x < $x1 + $dx} {set x [expr {$x + $step}]} {
+            set on_row 0
+            foreach span [dict get $spans $row_y] {
+                if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { set on_row 1; break }
+            }
+            if {!$on_row || ![spare_clear [list $x $y $x $y] $obstacles]} continue
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {!$count} { return {{} {}} }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 proc spare_sites {columns rows {region {}} {ignore_spares 0}} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -148,8 +175,9 @@ proc spare_sites {columns rows {region {}} {ignore_spares 0}} {
         for {set column 0} {$column < $columns} {incr column} {
             set cell_x1 [expr {$region_x1 + $column * $pitch_x}]
             set cell_y1 [expr {$region_y1 + $row * $pitch_y}]
-            set centre_x [expr {$cell_x1 + $pitch_x / 2}]
-            set centre_y [expr {$cell_y1 + $pitch_y / 2}]
+            lassign [spare_free_centre $cell_x1 $cell_y1 $pitch_x $pitch_y $spans $row_ys $row_pitch $obstacles] \
+                centre_x centre_y
+            if {$centre_x eq ""} continue
             set best {}
             foreach y $row_ys {
                 set y2 [expr {$y + ($height_rows - 1) * $row_pitch}]
@@ -263,18 +291,58 @@ proc spare_insert {columns rows clock_port enable_port {region {}}} {
 }
 
 # FINDING A SPARE
-# The nearest free spare of a master to a point in microns: its inputs all on
-# its group's tie nets and its output on no net.
+# The nearest free spare of a master to a point in microns, and the nearest
+# group whose gates of the given masters are all free. A spare counts only
+# where the box between it and the point holds no macro, since no layer
+# that a fix may use crosses an SRAM or a tile north to south; the route is
+# then as long as the Manhattan distance. A free spare has its inputs on its
+# group's tie nets and its output on no net.
+proc spare_reachable {x1 y1 x2 y2} {
+    set box [list [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set macro [$inst getBBox]
+        if {[lindex $box 0] < [$macro xMax] && [$macro xMin] < [lindex $box 2]
+            && [lindex $box 1] < [$macro yMax] && [$macro yMin] < [lindex $box 3]} { return 0 }
+    }
+    return 1
+}
+
 proc spare_nearest {master x y} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set px [expr {round($x * $dbu)}]
+    set py [expr {round($y * $dbu)}]
     set best {}
     dict for {group insts} [spare_groups] {
         foreach inst $insts {
             if {[[$inst getMaster] getName] ne $master || ![spare_unused $inst]} continue
             lassign [$inst getLocation] ix iy
-            set distance [expr {abs($ix / double($dbu) - $x) + abs($iy / double($dbu) - $y)}]
+            if {![spare_reachable $px $py $ix $iy]} continue
+            set distance [expr {abs($ix - $px) + abs($iy - $py)}]
             if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
         }
+    }
+    return [lindex $best 1]
+}
+
+proc spare_group_nearest {x y masters} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set px [expr {round($x * $dbu)}]
+    set py [expr {round($y * $dbu)}]
+    set best {}
+    dict for {group insts} [spare_groups] {
+        set free [lmap inst $insts { expr {[spare_unused $inst] ? [[$inst getMaster] getName] : [continue]} }]
+        set missing 0
+        foreach master $masters {
+            set index [lsearch -exact $free $master]
+            if {$index < 0} { set missing 1; break }
+            set free [lreplace $free $index $index]
+        }
+        if {$missing} continue
+        lassign [[lindex $insts 0] getLocation] gx gy
+        if {![spare_reachable $px $py $gx $gy]} continue
+        set distance [expr {abs($gx - $px) + abs($gy - $py)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $group] }
     }
     return [lindex $best 1]
 }
