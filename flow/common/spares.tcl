@@ -352,7 +352,7 @@ proc spare_unused {inst} {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         set net [$iterm getNet]
         if {[$iterm isOutputSignal]} {
-            if {$net ne "NULL" && ![string match flop_* [lindex [split [$inst getName] _] 2]]} { return 0 }
+            if {$net ne "NULL" && ![string match *_flop_* [$inst getName]]} { return 0 }
         } elseif {[[$iterm getMTerm] getName] ni {CLK SCE SCD RESET_B}} {
             if {$net eq "NULL" || ![regexp {^spare_\d+_lo_\d+$} [$net getName]]} { return 0 }
         }
