@@ -563,8 +563,14 @@ where it stands and its ``Q`` feeds the next flop's scan input. In the
 release 1.3 layout build a tile chain holds 1,001 or 1,002 flops, 60 of
 them spares over the four chains, and each of the top's eight compute-clock
 segments holds 538 or 539 flops and a lockup latch, 72 of the flops spares
-over the eight. The longest chain, a top segment with its two tile chains,
-has 2,543 flops, about 40 more than without the spares.
+over the eight. The ``hclk`` chain has none. The longest chain, a top
+segment with its two tile chains, has 2,543 flops, about 40 more than
+without the spares.
+
+A spare flop at a chain's end must not become a synchronizer's first stage,
+since no chain ends on one. A fix that needs a synchronizer stage therefore
+uses a spare flop that is not at a chain's end, or restitches that chain's
+end.
 
 With ``test_mode`` high and ``scan_en`` low (capture), every clock gate is
 open, so each register behind a gate loads on every ``clk`` edge. A
@@ -729,7 +735,10 @@ These are the gates that a small fix most often needs. The inverters and
 buffers invert, buffer or repower a net, the NAND and NOR gates form
 two-input terms, the AOI and OAI gates an and-or term with its inversion,
 the mux a select and the XOR gate a compare or a parity bit. The two scan
-flops with reset hold a state bit or retime a signal on ``clk``.
+flops with reset hold a state bit or retime a signal on ``clk``. No group
+has a flop on ``hclk``, so a fix in the AHB-Lite clock domain gets no state
+bit from the spares. A spare flop on ``clk`` used there would be a clock
+domain crossing and needs a synchronizer like any other.
 
 Every gate input and each flop's ``D`` is tied low. A group has 25 such
 pins, and its four tie-low cells hold eight, eight, eight and one of them,
@@ -744,8 +753,8 @@ The spare flops are connected to the level's ``clk`` port net and to
 takes them like every other register, and they count in the skew and
 insertion limits. They are also in the scan chains (see Test). A fix that
 uses a spare flop thus gets a flop that is already clocked, balanced and in
-a chain, so no chain is restitched, and the scan shift simulation covers
-the spare flops with the rest.
+a chain, and the scan shift simulation covers the spare flops with the
+rest.
 
 Sites
 ^^^^^
@@ -763,76 +772,137 @@ Top    12 columns by 3 rows, core above   249.2 x 192.8    36      221 um
 
 The half-diagonal is the Manhattan distance from a grid cell's centre to
 its farthest corner. Each group is fixed right after the first global
-placement, before the scan chains are cut, at the free place nearest its
-grid cell's centre where the whole footprint lies on rows, clear of macros,
-blockages and fixed cells. A grid cell with no such place, such as one
-inside an SRAM, gets no group. In the release 1.3 layout build every grid
-cell has its group. The tile's groups stand within 1.3 um of their cells'
-centres, while the SRAMs push 22 of the top's groups off centre, by up to
-86 um.
+placement, before the scan chains are cut. Its site is the place nearest
+the centre of the free part of its grid cell (rows clear of macros,
+blockages and fixed cells) where the whole footprint lies on rows, clear of
+macros, blockages and fixed cells. Beside an SRAM that centre keeps the
+group on the side where most of the grid cell's logic can stand. A grid
+cell with no free part, such as one inside an SRAM, gets no group.
+
+The release 1.3 layout build was placed with the groups at the free place
+nearest each grid cell's own centre. Every grid cell has its group. The
+tile's groups stand within 1.3 um of their cells' centres, while the SRAMs
+push 22 of the top's groups off centre, by up to 86 um.
+
+Cost of a fix
+^^^^^^^^^^^^^
+
+A fix that puts a spare gate into a path taps the path's net, runs an
+input leg of length D to a group at distance D, and runs an output leg of
+D from the spare gate back to the load. The input leg hangs on the tapped
+net, so it slows every sink of that net's driver. The changed path pays for
+the input leg, the spare gate's own delay and the output leg. A fix
+therefore has two costs:
+
+* on the changed path, the whole added delay from the driver's input to
+  the load's output, against the same path with the load on the driver's
+  net and no spare,
+* on every other path through the driver, the delay that the input leg
+  adds at the driver's other loads.
+
+We model the tapped net as a ``sg13g2_nand2_1`` driver with three
+``sg13g2_nand2_1`` loads 6 um away and a ``sg13g2_nand2_1`` as the changed
+path's load. The driver's input edge is 0.2 ns, a typical data edge at the
+slow corner. The figures were computed with OpenSTA at the slow corner
+(1.08 V, 125 C), with the kit's wire figures of 2.073 ohm and 0.1731 fF per
+um, the capacitance raised by 12% as the slow corner's extraction is, and
+the 5% late derate.
+
+========  ====================  ==============  =================  ===========
+D (um)    Driver's other paths  nand2_1 alone   nand2_1 + buf_4    buf_4 alone
+========  ====================  ==============  =================  ===========
+156       0.28 ns               0.69 ns         0.61 ns            0.51 ns
+170       0.31 ns               0.74 ns         0.64 ns            0.55 ns
+221       0.39 ns               0.93 ns         0.75 ns            0.66 ns
+260       0.45 ns               1.07 ns         0.84 ns            0.75 ns
+========  ====================  ==============  =================  ===========
+
+The last three columns are the changed path's cost. "nand2_1 + buf_4" is a
+spare ``sg13g2_nand2_1`` that drives the group's ``sg13g2_buf_4``, which
+drives the output leg. "buf_4 alone" repowers a net. At a 0.05 ns input
+edge every figure is about 0.01 ns lower.
+
+Most of the cost is the two weak gates charging the legs. At 170 um the
+driver's own delay rises from 0.20 to 0.46 ns, and a spare
+``sg13g2_nand2_1`` then takes 0.42 ns. The buf_4 drives only the output
+leg, so it saves 0.10 ns at 170 um and 0.23 ns at 260 um. A model that
+hangs the whole 2D on the spare gate's output, driven by an ideal 0.2 ns
+edge, gives 0.68 ns for a ``sg13g2_nand2_1`` alone and 0.35 ns through the
+buf_4 at 170 um (0.97 and 0.43 ns at 260 um), because it leaves out the
+input leg.
+
+A fix is judged against the worst slack of every path through the driver
+whose net it taps, not only against the changed path's slack. The changed
+path must have the cost of its column, and every other path through the
+driver the cost of the first column. Where the input leg is long, a buffer
+at its tap point's end would shield the driver's net. The group's buf_4
+stands in the group, however, and a metal-only fix cannot move it there, so
+the driver's other paths must have the slack of the first column.
+
+The slacks below were computed with OpenSTA on the final netlist and slow
+extraction of the release 1.3 layout build, in the functional mode at the
+slow corner with the same 12%:
+
+* The tile's worst setup slack is +0.477 ns (its final stage, which times
+  the extraction without the 12%, reports +0.568 ns). On that path a
+  ``sg13g2_nand2_1`` alone reaches a group 98 um away, and so does one
+  through the ``sg13g2_buf_4``. A ``sg13g2_buf_4`` alone, repowering a
+  net, reaches 140 um.
+* The top's worst setup slack is +0.127 ns (its final stage reports
+  +0.126 ns). On that path a ``sg13g2_nand2_1`` alone reaches a group
+  11 um away, and a fix through the ``sg13g2_buf_4`` does not fit at any
+  distance, since the two gates alone add 0.24 ns. A gate fix on the top's
+  worst paths therefore needs a layout revision.
 
 Distance to a group
 ^^^^^^^^^^^^^^^^^^^
 
-A fix that puts a spare gate into a path adds a detour from the path to the
-group and back, 2D of wire for a group at distance D. The detour is modelled
-as 2D of wire on the spare gate's output with one ``sg13g2_nand2_1`` input
-at its end. Its cost is the delay from the spare gate's input to the output
-of the gate it drives, less the same delay with the spare gate beside its
-load. The figures below were computed with OpenSTA on a small netlist at the
-slow corner (1.08 V, 125 C), with the kit's wire figures of 2.073 ohm and
-0.1731 fF per um, the capacitance raised by 12% as the slow corner's
-extraction is, and the 5% late derate.
+Distance is the Manhattan distance from a cell's centre to a group's
+centre. Metal1 to Metal4 cannot cross an SRAM or a tile, and Metal5 runs
+horizontally, so a route north or south must go around a macro and can be
+much longer than the distance. A group therefore counts for a cell only
+where the box between the cell's centre and the group's centre holds no
+macro. Either L-shaped route is then free, and its length is the Manhattan
+distance. The distance of a cell is measured to the nearest group that it
+reaches in this way.
 
-========  ========  ==============  =================  ===========
-D (um)    Wire 2D   nand2_1 alone   nand2_1 + buf_4    buf_4 alone
-========  ========  ==============  =================  ===========
-156       312 um    0.54 ns         0.26 ns            0.12 ns
-170       340 um    0.59 ns         0.28 ns            0.14 ns
-221       442 um    0.75 ns         0.32 ns            0.18 ns
-260       520 um    0.87 ns         0.35 ns            0.21 ns
-========  ========  ==============  =================  ===========
+Every logic cell of the tile must lie within 170 um of a group, and every
+logic cell of the top within 260 um. The tile's bound leaves 14 um over its
+grid's half-diagonal and the top's 39 um. The top's margin is smaller than
+the offsets of its groups, up to 86 um, so the floorplan check, not the
+margin, keeps the bound. It holds both bounds on the placed layout, and
+the queries below apply the same rule.
 
-"nand2_1 + buf_4" is a spare ``sg13g2_nand2_1`` that drives the group's
-``sg13g2_buf_4``, which drives the detour. "buf_4 alone" repowers a net. The
-wire's own delay is small (26 ps over 340 um). Most of the cost is the
-``sg13g2_nand2_1`` charging the wire's 66 fF, as much as 23 of its own
-inputs. At 170 um the gate itself takes 0.54 ns and leaves a 0.64 ns edge.
+In the release 1.3 layout build the farthest logic cell of the tile is
+157.1 um from a group. The top does not meet its bound under this rule. Its
+farthest logic cell by Manhattan distance alone is 243.0 um from a group,
+but 74 cells in the north of the corridor, input buffers and registers of
+the AHB-Lite slave among them, have their nearest groups behind the corner
+of an SRAM. They lie up to 304.7 um (``input256``) from a group whose box
+is clear. Each of them has a free L-shaped route to a group within
+243 um, which the box rule does not count. The sites at the centre of each
+grid cell's free part came after that build, and the floorplan check holds
+the rule on every layout placed since.
 
-The largest distance that a fix can afford is set by the slack of the path
-that it changes. The endpoint slacks below were computed with OpenSTA on the
-final netlist and extraction of the release 1.3 layout build, in the
-functional mode at the slow corner with the same 12%:
+The costs at the bound decide which paths can take a fix at all. The
+counts below take every endpoint's slack from the OpenSTA run above and
+count the endpoints whose slack is less than the changed path's cost:
 
-* The tile's worst setup slack is +0.477 ns (its final stage, which times
-  the extraction without the 12%, reports +0.568 ns). On that path a
-  ``sg13g2_nand2_1`` alone reaches a group 137 um away, and behind the
-  ``sg13g2_buf_4`` more than 260 um.
-* The top's worst setup slack is +0.262 ns. On that path a
-  ``sg13g2_nand2_1`` alone reaches a group 72 um away and behind the
-  ``sg13g2_buf_4`` 155 um, while a ``sg13g2_buf_4`` alone can repower a
-  net over more than 260 um. A gate fix on the top's worst paths therefore
-  fits only where a group happens to lie within about 155 um, which the
-  grid does not promise, and otherwise needs a layout revision.
+=====  ==========  =========  =============  ===============  ===========
+Level  Bound (um)  Endpoints  nand2_1 alone  nand2_1 + buf_4  buf_4 alone
+=====  ==========  =========  =============  ===============  ===========
+Tile   170         12,020     153            79               26
+Top    260         14,212     401            269              212
+=====  ==========  =========  =============  ===============  ===========
 
-Every logic cell of the tile must lie within 170 um of a group's centre,
-and every logic cell of the top within 260 um (Manhattan distance from cell
-centre to group centre). The tile's bound leaves 14 um over its grid's
-half-diagonal and the top's 39 um, for groups off centre. The floorplan
-check holds both bounds on the placed layout. In the release 1.3 layout
-build the farthest logic cell is 157.1 um from a group in the tile and
-243.5 um in the top.
+The input leg at the bound (0.31 and 0.45 ns) exceeds the worst slack
+through none of the tile's 23,655 cell outputs and through 1,588 of the
+top's 24,864, whose nets cannot carry a leg of that length. Most paths of
+both levels can therefore take a fix at the bound, but in the top not
+those within about 1 ns of the limit.
 
-At the tile's bound a ``sg13g2_nand2_1`` alone costs 0.59 ns, which all but
-47 of the tile's 12,020 timing endpoints can take. Behind the
-``sg13g2_buf_4`` it costs 0.28 ns, so a fix that drives its detour through
-the group's buffer fits every path of the tile. At the top's bound the
-costs are 0.87 ns, which 257 of its 14,212 endpoints cannot take, and
-0.35 ns, which 9 cannot take. Most of the top's paths can therefore take a
-fix, but not those within a few tenths of a nanosecond of the limit.
-
-Cost
-^^^^
+Area, utilization and power
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The spares take about 2% of each level's standard-cell area. The area
 counts every placed standard cell, antenna diodes included, and leaves out
@@ -842,8 +912,25 @@ fill cells and macros. Release 1.3 layout build:
 Level  Groups  Cells  Spare area  Standard-cell area  Share  Share at placement
 =====  ======  =====  ==========  ==================  =====  ==================
 Tile   30      570    8,437 um2   459,335 um2         1.84%  1.91%
-Top    36      684    10,124 um2  521,479 um2         1.94%  2.20%
+Top    36      684    10,124 um2  532,902 um2         1.90%  2.20%
 =====  ======  =====  ==========  ==================  =====  ==================
+
+The floorplan's utilization targets of 58% and 53% are judged on the
+synthesized logic without the spares, which are placed after the
+floorplan. The outline is release 1.1's and does not move for them. With
+the spares counted in, the floorplan's figures of the release 1.3 layout
+build are:
+
+=====  ==================  ===============
+Level  Without the spares  With the spares
+=====  ==================  ===============
+Tile   57.80%              58.96%
+Top    53.20%              53.74%
+=====  ==================  ===============
+
+Both figures with the spares lie outside the half-point window that the
+floorplan check holds for the logic alone, the tile's by 0.46 point and the
+top's by 0.24 point.
 
 The spare flops are 1.5% of the tile's 4,054 clock sinks and 1.6% of the
 top's 4,464. At the leaf nets' mean of 6.8 and 6.3 sinks, that is the load
@@ -851,11 +938,15 @@ of about 9 and 12 leaf buffers (an estimate, since no layout without spares
 was built for comparison). They lengthen the chains, as the Test section
 gives. They sit on the ungated clock, so each one burns its clock pin's
 power every cycle. OpenSTA's estimate from the final netlist and
-extraction at the typical corner gives 7 to 8 uW a flop, 0.46 mW in a tile
-and 0.50 mW in the top, about 2.4 mW for the block with its four tiles.
-Release 1.2 stayed 3.4 mW under the power goal of the top with its tiles,
-so the spares may take most of that margin. The power on the window is
-measured in the release record.
+extraction of the release 1.3 layout build at the typical corner gives 7 to
+8 uW a flop, 0.46 mW in a tile and 0.51 mW in the top, 2.36 mW for the
+block with its four tiles.
+
+The power goals, which the sign-off configurations hold on the power
+window at the typical corner, are 31.0 mW for the tile and 163.8 mW for the
+top with its tiles. The measured power on the window is in the release
+record. The tile's sign-off on the release 1.3 layout build gives
+30.26 mW.
 
 Finding and using a spare
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -864,22 +955,49 @@ Spare instances are named ``spare_NN_ROLE``, with the group number ``NN``
 and a role from the table above. The tie nets are ``spare_NN_lo_K`` (K from
 0 to 3) and ``spare_NN_hi``. The placement stage lists each group's centre
 in its spare report. The layout flow's spare procedures answer queries on
-the database:
+the database. A spare or a group counts only where a route reaches it from
+the point without crossing a macro, as for the distance bound:
 
-=================================  ==============================================
-Procedure                          Result
-=================================  ==============================================
-``spare_groups``                   a dict from group number to its instances
-``spare_nearest MASTER X Y``       the nearest unused spare of a master to a
-                                   point in microns
-``spare_unused INST``              true while the instance's inputs (a flop's
-                                   ``D``) are all on spare tie-low nets and a
-                                   gate's output is open
-=================================  ==============================================
+====================================  ==========================================
+Procedure                             Result
+====================================  ==========================================
+``spare_groups``                      a dict from group number to its instances
+``spare_nearest MASTER X Y``          the nearest unused spare of a master to a
+                                      point in microns
+``spare_group_nearest X Y MASTERS``   the nearest group whose spares of the
+                                      listed masters are all unused, so that a
+                                      fix takes a ``sg13g2_nand2_1`` and its
+                                      ``sg13g2_buf_4`` from one group
+``spare_unused INST``                 true while the instance's inputs (a
+                                      flop's ``D``) are all on spare tie-low
+                                      nets and a gate's output is open
+====================================  ==========================================
 
 A fix moves the spare's inputs from the tie net to the logic and connects
 its output. A spare flop keeps its clock, scan enable and scan input, so it
-stays in its chain. A metal-only fix may change these layers:
+stays in its chain. A fix that uses a spare flop as a state bit with reset
+also moves its ``RESET_B`` from the tie-high net to the nearest net of the
+level's reset tree, in metal like the rest. That tap is judged like any
+other, against the recovery slack of the other flops on the reset net. In
+the release 1.3 layout build the worst recovery slack is +0.785 ns in the
+tile and +0.899 ns in the top, above the input leg's cost at either bound.
+
+Since the groups have no antenna diode and a metal-only fix cannot add one,
+a long new route rises to its highest layer near the gate input that it
+drives. A ``sg13g2_nand2_1`` input tolerates about 48 um2 of metal at the
+kit's cumulative ratio, about 242 um of 0.2 um wire.
+
+The final netlist carries the spare flops as registers that the RTL lacks,
+60 in the tile and 72 in the top, each with a constant ``D`` and no reset.
+The equivalence checks run with ``scan_en`` and ``test_mode`` at 0, where a
+spare flop loads its constant and no output reads it. The project's
+equivalence check and sign-off's equivalence and RTL checks pass on the
+release 1.3 layouts with the spares in and need no setting for them. A
+fix's new register maps to the spare's instance name, which a later ECO
+never renames, and the ECO's equivalence compares by the register mapping
+that the fix lists.
+
+A metal-only fix may change these layers:
 
 * in the tile, Metal1 to Metal4 and Via1 to Via3, never the tile's Metal5
   grid or Via4,
@@ -905,26 +1023,30 @@ release 1.3 layout build, synthesis kept it as one OR gate in each level:
 Item                       Tile                            Top
 =========================  ==============================  ==============================
 OR gate                    ``_17337_``, ``sg13g2_or2_1``   ``_14201_``, ``sg13g2_or2_1``
-``test_mode`` pin          ``A``, after 1 cell             ``B``, after 7 cells
-``scan_en`` pin            ``B``, after 4 cells            ``A``, after 12 cells
+``test_mode`` pin          ``A``, after 1 cell             ``B``, after 12 cells
+``scan_en`` pin            ``B``, after 4 cells            ``A``, after 8 cells
 Clock gates on its output  52                              75
-Cells to the clock gates   11                              20
-Nearest spare tie-low net  ``spare_27_lo_3``, 40 um        ``spare_28_lo_3``, 100 um
+Cells to the clock gates   11                              18
+Nearest spare tie-low net  ``spare_27_lo_3``, 40 um        ``spare_27_lo_3``, 97 um
 =========================  ==============================  ==============================
 
 The cells on the way are the input buffers and the buffers and inverters
-that repair added. The distance is from the OR gate to the tie cell.
+that repair added. The distance is from the OR gate to the tie cell, and
+both tie cells are reached without crossing a macro.
 
 The smallest metal-only change moves the OR gate's ``test_mode`` pin onto
 the nearest group's ``spare_NN_lo_3``. That net is the only tie-low net of a
 group with room, since the other three carry eight loads each. One pin
 changes in each level, the enable net and its repeaters stay, and no spare
 gate is used. The tile's ``test_mode`` input buffer is then left without a
-load. The RTL would change with it to ``test_enable = scan_en``, so that
-equivalence still holds.
+load.
 
-The modes ``func`` (both 0) and ``shift`` (both 1) see the same enable as
-before, so sign-off's timing in both modes is unchanged. Only capture
-changes. Synthesis names change with every build, so the fix is taken again
-from the layout that it is made on. It is not part of release 1.3, and
-capture behaves as the Test section describes.
+The change is an ECO on the release 1.3 layout and is not part of release
+1.3. The frozen RTL stays as it is. The change goes in as a patch in
+``eco/``, which make applies to a copy of the RTL, together with the
+metal-only layout stage, so that the ECO's equivalence check compares the
+changed layout with the patched copy. The modes ``func`` (both 0) and
+``shift`` (both 1) see the same enable as before, so sign-off's timing in
+both modes is unchanged. Only capture changes. Synthesis names change with
+every build, so the fix is taken again from the layout that it is made on.
+Until it is made, capture behaves as the Test section describes.
