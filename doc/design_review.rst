@@ -10,7 +10,9 @@ plan of release 1.1 (run 021), against the requirements and the plan alone,
 before its RTL was written. The fifth reviews the plan of release 1.2's
 command limit (run 024) against the requirements, the specification and the
 plan alone, before the patch was written, by working concrete cases through
-it. Every finding below is fixed in
+it. The sixth reviews release 1.3's spare-cell plan against the
+requirements and the specification alone, by working cases with the kit's
+cell data (run 028). Every finding below is fixed in
 the specification. The last column names the testbench run
 (``+test=NAME``), the model check or the layout run that covers it. The
 three sets passed in run 016 (the first two also in run 009), unless the
@@ -535,3 +537,129 @@ run 025.
      - ``command_limit/writes``: the reset value, read-back of 0, 1,
        0x7FFF, 0x8000, 0xFFFF and 0xFFFFFFFF (bits 31:16 read 0), and the
        unmapped word at 0x024.
+
+Sixth review: the spare cells
+-----------------------------
+
+The plan places groups of 19 unused cells on a grid over each level for a
+later metal-only fix. The review recomputed the groups' area and share,
+the grids' pitches and half-diagonals, the delay of a fix at the distance
+bounds with OpenSTA at the slow corner, the spare flops' share of the
+clock sinks and of the chains, their leakage and clock power, the tie
+cells' fanout and the clock-gate test-enable fix in each mode, and found
+them as the plan gives them but for the cases below. No finding was
+serious. The plan's figures were computed again after the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 44
+     - The cost of a fix left out the spare gate's own delay and did not
+       state the input edge. With the gate counted, a lone ``nand2_1`` at
+       the tile's bound of 170 um costs 0.66 ns, not 0.59, and 0.33 ns
+       through the ``buf_4``, not 0.28; on the top's worst path a fix
+       through the ``buf_4`` reaches about 94 um, not 155. The counts of
+       endpoints that cannot take a fix were too low.
+     - moderate
+     - The cost is the whole added delay against the path without the
+       spare, at a 0.2 ns input edge, with the input leg on the tapped net
+       (finding 45). The costs, the reaches on each level's worst path and
+       the endpoint counts were computed again from every endpoint's slack.
+     - The specification's cost and endpoint tables, from OpenSTA on the
+       release layouts' final netlists and slow extraction (run 028).
+   * - 45
+     - The plan hung the whole detour on the spare's output. The input leg
+       hangs on the tapped driver's net and slows its other sinks: a
+       ``nand2_1`` driving three local loads gains 0.31 ns on them at 170 um
+       and 0.45 ns at 260 um (the review's first model read 0.25 and
+       0.39 ns, having lost the local loads' wire), which no path of the
+       plan's budget counted.
+     - moderate
+     - The cost model carries the input leg, and a fix is judged against the
+       worst slack of every path through the tapped driver. A metal-only fix
+       cannot move the group's ``buf_4`` to the tap, so the driver's other
+       paths must have that slack.
+     - The specification's first cost column and the count of cell outputs
+       whose nets cannot carry a leg at the bound.
+   * - 46
+     - Distance was Manhattan. Metal1 to Metal4 cannot cross an SRAM and
+       Metal5 runs horizontally, so a cell just south of a state SRAM and a
+       group just north of it, 88 um apart, are about 870 um apart by route.
+       In the first top with spares, 74 cells at the north of the corridor
+       had no group within the bound that a route reaches without crossing
+       an SRAM (the farthest 304.7 um).
+     - moderate
+     - A group counts for a cell only where the box between them holds no
+       macro, in the floorplan check and in the queries ``spare_nearest``
+       and ``spare_group_nearest``. Each site now stands at the centre of
+       its grid cell's free part, which put a group into the corridor's
+       north.
+     - The floorplan check's ``spare distance`` on every placement, in CI;
+       ``make inula_pma-spares-bad``; the farthest cell in run 028.
+   * - 47
+     - A spare flop's ``RESET_B`` is tied high, and the plan gave no step
+       for a fix that needs a reset state bit, nor how the equivalence
+       check treats 60 and 72 registers that the RTL lacks. Such a fix
+       leaves the bit unknown after reset, and the equivalence and
+       four-state checks fail.
+     - moderate
+     - The plan moves ``RESET_B`` to the nearest net of the level's reset
+       tree in metal, judged against the recovery slack on that net, and
+       states that the checks run with ``scan_en`` and ``test_mode`` at 0,
+       where a spare flop loads its constant and no output reads it, so no
+       setting is needed; a fix's register keeps the spare's name.
+     - Sign-off's ``equiv`` and ``rtl`` checks and ``make
+       LEVEL-equiv-final`` pass on both levels with the spares in (run
+       028).
+   * - 48
+     - The utilization targets of 58% and 53% left the spares out, which
+       are placed after the floorplan. With them the tile reads 58.96% and
+       the top 53.74% (53.81% in run 028), outside the half-point window.
+     - moderate
+     - The plan states that the targets hold for the synthesized logic
+       alone, since the outline is release 1.1's, and gives the figure with
+       the spares. The floorplan check reports it beside the judged figure.
+     - The floorplan check's ``tile utilization`` and ``top utilization``
+       lines on every placement; the README lists the figure with the
+       spares.
+   * - 49
+     - The plan measured the spare flops' clock power (about 2.3 mW for the
+       block) against a margin to a goal that the specification did not
+       state.
+     - moderate
+     - The specification gives the goals that the sign-off configurations
+       hold (31.0 mW for the tile, 163.8 mW for the top with its tiles) and
+       the estimate of the spare flops' power, and the release record the
+       measured figures.
+     - Sign-off's ``power`` and ``goals`` checks at both levels (run 028).
+   * - 50
+     - The top's bound left 39 um over its grid's half-diagonal, while the
+       SRAMs push groups up to 86 um off their cells' centres, so a corner
+       cell could be 307 um from its own group.
+     - minor
+     - The plan says that the floorplan check, not the margin, keeps the
+       bound.
+     - The floorplan check's ``spare distance``.
+   * - 51
+     - The plan left out that no group has a flop on ``hclk``, that a spare
+       flop must not end a chain as a synchronizer's first stage, that a
+       fix through a ``nand2_1`` and a ``buf_4`` needs both from one group,
+       and that a metal-only fix cannot add an antenna diode.
+     - minor
+     - The plan states each. ``spare_group_nearest X Y MASTERS`` finds the
+       nearest group with all the listed masters unused.
+     - The plan; the query was run once on the top's layout (run 028).
+   * - 52
+     - The plan said the RTL would change for the clock-gate test enable,
+       against the rule that a frozen design's RTL stays and an ECO's change
+       is a patch applied to a copy.
+     - minor
+     - Worded as an ECO patch in ``eco/`` with the metal-only stage, not
+       part of release 1.3.
+     - The plan.
