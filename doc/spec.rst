@@ -590,11 +590,13 @@ Physical plan
 Sizes
 ~~~~~
 
-The sizes follow from the synthesis of release 1.1's RTL (run 022), with
-every flop counted at its scan twin's area. The first synthesis (runs 001
-and 004) gave 20,624 tile cells and 16,037 top cells. Cell counts are
-standard cells. The top's count leaves out its eight SRAMs and four tile
-instances, which the synthesis log counts as twelve more cells (17,116).
+The sizes follow from the synthesis of release 1.3's RTL (run 028), with
+every flop counted at its scan twin's area. The tile's RTL has not changed
+since release 1.1. The first synthesis (runs 001 and 004) gave 20,624 tile
+cells and 16,037 top cells. Cell counts are standard cells. The top's count
+leaves out its eight SRAMs and four tile instances, which the synthesis log
+and the flow's area reports count as twelve more cells (17,756 after
+synthesis).
 
 =====================================  ========================================
 Item                                   Figure
@@ -603,17 +605,30 @@ Tile cells, flops, clock gates         21,284 cells, 3,947 flops, 52 gates
 Tile cell area with scan flops         418,865 um2
 Tile core at 58%                       718.08 x 1,009.26 um (267 rows)
 Tile outline                           727.68 x 1,016.82 um
-Top cells, flops, clock gates          17,104 cells, 4,280 flops, 75 gates
-Top cell area with scan flops          398,281 um2, plus 574,679 um2 of SRAMs
+Top cells, flops, clock gates          17,744 cells, 4,327 flops, 75 gates
+Top cell area with scan flops          408,115 um2, plus 574,679 um2 of SRAMs
 Die                                    3,051.36 x 1,666.98 um (1.83:1)
-Core                                   2,990.88 x 1,606.50 um
+Core                                   2,990.88 x 1,606.50 um (425 rows)
 Die margin (supply ring)               30.24 um
 Channels between tiles                 20.16, 20.16 and 19.68 um
 SRAM corridor                          400.16 um wide
 =====================================  ========================================
 
-Release 1.2's top is release 1.1's layout with the cells that the command
-limit's ECO adds and removes. Its figures are in :doc:`integration`.
+Release 1.3 builds both levels again from the sources, with the command
+limit in the top's RTL and the spare groups in both layouts.
+
+The layout adds the spare groups, the clock tree, buffers, repair and
+antenna diodes (3 in the tile and 1,335 in the top). The standard cells of
+release 1.3's layouts (run 028), without fill, are:
+
+=====  =========  ======  ======  ==============
+Level  Stage      Cells   Spares  Without spares
+=====  =========  ======  ======  ==============
+Tile   Placement  23,839  570     23,269
+Tile   Final      24,547  570     23,977
+Top    Placement  24,272  684     23,588
+Top    Final      28,475  684     27,791
+=====  =========  ======  ======  ==============
 
 Release 1.1's clock gates and the comb's rings added 211 cells and two
 rows to the tile, whose height the top follows, and took 108 cells from the
@@ -621,11 +636,13 @@ top, where load enables became gates.
 
 The tile's width is its share of the row of four tiles, and its height
 follows from 58% utilization in whole rows. The die's width is the four
-tiles with their channels and margins. Its height is set so that the top's
-cells and SRAMs fill 53% of the core less the tiles' outlines, which the
-project's floorplan check measures (the sign-off figure counts the tiles as
-macros). The margin outside the core holds only the supply ring, 5 um off
-the core with two 10 um lines 5 um apart.
+tiles with their channels and margins. Its height was set in release 1.1
+so that the top's cells and SRAMs filled 53% of the core less the tiles'
+outlines, which the project's floorplan check measures (the sign-off figure
+counts the tiles as macros). The core keeps those 425 rows, so that the
+outline stays release 1.1's, and with the command limit the top's figure at
+the floorplan reads 53.26%. The margin outside the core holds only the
+supply ring, 5 um off the core with two 10 um lines 5 um apart.
 
 The utilization targets of 58% and 53% hold at the floorplan: the cells of
 the floorplan's netlist, where every flop is already its scan twin, over
@@ -779,10 +796,9 @@ macros, blockages and fixed cells. Beside an SRAM that centre keeps the
 group on the side where most of the grid cell's logic can stand. A grid
 cell with no free part, such as one inside an SRAM, gets no group.
 
-The release 1.3 layout build was placed with the groups at the free place
-nearest each grid cell's own centre. Every grid cell has its group. The
-tile's groups stand within 1.3 um of their cells' centres, while the SRAMs
-push 22 of the top's groups off centre, by up to 86 um.
+In release 1.3's layout (run 028) every grid cell has its group. The
+tile's groups stand within 3.2 um of their cells' centres, while the SRAMs
+push 22 of the top's groups off centre, by up to 132 um.
 
 Cost of a fix
 ^^^^^^^^^^^^^
@@ -840,19 +856,20 @@ stands in the group, however, and a metal-only fix cannot move it there, so
 the driver's other paths must have the slack of the first column.
 
 The slacks below were computed with OpenSTA on the final netlist and slow
-extraction of the release 1.3 layout build, in the functional mode at the
+extraction of release 1.3's layout (run 028), in the functional mode at the
 slow corner with the same 12%:
 
-* The tile's worst setup slack is +0.477 ns (its final stage, which times
-  the extraction without the 12%, reports +0.568 ns). On that path a
-  ``sg13g2_nand2_1`` alone reaches a group 98 um away, and so does one
-  through the ``sg13g2_buf_4``. A ``sg13g2_buf_4`` alone, repowering a
-  net, reaches 140 um.
-* The top's worst setup slack is +0.127 ns (its final stage reports
-  +0.126 ns). On that path a ``sg13g2_nand2_1`` alone reaches a group
-  11 um away, and a fix through the ``sg13g2_buf_4`` does not fit at any
-  distance, since the two gates alone add 0.24 ns. A gate fix on the top's
-  worst paths therefore needs a layout revision.
+* The tile's worst setup slack is +0.384 ns (its final stage, which times
+  the extraction without the 12%, reports +0.469 ns). On that path a
+  ``sg13g2_nand2_1`` alone reaches a group 76 um away and one through the
+  ``sg13g2_buf_4`` 59 um. A ``sg13g2_buf_4`` alone, repowering a net,
+  reaches 99 um.
+* The top's worst setup slack is +0.277 ns, as its final stage reports. On
+  that path a ``sg13g2_nand2_1`` alone reaches a group 49 um away and a
+  ``sg13g2_buf_4`` alone 54 um. A fix through the ``sg13g2_buf_4`` reaches
+  only 16 um, since the two gates alone add 0.24 ns. A gate fix on the
+  top's worst paths therefore needs a group within about 50 um or a layout
+  revision.
 
 Distance to a group
 ^^^^^^^^^^^^^^^^^^^
@@ -869,20 +886,19 @@ reaches in this way.
 Every logic cell of the tile must lie within 170 um of a group, and every
 logic cell of the top within 260 um. The tile's bound leaves 14 um over its
 grid's half-diagonal and the top's 39 um. The top's margin is smaller than
-the offsets of its groups, up to 86 um, so the floorplan check, not the
+the offsets of its groups, up to 132 um, so the floorplan check, not the
 margin, keeps the bound. It holds both bounds on the placed layout, and
 the queries below apply the same rule.
 
-In the release 1.3 layout build the farthest logic cell of the tile is
-157.1 um from a group. The top does not meet its bound under this rule. Its
-farthest logic cell by Manhattan distance alone is 243.0 um from a group,
-but 74 cells in the north of the corridor, input buffers and registers of
-the AHB-Lite slave among them, have their nearest groups behind the corner
-of an SRAM. They lie up to 304.7 um (``input256``) from a group whose box
-is clear. Each of them has a free L-shaped route to a group within
-243 um, which the box rule does not count. The sites at the centre of each
-grid cell's free part came after that build, and the floorplan check holds
-the rule on every layout placed since.
+In release 1.3's layout (run 028) the farthest logic cell of the tile is
+156.8 um from a group and that of the top 225.8 um. The first layout with
+the spares, whose sites stood at the grid cells' own centres, missed the
+top's bound under this rule. There 74 cells in the north of the corridor,
+input buffers and registers of the AHB-Lite slave among them, had their
+nearest groups behind the corner of an SRAM and lay up to 304.7 um from a
+group whose box is clear. The sites at the centre of each grid cell's free
+part brought the top's farthest cell to 225.8 um, and the floorplan check
+holds the rule on every layout placed since.
 
 The costs at the bound decide which paths can take a fix at all. The
 counts below take every endpoint's slack from the OpenSTA run above and
@@ -891,13 +907,13 @@ count the endpoints whose slack is less than the changed path's cost:
 =====  ==========  =========  =============  ===============  ===========
 Level  Bound (um)  Endpoints  nand2_1 alone  nand2_1 + buf_4  buf_4 alone
 =====  ==========  =========  =============  ===============  ===========
-Tile   170         12,020     153            79               26
-Top    260         14,212     401            269              212
+Tile   170         12,020     177            126              57
+Top    260         14,212     339            202              140
 =====  ==========  =========  =============  ===============  ===========
 
 The input leg at the bound (0.31 and 0.45 ns) exceeds the worst slack
-through none of the tile's 23,655 cell outputs and through 1,588 of the
-top's 24,864, whose nets cannot carry a leg of that length. Most paths of
+through none of the tile's 23,263 cell outputs and through 234 of the
+top's 24,608, whose nets cannot carry a leg of that length. Most paths of
 both levels can therefore take a fix at the bound, but in the top not
 those within about 1 ns of the limit.
 
@@ -906,47 +922,47 @@ Area, utilization and power
 
 The spares take about 2% of each level's standard-cell area. The area
 counts every placed standard cell, antenna diodes included, and leaves out
-fill cells and macros. Release 1.3 layout build:
+fill cells and macros. Release 1.3's layout (run 028):
 
 =====  ======  =====  ==========  ==================  =====  ==================
 Level  Groups  Cells  Spare area  Standard-cell area  Share  Share at placement
 =====  ======  =====  ==========  ==================  =====  ==================
-Tile   30      570    8,437 um2   459,335 um2         1.84%  1.91%
-Top    36      684    10,124 um2  532,902 um2         1.90%  2.20%
+Tile   30      570    8,437 um2   456,623 um2         1.85%  1.91%
+Top    36      684    10,124 um2  533,350 um2         1.90%  2.19%
 =====  ======  =====  ==========  ==================  =====  ==================
 
 The floorplan's utilization targets of 58% and 53% are judged on the
 synthesized logic without the spares, which are placed after the
 floorplan. The outline is release 1.1's and does not move for them. With
-the spares counted in, the floorplan's figures of the release 1.3 layout
-build are:
+the spares counted in, the floorplan's figures of release 1.3's layout
+(run 028) are:
 
 =====  ==================  ===============
 Level  Without the spares  With the spares
 =====  ==================  ===============
 Tile   57.80%              58.96%
-Top    53.20%              53.74%
+Top    53.26%              53.81%
 =====  ==================  ===============
 
 Both figures with the spares lie outside the half-point window that the
 floorplan check holds for the logic alone, the tile's by 0.46 point and the
-top's by 0.24 point.
+top's by 0.31 point.
 
-The spare flops are 1.5% of the tile's 4,054 clock sinks and 1.6% of the
-top's 4,464. At the leaf nets' mean of 6.8 and 6.3 sinks, that is the load
+The spare flops are 1.5% of the tile's 4,059 clock sinks and 1.6% of the
+top's 4,478. At the leaf nets' mean of 6.7 and 6.2 sinks, that is the load
 of about 9 and 12 leaf buffers (an estimate, since no layout without spares
 was built for comparison). They lengthen the chains, as the Test section
 gives. They sit on the ungated clock, so each one burns its clock pin's
 power every cycle. OpenSTA's estimate from the final netlist and
-extraction of the release 1.3 layout build at the typical corner gives 7 to
-8 uW a flop, 0.46 mW in a tile and 0.51 mW in the top, 2.36 mW for the
-block with its four tiles.
+extraction of release 1.3's layout (run 028) at the typical corner gives
+7 to 8 uW a flop, 0.46 mW in a tile and 0.51 mW in the top, 2.36 mW for
+the block with its four tiles.
 
 The power goals, which the sign-off configurations hold on the power
 window at the typical corner, are 31.0 mW for the tile and 163.8 mW for the
-top with its tiles. The measured power on the window is in the release
-record. The tile's sign-off on the release 1.3 layout build gives
-30.26 mW.
+top with its tiles. On release 1.3's layout (run 028) sign-off measures
+30.29 mW for the tile and 164.83 mW for the top with its tiles. The top
+misses its goal by 1.03 mW, so its sign-off fails the goals check.
 
 Finding and using a spare
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -979,8 +995,9 @@ stays in its chain. A fix that uses a spare flop as a state bit with reset
 also moves its ``RESET_B`` from the tie-high net to the nearest net of the
 level's reset tree, in metal like the rest. That tap is judged like any
 other, against the recovery slack of the other flops on the reset net. In
-the release 1.3 layout build the worst recovery slack is +0.785 ns in the
-tile and +0.899 ns in the top, above the input leg's cost at either bound.
+release 1.3's layout (run 028) the worst recovery slack is +0.982 ns in
+the tile and +1.181 ns in the top, above the input leg's cost at either
+bound.
 
 Since the groups have no antenna diode and a metal-only fix cannot add one,
 a long new route rises to its highest layer near the gate input that it
@@ -1016,18 +1033,19 @@ The fix foreseen for the spares moves the clock gates' test enable from
 0) then leaves each gate to its enable, so the capture observes the logic
 that forms each gate's enable, which it now misses because every gate is
 open. In the RTL of both levels, ``test_enable = scan_en | test_mode``
-drives the ``SCE`` pin of every ``sg13g2_slgcp_1`` clock gate. In the
-release 1.3 layout build, synthesis kept it as one OR gate in each level:
+drives the ``SCE`` pin of every ``sg13g2_slgcp_1`` clock gate. In
+release 1.3's layout (run 028), synthesis kept it as one OR gate in each
+level:
 
 =========================  ==============================  ==============================
 Item                       Tile                            Top
 =========================  ==============================  ==============================
-OR gate                    ``_17337_``, ``sg13g2_or2_1``   ``_14201_``, ``sg13g2_or2_1``
-``test_mode`` pin          ``A``, after 1 cell             ``B``, after 12 cells
-``scan_en`` pin            ``B``, after 4 cells            ``A``, after 8 cells
+OR gate                    ``_17337_``, ``sg13g2_or2_1``   ``_14205_``, ``sg13g2_or2_1``
+``test_mode`` pin          ``A``, after 1 cell             ``B``, after 14 cells
+``scan_en`` pin            ``B``, after 3 cells            ``A``, after 8 cells
 Clock gates on its output  52                              75
-Cells to the clock gates   11                              18
-Nearest spare tie-low net  ``spare_27_lo_3``, 40 um        ``spare_27_lo_3``, 97 um
+Cells to the clock gates   12                              15
+Nearest spare tie-low net  ``spare_27_lo_3``, 62 um        ``spare_27_lo_3``, 51 um
 =========================  ==============================  ==============================
 
 The cells on the way are the input buffers and the buffers and inverters
