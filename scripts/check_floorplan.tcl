@@ -397,8 +397,6 @@ proc check_spares {columns rows region distance_max share_max} {
     expect {[dict size $groups] == [llength $planned]} "spare groups" \
         "[dict size $groups] groups placed, [llength $planned] planned on a grid of $columns x $rows"
 
-    lassign [spare_layout] layout width height_rows
-    set roles [lmap entry $layout { lindex $entry 0 }]
     set misplaced {}
     set incomplete {}
     set untied {}
@@ -414,6 +412,8 @@ proc check_spares {columns rows region distance_max share_max} {
             continue
         }
         set insts [dict get $groups $index]
+        lassign $site site_x site_y column row
+        lassign [spare_layout [spare_has_flops $column $row]] layout width height_rows
         set by_role {}
         foreach inst $insts {
             regexp {^spare_\d+_(.+)$} [$inst getName] -> role
@@ -435,7 +435,9 @@ proc check_spares {columns rows region distance_max share_max} {
             set x2 [expr {max($x2, [$box xMax])}]
             set y2 [expr {max($y2, [$box yMax])}]
         }
-        lassign $site site_x site_y
+        if {[llength $insts] != [llength $layout]} {
+            lappend incomplete "group $index has [llength $insts] cells, [llength $layout] planned"
+        }
         if {$x1 != $site_x || $y1 != $site_y} {
             lappend misplaced [format "group %d at %.2f %.2f, planned %.2f %.2f" $index \
                 [microns $x1] [microns $y1] [microns $site_x] [microns $site_y]]

@@ -1,7 +1,10 @@
 # SPARE GROUPS
-# Each group holds the gates that a metal-only fix is likely to need, two
-# scan flops and the tie cells that hold every gate input. No tie cell
-# drives more than the kit's fanout limit of 8.
+# Each group holds the gates that a metal-only fix is likely to need and
+# the tie cells that hold every gate input, and every other group in a
+# checkerboard over the grid also two scan flops. No tie cell drives more
+# than the kit's fanout limit of 8. Flops in every group took the tile's
+# clock tree to 30 more sites, which cost 1.1 mW a tile with the flops'
+# own clock pins.
 set spare_roles {
     flop_a sg13g2_sdfrbpq_1
     flop_b sg13g2_sdfrbpq_1
@@ -40,17 +43,31 @@ proc spare_is_spare {inst} {
     return [regexp {^spare_\d+_} [$inst getName]]
 }
 
+proc spare_has_flops {column row} {
+    return [expr {($column + $row) % 2 == 0}]
+}
+
+proc spare_kind_roles {with_flops} {
+    if {$with_flops} { return $::spare_roles }
+    set roles {}
+    foreach {role master} $::spare_roles {
+        if {![string match flop_* $role]} { lappend roles $role $master }
+    }
+    return $roles
+}
+
 # GROUP FOOTPRINT
-# The group's cells fill two rows, left to right, to spare_row_width.
-proc spare_layout {} {
+# The group's cells fill two rows, left to right, to spare_row_width. A
+# group without flops keeps the footprint of one with them.
+proc spare_layout {{with_flops 1}} {
     set db [ord::get_db]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set limit [expr {round($::spare_row_width * $dbu)}]
     set cells {}
-    foreach {role master} $::spare_roles { lappend cells $role $master }
-    set ties [expr {int(ceil([spare_tie_pin_count] / double($::spare_tie_loads)))}]
+    foreach {role master} [spare_kind_roles $with_flops] { lappend cells $role $master }
+    set ties [expr {int(ceil([spare_tie_pin_count $with_flops] / double($::spare_tie_loads)))}]
     for {set index 0} {$index < $ties} {incr index} { lappend cells tie_lo_$index sg13g2_tielo }
-    lappend cells tie_hi sg13g2_tiehi
+    if {$with_flops} { lappend cells tie_hi sg13g2_tiehi }
 
     set layout {}
     set row 0
@@ -83,9 +100,9 @@ proc spare_low_pins {master} {
     return $pins
 }
 
-proc spare_tie_pin_count {} {
+proc spare_tie_pin_count {with_flops} {
     set count 0
-    foreach {role master} $::spare_roles { incr count [llength [spare_low_pins $master]] }
+    foreach {role master} [spare_kind_roles $with_flops] { incr count [llength [spare_low_pins $master]] }
     return $count
 }
 
@@ -219,7 +236,7 @@ proc spare_sites {columns rows {region {}} {ignore_spares 0}} {
                     }
                 }
             }
-            if {$best ne ""} { lappend sites [lrange $best 1 2] }
+            if {$best ne ""} { lappend sites [list {*}[lrange $best 1 2] $column $row] }
         }
     }
     return $sites
@@ -233,14 +250,15 @@ proc spare_sites {columns rows {region {}} {ignore_spares 0}} {
 proc spare_insert {columns rows clock_port enable_port {region {}}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    lassign [spare_layout] layout width height_rows
     set spans [spare_row_spans]
     set row_pitch [expr {[lindex [lsort -integer [dict keys $spans]] 1] - [lindex [lsort -integer [dict keys $spans]] 0]}]
     set clock [[$block findBTerm $clock_port] getNet]
     set enable [port_net $enable_port]
     set group 0
     foreach site [spare_sites $columns $rows $region] {
-        lassign $site x y
+        lassign $site x y column row
+        set with_flops [spare_has_flops $column $row]
+        lassign [spare_layout $with_flops] layout width height_rows
         set insts [dict create]
         foreach entry $layout {
             lassign $entry role master row offset
@@ -253,13 +271,16 @@ proc spare_insert {columns rows clock_port enable_port {region {}}} {
             dict set insts $role $inst
         }
 
-        set high [odb::dbNet_create $block [spare_name $group hi]]
-        set tie_nets [list $high]
-        [[dict get $insts tie_hi] findITerm L_HI] connect $high
+        set tie_nets {}
+        if {$with_flops} {
+            set high [odb::dbNet_create $block [spare_name $group hi]]
+            lappend tie_nets $high
+            [[dict get $insts tie_hi] findITerm L_HI] connect $high
+        }
         set tie 0
         set loads 0
         set low {}
-        foreach {role master} $::spare_roles {
+        foreach {role master} [spare_kind_roles $with_flops] {
             set inst [dict get $insts $role]
             foreach pin [spare_low_pins $master] {
                 if {$low eq "" || $loads == $::spare_tie_loads} {
