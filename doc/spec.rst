@@ -559,13 +559,12 @@ synchronizer's first stage.
 
 The spare flops (see Spare cells) are in the chains. The chains are cut and
 ordered after the spare groups are fixed, so each spare flop joins the chain
-where it stands and its ``Q`` feeds the next flop's scan input. In the
-release 1.3 layout build a tile chain holds 1,001 or 1,002 flops, 60 of
+where it stands and its ``Q`` feeds the next flop's scan input. In
+release 1.3's layout (run 028) a tile chain holds 994 or 995 flops, 30 of
 them spares over the four chains, and each of the top's eight compute-clock
-segments holds 538 or 539 flops and a lockup latch, 72 of the flops spares
+segments holds 534 or 535 flops and a lockup latch, 36 of the flops spares
 over the eight. The ``hclk`` chain has none. The longest chain, a top
-segment with its two tile chains, has 2,543 flops, about 40 more than
-without the spares.
+segment with its two tile chains, has 2,524 flops, 20 of them spares.
 
 A spare flop at a chain's end must not become a synchronizer's first stage,
 since no chain ends on one. A fix that needs a synchronizer stage therefore
@@ -595,7 +594,7 @@ every flop counted at its scan twin's area. The tile's RTL has not changed
 since release 1.1. The first synthesis (runs 001 and 004) gave 20,624 tile
 cells and 16,037 top cells. Cell counts are standard cells. The top's count
 leaves out its eight SRAMs and four tile instances, which the synthesis log
-and the flow's area reports count as twelve more cells (17,756 after
+and the flow's area reports count as twelve more cells (17,669 after
 synthesis).
 
 =====================================  ========================================
@@ -605,8 +604,8 @@ Tile cells, flops, clock gates         21,284 cells, 3,947 flops, 52 gates
 Tile cell area with scan flops         418,865 um2
 Tile core at 58%                       718.08 x 1,009.26 um (267 rows)
 Tile outline                           727.68 x 1,016.82 um
-Top cells, flops, clock gates          17,744 cells, 4,327 flops, 75 gates
-Top cell area with scan flops          408,115 um2, plus 574,679 um2 of SRAMs
+Top cells, flops, clock gates          17,657 cells, 4,327 flops, 75 gates
+Top cell area with scan flops          406,943 um2, plus 574,679 um2 of SRAMs
 Die                                    3,051.36 x 1,666.98 um (1.83:1)
 Core                                   2,990.88 x 1,606.50 um (425 rows)
 Die margin (supply ring)               30.24 um
@@ -618,16 +617,16 @@ Release 1.3 builds both levels again from the sources, with the command
 limit in the top's RTL and the spare groups in both layouts.
 
 The layout adds the spare groups, the clock tree, buffers, repair and
-antenna diodes (3 in the tile and 1,335 in the top). The standard cells of
+antenna diodes (3 in the tile and 1,318 in the top). The standard cells of
 release 1.3's layouts (run 028), without fill, are:
 
 =====  =========  ======  ======  ==============
 Level  Stage      Cells   Spares  Without spares
 =====  =========  ======  ======  ==============
-Tile   Placement  23,839  570     23,269
-Tile   Final      24,547  570     23,977
-Top    Placement  24,272  684     23,588
-Top    Final      28,475  684     27,791
+Tile   Placement  23,702  510     23,192
+Tile   Final      24,443  510     23,933
+Top    Placement  24,215  612     23,603
+Top    Final      29,007  612     28,395
 =====  =========  ======  ======  ==============
 
 Release 1.1's clock gates and the comb's rings added 211 cells and two
@@ -641,7 +640,7 @@ so that the top's cells and SRAMs filled 53% of the core less the tiles'
 outlines, which the project's floorplan check measures (the sign-off figure
 counts the tiles as macros). The core keeps those 425 rows, so that the
 outline stays release 1.1's, and with the command limit the top's figure at
-the floorplan reads 53.26%. The margin outside the core holds only the
+the floorplan reads 53.20%. The margin outside the core holds only the
 supply ring, 5 um off the core with two 10 um lines 5 um apart.
 
 The utilization targets of 58% and 53% hold at the floorplan: the cells of
@@ -728,42 +727,60 @@ Spare cells
 ~~~~~~~~~~~
 
 Both levels carry groups of unused cells, so that a later logic fix can be
-made in metal and vias alone. Every group holds the same 19 cells in a
-footprint of two rows, 38.4 um wide:
+made in metal and vias alone. Every group holds the same gates and the
+tie-low cells for their inputs. Every other group also holds two scan flops
+and a tie-high cell:
 
-==========================  ======================  =====
-Role                        Cell                    Count
-==========================  ======================  =====
-``flop_a``, ``flop_b``      ``sg13g2_sdfrbpq_1``    2
-``mux``                     ``sg13g2_mux2_1``       1
-``xor``                     ``sg13g2_xor2_1``       1
-``buf_a``                   ``sg13g2_buf_4``        1
-``buf_b``                   ``sg13g2_buf_2``        1
-``inv_a``, ``inv_b``        ``sg13g2_inv_2``        2
-``nand_a``, ``nand_b``      ``sg13g2_nand2_1``      2
-``nor_a``, ``nor_b``        ``sg13g2_nor2_1``       2
-``aoi``                     ``sg13g2_a21oi_1``      1
-``oai``                     ``sg13g2_o21ai_1``      1
-``tie_lo_0`` to ``_3``      ``sg13g2_tielo``        4
-``tie_hi``                  ``sg13g2_tiehi``        1
-==========================  ======================  =====
+==========================  ======================  ==========  =============
+Role                        Cell                    With flops  Without flops
+==========================  ======================  ==========  =============
+``flop_a``, ``flop_b``      ``sg13g2_sdfrbpq_1``    2           0
+``mux``                     ``sg13g2_mux2_1``       1           1
+``xor``                     ``sg13g2_xor2_1``       1           1
+``buf_a``                   ``sg13g2_buf_4``        1           1
+``buf_b``                   ``sg13g2_buf_2``        1           1
+``inv_a``, ``inv_b``        ``sg13g2_inv_2``        2           2
+``nand_a``, ``nand_b``      ``sg13g2_nand2_1``      2           2
+``nor_a``, ``nor_b``        ``sg13g2_nor2_1``       2           2
+``aoi``                     ``sg13g2_a21oi_1``      1           1
+``oai``                     ``sg13g2_o21ai_1``      1           1
+``tie_lo_0`` to ``_3``      ``sg13g2_tielo``        4           3
+``tie_hi``                  ``sg13g2_tiehi``        1           0
+All                                                 19          15
+==========================  ======================  ==========  =============
+
+A group has flops where the column and the row of its grid cell, counted
+from 0 at the south-west corner (see Sites), add up to an even number. The
+groups with flops thus form a checkerboard over the grid. A group with
+flops fills two rows, 38.4 um wide, and one without flops a single row,
+36.96 um wide, on a site found for the two-row footprint.
+
+The flops stand in half the groups to save power. They hang on the ungated
+clock, so the tree has to reach every group that holds them. With two
+flops in every group (run 027) the tile's clock tree reached 30 more sites
+than release 1.1's and took 88 more buffers, which cost 0.77 mW, and the
+flops' own clock pins took 0.37 mW. The top with its four tiles then read
+164.83 mW on the power window, over its goal of 163.8 mW.
 
 These are the gates that a small fix most often needs. The inverters and
 buffers invert, buffer or repower a net, the NAND and NOR gates form
 two-input terms, the AOI and OAI gates an and-or term with its inversion,
-the mux a select and the XOR gate a compare or a parity bit. The two scan
-flops with reset hold a state bit or retime a signal on ``clk``. No group
-has a flop on ``hclk``, so a fix in the AHB-Lite clock domain gets no state
-bit from the spares. A spare flop on ``clk`` used there would be a clock
+the mux a select and the XOR gate a compare or a parity bit. The scan
+flops with reset hold a state bit or retime a signal on ``clk``, and a fix
+that needs one takes it from the nearest group with flops. No group has a
+flop on ``hclk``, so a fix in the AHB-Lite clock domain gets no state bit
+from the spares. A spare flop on ``clk`` used there would be a clock
 domain crossing and needs a synchronizer like any other.
 
-Every gate input and each flop's ``D`` is tied low. A group has 25 such
-pins, and its four tie-low cells hold eight, eight, eight and one of them,
-so that no tie cell drives more than the kit's fanout limit of 8. The
-tie-high cell holds both flops' ``RESET_B``. Gate outputs are left
-unconnected. The gates, the tie cells and the tie nets are dont_touch, so
-repair neither sizes, buffers nor removes them. The flops are not, because
-the clock tree builder stops on a dont_touch sink.
+Every gate input and each flop's ``D`` is tied low. A group with flops has
+25 such pins, and its four tie-low cells hold eight, eight, eight and one
+of them. Its tie-high cell holds both flops' ``RESET_B``. A group without
+flops has 23 such pins on three tie-low cells, which hold eight, eight and
+seven, and no tie-high cell. No tie cell drives more than the kit's fanout
+limit of 8. Gate outputs are left unconnected. The gates, the tie cells and
+the tie nets are dont_touch, so repair neither sizes, buffers nor removes
+them. The flops are not, because the clock tree builder stops on a
+dont_touch sink.
 
 The spare flops are connected to the level's ``clk`` port net and to
 ``scan_en`` before the clock tree is built. The tree builder therefore
@@ -796,9 +813,11 @@ macros, blockages and fixed cells. Beside an SRAM that centre keeps the
 group on the side where most of the grid cell's logic can stand. A grid
 cell with no free part, such as one inside an SRAM, gets no group.
 
-In release 1.3's layout (run 028) every grid cell has its group. The
-tile's groups stand within 3.2 um of their cells' centres, while the SRAMs
-push 22 of the top's groups off centre, by up to 132 um.
+In release 1.3's layout (run 028) every grid cell has its group. The tile
+has 15 groups with flops and 15 without, 510 cells with 30 flops, and the
+top 18 of each kind, 612 cells with 36 flops. The tile's groups stand
+within 5.6 um of their cells' centres, while the SRAMs push 22 of the top's
+groups off centre, by up to 132 um.
 
 Cost of a fix
 ^^^^^^^^^^^^^
@@ -859,16 +878,16 @@ The slacks below were computed with OpenSTA on the final netlist and slow
 extraction of release 1.3's layout (run 028), in the functional mode at the
 slow corner with the same 12%:
 
-* The tile's worst setup slack is +0.384 ns (its final stage, which times
-  the extraction without the 12%, reports +0.469 ns). On that path a
-  ``sg13g2_nand2_1`` alone reaches a group 76 um away and one through the
-  ``sg13g2_buf_4`` 59 um. A ``sg13g2_buf_4`` alone, repowering a net,
-  reaches 99 um.
-* The top's worst setup slack is +0.277 ns, as its final stage reports. On
-  that path a ``sg13g2_nand2_1`` alone reaches a group 49 um away and a
-  ``sg13g2_buf_4`` alone 54 um. A fix through the ``sg13g2_buf_4`` reaches
-  only 16 um, since the two gates alone add 0.24 ns. A gate fix on the
-  top's worst paths therefore needs a group within about 50 um or a layout
+* The tile's worst setup slack is +0.433 ns (its final stage, which times
+  the extraction without the 12%, reports +0.520 ns). On that path a
+  ``sg13g2_nand2_1`` alone reaches a group 88 um away and one through the
+  ``sg13g2_buf_4`` 80 um. A ``sg13g2_buf_4`` alone, repowering a net,
+  reaches 120 um.
+* The top's worst setup slack is +0.121 ns (its final stage reports
+  +0.119 ns). On that path a ``sg13g2_nand2_1`` alone reaches a group
+  10 um away. Neither a ``sg13g2_buf_4`` alone nor a fix through it fits
+  at any distance, since the buf_4 alone adds 0.14 ns and the two gates
+  0.24 ns. A gate fix on the top's worst paths therefore needs a layout
   revision.
 
 Distance to a group
@@ -891,14 +910,14 @@ margin, keeps the bound. It holds both bounds on the placed layout, and
 the queries below apply the same rule.
 
 In release 1.3's layout (run 028) the farthest logic cell of the tile is
-156.8 um from a group and that of the top 225.8 um. The first layout with
+156.1 um from a group and that of the top 231.6 um. The first layout with
 the spares, whose sites stood at the grid cells' own centres, missed the
 top's bound under this rule. There 74 cells in the north of the corridor,
 input buffers and registers of the AHB-Lite slave among them, had their
 nearest groups behind the corner of an SRAM and lay up to 304.7 um from a
 group whose box is clear. The sites at the centre of each grid cell's free
-part brought the top's farthest cell to 225.8 um, and the floorplan check
-holds the rule on every layout placed since.
+part brought the top within its bound, and the floorplan check holds the
+rule on every layout placed since.
 
 The costs at the bound decide which paths can take a fix at all. The
 counts below take every endpoint's slack from the OpenSTA run above and
@@ -907,29 +926,60 @@ count the endpoints whose slack is less than the changed path's cost:
 =====  ==========  =========  =============  ===============  ===========
 Level  Bound (um)  Endpoints  nand2_1 alone  nand2_1 + buf_4  buf_4 alone
 =====  ==========  =========  =============  ===============  ===========
-Tile   170         12,020     177            126              57
-Top    260         14,212     339            202              140
+Tile   170         11,990     146            93               48
+Top    260         14,176     457            329              263
 =====  ==========  =========  =============  ===============  ===========
 
 The input leg at the bound (0.31 and 0.45 ns) exceeds the worst slack
-through none of the tile's 23,263 cell outputs and through 234 of the
-top's 24,608, whose nets cannot carry a leg of that length. Most paths of
+through none of the tile's 23,231 cell outputs and through 1,124 of the
+top's 25,237, whose nets cannot carry a leg of that length. Most paths of
 both levels can therefore take a fix at the bound, but in the top not
 those within about 1 ns of the limit.
+
+The bounds hold for groups of either kind, so a fix that needs a flop can
+have farther to go. Measured in the same way on the placed layout, but only
+to groups with flops, the farthest logic cell of release 1.3's layout
+(run 028) lies 274.3 um from such a group in the tile (``input81``) and
+366.0 um in the top (``u_settings.frame_setpoints[231]``). Beyond the
+level's bound from a group with flops lie 1,009 of the tile's 23,192 logic
+cells and 2,276 of the top's 23,603.
+
+A fix that takes a spare flop as a state bit runs a ``D`` leg from the
+tapped net to the group and a ``Q`` leg back to the load. With the driver
+and load of the model above and the spare ``sg13g2_sdfrbpq_1`` between
+them, that distance costs:
+
+=====  ======  ====================  ==========  ==========
+Level  D (um)  Driver's other paths  ``D`` leg   ``Q`` leg
+=====  ======  ====================  ==========  ==========
+Tile   274     0.47 ns               0.55 ns     0.35 ns
+Top    366     0.61 ns               0.71 ns     0.46 ns
+=====  ======  ====================  ==========  ==========
+
+The ``D`` leg's figure is the setup slack lost at the flop's ``D``, in
+arrival and setup time, and the ``Q`` leg's the delay added from the
+flop's clock to the load's output, both against a flop 6 um from the
+driver and the load. The leg on the tapped net alone (the first column)
+exceeds the worst slack through 336 of the tile's cell outputs and 2,380 of
+the top's, and in both levels it exceeds the worst setup slack. A state bit for logic that far from
+a group with flops therefore needs that slack on every path through its
+driver, or a layout revision.
 
 Area, utilization and power
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The spares take about 2% of each level's standard-cell area. The area
+The spares take about 1.4% of each level's standard-cell area. The area
 counts every placed standard cell, antenna diodes included, and leaves out
 fill cells and macros. Release 1.3's layout (run 028):
 
-=====  ======  =====  ==========  ==================  =====  ==================
-Level  Groups  Cells  Spare area  Standard-cell area  Share  Share at placement
-=====  ======  =====  ==========  ==================  =====  ==================
-Tile   30      570    8,437 um2   456,623 um2         1.85%  1.91%
-Top    36      684    10,124 um2  533,350 um2         1.90%  2.19%
-=====  ======  =====  ==========  ==================  =====  ==================
+=====  ==========  =====  ==========  ==================  =====  ==================
+Level  Groups      Cells  Spare area  Standard-cell area  Share  Share at placement
+=====  ==========  =====  ==========  ==================  =====  ==================
+Tile   30, 15      510    6,314 um2   454,709 um2         1.39%  1.43%
+       with flops
+Top    36, 18      612    7,577 um2   536,204 um2         1.41%  1.65%
+       with flops
+=====  ==========  =====  ==========  ==================  =====  ==================
 
 The floorplan's utilization targets of 58% and 53% are judged on the
 synthesized logic without the spares, which are placed after the
@@ -940,36 +990,37 @@ the spares counted in, the floorplan's figures of release 1.3's layout
 =====  ==================  ===============
 Level  Without the spares  With the spares
 =====  ==================  ===============
-Tile   57.80%              58.96%
-Top    53.26%              53.81%
+Tile   57.80%              58.67%
+Top    53.20%              53.61%
 =====  ==================  ===============
 
 Both figures with the spares lie outside the half-point window that the
-floorplan check holds for the logic alone, the tile's by 0.46 point and the
-top's by 0.31 point.
+floorplan check holds for the logic alone, the tile's by 0.17 point and the
+top's by 0.11 point.
 
-The spare flops are 1.5% of the tile's 4,059 clock sinks and 1.6% of the
-top's 4,478. At the leaf nets' mean of 6.7 and 6.2 sinks, that is the load
-of about 9 and 12 leaf buffers (an estimate, since no layout without spares
-was built for comparison). They lengthen the chains, as the Test section
-gives. They sit on the ungated clock, so each one burns its clock pin's
-power every cycle. OpenSTA's estimate from the final netlist and
-extraction of release 1.3's layout (run 028) at the typical corner gives
-7 to 8 uW a flop, 0.46 mW in a tile and 0.51 mW in the top, 2.36 mW for
-the block with its four tiles.
+The spare flops are 0.74% of the tile's 4,029 clock sinks and 0.81% of the
+top's 4,442. At the leaf nets' mean of 7.3 and 6.2 sinks, that is the load
+of about 4 and 6 leaf buffers, but most of the tree's cost lies in reaching
+the groups, as the figures with flops in every group show. The flops
+lengthen the chains, as the Test section gives. They sit on the ungated
+clock, so each one burns its clock pin's power every cycle. OpenSTA's
+estimate from the final netlist and extraction of release 1.3's layout
+(run 028) at the typical corner gives 7 to 8 uW a flop, 0.23 mW in a tile
+and 0.25 mW in the top, 1.18 mW for the block with its four tiles.
 
 The power goals, which the sign-off configurations hold on the power
 window at the typical corner, are 31.0 mW for the tile and 163.8 mW for the
 top with its tiles. On release 1.3's layout (run 028) sign-off measures
-30.29 mW for the tile and 164.83 mW for the top with its tiles. The top
-misses its goal by 1.03 mW, so its sign-off fails the goals check.
+29.70 mW for the tile and 161.73 mW for the top with its tiles, 1.30 and
+2.07 mW under the goals.
 
 Finding and using a spare
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Spare instances are named ``spare_NN_ROLE``, with the group number ``NN``
 and a role from the table above. The tie nets are ``spare_NN_lo_K`` (K from
-0 to 3) and ``spare_NN_hi``. The placement stage lists each group's centre
+0 to 3 in a group with flops, 0 to 2 in one without) and, where the group
+has flops, ``spare_NN_hi``. The placement stage lists each group's centre
 in its spare report. The layout flow's spare procedures answer queries on
 the database. A spare or a group counts only where a route reaches it from
 the point without crossing a macro, as for the distance bound:
@@ -995,9 +1046,9 @@ stays in its chain. A fix that uses a spare flop as a state bit with reset
 also moves its ``RESET_B`` from the tie-high net to the nearest net of the
 level's reset tree, in metal like the rest. That tap is judged like any
 other, against the recovery slack of the other flops on the reset net. In
-release 1.3's layout (run 028) the worst recovery slack is +0.982 ns in
-the tile and +1.181 ns in the top, above the input leg's cost at either
-bound.
+release 1.3's layout (run 028) the worst recovery slack is +1.325 ns in
+the tile and +1.026 ns in the top, above the input leg's cost at either
+bound and at the farthest group with flops.
 
 Since the groups have no antenna diode and a metal-only fix cannot add one,
 a long new route rises to its highest layer near the gate input that it
@@ -1005,14 +1056,14 @@ drives. A ``sg13g2_nand2_1`` input tolerates about 48 um2 of metal at the
 kit's cumulative ratio, about 242 um of 0.2 um wire.
 
 The final netlist carries the spare flops as registers that the RTL lacks,
-60 in the tile and 72 in the top, each with a constant ``D`` and no reset.
+30 in the tile and 36 in the top, each with a constant ``D`` and no reset.
 The equivalence checks run with ``scan_en`` and ``test_mode`` at 0, where a
-spare flop loads its constant and no output reads it. The project's
-equivalence check and sign-off's equivalence and RTL checks pass on the
-release 1.3 layouts with the spares in and need no setting for them. A
-fix's new register maps to the spare's instance name, which a later ECO
-never renames, and the ECO's equivalence compares by the register mapping
-that the fix lists.
+spare flop loads its constant and no output reads it. Sign-off's
+equivalence and RTL checks pass on release 1.3's layouts (run 028) with the
+spares in and need no setting for them. The project's own equivalence
+check has not been run on these layouts. A fix's new register maps to the
+spare's instance name, which a later ECO never renames, and the ECO's
+equivalence compares by the register mapping that the fix lists.
 
 A metal-only fix may change these layers:
 
@@ -1040,12 +1091,13 @@ level:
 =========================  ==============================  ==============================
 Item                       Tile                            Top
 =========================  ==============================  ==============================
-OR gate                    ``_17337_``, ``sg13g2_or2_1``   ``_14205_``, ``sg13g2_or2_1``
-``test_mode`` pin          ``A``, after 1 cell             ``B``, after 14 cells
-``scan_en`` pin            ``B``, after 3 cells            ``A``, after 8 cells
+OR gate                    ``_17337_``, ``sg13g2_or2_2``   ``_14354_``, ``sg13g2_or2_1``
+``test_mode`` pin          ``A``, after 1 cell             ``B``, after 17 cells
+``scan_en`` pin            ``B``, after 5 cells            ``A``, after 21 cells
 Clock gates on its output  52                              75
-Cells to the clock gates   12                              15
-Nearest spare tie-low net  ``spare_27_lo_3``, 62 um        ``spare_27_lo_3``, 51 um
+Cells to the clock gates   13                              21
+Nearest tie-low net with   ``spare_27_lo_2``, 94 um        ``spare_27_lo_2``, 159 um
+room
 =========================  ==============================  ==============================
 
 The cells on the way are the input buffers and the buffers and inverters
@@ -1053,11 +1105,13 @@ that repair added. The distance is from the OR gate to the tie cell, and
 both tie cells are reached without crossing a macro.
 
 The smallest metal-only change moves the OR gate's ``test_mode`` pin onto
-the nearest group's ``spare_NN_lo_3``. That net is the only tie-low net of a
-group with room, since the other three carry eight loads each. One pin
-changes in each level, the enable net and its repeaters stay, and no spare
-gate is used. The tile's ``test_mode`` input buffer is then left without a
-load.
+the nearest spare tie-low net with room for one more load. In a group with
+flops that is ``spare_NN_lo_3``, which holds one load, and in a group
+without flops ``spare_NN_lo_2``, which holds seven. The other tie-low nets
+carry eight loads each. In both levels the nearest such net belongs to
+group 27, which has no flops. One pin changes in each level, the enable net
+and its repeaters stay, and no spare gate is used. The tile's
+``test_mode`` input buffer is then left without a load.
 
 The change is an ECO on the release 1.3 layout and is not part of release
 1.3. The frozen RTL stays as it is. The change goes in as a patch in
