@@ -57,8 +57,8 @@ proc spare_kind_roles {with_flops} {
 }
 
 # GROUP FOOTPRINT
-# The group's cells fill two rows, left to right, to spare_row_width. A
-# group without flops keeps the footprint of one with them.
+# The group's cells fill rows left to right, to spare_row_width: two rows
+# with flops, one without. Sites are found for the larger footprint.
 proc spare_layout {{with_flops 1}} {
     set db [ord::get_db]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
