@@ -451,17 +451,19 @@ def main():
         for label, (folder, _) in trees.items():
             (folder / 'runs').mkdir(exist_ok=True)
             for name, arguments in runs:
+                # Case folders in a run's name, such as command_limit/writes, hold a slash.
+                file_name = name.replace('/', '_')
                 futures[(label, name)] = pool.submit(run_bench, folder / 'obj/bench', arguments,
-                                                     folder / 'runs' / f'{name}.txt', folder / 'runs' / f'{name}.log',
-                                                     args.timeout)
+                                                     folder / 'runs' / f'{file_name}.txt',
+                                                     folder / 'runs' / f'{file_name}.log', args.timeout)
         for key, future in futures.items():
             bench_results[key] = future.result()
 
     # Comparison
     outcomes = []
     with concurrent.futures.ProcessPoolExecutor(jobs) as pool:
-        futures = [pool.submit(compare_run, name, reference_folder / 'runs' / f'{name}.txt',
-                               candidate_folder / 'runs' / f'{name}.txt') for name, _ in runs]
+        futures = [pool.submit(compare_run, name, reference_folder / 'runs' / f"{name.replace('/', '_')}.txt",
+                               candidate_folder / 'runs' / f"{name.replace('/', '_')}.txt") for name, _ in runs]
         for (name, _), future in zip(runs, futures):
             outcome = future.result()
             reference_verdict, reference_time = bench_results[('reference', name)]
