@@ -9,70 +9,82 @@ block on the sample bus, the phase-modulator driver on the command bus and
 the fabric on AHB-Lite. Ports, registers and the outcome of every conflict
 are in *Inula-PMA interface*.
 
-Release 1.2 adds the command limit (``CMD_LIMIT``) as a functional ECO on
-release 1.1's routed top; the tile is release 1.1's, byte for byte. The
-figures here come from the ECO's signed-off layout (run 025) where they
-concern the top, and from release 1.1's layouts (run 022) for the tile and
-where another run is named. Release 1.1 gated the clocks of register
-groups that take new data only in valid cycles, which moved the clock
-arrivals at the port registers and the outline (see below).
+Release 1.3 is a new layout of both levels, built from the sources with
+the command limit (``CMD_LIMIT``) that release 1.2 added as an ECO, and with
+groups of spare cells for later metal-only fixes. The figures here come
+from release 1.3's layouts (run 028) unless another run is named; release
+1.2's are given beside them where the neighbours or the chip see a change.
+
+Release 1.3: what changed
+-------------------------
+
+For the chip integrators:
+
+* Outlines, pin shapes, pin layers, obstructions and supply pins are
+  release 1.1's and release 1.2's. Against release 1.1's abstracts, only
+  the pins' antenna figures differ (162 of the tile's 184 pins and 318 of
+  the top's 328), since every net inside was routed again. A chip's
+  floorplan and routing need no change; its antenna check should read the
+  new LEF.
+* The Liberty views are new at every corner, with new arcs and the new
+  power. The function at the ports is release 1.2's: a read of 0x020
+  returns ``CMD_LIMIT`` (reset value 0x8000).
+* Power on the window at typ: 161.73 mW for the top with its tiles
+  (release 1.2: 160.36 mW; goal 163.8 mW), 29.70 mW for each tile (29.24
+  mW). The spares add leakage and, through the 30 spare flops of a tile and
+  the 36 of the top, clock power; the top's own clock takes 9.88 mW against
+  release 1.2's 10.32 mW, since its clock nets now route on Metal3 to
+  Metal5.
+
+For the owners of the ADC capture block and the modulator driver, the
+clock arrives earlier at the port registers than in release 1.2: by 55,
+33 and 17 ps at the sample registers and by 64, 39 and 31 ps at the command
+registers at slow, typical and fast (see Clock at the ports).
+
+Spare groups for metal-only fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level carries spare groups: two inverters, a buf_2 and a buf_4, two
+NAND2, two NOR2, an AOI21, an OAI21, a mux2 and an XOR2 with their tie
+cells, and in every other group, on a checkerboard, two scan flops with
+reset on ``clk``. Inputs are tied low through tie cells of at most eight
+loads, gate outputs are open, and the gates and tie cells are dont_touch.
+The spare flops are on the clock tree and in the scan chains.
+
+=====  ======================================  ======  =====  ==========  =========
+Level  Grid                                    Groups  Flops  Spare area  Farthest
+                                                                          cell
+=====  ======================================  ======  =====  ==========  =========
+Tile   5 x 6 over the core                     30      30     6,314 um2   156.1 um
+Top    12 x 3 over the core above the tiles    36      36     7,577 um2   231.6 um
+=====  ======================================  ======  =====  ==========  =========
+
+Instances are named ``spare_NN_ROLE`` and their tie nets ``spare_NN_lo_K``
+and ``spare_NN_hi``. The layout flow's procedures ``spare_nearest``,
+``spare_group_nearest`` and ``spare_unused`` find a free spare by query,
+counting only spares that a route reaches without crossing a macro. A
+metal-only fix may change Metal1 to Metal4 and Via1 to Via3 in the tile,
+and Metal1 to Metal5 and Via1 to Via4 in the top, never the grids, the
+supply nets or the base layers. A change to the tile changes all four
+instances. The specification (Physical plan, Spare cells) gives the cost
+of a fix at each distance and the paths that can take one.
 
 Release 1.2: the command-limit ECO
 ----------------------------------
 
-Firmware limits every command to the range that ``CMD_LIMIT`` gives, and
-the actuator's integrator is clamped to the same range. The register, its
-format and its timing as a frame setting are in *Inula-PMA interface*, and
-the arithmetic in *Inula-PMA specification*, Actuator. At its reset value
-(0x8000) every command, record and trace word is release 1.1's; the one
-difference at the ports is that a read of 0x020 returns 0x8000 where
-release 1.1 returned 0.
-
-The change was made on release 1.1's routed and filled top by a scripted
-stage (``make inula_pma_command_limit-final``). The layout had no spare
-cells, so this is an all-layer ECO: new standard cells went into the free
-sites between release 1.1's cells, and the router changed wires on every
-signal layer.
-
-=============================================================  ===============
-Figure (sign-off's frozen check, run 025)                      Value
-=============================================================  ===============
-Registers added: 16 for ``CMD_LIMIT``, 31 frame bounds         47
-Registers with new next-state logic: ``total``, the            105
-integrator, ``cmd_data``, the record's command field and the
-bus response
-Cells added: new logic, repair buffers, 7 clock leaves         2,258
-Cells removed: the old cones and their antenna diodes          623
-Cells of release 1.1 resized or moved                          0
-Nets rerouted: new, removed and rewired                        4,747
-Placed cells in the top, fill aside (release 1.1)              27,880 (26,245)
-=============================================================  ===============
-
-Release 1.1's ports, pins, pin order, outline, placement and clock tree
-were kept, and the sign-off's frozen check compares them with release
-1.1's final DEF. The exceptions are the removed cells, the new registers
-and the seven new clock leaves, each a copy of a neighbouring leaf on the
-same parent net. The 16 ``CMD_LIMIT`` registers hang on the free-running
-tree and the 31 frame bounds on the frame settings' gated branch, beside
-the other frame settings.
-
-The abstract is release 1.1's but for the antenna figures of five input
-pins (``sample_data[9]``, ``sample_data[99]``, ``sample_data[136]``,
-``scan_in[0]`` and ``scan_in[4]``), whose nets inside the block were
-rerouted. Outline, pins, layers and obstructions are unchanged, so the
-chip's floorplan and routing need no change, but the chip's antenna check
-should read the new LEF.
-
-Setup slack at slow went from +0.202 to +0.237 ns and hold slack at fast
-from +0.064 to +0.022 ns, the latter on a new scan splice in functional
-mode. The power on the window at typ rose from 160.19 to 160.71 mW (clock
-+0.09, sequential +0.11, combinational +0.31 mW).
+Release 1.2 made the command limit as an all-layer ECO on release 1.1's
+routed top, which had no spare cells (run 025), and kept release 1.1's
+ports, pins, outline, placement and clock tree. It is rebuilt from its own
+commit, d2cd30e (run 026).
 
 Outline and pins
 ----------------
 
 The top is 3,051.36 x 1,666.98 um and the tile 727.68 x 1,016.82 um (LEF,
-run 022), 7.56 um taller each than in release 1.0.1. The pins are 0.20 um wide shapes at the die edge. Inside the
+run 028, as in releases 1.1 and 1.2), 7.56 um taller each than in release
+1.0.1. The top's pins are placed from a table of release 1.1's pin shapes,
+and the tile's in port order, so every pin below is where release 1.1 put
+it. The pins are 0.20 um wide shapes at the die edge. Inside the
 outline the LEF obstructs all layers from Metal1 to TopMetal2, so nothing
 of the chip routes across the block.
 
@@ -144,48 +156,50 @@ sample registers are all 272 registers that capture straight from
 ``sample_data`` and ``sample_valid``, and the command registers are the 21
 that drive ``cmd_*``. The figures are the clock arrivals midway between
 early and late, with extracted parasitics, from ``make
-inula_pma_command_limit-layout-checks`` on the ECO's layout (run 025).
+inula_pma-layout-checks`` on release 1.3's layout (run 028).
 
 =======  ===========================  ===========================  =============
 Corner   Sample registers, ns         Command registers, ns        Latest late,
          mean (min to max)            mean (min to max)            sample / cmd
 =======  ===========================  ===========================  =============
-slow     2.419 (2.404 to 2.459)       2.466 (2.454 to 2.480)       2.582 / 2.604
-typ      1.508 (1.500 to 1.525)       1.535 (1.528 to 1.544)       1.601 / 1.621
-fast     1.003 (0.999 to 1.008)       1.024 (1.018 to 1.028)       1.058 / 1.079
+slow     2.364 (2.350 to 2.389)       2.402 (2.388 to 2.406)       2.508 / 2.527
+typ      1.475 (1.468 to 1.489)       1.496 (1.485 to 1.499)       1.563 / 1.574
+fast     0.986 (0.981 to 0.994)       0.993 (0.984 to 0.996)       1.043 / 1.046
 =======  ===========================  ===========================  =============
 
-Against release 1.1 (run 022) the ECO moved the sample registers' mean 14,
-9 and 5 ps later at slow, typical and fast, and the command registers' 6,
-3 and 2 ps later. The latest sample register moved most, 35 ps at slow
-(2.424 to 2.459 ns). The ECO added sinks to leaves and leaves to their
-parents, which loads the tree's upper levels a little more; no port
-register's own leaf changed. Release 1.1 had moved the sample registers'
-mean 95, 59 and 34 ps later than release 1.0.1 (run 016), and the command
-registers' 171, 108 and 74 ps, when the tile's own tree grew by its new
-gates and the top's registers were balanced to the tiles'. The port
-budgets count from these arrivals, so the neighbours' own registers should
-be clocked within a few hundred picoseconds of them.
+Against release 1.2 (run 025) the sample registers' mean moved 55, 33 and
+17 ps earlier at slow, typical and fast, and the command registers' 64, 39
+and 31 ps earlier. The tile's own tree is 51 ps shorter at slow (1.165
+against 1.216 ns from its pin to its latest register), and the top's
+registers are balanced to the tiles' registers, so they moved with it; the
+top's clock nets now route on Metal3 to Metal5, which the tree stage's
+estimate follows more closely. Release 1.2 had moved the sample registers
+14 ps and the command registers 6 ps later than release 1.1, and release
+1.1 95 and 171 ps later than release 1.0.1 at slow. The port budgets count
+from these arrivals, so the neighbours' own registers should be clocked
+within a few hundred picoseconds of them.
 
 The specification caps the insertion delay from our ``clk`` pin to any flop
 or SRAM at 4.6 ns and the skew at 0.7 ns, at every corner. The block takes
-the following of that budget (run 025; release 1.1's figure of run 022 in
-brackets where it differs).
+the following of that budget (run 028; release 1.2's figure of run 025 in
+brackets).
 
 ===================================================  =========  ================  ================  ================
 Figure                                               Limit      slow              typ               fast
 ===================================================  =========  ================  ================  ================
-Insertion, latest late arrival                       4.6 ns     2.664 (2.658)     1.683 (1.672)     1.137 (1.129)
-Skew, midway arrivals                                0.7 ns     0.638             0.418 (0.412)     0.287 (0.283)
-Top's latency to the tile clock pins, late           2.0 ns     1.270 to 1.301    0.792 to 0.813    0.528 to 0.542
-Tile's own share, late                               2.2 ns     1.216 to 1.217    0.754 to 0.755    0.496
+Insertion, latest late arrival                       4.6 ns     2.713 (2.664)     1.723 (1.683)     1.175 (1.137)
+Skew, midway arrivals                                0.7 ns     0.624 (0.638)     0.426 (0.418)     0.306 (0.287)
+Top's latency to the tile clock pins, late           2.0 ns     1.259 to 1.275    0.785 to 0.796    0.522 to 0.531
+Tile's own share, late                               2.2 ns     1.165 to 1.166    0.725             0.478
 ===================================================  =========  ================  ================  ================
 
-The skew at the slow corner is 62 ps inside its limit, as in release 1.1:
-the ECO's new leaves spent none of it. The SRAMs' clocks
-lead the registers by about 0.5 ns there, which is the earliest arrival
-(run 011), so a chip that adds to the block's clock tree adds to our
-insertion but not to this skew.
+The skew at the slow corner is 76 ps inside its limit, against 62 ps in
+releases 1.1 and 1.2. The SRAMs' clocks lead the registers by about 0.5 ns
+there, which is the earliest arrival (run 011); the final stage delays an
+SRAM's clock by a buffer where it leads the latest register by more than
+0.63 ns on the extracted layout (run 027), which took seven SRAMs. A chip
+that adds to the block's clock tree adds to our insertion but not to this
+skew.
 
 Power
 -----
@@ -203,18 +217,18 @@ TopMetal2 lines wider than 5 um need 5 um to a neighbour that runs beside
 them for more than 50 um (TM2.bR). Our ring lines are 10 um wide, so a chip
 TopMetal2 line that runs along them must keep 5 um away, and a chip line
 wider than 5 um must keep 5 um from our 4 um straps too. Inside the block
-``make inula_pma-tm2-spacing`` found no pair too close (run 022).
+``make inula_pma-tm2-spacing`` found no pair too close (run 028).
 
 The static drop limit of 3% per rail is shared as 1.5% in the tile and 1.5%
 in the top, since their drops add. Sign-off measures the drop at the power
 of the window below, with each tile's current drawn through the top's grid
-at its Metal5 supply pins and each SRAM's access energy added (run 022).
+at its Metal5 supply pins and each SRAM's access energy added (run 028).
 
 ==========================  =======  =======
 Level, static drop          ``VDD``  ``VSS``
 ==========================  =======  =======
-``pma_tile``                0.069%   0.061%
-``inula_pma`` with tiles    0.126%   0.129%
+``pma_tile``                0.078%   0.058%
+``inula_pma`` with tiles    0.128%   0.131%
 ==========================  =======  =======
 
 An integrator should size the chip's grid from the sustained rate. The
@@ -224,32 +238,29 @@ workload run, 6,080 samples in 49,053 ns (123.9 MSPS), with every loop
 closed and no bus transfer inside. The whole workload averages 68.9 MSPS,
 because the sample stream stops for every bus event and for the trace
 readout at its end, and is given for comparison. The figures come from the
-power runs behind the views at 7.52 ns on the final layouts: the tile's
-from run 022 (``make power-table``), the top's from the ECO's layout (run
-025, ``make inula_pma_command_limit-power-table``).
+power runs behind the views at 7.52 ns on release 1.3's final layouts
+(run 028, ``make power-table``).
 
-=====================  ========  ======  ======  ==========  =============  ======  =====
+=====================  ========  ======  ======  ==========  =============  ======  ======
 Level, activity        Corner    Total   Clock   Sequential  Combinational  SRAMs   Tiles
-=====================  ========  ======  ======  ==========  =============  ======  =====
-``pma_tile``, window   slow      24.54   3.95    13.41       7.18           --      --
-``pma_tile``, window   typ       29.41   4.92    15.61       8.88           --      --
-``pma_tile``, window   fast      35.94   6.05    18.98       10.91          --      --
-``pma_tile``, whole    typ       18.91   3.70    10.28       4.93           --      --
-``inula_pma``, window  slow      135.93  8.27    12.61       4.38           12.51   98.17
-``inula_pma``, window  typ       160.71  10.32   14.75       5.15           12.86   117.64
-``inula_pma``, window  fast      196.60  12.77   17.66       5.99           16.42   143.76
-``inula_pma``, whole   typ       104.88  8.51    10.62       2.89           7.23    75.65
-=====================  ========  ======  ======  ==========  =============  ======  =====
+=====================  ========  ======  ======  ==========  =============  ======  ======
+``pma_tile``, window   slow      24.92   4.23    13.59       7.10           --      --
+``pma_tile``, window   typ       29.86   5.26    15.82       8.78           --      --
+``pma_tile``, window   fast      36.48   6.47    19.22       10.79          --      --
+``pma_tile``, whole    typ       19.29   3.94    10.48       4.87           --      --
+``inula_pma``, window  slow      137.00  7.91    12.68       4.25           12.51   99.66
+``inula_pma``, window  typ       162.05  9.88    14.86       5.01           12.86   119.44
+``inula_pma``, window  fast      198.21  12.25   17.79       5.84           16.42   145.91
+``inula_pma``, whole   typ       106.17  8.21    10.77       2.81           7.23    77.15
+=====================  ========  ======  ======  ==========  =============  ======  ======
 
 All figures are in mW. The top's total holds its four tiles, each at its
-own power view. Leakage is at most 0.14 mW at every corner. The whole
-workload gives 15.71 and 23.10 mW for the tile and 87.67 and 128.25 mW for
-the top at the slow and fast corners. The command limit's ECO added 0.52
-mW to the top's own cells on the window at typ (release 1.1: 160.19 mW). Release 1.0.1 drew 34.64 mW in the
-tile and 182.52 mW in the top on the window at typ (run 019): the tile's
-gates saved 5.2 mW, and the top's own cells 1.4 mW, since its clock tree,
-rebuilt to hold the skew around the new gates, takes 2.3 mW more. The ``hclk`` domain's power is counted
-on ``clk``.
+own power view. Leakage is at most 0.15 mW at every corner. The whole
+workload gives 16.02 and 23.54 mW for the tile and 88.71 and 129.79 mW for
+the top at the slow and fast corners. Against release 1.2 (run 025) the
+tile's window at typ rose 0.45 mW, its clock by 0.34 mW, for the 30 spare
+flops and the tree that reaches them, and the top's own cells fell 0.46 mW,
+its clock by 0.44 mW. The ``hclk`` domain's power is counted on ``clk``.
 
 The power run weighs each SRAM clock pin's conditions on ``A_MEN``,
 ``A_WEN`` and ``A_REN`` as if the three enables were independent, so it
@@ -257,10 +268,10 @@ misses most of the access energy (4.94 of 12.08 mW for the eight clock pins
 in the window, typ). Our SRAM figures add the rest from the macros' Liberty
 energies and access counts, and the sign-off's power and drop add it per
 instance: 1.55 mW for each record macro and 0.24 mW for each trace macro.
-Sign-off reads 29.24 mW for the tile (run 022) and 160.36 mW for the top
-with the command limit (run 025; release 1.1's top 159.84 mW) in the window
-at the typical corner, against 34.44 and 182.04 mW in release 1.0.1 (run
-019). Its tile figure is 0.6% under ours on the same activity.
+Sign-off reads 29.70 mW for the tile and 161.73 mW for the top in the
+window at the typical corner (run 028), against 29.24 and 160.36 mW in
+release 1.2 (runs 022 and 025) and 34.44 and 182.04 mW in release 1.0.1
+(run 019). Its tile figure is 0.5% under ours on the same activity.
 
 Resets
 ------
@@ -301,36 +312,30 @@ All flops are scan flops. Shift runs at 20 MHz on both clocks with
 synchronizers and opens the clock gates. Each ``clk`` chain joins a
 segment of the top's flops to two tile chains, with a lockup latch where it
 crosses between the top's and a tile's clock branch. The lengths are from
-``make inula_pma_command_limit-scan``, which shifts a pattern through each
-chain of the routed netlist (run 025).
+``make inula_pma-scan``, which shifts a pattern through each chain of the
+routed netlist (run 028).
 
 ======  =====  ============================================  ============  ==============
 Chain   Clock  Ports                                         Flops         Lockup latches
 ======  =====  ============================================  ============  ==============
-0, 1,   clk    ``scan_in[k]`` west, ``scan_out[k]`` east     2,496 to      1
-4 to 7                                                       2,498
-2       clk    ``scan_in[2]`` west, ``scan_out[2]`` east     2,513         1
-3       clk    ``scan_in[3]`` west, ``scan_out[3]`` east     2,529         1
+0 to 7  clk    ``scan_in[k]`` west, ``scan_out[k]`` east     2,522 to      1
+                                                             2,524
 8       hclk   ``scan_in[8]``, ``scan_out[8]``, north        89            0
 ======  =====  ============================================  ============  ==============
 
-A full load takes 2,529 shift cycles, 126.5 us at 20 MHz. Each tile has four
-chains of 986 or 987 flops, and each top chain adds 523 or 524 of the top's
-own. The command limit's ECO spliced its 16 ``CMD_LIMIT`` registers into
-chain 2 and its 31 frame bounds into chain 3, each beside the nearest
-register of the same clock (release 1.1: 2,497 and 2,498 flops). Only the shift mode is timed. Capture is not a
-mode of the constraints.
+A full load takes 2,524 shift cycles, 126.2 us at 20 MHz. Each tile has four
+chains of 994 or 995 flops, and each top chain adds 534 or 535 of the top's
+own. The spare flops are in the chains where they stand, 30 in each tile
+and 36 in the top, so a fix that uses one keeps full scan. Only the shift
+mode is timed. Capture is not a mode of the constraints.
 
 Hand-off files
 --------------
 
 ``make handoff`` packs the final layouts that the build folder holds into
 ``handoff/`` under it. It rebuilds none of them, so it runs after ``make
-signoff`` in the checkout that built them. For release 1.2 the top's files
-come from the command limit's ECO and keep the name ``inula_pma``; the
-manifest names the ECO stage's stamp. ``make handoff
-inula_pma_HANDOFF_FROM=build/inula_pma`` packs release 1.1's top instead. It fails if a layout or a view is
-missing. The folder is a build product and is not kept in the repository.
+signoff`` in the checkout that built them. It fails if a layout or a view
+is missing. The folder is a build product and is not kept in the repository.
 
 =========================================  ====================================================
 File                                       Contents
@@ -406,31 +411,49 @@ Pins and ports that neither side times (the clocks, and the test controls
 held by case analysis) are counted and skipped. A pin timed on one side only
 is a miss.
 
-Results on the hand-off of release 1.2 (run 026), with the top from the
-command limit's ECO, in ns:
+Results on the hand-off of release 1.3 (run 028), in ns:
 
 ========  ======  ======  ==============  ===============  =============  ==============  =======
 View      Mode    Corner  Setup optimism  Setup pessimism  Hold optimism  Hold pessimism  Verdict
 ========  ======  ======  ==============  ===============  =============  ==============  =======
-tile      func    slow    +0.013          -0.129           +0.027         -0.108          pass
-tile      func    fast    +0.009          -0.052           +0.013         -0.046          pass
-tile      shift   slow    +0.013          -0.129           +0.027         -0.108          pass
-tile      shift   fast    +0.009          -0.052           +0.013         -0.046          pass
-top       func    slow    +0.002          -0.035           +0.033         -0.017          pass
-top       func    fast    +0.001          -0.025           +0.022         -0.005          pass
-top       shift   slow    +0.002          -0.035           +0.033         -0.017          pass
-top       shift   fast    +0.001          -0.025           +0.022         -0.005          pass
+tile      func    slow    +0.008          -0.123           +0.057         -0.108          miss
+tile      func    fast    +0.005          -0.049           +0.020         -0.046          pass
+tile      shift   slow    +0.008          -0.123           +0.056         -0.108          miss
+tile      shift   fast    +0.005          -0.049           +0.020         -0.046          pass
+top       func    slow    +0.002          -0.251           +0.030         -0.037          miss
+top       func    fast    +0.001          -0.105           +0.018         -0.017          pass
+top       shift   slow    +0.002          -0.030           +0.030         -0.037          pass
+top       shift   fast    +0.001          -0.021           +0.018         -0.017          pass
 ========  ======  ======  ==============  ===============  =============  ==============  =======
 
-The tile's figures are release 1.1's (run 022). The top's moved by at most
-5 ps against release 1.1's top (hold optimism +0.028 and +0.018 ns there),
-and its largest hold optimism, +0.033 ns, is 17 ps inside the limit.
+Two items miss, and ``make handoff-check`` fails on them; both are in the
+pending list:
 
-Each view's figures are the same in both modes. The tile's largest
-differences lie on ``in_hold`` and ``in_kp`` (setup optimism), on the scan
-chains that leave a tile and come back into it through the top
-(``scan_in[1]`` and ``scan_in[3]``), and on ``res_q[2]`` (hold optimism);
-the top's on ``hwdata[29]``, ``scan_in[7]`` and ``sample_valid``. The
+* The tile's slow view is 7 ps beyond the optimism limit in hold at
+  ``u_tile1/res_q[6]`` (+0.054 to +0.057 ns at every tile). The collector
+  registers that take ``res_q[6]`` stand about 110 to 130 um above the
+  tile's pin edge and 250 um east, where release 1.1 placed them within
+  30 um of it, and the view sees the top's longer wire as one lumped load
+  at the tile's output. An integrator timing the top with the tile's view
+  should allow 0.06 ns of hold at those inputs; the flat top meets hold
+  there. This cause is read from the placement and was not proved.
+* The top's slow view is 0.251 ns pessimistic in setup at ``hresetn``,
+  against 0.17 ns. ``hresetn`` reaches the ``hclk`` registers' resets
+  through its input buffer and a chain of ``buf_1`` cells with edges up to
+  0.35 ns, which the view's recovery table carries more slowly than the
+  flat design; the flat slack is +9.337 ns of the 20 ns period, so the view
+  is safe and costs the chip nothing at 9 ns of input delay.
+
+Release 1.2's views (run 026) read at most +0.027 ns of hold optimism in
+the tile and -0.035 ns of setup pessimism in the top.
+
+The tile's figures are the same in both modes, and the top's but for
+``hresetn``, which shift mode times against the 50 ns clock. The tile's
+largest differences lie on ``in_hold``, ``in_valid`` and ``in_sample``
+(setup optimism), on the scan chains that leave a tile and come back into
+it through the top (``scan_in[1]`` and ``scan_in[3]``), and on
+``res_q[6]`` (hold optimism); the top's on ``hwdata``, ``scan_in[4]``,
+``hresp`` and ``hresetn``. The
 view's arcs and the clock tree make them, not the period or the port
 budgets, so the longer shift period moves the view and the design alike.
 On the hand-off of run 016 we read the worst shift paths of the view and
@@ -452,13 +475,13 @@ the design's:
 ==========================  ======  ================  ======
 Pin or port                 Mode    slow              fast
 ==========================  ======  ================  ======
-Top ``rst_n``               func    -3.567            -1.352
-Top ``rst_n``               shift   +2.217            +0.909
-Tile ``rst_n``, all four    shift   +1.066 to +1.070  +0.438
+Top ``rst_n``               func    -3.906            -1.481
+Top ``rst_n``               shift   +2.130            +0.885
+Tile ``rst_n``, all four    shift   +1.004            +0.421
 ==========================  ======  ================  ======
 
-These are run 026's; release 1.1's top read -3.173 and +2.189 ns at slow
-(run 022).
+These are run 028's; release 1.2's top read -3.567 and +2.217 ns at slow
+and its tiles +1.066 ns (run 026).
 
 Both views are optimistic there in shift mode, the tile's by more than in
 release 1.0.1 (+0.903 ns at slow), since its own clock tree, which the
@@ -493,12 +516,15 @@ Open items
 ================================================  ============================================
 Item                                              Figure
 ================================================  ============================================
-Top ``rst_n`` not judged by the view check        View 3.6 ns pessimistic at slow (run 026)
+Top ``rst_n`` not judged by the view check        Reported, not judged (run 028)
 Beat at exactly 1.953125 MHz from the master LO,  14.0 turns against 1 (run 010), in the
 not acquired by the lanes                         pending list
-``rst_n`` into the tiles not judged by the view   Tile's view 1.066 ns optimistic at slow in
-check in shift mode                               shift mode, top's view 2.217 ns (run 026)
-Skew at the slow corner                           0.638 ns against 0.7 ns (runs 022 and 025)
-The ECO's own goals on cells added and nets       2,258 cells against 1,530 and 4,747 nets
-rerouted                                          against 2,040 (run 025), in the pending list
+``rst_n`` into the tiles not judged by the view   Reported, not judged (run 028)
+check in shift mode
+Tile's view, hold optimism at ``res_q[6]``        +0.057 ns against 0.05 ns at slow (run 028),
+                                                  in the pending list
+Top's view, setup pessimism at ``hresetn``        -0.251 ns against 0.17 ns at slow (run 028),
+                                                  in the pending list
+Utilization with the spares                       Tile 58.67%, top 53.61%, outside the half
+                                                  point that the logic alone is held to
 ================================================  ============================================
