@@ -1060,8 +1060,8 @@ The final netlist carries the spare flops as registers that the RTL lacks,
 The equivalence checks run with ``scan_en`` and ``test_mode`` at 0, where a
 spare flop loads its constant and no output reads it. Sign-off's
 equivalence and RTL checks pass on release 1.3's layouts (run 028) with the
-spares in and need no setting for them. The project's own equivalence
-check has not been run on these layouts. A fix's new register maps to the
+spares in and need no setting for them, and so does the project's own
+check (``make LEVEL-equiv-final``, EQUIVALENT for both levels). A fix's new register maps to the
 spare's instance name, which a later ECO never renames, and the ECO's
 equivalence compares by the register mapping that the fix lists.
 
