@@ -28,3 +28,6 @@ run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2
 024,inula_pma,plan,-,-,-,-,-,-
 025,inula_pma_command_limit,signoff,0.237,0.000,0.022,0,0,524008
 026,inula_pma_command_limit,release,0.237,0.000,0.022,0,0,524008
+027,pma_tile,signoff,0.507,0.000,0.075,0,0,454709
+027,inula_pma,signoff,0.139,0.000,0.054,0,0,536204
+028,both,release,0.139,0.000,0.054,0,0,536204
