@@ -620,7 +620,8 @@ serious. The plan's figures were computed again after the fixes.
    * - 48
      - The utilization targets of 58% and 53% left the spares out, which
        are placed after the floorplan. With them the tile reads 58.96% and
-       the top 53.74% (53.81% in run 028), outside the half-point window.
+       the top 53.74% in the layout reviewed (58.67% and 53.61% in run 028,
+with spare flops in half the groups), outside the half-point window.
      - moderate
      - The plan states that the targets hold for the synthesized logic
        alone, since the outline is release 1.1's, and gives the figure with
@@ -654,7 +655,7 @@ serious. The plan's figures were computed again after the fixes.
      - minor
      - The plan states each. ``spare_group_nearest X Y MASTERS`` finds the
        nearest group with all the listed masters unused.
-     - The plan; the query was run once on the top's layout (run 028).
+     - The plan; the queries were run once on a routed top of run 027.
    * - 52
      - The plan said the RTL would change for the clock-gate test enable,
        against the rule that a frozen design's RTL stays and an ECO's change
