@@ -526,6 +526,199 @@ proc check_spares {columns rows region distance_max share_max} {
         [format "%.0f um2, %.2f%% of the placed cell area, %.2f%% at most" [microns [microns $spare_area]] $share $share_max]
 }
 
+# PORT BUFFERS
+# The buffers that the flow puts on the signal ports, each within the
+# level's distance of its pin. A signal port that the flow's query finds no
+# buffer on is listed, since the distance says nothing about it.
+proc check_port_buffers {} {
+    if {![info exists ::port_buffer_distance] || [info commands port_buffers] eq ""} {
+        result miss "port buffers" "flow/$::level/setup.tcl gives no port_buffer_distance or no port_buffers"
+        return
+    }
+    set buffered {}
+    set far {}
+    set farthest 0.0
+    set farthest_name none
+    foreach {term inst} [port_buffers] {
+        dict set buffered [$term getName] 1
+        set distance [port_buffer_distance $term $inst]
+        if {$distance > $farthest} {
+            set farthest $distance
+            set farthest_name "[$term getName] ([$inst getName])"
+        }
+        if {$distance > $::port_buffer_distance} { lappend far [list [$term getName] [format %.1f $distance]] }
+    }
+    expect {[dict size $buffered] && ![llength $far]} "port buffers" \
+        [format "%d buffers, farthest %.1f um from its pin (%s), %.1f um at most; %d beyond: %s" \
+        [dict size $buffered] $farthest $farthest_name $::port_buffer_distance [llength $far] \
+        [join [lmap entry [lsort -real -decreasing -index 1 $far] { join $entry }] ", "]]
+
+    # Clock ports are left out, known by a clock pin on their net before
+    # the tree is built, and so are ports that reach no cell.
+    set bare {}
+    set ports 0
+    foreach term [$::block getBTerms] {
+        set net [$term getNet]
+        if {[$term getSigType] ne "SIGNAL" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {![llength [$net getITerms]]} continue
+        if {[llength [lmap iterm [$net getITerms] { expr {[[$iterm getMTerm] getName] eq "CLK" ? 1 : [continue]} }]]} continue
+        incr ports
+        if {![dict exists $buffered [$term getName]]} {
+            lappend bare "[$term getName] ([lsort -unique [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]])"
+        }
+    }
+    expect {![llength $bare]} "port buffers found" \
+        "[expr {$ports - [llength $bare]}] of $ports signal ports with a buffer that the flow finds; without: [join [lrange $bare 0 9] {, }]"
+}
+
+# CONTROL TREES
+# Each control net is followed from its root through buffers, inverters
+# and delay cells to its loads, and the cells on the way are counted. A
+# hardened block's pin is one load. Antenna diodes hang on the nets and are
+# no loads.
+proc is_diode {inst} {
+    return [string match sg13g2_antenna* [[$inst getMaster] getName]]
+}
+
+proc tree_walk {root} {
+    set loads 0
+    set depth_max 0
+    set deepest none
+    set cells {}
+    set diodes 0
+    set seen {}
+    set level [list $root]
+    for {set depth 0} {[llength $level]} {incr depth} {
+        set next {}
+        foreach net $level {
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            set reached {}
+            foreach term [$net getBTerms] {
+                if {[$term getIoType] eq "OUTPUT"} { lappend reached [$term getName] }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[is_diode $inst]} {
+                    incr diodes
+                    continue
+                }
+                if {![[$inst getMaster] isBlock] && [passes_through $inst]} {
+                    dict incr cells [[$inst getMaster] getName]
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                    }
+                    continue
+                }
+                lappend reached "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            incr loads [llength $reached]
+            if {[llength $reached] && $depth >= $depth_max} {
+                set depth_max $depth
+                set deepest [lindex $reached 0]
+            }
+        }
+        set level $next
+    }
+    return [list $loads $depth_max $deepest $cells $diodes]
+}
+
+# The net behind a pin, back through buffers, inverters and delay cells,
+# and the cell that drives it: {net inst}, or {} where a port drives it.
+proc tree_root_behind {iterm} {
+    set net [$iterm getNet]
+    for {set steps 0} {$steps < 400 && $net ne "NULL"} {incr steps} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![passes_through $inst]} { return [list $net $inst] }
+        set net [[$inst findITerm A] getNet]
+    }
+    return {}
+}
+
+proc insts_matching {pattern} {
+    return [lmap inst [$::block getInsts] { expr {[string match $pattern [$inst getName]] ? $inst : [continue]} }]
+}
+
+# The top's control nets by their RTL names: the ports, the synchronized
+# reset of clk behind the synchronizer's test-mode mux, the fabric reset
+# register's output, the toggles' reset behind its test-mode mux, and the
+# clock gates' test enable. Each entry is {name net why}, with the net NULL
+# and the reason given where the root is not found.
+proc tree_roots {} {
+    set roots {}
+    foreach port {hresetn rst_n scan_en test_mode} {
+        set term [$::block findBTerm $port]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+            lappend roots [list $port NULL "no port $port"]
+        } else {
+            lappend roots [list $port [$term getNet] ""]
+        }
+    }
+
+    set tile [$::block findInst u_tile0]
+    set behind {}
+    if {$tile ne "NULL"} { set behind [tree_root_behind [$tile findITerm rst_n]] }
+    if {[llength $behind] && [string match sg13g2_mux2* [[[lindex $behind 1] getMaster] getName]]} {
+        lappend roots [list compute_rst_n [lindex $behind 0] ""]
+    } else {
+        lappend roots [list compute_rst_n NULL "no mux behind u_tile0/rst_n"]
+    }
+
+    set flops [insts_matching {u_ahb.fabric_reset_n$*}]
+    set output NULL
+    if {[llength $flops] == 1} { set output [[lindex $flops 0] findITerm Q] }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend roots [list fabric_reset_n [$output getNet] ""]
+    } else {
+        lappend roots [list fabric_reset_n NULL "[llength $flops] fabric reset registers with an output net, one wanted"]
+    }
+
+    set flops [insts_matching {u_ahb.request_toggle$*}]
+    set behind {}
+    if {[llength $flops] == 1} { set behind [tree_root_behind [[lindex $flops 0] findITerm RESET_B]] }
+    if {[llength $behind] && [string match sg13g2_mux2* [[[lindex $behind 1] getMaster] getName]]} {
+        lappend roots [list toggle_reset_n [lindex $behind 0] ""]
+    } else {
+        lappend roots [list toggle_reset_n NULL "no mux behind the request toggle's RESET_B"]
+    }
+
+    set gates [lmap inst [$::block getInsts] { expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? $inst : [continue]} }]
+    set enables {}
+    foreach inst $gates {
+        set behind [tree_root_behind [$inst findITerm SCE]]
+        if {[llength $behind]} { dict set enables [lindex $behind 0] 1 } else { dict set enables NULL 1 }
+    }
+    if {[dict size $enables] == 1 && [lindex [dict keys $enables] 0] ne "NULL"} {
+        lappend roots [list test_enable [lindex [dict keys $enables] 0] ""]
+    } else {
+        lappend roots [list test_enable NULL "[llength $gates] clock gates whose SCE pins lead back to [dict size $enables] roots, one wanted"]
+    }
+    return $roots
+}
+
+proc check_control_trees {} {
+    if {![info exists ::control_depth_max]} {
+        result miss "control trees" "flow/$::level/setup.tcl gives no control_depth_max"
+        return
+    }
+    foreach root [tree_roots] {
+        lassign $root name net why
+        if {$net eq "NULL"} {
+            result miss "control tree $name" $why
+            continue
+        }
+        lassign [tree_walk $net] loads depth deepest cells diodes
+        set count [tcl::mathop::+ 0 {*}[dict values $cells]]
+        set types [join [lmap {master number} [lsort -stride 2 -index 1 -integer -decreasing $cells] { list $master $number }] ", "]
+        expect {$loads > 0 && $depth <= $::control_depth_max} "control tree $name" \
+            [format "%d loads and %d antenna diodes from %s, up to %d buffers, inverters or delay cells deep (%s), %d at most; %d cells: %s" \
+            $loads $diodes [$net getName] $depth $deepest $::control_depth_max $count [expr {$count ? $types : "none"}]]
+    }
+}
+
 # TOP
 if {$level eq "inula_pma"} {
     set tiles {}
@@ -706,6 +899,9 @@ if {$level eq "inula_pma"} {
             expect {![llength $blocks]} "scan chain $chain shape" "tile chains {$blocks}; none wanted on hclk"
         }
     }
+
+    check_port_buffers
+    check_control_trees
 }
 
 # TILE
@@ -729,6 +925,7 @@ if {$level eq "pma_tile"} {
     expect {$scan_chains == 4} "scan settings" "flow sets $scan_chains chains"
     check_scan 4
     check_spares $spare_columns $spare_rows {} 170.0 2.0
+    check_port_buffers
 }
 
 # REPORT
