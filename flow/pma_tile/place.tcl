@@ -19,12 +19,17 @@ set band [expr {2 * 3.78}]
 scan_stitch $scan_chains $band scan_in scan_out [report_path scan_chains.tsv]
 
 # PORTS
+# Each port buffer stands behind its pin and is held there through the
+# timing-driven pass.
 buffer_ports
+ports_place_buffers
+ports_hold_buffers FIRM
 
 # PLACEMENT
 # The second pass starts from the first and is timing-driven. The repair
 # then builds the scan enable and reset trees and meets the kit's fanout of 8.
 global_placement -timing_driven -skip_initial_place -density $density
+ports_hold_buffers PLACED
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -39,6 +44,7 @@ check_legal
 # RESULTS
 stage_save 3_place
 report_stage_area 3_place
+puts [format "ports: farthest buffer %.1f um from its pin (%s)" {*}[ports_farthest_buffer]]
 spare_report [report_path 3_place_spares.tsv]
 report_stage_timing 3_place $corners
 check_finish [report_path 3_place_checks.txt]

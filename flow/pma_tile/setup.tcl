@@ -1,4 +1,4 @@
-foreach library {kit checks stage scan spares} {
+foreach library {kit checks stage scan spares ports} {
     source flow/common/$library.tcl
 }
 
@@ -37,3 +37,7 @@ set max_insertion 2.2
 # core.
 set spare_columns 5
 set spare_rows 6
+
+# PORTS
+# Each port buffer stands within this distance of its pin (um).
+set port_buffer_distance 25.0
