@@ -426,6 +426,11 @@ foreach inst [$block getInsts] {
 read_constraints [flow_setting FLOW_SDC]
 estimate_parasitics -placement
 
+# CONTROL TREE DELAYS
+# Repair leaves the control trees alone, so any hold that their loads need
+# is met at their roots.
+control_delays {scan_en test_mode hresetn compute_reset test_enable}
+
 # REPAIR
 # Hold is repaired at both corners with 0.1 ns in hand, because the
 # extracted hold of the SRAMs' inputs came out up to 0.08 ns under the

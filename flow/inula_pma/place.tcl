@@ -170,12 +170,44 @@ close $stream
 global_connect
 
 # PORTS
+# Each port buffer stands behind its pin and is held there through the
+# timing-driven pass.
 buffer_ports
+ports_place_buffers
+ports_hold_buffers FIRM
+
+# CONTROL TREES
+# The trees are built from the first placement's places, ahead of the
+# timing-driven pass, whose repair would otherwise buffer these nets first.
+# The reset trees end in buf_8 leaves, which hold their nets against
+# coupling from switching neighbours.
+# The synchronized reset of clk is the net that the tiles' rst_n pins
+# share, behind the synchronizer's test-mode bypass. The clock gates' test
+# enable is the net on their SCE pins. The hclk registers take hresetn
+# itself.
+control_tree scan_en [control_port_driver scan_en]
+control_tree test_mode [control_port_driver test_mode]
+control_tree hresetn [control_port_driver hresetn] sg13g2_buf_8
+control_tree compute_reset [control_pin_driver u_tile0 rst_n] sg13g2_buf_8
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        set test_enable [[[$inst findITerm SCE] getNet] getFirstOutput]
+        break
+    }
+}
+control_tree test_enable $test_enable
+global_connect
+control_hold
 
 # PLACEMENT
-# The second pass starts from the first and is timing-driven. The repair
-# then builds the scan enable and reset trees and meets the kit's fanout of 8.
+# The second pass starts from the first and is timing-driven.
 global_placement -timing_driven -skip_initial_place -density $density
+ports_hold_buffers PLACED
+
+# REPAIR
+# Repair meets the kit's fanout of 8 and the slew limits on every other net.
+# Given the control trees, it rebuilt them of buf_1 and buf_2 cells up to 25
+# deep, so they stay held.
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -190,6 +222,7 @@ check_legal
 # RESULTS
 stage_save 3_place
 report_stage_area 3_place
+puts [format "ports: farthest buffer %.1f um from its pin (%s)" {*}[ports_farthest_buffer]]
 spare_report [report_path 3_place_spares.tsv]
 report_stage_timing 3_place $corners
 

@@ -14,7 +14,11 @@ proc diode_at {iterm name x y} {
     set diode [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_antennanp] $name]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect [$iterm getNet]
+    set net [$iterm getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $held
 }
 
 # TILE ANTENNAS

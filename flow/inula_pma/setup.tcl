@@ -1,4 +1,4 @@
-foreach library {kit checks stage scan spares} {
+foreach library {kit checks stage scan spares ports control} {
     source flow/common/$library.tcl
 }
 
@@ -41,3 +41,14 @@ set tile_chains 4
 # core above the tiles, where the cell has free rows.
 set spare_columns 12
 set spare_rows 3
+
+# PORTS
+# Each port buffer stands within this distance of its pin (um), which
+# includes the supply ring's 30 um between the die edge and the core.
+set port_buffer_distance 60.0
+
+# CONTROL TREES
+# Resets, scan enable and test mode reach every load through at most this
+# many buffers, inverters and delay cells: the port buffer, the root, four
+# levels of up to eight and a tile pin's own buffer.
+set control_depth_max 7
