@@ -86,8 +86,9 @@ proc control_repeaters {name input x0 y0 x1 y1 run} {
 }
 
 # Builds the tree of the net whose driver is driver_iterm, with the given
-# cell on its short leaves. Returns the root buffer.
-proc control_tree {name driver_iterm {leaf sg13g2_buf_4}} {
+# cell on its short leaves. The pins in direct hang on the root buffer
+# itself. Returns the root buffer.
+proc control_tree {name driver_iterm {leaf sg13g2_buf_4} {direct {}}} {
     set root_net [$driver_iterm getNet]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [control_location $driver_iterm] driver_x driver_y
@@ -106,6 +107,7 @@ proc control_tree {name driver_iterm {leaf sg13g2_buf_4}} {
     foreach iterm [$root_net getITerms] {
         if {![$iterm isInputSignal] || [$iterm getInst] eq $root} continue
         control_move $iterm $root_output
+        if {$iterm in $direct} continue
         lassign [control_location $iterm] x y
         if {[[[$iterm getInst] getMaster] isBlock]} {
             set box [[$iterm getInst] getBBox]

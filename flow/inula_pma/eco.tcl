@@ -139,7 +139,7 @@ if {[llength $short]} {
 # the repair finds room. Each kind is repaired only where the extracted
 # layout is short of it, since the repair itself times on global routes,
 # where the hold of paths that hold well once extracted looks short.
-set setup_floor 0.1
+set setup_floor 0.25
 set hold_floor 0.05
 set rounds 0
 while {([worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor) && $rounds < 2} {

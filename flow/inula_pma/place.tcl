@@ -184,10 +184,22 @@ ports_hold_buffers FIRM
 # The synchronized reset of clk is the net that the tiles' rst_n pins
 # share, behind the synchronizer's test-mode bypass. The clock gates' test
 # enable is the net on their SCE pins. The hclk registers take hresetn
-# itself.
+# itself. The mux that passes hresetn to the bridge's toggles in test mode
+# hangs on the root of hresetn's tree, so that this path, which the top's
+# single view holds for both modes, is no longer than the functional path
+# into the fabric reset register.
 control_tree scan_en [control_port_driver scan_en]
 control_tree test_mode [control_port_driver test_mode]
-control_tree hresetn [control_port_driver hresetn] sg13g2_buf_8
+set bypass_input NULL
+foreach inst [$block getInsts] {
+    if {![string match {u_ahb.request_toggle*} [$inst getName]] || [$inst findITerm RESET_B] eq "NULL"} continue
+    set bypass [[[$inst findITerm RESET_B] getNet] getFirstOutput]
+    foreach iterm [[$bypass getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq [[control_port_driver hresetn] getNet]} { set bypass_input $iterm }
+    }
+}
+if {$bypass_input eq "NULL"} { error "place: hresetn does not reach the toggles' reset mux" }
+control_tree hresetn [control_port_driver hresetn] sg13g2_buf_8 [list $bypass_input]
 control_tree compute_reset [control_pin_driver u_tile0 rst_n] sg13g2_buf_8
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
