@@ -80,22 +80,80 @@ proc resolve_references {sdc arrivals copy} {
 }
 
 # FIGURES FILE
-# Kind, name, direction, setup slack and hold slack of each pin or port, and
-# the late and early arrival at each reference pin.
+# Kind, name, direction, setup slack and hold slack of each pin or port, the
+# late and early arrival at each reference pin, and the clock credit of each
+# pin or port on the credit list.
 proc read_figures {file} {
     set figures {}
     set arrivals {}
+    set credits {}
     set stream [open $file]
     foreach line [split [string trim [read $stream]] "\n"] {
         set fields [split $line "\t"]
         switch -- [lindex $fields 0] {
             arrival { dict set arrivals [lindex $fields 1] [lrange $fields 2 3] }
             pin - port { dict set figures [lindex $fields 1] [concat [lindex $fields 0] [lrange $fields 2 4]] }
+            credit { dict set credits [lindex $fields 1] [lrange $fields 2 4] }
             default { error "figures line not understood: $line" }
         }
     }
     close $stream
-    return [list $figures $arrivals]
+    return [list $figures $arrivals $credits]
+}
+
+proc name_listed {patterns name} {
+    foreach pattern $patterns { if {[string match $pattern $name]} { return 1 } }
+    return 0
+}
+
+# CLOCK CREDIT
+# A bound that ignores clock latency, such as the one on rst_n, reaches a
+# view as a setup arc against its clock pin. The arc was written with the
+# clock tree behind that pin, so it takes the tree's early arrival at the
+# register off the path, where the flat bound counts the whole path. The
+# credit is that arrival in the flat design: from the one cell that the
+# view's clock pin drives to the clock pin of the register that ends the
+# worst path.
+proc clock_credit {name clock_pin} {
+    set object [get_pins -quiet $name]
+    if {[llength $object]} {
+        set option -through
+        set instance [regsub {/[^/]+$} $name ""]
+        set net [get_nets -quiet $instance/$clock_pin]
+    } else {
+        set object [get_ports $name]
+        set option -from
+        set net [get_nets -quiet $clock_pin]
+    }
+    if {![llength $net]} { error "no clock net behind $clock_pin for $name" }
+    set entries {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {![get_property $pin is_hierarchical]} { lappend entries $pin }
+    }
+    if {[llength $entries] != 1} {
+        error "[get_full_name $net] drives [llength $entries] cells, so the clock entry for $name is not one cell"
+    }
+    set entry [lindex $entries 0]
+
+    set ends [find_timing_paths $option $object -path_delay max -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} { error "no setup path $option $name for its clock credit" }
+    set register_clock [get_property [lindex $ends 0] endpoint_clock_pin]
+    if {$register_clock eq ""} { error "the worst path $option $name ends at no register clock" }
+    if {$option eq "-through" && [string first $instance/ [get_full_name $register_clock]] != 0} {
+        error "the worst path through $name ends outside its block, at [get_full_name $register_clock]"
+    }
+
+    set register_arrival [get_property $register_clock arrival_min_rise]
+    set entry_arrival [get_property $entry arrival_min_rise]
+    if {![string is double -strict $register_arrival] || ![string is double -strict $entry_arrival]
+        || abs($register_arrival) > 1e6 || abs($entry_arrival) > 1e6} {
+        error "no early clock arrival for the credit of $name: $register_arrival at the register, $entry_arrival at the entry"
+    }
+    if {$register_arrival < $entry_arrival} {
+        error "[get_full_name $register_clock] is clocked before [get_full_name $entry], so it is not behind it"
+    }
+    return [join [list credit $name [format %.4f [expr {$register_arrival - $entry_arrival}]] \
+        [get_full_name $register_clock] [get_full_name $entry]] "\t"]
 }
 
 # DESIGN
@@ -143,6 +201,16 @@ if {$session eq "flat"} {
         }
     }
     lappend lines {*}[port_figures]
+    set credited [check_setting CHECK_VIEW_CREDITED {}]
+    if {[llength $credited]} {
+        set clock_pin [check_setting CHECK_VIEW_CLOCK_PIN]
+        foreach line $lines {
+            lassign [split $line "\t"] kind name
+            if {$kind in {pin port} && [name_listed $credited $name]} {
+                lappend lines [clock_credit $name $clock_pin]
+            }
+        }
+    }
     set figures [check_setting CHECK_FIGURES]
     set stream [open $figures.new w]
     puts $stream [join $lines "\n"]
@@ -151,7 +219,7 @@ if {$session eq "flat"} {
     exit
 }
 
-lassign [read_figures [check_setting CHECK_FIGURES]] flat arrivals
+lassign [read_figures [check_setting CHECK_FIGURES]] flat arrivals credits
 set view [check_setting CHECK_VIEW]
 set scratch [check_setting CHECK_SCRATCH]/[pid]
 file mkdir $scratch
@@ -225,12 +293,15 @@ if {$session eq "context"} {
 set optimism_limit [check_setting CHECK_VIEW_OPTIMISM]
 set pessimism_limit [check_setting CHECK_VIEW_PESSIMISM]
 set unchecked [check_setting CHECK_VIEW_UNCHECKED {}]
+set credited [check_setting CHECK_VIEW_CREDITED {}]
 set untimed 0
 set extremes {}
-foreach side {setup hold} {
+foreach side {setup hold {credited setup}} {
     dict set extremes $side optimism {0.0 {}}
     dict set extremes $side pessimism {0.0 {}}
 }
+set credit_lines {}
+set credited_pins 0
 set groups {}
 set seen {}
 foreach line $own {
@@ -245,14 +316,34 @@ foreach line $own {
         report_miss pins "$name is $direction in the view and $flat_direction in the design"
         continue
     }
-    set skipped 0
-    foreach pattern $unchecked { if {[string match $pattern $name]} { set skipped 1 } }
-    if {$skipped} {
+    if {[name_listed $unchecked $name]} {
         report_line figure unchecked $name "setup view $setup design $flat_setup" "hold view $hold design $flat_hold"
         continue
     }
+
+    # Setup of a credited pin is judged after its clock credit, hold as usual
+    set sides [list setup $setup $flat_setup hold $hold $flat_hold]
+    if {[name_listed $credited $name]} {
+        incr credited_pins
+        set sides [list hold $hold $flat_hold]
+        if {![dict exists $credits $name]} {
+            report_miss "clock credit" "$name: the design gives no clock credit"
+        } elseif {$setup eq "untimed" || $flat_setup eq "untimed"} {
+            report_miss "clock credit" "$name: setup view $setup, design $flat_setup"
+        } else {
+            lassign [dict get $credits $name] credit register_clock entry
+            set difference [expr {$setup - $flat_setup - $credit}]
+            lappend credit_lines [list figure "clock credit $name" "setup view $setup design $flat_setup" \
+                "credit $credit from $entry to $register_clock" [format "difference %+.4f" $difference]]
+            set sense [expr {$difference > 0 ? "optimism" : "pessimism"}]
+            if {abs($difference) > abs([lindex [dict get $extremes {credited setup} $sense] 0])} {
+                dict set extremes {credited setup} $sense [list $difference $name]
+            }
+        }
+    }
+
     regsub {\[\d+\]$} $name {} group
-    foreach side {setup hold} view_slack [list $setup $hold] flat_slack [list $flat_setup $flat_hold] {
+    foreach {side view_slack flat_slack} $sides {
         if {$view_slack eq "untimed" && $flat_slack eq "untimed"} {
             incr untimed
             continue
@@ -299,11 +390,19 @@ foreach key [lsort -dictionary [dict keys $groups]] {
         [format "difference %+.3f" $group_difference] $group_name
 }
 
+foreach line $credit_lines { report_line {*}$line }
+
 if {![dict size $groups]} { report_miss pins "no pin is timed on both sides" }
-foreach side {setup hold} {
+set judged {setup hold}
+if {[llength $credited]} {
+    if {!$credited_pins} { report_miss "clock credit" "no pin of the view matches [join $credited]" }
+    lappend judged {credited setup}
+}
+foreach side $judged {
+    set rule [expr {$side eq "credited setup" ? "view less design less clock credit" : "view less design"}]
     foreach sense {optimism pessimism} limit [list $optimism_limit $pessimism_limit] {
         lassign [dict get $extremes $side $sense] difference name
-        set detail [expr {$name eq "" ? "none" : "view less design, at $name"}]
+        set detail [expr {$name eq "" ? "none" : "$rule, at $name"}]
         if {abs($difference) <= $limit} {
             report_line pass "$side $sense" [format "%+.3f ns, %.3f ns at most: %s" $difference $limit $detail]
         } else {

@@ -134,16 +134,23 @@ VIEW_CHECK_CASES := $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_C
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 
-# UNJUDGED PINS
-# The reset input is bounded by a maximum delay that ignores clock latency,
-# which a Liberty view can only hold as a setup check against the clock that
-# counts the clock tree inside. Its slack is reported and not judged. In
-# shift mode test_mode passes the top's rst_n straight to the tiles' reset
-# pins, so the same bound reaches them and they are reported alone too. In
-# the functional mode the tiles' reset comes from the top's synchronizer and
-# is judged.
+# RESET PINS
+# rst_n is bounded by a maximum delay that ignores clock latency, which a
+# Liberty view can only hold as a setup arc against its clock pin, with the
+# clock tree behind that pin taken off the path. In shift mode test_mode
+# passes the top's rst_n straight to the tiles' reset pins, and the view and
+# the design then differ by that tree's early arrival at the register that
+# ends the worst path. The flat session measures it, and the setup slack of
+# these pins is judged less that clock credit, with the same limits. In the
+# functional mode the top's rst_n reaches only the synchronizers, while its
+# view, written with test_mode free, keeps the bypass into the tiles, so it
+# is reported and not judged. The tiles' reset then comes from a clocked
+# register and is judged as usual.
 VIEW_UNCHECKED_func := rst_n
-VIEW_UNCHECKED_shift := rst_n */rst_n
+VIEW_UNCHECKED_shift :=
+VIEW_CREDITED_func :=
+VIEW_CREDITED_shift := rst_n */rst_n
+VIEW_CLOCK_PIN := clk
 
 handoff_netlists = $(foreach level,$(1),$(HANDOFF_DIR)/$(level)_physical.v)
 
@@ -152,7 +159,8 @@ view_env = CHECK_LEVEL=$(VIEW_CHECK_TOP) CHECK_THREADS=$(THREADS) CHECK_CORNER=$
   CHECK_MODE=$(call view_mode,$(1)) CHECK_SPEF=$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_$(call view_corner,$(1)).spef \
   CHECK_SDC=$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_$(call view_mode,$(1)).sdc \
   CHECK_FIGURES=$(VIEW_CHECK_DIR)/flat_$(1).tsv CHECK_VIEW_OPTIMISM=$(VIEW_OPTIMISM) CHECK_VIEW_PESSIMISM=$(VIEW_PESSIMISM) \
-  CHECK_VIEW_UNCHECKED="$(VIEW_UNCHECKED_$(call view_mode,$(1)))"
+  CHECK_VIEW_UNCHECKED="$(VIEW_UNCHECKED_$(call view_mode,$(1)))" \
+  CHECK_VIEW_CREDITED="$(VIEW_CREDITED_$(call view_mode,$(1)))" CHECK_VIEW_CLOCK_PIN=$(VIEW_CLOCK_PIN)
 
 VIEW_CHECK_INPUTS = $(call handoff_netlists,$(VIEW_CHECK_TOP) $(VIEW_CHECK_BLOCKS)) $(HANDOFF_DIR)/$(VIEW_CHECK_TOP).v \
   $(foreach mode,$(VIEW_CHECK_MODES),$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_$(mode).sdc) \
@@ -209,14 +217,27 @@ $(foreach block,$(VIEW_CHECK_BLOCKS),$(eval $(call view_block_rules,$(block))))
 
 # BAD INPUT
 # The fast view of the first block, timed in the top at the slow corner,
-# must show setup optimism in either mode.
+# must show setup optimism in either mode. A copy of its slow view with the
+# reset pin's setup arc cut by 0.1 ns must fail the credited setup in shift
+# mode.
 VIEW_BAD_BLOCK := $(firstword $(VIEW_CHECK_BLOCKS))
+VIEW_BAD_RESET_CUT := 0.1
 view_bad_report = $(LAYOUT_CHECKS_OUT)/$(VIEW_BAD_BLOCK)/bad/view_check_$(1)_fast_at_slow.txt
+view_bad_reset_view = $(LAYOUT_CHECKS_OUT)/$(VIEW_BAD_BLOCK)/bad/$(VIEW_BAD_BLOCK)_slow_reset_short.lib
+view_bad_reset_report = $(LAYOUT_CHECKS_OUT)/$(VIEW_BAD_BLOCK)/bad/view_check_shift_slow_reset_short.txt
 
 handoff-check-bad: $(foreach mode,$(VIEW_CHECK_MODES),$(VIEW_CHECK_DIR)/flat_$(mode)_slow.tsv)
 	$(call view_block_run,$(VIEW_BAD_BLOCK),func_slow,$(HANDOFF_DIR)/$(VIEW_BAD_BLOCK)_fast.lib,$(call view_bad_report,func))
 	$(call expect_miss,$(call view_bad_report,func),^miss\tsetup optimism\t)
 	$(call view_block_run,$(VIEW_BAD_BLOCK),shift_slow,$(HANDOFF_DIR)/$(VIEW_BAD_BLOCK)_fast.lib,$(call view_bad_report,shift))
 	$(call expect_miss,$(call view_bad_report,shift),^miss\tsetup optimism\t)
+	@mkdir -p $(dir $(view_bad_reset_view))
+	awk -v cut=$(VIEW_BAD_RESET_CUT) '/^ *pin\(/ { reset = /pin\("rst_n"\)/ } reset && /timing_type/ { setup = /setup_rising/ } \
+	  reset && setup && /^ *(values\()?"[-0-9.,]+"/ { line = ""; \
+	    while (match($$0, /-?[0-9]+\.[0-9]+/)) { line = line substr($$0, 1, RSTART - 1) sprintf("%.5f", substr($$0, RSTART, RLENGTH) - cut); $$0 = substr($$0, RSTART + RLENGTH) } \
+	    $$0 = line $$0; cut_rows++ } \
+	  { print } END { exit cut_rows == 0 }' $(HANDOFF_DIR)/$(VIEW_BAD_BLOCK)_slow.lib > $(view_bad_reset_view)
+	$(call view_block_run,$(VIEW_BAD_BLOCK),shift_slow,$(view_bad_reset_view),$(view_bad_reset_report))
+	$(call expect_miss,$(view_bad_reset_report),^miss\tcredited setup optimism\t\+[0-9.]+ ns\x2c over [0-9.]+ ns: view less design less clock credit\x2c at u_tile\d/rst_n$$)
 
 checks-bad: handoff-check-bad
