@@ -531,27 +531,36 @@ proc check_spares {columns rows region distance_max share_max} {
 # level's distance of its pin. A signal port that the flow's query finds no
 # buffer on is listed, since the distance says nothing about it.
 proc check_port_buffers {} {
-    if {![info exists ::port_buffer_distance] || [info commands port_buffers] eq ""} {
-        result miss "port buffers" "flow/$::level/setup.tcl gives no port_buffer_distance or no port_buffers"
+    if {![info exists ::port_output_distance] || ![info exists ::port_input_distance] || [info commands port_buffers] eq ""} {
+        result miss "port buffers" "flow/$::level/setup.tcl gives no port_output_distance, port_input_distance or port_buffers"
         return
     }
     set buffered {}
-    set far {}
-    set farthest 0.0
-    set farthest_name none
+    foreach direction {OUTPUT INPUT} {
+        dict set far $direction {}
+        dict set farthest $direction {0.0 none}
+        dict set counts $direction 0
+    }
     foreach {term inst} [port_buffers] {
         dict set buffered [$term getName] 1
+        set direction [expr {[$term getIoType] eq "OUTPUT" ? "OUTPUT" : "INPUT"}]
+        set bound [expr {$direction eq "OUTPUT" ? $::port_output_distance : $::port_input_distance}]
         set distance [port_buffer_distance $term $inst]
-        if {$distance > $farthest} {
-            set farthest $distance
-            set farthest_name "[$term getName] ([$inst getName])"
+        dict incr counts $direction
+        if {$distance > [lindex [dict get $farthest $direction] 0]} {
+            dict set farthest $direction [list $distance "[$term getName] ([$inst getName])"]
         }
-        if {$distance > $::port_buffer_distance} { lappend far [list [$term getName] [format %.1f $distance]] }
+        if {$distance > $bound} { dict lappend far $direction [list [$term getName] [format %.1f $distance]] }
     }
-    expect {[dict size $buffered] && ![llength $far]} "port buffers" \
-        [format "%d buffers, farthest %.1f um from its pin (%s), %.1f um at most; %d beyond: %s" \
-        [dict size $buffered] $farthest $farthest_name $::port_buffer_distance [llength $far] \
-        [join [lmap entry [lsort -real -decreasing -index 1 $far] { join $entry }] ", "]]
+    foreach direction {OUTPUT INPUT} bound [list $::port_output_distance $::port_input_distance] {
+        set kind [string tolower $direction]
+        lassign [dict get $farthest $direction] distance name
+        set beyond [dict get $far $direction]
+        expect {[dict get $counts $direction] && ![llength $beyond]} "$kind port buffers" \
+            [format "%d buffers, farthest %.1f um from its pin (%s), %.1f um at most; %d beyond: %s" \
+            [dict get $counts $direction] $distance $name $bound [llength $beyond] \
+            [join [lmap entry [lsort -real -decreasing -index 1 $beyond] { join $entry }] ", "]]
+    }
 
     # Clock ports are left out, known by a clock pin on their net before
     # the tree is built, and so are ports that reach no cell.

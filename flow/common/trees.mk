@@ -84,7 +84,7 @@ $(1)-ports-bad:
 	! env $$($(1)_FLOW_ENV) CHECK_LEVEL=$(1) CHECK_DEF=$(LAYOUT_CHECKS_OUT)/$(1)/bad_ports/bad.def \
 	  CHECK_FLOORPLAN_NETLIST=$(BUILD)/$(1)/2_floorplan.v CHECK_REPORT=$(LAYOUT_CHECKS_OUT)/$(1)/bad_ports/floorplan_check.txt \
 	  $(PNR) $(PNR_OPTIONS) scripts/check_floorplan.tcl > $(LAYOUT_CHECKS_OUT)/$(1)/bad_ports/check.log 2>&1
-	grep -P '^miss\tport buffers\t' $(LAYOUT_CHECKS_OUT)/$(1)/bad_ports/floorplan_check.txt \
+	grep -P '^miss\t(input|output) port buffers\t' $(LAYOUT_CHECKS_OUT)/$(1)/bad_ports/floorplan_check.txt \
 	  | grep -F " $$$$(cat $(LAYOUT_CHECKS_OUT)/$(1)/bad_ports/port.txt) "
 endef
 $(foreach level,$(LEVELS),$(eval $(call floorplan_final_rules,$(level))))

@@ -43,12 +43,16 @@ set spare_columns 12
 set spare_rows 3
 
 # PORTS
-# Each port buffer stands within this distance of its pin (um), which
-# includes the supply ring's 30 um between the die edge and the core.
-set port_buffer_distance 60.0
+# Port buffers stand within these distances of their pins (um), the supply
+# ring's 30 um included. The 193 sample inputs stand at a 0.84 um pitch on
+# the west edge, and their buffers and registers fill rows up to about
+# 50 um behind the ring.
+set port_output_distance 55.0
+set port_input_distance 90.0
 
 # CONTROL TREES
 # Resets, scan enable and test mode reach every load through at most this
-# many buffers, inverters and delay cells: the port buffer, the root, four
-# levels of up to eight and a tile pin's own buffer.
-set control_depth_max 7
+# many buffers, inverters and delay cells: the port buffer, a repeater to
+# the root, the root, a repeater from it, five levels of up to eight and a
+# tile pin's own buffer.
+set control_depth_max 10

@@ -39,5 +39,7 @@ set spare_columns 5
 set spare_rows 6
 
 # PORTS
-# Each port buffer stands within this distance of its pin (um).
-set port_buffer_distance 25.0
+# Each output port buffer stands within this distance of its pin (um), and
+# each input buffer within the row behind the pins.
+set port_output_distance 25.0
+set port_input_distance 25.0
