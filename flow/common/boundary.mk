@@ -8,8 +8,10 @@ BOUNDARY_BLOCK := pma_tile
 BOUNDARY_MODES := func shift
 BOUNDARY_CORNERS := slow fast
 BOUNDARY_DIR := $(LAYOUT_CHECKS_OUT)/boundary
-BOUNDARY_TOP_DEF := $(BUILD)/$(BOUNDARY_TOP)/6_final.def
-BOUNDARY_BLOCK_DEF := $(BUILD)/$(BOUNDARY_BLOCK)/6_final.def
+# The layouts are those that the hand-off was packed from, so that the
+# table's nets match the timed ones.
+BOUNDARY_TOP_DEF ?= $(or $($(BOUNDARY_TOP)_HANDOFF_FROM),$(BUILD)/$(BOUNDARY_TOP))/6_final.def
+BOUNDARY_BLOCK_DEF ?= $(or $($(BOUNDARY_BLOCK)_HANDOFF_FROM),$(BUILD)/$(BOUNDARY_BLOCK))/6_final.def
 BOUNDARY_LEFS = $(CELL_LEF) $(filter-out %/$(BOUNDARY_BLOCK).lef,$($(BOUNDARY_TOP)_MACRO_LEFS)) $(HANDOFF_DIR)/$(BOUNDARY_BLOCK).lef
 BOUNDARY_OPTIMISM ?= $(VIEW_OPTIMISM)
 
