@@ -5,19 +5,19 @@ inula_pma,bench_power_from_ns,37385
 inula_pma,bench_power_to_ns,86438
 inula_pma,bench_workload_from_ns,0
 inula_pma,bench_workload_to_ns,278556
-inula_pma,cell_area_um2,536204
+inula_pma,cell_area_um2,548450
 inula_pma,core_area_um2,4.80485e+06
 inula_pma,die_area_um2,5.08656e+06
 inula_pma,excepted_endpoints,10706
 inula_pma,exceptions,10
-inula_pma,hold_slack_ns,0.053562
+inula_pma,hold_slack_ns,0.07505
 inula_pma,max_delays_ns,7.52
 inula_pma,period_ns,7.52
-inula_pma,power_mw,161.73
-inula_pma,setup_slack_ns,0.138735
-inula_pma,synth_cells,17657
+inula_pma,power_mw,163.634
+inula_pma,setup_slack_ns,0.258266
+inula_pma,synth_cells,17656
 inula_pma,timed_endpoints,28355
-inula_pma,wire_length_um,2.71169e+06
+inula_pma,wire_length_um,2.85385e+06
 inula_pma_command_limit,bench_frame_updates,16
 inula_pma_command_limit,bench_loop_latency_cycles,21
 inula_pma_command_limit,bench_power_from_ns,37385
@@ -43,15 +43,15 @@ pma_tile,bench_power_from_ns,37385
 pma_tile,bench_power_to_ns,86438
 pma_tile,bench_workload_from_ns,0
 pma_tile,bench_workload_to_ns,278556
-pma_tile,cell_area_um2,454709
+pma_tile,cell_area_um2,455757
 pma_tile,core_area_um2,724729
 pma_tile,die_area_um2,739920
 pma_tile,excepted_endpoints,0
 pma_tile,exceptions,4
-pma_tile,hold_slack_ns,0.074895
+pma_tile,hold_slack_ns,0.073821
 pma_tile,period_ns,7.52
-pma_tile,power_mw,29.6979
-pma_tile,setup_slack_ns,0.506807
+pma_tile,power_mw,29.9408
+pma_tile,setup_slack_ns,0.524819
 pma_tile,synth_cells,21284
 pma_tile,timed_endpoints,23980
-pma_tile,wire_length_um,938402
+pma_tile,wire_length_um,931918

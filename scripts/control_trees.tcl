@@ -144,8 +144,8 @@ dict set roots test_enable [lindex [dict values $enables] 0]
 # block pin is one load, timed at the cells that it feeds inside the block.
 # Antenna diodes are no loads. Returns {loads cells diodes pins}: loads as
 # {name depth timed_pins kind}, cells as a dict of cell and count, and
-# every leaf pin on the tree for the slew. None of these nets leaves the
-# top, so an output port on a tree is taken for a wrong root.
+# every leaf pin on the tree for the slew. An output port is a load with
+# no pin to time, as where a scan chain ends on the fabric reset register.
 proc walk_tree {root} {
     set loads {}
     set cells {}
@@ -160,7 +160,7 @@ proc walk_tree {root} {
             if {[dict exists $seen $name]} continue
             dict set seen $name 1
             foreach port [get_ports -quiet -of_objects $net] {
-                if {[get_property $port direction] eq "output"} { error "[get_full_name $root] reaches the output port [get_full_name $port]" }
+                if {[get_property $port direction] eq "output"} { lappend loads [list [get_full_name $port] $depth {} port] }
             }
             foreach pin [get_pins -quiet -of_objects $net] {
                 if {[get_property $pin direction] eq "output"} {
@@ -242,6 +242,7 @@ dict for {name root} $roots {
     set held {}
     foreach load $loads {
         lassign $load load_name load_depth timed
+        if {![llength $timed]} continue
         set value [sta::pin_sim_logic_value [lindex $timed 0]]
         if {$value in {0 1}} { dict incr held $value }
         set arrivals {early {} late {}}
