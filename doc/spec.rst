@@ -713,6 +713,49 @@ top's grid with the tiles' current, and the tile's own run gives the drop
 inside it. Each level's Liberty views carry the same power, so that an
 analysis above the block counts it.
 
+Ports and the tile boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal port of both levels has one buffer, which the placement puts
+right behind its pin before the timing-driven pass and holds there through
+it. An output buffer's place matters beyond the level. The wire from the
+buffer to the pin is part of the level's Liberty view, which gives the pin
+that wire's capacitance and starts its load index there, while the level
+above sees a resistive wire. In release 1.3's tile the buffers of
+``res_q[5]``, ``res_q[6]`` and ``res_q[7]`` stood 89 to 148 um from their
+pins, and the tile's slow view was up to 0.057 ns optimistic in hold at
+``res_q[6]`` (run 028), against the view check's 0.05 ns. The top's collector
+registers behind those pins were not the cause: over the 252 data outputs
+of the four tiles the optimism does not follow the top net's capacitance
+(r = -0.03, run 029).
+
+The bound on an output buffer's distance follows from the view check's
+0.05 ns, read on release 1.3's tile pins at slow (``make boundary-report``,
+run 029):
+
+* The top side adds 13.7 ps per pF of top net, read on the 188 outputs
+  whose buffer stands within 20 um. The largest top net of 0.255 pF takes
+  0.0035 ns, which leaves 0.0465 ns to the tile side.
+* The tile side rises 0.235 ps per um of buffer distance from 0.0065 ns,
+  and the worst pin lies 0.023 ns above that line. The line raised by that
+  much reaches 0.0465 ns at 70.6 um.
+
+We hold output buffers to 25 um in the tile, the row behind the pins where
+the placement puts them. The view check does not see an input buffer's
+distance: the top's sample inputs, whose buffers stand up to 82 um from
+their pins, differ from the flat design by under 0.003 ns (run 029). Input
+buffers are held to the placement instead, 25 um in the tile. In the top
+the bounds count the supply ring's 30 um: 55 um for outputs, and 90 um for
+inputs, since the 193 sample pins stand at a 0.84 um pitch on the west
+edge and their buffers and registers fill the rows behind them.
+
+The same data give no bound on the top's first registers behind a tile
+pin. On the outputs whose buffer stands at the pin, the optimism grows by
+0.0015 ps per um of register distance, 0.006 ns over the die's largest
+distance from a tile pin (4,048 um), so the registers stay where the data
+flow places them. The floorplan check holds every port buffer to its
+level's bound, on the placed and on the final layout.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -722,6 +765,112 @@ the tiles, so the four tile clock pins see the same run. The top's own
 registers are balanced to the tile pin plus the tile's own insertion, and
 the SRAM clock pins lead them by about 0.5 ns. The plan gives the top 2.0 ns
 to the tile clock pins and the tile 2.2 ns inside.
+
+Control trees
+~~~~~~~~~~~~~
+
+The top distributes ``scan_en``, ``test_mode``, ``hresetn``, the
+synchronized reset of ``clk`` and the clock gates' test enable
+(``scan_en | test_mode``) as trees of its own, built in the placement
+script from the first placement's places and held against repair, which
+had strung them through up to 29 levels of ``buf_1`` and ``inv_1``
+(run 028). Each tree is built from its loads up:
+
+* The loads are cut into groups of at most eight, the kit's fanout limit,
+  by halving the longer side of their spread at the median, until no group
+  is wider than 800 um. Each group gets a buffer at its centre, and the
+  buffers are grouped again in the same way.
+* A group within 100 um takes the tree's leaf cell, ``buf_4``, or
+  ``buf_8`` on the reset trees, whose leaves hold their nets against
+  switching neighbours. A group within 400 um takes ``buf_8`` and a wider
+  one ``buf_16``. Above ``buf_8`` leaves every level is ``buf_16``.
+* A ``buf_16`` root stands at the centre of the top level. Its driver
+  reaches it through repeaters at most 800 um apart, and it reaches a load
+  more than 400 um away through repeaters at most 400 um apart.
+* Each tile pin (``scan_en``, ``test_mode``, ``rst_n``) gets a ``buf_8``
+  of its own right above it, so that the tile's view sees one small load.
+* The mux that passes ``hresetn`` to the bridge's toggles in test mode
+  hangs on the root of ``hresetn``'s tree. The top's Liberty view holds
+  both modes, and fed from a leaf this test-mode path was 0.20 ns longer
+  than the functional path into the fabric reset register, which made the
+  view that much pessimistic in the functional mode (run 029).
+
+The deepest load lies behind the port buffer, a repeater to the root, the
+root, a repeater from it, five levels and a tile pin's buffer, so the
+floorplan check bounds every tree at ten buffers. Any hold that a tree's
+loads need is met in one place, by delay cells between the tree's driver
+and its root, with the 0.1 ns margin that repair uses. The clock tree stage
+and the final stage's repair rounds add them where a tree is short. In
+release 1.3.1 none was needed: the trees' worst hold is +0.19 ns
+(``hresetn``) after the clock tree and on the extracted layout (run 030).
+
+The trees of release 1.3 (run 028) and release 1.3.1 (run 030), measured
+on the flat hand-off top (``make control-trees``), with the arrivals from
+the clock edge at the loads. ``scan_en``, ``test_mode`` and the test
+enable are constant in both sign-off modes and are timed in the layout's
+own mode, where both controls are free. The reset figures are the
+functional mode's:
+
+=================  =====  =============  ==================  ====================  ====================
+Tree               Loads  Depth          Cells               Worst slew, slow      Arrival spread,
+                                                             / fast (ns)           slow / fast (ns)
+=================  =====  =============  ==================  ====================  ====================
+``scan_en``        4,368  29 / 10        797 / 640           0.964 / 0.761,        9.340 / 0.484,
+                                                             0.343 / 0.268         3.371 / 0.230
+``test_mode``      7      19 / 8         22 / 17             0.795 / 0.256,        1.892 / 0.555,
+                                                             0.264 / 0.184         0.737 / 0.238
+Synchronized       4,286  25 / 9         823 / 627           0.436 / 0.232,        4.892 / 0.665,
+reset                                                        0.177 / 0.155         1.867 / 0.333
+``hresetn``        43     3 / 3          10 / 8              0.347 / 0.128,        0.514 / 0.151,
+                                                             0.113 / 0.058         0.169 / 0.064
+Test enable        75     8 / 5          21 / 19             1.625 / 0.334,        4.155 / 0.212,
+                                                             0.552 / 0.144         1.368 / 0.094
+=================  =====  =============  ==================  ====================  ====================
+
+Each pair gives release 1.3 and then release 1.3.1. Release 1.3's cells
+were 541 ``buf_1`` and 254 ``inv_1`` on ``scan_en`` and 722 ``buf_1`` on
+the synchronized reset; release 1.3.1's are ``buf_4``, ``buf_8`` and
+``buf_16`` but for each port's own ``buf_1``. The synchronized reset
+reaches the tiles' ``rst_n`` pins at 1.43 to 2.09 ns at slow in shift mode,
+against 0.71 to 5.61 ns before.
+
+Two figures stay as they are. The ``scan_en`` and ``test_mode`` ports'
+own ``buf_1`` drive the first repeater up to 800 um away, which gives the
+worst slew of those trees (0.761 ns at slow). Both nets are constant in
+every mode that is timed, and the slew is within the kit's limit. A
+repeater beside the port buffer cured it in a trial layout, whose setup
+slack then fell to +0.07 ns on another path (run 029), so it was not taken
+into this release. The layout's repair also estimates that coupling from
+switching neighbours could move up to eight nets of the synchronized reset
+by up to 0.69 of the supply on estimated and global routes, and none in the
+final repair round on the extracted layout. Sign-off has no noise check.
+Release 1.3's repair had split such nets, and twice the spacing on the
+reset trees did not clear the estimate and broke setup (run 029).
+
+Reset bound in the views
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift mode ``test_mode`` bypasses the reset synchronizer, so ``rst_n``
+reaches the tiles' ``rst_n`` pins and its bound of 7.52 ns, which ignores
+clock latency, runs on to the reset pins inside each tile. A Liberty view
+can hold that bound only as a setup arc against its clock pin, and the arc
+takes off the block's own clock arrival at the register where it ends, with
+the early derate. The view's slack is therefore larger than the flat
+design's by that arrival, the clock credit.
+
+The view check judges these pins, and the top's own ``rst_n`` in shift
+mode, as view slack less design slack less the credit, against the check's
+usual limits of 0.05 ns optimism and 0.17 ns pessimism. The credit is the
+early clock arrival, in the flat hand-off design at the corner checked, at
+the register that ends the flat design's worst path through the pin, less
+the early arrival at the one cell behind the view's clock pin. Nothing is
+typed in. The arc and the bound may end at different registers. For an
+exact view the judged figure then lies between zero and the negative spread
+of the block's clock arrivals, at most -0.141 ns at slow for the tile, which
+is inside the pessimism limit. In the functional mode ``rst_n`` reaches only
+the synchronizers, while the top's view, written with ``test_mode`` free,
+still holds the bypass, so the top's ``rst_n`` stays reported there and is
+not judged.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1085,36 +1234,38 @@ The fix foreseen for the spares moves the clock gates' test enable from
 that forms each gate's enable, which it now misses because every gate is
 open. In the RTL of both levels, ``test_enable = scan_en | test_mode``
 drives the ``SCE`` pin of every ``sg13g2_slgcp_1`` clock gate. In
-release 1.3's layout (run 028), synthesis kept it as one OR gate in each
+release 1.3.1's layouts (run 030), synthesis kept it as one OR gate in each
 level:
 
 =========================  ==============================  ==============================
 Item                       Tile                            Top
 =========================  ==============================  ==============================
-OR gate                    ``_17337_``, ``sg13g2_or2_2``   ``_14354_``, ``sg13g2_or2_1``
-``test_mode`` pin          ``A``, after 1 cell             ``B``, after 17 cells
-``scan_en`` pin            ``B``, after 5 cells            ``A``, after 21 cells
+OR gate                    ``_17337_``, ``sg13g2_or2_2``   ``_14271_``, ``sg13g2_or2_1``
+``test_mode`` pin          ``A``, after 1 cell             ``B``, after 5 cells
+``scan_en`` pin            ``B``, after 2 cells            ``A``, after 9 cells
 Clock gates on its output  52                              75
-Cells to the clock gates   13                              21
-Nearest tie-low net with   ``spare_27_lo_2``, 94 um        ``spare_27_lo_2``, 159 um
+Cells to a clock gate      3                               5, of the test enable's tree
+Nearest tie-low net with   ``spare_27_lo_2``, 102 um       ``spare_03_lo_2``, 8 um
 room
 =========================  ==============================  ==============================
 
-The cells on the way are the input buffers and the buffers and inverters
-that repair added. The distance is from the OR gate to the tie cell, and
-both tie cells are reached without crossing a macro.
+In the tile the cells on the way are the input buffers and the buffers
+that repair added. In the top they are the port buffers and the control
+trees of ``scan_en``, ``test_mode`` and the test enable. The distance is
+from the OR gate to the tie cell, both tie cells are reached without
+crossing a macro, and each net holds seven loads.
 
 The smallest metal-only change moves the OR gate's ``test_mode`` pin onto
 the nearest spare tie-low net with room for one more load. In a group with
 flops that is ``spare_NN_lo_3``, which holds one load, and in a group
 without flops ``spare_NN_lo_2``, which holds seven. The other tie-low nets
-carry eight loads each. In both levels the nearest such net belongs to
-group 27, which has no flops. One pin changes in each level, the enable net
+carry eight loads each. In both levels the nearest such net belongs to a
+group without flops. One pin changes in each level, the enable net
 and its repeaters stay, and no spare gate is used. The tile's
 ``test_mode`` input buffer is then left without a load.
 
-The change is an ECO on the release 1.3 layout and is not part of release
-1.3. The frozen RTL stays as it is. The change goes in as a patch in
+The change is an ECO on the release 1.3.1 layout and is not part of
+release 1.3.1. The frozen RTL stays as it is. The change goes in as a patch in
 ``eco/``, which make applies to a copy of the RTL, together with the
 metal-only layout stage, so that the ECO's equivalence check compares the
 changed layout with the patched copy. The modes ``func`` (both 0) and
