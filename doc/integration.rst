@@ -9,65 +9,121 @@ block on the sample bus, the phase-modulator driver on the command bus and
 the fabric on AHB-Lite. Ports, registers and the outcome of every conflict
 are in *Inula-PMA interface*.
 
-Release 1.3 is a new layout of both levels, built from the sources with
-the command limit (``CMD_LIMIT``) that release 1.2 added as an ECO, and with
-groups of spare cells for later metal-only fixes. The figures here come
-from release 1.3's layouts (run 028) unless another run is named; release
-1.2's are given beside them where the neighbours or the chip see a change.
+Release 1.3.1 is a new layout of both levels from release 1.3's RTL and
+netlists. Every port buffer now stands behind its pin, the top distributes
+its resets and test controls as trees of its own, and the top's final stage
+repairs setup further. The figures here come from release 1.3.1's layouts
+(run 030, commit 3f36869) unless another run is named, and release 1.3's
+(run 028) are given beside them where the neighbours or the chip see a
+change.
 
-Release 1.3: what changed
--------------------------
+Release 1.3.1: what changed
+---------------------------
+
+The RTL and the synthesized netlists of both levels are release 1.3's, so
+the function at the ports, the registers and the scan chains are unchanged.
+The layouts changed in three ways:
+
+* In the tile every port buffer is placed within 25 um of its pin, inputs
+  and outputs alike (at most 18.6 um for an output and 21.3 um for an
+  input, run 030). Release 1.3's tile left the buffers of ``res_q[5]`` to
+  ``res_q[7]`` 89 to 148 um from their pins. Its view carried that wire as
+  pin capacitance and was 0.057 ns optimistic in hold at ``res_q[6]`` at
+  slow.
+* In the top, ``hresetn``, ``scan_en``, ``test_mode``, the synchronized
+  reset of ``clk`` and the clock gates' test enable are built as trees,
+  where repair had strung them through up to 29 levels of ``buf_1`` and
+  ``inv_1``. The mux that passes ``hresetn`` to the bridge's toggles in
+  test mode hangs on the root of ``hresetn``'s tree. The top's port buffers
+  stand within 55 um of an output pin and 90 um of an input pin, the supply
+  ring's 30 um included (at most 43.2 and 82.2 um, run 030).
+* The top's final stage repairs setup up to 0.25 ns, where it stopped at
+  0.1 ns. Sign-off reads +0.258 ns of setup slack at slow in the top
+  (+0.139 ns in release 1.3) and +0.525 ns in the tile (+0.507 ns).
 
 For the chip integrators:
 
 * Outlines, pin shapes, pin layers, obstructions and supply pins are
-  release 1.1's and release 1.2's. Against release 1.1's abstracts, only
-  the pins' antenna figures differ (162 of the tile's 184 pins and 318 of
-  the top's 328), since every net inside was routed again. A chip's
-  floorplan and routing need no change; its antenna check should read the
-  new LEF.
-* The Liberty views are new at every corner, with new arcs and the new
-  power. The function at the ports is release 1.2's: a read of 0x020
-  returns ``CMD_LIMIT`` (reset value 0x8000).
-* Power on the window at typ: 161.73 mW for the top with its tiles
-  (release 1.2: 160.36 mW; goal 163.8 mW), 29.70 mW for each tile (29.24
-  mW). The spares add leakage and, through the 30 spare flops of a tile and
-  the 36 of the top, clock power; the top's own clock takes 9.88 mW against
-  release 1.2's 10.32 mW, since its clock nets now route on Metal3 to
-  Metal5.
+  release 1.3's, and so release 1.1's. Against release 1.3's abstracts only
+  the pins' antenna figures differ, on 178 of the tile's 184 pins and 315
+  of the top's 328, since every net was routed again. A chip's floorplan
+  and routing need no change. Its antenna check should read the new LEF.
+* The Liberty views are new at every corner. Both pass the view check in
+  both modes at slow and fast, so the 0.06 ns of hold that release 1.3
+  asked for at the collector's inputs from the tiles' ``res_q`` is no longer
+  needed. In shift mode the top's view holds the bound on ``rst_n`` with
+  the block's clock tree credited, and its slack is read after the clock
+  credit is subtracted (see Reset bound in the views).
+* Sign-off reads 163.63 mW on the power window at typ for the top with
+  its tiles (161.73 mW in release 1.3), 0.17 mW under the goal of
+  163.8 mW, and 29.94 mW for each tile (29.70 mW). Most of the rise is
+  clock power, 0.25 mW in each tile and 0.61 mW in the top's own tree
+  (see Power).
 
 For the owners of the ADC capture block and the modulator driver, the
-clock arrives earlier at the port registers than in release 1.2: by 55,
-33 and 17 ps at the sample registers and by 64, 39 and 31 ps at the command
-registers at slow, typical and fast (see Clock at the ports).
+clock arrives later at the port registers than in release 1.3, by 37, 18
+and 7 ps at the sample registers and by 42, 20 and 10 ps at the command
+registers at slow, typical and fast (see Clock at the ports). The port
+budgets are unchanged. The fabric's owner sees the new views and no other
+change at AHB-Lite.
 
 Spare groups for metal-only fixes
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+---------------------------------
 
 Each level carries spare groups: two inverters, a buf_2 and a buf_4, two
 NAND2, two NOR2, an AOI21, an OAI21, a mux2 and an XOR2 with their tie
 cells, and in every other group, on a checkerboard, two scan flops with
 reset on ``clk``. Inputs are tied low through tie cells of at most eight
 loads, gate outputs are open, and the gates and tie cells are dont_touch.
-The spare flops are on the clock tree and in the scan chains.
+The spare flops are on the clock tree and in the scan chains. Counts, grid
+and cells are release 1.3's. The last column gives the farthest logic cell
+from a group that a route reaches without crossing a macro, which the
+floorplan check reads on release 1.3.1's final layouts (run 030), and the
+specification's bound on it.
 
-=====  ======================================  ======  =====  ==========  =========
-Level  Grid                                    Groups  Flops  Spare area  Farthest
-                                                                          cell
-=====  ======================================  ======  =====  ==========  =========
-Tile   5 x 6 over the core                     30      30     6,314 um2   156.1 um
-Top    12 x 3 over the core above the tiles    36      36     7,577 um2   231.6 um
-=====  ======================================  ======  =====  ==========  =========
+=====  ======================================  ======  =====  ==========  ==================
+Level  Grid                                    Groups  Flops  Spare area  Farthest cell
+                                                                          (bound)
+=====  ======================================  ======  =====  ==========  ==================
+Tile   5 x 6 over the core                     30      30     6,314 um2   155.9 um (170 um)
+Top    12 x 3 over the core above the tiles    36      36     7,577 um2   226.9 um (260 um)
+=====  ======================================  ======  =====  ==========  ==================
 
-Instances are named ``spare_NN_ROLE`` and their tie nets ``spare_NN_lo_K``
-and ``spare_NN_hi``. The layout flow's procedures ``spare_nearest``,
-``spare_group_nearest`` and ``spare_unused`` find a free spare by query,
-counting only spares that a route reaches without crossing a macro. A
-metal-only fix may change Metal1 to Metal4 and Via1 to Via3 in the tile,
-and Metal1 to Metal5 and Via1 to Via4 in the top, never the grids, the
-supply nets or the base layers. A change to the tile changes all four
-instances. The specification (Physical plan, Spare cells) gives the cost
-of a fix at each distance and the paths that can take one.
+The tile has 510 spare cells and the top 612. Instances are named
+``spare_NN_ROLE`` and their tie nets ``spare_NN_lo_K`` and ``spare_NN_hi``.
+The layout flow's procedures ``spare_nearest``, ``spare_group_nearest`` and
+``spare_unused`` find a free spare by query, counting only spares that a
+route reaches without crossing a macro. A metal-only fix may change Metal1
+to Metal4 and Via1 to Via3 in the tile, and Metal1 to Metal5 and Via1 to
+Via4 in the top, never the grids, the supply nets or the base layers. A
+change to the tile changes all four instances. The specification (Physical
+plan, Spare cells) gives the cost of a fix at each distance and the paths
+that can take one.
+
+The fix foreseen for the spares moves the clock gates' test enable from
+``test_mode`` to ``scan_en``, so that a scan capture observes the logic that
+forms each gate's enable. It changes one pin in each level. The
+``test_mode`` pin of the OR gate that forms the enable moves onto the
+nearest spare tie-low net with room for a load. In release 1.3.1's layouts
+(run 030) that is ``spare_27_lo_2``, 102 um from the tile's gate
+``_17337_``, and ``spare_03_lo_2``, 8 um from the top's gate ``_14271_``.
+The change is not part of release 1.3.1. Until it is made, ``test_mode``
+keeps every clock gate open in a capture, as under Scan. The specification
+(Physical plan, Clock-gate test enable) lists the gates and the nets.
+
+Release 1.3: spares and the command limit in the layout
+-------------------------------------------------------
+
+Release 1.3 laid both levels out again from the sources, with the command
+limit (``CMD_LIMIT``) that release 1.2 had added as an ECO, and added the
+spare groups. It is rebuilt from its own commit, fb23c48 (run 028). The
+function at the ports is release 1.2's, with ``CMD_LIMIT`` read at 0x020
+(reset value 0x8000). Its abstracts differed from release 1.1's only in
+antenna figures, and its clock reached the port registers 17 to 64 ps
+earlier than release 1.2's. Its hand-off missed the view check twice. The
+tile's slow view was +0.057 ns optimistic in hold at ``res_q[6]``, and the
+top's slow view 0.251 ns pessimistic in setup at ``hresetn``. Release 1.3.1
+removes both.
 
 Release 1.2: the command-limit ECO
 ----------------------------------
@@ -81,7 +137,7 @@ Outline and pins
 ----------------
 
 The top is 3,051.36 x 1,666.98 um and the tile 727.68 x 1,016.82 um (LEF,
-run 028, as in releases 1.1 and 1.2), 7.56 um taller each than in release
+run 030, as in releases 1.1 to 1.3), 7.56 um taller each than in release
 1.0.1. The top's pins are placed from a table of release 1.1's pin shapes,
 and the tile's in port order, so every pin below is where release 1.1 put
 it. The pins are 0.20 um wide shapes at the die edge. Inside the
@@ -156,50 +212,56 @@ sample registers are all 272 registers that capture straight from
 ``sample_data`` and ``sample_valid``, and the command registers are the 21
 that drive ``cmd_*``. The figures are the clock arrivals midway between
 early and late, with extracted parasitics, from ``make
-inula_pma-layout-checks`` on release 1.3's layout (run 028).
+inula_pma-layout-checks`` on release 1.3.1's layout (run 030) and release
+1.3's (run 028).
 
-=======  ===========================  ===========================  =============
-Corner   Sample registers, ns         Command registers, ns        Latest late,
-         mean (min to max)            mean (min to max)            sample / cmd
-=======  ===========================  ===========================  =============
-slow     2.364 (2.350 to 2.389)       2.402 (2.388 to 2.406)       2.508 / 2.527
-typ      1.475 (1.468 to 1.489)       1.496 (1.485 to 1.499)       1.563 / 1.574
-fast     0.986 (0.981 to 0.994)       0.993 (0.984 to 0.996)       1.043 / 1.046
-=======  ===========================  ===========================  =============
+=======  =======  ===========================  ===========================  =============
+Corner   Release  Sample registers, ns         Command registers, ns        Latest late,
+                  mean (min to max)            mean (min to max)            sample / cmd
+=======  =======  ===========================  ===========================  =============
+slow     1.3.1    2.401 (2.381 to 2.417)       2.444 (2.438 to 2.456)       2.538 / 2.579
+slow     1.3      2.364 (2.350 to 2.389)       2.402 (2.388 to 2.406)       2.508 / 2.527
+typ      1.3.1    1.493 (1.481 to 1.503)       1.516 (1.513 to 1.523)       1.578 / 1.599
+typ      1.3      1.475 (1.468 to 1.489)       1.496 (1.485 to 1.499)       1.563 / 1.574
+fast     1.3.1    0.993 (0.974 to 1.000)       1.003 (1.001 to 1.008)       1.050 / 1.058
+fast     1.3      0.986 (0.981 to 0.994)       0.993 (0.984 to 0.996)       1.043 / 1.046
+=======  =======  ===========================  ===========================  =============
 
-Against release 1.2 (run 025) the sample registers' mean moved 55, 33 and
-17 ps earlier at slow, typical and fast, and the command registers' 64, 39
-and 31 ps earlier. The tile's own tree is 51 ps shorter at slow (1.165
-against 1.216 ns from its pin to its latest register), and the top's
-registers are balanced to the tiles' registers, so they moved with it; the
-top's clock nets now route on Metal3 to Metal5, which the tree stage's
-estimate follows more closely. Release 1.2 had moved the sample registers
-14 ps and the command registers 6 ps later than release 1.1, and release
-1.1 95 and 171 ps later than release 1.0.1 at slow. The port budgets count
-from these arrivals, so the neighbours' own registers should be clocked
-within a few hundred picoseconds of them.
+Against release 1.3 the sample registers' mean moved 37, 18 and 7 ps later
+at slow, typical and fast, and the command registers' 42, 20 and 10 ps
+later. The tile's own tree is unchanged at slow (1.166 ns from its pin to
+its latest register), while the top's tree, built again on the new
+placement, reaches the four tile clock pins over a wider span (1.248 to
+1.296 ns against 1.259 to 1.275 ns). The top's registers are balanced to
+the tiles' registers. We read the shift from these checks and did not trace
+it further. Release 1.3 had moved the sample registers 55, 33 and 17 ps
+and the command registers 64, 39 and 31 ps earlier than release 1.2 (run
+025), release 1.2 14 and 6 ps later than release 1.1, and release 1.1 95
+and 171 ps later than release 1.0.1 at slow. The port budgets count from
+these arrivals, so the neighbours' own registers should be clocked within
+a few hundred picoseconds of them.
 
 The specification caps the insertion delay from our ``clk`` pin to any flop
 or SRAM at 4.6 ns and the skew at 0.7 ns, at every corner. The block takes
-the following of that budget (run 028; release 1.2's figure of run 025 in
-brackets).
+the following of that budget in run 030, with release 1.3's figure of run
+028 in brackets.
 
-===================================================  =========  ================  ================  ================
-Figure                                               Limit      slow              typ               fast
-===================================================  =========  ================  ================  ================
-Insertion, latest late arrival                       4.6 ns     2.713 (2.664)     1.723 (1.683)     1.175 (1.137)
-Skew, midway arrivals                                0.7 ns     0.624 (0.638)     0.426 (0.418)     0.306 (0.287)
-Top's latency to the tile clock pins, late           2.0 ns     1.259 to 1.275    0.785 to 0.796    0.522 to 0.531
-Tile's own share, late                               2.2 ns     1.165 to 1.166    0.725             0.478
-===================================================  =========  ================  ================  ================
+=============================================  ======  ===============================  ===============================  ===============================
+Figure                                         Limit   slow                             typ                              fast
+=============================================  ======  ===============================  ===============================  ===============================
+Insertion, latest late arrival                 4.6 ns  2.773 (2.713)                    1.791 (1.723)                    1.227 (1.175)
+Skew, midway arrivals                          0.7 ns  0.623 (0.624)                    0.451 (0.426)                    0.324 (0.306)
+Top's latency to the tile clock pins, late     2.0 ns  1.248 to 1.296 (1.259 to 1.275)  0.778 to 0.809 (0.785 to 0.796)  0.518 to 0.538 (0.522 to 0.531)
+Tile's own share, late                         2.2 ns  1.166 (1.165 to 1.166)           0.723 (0.725)                    0.475 to 0.476 (0.478)
+=============================================  ======  ===============================  ===============================  ===============================
 
-The skew at the slow corner is 76 ps inside its limit, against 62 ps in
-releases 1.1 and 1.2. The SRAMs' clocks lead the registers by about 0.5 ns
-there, which is the earliest arrival (run 011); the final stage delays an
-SRAM's clock by a buffer where it leads the latest register by more than
-0.63 ns on the extracted layout (run 027), which took seven SRAMs. A chip
-that adds to the block's clock tree adds to our insertion but not to this
-skew.
+The skew at the slow corner is 77 ps inside its limit, against 76 ps in
+release 1.3 and 62 ps in releases 1.1 and 1.2. The SRAMs' clocks lead the
+registers by about 0.5 ns there, which is the earliest arrival (run 011).
+The final stage delays an SRAM's clock by a buffer where it leads the
+latest register by more than 0.63 ns on the extracted layout, which took
+eight SRAMs in run 030 and seven in run 028. A chip that adds to the
+block's clock tree adds to our insertion but not to this skew.
 
 Power
 -----
@@ -217,19 +279,20 @@ TopMetal2 lines wider than 5 um need 5 um to a neighbour that runs beside
 them for more than 50 um (TM2.bR). Our ring lines are 10 um wide, so a chip
 TopMetal2 line that runs along them must keep 5 um away, and a chip line
 wider than 5 um must keep 5 um from our 4 um straps too. Inside the block
-``make inula_pma-tm2-spacing`` found no pair too close (run 028).
+``make inula_pma-tm2-spacing`` found no pair too close (run 030).
 
 The static drop limit of 3% per rail is shared as 1.5% in the tile and 1.5%
 in the top, since their drops add. Sign-off measures the drop at the power
 of the window below, with each tile's current drawn through the top's grid
-at its Metal5 supply pins and each SRAM's access energy added (run 028).
+at its Metal5 supply pins and each SRAM's access energy added. The table
+gives run 030, with release 1.3's figure of run 028 in brackets.
 
-==========================  =======  =======
-Level, static drop          ``VDD``  ``VSS``
-==========================  =======  =======
-``pma_tile``                0.078%   0.058%
-``inula_pma`` with tiles    0.128%   0.131%
-==========================  =======  =======
+==========================  ===============  ===============
+Level, static drop          ``VDD``          ``VSS``
+==========================  ===============  ===============
+``pma_tile``                0.074% (0.078%)  0.076% (0.058%)
+``inula_pma`` with tiles    0.129% (0.128%)  0.132% (0.131%)
+==========================  ===============  ===============
 
 An integrator should size the chip's grid from the sustained rate. The
 power views carry the block's power over the workload's power window on
@@ -238,29 +301,31 @@ workload run, 6,080 samples in 49,053 ns (123.9 MSPS), with every loop
 closed and no bus transfer inside. The whole workload averages 68.9 MSPS,
 because the sample stream stops for every bus event and for the trace
 readout at its end, and is given for comparison. The figures come from the
-power runs behind the views at 7.52 ns on release 1.3's final layouts
-(run 028, ``make power-table``).
+power runs behind the views at 7.52 ns on release 1.3.1's final layouts
+(run 030, ``make power-table``).
 
 =====================  ========  ======  ======  ==========  =============  ======  ======
 Level, activity        Corner    Total   Clock   Sequential  Combinational  SRAMs   Tiles
 =====================  ========  ======  ======  ==========  =============  ======  ======
-``pma_tile``, window   slow      24.92   4.23    13.59       7.10           --      --
-``pma_tile``, window   typ       29.86   5.26    15.82       8.78           --      --
-``pma_tile``, window   fast      36.48   6.47    19.22       10.79          --      --
-``pma_tile``, whole    typ       19.29   3.94    10.48       4.87           --      --
-``inula_pma``, window  slow      137.00  7.91    12.68       4.25           12.51   99.66
-``inula_pma``, window  typ       162.05  9.88    14.86       5.01           12.86   119.44
-``inula_pma``, window  fast      198.21  12.25   17.79       5.84           16.42   145.91
-``inula_pma``, whole   typ       106.17  8.21    10.77       2.81           7.23    77.15
+``pma_tile``, window   slow      25.10   4.42    13.57       7.11           --      --
+``pma_tile``, window   typ       30.11   5.51    15.80       8.79           --      --
+``pma_tile``, window   fast      36.78   6.79    19.19       10.80          --      --
+``pma_tile``, whole    typ       19.44   4.10    10.47       4.88           --      --
+``inula_pma``, window  slow      138.56  8.41    12.81       4.41           12.51   100.41
+``inula_pma``, window  typ       163.97  10.49   15.00       5.19           12.86   120.43
+``inula_pma``, window  fast      200.54  12.99   17.94       6.06           16.42   147.13
+``inula_pma``, whole   typ       107.46  8.72    10.84       2.91           7.23    77.76
 =====================  ========  ======  ======  ==========  =============  ======  ======
 
 All figures are in mW. The top's total holds its four tiles, each at its
 own power view. Leakage is at most 0.15 mW at every corner. The whole
-workload gives 16.02 and 23.54 mW for the tile and 88.71 and 129.79 mW for
-the top at the slow and fast corners. Against release 1.2 (run 025) the
-tile's window at typ rose 0.45 mW, its clock by 0.34 mW, for the 30 spare
-flops and the tree that reaches them, and the top's own cells fell 0.46 mW,
-its clock by 0.44 mW. The ``hclk`` domain's power is counted on ``clk``.
+workload gives 16.14 and 23.74 mW for the tile and 89.75 and 131.37 mW for
+the top at the slow and fast corners. Against release 1.3 (run 028) the
+tile's window at typ rose 0.25 mW, all of it in the clock (5.26 mW
+before), and the top's own cells rose 0.93 mW, its clock by 0.61 mW
+(9.88 mW before). Both clock trees were built again on the new placements.
+We did not break the clock figures down further. The ``hclk`` domain's
+power is counted on ``clk``.
 
 The power run weighs each SRAM clock pin's conditions on ``A_MEN``,
 ``A_WEN`` and ``A_REN`` as if the three enables were independent, so it
@@ -268,10 +333,12 @@ misses most of the access energy (4.94 of 12.08 mW for the eight clock pins
 in the window, typ). Our SRAM figures add the rest from the macros' Liberty
 energies and access counts, and the sign-off's power and drop add it per
 instance: 1.55 mW for each record macro and 0.24 mW for each trace macro.
-Sign-off reads 29.70 mW for the tile and 161.73 mW for the top in the
-window at the typical corner (run 028), against 29.24 and 160.36 mW in
-release 1.2 (runs 022 and 025) and 34.44 and 182.04 mW in release 1.0.1
-(run 019). Its tile figure is 0.5% under ours on the same activity.
+Sign-off reads 29.94 mW for the tile and 163.63 mW for the top in the
+window at the typical corner (run 030), against 29.70 and 161.73 mW in
+release 1.3 (run 028), 29.24 and 160.36 mW in release 1.2 (runs 022 and
+025) and 34.44 and 182.04 mW in release 1.0.1 (run 019). The top stands
+0.17 mW under its goal of 163.8 mW. Sign-off's tile figure is 0.6% under
+ours on the same activity.
 
 Resets
 ------
@@ -313,7 +380,7 @@ synchronizers and opens the clock gates. Each ``clk`` chain joins a
 segment of the top's flops to two tile chains, with a lockup latch where it
 crosses between the top's and a tile's clock branch. The lengths are from
 ``make inula_pma-scan``, which shifts a pattern through each chain of the
-routed netlist (run 028).
+routed netlist (run 030), the same lengths as in release 1.3.
 
 ======  =====  ============================================  ============  ==============
 Chain   Clock  Ports                                         Flops         Lockup latches
@@ -409,122 +476,151 @@ slack less the design's, in either mode:
 
 Pins and ports that neither side times (the clocks, and the test controls
 held by case analysis) are counted and skipped. A pin timed on one side only
-is a miss.
+is a miss. ``rst_n`` in shift mode is judged after a clock credit, as the
+next section describes.
 
-Results on the hand-off of release 1.3 (run 028), in ns:
+Results on the hand-off of release 1.3.1 (run 030), in ns:
 
-========  ======  ======  ==============  ===============  =============  ==============  =======
-View      Mode    Corner  Setup optimism  Setup pessimism  Hold optimism  Hold pessimism  Verdict
-========  ======  ======  ==============  ===============  =============  ==============  =======
-tile      func    slow    +0.008          -0.123           +0.057         -0.108          miss
-tile      func    fast    +0.005          -0.049           +0.020         -0.046          pass
-tile      shift   slow    +0.008          -0.123           +0.056         -0.108          miss
-tile      shift   fast    +0.005          -0.049           +0.020         -0.046          pass
-top       func    slow    +0.002          -0.251           +0.030         -0.037          miss
-top       func    fast    +0.001          -0.105           +0.018         -0.017          pass
-top       shift   slow    +0.002          -0.030           +0.030         -0.037          pass
-top       shift   fast    +0.001          -0.021           +0.018         -0.017          pass
-========  ======  ======  ==============  ===============  =============  ==============  =======
+========  ======  ======  ==============  ===============  =============  ==============  =============  =======
+View      Mode    Corner  Setup optimism  Setup pessimism  Hold optimism  Hold pessimism  ``rst_n``      Verdict
+                                                                                          after credit
+========  ======  ======  ==============  ===============  =============  ==============  =============  =======
+tile      func    slow    +0.008          -0.108           +0.012         -0.109          --             pass
+tile      func    fast    +0.005          -0.045           +0.006         -0.046          --             pass
+tile      shift   slow    +0.008          -0.108           +0.012         -0.109          +0.014         pass
+tile      shift   fast    +0.005          -0.045           +0.006         -0.046          +0.011         pass
+top       func    slow    +0.003          -0.010           +0.008         -0.037          --             pass
+top       func    fast    +0.001          -0.007           +0.006         -0.017          --             pass
+top       shift   slow    +0.003          -0.010           +0.008         -0.037          +0.007         pass
+top       shift   fast    +0.001          -0.007           +0.006         -0.017          +0.006         pass
+========  ======  ======  ==============  ===============  =============  ==============  =============  =======
 
-Two items miss, and ``make handoff-check`` fails on them; both are in the
-pending list:
+All eight reports pass, and so does ``make handoff-check``.
 
-* The tile's slow view is 7 ps beyond the optimism limit in hold at
-  ``u_tile1/res_q[6]`` (+0.054 to +0.057 ns at every tile). The collector
-  registers that take ``res_q[6]`` stand about 110 to 130 um above the
-  tile's pin edge and 250 um east, where release 1.1 placed them within
-  30 um of it, and the view sees the top's longer wire as one lumped load
-  at the tile's output. An integrator timing the top with the tile's view
-  should allow 0.06 ns of hold at those inputs; the flat top meets hold
-  there. This cause is read from the placement and was not proved.
-* The top's slow view is 0.251 ns pessimistic in setup at ``hresetn``,
-  against 0.17 ns. ``hresetn`` reaches the ``hclk`` registers' resets
-  through its input buffer and a chain of ``buf_1`` cells with edges up to
-  0.35 ns, which the view's recovery table carries more slowly than the
-  flat design; the flat slack is +9.337 ns of the 20 ns period, so the view
-  is safe and costs the chip nothing at 9 ns of input delay.
+* The largest optimism is the tiles' ``rst_n`` after the clock credit,
+  +0.014 ns at slow (``u_tile0``), and then the tile's hold at
+  ``u_tile2/res_phase[11]``, +0.012 ns at slow. The tile's hold at ``res_q``
+  reads at most +0.009 ns, against +0.057 ns at ``res_q[6]`` in release 1.3.
+* The largest pessimism lies on the scan chains that leave a tile and come
+  back into it through the top, -0.108 ns in setup and -0.109 ns in hold at
+  ``u_tile1/scan_in[3]`` at slow, where the view loses the reconvergence
+  credit of the tile's clock tree. The top's largest is -0.037 ns in hold
+  at ``hresp``.
+* The top's setup at ``hresetn`` in the functional mode reads +0.002 ns at
+  slow, against -0.251 ns in release 1.3 (run 028), since the toggles'
+  reset mux now hangs on the root of ``hresetn``'s tree.
 
-Release 1.2's views (run 026) read at most +0.027 ns of hold optimism in
-the tile and -0.035 ns of setup pessimism in the top.
+Release 1.3's hand-off (run 028) missed twice, as described under Release
+1.3, and release 1.2's (run 026) read at most +0.027 ns of hold optimism
+in the tile and -0.035 ns of setup pessimism in the top.
 
-The tile's figures are the same in both modes, and the top's but for
-``hresetn``, which shift mode times against the 50 ns clock. The tile's
-largest differences lie on ``in_hold``, ``in_valid`` and ``in_sample``
-(setup optimism), on the scan chains that leave a tile and come back into
-it through the top (``scan_in[1]`` and ``scan_in[3]``), and on
-``res_q[6]`` (hold optimism); the top's on ``hwdata``, ``scan_in[4]``,
-``hresp`` and ``hresetn``. The
-view's arcs and the clock tree make them, not the period or the port
+The figures are the same in both modes at every pin that both modes judge.
+The view's arcs and the clock tree make them, not the period or the port
 budgets, so the longer shift period moves the view and the design alike.
 On the hand-off of run 016 we read the worst shift paths of the view and
-of the flat design at ``scan_in[3]``, ``res_q[11]``, ``in_master_phase[19]``
-and the tiles' ``rst_n``, and at the top's ``scan_in[7]``, ``scan_out[0]``
-and ``hwdata[31]`` at slow: each started and ended at the same registers,
-under the same 50 ns clocks and budgets. Those paths were not read again
-on run 022's hand-off.
+of the flat design at four tile pins and three top ports at slow, and each
+started and ended at the same registers under the same 50 ns clocks and
+budgets. Those paths were not read again on later hand-offs.
 
-``rst_n`` is reported but not judged. Its bound of 7.52 ns ignores the clock
-latency, which a Liberty view can only hold as a setup check against
-``clk`` that counts the clock tree inside. In shift mode ``test_mode``
-passes ``rst_n`` straight to the tiles' ``rst_n`` pins, so the same bound
-reaches them, and they are reported but not judged in that mode. In the
-functional mode the tiles' reset comes from the top's synchronizer, a
-clocked path, and is judged. The unjudged figures, the view's slack less
-the design's:
+Reset bound in the views
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-==========================  ======  ================  ======
-Pin or port                 Mode    slow              fast
-==========================  ======  ================  ======
-Top ``rst_n``               func    -3.906            -1.481
-Top ``rst_n``               shift   +2.130            +0.885
-Tile ``rst_n``, all four    shift   +1.004            +0.421
-==========================  ======  ================  ======
+In shift mode ``test_mode`` bypasses the top's reset synchronizer, so
+``rst_n`` reaches the tiles' ``rst_n`` pins, and its bound of 7.52 ns,
+which ignores the clock latency, runs on to the reset pins inside each
+tile. A Liberty view can hold that bound only as a setup arc against its
+clock pin. The arc takes off the block's own clock arrival at the register
+where it ends, so the view's slack is larger than the flat design's by
+about that arrival, the clock credit.
 
-These are run 028's; release 1.2's top read -3.567 and +2.217 ns at slow
-and its tiles +1.066 ns (run 026).
+The check measures the credit on the flat hand-off design at the corner
+checked. It is the early clock arrival at the register that ends the flat
+design's worst path through the pin, less the early arrival at the one
+cell behind the view's clock pin. The tiles' ``rst_n`` and the top's own
+``rst_n`` are judged in shift mode as view slack less design slack less
+the credit, against the limits of 0.05 ns optimism and 0.17 ns
+pessimism. Nothing is typed in. The specification (Physical plan, Reset
+bound in the views) derives the rule and shows that an exact view stays
+inside the pessimism limit where the arc and the bound end at different
+registers. The figures of run 030, with slacks and credits in ns:
 
-Both views are optimistic there in shift mode, the tile's by more than in
-release 1.0.1 (+0.903 ns at slow), since its own clock tree, which the
-view credits, grew. On run 016's hand-off, at ``u_tile2`` at slow the
-flat path ran 2.874 ns in the top and 2.541 ns inside the tile to a reset
-pin with 0.310 ns of recovery, and meets the bound with 1.795 ns. The
-tile's view held the same path as a setup time of 1.948 ns at the tile's
-pin, which was the 2.851 ns inside less 0.903 ns, the clock insertion inside
-the tile to that register that the view credits and the latency-free bound
-does not. The flat slack on this bound in shift mode is +1.628 ns at slow,
-at ``u_tile0`` (run 022).
+=====================  ======  ======  ======  ======  ============
+Pin or port            Corner  View    Design  Credit  After credit
+=====================  ======  ======  ======  ======  ============
+``u_tile0/rst_n``      slow    3.957   2.948   0.994   +0.014
+``u_tile1/rst_n``      slow    3.885   2.876   0.995   +0.014
+``u_tile2/rst_n``      slow    3.666   2.657   0.995   +0.014
+``u_tile3/rst_n``      slow    3.637   2.629   0.995   +0.014
+``rst_n``              slow    4.791   2.629   2.155   +0.007
+``u_tile0/rst_n``      fast    6.062   5.642   0.409   +0.011
+``u_tile1/rst_n``      fast    6.010   5.590   0.410   +0.011
+``u_tile2/rst_n``      fast    5.947   5.527   0.410   +0.011
+``u_tile3/rst_n``      fast    5.908   5.488   0.410   +0.011
+``rst_n``              fast    6.384   5.488   0.890   +0.006
+=====================  ======  ======  ======  ======  ============
+
+Every credited path ends at ``u_comb.diff2_new[12]`` of its tile. The
+top's ``rst_n`` ends at that register of ``u_tile3``, with its credit
+counted from ``clkbuf_trunk_0``, the one cell behind the top's ``clk``
+pin. Under the same rule release 1.3's hand-off (run 028) read -0.021 ns
+for the tiles and -0.029 ns for the top at slow, and +0.003 and -0.003 ns
+at fast. Before release 1.3.1 these pins were reported and not judged.
+
+An integrator who times the top's view in shift mode must subtract the
+clock credit from the view's setup slack at ``rst_n`` before reading it,
+2.155 ns at slow and 0.890 ns at fast (run 030). The result is within
+0.05 ns of the flat design, so the chip must keep at least 0.05 ns of slack
+after the subtraction, or time the bound on the flat netlists and
+parasitics of the hand-off. The credit was measured with the hand-off
+constraints' ``sg13g2_buf_8`` driving ``clk``, and a chip clock with a much
+slower edge at the port will move it.
+
+In the functional mode the top's ``rst_n`` reaches only the synchronizers,
+while the top's view, written with ``test_mode`` free, still holds the
+bypass into the tiles. The check therefore reports it and does not judge
+it. The view is 2.214 ns pessimistic there at slow and 0.933 ns at fast
+(run 030, view 4.791 against design 7.005 ns at slow), against 3.906 and
+1.481 ns in release 1.3 (run 028). A miss on this figure must be checked
+on the flat netlists before anything is changed. The tiles' ``rst_n`` comes
+from the synchronizer in that mode, a clocked path, and is judged like any
+other pin.
+
+Bad inputs
+~~~~~~~~~~
 
 ``make handoff-check-bad`` times the tile's fast view in the top at the
-slow corner, once in each mode, and must see setup optimism. On the run-009
-hand-off the functional run saw +1.953 ns. On the hand-off of run 016 it
-saw +1.936 ns in the functional mode and +1.937 ns in shift mode, both at
-``u_tile0/res_phase[11]``, with the tiles' ``rst_n`` left unjudged in
-shift mode. Before the tiles' ``rst_n`` was left unjudged, the shift check
-on the real views missed with +0.903 ns at slow and +0.373 ns at fast.
+slow corner, once in each mode, and must see setup optimism. It also times
+a copy of the tile's slow view whose ``rst_n`` setup arc is 0.1 ns smaller,
+in shift mode at slow, and the credited setup must miss. On release 1.3's
+hand-off (run 028) that copy missed with +0.079 ns at ``u_tile0/rst_n``. On
+the hand-off of run 016 the fast view saw +1.936 ns in the functional mode
+and +1.937 ns in shift mode, both at ``u_tile0/res_phase[11]``. The bad
+inputs were not run on release 1.3.1's hand-off.
 
 On the hand-off of run 009 the tile's slow view was +0.092 ns optimistic in
 setup, because the tile wrote its views from the nominal extraction at every
 corner while sign-off and the flat design scale the capacitance by 1.12.
-The tile now writes each view from a copy of the extraction scaled for its
-corner, as the top does. The largest optimism left is the tile's hold at
-``res_q[2]`` at slow, +0.027 ns, 23 ps inside the limit in both modes
-(run 022), where the view sees the result net as one lumped load.
+Each level now writes each view from a copy of the extraction scaled for
+its corner.
 
 Open items
 ----------
 
-================================================  ============================================
-Item                                              Figure
-================================================  ============================================
-Top ``rst_n`` not judged by the view check        Reported, not judged (run 028)
-Beat at exactly 1.953125 MHz from the master LO,  14.0 turns against 1 (run 010), in the
-not acquired by the lanes                         pending list
-``rst_n`` into the tiles not judged by the view   Reported, not judged (run 028)
-check in shift mode
-Tile's view, hold optimism at ``res_q[6]``        +0.057 ns against 0.05 ns at slow (run 028),
-                                                  in the pending list
-Top's view, setup pessimism at ``hresetn``        -0.251 ns against 0.17 ns at slow (run 028),
-                                                  in the pending list
-Utilization with the spares                       Tile 58.67%, top 53.61%, outside the half
-                                                  point that the logic alone is held to
-================================================  ============================================
+===============================================  ==============================================
+Item                                             Figure
+===============================================  ==============================================
+Top ``rst_n`` in the functional mode, not        -2.214 ns at slow, reported (run 030)
+judged by the view check
+Beat at exactly 1.953125 MHz from the master     14.0 turns against 1 (run 010), in the
+LO, not acquired by the lanes                    pending list
+``scan_en`` and ``test_mode`` ports' own         0.761 ns of slew at slow (run 030), within the
+``buf_1`` drive their trees' first repeater      kit's limit. Both nets are constant in every
+up to 800 um away                                timed mode
+Coupling on the synchronized reset tree, as      Up to eight nets by up to 0.69 of the supply on
+the layout's repair estimates it                 estimated and global routes, none in the final
+                                                 repair round (run 030). Sign-off has no noise
+                                                 check
+Utilization with the spares                      Tile 58.67%, top 53.61% (run 030), outside
+                                                 the half point that the logic alone is held
+                                                 to
+===============================================  ==============================================
