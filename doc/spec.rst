@@ -613,21 +613,27 @@ Channels between tiles                 20.16, 20.16 and 19.68 um
 SRAM corridor                          400.16 um wide
 =====================================  ========================================
 
-Release 1.3 builds both levels again from the sources, with the command
-limit in the top's RTL and the spare groups in both layouts.
+Release 1.3 built both levels again from the sources, with the command
+limit in the top's RTL and the spare groups in both layouts. Release 1.3.1
+lays both out again from the same netlists, with the port buffers behind
+their pins and the top's control trees.
 
 The layout adds the spare groups, the clock tree, buffers, repair and
-antenna diodes (3 in the tile and 1,318 in the top). The standard cells of
-release 1.3's layouts (run 028), without fill, are:
+antenna diodes (none in the tile and 1,327 in the top). The standard cells
+of release 1.3.1's layouts (run 030), without fill, against release 1.3's
+(run 028):
 
-=====  =========  ======  ======  ==============
-Level  Stage      Cells   Spares  Without spares
-=====  =========  ======  ======  ==============
-Tile   Placement  23,702  510     23,192
-Tile   Final      24,443  510     23,933
-Top    Placement  24,215  612     23,603
-Top    Final      29,007  612     28,395
-=====  =========  ======  ======  ==============
+=====  =========  ==============  ======  ==============
+Level  Stage      Cells (1.3)     Spares  Without spares
+=====  =========  ==============  ======  ==============
+Tile   Placement  23,708 (23,702) 510     23,198
+Tile   Final      24,443 (24,443) 510     23,933
+Top    Placement  23,751 (24,215) 612     23,139
+Top    Final      28,145 (29,007) 612     27,533
+=====  =========  ==============  ======  ==============
+
+The top's five control trees hold 1,311 cells, against 1,673 on the same
+nets in release 1.3, which repair had built mostly of ``buf_1``.
 
 Release 1.1's clock gates and the comb's rings added 211 cells and two
 rows to the tile, whose height the top follows, and took 108 cells from the
@@ -741,7 +747,9 @@ run 029):
   much reaches 0.0465 ns at 70.6 um.
 
 We hold output buffers to 25 um in the tile, the row behind the pins where
-the placement puts them. The view check does not see an input buffer's
+the placement puts them. In release 1.3.1 they stand within 18.6 um, no
+output pin of the view carries more than 0.0035 pF, and the worst hold
+optimism is +0.012 ns at ``res_phase[11]`` (run 030). The view check does not see an input buffer's
 distance: the top's sample inputs, whose buffers stand up to 82 um from
 their pins, differ from the flat design by under 0.003 ns (run 029). Input
 buffers are held to the placement instead, 25 um in the tile. In the top

@@ -31,3 +31,6 @@ run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2
 027,pma_tile,signoff,0.507,0.000,0.075,0,0,454709
 027,inula_pma,signoff,0.139,0.000,0.054,0,0,536204
 028,both,release,0.139,0.000,0.054,0,0,536204
+029,pma_tile,signoff,0.525,0.000,0.074,0,0,455757
+029,inula_pma,signoff,0.258,0.000,0.075,0,0,548450
+030,both,release,0.258,0.000,0.075,0,0,548450
