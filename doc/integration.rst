@@ -594,8 +594,10 @@ a copy of the tile's slow view whose ``rst_n`` setup arc is 0.1 ns smaller,
 in shift mode at slow, and the credited setup must miss. On release 1.3's
 hand-off (run 028) that copy missed with +0.079 ns at ``u_tile0/rst_n``. On
 the hand-off of run 016 the fast view saw +1.936 ns in the functional mode
-and +1.937 ns in shift mode, both at ``u_tile0/res_phase[11]``. The bad
-inputs were not run on release 1.3.1's hand-off.
+and +1.937 ns in shift mode, both at ``u_tile0/res_phase[11]``. On
+release 1.3.1's hand-off (run 030) the fast view saw +1.891 ns of setup
+optimism in both modes at ``u_tile0/res_phase[20]``, and the copy with the
+shorter ``rst_n`` arc missed with +0.114 ns at ``u_tile0/rst_n``.
 
 On the hand-off of run 009 the tile's slow view was +0.092 ns optimistic in
 setup, because the tile wrote its views from the nominal extraction at every

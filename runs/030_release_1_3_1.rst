@@ -31,7 +31,11 @@ candidate (run 029) and committed as 3f36869, and the run was made again.
 The machine ran CI and the candidate's own checks beside the release, at a
 load of up to 22 on 15 cores, so the times are longer than release 1.3's.
 CI ran ``.ci/run`` on a fresh clone of commit 3f36869 and passed in 15 min
-24 s.
+24 s, and on cc7cdd8, with this record's first form, in 10 min 15 s.
+``make handoff-check-bad`` ran afterwards on the release's hand-off and
+failed as it must: the tile's fast view timed at slow misses with +1.891
+ns of setup optimism, and the view with a shorter ``rst_n`` arc with
++0.114 ns after the clock credit.
 
 Verdicts
 --------

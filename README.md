@@ -50,7 +50,7 @@ finds no marker in the top's GDS), `make handoff`, `make handoff-check`
 (all eight reports pass) and `signoff run --release` (SIGNOFF PASS on both
 levels). Its netlists and DEFs are the recorded candidate's byte for byte,
 and the figures below are run 030's. The commits after 3f36869 change
-documents and records only.
+documents, records and the pending list only.
 
 | Spares (run 030) | Tile | Top |
 | --- | --- | --- |
@@ -97,10 +97,12 @@ checks pass on both levels.
 | Commands per frame (`bench_frame_updates`) | >= 16 | 16 | met |
 | Loop latency, result register to command port | <= 25 cycles | 21 | met |
 | Workload, limit and unwrap runs match the model bit for bit | every command | every command | met |
+| Static IR drop per rail at the window's power (tile; top with the tiles' current) | <= 1.5% each | 0.074% / 0.076%; 0.129% / 0.132% (0.078% / 0.058%; 0.128% / 0.131%) | met |
 | Die area (locked goal) | <= 5.1 mm2 | 3,051.36 x 1,666.98 um, 5.087 mm2 (release 1.1's outline) | met |
 | Utilization at the floorplan, logic alone (with the spares) | 58% / 53% +/- 0.5 | 57.80% (58.67%) / 53.20% (53.61%) | met for the logic |
 | Antennas across the tile edge, stricter deck, top | ratio <= 200 (220 may stand) | 0 markers on the top's GDS | met |
 | Beat at exactly f_s/64, not acquired | < 1 turn | 14.0 turns | open, listed |
+| Mutants caught, all / control (tile; top) | >= 85% / 70% | 27 of 30 / 18 of 20; 28 of 30 / 20 of 20 (26 of 30 at `--release`, as in release 1.3) | met |
 
 The abstracts keep release 1.3's outline, pin shapes, directions and
 obstructions (and so release 1.1's); only the antenna figures of 178 of
@@ -169,7 +171,7 @@ included), and runs the scan
 shift and reset checks on both placed netlists, with each check's broken
 input and layouts with a broken spare group, a port buffer moved from its
 pin and a chain of buffers on `scan_en`. It took 15 min 24 s at commit
-3f36869, beside the release run.
+3f36869, beside the release run, and 10 min 15 s at cc7cdd8.
 
 Other targets:
 
