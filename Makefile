@@ -206,6 +206,10 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include flow/common/signoff_checks.mk
 include $(wildcard flow/common/antenna.mk flow/common/power.mk flow/common/handoff.mk flow/common/lockstep.mk flow/common/scan_tb.mk flow/common/boundary.mk flow/common/trees.mk)
 
+# RELEASE 1.4
+# The clock-gate test enable ECO on release 1.3.1's layouts of both levels.
+include $(sort $(wildcard flow/eco/*.mk))
+
 # FUNCTION
 # The lock, the design file, the bench, coverage and the mutants, judged by
 # the sign-off command on the RTL alone, for each level.

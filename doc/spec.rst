@@ -549,8 +549,9 @@ handshake that a reset must clear.
 Test
 ----
 
-Every flop is a scan flop. Clock gates have a test enable driven by
-``scan_en`` or ``test_mode``. In mode ``shift`` both are 1 and the reset
+Every flop is a scan flop. Clock gates have a test enable, driven by
+``scan_en`` or ``test_mode`` up to release 1.3.1 and by ``scan_en`` alone
+from release 1.4 (see Clock-gate test enable). In mode ``shift`` both are 1 and the reset
 synchronizers are bypassed by ``test_mode``. A tile has four chains. The top
 has eight compute-clock chains, each joining a segment of the top's flops to
 two tile chains, and one ``hclk`` chain. A lockup latch stands wherever a
@@ -571,7 +572,13 @@ since no chain ends on one. A fix that needs a synchronizer stage therefore
 uses a spare flop that is not at a chain's end, or restitches that chain's
 end.
 
-With ``test_mode`` high and ``scan_en`` low (capture), every clock gate is
+From release 1.4, with ``test_mode`` high and ``scan_en`` low (capture),
+each clock gate follows its functional enable, so a register behind a gate
+loads on a ``clk`` edge only where its gate's enable is 1. A write in test
+mode then lands in the addressed configuration word alone, as it does in
+functional mode.
+
+Up to release 1.3.1, with ``test_mode`` high and ``scan_en`` low, every clock gate is
 open, so each register behind a gate loads on every ``clk`` edge. A
 configuration word then takes the data of every write, whatever its
 address, and keeps it after ``test_mode`` falls. Registers with an enable
@@ -1236,14 +1243,29 @@ and PWell. A change to the tile changes all four tile instances.
 Clock-gate test enable
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The fix foreseen for the spares moves the clock gates' test enable from
-``test_mode`` to ``scan_en``. A scan capture (``test_mode`` 1, ``scan_en``
-0) then leaves each gate to its enable, so the capture observes the logic
-that forms each gate's enable, which it now misses because every gate is
-open. In the RTL of both levels, ``test_enable = scan_en | test_mode``
-drives the ``SCE`` pin of every ``sg13g2_slgcp_1`` clock gate. In
-release 1.3.1's layouts (run 030), synthesis kept it as one OR gate in each
-level:
+Release 1.4 moves the clock gates' test enable from ``test_mode`` to
+``scan_en`` in both levels. A scan capture (``test_mode`` 1, ``scan_en``
+0) then leaves each gate to its functional enable, so the capture observes
+the logic that forms each enable. In release 1.3.1 every gate is open in
+capture and a stuck enable is never seen. The spare groups were sized for
+this fix.
+
+In the RTL of both levels the test enable drives the ``SCE`` pin of every
+``sg13g2_slgcp_1`` clock gate. The patch changes one line in each level:
+
+=========  ======================================  ==============================
+Level      Release 1.3.1                           Release 1.4
+=========  ======================================  ==============================
+Tile       ``test_enable = scan_en | test_mode``   ``test_enable = scan_en``
+Top        ``test_enable = scan_en | test_mode``   ``test_enable = scan_en``
+=========  ======================================  ==============================
+
+In release 1.3.1's layouts (run 030) synthesis kept the OR as one gate in
+each level. The ECO stage finds it by query on the routed database, never
+by name: the one cell whose output reaches the ``SCE`` pins of the clock
+gates through buffers alone, and of its two inputs the one that reaches the
+``test_mode`` port through buffers alone. On run 030's layouts the query
+gives:
 
 =========================  ==============================  ==============================
 Item                       Tile                            Top
@@ -1253,31 +1275,63 @@ OR gate                    ``_17337_``, ``sg13g2_or2_2``   ``_14271_``, ``sg13g2
 ``scan_en`` pin            ``B``, after 2 cells            ``A``, after 9 cells
 Clock gates on its output  52                              75
 Cells to a clock gate      3                               5, of the test enable's tree
-Nearest tie-low net with   ``spare_27_lo_2``, 102 um       ``spare_03_lo_2``, 8 um
-room
+Tie-low net chosen         ``spare_27_lo_2``, 102 um       ``spare_03_lo_2``, 8 um
 =========================  ==============================  ==============================
 
 In the tile the cells on the way are the input buffers and the buffers
 that repair added. In the top they are the port buffers and the control
-trees of ``scan_en``, ``test_mode`` and the test enable. The distance is
-from the OR gate to the tie cell, both tie cells are reached without
-crossing a macro, and each net holds seven loads.
+trees of ``scan_en``, ``test_mode`` and the test enable.
 
-The smallest metal-only change moves the OR gate's ``test_mode`` pin onto
-the nearest spare tie-low net with room for one more load. In a group with
-flops that is ``spare_NN_lo_3``, which holds one load, and in a group
-without flops ``spare_NN_lo_2``, which holds seven. The other tie-low nets
-carry eight loads each. In both levels the nearest such net belongs to a
-group without flops. One pin changes in each level, the enable net
-and its repeaters stay, and no spare gate is used. The tile's
-``test_mode`` input buffer is then left without a load.
+The ``test_mode`` pin moves onto the nearest spare tie-low net with room
+for one more load, so the gate computes ``scan_en | 0``. A tie cell drives
+at most the kit's fanout limit of eight. In a group with flops the net with
+room is ``spare_NN_lo_3``, which holds one load, and in a group without
+flops ``spare_NN_lo_2``, which holds seven. The other tie-low nets carry
+eight loads each. The distance is the Manhattan distance from the OR gate to
+the tie cell, on a route that crosses no macro, as for the spare groups. In
+both levels the nearest net with room belongs to a group without flops,
+and afterwards holds eight loads. A tie-low net is used rather than a spare
+gate, because it needs no new cell, and because the tie cell's diffusion
+sits on the same net as the new route, so the route raises no antenna
+ratio at the OR gate's input. One pin changes in each level and no cell is
+added, removed, moved or resized. The enable net, its repeaters and the
+clock gates stay as they are.
 
-The change is an ECO on the release 1.3.1 layout and is not part of
-release 1.3.1. The frozen RTL stays as it is. The change goes in as a patch in
-``eco/``, which make applies to a copy of the RTL, together with the
-metal-only layout stage, so that the ECO's equivalence check compares the
-changed layout with the patched copy. The modes ``func`` (both 0) and
-``shift`` (both 1) see the same enable as before, so sign-off's timing in
-both modes is unchanged. Only capture changes. Synthesis names change with
-every build, so the fix is taken again from the layout that it is made on.
-Until it is made, capture behaves as the Test section describes.
+The change reroutes two nets in each level, the tie-low net, which gains a
+branch to the OR gate, and the net that fed the OR gate's ``test_mode``
+pin, which loses one. In the tile that second net is the ``test_mode``
+input buffer's output, which is then left without a load. The buffer stays,
+since only metal may change, and so does the pin, since the tile's abstract
+is frozen. In the top the second net is a leaf of the ``test_mode`` tree,
+which keeps its other loads (the reset bypass, the toggles' reset mux and
+the tiles' ``test_mode`` pins). The other wires stay where they are. These
+layers may change:
+
+* in the tile, Metal1 to Metal4 and Via1 to Via3,
+* in the top, Metal1 to Metal5 and Via1 to Via4.
+
+The base layers, the supply nets' shapes and the grid layers never change.
+The tile's change applies to all four tile instances, and the top's ECO
+reads the changed tile's views and GDS.
+
+The modes ``func`` (both 0) and ``shift`` (both 1) see the same enable as
+before, so sign-off's timing in both modes changes only by the new and the
+removed wire. In capture, each register behind a gate loads on a ``clk``
+edge only where the gate's enable is 1 and holds where it is 0. Registers
+on the ungated clock load on every edge, as in release 1.3.1. The reset
+bypass, the toggles' reset mux and the tiles' ``rst_n`` still follow
+``test_mode``. ``scan_en`` alone now opens the gates, so its fall ahead of
+the capture edge must reach every ``SCE`` pin, and the gate's latch must
+settle, within the shift period of 50 ns. The ECO reports ``scan_en``'s
+arrival and slew at every ``SCE`` pin at the slow and the fast corner
+against that period and against the library's slew limit.
+
+The change is an ECO on release 1.3.1's routed layouts. The frozen RTL,
+benches and flow stay as they are, so make still rebuilds release 1.3.1.
+The patch to the RTL and to the benches that expect every gate open in
+test mode stands in ``eco/``, and make applies it to a copy. The ECO's
+equivalence check compares each level's changed layout with the patched
+copy, with ``scan_en`` at 0 and ``test_mode`` at 0 and at 1. Synthesis
+names change with every build, so the stage takes the OR gate and the tie
+net again from the layout that it changes, and fails where the query does
+not give exactly one of each.
