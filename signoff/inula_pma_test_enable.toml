@@ -169,11 +169,13 @@ plusargs = ["+test=unwrap_half_turn"]
 # ECO
 # Release 1.4 is a metal-only change on release 1.3.1's routed layout. Only
 # the OR gate's test_mode pin moves, onto a spare tie-low net, and the two
-# nets that it leaves and joins are routed again.
+# nets that it leaves and joins are routed again, on the top's Metal1 to
+# Metal5 and Via1 to Via4. The layers above those, with the grid, are held
+# here, and the base layers with the cells.
 [frozen]
 start = "build/inula_pma/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.3.1 is handed over; release 1.4 changes the top's Metal1 to Metal5 and Via1 to Via4 alone"
 
 # ECO GOALS

@@ -92,11 +92,13 @@ max = 31.0
 # ECO
 # Release 1.4 is a metal-only change on release 1.3.1's routed layout. Only
 # the OR gate's test_mode pin moves, onto a spare tie-low net, and the two
-# nets that it leaves and joins are routed again.
+# nets that it leaves and joins are routed again, on the tile's Metal1 to
+# Metal4 and Via1 to Via3. The layers above those, with the grid, are held
+# here, and the base layers with the cells.
 [frozen]
 start = "build/pma_tile/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Via1", "Via2", "Via3"]
+layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.3.1 is handed over; release 1.4 changes the tile's Metal1 to Metal4 and Via1 to Via3 alone"
 
 # ECO GOALS
