@@ -46,6 +46,10 @@ CI_LEVELS := pma_tile inula_pma
 
 design_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2) 2>/dev/null)
 
+# block_from LEVEL,BLOCK: the build folder of a block inside a level, the
+# block's own unless LEVEL_BLOCK_FROM names another.
+block_from = $(or $($(1)_$(2)_FROM),$(2))
+
 # stamp TARGET,FILES,WORDS: the hash of the files' contents and the words,
 # written only when it changes, so that a stage is redone when its inputs
 # change and not when they are merely touched. A missing file fails.
@@ -202,13 +206,18 @@ $$($(1)_OUT)/$(2).odb: $$($(1)_OUT)/$(2).hash $(4)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+# HAND-OFF
+# Release 1.4 hands off the test enable ECO's layouts.
+pma_tile_HANDOFF_FROM := $(BUILD)/pma_tile_test_enable
+inula_pma_HANDOFF_FROM := $(BUILD)/inula_pma_test_enable
+
 -include flow/common/checks.mk
 -include flow/common/signoff_checks.mk
 include $(wildcard flow/common/antenna.mk flow/common/power.mk flow/common/handoff.mk flow/common/lockstep.mk flow/common/scan_tb.mk flow/common/boundary.mk flow/common/trees.mk)
 
 # RELEASE 1.4
 # The clock-gate test enable ECO on release 1.3.1's layouts of both levels.
-include $(sort $(wildcard flow/eco/*.mk))
+include flow/eco/layout.mk $(filter-out flow/eco/layout.mk,$(sort $(wildcard flow/eco/*.mk)))
 
 # FUNCTION
 # The lock, the design file, the bench, coverage and the mutants, judged by

@@ -23,12 +23,12 @@ $(ANTENNA_DECK): $(ANTENNA_KIT_DECK) flow/common/antenna.mk
 	grep -qF "script_dir = '$(dir $<)'" $@.new
 	mv $@.new $@
 
-# run_antenna GDS,DEF,FOLDER
+# run_antenna GDS,DEF,FOLDER[,TILE_DEF,MACRO_LEFS]
 define run_antenna
 $(ANTENNA_PYTHON) scripts/antenna_check.py check --gds $(1) --top inula_pma --deck $(ANTENNA_DECK) \
   --klayout $(KLAYOUT) --threads $(THREADS) --wall $(ANTENNA_WALL) \
   --lyrdb $(3)/antenna.lyrdb --log $(3)/antenna.log --report $(3)/antenna.txt \
-  --def $(2) --block-def $(ANTENNA_TILE_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(inula_pma_MACRO_LEFS)
+  --def $(2) --block-def $(or $(4),$(ANTENNA_TILE_DEF)) --lef $(TECH_LEF) $(CELL_LEF) $(or $(5),$(inula_pma_MACRO_LEFS))
 endef
 
 .PHONY: inula_pma-antenna inula_pma-antenna-bad

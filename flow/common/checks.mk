@@ -49,7 +49,7 @@ inula_pma_RESET_VALUE_SHOWS ?= 0x020 = 0x00004000, expected 0x00008000
 
 define check_rules
 $(1)_NETLIST = $$(call layout_netlist,$(1))
-$(1)_BLOCK_NETLISTS = $$(foreach block,$$($(1)_BLACKBOXES),$$(call layout_netlist,$$(block)))
+$(1)_BLOCK_NETLISTS = $$(foreach block,$$($(1)_BLACKBOXES),$$(call layout_netlist,$$(call block_from,$(1),$$(block))))
 $(1)_CHECK_LIBS = $(CELL_LIB_SLOW) $$(filter-out $$(foreach block,$$($(1)_BLACKBOXES),%/$$(block)_slow.lib),$$($(1)_MACRO_LIBS_SLOW))
 $(1)_SRAM_MODELS = $$(call sram_models,$$(filter RM_IHPSG13_%,$$(call design_list,$$($(1)_DESIGN),macros)))
 $(1)_CHECKS = $(CHECKS_OUT)/$(1)

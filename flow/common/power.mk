@@ -55,7 +55,7 @@ $(1)_$(2)_ACTIVITY ?= $$($(1)_$(2)_DIR)/signoff/activity/activity.tcl
 # its power view of the same activity.
 $(1)_$(2)_liberty = $$(CELL_LIB_$$(call corner_name,$$(1))) \
   $$(filter-out $$(foreach block,$$($(1)_BLACKBOXES),%/$$(block)_$$(1).lib),$$($(1)_MACRO_LIBS_$$(call corner_name,$$(1)))) \
-  $$(foreach block,$$($(1)_BLACKBOXES),$$(call power_view_dir,$$(block),$(2))/$$(block)_$$(1).lib)
+  $$(foreach block,$$($(1)_BLACKBOXES),$$(call power_view_dir,$$(call block_from,$(1),$$(block)),$(2))/$$(block)_$$(1).lib)
 
 # WORKLOAD ACTIVITY
 # Only the power check runs, into its own folder, so that the last whole
@@ -74,7 +74,7 @@ $$($(1)_$(2)_DIR)/signoff/activity/activity.tcl: $$($(1)_OUT)/6_final.odb $$($(1
 $$(foreach corner,$(POWER_CORNERS),$$($(1)_$(2)_DIR)/$(1)_$$(corner).json): $$($(1)_$(2)_DIR)/$(1)_%.json: \
   $$($(1)_$(2)_ACTIVITY) $$($(1)_OUT)/6_final.odb $$($(1)_SDC) \
   scripts/level_power.tcl scripts/timing_session.tcl \
-  $$(foreach block,$$($(1)_BLACKBOXES),$$(call power_view_dir,$$(block),$(2))/$$(block)_%.lib)
+  $$(foreach block,$$($(1)_BLACKBOXES),$$(call power_view_dir,$$(call block_from,$(1),$$(block)),$(2))/$$(block)_%.lib)
 	@test -n "$$(CAP_SCALE_$$*)" || { echo "no capacitance scale for the corner $$*"; exit 1; }
 	@rm -f $$@ $$(basename $$@).txt
 	env CHECK_LEVEL=$$($(1)_MODULE) CHECK_THREADS=$(THREADS) CHECK_CORNER=$$* \
@@ -113,7 +113,7 @@ endef
 # The activity of the ports alone must fail the power run's activity check.
 define power_bad_rules
 $(1)-power-views-bad: $$($(1)_window_ACTIVITY) \
-  $$(foreach block,$$($(1)_BLACKBOXES),$$(call power_view_dir,$$(block),window)/$$(block)_typ.lib)
+  $$(foreach block,$$($(1)_BLACKBOXES),$$(call power_view_dir,$$(call block_from,$(1),$$(block)),window)/$$(block)_typ.lib)
 	@rm -rf $$($(1)_POWER_DIR)/bad
 	@mkdir -p $$($(1)_POWER_DIR)/bad
 	grep -v '^set "::so::activity([^)]*\.' $$< > $$($(1)_POWER_DIR)/bad/ports.tcl

@@ -91,10 +91,10 @@ $(1)_MODULE ?= $(1)
 $(1)_CHECK_DIR := $(LAYOUT_CHECKS_OUT)/$(1)
 $(1)_CHECK_BAD := $(LAYOUT_CHECKS_OUT)/$(1)/bad
 $(1)_CHECK_FINAL ?= $(BUILD)/$(1)/6_final
-$(1)_CHECK_NETLISTS = $$($(1)_CHECK_FINAL).v $$(foreach block,$$($(1)_BLACKBOXES),$$($$(block)_CHECK_FINAL).v)
-$(1)_CHECK_BLOCKS = $$(foreach block,$$($(1)_BLACKBOXES),$$(block) $$($$(block)_CHECK_FINAL).spef)
+$(1)_CHECK_NETLISTS = $$($(1)_CHECK_FINAL).v $$(foreach block,$$($(1)_BLACKBOXES),$$($$(call block_from,$(1),$$(block))_CHECK_FINAL).v)
+$(1)_CHECK_BLOCKS = $$(foreach block,$$($(1)_BLACKBOXES),$$(block) $$($$(call block_from,$(1),$$(block))_CHECK_FINAL).spef)
 $(1)_CHECK_FILES = $$($(1)_CHECK_NETLISTS) $$($(1)_CHECK_FINAL).spef \
-  $$(foreach block,$$($(1)_BLACKBOXES),$$($$(block)_CHECK_FINAL).spef) $$($(1)_SDC)
+  $$(foreach block,$$($(1)_BLACKBOXES),$$($$(call block_from,$(1),$$(block))_CHECK_FINAL).spef) $$($(1)_SDC)
 $(1)_TM2_LAYOUT ?= $$(firstword $$(wildcard $$($(1)_CHECK_FINAL).gds) $$($(1)_CHECK_FINAL).def)
 $(1)_TM2_LEFS = $(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LEFS)
 

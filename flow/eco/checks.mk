@@ -1,0 +1,57 @@
+# TEST ENABLE ECO CHECKS
+# The ECO's layouts get the levels' own checks, power views and, at the top,
+# the stricter antenna deck, from the same rules as the levels. Their
+# settings are the level's, with the patched design and, at the top, the
+# changed tile in place of release 1.3.1's.
+TEST_ENABLE_COPIED := SDC BLACKBOXES CLOCKS SCAN_OUTPUTS EQUIV_CONSTANTS EQUIV_KEYS EQUIV_TIED \
+  CONTROL_OUTPUTS RESET_DRIVE RESET_RELEASE RESET_AHB RESET_READS RESET_BREAK RESET_SHOWS \
+  INSERTION_MAX SKEW_MAX BLOCK_SHARE_MAX BLOCK_PIN_MAX BLOCK_PIN_CORNERS PORT_GROUPS TM2_EMPTY
+TEST_ENABLE_ECOS := $(addsuffix _test_enable,$(TEST_ENABLE_LEVELS))
+
+$(foreach level,$(TEST_ENABLE_LEVELS),$(foreach name,$(TEST_ENABLE_COPIED),\
+  $(eval $(level)_test_enable_$(name) := $($(level)_$(name)))))
+
+define test_enable_settings
+$(1)_test_enable_MODULE := $(1)
+$(1)_test_enable_DESIGN := designs/$(1)_test_enable.json
+$(1)_test_enable_RTL = $$(call design_list,$$($(1)_test_enable_DESIGN),files)
+$(1)_test_enable_INCLUDES :=
+$(1)_test_enable_pma_tile_FROM := pma_tile_test_enable
+endef
+$(foreach level,$(TEST_ENABLE_LEVELS),$(eval $(call test_enable_settings,$(level))))
+
+$(foreach eco,$(TEST_ENABLE_ECOS),$(eval $(call check_rules,$(eco))))
+$(foreach eco,$(TEST_ENABLE_ECOS),$(eval $(call layout_check_rules,$(eco))))
+$(foreach eco,$(TEST_ENABLE_ECOS),$(eval $(call power_level,$(eco))))
+$(foreach eco,$(TEST_ENABLE_ECOS),$(foreach kind,$(POWER_KINDS),$(eval $(call power_rules,$(eco),$(kind)))))
+
+# The RTL check and the workload's activity read the patched sources.
+$(foreach eco,$(TEST_ENABLE_ECOS),$(eval $(eco)-reset-rtl: test_enable-source))
+$(foreach eco,$(TEST_ENABLE_ECOS),$(foreach kind,$(POWER_KINDS),\
+  $(eval $($(eco)_$(kind)_DIR)/signoff/activity/activity.tcl: $(BUILD)/test_enable/src/applied)))
+
+# ANTENNAS
+# The stricter deck on the top's GDS, with the changed tile's DEF.
+TEST_ENABLE_ANTENNA_OUT := $(CHECKS_OUT)/inula_pma_test_enable/antenna
+TEST_ENABLE_ANTENNA_FILES := $(BUILD)/inula_pma_test_enable/6_final.gds $(BUILD)/inula_pma_test_enable/6_final.def \
+  $(BUILD)/pma_tile_test_enable/6_final.def
+
+.PHONY: inula_pma_test_enable-antenna
+inula_pma_test_enable-antenna: $(ANTENNA_DECK)
+	$(call need_files,$(TEST_ENABLE_ANTENNA_FILES))
+	@mkdir -p $(TEST_ENABLE_ANTENNA_OUT)
+	$(call run_antenna,$(BUILD)/inula_pma_test_enable/6_final.gds,$(BUILD)/inula_pma_test_enable/6_final.def,$(TEST_ENABLE_ANTENNA_OUT),$(BUILD)/pma_tile_test_enable/6_final.def,$(inula_pma_test_enable_MACRO_LEFS))
+
+# SIGN-OFF
+# The tile's verdict goes first, since the top's level check reads it.
+.PHONY: $(addsuffix -signoff,$(TEST_ENABLE_ECOS)) test-enable-signoff test-enable-checks
+
+$(foreach eco,$(TEST_ENABLE_ECOS),$(eval $(eco)-signoff: $(BUILD)/$(eco)/6_final.gds $(BUILD)/$(eco)/1_synth_patched.v \
+  $(BUILD)/test_enable/src/applied ; $(SIGNOFF) run signoff/$(eco).toml))
+
+inula_pma_test_enable-signoff: pma_tile_test_enable-signoff
+
+test-enable-checks: $(foreach eco,$(TEST_ENABLE_ECOS),$(eco)-scan $(eco)-reset $(eco)-layout-checks) \
+  inula_pma_test_enable-antenna
+
+test-enable-signoff: inula_pma_test_enable-signoff test-enable-checks
