@@ -12,7 +12,8 @@ command limit (run 024) against the requirements, the specification and the
 plan alone, before the patch was written, by working concrete cases through
 it. The sixth reviews release 1.3's spare-cell plan against the
 requirements and the specification alone, by working cases with the kit's
-cell data (run 028). Every finding below is fixed in
+cell data (run 028). The seventh reviews release 1.4's clock-gate test
+enable ECO against the requirements and the specification alone (run 031). Every finding below is fixed in
 the specification. The last column names the testbench run
 (``+test=NAME``), the model check or the layout run that covers it. The
 three sets passed in run 016 (the first two also in run 009), unless the
@@ -664,3 +665,122 @@ with spare flops in half the groups), outside the half-point window.
      - Worded as an ECO patch in ``eco/`` with the metal-only stage, not
        part of release 1.3.
      - The plan.
+
+Seventh review: the clock-gate test enable
+------------------------------------------
+
+The plan moves each level's clock-gate test enable from ``test_mode`` to
+``scan_en`` by tying the OR gate's ``test_mode`` input to a spare tie-low
+net in metal alone. The review worked the modes and their transitions, the
+tile's unused input, the four tile instances, antennas and hold on the new
+route, and the equivalence and benches through the plan, and found no fault
+in ``func``, in ``shift`` or with ``scan_en`` 1 and ``test_mode`` 0. One
+finding was serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 53
+     - The ECO changes a rebuild of release 1.3.1, not the handed-over
+       layout. A rebuild that placed one cell differently, or a routing step
+       that repaired antennas with diodes (the top's flow added 1,327), would
+       pass every check and still differ from release 1.3.1's base layers.
+     - serious
+     - The stage starts only from run 030's final DEF of each level, checked
+       against its committed SHA-256, and runs no antenna repair. Sign-off's
+       frozen check holds every cell and the base layers against that start
+       and counts the rerouted nets.
+     - ``make test-enable-start-bad`` (a start with one spare cell moved by a
+       site fails), the frozen check of both ECO configurations (run 031).
+   * - 54
+     - The timing of ``scan_en`` at the ``SCE`` pins had no reference and
+       only one edge. A rise after capture that reaches a gate after the
+       next shift edge, or an edge that reaches a gate before its clock has
+       risen, loses a shift pulse behind gates whose enable is 0. Sign-off
+       holds ``scan_en`` constant in both modes, and the plan gave no tester
+       waveform.
+     - moderate
+     - The Test section gives the tester's waveform (``scan_en`` changes 10 ns
+       after a rising ``clk`` edge, one period before capture and before the
+       first unload). Both edges are timed, setup and hold, at every ``SCE``
+       pin at the slow and the fast corner.
+     - The scan enable report of both ECO layouts, flat through the tiles at
+       the top, and its bad input with a period far too short (run 031).
+   * - 55
+     - The tile's new branch is a 102 um route driven by a tie cell. A
+       coupled glitch while ``clk`` is low would open all 52 gates for a
+       cycle in functional mode, and sign-off has no noise check.
+     - moderate
+     - The tie-low net is kept, since the spare groups were sized for this fix
+       and the tie cell's diffusion protects the branch from antenna charge.
+       The branch's coupling is taken from the extracted layout and reported
+       against the supply, and the jumper to the OR gate's own ``scan_en``
+       net is the fallback.
+     - The coupling figures of run 031 and sign-off's capacitance and antenna
+       checks on both ECO layouts.
+   * - 56
+     - Routing a changed net again can move its other loads' wires, and a
+       long low-layer run into one of them could break an antenna rule that
+       no diode may fix.
+     - moderate
+     - Only the two nets lose their wires. The frozen check counts rerouted
+       nets, and the stage's and sign-off's antenna checks run with no
+       repair, as does the stricter deck on the top's GDS.
+     - The frozen check's ``nets_rerouted`` goal of 2 and the antenna checks of
+       run 031.
+   * - 57
+     - The tile's unused ``test_mode`` pin had no stated treatment in the
+       views and the checks that read them.
+     - moderate
+     - The pin keeps its capacitance and has no timing arc. The changed
+       tile's LEF and views are compared with release 1.3.1's, and only that
+       pin's arcs may differ. Sign-off lists the pin as an unread input.
+     - The views comparison and the view check of the release 1.4 hand-off
+       (runs 031, 032).
+   * - 58
+     - Nothing showed that the four tile instances in the top carry the
+       changed tile. A top that merged the old tile's GDS or read its views
+       would pass an equivalence that treats the tiles as black boxes and
+       leave 208 tile gates open in capture.
+     - moderate
+     - The top's ECO reads the changed tile's views, GDS and verdict from its
+       own folder, and the capture test runs the top with the four tiles'
+       changed netlists.
+     - The top's capture test, which passes with the changed tiles and fails
+       with release 1.3.1's (run 031); sign-off's level and LVS checks.
+   * - 59
+     - The equivalence in capture was never seen to fail, and the shift
+       state was never compared, so an ECO that tied both OR inputs low
+       would pass and stop the shift.
+     - moderate
+     - Each level's capture-mode proof must find release 1.3.1's final
+       netlist different from the patched RTL. The scan shift check runs on
+       both changed netlists.
+     - ``make LEVEL-equiv-capture-bad``, ``LEVEL_test_enable-scan`` and the
+       scan check's bad input with the scan enable of a flop tied low
+       (run 031).
+   * - 60
+     - The patched benches had no capture case at each gate, so the
+       mutants ``test_enable = 1'b0`` and ``scan_en | test_mode`` could
+       survive.
+     - moderate
+     - A checker bound to every clock gate requires the gated clock to pulse
+       exactly when its enable or ``scan_en`` is 1, in test mode and out of
+       it, and the capture test loads each gate's registers with data
+       different from their inputs.
+     - The patched benches on the patched RTL, and their bad input on release
+       1.3.1's RTL (run 031).
+   * - 61
+     - The reset on leaving test mode was stated only for release 1.3.1.
+       A short reset when ``test_mode`` falls with scan data in the reset
+       synchronizers could be missed by the ``hclk`` side.
+     - minor
+     - The Test section states for both releases that ``rst_n`` is held low
+       for at least 100 ns across the fall of ``test_mode``.
+     - The plan and the integration notes. Not simulated.

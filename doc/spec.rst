@@ -578,6 +578,18 @@ loads on a ``clk`` edge only where its gate's enable is 1. A write in test
 mode then lands in the addressed configuration word alone, as it does in
 functional mode.
 
+The tester runs shift and capture at the shift period of 50 ns, with
+``clk`` high for the first half. ``test_mode`` is raised at least one
+period before the first shift edge and stays high to the end of the last
+unload. ``scan_en`` changes 10 ns after a ``clk`` rising edge at the pins
+(the shift mode's input budget), falls one period before the capture edge
+and rises again one period before the first unload edge. Each clock gate's
+latch takes ``scan_en`` while ``clk`` is low, so each edge of ``scan_en``
+must reach every ``SCE`` pin after the gate's clock has risen (hold) and
+before it falls in the same period (setup), at the slow and the fast
+corner. ``rst_n`` is held low for at least 100 ns across the fall of
+``test_mode``, since the reset synchronizers hold scan data until then.
+
 Up to release 1.3.1, with ``test_mode`` high and ``scan_en`` low, every clock gate is
 open, so each register behind a gate loads on every ``clk`` edge. A
 configuration word then takes the data of every write, whatever its
@@ -1263,9 +1275,9 @@ Top        ``test_enable = scan_en | test_mode``   ``test_enable = scan_en``
 In release 1.3.1's layouts (run 030) synthesis kept the OR as one gate in
 each level. The ECO stage finds it by query on the routed database, never
 by name: the one cell whose output reaches the ``SCE`` pins of the clock
-gates through buffers alone, and of its two inputs the one that reaches the
-``test_mode`` port through buffers alone. On run 030's layouts the query
-gives:
+gates through buffers and inverter pairs alone, and of its two inputs the
+one that reaches the ``test_mode`` port the same way. On run 030's layouts
+the query gives:
 
 =========================  ==============================  ==============================
 Item                       Tile                            Top
@@ -1325,6 +1337,35 @@ the capture edge must reach every ``SCE`` pin, and the gate's latch must
 settle, within the shift period of 50 ns. The ECO reports ``scan_en``'s
 arrival and slew at every ``SCE`` pin at the slow and the fast corner
 against that period and against the library's slew limit.
+
+The design review's seventh set (see the design review) checked this plan
+and changed it in these points:
+
+* The stage starts only from run 030's final DEF of each level, whose
+  SHA-256 is committed, and runs no antenna repair, so no diode or other
+  cell can enter. Sign-off's frozen check then holds every cell, the base
+  layers and the layers above the changed ones, and counts the rerouted
+  nets.
+* Both edges of ``scan_en`` are timed at every ``SCE`` pin with the
+  tester's waveform in the Test section, setup and hold, at the slow and
+  the fast corner, flat through the four tiles at the top.
+* The tie-low net is kept. Its new branch is 102 um long in the tile, and
+  its coupling from the extracted layout is reported against the supply.
+  A tie cell drives it, so the branch raises no antenna ratio, and its load
+  stays within the tie cell's limits, which sign-off's capacitance check
+  holds. Should the coupling fail, the fallback is a jumper from the
+  ``test_mode`` pin to the OR gate's own ``scan_en`` net.
+* The tile's ``test_mode`` pin keeps its capacitance and has no timing arc
+  in the changed tile's views. The views are compared with release 1.3.1's
+  and may differ only there.
+* The top reads the changed tile's views and GDS from its own folder. The
+  capture test runs the top with the four tiles' changed netlists and fails
+  with release 1.3.1's tile netlist.
+* Each level's capture-mode equivalence is seen to fail on release 1.3.1's
+  final netlist, the scan shift check runs on both changed netlists, and it
+  is seen to fail where the gate's both inputs are tied low.
+* The patched benches check at every clock gate that the gated clock pulses
+  exactly when its enable or ``scan_en`` is 1, in test mode and out of it.
 
 The change is an ECO on release 1.3.1's routed layouts. The frozen RTL,
 benches and flow stay as they are, so make still rebuilds release 1.3.1.
