@@ -55,3 +55,40 @@ test-enable-checks: $(foreach eco,$(TEST_ENABLE_ECOS),$(eco)-scan $(eco)-reset $
   inula_pma_test_enable-antenna
 
 test-enable-signoff: inula_pma_test_enable-signoff test-enable-checks
+
+# VIEWS AGAINST RELEASE 1.3.1
+# Each changed level's LEF must equal release 1.3.1's, and its Liberty views
+# may differ only in the arcs of the pins named here: the tile's test_mode,
+# which now reaches no clock gate.
+TEST_ENABLE_CHANGED_pma_tile := test_mode
+TEST_ENABLE_CHANGED_inula_pma := test_mode
+
+define test_enable_views_rules
+.PHONY: $(1)_test_enable-views-compare $(1)_test_enable-views-compare-bad
+$(1)_test_enable-views-compare: $(BUILD)/$(1)_test_enable/views/done $(BUILD)/$(1)/views/done
+	@mkdir -p $(CHECKS_OUT)/$(1)_test_enable
+	$(PYTHON) scripts/compare_views.py --lef $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)_test_enable/views/$(1).lef \
+	  $$(foreach corner,$(VIEW_CORNERS),--liberty $(BUILD)/$(1)/views/$(1)_$$(corner).lib $(BUILD)/$(1)_test_enable/views/$(1)_$$(corner).lib) \
+	  --changed $(TEST_ENABLE_CHANGED_$(1)) --report $(CHECKS_OUT)/$(1)_test_enable/views_compare.txt
+
+# Release 1.3.1's views against themselves must miss the named pins.
+$(1)_test_enable-views-compare-bad: $(BUILD)/$(1)/views/done
+	@mkdir -p $(CHECKS_OUT)/$(1)_test_enable/bad
+	! $(PYTHON) scripts/compare_views.py --lef $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).lef \
+	  --liberty $(BUILD)/$(1)/views/$(1)_slow.lib $(BUILD)/$(1)/views/$(1)_slow.lib \
+	  --changed $(TEST_ENABLE_CHANGED_$(1)) --report $(CHECKS_OUT)/$(1)_test_enable/bad/views_compare.txt > /dev/null
+	grep -qP '^miss\tarcs\t.*: $(firstword $(TEST_ENABLE_CHANGED_$(1))) keeps the arcs' $(CHECKS_OUT)/$(1)_test_enable/bad/views_compare.txt
+
+# TIE BRANCH COUPLING
+# The tie-low net that took the OR gate's pin, from the extracted layout.
+.PHONY: $(1)_test_enable-coupling
+$(1)_test_enable-coupling: $(BUILD)/$(1)_test_enable/6_final.odb
+	@mkdir -p $(CHECKS_OUT)/$(1)_test_enable
+	net=$$$$(awk -F'\t' '$$$$1 == "tie_net" { print $$$$2 }' $(BUILD)/$(1)_test_enable/reports/6_final_eco.txt); \
+	  test -n "$$$$net" && $(PYTHON) scripts/net_coupling.py --spef $(BUILD)/$(1)_test_enable/6_final.spef --net $$$$net \
+	  > $(CHECKS_OUT)/$(1)_test_enable/tie_coupling.txt
+	cat $(CHECKS_OUT)/$(1)_test_enable/tie_coupling.txt
+endef
+$(foreach level,$(TEST_ENABLE_LEVELS),$(eval $(call test_enable_views_rules,$(level))))
+
+test-enable-checks: $(foreach eco,$(TEST_ENABLE_ECOS),$(eco)-views-compare $(eco)-coupling)
