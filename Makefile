@@ -289,11 +289,12 @@ ci:
 
 # Sign-off of every level in order, the tile first, since the top's level
 # check needs the tile's verdict. The project's own checks and the stricter
-# antenna deck follow on the final layouts. Each step is a make of its own,
-# so the order holds.
+# antenna deck follow on the final layouts, side by side with release 1.4's
+# ECO, its sign-off and its checks. Each step is a make of its own, so the
+# order holds.
 signoff:
 	$(foreach level,$(LEVELS),$(MAKE) $(level)-signoff &&) true
-	$(MAKE) checks layout-checks inula_pma-antenna
+	$(MAKE) -j3 checks layout-checks inula_pma-antenna test-enable-signoff
 all: final
 
 FORCE:

@@ -54,14 +54,18 @@ inula_pma_test_enable-signoff: pma_tile_test_enable-signoff
 test-enable-checks: $(foreach eco,$(TEST_ENABLE_ECOS),$(eco)-scan $(eco)-reset $(eco)-layout-checks) \
   inula_pma_test_enable-antenna
 
-test-enable-signoff: inula_pma_test_enable-signoff test-enable-checks
+# The layouts and views come first, so that no check reads one halfway.
+test-enable-signoff:
+	$(MAKE) $(foreach eco,$(TEST_ENABLE_ECOS),$(eco)-final $(eco)-views)
+	$(MAKE) -j2 inula_pma_test_enable-signoff test-enable-checks
 
 # VIEWS AGAINST RELEASE 1.3.1
 # Each changed level's LEF must equal release 1.3.1's, and its Liberty views
 # may differ only in the arcs of the pins named here: the tile's test_mode,
-# which now reaches no clock gate.
+# which now reaches no clock gate. The top's test_mode keeps its arcs
+# through the reset bypass and the toggles' reset mux.
 TEST_ENABLE_CHANGED_pma_tile := test_mode
-TEST_ENABLE_CHANGED_inula_pma := test_mode
+TEST_ENABLE_CHANGED_inula_pma :=
 
 define test_enable_views_rules
 .PHONY: $(1)_test_enable-views-compare $(1)_test_enable-views-compare-bad
@@ -73,6 +77,7 @@ $(1)_test_enable-views-compare: $(BUILD)/$(1)_test_enable/views/done $(BUILD)/$(
 
 # Release 1.3.1's views against themselves must miss the named pins.
 $(1)_test_enable-views-compare-bad: $(BUILD)/$(1)/views/done
+	@test -n "$(TEST_ENABLE_CHANGED_$(1))" || { echo "$(1) names no changed pin"; exit 1; }
 	@mkdir -p $(CHECKS_OUT)/$(1)_test_enable/bad
 	! $(PYTHON) scripts/compare_views.py --lef $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).lef \
 	  --liberty $(BUILD)/$(1)/views/$(1)_slow.lib $(BUILD)/$(1)/views/$(1)_slow.lib \
@@ -91,4 +96,4 @@ $(1)_test_enable-coupling: $(BUILD)/$(1)_test_enable/6_final.odb
 endef
 $(foreach level,$(TEST_ENABLE_LEVELS),$(eval $(call test_enable_views_rules,$(level))))
 
-test-enable-checks: $(foreach eco,$(TEST_ENABLE_ECOS),$(eco)-views-compare $(eco)-coupling)
+test-enable-checks: $(foreach eco,$(TEST_ENABLE_ECOS),$(eco)-views-compare $(eco)-coupling $(eco)-capture)
