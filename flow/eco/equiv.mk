@@ -77,3 +77,70 @@ test_enable-equiv: $(1)_test_enable-equiv-synth $(1)_test_enable-equiv-final $(1
 endef
 
 $(foreach level,pma_tile inula_pma,$(eval $(call test_enable_rules,$(level))))
+
+# SCAN ENABLE AT THE CLOCK GATES
+# scan_en alone opens the gates from release 1.4, so its change must reach
+# every SCE pin within the shift period, and within the library's slew
+# limit, at both corners. The top is timed flat with its tiles' netlists and
+# parasitics, so the tiles' gates count there too. The layouts are the
+# ECO's unless LEVEL_SCAN_ENABLE_FROM and SCAN_ENABLE_TILE_FROM name others
+# (paths without suffix). SCAN_ENABLE_PERIOD replaces the constraints'
+# period, and SCAN_ENABLE_TEST_MODE=free lets test_mode go free as well,
+# for a layout whose OR gate still reads it.
+SCAN_ENABLE_CORNERS := slow fast
+SCAN_ENABLE_TILE_FROM ?= $(BUILD)/pma_tile_test_enable/6_final
+SCAN_ENABLE_TEST_MODE ?= 1
+SCAN_ENABLE_PERIOD ?=
+SCAN_ENABLE_BAD_PERIOD := 10.0
+pma_tile_SCAN_ENABLE_GATES := 52
+inula_pma_SCAN_ENABLE_GATES := 283
+
+# scan_enable_env LEVEL,CORNER,FROM,PERIOD
+scan_enable_env = CHECK_LEVEL=$(1) CHECK_THREADS=$(THREADS) CHECK_CORNER=$(2) CHECK_CAP_SCALE=1.0 \
+  CHECK_LIBERTY="$(call check_liberty,$(1),$(2))" CHECK_SDC=$($(1)_SDC) \
+  CHECK_NETLISTS="$(3).v $(foreach block,$($(1)_BLACKBOXES),$(SCAN_ENABLE_TILE_FROM).v)" CHECK_SPEF=$(3)_$(2).spef \
+  CHECK_BLOCKS="$(foreach block,$($(1)_BLACKBOXES),$(block) $(SCAN_ENABLE_TILE_FROM)_$(2).spef)" \
+  CHECK_TEST_MODE=$(SCAN_ENABLE_TEST_MODE) $(if $(4),CHECK_PERIOD=$(4))
+
+scan_enable_files = $(3).v $(foreach corner,$(2),$(3)_$(corner).spef) $($(1)_SDC) \
+  $(foreach block,$($(1)_BLACKBOXES),$(SCAN_ENABLE_TILE_FROM).v $(foreach corner,$(2),$(SCAN_ENABLE_TILE_FROM)_$(corner).spef))
+
+# scan_enable_tables LEVEL,CORNERS,FROM,FOLDER,PERIOD: a table a corner.
+define scan_enable_tables
+$(call require_files,$(call scan_enable_files,$(1),$(2),$(3)))
+@rm -rf $(4)
+@mkdir -p $(4)
+$(foreach corner,$(2),env $(call scan_enable_env,$(1),$(corner),$(3),$(5)) CHECK_SCRATCH=$(4)/spef_$(corner) \
+  CHECK_SCAN_ENABLE_TABLE=$(4)/$(corner).tsv $(call run_sta,scripts/scan_enable_report.tcl,$(4)/$(corner).log) &&) true
+endef
+
+# scan_enable_summary LEVEL,CORNERS,FOLDER,REPORT: the report on the tables,
+# which fails on any miss.
+scan_enable_summary = env CHECK_SCAN_ENABLE_SESSION=summary CHECK_GATES=$($(1)_SCAN_ENABLE_GATES) \
+  CHECK_SCAN_ENABLE_TABLES="$(foreach corner,$(2),$(corner) $(3)/$(corner).tsv)" CHECK_REPORT=$(4) \
+  $(STA) -no_init -no_splash -exit scripts/scan_enable_report.tcl > $(3)/summary.log 2>&1
+
+define scan_enable_rules
+$(1)_SCAN_ENABLE_FROM ?= $(BUILD)/$(1)_test_enable/6_final
+$(1)_SCAN_ENABLE_REPORT ?= $(BUILD)/$(1)_test_enable/reports/scan_enable.txt
+
+.PHONY: $(1)_test_enable-scan-enable $(1)_test_enable-scan-enable-bad
+
+$(1)_test_enable-scan-enable:
+	$$(call scan_enable_tables,$(1),$(SCAN_ENABLE_CORNERS),$$($(1)_SCAN_ENABLE_FROM),$(BUILD)/test_enable/scan_enable_$(1),$(SCAN_ENABLE_PERIOD))
+	@mkdir -p $$(dir $$($(1)_SCAN_ENABLE_REPORT))
+	$$(call scan_enable_summary,$(1),$(SCAN_ENABLE_CORNERS),$(BUILD)/test_enable/scan_enable_$(1),$$($(1)_SCAN_ENABLE_REPORT)) \
+	  || { tail -n 30 $$($(1)_SCAN_ENABLE_REPORT) $(BUILD)/test_enable/scan_enable_$(1)/summary.log; exit 1; }
+	tail -n 8 $$($(1)_SCAN_ENABLE_REPORT)
+
+# At the slow corner a shift period of 10 ns, which the port's input delay
+# alone fills, must make every gate late.
+$(1)_test_enable-scan-enable-bad:
+	$$(call scan_enable_tables,$(1),slow,$$($(1)_SCAN_ENABLE_FROM),$(BUILD)/test_enable/scan_enable_bad_$(1),$(SCAN_ENABLE_BAD_PERIOD))
+	! $$(call scan_enable_summary,$(1),slow,$(BUILD)/test_enable/scan_enable_bad_$(1),$(BUILD)/test_enable/scan_enable_bad_$(1)/scan_enable.txt)
+	test "$$$$(tail -n 1 $(BUILD)/test_enable/scan_enable_bad_$(1)/scan_enable.txt)" = "$$$$(printf 'verdict\tmiss')"
+	grep -P '^figure\tslow late pins\t$$($(1)_SCAN_ENABLE_GATES)$$$$' $(BUILD)/test_enable/scan_enable_bad_$(1)/scan_enable.txt
+	grep -m 3 -P '^miss\t.*: arrival ' $(BUILD)/test_enable/scan_enable_bad_$(1)/scan_enable.txt
+endef
+
+$(foreach level,pma_tile inula_pma,$(eval $(call scan_enable_rules,$(level))))
