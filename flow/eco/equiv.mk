@@ -79,10 +79,11 @@ endef
 $(foreach level,pma_tile inula_pma,$(eval $(call test_enable_rules,$(level))))
 
 # SCAN ENABLE AT THE CLOCK GATES
-# scan_en alone opens the gates from release 1.4, so its change must reach
-# every SCE pin within the shift period, and within the library's slew
-# limit, at both corners. The top is timed flat with its tiles' netlists and
-# parasitics, so the tiles' gates count there too. The layouts are the
+# scan_en alone opens the gates from release 1.4, so both its edges must
+# reach every SCE pin after the gate's clock rises (hold) and before it falls
+# again, within the shift period less the gate's setup and within the
+# library's slew limit, at both corners. The top is timed flat with its
+# tiles' netlists and parasitics, so the tiles' gates count there too. The layouts are the
 # ECO's unless LEVEL_SCAN_ENABLE_FROM and SCAN_ENABLE_TILE_FROM name others
 # (paths without suffix). SCAN_ENABLE_PERIOD replaces the constraints'
 # period, and SCAN_ENABLE_TEST_MODE=free lets test_mode go free as well,
