@@ -53,17 +53,21 @@ TEST_ENABLE_RUNS = $(TEST_ENABLE_OUT)/bench/runs.txt
 
 # PROBED BENCH
 # Every run of both design files, built with the tile probes and the clock
-# gate check that the sign-off leaves out. Every run must pass.
+# gate check that the sign-off leaves out, and the case bench's run of the
+# top's configuration. Every run must pass.
 test_enable-bench: test_enable-source
 	$(call test_enable_build,$(TEST_ENABLE_OUT)/bench,inula_pma_tb,$(TEST_ENABLE_RTL) $(TEST_ENABLE_TB),TILE_PROBES)
 	$(PYTHON) -c 'import json, sys; runs = [run for path in sys.argv[1:] for run in json.load(open(path))["bench"]["plusargs"]]; \
 	  print("\n".join(dict.fromkeys(runs)))' $(TEST_ENABLE_DESIGNS) > $(TEST_ENABLE_RUNS)
+	$(call test_enable_build,$(TEST_ENABLE_OUT)/case_tb,inula_pma_case_tb,$(TEST_ENABLE_RTL) $(TEST_ENABLE_SRC)/tb/inula_pma_case_tb.sv,)
 	@failed=0; while read -r args; do \
 	  last=$$($(call test_enable_run,$(TEST_ENABLE_OUT)/bench,$$args)); echo "$$args: $$last"; \
 	  grep -h '^clock gates:\|^last pass with test_mode\|^test mode:' $(call test_enable_log,$(TEST_ENABLE_OUT)/bench,$$args) | sed 's/^/  /'; \
 	  test "$$last" = "BENCH PASS" || failed=$$((failed + 1)); \
 	done < $(TEST_ENABLE_RUNS); \
-	echo "$$(($$(wc -l < $(TEST_ENABLE_RUNS)) - failed)) passed, $$failed failed"; test $$failed -eq 0
+	last=$$($(call test_enable_run,$(TEST_ENABLE_OUT)/case_tb,+test=unwrap_half_turn)); echo "case bench +test=unwrap_half_turn: $$last"; \
+	test "$$last" = "BENCH PASS" || failed=$$((failed + 1)); \
+	echo "$$(($$(wc -l < $(TEST_ENABLE_RUNS)) + 1 - failed)) passed, $$failed failed"; test $$failed -eq 0
 
 # SCAN ENABLE BENCH
 # With scan_en high every gate is still open: both runs of the scan bench
