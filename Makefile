@@ -285,6 +285,7 @@ ci:
 	$(foreach level,$(LEVELS),$(MAKE) $(level)-function &&) true
 	$(foreach level,$(CI_LEVELS),$(MAKE) $(level)-ci &&) true
 	$(MAKE) checks $(foreach level,$(LEVELS),$(level)-scan-bad $(level)-reset-bad $(level)-spares-bad $(level)-ports-bad) inula_pma-trees-bad
+	$(MAKE) test-enable-ci
 	@echo "ci: every step passed"
 
 # Sign-off of every level in order, the tile first, since the top's level

@@ -97,3 +97,13 @@ endef
 $(foreach level,$(TEST_ENABLE_LEVELS),$(eval $(call test_enable_views_rules,$(level))))
 
 test-enable-checks: $(foreach eco,$(TEST_ENABLE_ECOS),$(eco)-views-compare $(eco)-coupling $(eco)-capture)
+
+# CI
+# The patched design's function checks, its benches and their bad inputs,
+# which need no layout.
+.PHONY: test-enable-ci
+test-enable-ci:
+	$(MAKE) test_enable-source
+	$(MAKE) pma_tile_test_enable-function
+	$(MAKE) inula_pma_test_enable-function
+	$(MAKE) test_enable-bench test_enable-scan-tb test_enable-bad
