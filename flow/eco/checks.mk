@@ -96,7 +96,14 @@ $(1)_test_enable-coupling: $(BUILD)/$(1)_test_enable/6_final.odb
 endef
 $(foreach level,$(TEST_ENABLE_LEVELS),$(eval $(call test_enable_views_rules,$(level))))
 
-test-enable-checks: $(foreach eco,$(TEST_ENABLE_ECOS),$(eco)-views-compare $(eco)-coupling $(eco)-capture)
+test-enable-checks: $(foreach eco,$(TEST_ENABLE_ECOS),$(eco)-views-compare $(eco)-coupling $(eco)-capture \
+  $(eco)-scan-enable) test_enable-equiv
+
+# BAD INPUTS
+# Each of release 1.4's own checks fails once where it must.
+.PHONY: test-enable-checks-bad
+test-enable-checks-bad: test-enable-start-bad pma_tile_test_enable-views-compare-bad \
+  $(foreach level,$(TEST_ENABLE_LEVELS),$(level)-capture-bad $(level)-equiv-capture-bad $(level)_test_enable-scan-enable-bad)
 
 # CI
 # The patched design's function checks, its benches and their bad inputs,
