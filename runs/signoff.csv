@@ -37,6 +37,25 @@ inula_pma_command_limit,setup_slack_ns,0.237248
 inula_pma_command_limit,synth_cells,17732
 inula_pma_command_limit,timed_endpoints,28283
 inula_pma_command_limit,wire_length_um,2.75463e+06
+inula_pma_test_enable,bench_frame_updates,16
+inula_pma_test_enable,bench_loop_latency_cycles,21
+inula_pma_test_enable,bench_power_from_ns,37385
+inula_pma_test_enable,bench_power_to_ns,86438
+inula_pma_test_enable,bench_workload_from_ns,0
+inula_pma_test_enable,bench_workload_to_ns,278556
+inula_pma_test_enable,cell_area_um2,548450
+inula_pma_test_enable,core_area_um2,4.80485e+06
+inula_pma_test_enable,die_area_um2,5.08656e+06
+inula_pma_test_enable,excepted_endpoints,10706
+inula_pma_test_enable,exceptions,10
+inula_pma_test_enable,hold_slack_ns,0.07505
+inula_pma_test_enable,max_delays_ns,7.52
+inula_pma_test_enable,period_ns,7.52
+inula_pma_test_enable,power_mw,163.634
+inula_pma_test_enable,setup_slack_ns,0.258266
+inula_pma_test_enable,synth_cells,17656
+inula_pma_test_enable,timed_endpoints,28355
+inula_pma_test_enable,wire_length_um,2.85385e+06
 pma_tile,bench_frame_updates,16
 pma_tile,bench_loop_latency_cycles,21
 pma_tile,bench_power_from_ns,37385
@@ -55,3 +74,21 @@ pma_tile,setup_slack_ns,0.524819
 pma_tile,synth_cells,21284
 pma_tile,timed_endpoints,23980
 pma_tile,wire_length_um,931918
+pma_tile_test_enable,bench_frame_updates,16
+pma_tile_test_enable,bench_loop_latency_cycles,21
+pma_tile_test_enable,bench_power_from_ns,37385
+pma_tile_test_enable,bench_power_to_ns,86438
+pma_tile_test_enable,bench_workload_from_ns,0
+pma_tile_test_enable,bench_workload_to_ns,278556
+pma_tile_test_enable,cell_area_um2,455757
+pma_tile_test_enable,core_area_um2,724729
+pma_tile_test_enable,die_area_um2,739920
+pma_tile_test_enable,excepted_endpoints,0
+pma_tile_test_enable,exceptions,4
+pma_tile_test_enable,hold_slack_ns,0.073821
+pma_tile_test_enable,period_ns,7.52
+pma_tile_test_enable,power_mw,29.9409
+pma_tile_test_enable,setup_slack_ns,0.524818
+pma_tile_test_enable,synth_cells,21284
+pma_tile_test_enable,timed_endpoints,23980
+pma_tile_test_enable,wire_length_um,931984
