@@ -622,7 +622,7 @@ serious. The plan's figures were computed again after the fixes.
      - The utilization targets of 58% and 53% left the spares out, which
        are placed after the floorplan. With them the tile reads 58.96% and
        the top 53.74% in the layout reviewed (58.67% and 53.61% in run 028,
-with spare flops in half the groups), outside the half-point window.
+       with spare flops in half the groups), outside the half-point window.
      - moderate
      - The plan states that the targets hold for the synthesized logic
        alone, since the outline is release 1.1's, and gives the figure with

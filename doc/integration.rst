@@ -9,13 +9,110 @@ block on the sample bus, the phase-modulator driver on the command bus and
 the fabric on AHB-Lite. Ports, registers and the outcome of every conflict
 are in *Inula-PMA interface*.
 
-Release 1.3.1 is a new layout of both levels from release 1.3's RTL and
-netlists. Every port buffer now stands behind its pin, the top distributes
-its resets and test controls as trees of its own, and the top's final stage
-repairs setup further. The figures here come from release 1.3.1's layouts
-(run 030, commit 3f36869) unless another run is named, and release 1.3's
-(run 028) are given beside them where the neighbours or the chip see a
-change.
+Release 1.4 is a metal-only change to release 1.3.1's layouts of both
+levels. It moves the clock gates' test enable from ``test_mode`` to
+``scan_en``, so that a scan capture observes the logic that forms each
+gate's enable. The figures for release 1.4 come from its layouts (run 031,
+recorded as the release candidate) and those for release 1.3.1 from run 030
+(commit 3f36869), unless another run is named.
+
+Release 1.4: the clock-gate test enable
+---------------------------------------
+
+Each level's OR gate that formed ``scan_en | test_mode`` for every clock
+gate's ``SCE`` pin now has its ``test_mode`` input on a spare tie-low net.
+Nothing else changed: no cell was added, removed, moved or resized, and two
+nets were routed again in each level (sign-off's frozen check against run
+030's final layouts, which the stage checks by their SHA-256 before it
+starts).
+
+=============================  ==================================  ==================================
+Item                           Tile                                Top
+=============================  ==================================  ==================================
+OR gate, pin                   ``_17337_`` (``sg13g2_or2_2``), A   ``_14271_`` (``sg13g2_or2_1``), B
+Tie-low net                    ``spare_27_lo_2``, 102.2 um away    ``spare_03_lo_2``, 7.9 um away
+Nets routed again              ``spare_27_lo_2``, ``net114``       ``spare_03_lo_2``, ``test_mode_1_2_net``
+Layers that may change         Metal1 to Metal4, Via1 to Via3      Metal1 to Metal5, Via1 to Via4
+Tie net wire before, after     14.4, 107.1 um                      14.4, 19.1 um
+=============================  ==================================  ==================================
+
+For the test program:
+
+* In capture (``test_mode`` 1, ``scan_en`` 0) a register behind a clock
+  gate loads on a ``clk`` edge only where its gate's enable is 1 and holds
+  where it is 0. ``test_mode`` alone no longer opens a gate. Registers on the
+  ungated clock load on every capture edge as before, and the reset bypass,
+  the toggles' reset mux and the tiles' ``rst_n`` still follow
+  ``test_mode``.
+* ``make LEVEL_test_enable-capture`` simulates capture on the final
+  netlists, the top with its four tiles' netlists. Every gate's enable is
+  now observed, with a load seen where it is 1 and a hold where it is 0.
+  On release 1.3.1's netlists no enable is observed, since every gate loads
+  with its enable at 0 (``make LEVEL-capture-bad``).
+
+  ==========================  =======================  =======================
+  Netlists                    Release 1.3.1            Release 1.4
+  ==========================  =======================  =======================
+  Tile, 52 gates              0 observed, 52 wrong     52 observed, 0 wrong
+  Top, 75 gates               0 observed, 75 wrong     75 observed, 0 wrong
+  Each tile in the top        0 of 52 observed         52 of 52 observed
+  ==========================  =======================  =======================
+
+  The tile ran 64 random patterns and the top 64 with 19 more that a
+  solver found for the 20 enables that random loads do not reach (the
+  configuration words' address decode and one trace gather gate).
+* ``scan_en`` changes 10 ns after a ``clk`` rising edge, falls one shift
+  period before the capture edge and rises one period before the first
+  unload edge (see *Inula-PMA specification*, Test). Both edges reach every
+  ``SCE`` pin well inside the 50 ns shift period:
+
+  ================  ============  ============  ============  ============  ============
+  ``SCE`` pins      Arrival       Setup slack   To clock      Hold slack    Slew
+                    latest (ns)   (ns)          fall (ns)     (ns)          (ns)
+  ================  ============  ============  ============  ============  ============
+  Tile, slow        12.747        37.083        12.642        1.426         0.584
+  Tile, fast        11.093        38.760        14.086        0.524         0.199
+  Top flat, slow    16.335        34.610        10.178        3.333         0.584
+  Top flat, fast    12.554        37.764        13.098        1.263         0.199
+  ================  ============  ============  ============  ============  ============
+
+  Arrivals count the 10 ns input delay. The top's figures cover its 75
+  gates and the tiles' 208, timed flat. Hold is taken with the constraints'
+  minimum input delay of 0 ns, so it is pessimistic for the tester's
+  waveform. The slew limit is the library's 2.507 ns
+  (``make LEVEL_test_enable-scan-enable``).
+* Three lockup latches (``scan_lockup_1``, ``_4`` and ``_6``) take their
+  clock from a gated branch. With their gate closed in capture they stay
+  transparent, which no capture result depends on, and in shift ``scan_en``
+  opens the gate as before.
+* Leave test mode with ``rst_n`` held low for at least 100 ns across the
+  fall of ``test_mode``, as for release 1.3.1.
+
+For the chip integrators and the neighbour owners nothing changes in
+function or timing:
+
+* Both LEFs equal release 1.3.1's byte for byte. The tile's ``test_mode``
+  pin keeps its input buffer, whose output now has no load, so the pin's
+  capacitance and antenna figures stay. The tile's Liberty views lose
+  ``test_mode``'s setup and hold arcs and are otherwise release 1.3.1's
+  arcs; the top's views keep every arc (``make LEVEL_test_enable-views-compare``).
+  Sign-off lists the tile's ``test_mode`` as an unread input.
+* Sign-off in both modes at every corner gives release 1.3.1's figures to
+  within a picosecond: tile setup +0.525 ns (func, slow), hold +0.074 ns
+  (fast); top setup +0.258 ns (func) and +0.954 ns (shift), hold
+  +0.075 ns. Power on the window at typ is 29.94 mW for a tile and
+  163.63 mW for the top with its tiles, as in release 1.3.1. The changes
+  in the last digits come from the new branches' wire, 66 um more wire in
+  the tile and 3.6 um in the top, and their coupling to nearby nets.
+* The port registers' clock arrivals equal release 1.3.1's at every
+  corner: sample registers 2.401, 1.493 and 0.993 ns mean, command
+  registers 2.444, 1.516 and 1.003 ns at slow, typical and fast.
+* The tile's new branch carries 14.70 fF, 4.99 fF of it coupled to other
+  nets. Were every neighbour to switch at once with a sharp edge, charge
+  sharing would lift it by at most 0.448 V at 1.32 V, a bound that the
+  tie cell's drive only lowers. Its largest neighbour is the test enable
+  itself, which is constant in every mode but capture
+  (``make pma_tile_test_enable-coupling``).
 
 Release 1.3.1: what changed
 ---------------------------
@@ -376,7 +473,8 @@ Scan
 
 All flops are scan flops. Shift runs at 20 MHz on both clocks with
 ``scan_en`` and ``test_mode`` at 1. ``test_mode`` bypasses the reset
-synchronizers and opens the clock gates. Each ``clk`` chain joins a
+synchronizers, and from release 1.4 ``scan_en`` alone opens the clock gates
+(up to release 1.3.1 ``test_mode`` opened them too). Each ``clk`` chain joins a
 segment of the top's flops to two tile chains, with a lockup latch where it
 crosses between the top's and a tile's clock branch. The lengths are from
 ``make inula_pma-scan``, which shifts a pattern through each chain of the
@@ -394,7 +492,9 @@ A full load takes 2,524 shift cycles, 126.2 us at 20 MHz. Each tile has four
 chains of 994 or 995 flops, and each top chain adds 534 or 535 of the top's
 own. The spare flops are in the chains where they stand, 30 in each tile
 and 36 in the top, so a fix that uses one keeps full scan. Only the shift
-mode is timed. Capture is not a mode of the constraints.
+mode is timed by sign-off. Capture is not a mode of the constraints. From
+release 1.4, ``scan_en``'s edges are timed at every clock gate by the
+project's own report (see Release 1.4).
 
 Hand-off files
 --------------
@@ -625,4 +725,9 @@ the layout's repair estimates it                 estimated and global routes, no
 Utilization with the spares                      Tile 58.67%, top 53.61% (run 030), outside
                                                  the half point that the logic alone is held
                                                  to
+Noise on the tile's tie-low branch into the      Charge-sharing bound 0.448 V at 1.32 V
+clock gates' test enable                         (run 031). Sign-off has no noise check
+Capture timing                                   Timed by the project's own ``scan_en``
+                                                 report only (run 031), since sign-off holds
+                                                 ``scan_en`` constant in both modes
 ===============================================  ==============================================

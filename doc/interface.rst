@@ -3,7 +3,7 @@ Inula-PMA interface
 
 This note gives what is seen at the ports and registers of ``inula_pma`` and
 ``pma_tile``, fully enough to verify the block from. Functions, formats and
-pipeline depths are in :doc:`spec`.
+pipeline depths are in *Inula-PMA specification*.
 
 Top ports
 ---------
@@ -59,7 +59,7 @@ Command port
 command port register. A frame's commands come on sixteen consecutive cycles:
 the reference channel first, then the others in rising channel order. The
 reference's command is on the port in cycle 45 after the frame's last sample
-was on the sample port (see :doc:`spec`, Pipeline depths). In a frame whose
+was on the sample port (see *Inula-PMA specification*, Pipeline depths). In a frame whose
 hold bit is set, ``cmd_valid`` stays low. ``cmd_data`` and ``cmd_channel``
 are 0 while ``cmd_valid`` is low.
 
@@ -130,7 +130,7 @@ alone. ``hresetn`` does not change them.
 and ``CMD_LIMIT`` are latched as frame settings at the reference issue. HOLD
 also reaches the lanes three cycles after it changes.
 
-``CMD_LIMIT`` sets the range of every channel's command (see :doc:`spec`,
+``CMD_LIMIT`` sets the range of every channel's command (see *Inula-PMA specification*,
 Actuator). Its reset value gives release 1.1's full range. Note that a read
 of 0x020 after reset returns 0x8000, where release 1.1 returned 0 for an
 unmapped address. While the register holds its reset value, this read is
@@ -138,7 +138,7 @@ the only difference from release 1.1 at the ports.
 
 ``TRACE_STATUS.WRITTEN`` is set by the first trace write after reset. ``LAST``
 is the trace address of the newest frame written. ``FROZEN`` is defined in
-:doc:`spec`, Trace.
+*Inula-PMA specification*, Trace.
 
 Trace window
 ~~~~~~~~~~~~

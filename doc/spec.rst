@@ -17,7 +17,7 @@ actuator datapath, the AHB-Lite slave with the configuration, and eight SRAM
 macros.
 
 Ports, registers and the outcome of every conflict are given in
-:doc:`interface`. This document gives the function, the number formats, the
+*Inula-PMA interface*. This document gives the function, the number formats, the
 fixed pipeline depths, resets, clocks and the physical plan.
 
 Channels and frames
@@ -642,14 +642,14 @@ antenna diodes (none in the tile and 1,327 in the top). The standard cells
 of release 1.3.1's layouts (run 030), without fill, against release 1.3's
 (run 028):
 
-=====  =========  ==============  ======  ==============
-Level  Stage      Cells (1.3)     Spares  Without spares
-=====  =========  ==============  ======  ==============
-Tile   Placement  23,708 (23,702) 510     23,198
-Tile   Final      24,443 (24,443) 510     23,933
-Top    Placement  23,751 (24,215) 612     23,139
-Top    Final      28,145 (29,007) 612     27,533
-=====  =========  ==============  ======  ==============
+=====  =========  ===============  ======  ==============
+Level  Stage      Cells (1.3)      Spares  Without spares
+=====  =========  ===============  ======  ==============
+Tile   Placement  23,708 (23,702)  510     23,198
+Tile   Final      24,443 (24,443)  510     23,933
+Top    Placement  23,751 (24,215)  612     23,139
+Top    Final      28,145 (29,007)  612     27,533
+=====  =========  ===============  ======  ==============
 
 The top's five control trees hold 1,311 cells, against 1,673 on the same
 nets in release 1.3, which repair had built mostly of ``buf_1``.
@@ -739,7 +739,7 @@ inside it. Each level's Liberty views carry the same power, so that an
 analysis above the block counts it.
 
 Ports and the tile boundary
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every signal port of both levels has one buffer, which the placement puts
 right behind its pin before the timing-driven pass and holds there through
