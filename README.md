@@ -13,56 +13,60 @@ The block has two levels: four copies of the hardened tile `pma_tile`
 (`u_tile0` to `u_tile3`, west to east) and the top `inula_pma` with eight
 SRAM macros.
 
-![Routed top of release 1.3.1: four tiles along the south edge, SRAM rows and corridor to the north](doc/figures/inula_pma_routed_small.png)
+![Routed top of release 1.3.1 (run 030), which release 1.4 changes by 3.6 um of wire: four tiles along the south edge, SRAM rows and corridor to the north](doc/figures/inula_pma_routed_small.png)
 
 ## Status
 
-Release 1.3.1 is a layout revision of release 1.3, so that the hand-off
-views pass their own check. Both levels were laid out again from release
-1.3's RTL and synthesized netlists:
+Release 1.4 is a metal-only ECO on release 1.3.1's layouts of both levels.
+It moves the clock gates' test enable from `scan_en | test_mode` to
+`scan_en` alone, so that a scan capture (`test_mode` 1, `scan_en` 0)
+observes the logic that forms each gate's enable, where release 1.3.1
+opened every gate in test mode:
 
-* Every port buffer of both levels stands behind its pin. Release 1.3's
-  tile had left the buffers of `res_q[5..7]` 89 to 148 um from their pins,
-  and its Liberty view carried that wire as pin capacitance: the view was
-  0.057 ns optimistic in hold at `res_q[6]`, beyond the view check's
-  0.05 ns. The top's collector registers behind those pins were not the
-  cause, and they stay where the data flow places them.
-* The top's `hresetn`, `scan_en`, `test_mode`, synchronized reset and
-  clock-gate test enable are trees of `buf_4`, `buf_8` and `buf_16` cells
-  with at most eight loads a stage and at most ten levels, built in the
-  placement script and held against repair, which had strung `scan_en`
-  through 29 levels of `buf_1` and `inv_1`. The mux that passes `hresetn`
-  to the bridge's toggles in test mode hangs on that tree's root, which
-  took the top's view at `hresetn` from 0.251 ns of pessimism to 0.002 ns.
-* The final stage repairs setup up to 0.25 ns, which took the top's worst
-  setup slack from +0.139 to +0.258 ns.
-* The view check now judges `rst_n` in shift mode after the clock credit
-  that the specification derives (Physical plan, Reset bound in the views).
+* In each level the OR gate that drives every clock gate's `SCE` pin has
+  its `test_mode` input moved onto the nearest spare tie-low net with room,
+  found by query on the routed database: in the tile `_17337_/A` onto
+  `spare_27_lo_2` (102.2 um), in the top `_14271_/B` onto `spare_03_lo_2`
+  (7.9 um). No cell was added, removed, moved or resized, and two nets were
+  routed again in each level, on the tile's Metal1 to Metal4 and the top's
+  Metal1 to Metal5. The stage (`flow/eco/test_enable.tcl`) starts only from
+  run 030's final DEF of each level, checked by its SHA-256.
+* The RTL and the benches change by `eco/test_enable.patch`, which make
+  applies to a copy; `rtl/`, `tb/` and `tests/` stay release 1.3.1's, so
+  make still rebuilds release 1.3.1 and the lock passes. Each level has its
+  own ECO sign-off configuration (`signoff/LEVEL_test_enable.toml`) with a
+  frozen table on run 030's layout and goals from the plan.
+* The capture test on the final netlists (`make LEVEL_test_enable-capture`)
+  observes every gate's enable: 52 of 52 in the tile, 75 of 75 in the top
+  and 52 of 52 in each of its four tiles, where release 1.3.1's netlists
+  give 0. The equivalence checker proves each ECO netlist equal to the
+  patched RTL with `test_mode` at 0 and at 1, and finds release 1.3.1's
+  different in capture.
+* Both LEFs equal release 1.3.1's. The tile's Liberty views lose only
+  `test_mode`'s setup and hold arcs. Sign-off reads release 1.3.1's slack,
+  power and drop to the picosecond and the microwatt.
 
-The specification's Physical plan gives the bounds (Ports and the tile
-boundary) and the trees' plan and figures (Control trees); runs 029 and
-030 record the work and the release.
+The specification's Test section and Physical plan, Clock-gate test enable,
+give the plan and the tester's waveform, the design review's seventh set
+its nine findings, and run 031 records the ECO runs.
+[doc/integration.rst](doc/integration.rst) says what changes for the test
+program.
 
-Release 1.3.1 is run 030, commit 3f36869: a fresh checkout with an empty
-build folder passed `make signoff` (SIGNOFF PASS on the tile, 29 checks,
-and on the top, 31; the own checks pass, and the stricter antenna deck
-finds no marker in the top's GDS), `make handoff`, `make handoff-check`
-(all eight reports pass) and `signoff run --release` (SIGNOFF PASS on both
-levels). Its netlists and DEFs are the recorded candidate's byte for byte,
-and the figures below are run 030's. The commits after 3f36869 change
-documents, records and the pending list only.
+Release 1.4 is the candidate recorded at commit 1f4f746 (run 031); its
+release run from a fresh checkout is run 032, reported below once it has
+run. Release 1.3.1 (run 030, commit 3f36869) is rebuilt by the same make
+targets as before: `make signoff` builds it first and then applies the ECO.
+Release 1.3 is rebuilt from fb23c48 (run 028), release 1.2 from d2cd30e
+(run 026), release 1.1 from f13fefe (run 023) and release 1.0.1 from
+63202b0 (run 020).
 
-| Spares (run 030) | Tile | Top |
+| Spares (run 030, unchanged in release 1.4) | Tile | Top |
 | --- | --- | --- |
 | Groups (with flops) | 30 (15) on a 5 x 6 grid | 36 (18) on a 12 x 3 grid above the tiles |
 | Spare cells, spare flops | 510, 30 | 612, 36 |
 | Spare area, share of the standard-cell area | 6,314 um2, 1.39% | 7,577 um2, 1.38% |
 | Farthest logic cell from a group a route reaches without crossing a macro | 155.9 um (bound 170) | 226.9 um (bound 260) |
 | Final cells with the spares (without) | 24,443 (23,933) | 28,145 (27,533) |
-
-Release 1.3 is rebuilt from fb23c48 (`make signoff` and `make handoff`
-there, run 028), release 1.2 from d2cd30e (run 026), release 1.1 from
-f13fefe (run 023) and release 1.0.1 from 63202b0 (run 020).
 
 Open, and listed in `signoff/pending`:
 
@@ -71,44 +75,43 @@ Open, and listed in `signoff/pending`:
   Phases sampled once a frame cannot tell +f_s/64 from -f_s/64; three
   attempts missed it. Lanes that track a beat there are within 0.003 turn.
 
-Proved: the equivalence checker proves each level's final netlist, spares
-in, equal to its RTL with `scan_en` and `test_mode` at 0 (`make
-LEVEL-equiv-final`, EQUIVALENT, exit 0), and sign-off's `equiv` and `rtl`
-checks pass on both levels.
+Proved: the equivalence checker proves each level's release 1.4 final
+netlist, spares in, equal to the patched RTL with `scan_en` at 0 and
+`test_mode` at 0 and at 1 (`make test_enable-equiv`, EQUIVALENT, exit 0),
+and sign-off's `equiv` and `rtl` checks pass on both ECO configurations.
 
-| Target | Limit | Measured (run 030; release 1.3 in brackets) | State |
+| Target | Limit | Measured (run 031; release 1.3.1, run 030, in brackets) | State |
 | --- | --- | --- | --- |
-| Sign-off verdict: tile, top | SIGNOFF PASS | PASS (29 checks), PASS (31) | met |
-| `signoff run --release`: tile, top | SIGNOFF PASS | PASS (29 checks), PASS (31) | met |
-| View check of the hand-off, eight reports | 0.05 ns optimism, 0.17 ns pessimism | all pass; tile hold optimism at most +0.012 ns (+0.057), top setup at `hresetn` +0.002 ns (-0.251), largest pessimism -0.109 ns (tile `scan_in[3]`) | met |
-| Power on the window, typ, tile (goal) | <= 31.0 mW | 29.94 mW (29.70) | met |
-| Power on the window, typ, top with tiles (goal) | <= 163.8 mW | 163.63 mW (161.73); own power table 163.97 mW | met by sign-off, 0.17 mW to spare |
-| Setup slack at slow, functional / shift (tile) | >= 0 | +0.525 / +38.43 ns (+0.507 / +38.35) | met |
-| Setup slack at slow, functional / shift (top) | >= 0 | +0.258 / +0.954 ns (+0.139 / +0.906) | met |
-| Hold slack at fast, functional / shift (tile) | >= 0 | +0.074 / +0.074 ns (+0.075) | met |
-| Hold slack at fast, functional / shift (top) | >= 0 | +0.075 / +0.075 ns (+0.054) | met |
-| Insertion delay through the tiles, latest late | <= 4.6 ns | 2.773 (2.713) slow, 1.791 (1.723) typ, 1.227 (1.175) fast | met |
-| Clock skew through the tiles | <= 0.7 ns | 0.623 (0.624) slow, 0.451 (0.426) typ, 0.324 (0.306) fast | met, 77 ps to spare at slow |
-| Port registers, mean insertion at slow: sample / command | for the neighbours | 2.401 / 2.444 ns (2.364 / 2.402) | reported |
-| Top latency to the tile clock pins, slow | <= 2.0 ns | 1.248 to 1.296 ns | met |
-| Tile's own insertion, slow | <= 2.2 ns | 1.166 ns | met |
-| Control trees, deepest load (floorplan check) | <= 10 buffers | 10 (`scan_en`; release 1.3: 29) | met |
-| Port buffers from their pins, outputs / inputs (tile; top) | 25 / 25 um; 55 / 90 um | 18.6 / 21.3 um; 43.2 / 82.2 um | met |
+| Sign-off verdict: tile ECO, top ECO | SIGNOFF PASS | PASS (29 checks), PASS (31) | met |
+| Sign-off verdict: release 1.3.1's tile and top, rebuilt | SIGNOFF PASS | PASS (29), PASS (31) in run 030 | met |
+| ECO goals per level: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; 2 | 0, 0, 0, 0; 2 in both levels | met |
+| Clock gates whose enable a scan capture observes: tile; top; each tile in the top | every gate | 52 of 52; 75 of 75; 52 of 52 (0 of 52; 0 of 75; 0 of 52) | met |
+| `scan_en` at every `SCE` pin, top flat through the tiles, slow: latest arrival, setup and hold slack, slew | within the 50 ns shift period; 2.507 ns | 16.335 ns (10 ns input delay included), +34.610 ns, +3.333 ns, 0.584 ns | met |
+| View check of the hand-off, eight reports | 0.05 ns optimism, 0.17 ns pessimism | to be filled from run 032 | open |
+| Power on the window, typ, tile (goal) | <= 31.0 mW | 29.94 mW (29.94) | met |
+| Power on the window, typ, top with tiles (goal) | <= 163.8 mW | 163.63 mW (163.63) | met by sign-off, 0.17 mW to spare |
+| Setup slack at slow, functional / shift (tile) | >= 0 | +0.525 / +36.73 ns (same) | met |
+| Setup slack at slow, functional / shift (top) | >= 0 | +0.258 / +0.954 ns (same) | met |
+| Hold slack at fast, functional / shift (tile) | >= 0 | +0.074 / +0.074 ns (same) | met |
+| Hold slack at fast, functional / shift (top) | >= 0 | +0.075 / +0.075 ns (same) | met |
+| Insertion delay through the tiles, latest late | <= 4.6 ns | 2.773 slow, 1.791 typ, 1.227 fast (same) | met |
+| Clock skew through the tiles | <= 0.7 ns | 0.623 slow, 0.451 typ, 0.324 fast (same) | met, 77 ps to spare at slow |
+| Port registers, mean insertion at slow: sample / command | for the neighbours | 2.401 / 2.444 ns (same) | reported |
 | Commands per frame (`bench_frame_updates`) | >= 16 | 16 | met |
 | Loop latency, result register to command port | <= 25 cycles | 21 | met |
 | Workload, limit and unwrap runs match the model bit for bit | every command | every command | met |
-| Static IR drop per rail at the window's power (tile; top with the tiles' current) | <= 1.5% each | 0.074% / 0.076%; 0.129% / 0.132% (0.078% / 0.058%; 0.128% / 0.131%) | met |
+| Static IR drop per rail at the window's power (tile; top with the tiles' current) | <= 1.5% each | 0.074% / 0.076%; 0.129% / 0.132% (same) | met |
 | Die area (locked goal) | <= 5.1 mm2 | 3,051.36 x 1,666.98 um, 5.087 mm2 (release 1.1's outline) | met |
 | Utilization at the floorplan, logic alone (with the spares) | 58% / 53% +/- 0.5 | 57.80% (58.67%) / 53.20% (53.61%) | met for the logic |
-| Antennas across the tile edge, stricter deck, top | ratio <= 200 (220 may stand) | 0 markers on the top's GDS | met |
+| Antennas across the tile edge, stricter deck, top | ratio <= 200 (220 may stand) | 0 markers on the ECO top's GDS | met |
 | Beat at exactly f_s/64, not acquired | < 1 turn | 14.0 turns | open, listed |
-| Mutants caught, all / control (tile; top) | >= 85% / 70% | 27 of 30 / 18 of 20; 28 of 30 / 20 of 20 (26 of 30 at `--release`, as in release 1.3) | met |
+| Mutants caught, all / control (tile; top) | >= 85% / 70% | 28 of 30 / 18 of 20; 27 of 30 / 19 of 20 (27 / 18; 28 / 20) | met |
 
-The abstracts keep release 1.3's outline, pin shapes, directions and
-obstructions (and so release 1.1's); only the antenna figures of 178 of
-the tile's 184 pins and 315 of the top's 328 differ.
-[doc/integration.rst](doc/integration.rst) gives the port registers at
-every corner before and after for the neighbour owners, the view check's
+Release 1.4's LEFs equal release 1.3.1's byte for byte, which keep release
+1.3's outline, pin shapes, directions and obstructions (and so release
+1.1's). [doc/integration.rst](doc/integration.rst) gives the capture
+behaviour for the test program, the `scan_en` figures at both corners, the
+port registers at every corner for the neighbour owners, the view check's
 table and the rule for `rst_n` in shift mode.
 
 Weaknesses found and left as they are:
@@ -141,10 +144,25 @@ Weaknesses found and left as they are:
   mutant 31 is caught by the `unwrap_half_turn` case through the case
   bench, `tb/inula_pma_case_tb.sv`; a release counts the locked bench
   alone, where it survives.
-* The logic that only forms a clock gate's enable is not observed by a
-  scan capture, since every gate is open in test mode. The specification
-  plans the metal-only fix (one pin per level onto a spare tie-low net,
-  named for this release's layouts); it is not part of this release.
+* The tile's new tie-low branch runs 102 um to the OR gate that drives all
+  52 of its clock gates' test enable. Its extracted coupling gives a
+  charge-sharing bound of 0.448 V at 1.32 V, with every neighbour
+  switching at once, and sign-off has no noise check (run 031). The
+  fallback is a jumper from the `test_mode` pin to the OR gate's own
+  `scan_en` net.
+* Capture is timed only by the project's own `scan_en` report, since
+  sign-off holds `scan_en` constant in both modes; its hold figures take
+  the constraints' minimum input delay of 0 ns and not the tester's 10 ns.
+* The checker that sees every clock gate closed in test mode is bound into
+  the probed bench build only (`make test_enable-bench`), since sign-off's
+  design check takes no `bind`; sign-off's bench checks the new behaviour
+  at the ports and against the model.
+* Top mutant 106 (`u_tile3.u_loop.update_valid` never reset), proved
+  equivalent in run 030, was not proved in run 031's sign-off on a loaded
+  machine and counts as a survivor; mutant 32, newly drawn, is of the same
+  kind.
+* Three lockup latches take their clock from gated branches; with their
+  gate closed in capture they stay transparent, which no result depends on.
 * The top's Liberty view holds both modes. Its `rst_n` in the functional
   mode is reported by the view check and not judged, since the view keeps
   the test-mode bypass into the tiles.
@@ -154,7 +172,8 @@ Weaknesses found and left as they are:
 Required tools: the installed `signoff` command, which is the project's
 sign-off, the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' platform
 in `$FLOW_HOME`, Verilator, OpenROAD, OpenSTA, KLayout, Python 3 and, for
-the functional ECO's netlist difference, the Z3 solver. The synthesis,
+the functional ECO's netlist difference and the scan capture check's
+patterns, the Z3 solver. The synthesis,
 layout, simulation and equivalence tools, their versions and which step each
 runs are in [tools/README.rst](tools/README.rst).
 
@@ -170,8 +189,9 @@ run and the floorplan check (spare groups, port buffers and control trees
 included), and runs the scan
 shift and reset checks on both placed netlists, with each check's broken
 input and layouts with a broken spare group, a port buffer moved from its
-pin and a chain of buffers on `scan_en`. It took 15 min 24 s at commit
-3f36869, beside the release run, and 10 min 15 s at cc7cdd8.
+pin and a chain of buffers on `scan_en`. It then runs release 1.4's patched design: the function checks
+of both ECO configurations, the probed bench with the clock-gate checker,
+the scan bench on the patched copy and the benches' bad inputs.
 
 Other targets:
 
@@ -187,7 +207,13 @@ Other targets:
 | `make control-trees` | each control net of the top on the flat hand-off: loads, depth, cells, worst slew, arrival spread and hold slack at slow and fast, in both modes and the layout's own |
 | `make boundary-report` | every tile pin timed flat and with the tile's view, joined with the port buffer's distance and the top net, with the fits behind the port-buffer bound |
 | `make inula_pma-reset-value-bad` | the reset check on a copy of the RTL whose `CMD_LIMIT` resets to another value, which must fail |
-| `make signoff` | every level rebuilt to GDS, then `signoff run` on the tile and the top, the own checks, and the stricter antenna deck on the top's GDS |
+| `make signoff` | every level rebuilt to GDS, then `signoff run` on the tile and the top, the own checks, and the stricter antenna deck on the top's GDS; then release 1.4's ECO on both levels with its sign-off and checks (`make test-enable-signoff`) |
+| `make LEVEL_test_enable-final` | release 1.4's metal-only stage on the level's release 1.3.1 layout, with its views (`-views`) |
+| `make LEVEL_test_enable-capture`, `make LEVEL-capture-bad` | scan capture on the ECO's final netlists (the top with its tiles), every clock gate's enable observed; on release 1.3.1's, which must fail |
+| `make test_enable-equiv`, `make LEVEL-equiv-capture-bad` | the ECO's synthesized and final netlists against the patched RTL with `test_mode` at 0 and 1; release 1.3.1's final netlist in capture, which must differ |
+| `make LEVEL_test_enable-scan-enable` | both edges of `scan_en` at every clock gate's `SCE` pin at slow and fast, flat through the tiles at the top |
+| `make LEVEL_test_enable-views-compare`, `-coupling` | the ECO's LEF and Liberty views against release 1.3.1's; the tie-low branch's extracted coupling |
+| `make test-enable-checks-bad`, `make test-enable-ci` | every bad input of the ECO's own checks; the patched design's function checks and benches |
 | `make handoff` | the hand-off folder `build/handoff/`: GDS, LEF, netlists, SPEF and Liberty with power per corner, SDC per mode, and a manifest |
 | `make handoff-check` | each level's Liberty views timed against the flat design they model, at slow and fast, in the functional and the shift mode |
 | `make LEVEL-power-views` | the level's Liberty views with its power at the sustained rate per corner |
@@ -212,7 +238,8 @@ something are recorded in `runs/`.
 | `model/` | the bit-exact reference model and its checks |
 | `tests/cases/` | test cases written by `scripts/gen_cases.py` |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the layout scripts per level, the shared Tcl library with the spare groups, the top's pin table, and release 1.2's functional ECO stage and netlist difference under `flow/inula_pma/` for a later ECO |
+| `flow/` | the layout scripts per level, the shared Tcl library with the spare groups, the top's pin table, release 1.2's functional ECO stage and netlist difference under `flow/inula_pma/`, and release 1.4's metal-only ECO under `flow/eco/` |
+| `eco/` | release 1.4's patch to the RTL and benches, applied to a copy |
 | `tools/` | the tool layer: make include, synthesis script, equivalence job |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | the run table and the records of runs that decided something |
