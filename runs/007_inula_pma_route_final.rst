@@ -71,8 +71,8 @@ Figure                                     Final
 =========================================  =============================
 Setup WNS, sign-off, slow                  +0.357 ns (TNS 0)
 Hold WNS, sign-off, fast / slow            +0.083 / +0.287 ns
-Flat timing, slow / fast: setup           +0.265 / +2.653 ns
-Flat timing, slow / fast: hold            +0.204 / +0.049 ns
+Flat timing, slow / fast: setup            +0.265 / +2.653 ns
+Flat timing, slow / fast: hold             +0.204 / +0.049 ns
 Tile clock pins, slow (late)               1.259-1.281 ns
 Insertion, midway, slow / typ / fast       1.968-2.502, 1.228-1.588, 0.827-1.081 ns
 Skew, midway, slow / typ / fast            0.534, 0.360, 0.254 ns

@@ -78,15 +78,15 @@ the tile's later tree, which the top's registers are balanced to.
 Four more layouts from the same inputs tried the two knobs that act on
 this, the clock nets' layers and the SRAMs' lead in the tree stage:
 
-=================================  =========  ==============  ===========
-Top layout                         Skew, slow  Setup (flow)   Hold (flow)
-=================================  =========  ==============  ===========
+=================================  ==========  ==============  ===========
+Top layout                         Skew, slow  Setup (flow)    Hold (flow)
+=================================  ==========  ==============  ===========
 Metal2 to Metal5, lead 0.5 ns      0.829       +0.103          +0.062
 Metal2 to Metal5, lead 0.4 ns      0.761       +0.112          +0.105
 Metal3 to Metal5, lead 0.5 ns      0.678       +0.262          +0.056
 Metal3 to Metal5, lead 0.4 ns      0.623       +0.111          +0.061
 Metal3 to Metal5, lead 0.45 ns     0.684       +0.105          +0.094
-=================================  =========  ==============  ===========
+=================================  ==========  ==============  ===========
 
 Clock nets on Metal3 to Metal5, about a quarter of Metal2's resistance,
 brought the routed registers' mean to within 0.02 ns of the tree stage's

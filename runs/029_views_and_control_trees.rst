@@ -92,9 +92,9 @@ path became the actuator's sum from the collector's late offset, at
 +0.070 ns; three repair rounds left it at +0.066 ns, since the repair times
 on global routes, where that path looks met. The trial was not taken.
 
-============  =========================================  =======  ======
+============  ==========================================  =======  ======
 Layout        Change                                      Setup    Hold
-============  =========================================  =======  ======
+============  ==========================================  =======  ======
 build13e      release 1.3 (run 028)                       +0.119   +0.108
 b131          tile port buffers, first trees               +0.086   +0.102
 b131b         trees before the timing-driven pass          +0.140   +0.061
@@ -103,7 +103,7 @@ b131c         spans, repeaters, ``buf_8`` reset leaves,   +0.116   +0.101
 b131d         setup floor 0.25 ns                         +0.259   +0.101
 b131e         repeater beside the port buffer              +0.070   +0.104
 b131f         as b131e, three repair rounds               +0.066   +0.104
-============  =========================================  =======  ======
+============  ==========================================  =======  ======
 
 Candidate
 ---------
