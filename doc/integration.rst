@@ -13,8 +13,9 @@ Release 1.4 is a metal-only change to release 1.3.1's layouts of both
 levels. It moves the clock gates' test enable from ``test_mode`` to
 ``scan_en``, so that a scan capture observes the logic that forms each
 gate's enable. The figures for release 1.4 come from its layouts (run 031,
-recorded as the release candidate) and those for release 1.3.1 from run 030
-(commit 3f36869), unless another run is named.
+recorded as the release candidate, and its release run 032 at commit
+e4c3952, which gave the same figures) and those for release 1.3.1 from run
+030 (commit 3f36869), unless another run is named.
 
 Release 1.4: the clock-gate test enable
 ---------------------------------------

@@ -36,3 +36,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2
 030,both,release,0.258,0.000,0.075,0,0,548450
 031,pma_tile_test_enable,signoff,0.525,0.000,0.074,0,0,455757
 031,inula_pma_test_enable,signoff,0.258,0.000,0.075,0,0,548450
+032,both_test_enable,release,0.258,0.000,0.075,0,0,548450

@@ -52,9 +52,15 @@ its nine findings, and run 031 records the ECO runs.
 [doc/integration.rst](doc/integration.rst) says what changes for the test
 program.
 
-Release 1.4 is the candidate recorded at commit 1f4f746 (run 031); its
-release run from a fresh checkout is run 032, reported below once it has
-run. Release 1.3.1 (run 030, commit 3f36869) is rebuilt by the same make
+Release 1.4 is run 032, commit e4c3952: a fresh checkout with an empty
+build folder passed `make signoff` (SIGNOFF PASS on release 1.3.1's tile
+and top, rebuilt, and on both ECO configurations, the tile with 30 checks
+and the top with 32; every own check passes, the capture test among them),
+`make handoff`, `make handoff-check` (all eight reports pass) and `signoff
+run --release` on both ECO configurations (SIGNOFF PASS). The ECO's DEFs
+and netlists equal the candidate recorded at commit 1f4f746 (run 031) byte
+for byte, and the figures below are run 032's, equal to run 031's. The
+commits after e4c3952 change documents and records only. Release 1.3.1 (run 030, commit 3f36869) is rebuilt by the same make
 targets as before: `make signoff` builds it first and then applies the ECO.
 Release 1.3 is rebuilt from fb23c48 (run 028), release 1.2 from d2cd30e
 (run 026), release 1.1 from f13fefe (run 023) and release 1.0.1 from
@@ -80,14 +86,15 @@ netlist, spares in, equal to the patched RTL with `scan_en` at 0 and
 `test_mode` at 0 and at 1 (`make test_enable-equiv`, EQUIVALENT, exit 0),
 and sign-off's `equiv` and `rtl` checks pass on both ECO configurations.
 
-| Target | Limit | Measured (run 031; release 1.3.1, run 030, in brackets) | State |
+| Target | Limit | Measured (run 032; release 1.3.1, run 030, in brackets) | State |
 | --- | --- | --- | --- |
-| Sign-off verdict: tile ECO, top ECO | SIGNOFF PASS | PASS (29 checks), PASS (31) | met |
-| Sign-off verdict: release 1.3.1's tile and top, rebuilt | SIGNOFF PASS | PASS (29), PASS (31) in run 030 | met |
+| Sign-off verdict: tile ECO, top ECO | SIGNOFF PASS | PASS (30 checks), PASS (32) | met |
+| Sign-off verdict: release 1.3.1's tile and top, rebuilt | SIGNOFF PASS | PASS (29), PASS (31) | met |
 | ECO goals per level: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; 2 | 0, 0, 0, 0; 2 in both levels | met |
 | Clock gates whose enable a scan capture observes: tile; top; each tile in the top | every gate | 52 of 52; 75 of 75; 52 of 52 (0 of 52; 0 of 75; 0 of 52) | met |
 | `scan_en` at every `SCE` pin, top flat through the tiles, slow: latest arrival, setup and hold slack, slew | within the 50 ns shift period; 2.507 ns | 16.335 ns (10 ns input delay included), +34.610 ns, +3.333 ns, 0.584 ns | met |
-| View check of the hand-off, eight reports | 0.05 ns optimism, 0.17 ns pessimism | to be filled from run 032 | open |
+| View check of the hand-off, eight reports | 0.05 ns optimism, 0.17 ns pessimism | all pass, as in run 030: tile hold optimism at most +0.012 ns, top setup optimism +0.003 ns, largest pessimism -0.109 ns (tile `scan_in[3]`) | met |
+| `signoff run --release`: tile ECO, top ECO | SIGNOFF PASS | PASS (30 checks), PASS (32) | met |
 | Power on the window, typ, tile (goal) | <= 31.0 mW | 29.94 mW (29.94) | met |
 | Power on the window, typ, top with tiles (goal) | <= 163.8 mW | 163.63 mW (163.63) | met by sign-off, 0.17 mW to spare |
 | Setup slack at slow, functional / shift (tile) | >= 0 | +0.525 / +36.73 ns (same) | met |
@@ -191,7 +198,8 @@ shift and reset checks on both placed netlists, with each check's broken
 input and layouts with a broken spare group, a port buffer moved from its
 pin and a chain of buffers on `scan_en`. It then runs release 1.4's patched design: the function checks
 of both ECO configurations, the probed bench with the clock-gate checker,
-the scan bench on the patched copy and the benches' bad inputs.
+the scan bench on the patched copy and the benches' bad inputs. It took
+22 min 59 s at commit 1f4f746, beside a hand-off check.
 
 Other targets:
 
