@@ -501,8 +501,10 @@ Hand-off files
 --------------
 
 ``make handoff`` packs the final layouts that the build folder holds into
-``handoff/`` under it. It rebuilds none of them, so it runs after ``make
-signoff`` in the checkout that built them. It fails if a layout or a view
+``handoff/`` under it, from release 1.4 those of the test enable ECO
+(``pma_tile_test_enable`` and ``inula_pma_test_enable``), whose files keep
+the level names ``pma_tile`` and ``inula_pma``. It rebuilds none of them,
+so it runs after ``make signoff`` in the checkout that built them. It fails if a layout or a view
 is missing. The folder is a build product and is not kept in the repository.
 
 =========================================  ====================================================
