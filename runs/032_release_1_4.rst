@@ -71,6 +71,6 @@ window at typ, as for release 1.3.1. Mutants: tile 28 of 30 and 18 of 20,
 top 27 of 30 and 19 of 20, with survivors 6, 9, 32 and 106 in the top, as
 in run 031.
 
-CI (``.ci/run`` on a fresh clone of 1f4f746, empty home folder) passed in
-22 min 59 s beside the handoff-check, with the ECO's function checks and
-benches.
+CI (``.ci/run`` on a fresh clone, empty home folder) passed in 22 min
+59 s at 1f4f746, beside a hand-off check, and in 22 min 25 s at cd13d2f,
+after the release run, each with the ECO's function checks and benches.

@@ -199,7 +199,8 @@ input and layouts with a broken spare group, a port buffer moved from its
 pin and a chain of buffers on `scan_en`. It then runs release 1.4's patched design: the function checks
 of both ECO configurations, the probed bench with the clock-gate checker,
 the scan bench on the patched copy and the benches' bad inputs. It took
-22 min 59 s at commit 1f4f746, beside a hand-off check.
+22 min 59 s at commit 1f4f746, beside a hand-off check, and 22 min 25 s at
+cd13d2f.
 
 Other targets:
 
