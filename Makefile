@@ -206,18 +206,9 @@ $$($(1)_OUT)/$(2).odb: $$($(1)_OUT)/$(2).hash $(4)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-# HAND-OFF
-# Release 1.4 hands off the test enable ECO's layouts.
-pma_tile_HANDOFF_FROM := $(BUILD)/pma_tile_test_enable
-inula_pma_HANDOFF_FROM := $(BUILD)/inula_pma_test_enable
-
 -include flow/common/checks.mk
 -include flow/common/signoff_checks.mk
-include $(wildcard flow/common/antenna.mk flow/common/power.mk flow/common/handoff.mk flow/common/lockstep.mk flow/common/scan_tb.mk flow/common/boundary.mk flow/common/trees.mk)
-
-# RELEASE 1.4
-# The clock-gate test enable ECO on release 1.3.1's layouts of both levels.
-include flow/eco/layout.mk $(filter-out flow/eco/layout.mk,$(sort $(wildcard flow/eco/*.mk)))
+include $(wildcard flow/common/antenna.mk flow/common/power.mk flow/common/handoff.mk flow/common/lockstep.mk flow/common/scan_tb.mk flow/common/boundary.mk flow/common/trees.mk flow/common/gates.mk)
 
 # FUNCTION
 # The lock, the design file, the bench, coverage and the mutants, judged by
@@ -285,17 +276,16 @@ ci:
 	$(foreach level,$(LEVELS),$(MAKE) $(level)-function &&) true
 	$(foreach level,$(CI_LEVELS),$(MAKE) $(level)-ci &&) true
 	$(MAKE) checks $(foreach level,$(LEVELS),$(level)-scan-bad $(level)-reset-bad $(level)-spares-bad $(level)-ports-bad) inula_pma-trees-bad
-	$(MAKE) test-enable-ci
+	$(MAKE) scan-tb-bad gate-bench gate-bench-bad
 	@echo "ci: every step passed"
 
 # Sign-off of every level in order, the tile first, since the top's level
-# check needs the tile's verdict. The project's own checks and the stricter
-# antenna deck follow on the final layouts, side by side with release 1.4's
-# ECO, its sign-off and its checks. Each step is a make of its own, so the
-# order holds.
+# check needs the tile's verdict. The project's own checks, the clock-gate
+# checks and the stricter antenna deck follow on the final layouts. Each
+# step is a make of its own, so the order holds.
 signoff:
 	$(foreach level,$(LEVELS),$(MAKE) $(level)-signoff &&) true
-	$(MAKE) -j3 checks layout-checks inula_pma-antenna test-enable-signoff
+	$(MAKE) -j3 checks layout-checks inula_pma-antenna gate-checks
 all: final
 
 FORCE:

@@ -578,6 +578,14 @@ loads on a ``clk`` edge only where its gate's enable is 1. A write in test
 mode then lands in the addressed configuration word alone, as it does in
 functional mode.
 
+From release 1.5 the tile reads no ``test_mode``. The pin stays on the tile
+and the top still drives it, and sign-off lists it as an unread input. We
+keep it because the tile's abstract is then release 1.4's pin for pin, the
+top's netlist and the chip's test program need no change, and a later test
+function can use it without a new footprint. Without a gate behind it the
+pin loses its input buffer, so only its antenna figures in the abstract
+change.
+
 The tester runs shift and capture at the shift period of 50 ns, with
 ``clk`` high for the first half. ``test_mode`` is raised at least one
 period before the first shift edge and stays high to the end of the last
@@ -1376,3 +1384,7 @@ copy, with ``scan_en`` at 0 and ``test_mode`` at 0 and at 1. Synthesis
 names change with every build, so the stage takes the OR gate and the tie
 net again from the layout that it changes, and fails where the query does
 not give exactly one of each.
+
+Release 1.5 takes the patch into ``rtl/`` and ``tb/``, and main builds no
+ECO. Release 1.4 is rebuilt from its own commit, where ``eco/`` and the
+ECO's configurations stand.

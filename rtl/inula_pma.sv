@@ -41,7 +41,7 @@ module inula_pma (
         .sync_rst_n (compute_rst_n)
     );
 
-    assign test_enable = scan_en | test_mode;
+    assign test_enable = scan_en;
 
     // Chains are stitched in the layout.
     assign scan_out = '0;

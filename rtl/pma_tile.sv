@@ -25,7 +25,7 @@ module pma_tile #(
 
     logic test_enable;
 
-    assign test_enable = scan_en | test_mode;
+    assign test_enable = scan_en;
 
     // Chains are stitched in the layout.
     assign scan_out = '0;

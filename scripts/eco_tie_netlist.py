@@ -1,3 +1,5 @@
+# Release 1.4's synthesized netlist patch for its equivalence proofs. It runs
+# only at release 1.4's commit (e4c3952), where make calls it.
 import argparse
 import re
 import sys

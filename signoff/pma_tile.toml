@@ -63,6 +63,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches the four chains; the RTL ties scan_out low"
 
+# UNREAD INPUT
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the clock gates' test enable comes from scan_en alone since release 1.4; the pin stays so that the tile's abstract and the top's connection are unchanged"
+
 # MACROS OF THE BENCH
 # The tile is tested where it stands, in the top's bench, whose RTL holds the
 # top's SRAMs.

@@ -44,7 +44,7 @@ scan-tb-bad: scan-tb
 	rm -rf $(SCAN_TB_BAD_RTL)
 	mkdir -p $(SCAN_TB_BAD_RTL)
 	cp rtl/*.sv $(SCAN_TB_BAD_RTL)/
-	sed -i 's/assign test_enable = scan_en | test_mode;/assign test_enable = test_mode;/' $(SCAN_TB_BAD_RTL)/inula_pma.sv
+	sed -i 's/assign test_enable = scan_en;/assign test_enable = test_mode;/' $(SCAN_TB_BAD_RTL)/inula_pma.sv
 	test "$$(grep -c 'assign test_enable = test_mode;' $(SCAN_TB_BAD_RTL)/inula_pma.sv)" -eq 1
 	$(call scan_tb_build,$(SCAN_TB_BAD),$(patsubst rtl/%,$(SCAN_TB_BAD_RTL)/%,$(SCAN_TB_RTL)))
 	@last=$$($(call scan_tb_run,$(SCAN_TB_BAD),control)); echo "bad control: $$last"; test "$$last" = "BENCH PASS"

@@ -1,3 +1,9 @@
+# TEST ENABLE ECO STAGE
+# The metal-only ECO that made release 1.4 from release 1.3.1's routed
+# layouts: the OR gate's test_mode pin onto the nearest spare tie-low net.
+# Main builds no ECO since the change went into the sources; this stage
+# runs only at release 1.4's commit (e4c3952), whose make gives it
+# ECO_LEVEL and ECO_START.
 set level $::env(ECO_LEVEL)
 source flow/$level/setup.tcl
 

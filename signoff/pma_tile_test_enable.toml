@@ -1,125 +1,0 @@
-include = "signoff/pma_tile.limits.toml"
-name = "pma_tile_test_enable"
-design = "designs/pma_tile_test_enable.json"
-
-[vars]
-layout = "build/pma_tile_test_enable/6_final"
-power_from = "power_from_ns"
-power_to = "power_to_ns"
-
-# POWER
-# The power is the sustained rate's: the workload run prints the ends of a
-# stretch of 190 frames (100 to 290) where samples come at the converter's
-# rate (123.9 MSPS in the bench's run), every loop is closed and no bus
-# transfer falls inside, and fails where the stretch breaks these terms.
-# -D power_from=workload_from_ns -D power_to=workload_to_ns gives the whole
-# workload.
-[power]
-from_ns = "$power_from"
-to_ns = "$power_to"
-
-# Release 1.3.1's synthesized netlist with the OR gate's test_mode input tied
-# low, as the layout changes it (make pma_tile_test_enable-equiv-synth
-# proves it equal to the patched RTL).
-[files]
-synth = "build/pma_tile_test_enable/1_synth_patched.v"
-def = "$layout.def"
-gds = "build/pma_tile_test_enable/6_final.gds"
-
-# MODES
-# One SDC serves both; SIGNOFF_MODE selects the case analysis and period.
-[[mode]]
-name = "func"
-sdc = ["constraints/pma_tile.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pma_tile.sdc"]
-
-# PORT BUDGETS
-# Counted from the mean clock arrival at the tile's registers, as the
-# interface notes give them.
-[[timing.port]]
-name = ["clk"]
-driver = "sg13g2_buf_8"
-
-[[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.8]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_4"
-load_ff = 20.0
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps every flop for its scan twin and stitches the four chains; the RTL ties scan_out low"
-
-# UNREAD INPUT
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "release 1.4 drives the clock gates' test enable from scan_en alone; the pin stays in the frozen abstract and keeps its input buffer, whose output now has no load"
-
-# MACROS OF THE BENCH
-# The tile is tested where it stands, in the top's bench, whose RTL holds the
-# top's SRAMs.
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# POWER GOAL
-# Release 1.0.1 signed off 34.44 mW on the power window at the typical
-# corner (run 019). This release aims at 10% less.
-[[goal]]
-figure = "power_mw"
-max = 31.0
-
-# ECO
-# Release 1.4 is a metal-only change on release 1.3.1's routed layout. Only
-# the OR gate's test_mode pin moves, onto a spare tie-low net, and the two
-# nets that it leaves and joins are routed again, on the tile's Metal1 to
-# Metal4 and Via1 to Via3. The layers above those, with the grid, are held
-# here, and the base layers with the cells.
-[frozen]
-start = "build/pma_tile/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.3.1 is handed over; release 1.4 changes the tile's Metal1 to Metal4 and Via1 to Via3 alone"
-
-# ECO GOALS
-# From the plan, before the first ECO run: one pin moves, no cell is added,
-# removed, moved or resized, and two nets are routed again.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 2

@@ -17,6 +17,16 @@ SRAM macros.
 
 ## Status
 
+Release 1.4 is the released design. Main now holds its function in the
+sources: `eco/test_enable.patch` has been applied to `rtl/` and `tb/`, and
+release 1.4's ECO configurations, its patched copy and its ECO stage left
+make and CI. Main's `make` builds a new layout of both levels from these
+sources, which is not signed off; release 1.4 is rebuilt from commit
+e4c3952 (`make signoff`, `make handoff`), whose make builds release 1.3.1
+and applies the ECO. The tile keeps its unread `test_mode` pin (the
+specification's Test section gives the reason), listed under the tile's
+`[[allow]]`.
+
 Release 1.4 is a metal-only ECO on release 1.3.1's layouts of both levels.
 It moves the clock gates' test enable from `scan_en | test_mode` to
 `scan_en` alone, so that a scan capture (`test_mode` 1, `scan_en` 0)
@@ -31,12 +41,12 @@ opened every gate in test mode:
   routed again in each level, on the tile's Metal1 to Metal4 and the top's
   Metal1 to Metal5. The stage (`flow/eco/test_enable.tcl`) starts only from
   run 030's final DEF of each level, checked by its SHA-256.
-* The RTL and the benches change by `eco/test_enable.patch`, which make
-  applies to a copy; `rtl/`, `tb/` and `tests/` stay release 1.3.1's, so
+* At release 1.4's commit the RTL and the benches change by
+  `eco/test_enable.patch`, which its make applies to a copy; `rtl/`, `tb/` and `tests/` stay release 1.3.1's, so
   make still rebuilds release 1.3.1 and the lock passes. Each level has its
   own ECO sign-off configuration (`signoff/LEVEL_test_enable.toml`) with a
   frozen table on run 030's layout and goals from the plan.
-* The capture test on the final netlists (`make LEVEL_test_enable-capture`)
+* The capture test on the final netlists (release 1.4's `make LEVEL_test_enable-capture`)
   observes every gate's enable: 52 of 52 in the tile, 75 of 75 in the top
   and 52 of 52 in each of its four tiles, where release 1.3.1's netlists
   give 0. The equivalence checker proves each ECO netlist equal to the
@@ -83,7 +93,7 @@ Open, and listed in `signoff/pending`:
 
 Proved: the equivalence checker proves each level's release 1.4 final
 netlist, spares in, equal to the patched RTL with `scan_en` at 0 and
-`test_mode` at 0 and at 1 (`make test_enable-equiv`, EQUIVALENT, exit 0),
+`test_mode` at 0 and at 1 (release 1.4's `make test_enable-equiv`, EQUIVALENT, exit 0),
 and sign-off's `equiv` and `rtl` checks pass on both ECO configurations.
 
 | Target | Limit | Measured (run 032; release 1.3.1, run 030, in brackets) | State |
@@ -161,7 +171,7 @@ Weaknesses found and left as they are:
   sign-off holds `scan_en` constant in both modes; its hold figures take
   the constraints' minimum input delay of 0 ns and not the tester's 10 ns.
 * The checker that sees every clock gate closed in test mode is bound into
-  the probed bench build only (`make test_enable-bench`), since sign-off's
+  the probed bench build only (`make gate-bench`), since sign-off's
   design check takes no `bind`; sign-off's bench checks the new behaviour
   at the ports and against the model.
 * Top mutant 106 (`u_tile3.u_loop.update_valid` never reset), proved
@@ -196,11 +206,9 @@ run and the floorplan check (spare groups, port buffers and control trees
 included), and runs the scan
 shift and reset checks on both placed netlists, with each check's broken
 input and layouts with a broken spare group, a port buffer moved from its
-pin and a chain of buffers on `scan_en`. It then runs release 1.4's patched design: the function checks
-of both ECO configurations, the probed bench with the clock-gate checker,
-the scan bench on the patched copy and the benches' bad inputs. It took
-22 min 59 s at commit 1f4f746, beside a hand-off check, and 22 min 25 s at
-cd13d2f.
+pin and a chain of buffers on `scan_en`. It then runs the scan bench's bad
+input, the probed bench with the clock-gate checker and that bench's bad
+inputs.
 
 Other targets:
 
@@ -216,13 +224,10 @@ Other targets:
 | `make control-trees` | each control net of the top on the flat hand-off: loads, depth, cells, worst slew, arrival spread and hold slack at slow and fast, in both modes and the layout's own |
 | `make boundary-report` | every tile pin timed flat and with the tile's view, joined with the port buffer's distance and the top net, with the fits behind the port-buffer bound |
 | `make inula_pma-reset-value-bad` | the reset check on a copy of the RTL whose `CMD_LIMIT` resets to another value, which must fail |
-| `make signoff` | every level rebuilt to GDS, then `signoff run` on the tile and the top, the own checks, and the stricter antenna deck on the top's GDS; then release 1.4's ECO on both levels with its sign-off and checks (`make test-enable-signoff`) |
-| `make LEVEL_test_enable-final` | release 1.4's metal-only stage on the level's release 1.3.1 layout, with its views (`-views`) |
-| `make LEVEL_test_enable-capture`, `make LEVEL-capture-bad` | scan capture on the ECO's final netlists (the top with its tiles), every clock gate's enable observed; on release 1.3.1's, which must fail |
-| `make test_enable-equiv`, `make LEVEL-equiv-capture-bad` | the ECO's synthesized and final netlists against the patched RTL with `test_mode` at 0 and 1; release 1.3.1's final netlist in capture, which must differ |
-| `make LEVEL_test_enable-scan-enable` | both edges of `scan_en` at every clock gate's `SCE` pin at slow and fast, flat through the tiles at the top |
-| `make LEVEL_test_enable-views-compare`, `-coupling` | the ECO's LEF and Liberty views against release 1.3.1's; the tie-low branch's extracted coupling |
-| `make test-enable-checks-bad`, `make test-enable-ci` | every bad input of the ECO's own checks; the patched design's function checks and benches |
+| `make signoff` | every level rebuilt to GDS, then `signoff run` on the tile and the top, the own checks, the clock-gate checks (`make gate-checks`) and the stricter antenna deck on the top's GDS |
+| `make LEVEL-capture`, `make LEVEL-capture-bad` | scan capture on the final netlists (the top with its tiles), every clock gate's enable observed; on a copy with every `SCE` pin on `test_mode`, which must fail |
+| `make LEVEL-scan-enable`, `-scan-enable-bad` | both edges of `scan_en` at every clock gate's `SCE` pin at slow and fast, flat through the tiles at the top; at a 10 ns shift period, which must fail |
+| `make gate-bench`, `make gate-bench-bad` | every bench run built with the tile probes and the clock-gate checker; the same on a copy of the RTL with release 1.3.1's test enable and on one whose gate passes the clock, which must fail |
 | `make handoff` | the hand-off folder `build/handoff/`: GDS, LEF, netlists, SPEF and Liberty with power per corner, SDC per mode, and a manifest |
 | `make handoff-check` | each level's Liberty views timed against the flat design they model, at slow and fast, in the functional and the shift mode |
 | `make LEVEL-power-views` | the level's Liberty views with its power at the sustained rate per corner |
@@ -247,8 +252,7 @@ something are recorded in `runs/`.
 | `model/` | the bit-exact reference model and its checks |
 | `tests/cases/` | test cases written by `scripts/gen_cases.py` |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the layout scripts per level, the shared Tcl library with the spare groups, the top's pin table, release 1.2's functional ECO stage and netlist difference under `flow/inula_pma/`, and release 1.4's metal-only ECO under `flow/eco/` |
-| `eco/` | release 1.4's patch to the RTL and benches, applied to a copy |
+| `flow/` | the layout scripts per level, the shared Tcl library with the spare groups, the top's pin table, release 1.2's functional ECO stage and netlist difference under `flow/inula_pma/`, and release 1.4's metal-only ECO stage under `flow/eco/` (both run only at their release's commit) |
 | `tools/` | the tool layer: make include, synthesis script, equivalence job |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | the run table and the records of runs that decided something |
