@@ -208,7 +208,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include flow/common/checks.mk
 -include flow/common/signoff_checks.mk
-include $(wildcard flow/common/antenna.mk flow/common/power.mk flow/common/handoff.mk flow/common/lockstep.mk flow/common/scan_tb.mk flow/common/boundary.mk flow/common/trees.mk flow/common/gates.mk)
+include $(wildcard flow/common/antenna.mk flow/common/power.mk flow/common/handoff.mk flow/common/lockstep.mk flow/common/scan_tb.mk flow/common/boundary.mk flow/common/trees.mk flow/common/gates.mk flow/common/grades.mk)
 
 # FUNCTION
 # The lock, the design file, the bench, coverage and the mutants, judged by

@@ -36,15 +36,18 @@ def = "$layout.def"
 gds = "build/inula_pma/6_final.gds"
 
 # MODES
-# One SDC serves both; SIGNOFF_MODE selects the periods, the case analysis
+# One SDC serves both modes and grades; GRADE_PERIOD gives the grade's
+# compute period and SIGNOFF_MODE selects the periods, the case analysis
 # and the port budgets.
 [[mode]]
 name = "func"
 sdc = ["constraints/inula_pma.sdc"]
+vars = { GRADE_PERIOD = "7.52" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/inula_pma.sdc"]
+vars = { GRADE_PERIOD = "7.52" }
 
 # MACROS
 [[macro]]

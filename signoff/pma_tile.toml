@@ -23,14 +23,17 @@ def = "$layout.def"
 gds = "build/pma_tile/6_final.gds"
 
 # MODES
-# One SDC serves both; SIGNOFF_MODE selects the case analysis and period.
+# One SDC serves both modes and grades; GRADE_PERIOD gives the grade's
+# compute period and SIGNOFF_MODE selects the case analysis and period.
 [[mode]]
 name = "func"
 sdc = ["constraints/pma_tile.sdc"]
+vars = { GRADE_PERIOD = "7.52" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pma_tile.sdc"]
+vars = { GRADE_PERIOD = "7.52" }
 
 # PORT BUDGETS
 # Counted from the mean clock arrival at the tile's registers, as the
