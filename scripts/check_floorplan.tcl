@@ -639,7 +639,10 @@ proc tree_root_behind {iterm} {
     set net [$iterm getNet]
     for {set steps 0} {$steps < 400 && $net ne "NULL"} {incr steps} {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
+        if {$driver eq "NULL"} {
+            if {[llength [$net getBTerms]]} { return [list $net NULL] }
+            break
+        }
         set inst [$driver getInst]
         if {![passes_through $inst]} { return [list $net $inst] }
         set net [[$inst findITerm A] getNet]
@@ -694,17 +697,6 @@ proc tree_roots {} {
         lappend roots [list toggle_reset_n NULL "no mux behind the request toggle's RESET_B"]
     }
 
-    set gates [lmap inst [$::block getInsts] { expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? $inst : [continue]} }]
-    set enables {}
-    foreach inst $gates {
-        set behind [tree_root_behind [$inst findITerm SCE]]
-        if {[llength $behind]} { dict set enables [lindex $behind 0] 1 } else { dict set enables NULL 1 }
-    }
-    if {[dict size $enables] == 1 && [lindex [dict keys $enables] 0] ne "NULL"} {
-        lappend roots [list test_enable [lindex [dict keys $enables] 0] ""]
-    } else {
-        lappend roots [list test_enable NULL "[llength $gates] clock gates whose SCE pins lead back to [dict size $enables] roots, one wanted"]
-    }
     return $roots
 }
 
@@ -726,6 +718,20 @@ proc check_control_trees {} {
             [format "%d loads and %d antenna diodes from %s, up to %d buffers, inverters or delay cells deep (%s), %d at most; %d cells: %s" \
             $loads $diodes [$net getName] $depth $deepest $::control_depth_max $count [expr {$count ? $types : "none"}]]
     }
+}
+
+# The clock gates' test enable is scan_en, so every SCE pin must lead back
+# to the scan_en port through scan_en's tree alone.
+proc check_test_enable {} {
+    set port_net [[$::block findBTerm scan_en] getNet]
+    set gates [lmap inst [$::block getInsts] { expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? $inst : [continue]} }]
+    set others 0
+    foreach inst $gates {
+        set behind [tree_root_behind [$inst findITerm SCE]]
+        if {![llength $behind] || [lindex $behind 0] ne $port_net} { incr others }
+    }
+    expect {[llength $gates] > 0 && $others == 0} "clock gates' test enable" \
+        "[llength $gates] clock gates, [expr {[llength $gates] - $others}] with SCE on scan_en's tree, every one wanted"
 }
 
 # TOP
@@ -911,6 +917,7 @@ if {$level eq "inula_pma"} {
 
     check_port_buffers
     check_control_trees
+    check_test_enable
 }
 
 # TILE
@@ -935,6 +942,8 @@ if {$level eq "pma_tile"} {
     check_scan 4
     check_spares $spare_columns $spare_rows {} 170.0 2.0
     check_port_buffers
+
+    check_test_enable
 }
 
 # REPORT

@@ -90,6 +90,7 @@ proc root_behind {pin} {
     set net [get_nets -of_objects $pin]
     for {set steps 0} {$steps < 400} {incr steps} {
         set drivers [leaf_driver $net]
+        if {![llength $drivers] && [llength [get_ports -quiet -of_objects $net]]} { return [list $net {}] }
         if {[llength $drivers] != 1} { error "[get_full_name $net] has [llength $drivers] drivers, one wanted" }
         set driver [lindex $drivers 0]
         if {![passes_through $driver]} { return [list $net $driver] }
@@ -116,8 +117,8 @@ proc behind_mux {pin} {
 
 # The control nets by their RTL names: the ports, the synchronized reset of
 # clk behind the synchronizer's test-mode mux, the fabric reset register's
-# output, the toggles' reset behind its test-mode mux, and the clock gates'
-# test enable.
+# output and the toggles' reset behind its test-mode mux. The clock gates'
+# test enable must be scan_en's tree.
 set roots {}
 foreach port {hresetn rst_n scan_en test_mode} {
     set net [get_nets -quiet $port]
@@ -136,8 +137,9 @@ foreach gate $gates {
     set net [lindex [root_behind [get_pins -of_objects $gate -filter "name == SCE"]] 0]
     dict set enables [get_full_name $net] $net
 }
-if {[dict size $enables] != 1} { error "the clock gates' SCE pins lead back to [dict size $enables] nets, one wanted" }
-dict set roots test_enable [lindex [dict values $enables] 0]
+if {[dict size $enables] != 1 || [get_full_name [lindex [dict values $enables] 0]] ne [get_full_name [dict get $roots scan_en]]} {
+    error "the clock gates' SCE pins lead back to [join [dict keys $enables] {, }], scan_en's port wanted"
+}
 
 # WALK
 # From the root through buffers, inverters and delay cells to the loads. A

@@ -429,7 +429,7 @@ estimate_parasitics -placement
 # CONTROL TREE DELAYS
 # Repair leaves the control trees alone, so any hold that their loads need
 # is met at their roots.
-control_delays {scan_en test_mode hresetn compute_reset test_enable}
+control_delays {scan_en test_mode hresetn compute_reset}
 
 # REPAIR
 # Hold is repaired at both corners with 0.1 ns in hand, because the

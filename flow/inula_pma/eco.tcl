@@ -150,7 +150,7 @@ while {([worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor) &
     global_route -start_incremental
     if {$setup_short} { repair_timing -setup -setup_margin $setup_floor }
     if {$hold_short} {
-        control_delays {scan_en test_mode hresetn compute_reset test_enable} -global_routing
+        control_delays {scan_en test_mode hresetn compute_reset} -global_routing
         repair_timing -hold -hold_margin $hold_floor
     }
     detailed_placement

@@ -182,9 +182,8 @@ ports_hold_buffers FIRM
 # The reset trees end in buf_8 leaves, which hold their nets against
 # coupling from switching neighbours.
 # The synchronized reset of clk is the net that the tiles' rst_n pins
-# share, behind the synchronizer's test-mode bypass. The clock gates' test
-# enable is the net on their SCE pins. The hclk registers take hresetn
-# itself. The mux that passes hresetn to the bridge's toggles in test mode
+# share, behind the synchronizer's test-mode bypass. The clock gates' SCE
+# pins hang on scan_en's tree. The hclk registers take hresetn itself. The mux that passes hresetn to the bridge's toggles in test mode
 # hangs on the root of hresetn's tree, so that this path, which the top's
 # single view holds for both modes, is no longer than the functional path
 # into the fabric reset register.
@@ -201,13 +200,6 @@ foreach inst [$block getInsts] {
 if {$bypass_input eq "NULL"} { error "place: hresetn does not reach the toggles' reset mux" }
 control_tree hresetn [control_port_driver hresetn] sg13g2_buf_8 [list $bypass_input]
 control_tree compute_reset [control_pin_driver u_tile0 rst_n] sg13g2_buf_8
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-        set test_enable [[[$inst findITerm SCE] getNet] getFirstOutput]
-        break
-    }
-}
-control_tree test_enable $test_enable
 global_connect
 control_hold
 
