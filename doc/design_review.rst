@@ -13,7 +13,10 @@ plan alone, before the patch was written, by working concrete cases through
 it. The sixth reviews release 1.3's spare-cell plan against the
 requirements and the specification alone, by working cases with the kit's
 cell data (run 028). The seventh reviews release 1.4's clock-gate test
-enable ECO against the requirements and the specification alone (run 031). Every finding below is fixed in
+enable ECO against the requirements and the specification alone (run 031).
+The eighth reviews release 1.5's plan for the 143 MHz speed grade (the
+specification's Speed grades section) against the requirements, the limits
+and the constraints alone, before the first layout at 7.0 ns. Every finding below is fixed in
 the specification. The last column names the testbench run
 (``+test=NAME``), the model check or the layout run that covers it. The
 three sets passed in run 016 (the first two also in run 009), unless the
@@ -784,3 +787,108 @@ finding was serious.
      - The Test section states for both releases that ``rst_n`` is held low
        for at least 100 ns across the fall of ``test_mode``.
      - The plan and the integration notes. Not simulated.
+
+Eighth review: the 143 MHz speed grade
+--------------------------------------
+
+The plan closes one layout per level at 7.0 ns and signs it off at 7.52 ns
+and at 7.0 ns on the same files, in release 1.4's footprint. The review
+worked the area of a 7.0 ns netlist in the frozen cores, the pipeline
+depths under an RTL change, the control trees' depth, the grid's drop and
+the power goals at both grades, the SRAM read paths and the skew cap, and
+the tile's unread ``test_mode`` through the plan. It found the grade
+switching in the constraints, the tile verdicts that each top reads, the
+power arithmetic and the locked bench at 7.0 ns sound. One finding was
+serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 62
+     - The 7.0 ns synthesis has no area budget in a frozen core. The
+       floorplan check holds 58% +/- 0.5 in the tile (423,967 um2 at most,
+       5,100 um2 over release 1.3's) and 53% +/- 0.5 in the top (5,544 um2
+       over). Faster adders in the lanes alone could take twice the tile's
+       room.
+     - serious
+     - The first step is synthesis at 7.0 ns and the floorplan check on its
+       netlist; a netlist over the window is synthesized at 7.52 ns with the
+       shorter target on the named cones only.
+     - The floorplan check on the 7.0 ns netlists of both levels (run 033)
+       and in CI.
+   * - 63
+     - The RTL rule allows any change within the 25-cycle loop limit, but
+       the locked bench checks every depth at the ports: a unwrap split
+       over two cycles gives a command 46 cycles after its frame's last
+       sample against 45 and fails.
+     - moderate
+     - An RTL change must keep every depth of the Pipeline depths table;
+       only a split between two existing stages can serve.
+     - The locked bench's workload run on any RTL change.
+   * - 64
+     - A ``buf_8`` beside the port buffer adds a level to ``scan_en``'s
+       tree, which stood at the bound of 10; halving the reset trees' reach
+       adds up to two more. The floorplan check would fail.
+     - moderate
+     - The ``scan_en`` and ``test_mode`` port buffers themselves become
+       ``buf_8``, so the port keeps one buffer and the tree its depth. The
+       bound is derived again for the reset trees' 200 um reach: 12.
+     - The floorplan check on the placed top (run 033) and ``make
+       control-trees``.
+   * - 65
+     - Nothing showed that the frozen grid carries 7.4% more current at
+       143 MHz against the same 1.5% per level.
+     - moderate
+     - Release 1.4's drop is written into the plan: 0.074/0.076% (tile) and
+       0.129/0.132% (top), more than ten times under the limit.
+     - The drop check of all four configurations (release run).
+   * - 66
+     - The plan had no step to lower power, while the top's own power table
+       already read 0.17 mW over its goal and a 7.0 ns netlist costs more.
+       At the same energy per cycle, both grades pass or fail together.
+     - moderate
+     - The placed power is estimated after the tree against release 1.4's,
+       and the final stage recovers power on paths with slack before the
+       last route. A goal still missed stays as measured with its cause.
+     - ``make LEVEL-power-placed`` and the sign-off power of both grades.
+   * - 67
+     - Restoring the SRAMs' lead to 0.5 ns returns only about 0.1 of the
+       0.258 ns that the read paths miss, the macro's ``A_DOUT`` pins cannot
+       be sized, and a larger lead takes the same time off the SRAM inputs.
+     - moderate
+     - The read paths' budget is written out: no ``buf_1`` or ``buf_2`` on
+       an ``A_DOUT`` net, capture registers and bank muxes next to their
+       macros where wire shows; the SRAM input paths are reported at the
+       chosen lead.
+     - Setup reports of the SRAM read and input groups after the tree and
+       after routing (run 033).
+   * - 68
+     - The SRAMs' lead and useful skew share the 0.7 ns skew cap: a capture
+       register moved 0.1 ns late with the lead at 0.6 ns fills it.
+     - moderate
+     - Lead, useful skew and the latest natural arrival above the mean stay
+       within 0.7 ns together; useful skew only while the lead is at most
+       0.5 ns.
+     - The own skew and insertion check at every corner.
+   * - 69
+     - The tile's ``test_mode`` drives nothing in release 1.5, so the tile's
+       case analysis on it matches no path, and the port has no buffer.
+     - moderate
+     - The layout gives the pin an input buffer of its own, held, as
+       release 1.4's tile has; the case analysis and the abstract stay as
+       they were.
+     - Sign-off's exceptions and electrical checks on the tile, and the LEF
+       comparison with release 1.4 (release run).
+   * - 70
+     - The 143 MHz workload runs at 133.2 MSPS, above the converters' 125
+       MSPS, so its power and drop count 6.5% more valid samples than can
+       occur.
+     - minor
+     - Kept, since the bench is fixed; stated as a pessimistic assumption.
+     - The plan. No run.

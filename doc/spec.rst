@@ -474,7 +474,8 @@ Clocks
 ======  ========  ==========================================================
 Clock   Period    Use
 ======  ========  ==========================================================
-clk     7.52 ns   Compute: datapath, configuration, SRAMs
+clk     7.52 ns   Compute: datapath, configuration, SRAMs (7.0 ns in the
+                  143 MHz grade, see Speed grades)
 hclk    20 ns     AHB-Lite slave and its side of the bridge
 both    50 ns     Scan shift (mode ``shift``)
 ======  ========  ==========================================================
@@ -499,7 +500,8 @@ the top's registers.
 
 ``clk`` and ``hclk`` are asynchronous. Every crossing is a two-stage
 synchronizer or data held stable by a toggle handshake, and every crossing
-and asynchronous input is bounded by ``set_max_delay`` of 7.52 ns or less.
+and asynchronous input is bounded by ``set_max_delay`` of one ``clk``
+period of the grade (7.52 ns, or 7.0 ns in the 143 MHz grade).
 
 Resets
 ------
@@ -582,9 +584,10 @@ From release 1.5 the tile reads no ``test_mode``. The pin stays on the tile
 and the top still drives it, and sign-off lists it as an unread input. We
 keep it because the tile's abstract is then release 1.4's pin for pin, the
 top's netlist and the chip's test program need no change, and a later test
-function can use it without a new footprint. Without a gate behind it the
-pin loses its input buffer, so only its antenna figures in the abstract
-change.
+function can use it without a new footprint. Synthesis leaves the pin
+without a load, so the layout gives it an input buffer whose output has
+none, as release 1.4's tile has. Every signal port then keeps its buffer,
+and the constraints' case analysis on ``test_mode`` still reaches a cell.
 
 The tester runs shift and capture at the shift period of 50 ns, with
 ``clk`` high for the first half. ``test_mode`` is raised at least one
@@ -1388,3 +1391,188 @@ not give exactly one of each.
 Release 1.5 takes the patch into ``rtl/`` and ``tb/``, and main builds no
 ECO. Release 1.4 is rebuilt from its own commit, where ``eco/`` and the
 ECO's configurations stand.
+
+Speed grades
+~~~~~~~~~~~~
+
+From release 1.5 one layout per level serves two speed grades. The mission
+grade runs ``clk`` at 7.52 ns (133 MHz) and the faster grade at 7.0 ns
+(142.9 MHz), both at the slow corner (1.08 V, 125 C) with 5% OCV. The
+layout is closed at 7.0 ns and signed off twice, under the mission's
+limits and under the 143 MHz limits, on the same files. The outline, the
+pins, the macro places and the grid are release 1.4's, so the chip's
+floorplan does not move.
+
+The neighbours' registers and wires do not get faster, so their budgets
+stay in nanoseconds. Only the compute period, and what is counted in it,
+changes:
+
+==============================================  ===============  ===============
+Item                                            133 MHz          143 MHz
+==============================================  ===============  ===============
+``clk`` period                                  7.52 ns          7.0 ns
+``hclk`` period                                 20 ns            20 ns
+Sample inputs, input delay                      3.4 ns           3.4 ns
+Command outputs, output delay                   3.8 ns           3.8 ns
+AHB-Lite ports on ``hclk``                      9 ns             9 ns
+Scan ports in the functional mode (half         3.76 ns          3.5 ns
+the period)
+Crossings and ``rst_n``, ``set_max_delay``      7.52 ns          7.0 ns
+Tile inputs / outputs (own split)               3.0 / 3.8 ns     3.0 / 3.8 ns
+Uncertainty, setup / hold                       225 / 50 ps      225 / 50 ps
+Insertion delay through the tiles               4.6 ns           4.6 ns
+Skew                                            0.7 ns           0.7 ns
+Scan shift                                      50 ns            50 ns
+Power on the window, typical (own goal)         31.0 / 163.8 mW  33.3 / 176.0 mW
+==============================================  ===============  ===============
+
+The power goals of the faster grade are the mission's at the same energy
+per cycle. The bench's workload keeps its samples per cycle at either
+period (123.9 MSPS at 7.52 ns, 133.2 MSPS at 7.0 ns), so power scales with
+the clock. At 7.0 ns that is more than the converters' 125 MSPS, so the
+faster grade's power and drop are judged on about 6.5% more valid samples
+than the chip can deliver. The bench is fixed, and we keep this as a
+pessimistic assumption. The constraints take the grade's period from
+``GRADE_PERIOD``, which each sign-off configuration sets; the layout uses
+7.0 ns.
+
+The IR-drop split between the levels is unchanged. Release 1.4 dropped
+0.074% and 0.076% on the tile's rails and 0.129% and 0.132% on the top's
+(run 032), against 1.5% for each. The current at 143 MHz is 7.4% higher at
+the same energy per cycle, so the grid of both levels has more than ten
+times the room it needs at either grade.
+
+Where the slack is missing
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.4's layouts were timed at 7.0 ns at the slow corner from the
+placed, the clock-tree and the routed databases (setup, flow mode, with the
+release's own parasitics). Against 7.52 ns every figure moves by the 0.52
+ns taken from the period, so the structure of the paths is the release's:
+
+==========  ===============================  ===============================  ===============================
+Level       After placement                  After the tree                   Routed
+==========  ===============================  ===============================  ===============================
+Tile        -0.697 ns, 228 endpoints         -0.019 ns, 14                    -0.090 ns, 35
+Top         -0.668 ns, 156                   +0.044 ns, 0                     -0.261 ns, 75
+==========  ===============================  ===============================  ===============================
+
+The routed endpoints below zero and below +0.15 ns fall into these groups:
+
+======================================  =====  ======  =========  =============================================
+Group                                   < 0    < 0.15  Worst ns   Cause
+======================================  =====  ======  =========  =============================================
+Tile lane (NCO, mixer, CIC)             34     110     -0.090     ripple adders 31 bits long, 34 cells deep
+Tile loop and comb                      0      8       +0.083     as the lane
+Top SRAM read, state store              21     45      -0.258     SRAM clock-to-output of 5.4 ns, ``buf_1``
+                                                                  repair buffers on ``A_DOUT`` (200 fF)
+Top SRAM read, trace                    24     31      -0.254     as above, with the bank mux
+Top unwrap (``sum_base``, ``sum_step``)  12    17      -0.261     32-bit adds 22 to 35 deep; OCV on 2.4 ns
+                                                                  of insertion costs 0.22 ns
+Top CORDIC                              12     32      -0.115     carry chains 32 deep; OCV 0.24 ns
+Top PI products                         5      8       -0.133     depth 33; OCV 0.26 ns
+Top PI error and total                  0      27      +0.018     capture on a gated branch 0.13 ns early
+Top collector issue offset              1      2       -0.149     a ``nand4_1`` decode driving 98 fF
+======================================  =====  ======  =========  =============================================
+
+The port paths, the broadcast into the tiles, the tiles' outputs into the
+collector and the crossings meet 7.0 ns with room: at the top the scan
+ports +0.30 ns, ``cmd_*`` +0.47, ``sample_*`` +0.82, the tiles' outputs
++0.77, the broadcast +3.1, the ``hclk`` to ``clk`` bound +0.41, ``rst_n``
++4.7, AHB-Lite +8.5; in the tile the inputs +2.45, the outputs +1.87 and
+the scan ports +0.95. The tile's placed figure is its reset tree, which the
+placement's repair builds and the tree stage's repair clears; no change is
+planned there. Wire delay is small on every group (under 0.25 ns pin to
+pin), so the missing slack is in logic depth, in the SRAMs' read paths and
+in the OCV on the clock's insertion.
+
+The SRAM read groups meet the tree stage (+0.04 ns) and lose 0.3 ns in the
+final stage, where the SRAM clocks are trimmed later (from 1.82 to 2.06 ns)
+while the registers move 0.10 ns. Their lead over the registers falls from
+about 0.55 to 0.40 ns.
+
+Planned fixes
+^^^^^^^^^^^^^
+
+The outline is frozen, so the 7.0 ns netlists must fit the floorplan
+check's window: at most 58.5% in the tile, 423,967 um2 of cells at the
+floorplan or 5,100 um2 (1.2%) more than release 1.3's, and at most 53.5%
+in the top, 5,544 um2 (1.4%) more. The first step is therefore
+synthesis at 7.0 ns and the floorplan check on its netlist. A netlist
+over the window is synthesized again at 7.52 ns, with the shorter target
+kept for the cones on the lists below.
+
+* Every group: synthesis and layout at 7.0 ns. Both levels' netlists were
+  mapped for 7.52 ns, where a ripple carry had room. Synthesis, the
+  timing-driven placement and every repair now see 7.0 ns, and the
+  sign-off at 7.52 ns then holds 0.52 ns more.
+* Tile lane, loop and comb: the new synthesis and repair. The tile's final
+  stage timed its repair rounds on the nominal extraction, where the lane's
+  worst path reads +0.001 ns against sign-off's -0.090 ns (capacitance 12%
+  up at slow). It now reads each corner's scaled copy, as the top's final
+  stage does, and repairs where setup is under 0.05 ns.
+* Top SRAM reads: the final stage keeps the SRAMs' lead of about 0.5 ns at
+  the slow corner, within the 0.6 ns cap. That returns about 0.1 ns, so
+  the ``A_DOUT`` wire, the bank mux and the capture must gain at least
+  0.16 ns more. The macro pins themselves cannot be sized; no ``buf_1`` or
+  ``buf_2`` may stay on an ``A_DOUT`` net, and the capture registers and
+  bank muxes stand next to their macros where the reports show wire on
+  these paths. Each 0.1 ns of lead comes off the SRAM input paths
+  (address, data, enables), so those are reported at the chosen lead.
+* Top unwrap, CORDIC and PI products: the new synthesis and repair. Useful
+  skew, within the insertion and skew caps, where a group stays short by
+  less than 0.1 ns. The skew limit counts every flop and SRAM pin, so the
+  SRAMs' lead, the useful skew and the latest natural arrival above the
+  mean together stay within 0.7 ns; useful skew is used only while the
+  lead is 0.5 ns or less.
+* PI error and total: the gated branch's early capture is left to repair
+  unless it stays on the worst paths.
+* Collector issue offset: repair sizes or buffers the decode.
+
+An RTL change is made only where a report shows that a path cannot close in
+the layout. It must keep the locked bench passing unchanged, the loop
+latency within 25 cycles and every lane's broadcast at the same register
+count (at most three), and it is recorded with its reason and its bench or
+equivalence result. The bench checks every depth of the Pipeline depths
+table at the ports (a command 46 cycles after its frame's last sample
+fails against 45), and the broadcast already uses its three registers, so
+only a change that keeps every cycle count can pass. Such a split moves
+logic between two existing pipeline stages, such as a carry-save form
+between the phase sum and the unwrap accumulate.
+
+The 7.0 ns netlist costs power as well as area, while the top's own power
+table already read 0.17 mW over its goal. After the tree stage each level's
+power on the window is estimated from placement (``make
+LEVEL-power-placed``) against release 1.4's at the same stage. Where it
+rises, the final stage recovers power on paths with slack before the last
+route. A goal that is still missed stays as measured, with its cause.
+
+Control trees and power
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Since release 1.4 the clock gates' test enable is ``scan_en`` itself, so
+the top builds no test-enable tree of its own: the ``SCE`` pins hang on
+``scan_en``'s tree. The same layouts fix three weaknesses of release 1.4
+at their cause:
+
+* The ``scan_en`` and ``test_mode`` port buffers (``buf_1``, held behind
+  their pins) drove their tree's first repeater up to 800 um away, 0.761 ns
+  of slew at slow. These two port buffers are now ``buf_8``, so each port
+  keeps a single buffer and the trees keep their depth. The ports' input
+  capacitance in the top's views rises with the larger cell. The worst
+  slew of every control tree at slow is reported.
+* The layout's repair estimated that coupling could move up to eight nets
+  of the synchronized reset tree by up to 0.65 of the supply (its warning
+  on ``compute_reset_reach_*`` before the final stage). These are the
+  root's long reach segments, 400 um between ``buf_16`` repeaters. The
+  reset trees' reach has repeaters every 200 um. The depth bound of the
+  floorplan check follows: the port buffer, a repeater to the root, the
+  root, up to three repeaters on a 200 um reach, five levels and a tile
+  pin's buffer, 12 at most. The final layout's estimate is reported.
+* The own power table read 163.97 mW against the top's goal of 163.8 mW.
+  The new layout's table is reported against both grades' goals; a miss
+  stays as measured, with its cause.
+
+Each level's LEF must equal release 1.4's but for antenna figures. A
+script compares the pins, layers, shapes, outline and obstructions with a
+table drawn from release 1.4's LEF.
