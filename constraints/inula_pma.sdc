@@ -12,12 +12,24 @@ if {$mode ni {flow func shift}} {
     error "inula_pma.sdc: unknown mode $mode"
 }
 
+# GRADE
+# One layout serves both speed grades. GRADE_PERIOD gives clk's functional
+# period of the grade under sign-off, 7.52 ns (133 MHz) or 7.0 ns (143 MHz);
+# the layout closes at 7.0 ns. hclk and the neighbours' budgets stay in
+# nanoseconds.
+set grade_period 7.0
+if {[info exists ::GRADE_PERIOD]} {
+    set grade_period $::GRADE_PERIOD
+} elseif {[info exists ::env(GRADE_PERIOD)]} {
+    set grade_period $::env(GRADE_PERIOD)
+}
+
 # CLOCKS
 if {$mode eq "shift"} {
     set clk_period 50.0
     set hclk_period 50.0
 } else {
-    set clk_period 7.52
+    set clk_period $grade_period
     set hclk_period 20.0
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -93,13 +105,16 @@ if {$mode ne "shift"} {
     set_output_delay {*}$hclk_outside -max 9.0 $ahb_outputs
     set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
 
-    set_input_delay {*}$clk_outside -max 3.76 $scan_clk_inputs
+    # Scan ports take half the compute period in the functional mode, on
+    # either clock.
+    set scan_budget [expr {$clk_period / 2.0}]
+    set_input_delay {*}$clk_outside -max $scan_budget $scan_clk_inputs
     set_input_delay {*}$clk_outside -min 0.0 $scan_clk_inputs
-    set_output_delay {*}$clk_outside -max 3.76 $scan_clk_outputs
+    set_output_delay {*}$clk_outside -max $scan_budget $scan_clk_outputs
     set_output_delay {*}$clk_outside -min 0.0 $scan_clk_outputs
-    set_input_delay {*}$hclk_outside -max 3.76 $scan_hclk_input
+    set_input_delay {*}$hclk_outside -max $scan_budget $scan_hclk_input
     set_input_delay {*}$hclk_outside -min 0.0 $scan_hclk_input
-    set_output_delay {*}$hclk_outside -max 3.76 $scan_hclk_output
+    set_output_delay {*}$hclk_outside -max $scan_budget $scan_hclk_output
     set_output_delay {*}$hclk_outside -min 0.0 $scan_hclk_output
 } else {
     set shift_clk_inputs [concat $sample_inputs $scan_clk_inputs]
@@ -121,9 +136,9 @@ if {$mode ne "shift"} {
 # synchronizer or in data that a toggle handshake holds stable, so its setup
 # check is replaced by a bound of one clk period and its hold check is
 # removed.
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # ASYNCHRONOUS RESET
@@ -132,5 +147,5 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # hold check. Its input delay of 0 only clocks the port, and the bound
 # counts from it.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
-set_max_delay 7.52 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

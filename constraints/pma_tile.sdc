@@ -11,8 +11,19 @@ if {[info exists ::SIGNOFF_MODE]} {
 
 source /opt/signoff/sdc.tcl
 
+# GRADE
+# One layout serves both speed grades. GRADE_PERIOD gives the functional
+# period of the grade under sign-off, 7.52 ns (133 MHz) or 7.0 ns (143 MHz);
+# the layout closes at 7.0 ns.
+set grade_period 7.0
+if {[info exists ::GRADE_PERIOD]} {
+    set grade_period $::GRADE_PERIOD
+} elseif {[info exists ::env(GRADE_PERIOD)]} {
+    set grade_period $::env(GRADE_PERIOD)
+}
+
 # CLOCK
-set period [expr {$mode eq "shift" ? 50.0 : 7.52}]
+set period [expr {$mode eq "shift" ? 50.0 : $grade_period}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.225 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]

@@ -48,7 +48,7 @@ pma_tile_TM2_EMPTY ?= --allow-empty
 
 # BAD INPUTS
 # A clock net whose resistance is raised a thousandfold in a copy of the
-# SPEF, the functional clock period cut from 7.52 ns to 5.0 ns in a copy of
+# SPEF, the functional clock period cut from 7.0 ns to 5.0 ns in a copy of
 # the SDC, and a clock path slew limit of 50 ps added to another copy.
 BAD_CLOCK_NET ?= clknet_leaf_*
 BAD_CLOCK_SCALE := 1000
@@ -120,8 +120,20 @@ $$(foreach corner,$(INSERTION_CORNERS),$$($(1)_CHECK_DIR)/clock_insertion_$$(cor
 	mv $$@.new $$@
 
 # FLAT TIMING
-$(1)-flat-timing: $$(foreach corner,$(FLAT_CORNERS),$$($(1)_CHECK_DIR)/flat_timing_$$(corner).txt)
+# At the layout's 7.0 ns, and at the 133 MHz grade's 7.52 ns.
+$(1)_FLAT_133 := $$(foreach corner,$(FLAT_CORNERS),$$($(1)_CHECK_DIR)/flat_timing_133_$$(corner).txt)
+
+$(1)-flat-timing: $$(foreach corner,$(FLAT_CORNERS),$$($(1)_CHECK_DIR)/flat_timing_$$(corner).txt) $$($(1)_FLAT_133)
 	$$(call judge_reports,$$^)
+
+$$($(1)_FLAT_133): $$($(1)_CHECK_DIR)/flat_timing_133_%.txt: FORCE
+	$$(call require_files,$$($(1)_CHECK_FILES))
+	@rm -f $$@
+	@mkdir -p $$(dir $$@)
+	env $$($(1)_CHECK_ENV) $$(call corner_env,$(1),$$*) CHECK_SCRATCH=$$(basename $$@)_spef CHECK_MODE=func GRADE_PERIOD=7.52 \
+	  CHECK_REPORT=$$@.new CHECK_PATHS=$$(basename $$@)_paths.txt \
+	  $$(call run_sta,scripts/flat_timing.tcl,$$(basename $$@).log)
+	mv $$@.new $$@
 
 $$(foreach corner,$(FLAT_CORNERS),$$($(1)_CHECK_DIR)/flat_timing_$$(corner).txt): $$($(1)_CHECK_DIR)/flat_timing_%.txt: FORCE
 	$$(call require_files,$$($(1)_CHECK_FILES))
@@ -176,7 +188,8 @@ $(1)-layout-checks-bad: $$(if $$($(1)_TM2_EMPTY),,$(1)-tm2-spacing-bad)
 	  CHECK_SPEF=$$($(1)_CHECK_BAD)/timing/clock_net.spef CHECK_REPORT=$$($(1)_CHECK_BAD)/timing/clock_insertion.txt \
 	  $$(call run_sta,scripts/clock_insertion.tcl,$$($(1)_CHECK_BAD)/timing/clock_insertion.log)
 	$$(call expect_miss,$$($(1)_CHECK_BAD)/timing/clock_insertion.txt,^miss\tskew\t)
-	sed 's/7\.52/5.0/g' $$($(1)_SDC) > $$($(1)_CHECK_BAD)/timing/short_period.sdc
+	sed 's/^set grade_period 7\.0$$$$/set grade_period 5.0/' $$($(1)_SDC) > $$($(1)_CHECK_BAD)/timing/short_period.sdc
+	grep -q '^set grade_period 5.0$$$$' $$($(1)_CHECK_BAD)/timing/short_period.sdc
 	env $$($(1)_CHECK_ENV) $$(call corner_env,$(1),slow) CHECK_SCRATCH=$$($(1)_CHECK_BAD)/timing/spef CHECK_MODE=func \
 	  CHECK_SDC=$$($(1)_CHECK_BAD)/timing/short_period.sdc CHECK_REPORT=$$($(1)_CHECK_BAD)/timing/flat_timing.txt \
 	  CHECK_PATHS=$$($(1)_CHECK_BAD)/timing/flat_timing_paths.txt \
