@@ -87,8 +87,10 @@ proc control_repeaters {name input x0 y0 x1 y1 run} {
 
 # Builds the tree of the net whose driver is driver_iterm, with the given
 # cell on its short leaves. The pins in direct hang on the root buffer
-# itself. Returns the root buffer.
-proc control_tree {name driver_iterm {leaf sg13g2_buf_4} {direct {}}} {
+# itself. Repeaters on the root's reach stand up to reach apart. Returns
+# the root buffer.
+proc control_tree {name driver_iterm {leaf sg13g2_buf_4} {direct {}} {reach {}}} {
+    if {$reach eq ""} { set reach [expr {$::control_run / 2}] }
     set root_net [$driver_iterm getNet]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [control_location $driver_iterm] driver_x driver_y
@@ -151,7 +153,7 @@ proc control_tree {name driver_iterm {leaf sg13g2_buf_4} {direct {}}} {
     set index 0
     foreach item $items {
         lassign $item item_x item_y iterm
-        set net [control_repeaters ${name}_reach_[incr index] $root_output $x $y $item_x $item_y [expr {$::control_run / 2}]]
+        set net [control_repeaters ${name}_reach_[incr index] $root_output $x $y $item_x $item_y $reach]
         if {$net ne $root_output} { control_move $iterm $net }
     }
     puts "control: $name tree of $level levels below its root, [llength $items] loads on the root"

@@ -171,8 +171,12 @@ global_connect
 
 # PORTS
 # Each port buffer stands behind its pin and is held there through the
-# timing-driven pass.
+# timing-driven pass. scan_en's and test_mode's buffers drive their trees'
+# feed, whose first repeater can stand 800 um away, so they are buf_8.
 buffer_ports
+foreach port {scan_en test_mode} {
+    [[control_port_driver $port] getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+}
 ports_place_buffers
 ports_hold_buffers FIRM
 
@@ -183,8 +187,9 @@ ports_hold_buffers FIRM
 # coupling from switching neighbours.
 # The synchronized reset of clk is the net that the tiles' rst_n pins
 # share, behind the synchronizer's test-mode bypass. The clock gates' SCE
-# pins hang on scan_en's tree. The hclk registers take hresetn itself. The mux that passes hresetn to the bridge's toggles in test mode
-# hangs on the root of hresetn's tree, so that this path, which the top's
+# pins hang on scan_en's tree. The hclk registers take hresetn itself.
+# The mux that passes hresetn to the bridge's toggles in test mode hangs on
+# the root of hresetn's tree, so that this path, which the top's
 # single view holds for both modes, is no longer than the functional path
 # into the fabric reset register.
 control_tree scan_en [control_port_driver scan_en]
@@ -198,8 +203,11 @@ foreach inst [$block getInsts] {
     }
 }
 if {$bypass_input eq "NULL"} { error "place: hresetn does not reach the toggles' reset mux" }
-control_tree hresetn [control_port_driver hresetn] sg13g2_buf_8 [list $bypass_input]
-control_tree compute_reset [control_pin_driver u_tile0 rst_n] sg13g2_buf_8
+# The reset trees' reach from the root has repeaters at half the others'
+# spacing, since the repair's coupling estimate named those segments.
+set reset_reach 200.0
+control_tree hresetn [control_port_driver hresetn] sg13g2_buf_8 [list $bypass_input] $reset_reach
+control_tree compute_reset [control_pin_driver u_tile0 rst_n] sg13g2_buf_8 {} $reset_reach
 global_connect
 control_hold
 

@@ -53,6 +53,7 @@ set port_input_distance 90.0
 # CONTROL TREES
 # Resets, scan enable and test mode reach every load through at most this
 # many buffers, inverters and delay cells: the port buffer, a repeater to
-# the root, the root, a repeater from it, five levels of up to eight and a
-# tile pin's own buffer.
-set control_depth_max 10
+# the root, the root, up to three repeaters from it on the reset trees'
+# 200 um reach (one on the others' 400 um), five levels of up to eight and
+# a tile pin's own buffer.
+set control_depth_max 12

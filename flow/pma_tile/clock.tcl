@@ -19,9 +19,11 @@ read_constraints [flow_setting FLOW_SDC]
 estimate_parasitics -placement
 
 # REPAIR
-# Hold is repaired at both corners with a small margin, which left nothing
-# to repair at sign-off on this kit.
-repair_timing -setup
+# Setup keeps 0.1 ns in hand for the routed, extracted layout, which read
+# the lane's adders 0.07 ns slower than the placement estimate in release
+# 1.4. Hold is repaired at both corners with a small margin, which left
+# nothing to repair at sign-off on this kit.
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 estimate_parasitics -placement

@@ -7,15 +7,30 @@ read_constraints [flow_setting FLOW_SDC]
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # EXTRACTION
-# The kit's extraction rules, which sign-off reads too. Sign-off then moves
-# the capacitance about 11% up at the slow corner and down at the fast one.
+# The kit's rules are nominal. Sign-off takes the capacitance 12% up at the
+# slow corner and 12% down at the fast one, and so does this stage: each
+# corner reads a copy of the SPEF with its capacitance unit scaled. Timed on
+# the nominal SPEF, the tile read about 0.09 ns more setup slack than
+# sign-off does.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set spef [stage_path 6_final spef]
+set capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
+
 proc extract_routed {rules spef} {
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $rules
     write_spef $spef
-    read_spef $spef
+    set stream [open $spef]
+    set text [read $stream]
+    close $stream
+    if {![regexp {\*C_UNIT 1 PF} $text]} { error "eco: $spef has no capacitance unit of 1 PF to scale" }
+    foreach corner $::corners {
+        set scaled [stage_path 6_final_$corner spef]
+        set stream [open $scaled w]
+        puts -nonewline $stream [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::capacitance_scale $corner] PF"]
+        close $stream
+        read_spef -corner $corner $scaled
+    }
 }
 
 # The database and DEF are written before each extraction, which would drop
@@ -24,14 +39,16 @@ stage_save 6_final
 extract_routed $rules $spef
 
 # REPAIR ROUND
-# Only where the extracted layout misses setup or hold. The fill goes first
-# and comes back after the incremental route, so the repair finds room.
+# Where the extracted layout holds setup by less than 0.05 ns, or misses
+# hold. The fill goes first and comes back after the incremental route, so
+# the repair finds room.
+set setup_floor 0.05
 set rounds 0
-while {([worst_slack -max] < 0 || [worst_slack -min] < 0) && $rounds < 2} {
+while {([worst_slack -max] < $setup_floor || [worst_slack -min] < 0) && $rounds < 2} {
     incr rounds
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup
+    repair_timing -setup -setup_margin $setup_floor
     repair_timing -hold -hold_margin 0.03
     detailed_placement
     global_route -end_incremental

@@ -20,8 +20,25 @@ scan_stitch $scan_chains $band scan_in scan_out [report_path scan_chains.tsv]
 
 # PORTS
 # Each port buffer stands behind its pin and is held there through the
-# timing-driven pass.
+# timing-driven pass. The tile reads no test_mode since release 1.4, so
+# buffer_ports leaves that pin bare; it gets an input buffer of its own, as
+# release 1.4's tile has, so that the abstract's pin and the constraints'
+# case analysis stay as they were.
 buffer_ports
+set block [ord::get_db_block]
+set test_mode_term [$block findBTerm test_mode]
+set test_mode_net [$test_mode_term getNet]
+if {$test_mode_net eq "NULL"} {
+    set test_mode_net [odb::dbNet_create $block test_mode]
+    $test_mode_term connect $test_mode_net
+}
+if {![llength [$test_mode_net getITerms]]} {
+    set test_mode_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] test_mode_input]
+    [$test_mode_buffer findITerm A] connect $test_mode_net
+    [$test_mode_buffer findITerm X] connect [odb::dbNet_create $block test_mode_input_net]
+    $test_mode_buffer setDoNotTouch 1
+    global_connect
+}
 ports_place_buffers
 ports_hold_buffers FIRM
 
