@@ -30,3 +30,27 @@ pma_tile_143-signoff: $(BUILD)/pma_tile/6_final.gds
 
 inula_pma_143-signoff: $(BUILD)/inula_pma/6_final.gds
 	$(SIGNOFF) run signoff/inula_pma_143.toml
+
+# ABSTRACT AGAINST RELEASE 1.4
+# Each level's LEF must keep release 1.4's outline, pins, shapes and
+# obstructions; only the antenna figures may move. The tables in
+# flow/common/abstract_1_4/ were written from release 1.4's hand-off LEFs.
+ABSTRACT_OUT := $(BUILD)/abstract
+
+define abstract_rules
+.PHONY: $(1)-abstract-compare $(1)-abstract-compare-bad
+$(1)-abstract-compare: $(BUILD)/$(1)/views/done
+	@mkdir -p $(ABSTRACT_OUT)
+	$(PYTHON) scripts/lef_table.py compare flow/common/abstract_1_4/$(1).tsv $(BUILD)/$(1)/views/$(1).lef \
+	  --report $(ABSTRACT_OUT)/$(1).txt
+
+# A copy with the clock pin moved by one track must fail.
+$(1)-abstract-compare-bad: $(BUILD)/$(1)/views/done
+	@mkdir -p $(ABSTRACT_OUT)/bad
+	awk '/^  PIN clk$$$$/ { pin = 1 } pin && /^ *RECT / && !done { $$$$2 += 0.48; $$$$4 += 0.48; done = 1 } { print }' \
+	  $(BUILD)/$(1)/views/$(1).lef > $(ABSTRACT_OUT)/bad/$(1).lef
+	! $(PYTHON) scripts/lef_table.py compare flow/common/abstract_1_4/$(1).tsv $(ABSTRACT_OUT)/bad/$(1).lef \
+	  --report $(ABSTRACT_OUT)/bad/$(1).txt
+	grep -qP '^miss\tlost\tpin clk\trect\t' $(ABSTRACT_OUT)/bad/$(1).txt
+endef
+$(foreach level,$(GRADE_LEVELS),$(eval $(call abstract_rules,$(level))))
