@@ -272,7 +272,7 @@ synth floorplan place cts route final views equiv early picture: %: $(foreach le
 # The CI steps run in this order, each a make of its own, so that the
 # netlist checks find the placed layouts.
 ci:
-	$(MAKE) model-check cases-check
+	$(MAKE) model-check cases-check grade-designs-check
 	$(foreach level,$(LEVELS),$(MAKE) $(level)-function &&) true
 	$(foreach level,$(CI_LEVELS),$(MAKE) $(level)-ci &&) true
 	$(MAKE) checks $(foreach level,$(LEVELS),$(level)-scan-bad $(level)-reset-bad $(level)-spares-bad $(level)-ports-bad) inula_pma-trees-bad
