@@ -279,13 +279,17 @@ ci:
 	$(MAKE) scan-tb-bad gate-bench gate-bench-bad
 	@echo "ci: every step passed"
 
-# Sign-off of every level in order, the tile first, since the top's level
-# check needs the tile's verdict. The project's own checks, the clock-gate
-# checks and the stricter antenna deck follow on the final layouts. Each
-# step is a make of its own, so the order holds.
+# Sign-off of every level at both grades, the tiles first, since each top's
+# level check needs its grade's tile verdict. The project's own checks, the
+# clock-gate checks, the abstracts against release 1.4 and the stricter
+# antenna deck follow on the final layouts. Each step is a make of its own,
+# so the order holds.
 signoff:
-	$(foreach level,$(LEVELS),$(MAKE) $(level)-signoff &&) true
-	$(MAKE) -j3 checks layout-checks inula_pma-antenna gate-checks
+	$(MAKE) pma_tile-final pma_tile-views
+	$(MAKE) inula_pma-final
+	$(MAKE) -j2 pma_tile-signoff pma_tile_143-signoff
+	$(MAKE) -j2 inula_pma-signoff inula_pma_143-signoff
+	$(MAKE) -j3 checks layout-checks inula_pma-antenna gate-checks $(foreach level,$(LEVELS),$(level)-abstract-compare)
 all: final
 
 FORCE:

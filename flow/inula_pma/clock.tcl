@@ -228,13 +228,37 @@ foreach iterm $spine_registers {
     move_pin $iterm [lindex $register_taps $group]
 }
 
+# The band's registers on each side of the corridor are cut along x into
+# groups no wider than band_span, each with its own tap. One tap for the
+# whole east side gave a tree 1,500 um wide, whose routes around the SRAMs
+# came out up to 0.6 ns later than placement estimated.
+set band_span 500.0
 dict for {side pins} $band_registers {
-    set x 0.0
-    foreach iterm $pins { set x [expr {$x + [lindex [pin_location $iterm] 0] / [llength $pins]}] }
-    set feed [clock_run band_$side $band_node $port_x $band_y $x $band_y]
-    set tap [clock_buffer register_tap_$side $tap_cell $feed $x $band_y]
-    foreach iterm $pins { move_pin $iterm $tap }
-    lappend register_taps $tap
+    set items [lsort -real -index 0 [lmap iterm $pins { list [lindex [pin_location $iterm] 0] $iterm }]]
+    set groups {}
+    set group {}
+    set start {}
+    foreach item $items {
+        if {$start ne "" && [lindex $item 0] - $start > $band_span} {
+            lappend groups $group
+            set group {}
+            set start {}
+        }
+        if {$start eq ""} { set start [lindex $item 0] }
+        lappend group [lindex $item 1]
+    }
+    lappend groups $group
+    set index 0
+    foreach group $groups {
+        set x 0.0
+        foreach iterm $group { set x [expr {$x + [lindex [pin_location $iterm] 0] / [llength $group]}] }
+        set feed [clock_run band_${side}_$index $band_node $port_x $band_y $x $band_y]
+        set tap [clock_buffer register_tap_${side}_$index $tap_cell $feed $x $band_y]
+        foreach iterm $group { move_pin $iterm $tap }
+        lappend register_taps $tap
+        incr index
+    }
+    puts "clock: [llength $pins] band registers $side of the corridor on [llength $groups] taps"
 }
 
 proc sram_columns {pins} {
@@ -411,13 +435,48 @@ foreach tap [dict keys $branch_kinds] {
     }
 }
 puts "clock: $pads pad buffers"
+
+# USEFUL SKEW
+# The trace's read registers take the four trace SRAMs, up to 2,000 um
+# apart on the frozen floorplan, through the bank mux, and at 7.0 ns the
+# read from the farthest macro missed by 0.44 ns with the SRAMs leading the
+# registers by 0.2 ns. Their branch behind the read gate gets pads at its
+# root until the SRAMs lead it by read_lead, and never past the balanced
+# arrival. The final stage still holds every SRAM within the skew limit of
+# the latest register.
+set read_lead 0.5
+set read_gate [$block findInst u_trace.u_read_gate.u_cell]
+if {$read_gate eq "NULL"} { error "clock: no trace read gate" }
+set read_root {}
+foreach iterm [[[$read_gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend read_root $iterm }
+}
+if {[llength $read_root] != 1} { error "clock: the trace read gate drives [llength $read_root] pins, one tree root wanted" }
+set read_root [lindex $read_root 0]
+set read_sinks [clock_sinks [[$read_gate findITerm GCLK] getNet]]
+set trace_srams [lmap iterm $sram_pins { expr {[string match u_trace.* [[$iterm getInst] getName]] ? "[[$iterm getInst] getName]/A_CLK" : [continue]} }]
+set wanted [expr {min($target, [lindex [mean_arrival $trace_srams slow] 0] + $read_lead)}]
+set skew_pads 0
+while {[lindex [mean_arrival $read_sinks slow] 0] < $wanted - $pad_tolerance && $skew_pads < 8} {
+    set root_inst [$read_root getInst]
+    lassign [pin_location $read_root] x y
+    insert_buffer -buffer_cell $pad_cell -load_pins [pin_object $read_root] -location [list [expr {$x - 3.0}] $y] \
+        -buffer_name [$root_inst getName]_skew -net_name [$root_inst getName]_skew
+    set read_root [[[$read_root getNet] getFirstOutput] getInst]
+    set read_root [$read_root findITerm A]
+    incr skew_pads
+    estimate_parasitics -placement
+}
+puts [format "clock: %d pads ahead of the trace read registers, now at %.3f ns against %.3f ns wanted" \
+    $skew_pads [lindex [mean_arrival $read_sinks slow] 0] $wanted]
+
 detailed_placement
 estimate_parasitics -placement
 
 # The designed part stays as built through the repairs that follow.
 foreach inst $designed_buffers { set_dont_touch [$inst getName] }
 foreach inst [$block getInsts] {
-    if {[string match clkbuf_*_pad* [$inst getName]]} { set_dont_touch [$inst getName] }
+    if {[string match clkbuf_*_pad* [$inst getName]] || [string match *_skew* [$inst getName]]} { set_dont_touch [$inst getName] }
 }
 
 # PORT BUDGETS BEHIND THE TREE
@@ -432,10 +491,11 @@ estimate_parasitics -placement
 control_delays {scan_en test_mode hresetn compute_reset}
 
 # REPAIR
-# Hold is repaired at both corners with 0.1 ns in hand, because the
-# extracted hold of the SRAMs' inputs came out up to 0.08 ns under the
-# estimate on this kit.
-repair_timing -setup
+# Setup keeps 0.15 ns in hand for routing, where the unwrap's adder lost
+# 0.2 ns against this estimate at 7.0 ns. Hold is repaired at both corners
+# with 0.1 ns in hand, because the extracted hold of the SRAMs' inputs came
+# out up to 0.08 ns under the estimate on this kit.
+repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 estimate_parasitics -placement

@@ -66,8 +66,9 @@ global_route -congestion_report_file [report_path 5_route_congestion.rpt]
 estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
+# Setup keeps 0.1 ns in hand for the extracted layout.
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
