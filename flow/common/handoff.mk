@@ -8,6 +8,21 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LEVELS := pma_tile inula_pma
 HANDOFF_MODES := func shift
 
+# SPEED GRADES
+# Both grades are signed off on the same layout, which closes at the 143 MHz
+# grade's period. A mode whose constraints depend on the grade has a file
+# for each grade, such as pma_tile_func_133.sdc. The tile's shift mode holds
+# no period of the grade, so one file serves both, while the top's shift
+# mode keeps the crossing and reset bounds at one functional clk period.
+HANDOFF_GRADES := 133 143
+HANDOFF_PERIOD_133 := 7.52
+HANDOFF_PERIOD_143 := 7.0
+HANDOFF_LAYOUT_GRADE := 143
+pma_tile_HANDOFF_GRADED_MODES := func
+inula_pma_HANDOFF_GRADED_MODES := func shift
+handoff_sdc_stems = $(foreach mode,$(HANDOFF_MODES), \
+  $(if $(filter $(mode),$($(1)_HANDOFF_GRADED_MODES)),$(addprefix $(mode)_,$(HANDOFF_GRADES)),$(mode)))
+
 # LEVEL_HANDOFF_FROM is the build folder that a level is packed from, by
 # default the level's own.
 
@@ -27,8 +42,21 @@ HANDOFF_TEMPERATURE_typ := 25.0
 HANDOFF_TEMPERATURE_fast := -40.0
 
 handoff_level_files = $(addprefix $(HANDOFF_DIR)/$(1),.gds .lef .v _physical.v \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach stem,$(call handoff_sdc_stems,$(1)),_$(stem).sdc))
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(level)))
+
+# handoff_write_sdc LEVEL,MODE,PERIOD,SDC,LOG
+define handoff_write_sdc
+env CHECK_LEVEL=$(1) CHECK_THREADS=$(THREADS) CHECK_CORNER=slow CHECK_LIBERTY="$(call check_liberty,$(1),slow)" \
+  CHECK_NETLISTS="$(HANDOFF_DIR)/$(1)_physical.v $(foreach block,$($(1)_BLACKBOXES),$(HANDOFF_DIR)/$(block)_physical.v)" \
+  CHECK_SPEF=$(HANDOFF_DIR)/$(1)_slow.spef CHECK_BLOCKS="$(foreach block,$($(1)_BLACKBOXES),$(block) $(HANDOFF_DIR)/$(block)_slow.spef)" \
+  CHECK_CAP_SCALE=1.0 CHECK_SCRATCH=$($(1)_HANDOFF_FROM)/handoff_spef CHECK_SDC=$($(1)_SDC) CHECK_MODE=$(2) \
+  GRADE_PERIOD=$(3) HANDOFF_SDC=$(4) $(call run_sta,scripts/write_mode_sdc.tcl,$(5))
+endef
+
+# Two constraint files are alike when their commands are, whatever their
+# header says.
+handoff_same_sdc = cmp -s <(grep -v '^\#' $(1)) <(grep -v '^\#' $(2))
 
 define handoff_rules
 $(1)_HANDOFF_FROM ?= $(BUILD)/$(1)
@@ -78,18 +106,28 @@ $$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(1)_$$(corner).lib): $(HANDOFF
 	cp $$(call handoff_liberty,$(1),$$*) $$@
 
 # CONSTRAINTS
-# One file a mode, read on the flat layout at the slow corner and written
-# back as plain SDC. The reference registers of the port budgets are then
-# named, and the file reads without a variable or the sign-off's own files.
-$$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)_$$(mode).sdc): $(HANDOFF_DIR)/$(1)_%.sdc: \
-  $(HANDOFF_DIR)/$(1)_physical.v $(HANDOFF_DIR)/$(1)_slow.spef \
+# One file a mode and grade, read on the flat layout at the slow corner and
+# written back as plain SDC. The reference registers of the port budgets are
+# then named, and the file reads without a variable or the sign-off's own
+# files.
+$(1)_HANDOFF_SDC_INPUTS = $(HANDOFF_DIR)/$(1)_physical.v $(HANDOFF_DIR)/$(1)_slow.spef \
   $$(foreach block,$$($(1)_BLACKBOXES),$(HANDOFF_DIR)/$$(block)_physical.v $(HANDOFF_DIR)/$$(block)_slow.spef)
+
+$$(foreach mode,$$($(1)_HANDOFF_GRADED_MODES),$$(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_DIR)/$(1)_$$(mode)_$$(grade).sdc)): \
+  $(HANDOFF_DIR)/$(1)_%.sdc: $$($(1)_HANDOFF_SDC_INPUTS)
 	$$(call require_files,$$($(1)_SDC))
-	env CHECK_LEVEL=$(1) CHECK_THREADS=$(THREADS) CHECK_CORNER=slow CHECK_LIBERTY="$$(call check_liberty,$(1),slow)" \
-	  CHECK_NETLISTS="$(HANDOFF_DIR)/$(1)_physical.v $$(foreach block,$$($(1)_BLACKBOXES),$(HANDOFF_DIR)/$$(block)_physical.v)" \
-	  CHECK_SPEF=$(HANDOFF_DIR)/$(1)_slow.spef CHECK_BLOCKS="$$(foreach block,$$($(1)_BLACKBOXES),$$(block) $(HANDOFF_DIR)/$$(block)_slow.spef)" \
-	  CHECK_CAP_SCALE=1.0 CHECK_SCRATCH=$$($(1)_HANDOFF_FROM)/handoff_spef CHECK_SDC=$$($(1)_SDC) CHECK_MODE=$$* HANDOFF_SDC=$$@ \
-	  $$(call run_sta,scripts/write_mode_sdc.tcl,$$($(1)_HANDOFF_FROM)/logs/handoff_sdc_$$*.log)
+	$$(call handoff_write_sdc,$(1),$$(word 1,$$(subst _, ,$$*)),$$(HANDOFF_PERIOD_$$(word 2,$$(subst _, ,$$*))),$$@,$$($(1)_HANDOFF_FROM)/logs/handoff_sdc_$$*.log)
+
+# A mode with one file is written at the layout's grade, and again at the
+# 133 MHz grade to a scratch copy that must match it.
+$$(foreach mode,$$(filter-out $$($(1)_HANDOFF_GRADED_MODES),$(HANDOFF_MODES)),$(HANDOFF_DIR)/$(1)_$$(mode).sdc): \
+  $(HANDOFF_DIR)/$(1)_%.sdc: $$($(1)_HANDOFF_SDC_INPUTS)
+	$$(call require_files,$$($(1)_SDC))
+	@mkdir -p $$($(1)_HANDOFF_FROM)/handoff_sdc
+	$$(call handoff_write_sdc,$(1),$$*,$(HANDOFF_PERIOD_$(HANDOFF_LAYOUT_GRADE)),$$@,$$($(1)_HANDOFF_FROM)/logs/handoff_sdc_$$*.log)
+	$$(call handoff_write_sdc,$(1),$$*,$(HANDOFF_PERIOD_133),$$($(1)_HANDOFF_FROM)/handoff_sdc/$(1)_$$*_133.sdc,$$($(1)_HANDOFF_FROM)/logs/handoff_sdc_$$*_133.log)
+	$$(call handoff_same_sdc,$$@,$$($(1)_HANDOFF_FROM)/handoff_sdc/$(1)_$$*_133.sdc) || \
+	  { echo "$(1) in mode $$* differs between the grades, so it needs a file for each"; rm -f $$@; exit 1; }
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
@@ -109,6 +147,7 @@ $(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_FILES)
 	done
 	{ printf 'commit\t%s\t%s\n' "$$(git rev-parse HEAD)" "$$(test -z "$$(git status --porcelain)" && echo clean || echo modified)"; \
 	  printf 'liberty\t%s\n' "$(if $(HANDOFF_POWER),power views with the power at the sustained rate,timing views without power)"; \
+	  $(foreach grade,$(HANDOFF_GRADES),printf 'grade\t%s MHz\t%s ns\n' $(grade) $(HANDOFF_PERIOD_$(grade));) \
 	  $(foreach level,$(HANDOFF_LEVELS),printf 'layout\t%s\t%s\n' $(level) "$$(cut -c1-64 $($(level)_HANDOFF_FROM)/6_final.hash)";) \
 	  cd $(HANDOFF_DIR) && for file in $(notdir $(HANDOFF_FILES)); do \
 	    printf 'file\t%s\t%s\t%s\n' $$file "$$(sha256sum $$file | cut -c1-64)" "$$(stat -c %s $$file)"; \
@@ -117,10 +156,10 @@ $(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_FILES)
 
 # VIEW CHECK
 # Each Liberty view against the flat design it models, at the slow and the
-# fast corner, in the functional and the shift mode, from the hand-off files
-# alone: the tile's view inside the top, and the top's view in a context of
-# its own ports. The figures of the flat top serve both. The tolerance is
-# derived in the integration notes.
+# fast corner, in the functional mode at each grade and in the shift mode,
+# from the hand-off files alone: the tile's view inside the top, and the
+# top's view in a context of its own ports. The figures of the flat top serve
+# both. The tolerance is derived in the integration notes.
 VIEW_CHECK_CORNERS := slow fast
 VIEW_CHECK_MODES := func shift
 VIEW_CHECK_TOP := inula_pma
@@ -129,10 +168,20 @@ VIEW_OPTIMISM ?= 0.05
 VIEW_PESSIMISM ?= 0.17
 VIEW_CHECK_DIR := $(LAYOUT_CHECKS_OUT)/views
 
-# One stem per mode and corner, such as shift_slow.
-VIEW_CHECK_CASES := $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(mode)_$(corner)))
-view_mode = $(word 1,$(subst _, ,$(1)))
-view_corner = $(word 2,$(subst _, ,$(1)))
+# One stem per mode, grade and corner, such as func_133_slow or shift_slow.
+# Shift runs at the layout's grade alone: its grades differ only in the
+# crossing and reset bounds, which move the slack of the view and of the
+# design alike.
+VIEW_CHECK_GRADED := func
+VIEW_CHECK_STEMS := $(foreach mode,$(VIEW_CHECK_MODES),$(if $(filter $(mode),$(VIEW_CHECK_GRADED)),$(addprefix $(mode)_,$(HANDOFF_GRADES)),$(mode)))
+VIEW_CHECK_CASES := $(foreach stem,$(VIEW_CHECK_STEMS),$(foreach corner,$(VIEW_CHECK_CORNERS),$(stem)_$(corner)))
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(lastword $(subst _, ,$(1)))
+view_stem = $(patsubst %_$(call view_corner,$(1)),%,$(1))
+
+# view_sdc CASE: the top's hand-off constraints, at the layout's grade where
+# the case names none and the top has a file for each grade.
+view_sdc = $(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_$(call view_stem,$(1))$(if $(filter $(call view_stem,$(1)),$(call handoff_sdc_stems,$(VIEW_CHECK_TOP))),,_$(HANDOFF_LAYOUT_GRADE)).sdc
 
 # RESET PINS
 # rst_n is bounded by a maximum delay that ignores clock latency, which a
@@ -157,13 +206,13 @@ handoff_netlists = $(foreach level,$(1),$(HANDOFF_DIR)/$(level)_physical.v)
 # view_env CASE: the flat top's files and figures in a mode at a corner.
 view_env = CHECK_LEVEL=$(VIEW_CHECK_TOP) CHECK_THREADS=$(THREADS) CHECK_CORNER=$(call view_corner,$(1)) CHECK_CAP_SCALE=1.0 \
   CHECK_MODE=$(call view_mode,$(1)) CHECK_SPEF=$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_$(call view_corner,$(1)).spef \
-  CHECK_SDC=$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_$(call view_mode,$(1)).sdc \
+  CHECK_SDC=$(call view_sdc,$(1)) \
   CHECK_FIGURES=$(VIEW_CHECK_DIR)/flat_$(1).tsv CHECK_VIEW_OPTIMISM=$(VIEW_OPTIMISM) CHECK_VIEW_PESSIMISM=$(VIEW_PESSIMISM) \
   CHECK_VIEW_UNCHECKED="$(VIEW_UNCHECKED_$(call view_mode,$(1)))" \
   CHECK_VIEW_CREDITED="$(VIEW_CREDITED_$(call view_mode,$(1)))" CHECK_VIEW_CLOCK_PIN=$(VIEW_CLOCK_PIN)
 
 VIEW_CHECK_INPUTS = $(call handoff_netlists,$(VIEW_CHECK_TOP) $(VIEW_CHECK_BLOCKS)) $(HANDOFF_DIR)/$(VIEW_CHECK_TOP).v \
-  $(foreach mode,$(VIEW_CHECK_MODES),$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_$(mode).sdc) \
+  $(sort $(foreach case,$(VIEW_CHECK_CASES),$(call view_sdc,$(case)))) \
   $(foreach corner,$(VIEW_CHECK_CORNERS),$(foreach level,$(VIEW_CHECK_TOP) $(VIEW_CHECK_BLOCKS), \
   $(HANDOFF_DIR)/$(level)_$(corner).spef $(HANDOFF_DIR)/$(level)_$(corner).lib))
 
@@ -217,18 +266,23 @@ $(foreach block,$(VIEW_CHECK_BLOCKS),$(eval $(call view_block_rules,$(block))))
 
 # BAD INPUT
 # The fast view of the first block, timed in the top at the slow corner,
-# must show setup optimism in either mode. A copy of its slow view with the
-# reset pin's setup arc cut by 0.1 ns must fail the credited setup in shift
-# mode.
+# must show setup optimism in either mode, the functional one at the layout's
+# grade. A copy of its slow view with the reset pin's setup arc cut by 0.1 ns
+# must fail the credited setup in shift mode. The top's shift files of the
+# two grades must not compare alike.
 VIEW_BAD_BLOCK := $(firstword $(VIEW_CHECK_BLOCKS))
 VIEW_BAD_RESET_CUT := 0.1
+VIEW_BAD_FUNC := func_$(HANDOFF_LAYOUT_GRADE)
+view_bad_sdc = $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_DIR)/$(VIEW_CHECK_TOP)_shift_$(grade).sdc)
 view_bad_report = $(LAYOUT_CHECKS_OUT)/$(VIEW_BAD_BLOCK)/bad/view_check_$(1)_fast_at_slow.txt
 view_bad_reset_view = $(LAYOUT_CHECKS_OUT)/$(VIEW_BAD_BLOCK)/bad/$(VIEW_BAD_BLOCK)_slow_reset_short.lib
 view_bad_reset_report = $(LAYOUT_CHECKS_OUT)/$(VIEW_BAD_BLOCK)/bad/view_check_shift_slow_reset_short.txt
 
-handoff-check-bad: $(foreach mode,$(VIEW_CHECK_MODES),$(VIEW_CHECK_DIR)/flat_$(mode)_slow.tsv)
-	$(call view_block_run,$(VIEW_BAD_BLOCK),func_slow,$(HANDOFF_DIR)/$(VIEW_BAD_BLOCK)_fast.lib,$(call view_bad_report,func))
-	$(call expect_miss,$(call view_bad_report,func),^miss\tsetup optimism\t)
+handoff-check-bad: $(VIEW_CHECK_DIR)/flat_$(VIEW_BAD_FUNC)_slow.tsv $(VIEW_CHECK_DIR)/flat_shift_slow.tsv
+	$(call require_files,$(view_bad_sdc))
+	! $(call handoff_same_sdc,$(word 1,$(view_bad_sdc)),$(word 2,$(view_bad_sdc)))
+	$(call view_block_run,$(VIEW_BAD_BLOCK),$(VIEW_BAD_FUNC)_slow,$(HANDOFF_DIR)/$(VIEW_BAD_BLOCK)_fast.lib,$(call view_bad_report,$(VIEW_BAD_FUNC)))
+	$(call expect_miss,$(call view_bad_report,$(VIEW_BAD_FUNC)),^miss\tsetup optimism\t)
 	$(call view_block_run,$(VIEW_BAD_BLOCK),shift_slow,$(HANDOFF_DIR)/$(VIEW_BAD_BLOCK)_fast.lib,$(call view_bad_report,shift))
 	$(call expect_miss,$(call view_bad_report,shift),^miss\tsetup optimism\t)
 	@mkdir -p $(dir $(view_bad_reset_view))
