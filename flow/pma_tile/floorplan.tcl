@@ -6,16 +6,17 @@ link_design $design
 read_constraints [flow_setting FLOW_SDC]
 
 # CORE
-# The core is sized from the synthesized cells with every flop at its scan
-# twin's area, at 58% utilization. Its width is the tile's share of the top's
-# row of four tiles, and its height follows from the area in whole rows.
-set utilization 0.58
+# The core was sized from release 1.1's synthesized cells, with every flop at
+# its scan twin's area, at 58% utilization. Its width is the tile's share of
+# the top's row of four tiles. The outline is frozen since then, because
+# chip integration has placed it, so the core keeps its 267 rows and the
+# floorplan check holds the utilization within its window.
 set row_height 3.78
 set site_width 0.48
 set core_sites 1496
+set rows 267
 set core_width [format %.3f [expr {$core_sites * $site_width}]]
 set cell_area [scan_cell_area $scan_twins]
-set rows [expr {int(ceil($cell_area / $utilization / $core_width / $row_height))}]
 set core_height [format %.3f [expr {$rows * $row_height}]]
 
 # The margins are whole sites and whole rows, so the rows start on the die's
@@ -29,7 +30,8 @@ initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [format %.3f [expr {$margin_x + $core_width}]] [format %.3f [expr {$margin_y + $core_height}]]]
 kit_make_tracks
-puts [format "core %.2f x %.2f um, %d rows, cell area with scan %.0f um2" $core_width $core_height $rows $cell_area]
+puts [format "core %.2f x %.2f um, %d rows, cell area with scan %.0f um2, %.2f%% of the core" $core_width $core_height $rows $cell_area \
+    [expr {100 * $cell_area / ($core_width * $core_height)}]]
 
 # PINS
 # All pins sit on the north edge on Metal2. Inputs fill the western half in
