@@ -9,6 +9,13 @@ block on the sample bus, the phase-modulator driver on the command bus and
 the fabric on AHB-Lite. Ports, registers and the outcome of every conflict
 are in *Inula-PMA interface*.
 
+Release 1.5 adds a speed grade: the same block with ``clk`` at 7.0 ns
+(142.9 MHz) beside the mission's 7.52 ns (133 MHz). It is one new layout
+of each level, closed at 7.0 ns and signed off at both periods, in release
+1.4's footprint and with release 1.4's function. Its figures come from run
+034 (the release candidate), unless another run is named. Until the release
+run of 1.5 has landed, release 1.4 below is the released design.
+
 Release 1.4 is a metal-only change to release 1.3.1's layouts of both
 levels. It moves the clock gates' test enable from ``test_mode`` to
 ``scan_en``, so that a scan capture observes the logic that forms each
@@ -16,6 +23,70 @@ gate's enable. The figures for release 1.4 come from its layouts (run 031,
 recorded as the release candidate, and its release run 032 at commit
 e4c3952, which gave the same figures) and those for release 1.3.1 from run
 030 (commit 3f36869), unless another run is named.
+
+Release 1.5: the 143 MHz grade
+------------------------------
+
+One layout per level serves both grades. The neighbours' budgets stay in
+nanoseconds, so only what is counted in ``clk``'s period changes:
+
+==============================================  ===============  ===============
+Item                                            133 MHz          143 MHz
+==============================================  ===============  ===============
+``clk`` period                                  7.52 ns          7.0 ns
+Sample inputs, command outputs                  3.4, 3.8 ns      3.4, 3.8 ns
+AHB-Lite on ``hclk`` (20 ns)                    9 ns             9 ns
+Scan ports in the functional mode               3.76 ns          3.5 ns
+Crossings and ``rst_n``, ``set_max_delay``      7.52 ns          7.0 ns
+Uncertainty, setup / hold                       225 / 50 ps      225 / 50 ps
+==============================================  ===============  ===============
+
+The hand-off has a functional constraint file for each grade, and the top
+has a shift file for each grade, whose crossing and ``rst_n`` bounds follow
+the grade. Take the 143 MHz files only for a part that runs ``clk`` at
+7.0 ns.
+
+The registers at the ports are clocked 0.06 to 0.15 ns later than in
+release 1.4. Their budgets count from this arrival, so the neighbours'
+registers should follow it. Mean arrival from the ``clk`` pin, the same at
+both grades:
+
+==============================  =====================  =====================
+Ports                           Release 1.4            Release 1.5
+                                (slow / typ / fast)    (slow / typ / fast)
+==============================  =====================  =====================
+``sample_*`` registers          2.401 / 1.493 / 0.993  2.515 / 1.564 / 1.035
+``cmd_*`` registers             2.444 / 1.516 / 1.003  2.595 / 1.608 / 1.058
+==============================  =====================  =====================
+
+Power on the sustained-rate window at the typical corner, by sign-off:
+
+=========================  ============  ============  ============
+Level                      Release 1.4   1.5, 133 MHz  1.5, 143 MHz
+=========================  ============  ============  ============
+Tile (goal 31.0 / 33.3)    29.94 mW      30.03 mW      32.27 mW
+Top with tiles             163.63 mW     163.52 mW     175.65 mW
+(goal 163.8 / 176.0)
+=========================  ============  ============  ============
+
+The bench keeps its samples per cycle at either period, so at 7.0 ns the
+window runs at 133.2 MSPS, above the converters' 125 MSPS. The 143 MHz
+power and drop are therefore pessimistic by about 6.5% of the valid
+samples.
+
+Both LEFs equal release 1.4's in outline, pins, shapes and obstructions
+(``make LEVEL-abstract-compare``); only antenna figures may differ. The
+tile's unread ``test_mode`` pin keeps an input buffer whose output has no
+load, as in release 1.4. The top's ``scan_en`` and ``test_mode`` pins now
+drive a ``buf_8`` each, where release 1.4 had a ``buf_1``, so their input
+capacitance in the top's Liberty rises.
+
+Nothing changes for the test program. Capture and shift behave as in
+release 1.4 (every clock gate's enable is observed in capture, 52 of 52 in
+the tile and 75 of 75 in the top), and ``scan_en`` reaches every ``SCE``
+pin in time at both corners: at slow, flat through the tiles, its latest
+arrival is 16.058 ns with +35.271 ns of setup slack, +1.689 ns of hold and
+0.726 ns of slew (release 1.4: 16.335 ns, +34.610, +3.333, 0.584).
 
 Release 1.4: the clock-gate test enable
 ---------------------------------------
@@ -297,8 +368,10 @@ Tile inputs (inside the top)                   clk    in         3.0 ns      10 
 Tile outputs (inside the top)                  clk    out        3.8 ns      10 ns
 =============================================  =====  =========  ==========  =========
 
-``rst_n`` is asynchronous. Its paths are bounded by 7.52 ns from the pin
-with the clock latency ignored, and have no hold check.
+The scan ports' functional budgets are half the period of ``clk``: 3.76 ns
+at 133 MHz and 3.5 ns at 143 MHz. ``rst_n`` is asynchronous. Its paths are
+bounded by one period of ``clk`` (7.52 or 7.0 ns) from the pin with the
+clock latency ignored, and have no hold check.
 
 Clock at the ports
 ------------------
@@ -501,9 +574,8 @@ Hand-off files
 --------------
 
 ``make handoff`` packs the final layouts that the build folder holds into
-``handoff/`` under it, from release 1.4 those of the test enable ECO
-(``pma_tile_test_enable`` and ``inula_pma_test_enable``), whose files keep
-the level names ``pma_tile`` and ``inula_pma``. It rebuilds none of them,
+``handoff/`` under it (in release 1.4, those of the test enable ECO, under
+the level names). It rebuilds none of them,
 so it runs after ``make signoff`` in the checkout that built them. It fails if a layout or a view
 is missing. The folder is a build product and is not kept in the repository.
 
@@ -521,9 +593,14 @@ File                                       Contents
 ``LEVEL_slow.lib``, ``_typ``, ``_fast``    Liberty at 1.08 V 125 C, 1.20 V 25 C and 1.32 V
                                            -40 C, each written in a session with only its
                                            corner loaded, with the window's power
-``LEVEL_func.sdc``, ``_shift``             Constraints by mode, plain SDC that needs no variable
+``LEVEL_func_133.sdc``, ``_func_143``      Functional constraints of each grade (7.52 and 7.0 ns),
+                                           plain SDC that needs no variable
+``pma_tile_shift.sdc``                     The tile's shift constraints, the same at both grades
+``inula_pma_shift_133.sdc``, ``_143``      The top's shift constraints, whose crossing and
+                                           ``rst_n`` bounds follow the grade's period
 ``MANIFEST.tsv``                           Checksum and size of each file, the commit and
-                                           whether its tree was clean, each layout's stamp
+                                           whether its tree was clean, each layout's stamp, and
+                                           the grades with their periods
 =========================================  ====================================================
 
 The top's netlist instantiates ``pma_tile`` and the SRAMs, whose views come
@@ -541,8 +618,10 @@ View check
 ----------
 
 ``make handoff-check`` times each Liberty view against the flat design it
-models, at the slow and the fast corner, in the functional and the shift
-mode, from the hand-off files alone.
+models, at the slow and the fast corner, in the functional mode of each
+grade and in the shift mode, from the hand-off files alone. The shift mode
+runs once, on the 143 MHz file, since the two grades' bounds move the view
+and the design alike.
 
 * The tile's view is checked inside the top. The top is timed once with the
   tile as its view and once flat with the tile's netlist and parasitics,

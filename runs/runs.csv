@@ -37,3 +37,9 @@ run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2
 031,pma_tile_test_enable,signoff,0.525,0.000,0.074,0,0,455757
 031,inula_pma_test_enable,signoff,0.258,0.000,0.075,0,0,548450
 032,both_test_enable,release,0.258,0.000,0.075,0,0,548450
+033,pma_tile,final,0.376,0.000,0.057,0,0,-
+033,inula_pma,final,-0.438,-10.458,0.104,0,0,-
+033,inula_pma,final,-0.079,-0.100,0.105,0,0,-
+033,inula_pma,final,0.047,0.000,0.105,0,0,-
+034,pma_tile,signoff,0.370,0.000,0.042,0,0,458410
+034,inula_pma,signoff,0.098,0.000,0.059,0,0,556650

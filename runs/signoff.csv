@@ -5,19 +5,38 @@ inula_pma,bench_power_from_ns,37385
 inula_pma,bench_power_to_ns,86438
 inula_pma,bench_workload_from_ns,0
 inula_pma,bench_workload_to_ns,278556
-inula_pma,cell_area_um2,548450
+inula_pma,cell_area_um2,556645
 inula_pma,core_area_um2,4.80485e+06
 inula_pma,die_area_um2,5.08656e+06
 inula_pma,excepted_endpoints,10706
 inula_pma,exceptions,10
-inula_pma,hold_slack_ns,0.07505
+inula_pma,hold_slack_ns,0.059307
 inula_pma,max_delays_ns,7.52
 inula_pma,period_ns,7.52
-inula_pma,power_mw,163.634
-inula_pma,setup_slack_ns,0.258266
-inula_pma,synth_cells,17656
+inula_pma,power_mw,163.522
+inula_pma,setup_slack_ns,0.617702
+inula_pma,synth_cells,17918
 inula_pma,timed_endpoints,28355
-inula_pma,wire_length_um,2.85385e+06
+inula_pma,wire_length_um,2.86687e+06
+inula_pma_143,bench_frame_updates,16
+inula_pma_143,bench_loop_latency_cycles,21
+inula_pma_143,bench_power_from_ns,35374
+inula_pma_143,bench_power_to_ns,81035
+inula_pma_143,bench_workload_from_ns,0
+inula_pma_143,bench_workload_to_ns,267376
+inula_pma_143,cell_area_um2,556645
+inula_pma_143,core_area_um2,4.80485e+06
+inula_pma_143,die_area_um2,5.08656e+06
+inula_pma_143,excepted_endpoints,10706
+inula_pma_143,exceptions,10
+inula_pma_143,hold_slack_ns,0.059307
+inula_pma_143,max_delays_ns,7
+inula_pma_143,period_ns,7
+inula_pma_143,power_mw,175.646
+inula_pma_143,setup_slack_ns,0.097702
+inula_pma_143,synth_cells,17918
+inula_pma_143,timed_endpoints,28355
+inula_pma_143,wire_length_um,2.86687e+06
 inula_pma_command_limit,bench_frame_updates,16
 inula_pma_command_limit,bench_loop_latency_cycles,21
 inula_pma_command_limit,bench_power_from_ns,37385
@@ -62,18 +81,36 @@ pma_tile,bench_power_from_ns,37385
 pma_tile,bench_power_to_ns,86438
 pma_tile,bench_workload_from_ns,0
 pma_tile,bench_workload_to_ns,278556
-pma_tile,cell_area_um2,455757
+pma_tile,cell_area_um2,458414
 pma_tile,core_area_um2,724729
 pma_tile,die_area_um2,739920
 pma_tile,excepted_endpoints,0
 pma_tile,exceptions,4
-pma_tile,hold_slack_ns,0.073821
+pma_tile,hold_slack_ns,0.042135
 pma_tile,period_ns,7.52
-pma_tile,power_mw,29.9408
-pma_tile,setup_slack_ns,0.524819
-pma_tile,synth_cells,21284
+pma_tile,power_mw,30.0339
+pma_tile,setup_slack_ns,0.889827
+pma_tile,synth_cells,21692
 pma_tile,timed_endpoints,23980
-pma_tile,wire_length_um,931918
+pma_tile,wire_length_um,937096
+pma_tile_143,bench_frame_updates,16
+pma_tile_143,bench_loop_latency_cycles,21
+pma_tile_143,bench_power_from_ns,35374
+pma_tile_143,bench_power_to_ns,81035
+pma_tile_143,bench_workload_from_ns,0
+pma_tile_143,bench_workload_to_ns,267376
+pma_tile_143,cell_area_um2,458414
+pma_tile_143,core_area_um2,724729
+pma_tile_143,die_area_um2,739920
+pma_tile_143,excepted_endpoints,0
+pma_tile_143,exceptions,4
+pma_tile_143,hold_slack_ns,0.042135
+pma_tile_143,period_ns,7
+pma_tile_143,power_mw,32.2646
+pma_tile_143,setup_slack_ns,0.369827
+pma_tile_143,synth_cells,21692
+pma_tile_143,timed_endpoints,23980
+pma_tile_143,wire_length_um,937096
 pma_tile_test_enable,bench_frame_updates,16
 pma_tile_test_enable,bench_loop_latency_cycles,21
 pma_tile_test_enable,bench_power_from_ns,37385

@@ -2,7 +2,8 @@
 
 Inula-PMA is the 16-channel heterodyne phase-meter array of a coherent
 beam-combining controller, built on IHP SG13G2 with the compute clock at
-133 MHz (7.52 ns). Each channel mixes its photodiode beat note with its own
+133 MHz (7.52 ns), and from release 1.5 also in a 143 MHz grade (7.0 ns) on
+the same layout. Each channel mixes its photodiode beat note with its own
 NCO, filters it in a third-order CIC, and tracks it with a PI loop shared by
 the four lanes of a tile. The top measures each channel's phase by CORDIC,
 unwraps it, subtracts a reference channel and sends a saturated 16-bit phase
@@ -13,7 +14,7 @@ The block has two levels: four copies of the hardened tile `pma_tile`
 (`u_tile0` to `u_tile3`, west to east) and the top `inula_pma` with eight
 SRAM macros.
 
-![Routed top of release 1.3.1 (run 030), which release 1.4 changes by 3.6 um of wire: four tiles along the south edge, SRAM rows and corridor to the north](doc/figures/inula_pma_routed_small.png)
+![Routed top of the release 1.5 candidate (run 034): four tiles along the south edge, SRAM rows and corridor to the north](doc/figures/inula_pma_routed_small.png)
 
 ## Status
 
@@ -21,34 +22,44 @@ Release 1.4 (run 032, commit e4c3952) is the released design, at 133 MHz.
 It is rebuilt from its own commit with `make signoff` and `make handoff`,
 whose make builds release 1.3.1 and applies the metal-only ECO.
 
-Release 1.5 is in progress and not signed off. Main holds release 1.4's
-function in the sources and builds one new layout per level, closed at
-7.0 ns and signed off twice on the same files, at 133 MHz
-(`signoff/LEVEL.toml`) and at 143 MHz (`signoff/LEVEL_143.toml`). Until the
-133 MHz configurations pass in full on the new layouts, release 1.4 stays
-the released design. The specification's section Speed grades gives the
-plan and both grades' limits, and its Test section the reason why the tile
-keeps its unread `test_mode` pin, listed under the tile's `[[allow]]`.
+Release 1.5 is one new layout per level, closed at 7.0 ns with release
+1.4's function and footprint, and signed off twice on the same files: at
+133 MHz (`signoff/LEVEL.toml`) and at 143 MHz (`signoff/LEVEL_143.toml`).
+Its candidate (run 034, commit 6f41828, recorded in `runs/signoff.csv`)
+gives SIGNOFF PASS on all four configurations, and every own check passes.
+Release 1.5's release run from a fresh clone has not run yet, so release
+1.4 stays the released design. The specification's section Speed grades
+gives the plan and both grades' limits, and its Test section the reason
+why the tile keeps its unread `test_mode` pin.
 
-| Target | Limit 133 MHz | Limit 143 MHz | Measured (run) | State |
+| Target | Limit 133 MHz | Limit 143 MHz | Measured, run 034 (133 / 143 MHz) | State |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict, tile (`pma_tile`, `pma_tile_143`) | SIGNOFF PASS | SIGNOFF PASS | pending | pending |
-| Sign-off verdict, top (`inula_pma`, `inula_pma_143`) | SIGNOFF PASS | SIGNOFF PASS | pending | pending |
-| Setup slack at slow, functional / shift, tile | >= 0 at 7.52 ns | >= 0 at 7.0 ns | pending | pending |
-| Setup slack at slow, functional / shift, top | >= 0 at 7.52 ns | >= 0 at 7.0 ns | pending | pending |
-| Hold slack at fast, functional / shift, tile | >= 0 | >= 0 | pending | pending |
-| Hold slack at fast, functional / shift, top | >= 0 | >= 0 | pending | pending |
-| Power on the window, typ, tile (goal) | <= 31.0 mW | <= 33.3 mW | pending | pending |
-| Power on the window, typ, top with tiles (goal) | <= 163.8 mW | <= 176.0 mW | pending | pending |
-| Insertion delay through the tiles, latest late | <= 4.6 ns | <= 4.6 ns | pending | pending |
-| Clock skew through the tiles | <= 0.7 ns | <= 0.7 ns | pending | pending |
-| Static IR drop per rail at the window's power (tile; top) | <= 1.5% each | <= 1.5% each | pending | pending |
-| Die area (locked goal) | <= 5.1 mm2 | <= 5.1 mm2 | pending | pending |
-| Utilization at the floorplan, logic alone (tile / top) | 58% / 53% +/- 0.5 | 58% / 53% +/- 0.5 | pending | pending |
-| Commands per frame (`bench_frame_updates`) | >= 16 | >= 16 | pending | pending |
-| Loop latency, result register to command port | <= 25 cycles | <= 25 cycles | pending | pending |
-| Mutants caught, all / control (tile; top) | >= 85% / 70% | >= 85% / 70% | pending | pending |
-| Beat at exactly f_s/64, not acquired | < 1 turn | < 1 turn | pending | open, listed |
+| Sign-off verdict, tile (`pma_tile`, `pma_tile_143`) | SIGNOFF PASS | SIGNOFF PASS | PASS / PASS (28 checks each) | met |
+| Sign-off verdict, top (`inula_pma`, `inula_pma_143`) | SIGNOFF PASS | SIGNOFF PASS | PASS / PASS (30 checks each) | met |
+| Setup slack at slow, functional / shift, tile | >= 0 at 7.52 ns | >= 0 at 7.0 ns | +0.890 / +36.62; +0.370 / +36.62 ns | met |
+| Setup slack at slow, functional / shift, top | >= 0 at 7.52 ns | >= 0 at 7.0 ns | +0.618 / +1.538; +0.098 / +1.018 ns | met |
+| Hold slack at fast, both modes, tile / top | >= 0 | >= 0 | +0.042 / +0.059 ns at both grades | met |
+| Flat timing through the tiles, setup at slow / hold at fast | >= 0 | >= 0 | +0.594; +0.074 / +0.023 ns | met |
+| Power on the window, typ, tile (goal) | <= 31.0 mW | <= 33.3 mW | 30.03 / 32.26 mW | met |
+| Power on the window, typ, top with tiles (goal) | <= 163.8 mW | <= 176.0 mW | 163.52 / 175.65 mW | met |
+| Insertion delay through the tiles, latest late, slow | <= 4.6 ns | <= 4.6 ns | 2.786 ns | met |
+| Clock skew through the tiles, slow / typ / fast | <= 0.7 ns | <= 0.7 ns | 0.640 / 0.443 / 0.311 ns | met |
+| Static IR drop, worst rail (tile; top) | <= 1.5% each | <= 1.5% each | 0.070%; 0.132% / 0.075%; 0.142% | met |
+| Die area (locked goal) | <= 5.1 mm2 | <= 5.1 mm2 | 5.087 mm2, release 1.4's outline | met |
+| Utilization at the floorplan, logic alone (tile / top) | 58% / 53% +/- 0.5 | same | 58.22% / 53.27% | met |
+| LEF against release 1.4 (outline, pins, shapes, obstructions) | equal | equal | equal, both levels | met |
+| Commands per frame (`bench_frame_updates`) | >= 16 | >= 16 | 16 | met |
+| Loop latency, result register to command port | <= 25 cycles | <= 25 cycles | 21 | met |
+| Mutants caught, all / control (tile; top) | >= 85% / 70% | >= 85% / 70% | 28 of 30 / 18 of 20; 27 of 30 / 19 of 20 | met |
+| Clock gates whose enable a capture observes (tile; top) | every gate | every gate | 52 of 52; 75 of 75 | met |
+| Beat at exactly f_s/64, not acquired | < 1 turn | < 1 turn | 14.0 turns | open, listed |
+
+Weaknesses of release 1.5: the layout's repair still estimates that
+coupling could move five leaf nets of the synchronized reset tree by up to
+0.64 of the supply in the final stage (two cures were tried, run 033), and
+sign-off has no noise check; the top's skew at slow is 0.640 ns against
+0.7. Release 1.4's other weaknesses, in [Inula-PMA releases](doc/releases.rst),
+stand unless run 034 names them fixed (the port buffers' feed slew).
 
 ## Open
 
