@@ -80,7 +80,7 @@ $$(foreach corner,$(POWER_CORNERS),$$($(1)_$(2)_DIR)/$(1)_$$(corner).json): $$($
 	env CHECK_LEVEL=$$($(1)_MODULE) CHECK_THREADS=$(THREADS) CHECK_CORNER=$$* \
 	  CHECK_LIBERTY="$$(call $(1)_$(2)_liberty,$$*)" CHECK_NETLISTS=$$($(1)_OUT)/6_final.v CHECK_BLOCKS= \
 	  CHECK_SPEF=$$($(1)_OUT)/6_final.spef CHECK_CAP_SCALE=$$(CAP_SCALE_$$*) CHECK_SCRATCH=$$(basename $$@)_spef \
-	  CHECK_SDC=$$($(1)_SDC) CHECK_ACTIVITY=$$($(1)_$(2)_ACTIVITY) \
+	  CHECK_SDC=$$($(1)_SDC) GRADE_PERIOD=$$($(1)_POWER_PERIOD_NS) CHECK_ACTIVITY=$$($(1)_$(2)_ACTIVITY) \
 	  CHECK_ACTIVITY_MIN_PCT=$(POWER_ACTIVITY_MIN_PCT) CHECK_SRAMS="$$($(1)_POWER_SRAMS)" \
 	  CHECK_BLOCK_CELLS="$$($(1)_BLACKBOXES)" CHECK_MACROS=$$(basename $$@)_macros.tsv \
 	  CHECK_SRAM_PINS=$$(basename $$@)_srams.tsv CHECK_POWER=$$@.new CHECK_REPORT=$$(basename $$@).txt \
@@ -119,7 +119,7 @@ $(1)-power-views-bad: $$($(1)_window_ACTIVITY) \
 	grep -v '^set "::so::activity([^)]*\.' $$< > $$($(1)_POWER_DIR)/bad/ports.tcl
 	env CHECK_LEVEL=$$($(1)_MODULE) CHECK_THREADS=$(THREADS) CHECK_CORNER=typ \
 	  CHECK_LIBERTY="$$(call $(1)_window_liberty,typ)" CHECK_NETLISTS=$$($(1)_OUT)/6_final.v CHECK_BLOCKS= \
-	  CHECK_SPEF=$$($(1)_OUT)/6_final.spef CHECK_CAP_SCALE=1.0 CHECK_SDC=$$($(1)_SDC) \
+	  CHECK_SPEF=$$($(1)_OUT)/6_final.spef CHECK_CAP_SCALE=1.0 CHECK_SDC=$$($(1)_SDC) GRADE_PERIOD=$$($(1)_POWER_PERIOD_NS) \
 	  CHECK_ACTIVITY=$$($(1)_POWER_DIR)/bad/ports.tcl CHECK_ACTIVITY_MIN_PCT=$(POWER_ACTIVITY_MIN_PCT) \
 	  CHECK_SRAMS="$$($(1)_POWER_SRAMS)" CHECK_BLOCK_CELLS="$$($(1)_BLACKBOXES)" \
 	  CHECK_MACROS=$$($(1)_POWER_DIR)/bad/macros.tsv \
