@@ -81,3 +81,27 @@ now inside its tree, at 0.576 ns, under the library's limit of 2.507 ns.
 The repair's coupling estimate on the synchronized reset tree was not
 cured (run 033): in the final stage it names five leaf nets, at most 0.64
 of the supply.
+
+Own power table
+---------------
+
+The own table (``make power-table``) first read the top at 175.81 mW on
+the window at typ: its power runs read the constraints at their default of
+7.0 ns, while the activity and the views' energy per cycle are the 133 MHz
+run's. The runs now time each level at its design file's period (commit
+62296fb). At 133 MHz, on the candidate's layouts:
+
+=========================================  ============  ============
+Own table, window, typ                     Release 1.4   Release 1.5
+=========================================  ============  ============
+Tile                                       30.11 mW      30.20 mW
+Top with tiles (goal 163.8 mW)             163.97 mW     163.83 mW
+=========================================  ============  ============
+
+The top's table stays 0.03 mW over the goal, on which sign-off's figure
+(163.52 mW) is judged. The table adds each SRAM's access energy from the
+macros' Liberty where sign-off weighs the SRAM pins' conditions as
+independent. The plan's power recovery in the final stage was to run where
+the power rose; sign-off's figure fell, and the recovery was not tried.
+The placed estimate after the tree (``make LEVEL-power-placed``) was not
+run either.

@@ -54,11 +54,17 @@ why the tile keeps its unread `test_mode` pin.
 | Clock gates whose enable a capture observes (tile; top) | every gate | every gate | 52 of 52; 75 of 75 | met |
 | Beat at exactly f_s/64, not acquired | < 1 turn | < 1 turn | 14.0 turns | open, listed |
 
-Weaknesses of release 1.5: the layout's repair still estimates that
-coupling could move five leaf nets of the synchronized reset tree by up to
-0.64 of the supply in the final stage (two cures were tried, run 033), and
-sign-off has no noise check; the top's skew at slow is 0.640 ns against
-0.7. Release 1.4's other weaknesses, in [Inula-PMA releases](doc/releases.rst),
+Weaknesses of release 1.5:
+
+* The layout's repair still estimates that coupling could move five leaf
+  nets of the synchronized reset tree by up to 0.64 of the supply in the
+  final stage. Two cures were tried (run 033), and sign-off has no noise
+  check.
+* The project's own power table reads the top at 163.83 mW at 133 MHz,
+  0.03 mW over the goal that sign-off's 163.52 mW meets (release 1.4: 163.97
+  mW). No power recovery was tried (run 034).
+* The top's skew at slow is 0.640 ns against 0.7, and its setup at 7.0 ns
+  holds +0.098 ns at sign-off. Release 1.4's other weaknesses, in [Inula-PMA releases](doc/releases.rst),
 stand unless run 034 names them fixed (the port buffers' feed slew).
 
 ## Open
@@ -105,14 +111,14 @@ Main targets:
 | Target | Result |
 | --- | --- |
 | `make LEVEL-STAGE` | one stage of a level: synth, floorplan, place, cts, route, final, views |
-| `make signoff` | both levels rebuilt to GDS, `signoff run` at 133 MHz on the tile and then the top, then the own checks, the layout checks, the clock-gate checks and the stricter antenna deck on the top's GDS |
+| `make signoff` | both levels rebuilt to GDS, `signoff run` at both grades on the tile and then the top, then the own checks, the layout checks, the clock-gate checks, the abstracts against release 1.4 and the stricter antenna deck on the top's GDS |
 | `make LEVEL-signoff`, `make LEVEL_143-signoff` | `signoff run` on the level's 133 MHz or 143 MHz configuration, both on the same layout; the tile goes first, since the top's level check reads its verdict |
 | `make checks`, `make checks-bad` | scan shift and reset checks of every level; the project's own checks, each on a broken input that must fail |
 | `make layout-checks` | clock insertion and skew through the tiles at slow, typical and fast; flat timing with every tile linked in, at 7.0 ns and at 7.52 ns; TopMetal2 spacing on the GDS; clock-path slew |
 | `make gate-checks` | scan capture on the final netlists with every clock gate's enable observed, and the `scan_en` report at every `SCE` pin at slow and fast |
 | `make LEVEL-abstract-compare` | the level's LEF against release 1.4's outline, pins, shapes and obstructions, where only antenna figures may differ |
 | `make grade-designs` | the 143 MHz design files `designs/LEVEL_143.json`, the level's own with the clock at 7.0 ns |
-| `make handoff`, `make handoff-check` | the hand-off folder `build/handoff/` (GDS, LEF, netlists, SPEF, Liberty with power per corner, SDC per mode, manifest); each level's Liberty views timed against the flat design they model |
+| `make handoff`, `make handoff-check` | the hand-off folder `build/handoff/` (GDS, LEF, netlists, SPEF, Liberty with power per corner, SDC per mode and grade, manifest); each level's Liberty views timed against the flat design they model, at both grades |
 | `make power-table` | each level's power per corner on the window and the whole workload, split into clock, sequential, combinational, SRAMs and tiles |
 | `make lockstep` | release 1.0.1's RTL and the current one through every run of the bench, every top and tile port compared at every clock edge |
 | `make LEVEL-equiv`, `make LEVEL-equiv-final` | the equivalence checker on the placed and on the final netlist against the RTL, with the scan enable held at 0 |
