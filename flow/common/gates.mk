@@ -21,10 +21,10 @@ printf '%s\n' $(CELL_MODELS) $($(1)_SRAM_MODELS) $(2) $(3) $(4)/scan_capture_tb.
 $(call run_cell_sim,$(4)/files.f,scan_capture_tb,$(CHECK_DEFINES),$(4)/sim.log)
 endef
 
-# sce_on_test_mode IN,OUT: a copy of a netlist with every SCE pin on the
-# test_mode port, as release 1.3.1 had them in capture
-sce_on_test_mode = $(PYTHON) -c 'import re, sys; text, count = re.subn(r"\.SCE\(\s*(?:\\\S+\s|[^()\s]+)\s*\)", ".SCE(test_mode)", open(sys.argv[1]).read()); \
-  assert count > 0, "no SCE pin"; open(sys.argv[2], "w").write(text); print(sys.argv[2] + ":", count, "SCE pins on test_mode")' $(1) $(2)
+# sce_on_test_mode IN,OUT: a copy of a netlist with every clock gate's SCE
+# pin on the test_mode port, as release 1.3.1 had them in capture
+sce_on_test_mode = $(PYTHON) -c 'import re, sys; text, count = re.subn(r"(sg13g2_slgcp_1\s+\S+\s*\([^;]*?)\.SCE\(\s*(?:\\\S+\s|[^()\s]+)\s*\)", r"\1.SCE(test_mode)", open(sys.argv[1]).read()); \
+  assert count > 0, "no clock gate"; open(sys.argv[2], "w").write(text); print(sys.argv[2] + ":", count, "clock gates with SCE on test_mode")' $(1) $(2)
 
 define capture_rules
 .PHONY: $(1)-capture $(1)-capture-bad
@@ -41,8 +41,8 @@ $(1)-capture-bad:
 	@rm -rf $(CAPTURE_OUT)/$(1)-bad-netlists
 	@mkdir -p $(CAPTURE_OUT)/$(1)-bad-netlists
 	$$(call sce_on_test_mode,$(BUILD)/$(1)/6_final.v,$(CAPTURE_OUT)/$(1)-bad-netlists/$(1).v)
-	$$(foreach block,$(2),$$(call sce_on_test_mode,$(block),$(CAPTURE_OUT)/$(1)-bad-netlists/block_$$(notdir $(block))) &&) true
-	$$(call capture_run,$(1),$(CAPTURE_OUT)/$(1)-bad-netlists/$(1).v,$$(foreach block,$(2),$(CAPTURE_OUT)/$(1)-bad-netlists/block_$$(notdir $(block))),$(CAPTURE_OUT)/$(1)-bad)
+	$$(foreach block,$(2),$$(call sce_on_test_mode,$$(block),$(CAPTURE_OUT)/$(1)-bad-netlists/block_$$(notdir $$(block))) &&) true
+	$$(call capture_run,$(1),$(CAPTURE_OUT)/$(1)-bad-netlists/$(1).v,$$(foreach block,$(2),$(CAPTURE_OUT)/$(1)-bad-netlists/block_$$(notdir $$(block))),$(CAPTURE_OUT)/$(1)-bad)
 	! $(PYTHON) scripts/scan_capture.py judge --out $(CAPTURE_OUT)/$(1)-bad > $(CAPTURE_OUT)/$(1)-bad/judge.log
 	grep -qP '^fault: \S+ loads with enable 0 ' $(CAPTURE_OUT)/$(1)-bad/report.txt
 	grep -P '^scan capture $(1): (\d+) gates, 0 observed, \1 loading with enable 0, ' $(CAPTURE_OUT)/$(1)-bad/report.txt
