@@ -57,12 +57,15 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # The tile is hardened once and placed four times. Its views come from its
-# own routed layout.
+# own routed layout. Its verdict and power are its 133 MHz run's; without
+# the report named, a release run took the tile's power from its 143 MHz
+# run, the newest of the tile's runs.
 [[macro]]
 name = "pma_tile"
 lef = "$tile_views/pma_tile.lef"
 gds = "build/pma_tile/6_final.gds"
 lib = { slow = "$tile_views/pma_tile_slow.lib", typical = "$tile_views/pma_tile_typ.lib", fast = "$tile_views/pma_tile_fast.lib" }
+report = "build/signoff/pma_tile/report.json"
 
 # RESETS
 [[crossing]]
