@@ -13,8 +13,8 @@ Release 1.5 adds a speed grade: the same block with ``clk`` at 7.0 ns
 (142.9 MHz) beside the mission's 7.52 ns (133 MHz). It is one new layout
 of each level, closed at 7.0 ns and signed off at both periods, in release
 1.4's footprint and with release 1.4's function. Its figures come from run
-034 (the release candidate), unless another run is named. Until the release
-run of 1.5 has landed, release 1.4 below is the released design.
+034 (the release candidate), which the release run 035 reproduced byte for
+byte, unless another run is named.
 
 Release 1.4 is a metal-only change to release 1.3.1's layouts of both
 levels. It moves the clock gates' test enable from ``test_mode`` to

@@ -1,9 +1,11 @@
 Inula-PMA releases
 ==================
 
-Release 1.4 is the released design of Inula-PMA, with the compute clock at
-133 MHz (7.52 ns) like every release before it. Every release is rebuilt
-from its own commit in a fresh checkout with an empty build folder, by
+Release 1.5 is the released design of Inula-PMA, signed off with the
+compute clock at 133 MHz (7.52 ns), as every release before it, and in a
+143 MHz grade (7.0 ns) on the same layout. Its figures are in the README.
+Every release is rebuilt from its own commit in a fresh checkout with an
+empty build folder, by
 ``make signoff`` and ``make handoff`` as they stood at that commit, and its
 release run is recorded in ``runs/``.
 
@@ -18,6 +20,13 @@ Releases
      - Run
      - Commit
      - Change and rebuild
+   * - 1.5
+     - 035
+     - 62296fb, b5f597f
+     - One new layout per level, closed at 7.0 ns with release 1.4's
+       function and footprint, signed off at 133 MHz and in the 143 MHz
+       grade on the same files (runs 033 and 034). Release 1.4's patch is
+       in the sources.
    * - 1.4
      - 032
      - e4c3952

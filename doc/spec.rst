@@ -1467,7 +1467,7 @@ Tile loop and comb                      0      8       +0.083     as the lane
 Top SRAM read, state store              21     45      -0.258     SRAM clock-to-output of 5.4 ns, ``buf_1``
                                                                   repair buffers on ``A_DOUT`` (200 fF)
 Top SRAM read, trace                    24     31      -0.254     as above, with the bank mux
-Top unwrap (``sum_base``, ``sum_step``)  12    17      -0.261     32-bit adds 22 to 35 deep; OCV on 2.4 ns
+Top unwrap sums                         12     17      -0.261     32-bit adds 22 to 35 deep; OCV on 2.4 ns
                                                                   of insertion costs 0.22 ns
 Top CORDIC                              12     32      -0.115     carry chains 32 deep; OCV 0.24 ns
 Top PI products                         5      8       -0.133     depth 33; OCV 0.26 ns

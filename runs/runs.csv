@@ -43,3 +43,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2
 033,inula_pma,final,0.047,0.000,0.105,0,0,-
 034,pma_tile,signoff,0.370,0.000,0.042,0,0,458410
 034,inula_pma,signoff,0.098,0.000,0.059,0,0,556650
+035,both,release,0.098,0.000,0.042,0,0,556650

@@ -18,17 +18,22 @@ SRAM macros.
 
 ## Status
 
-Release 1.4 (run 032, commit e4c3952) is the released design, at 133 MHz.
-It is rebuilt from its own commit with `make signoff` and `make handoff`,
-whose make builds release 1.3.1 and applies the metal-only ECO.
-
-Release 1.5 is one new layout per level, closed at 7.0 ns with release
-1.4's function and footprint, and signed off twice on the same files: at
-133 MHz (`signoff/LEVEL.toml`) and at 143 MHz (`signoff/LEVEL_143.toml`).
-Its candidate (run 034, commit 6f41828, recorded in `runs/signoff.csv`)
-gives SIGNOFF PASS on all four configurations, and every own check passes.
-Release 1.5's release run from a fresh clone has not run yet, so release
-1.4 stays the released design. The specification's section Speed grades
+Release 1.5 is the released design: one new layout per level, closed at
+7.0 ns with release 1.4's function and footprint, and signed off twice on
+the same files, at 133 MHz (`signoff/LEVEL.toml`) and at 143 MHz
+(`signoff/LEVEL_143.toml`). Its release run (run 035) took commit 62296fb
+into a fresh clone with an empty build folder: `make signoff` gave SIGNOFF
+PASS on all four configurations with every own check passing, `make
+handoff` and `make handoff-check` (12 reports) passed, and `signoff run
+--release` passed on `pma_tile`, `pma_tile_143` and `inula_pma_143`. On
+`inula_pma` it took the tile's power from the tile's 143 MHz run and
+failed; commit b5f597f names the tile's report in that configuration, and
+`--release` on `inula_pma` then passed in the same build. The layouts equal
+the candidate's (run 034, commit 6f41828, recorded in `runs/signoff.csv`)
+byte for byte, and the figures below are run 034's. Commits after b5f597f
+change documents and records only. Release 1.4 (run 032, commit e4c3952)
+is rebuilt from its own commit, whose make builds release 1.3.1 and
+applies the metal-only ECO. The specification's section Speed grades
 gives the plan and both grades' limits, and its Test section the reason
 why the tile keeps its unread `test_mode` pin.
 
