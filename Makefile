@@ -61,6 +61,10 @@ endef
 
 define level_rules
 $(1)_OUT := $(BUILD)/$(1)
+$(1)_MODULE ?= $(1)
+$(1)_FLOW_DIR ?= flow/$(1)
+$(1)_VARIANT ?=
+$(1)_PERIOD_ENV ?=
 $(1)_DESIGN ?= designs/$(1).json
 $(1)_SDC ?= constraints/$(1).sdc
 $(1)_RTL ?= $$(call design_list,$$($(1)_DESIGN),files)
@@ -76,24 +80,24 @@ $(1)_SCAN_OUTPUTS ?= scan_out
 $(1)_EQUIV_CONSTANTS ?= scan_en: 0, test_mode: 0
 $(1)_EQUIV_KEYS ?=
 $(1)_EQUIV_TIED ?=
-$(1)_FLOW_TCL := $$(sort $$(wildcard flow/common/*.tcl)) flow/$(1)/setup.tcl
+$(1)_FLOW_TCL := $$(sort $$(wildcard flow/common/*.tcl)) $$($(1)_FLOW_DIR)/setup.tcl $$($(1)_VARIANT)
 
 $(1)_FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUT=$$($(1)_OUT) FLOW_SDC=$$($(1)_SDC) \
   FLOW_THREADS=$(THREADS) DONT_USE="$(DONT_USE)" MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
   MACRO_LIBS_SLOW="$$($(1)_MACRO_LIBS_SLOW)" MACRO_LIBS_FAST="$$($(1)_MACRO_LIBS_FAST)" \
-  MACRO_LIBS_TYP="$$($(1)_MACRO_LIBS_TYP)"
+  MACRO_LIBS_TYP="$$($(1)_MACRO_LIBS_TYP)" $$(if $$($(1)_VARIANT),FLOW_VARIANT=$$($(1)_VARIANT)) $$($(1)_PERIOD_ENV)
 
 # SYNTHESIS
 $(1)-synth: $$($(1)_OUT)/1_synth.v
 
 $$($(1)_OUT)/1_synth.hash: $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LEFS) FORCE
 	@test -n "$$($(1)_RTL)" || { echo "$$($(1)_DESIGN) lists no RTL files"; exit 1; }
-	$$(call stamp,$$@,$$($(1)_RTL) $$($(1)_SDC) $(SYNTH_SCRIPT) $(CELL_LIB_SLOW) $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LEFS),$(SYNTH_VERSION) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $$($(1)_BLACKBOXES) $$($(1)_INCLUDES))
+	$$(call stamp,$$@,$$($(1)_RTL) $$($(1)_SDC) $(SYNTH_SCRIPT) $(CELL_LIB_SLOW) $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LEFS),$(SYNTH_VERSION) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $$($(1)_BLACKBOXES) $$($(1)_INCLUDES)$$(if $$($(1)_PERIOD_ENV), $$($(1)_PERIOD_ENV)))
 
 $$($(1)_OUT)/1_synth.v: $$($(1)_OUT)/1_synth.hash
 	@mkdir -p $$($(1)_OUT)/synth $$($(1)_OUT)/logs
 	@rm -rf $$($(1)_OUT)/synth/stages
-	env DESIGN=$(1) SYNTH_DIR=$$($(1)_OUT)/synth NETLIST=$$@ THREADS=$(THREADS) \
+	env DESIGN=$$($(1)_MODULE) $$($(1)_PERIOD_ENV) SYNTH_DIR=$$($(1)_OUT)/synth NETLIST=$$@ THREADS=$(THREADS) \
 	  LIB_FILES="$(CELL_LIB_SLOW)" MACRO_LIB_FILES="$$($(1)_MACRO_LIBS_SLOW)" \
 	  TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
 	  RTL_FILES="$$($(1)_RTL)" RTL_INCLUDES="$$($(1)_INCLUDES)" BLACKBOXES="$$($(1)_BLACKBOXES)" \
@@ -128,16 +132,16 @@ $$($(1)_OUT)/6_final.gds: $$($(1)_OUT)/6_final.odb flow/common/merge_gds.py
 $(1)-views: $$($(1)_OUT)/views/done
 
 $$($(1)_OUT)/views.hash: $$($(1)_OUT)/6_final.odb FORCE
-	$$(call stamp,$$@,$$($(1)_OUT)/6_final.odb $$($(1)_FLOW_TCL) $$($(1)_SDC) flow/$(1)/views.tcl,$(PNR_VERSION) $(VIEW_CORNERS))
+	$$(call stamp,$$@,$$($(1)_OUT)/6_final.odb $$($(1)_FLOW_TCL) $$($(1)_SDC) $$($(1)_FLOW_DIR)/views.tcl,$(PNR_VERSION) $(VIEW_CORNERS))
 
-$$($(1)_OUT)/views/$(1).lef $$(foreach corner,$(VIEW_CORNERS),$$($(1)_OUT)/views/$(1)_$$(corner).lib): $$($(1)_OUT)/views/done ;
+$$($(1)_OUT)/views/$$($(1)_MODULE).lef $$(foreach corner,$(VIEW_CORNERS),$$($(1)_OUT)/views/$$($(1)_MODULE)_$$(corner).lib): $$($(1)_OUT)/views/done ;
 
 $$($(1)_OUT)/views/done: $$($(1)_OUT)/views.hash
 	@rm -rf $$($(1)_OUT)/views
 	@mkdir -p $$($(1)_OUT)/views
 	for corner in $(VIEW_CORNERS); do \
 	  env $$($(1)_FLOW_ENV) FLOW_CORNERS=$$$$corner \
-	  $$(call run_layout,flow/$(1)/views.tcl,$$($(1)_OUT)/logs/views_$$$$corner.log); \
+	  $$(call run_layout,$$($(1)_FLOW_DIR)/views.tcl,$$($(1)_OUT)/logs/views_$$$$corner.log); \
 	done
 	touch $$@
 
@@ -152,10 +156,10 @@ $$($(1)_OUT)/equiv.hash: $$($(1)_OUT)/3_place.odb FORCE
 $$($(1)_OUT)/equiv/pass: $$($(1)_OUT)/equiv.hash $$($(1)_OUT)/3_place.odb
 	@rm -rf $$($(1)_OUT)/equiv
 	@mkdir -p $$($(1)_OUT)/equiv/in
-	$$(call run_reference,$(1),$$($(1)_OUT)/equiv/in/ref.v,$(CELL_LIB_SLOW) $$($(1)_MACRO_LIBS_SLOW),$$($(1)_BLACKBOXES),$$($(1)_SCAN_OUTPUTS),$$($(1)_RTL),$$($(1)_INCLUDES),$$($(1)_OUT)/equiv/reference.log)
+	$$(call run_reference,$$($(1)_MODULE),$$($(1)_OUT)/equiv/in/ref.v,$(CELL_LIB_SLOW) $$($(1)_MACRO_LIBS_SLOW),$$($(1)_BLACKBOXES),$$($(1)_SCAN_OUTPUTS),$$($(1)_RTL),$$($(1)_INCLUDES),$$($(1)_OUT)/equiv/reference.log)
 	$$(call remove_ports,$$($(1)_OUT)/3_place.v,$$($(1)_OUT)/equiv/in/net.v,$$($(1)_SCAN_OUTPUTS),$$($(1)_EQUIV_TIED))
 	cp -r $$($(1)_OUT)/synth/stages $$($(1)_OUT)/equiv/in/stages
-	$$(call run_equivalence,$$($(1)_OUT)/equiv,$(1),$$($(1)_CLOCKS),$$($(1)_EQUIV_CONSTANTS),$$(realpath $(CELL_LIB_SLOW) $$($(1)_MACRO_LIBS_SLOW)),$$($(1)_EQUIV_KEYS))
+	$$(call run_equivalence,$$($(1)_OUT)/equiv,$$($(1)_MODULE),$$($(1)_CLOCKS),$$($(1)_EQUIV_CONSTANTS),$$(realpath $(CELL_LIB_SLOW) $$($(1)_MACRO_LIBS_SLOW)),$$($(1)_EQUIV_KEYS))
 	touch $$@
 
 # The final netlist the same way, with its hold buffers, diodes and fill.
@@ -167,10 +171,10 @@ $$($(1)_OUT)/equiv_final.hash: $$($(1)_OUT)/6_final.odb FORCE
 $$($(1)_OUT)/equiv_final/pass: $$($(1)_OUT)/equiv_final.hash $$($(1)_OUT)/6_final.odb
 	@rm -rf $$($(1)_OUT)/equiv_final
 	@mkdir -p $$($(1)_OUT)/equiv_final/in
-	$$(call run_reference,$(1),$$($(1)_OUT)/equiv_final/in/ref.v,$(CELL_LIB_SLOW) $$($(1)_MACRO_LIBS_SLOW),$$($(1)_BLACKBOXES),$$($(1)_SCAN_OUTPUTS),$$($(1)_RTL),$$($(1)_INCLUDES),$$($(1)_OUT)/equiv_final/reference.log)
+	$$(call run_reference,$$($(1)_MODULE),$$($(1)_OUT)/equiv_final/in/ref.v,$(CELL_LIB_SLOW) $$($(1)_MACRO_LIBS_SLOW),$$($(1)_BLACKBOXES),$$($(1)_SCAN_OUTPUTS),$$($(1)_RTL),$$($(1)_INCLUDES),$$($(1)_OUT)/equiv_final/reference.log)
 	$$(call remove_ports,$$($(1)_OUT)/6_final.v,$$($(1)_OUT)/equiv_final/in/net.v,$$($(1)_SCAN_OUTPUTS),$$($(1)_EQUIV_TIED))
 	cp -r $$($(1)_OUT)/synth/stages $$($(1)_OUT)/equiv_final/in/stages
-	$$(call run_equivalence,$$($(1)_OUT)/equiv_final,$(1),$$($(1)_CLOCKS),$$($(1)_EQUIV_CONSTANTS),$$(realpath $(CELL_LIB_SLOW) $$($(1)_MACRO_LIBS_SLOW)),$$($(1)_EQUIV_KEYS))
+	$$(call run_equivalence,$$($(1)_OUT)/equiv_final,$$($(1)_MODULE),$$($(1)_CLOCKS),$$($(1)_EQUIV_CONSTANTS),$$(realpath $(CELL_LIB_SLOW) $$($(1)_MACRO_LIBS_SLOW)),$$($(1)_EQUIV_KEYS))
 	touch $$@
 
 # SIGN-OFF
@@ -197,12 +201,12 @@ endef
 # are sourced by it and count as inputs.
 define layout_stage
 $$($(1)_OUT)/$(2).hash: $(4) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_FAST) FORCE
-	$$(call stamp,$$@,$(4) $$($(1)_FLOW_TCL) $$($(1)_SDC) $(foreach script,$(3),flow/$(1)/$(script).tcl) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_FAST),$(PNR_VERSION) $(THREADS) $(DONT_USE))
+	$$(call stamp,$$@,$(4) $$($(1)_FLOW_TCL) $$($(1)_SDC) $(foreach script,$(3),$$($(1)_FLOW_DIR)/$(script).tcl) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_FAST),$(PNR_VERSION) $(THREADS) $(DONT_USE)$$(if $$($(1)_PERIOD_ENV), $$($(1)_PERIOD_ENV)))
 
 $$($(1)_OUT)/$(2).odb: $$($(1)_OUT)/$(2).hash $(4)
 	@mkdir -p $$($(1)_OUT)/logs
 	env $$($(1)_FLOW_ENV) FLOW_NETLIST=$$($(1)_OUT)/1_synth.v \
-	  $$(call run_layout,flow/$(1)/$(firstword $(3)).tcl,$$($(1)_OUT)/logs/$(2).log)
+	  $$(call run_layout,$$($(1)_FLOW_DIR)/$(firstword $(3)).tcl,$$($(1)_OUT)/logs/$(2).log)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -749,8 +749,9 @@ if {$level eq "inula_pma"} {
     set util [expr {100 * ($floorplan_cell_area + [area_of $srams]) / $free_area}]
     set placed_util [expr {100 * ($cell_area + [area_of $srams]) / $free_area}]
     set spare_util [expr {100 * ($floorplan_cell_area + [spare_area] + [area_of $srams]) / $free_area}]
-    expect {abs($util - 53.0) <= 0.5} "top utilization" \
-        [format "%.2f%% at the floorplan, 53%% +/- 0.5 wanted; %.2f%% with the spares; %.2f%% placed" $util $spare_util $placed_util]
+    lassign $check_utilization util_target util_tolerance
+    expect {abs($util - $util_target) <= $util_tolerance} "top utilization" \
+        [format "%.2f%% at the floorplan, %g%% +/- %g wanted; %.2f%% with the spares; %.2f%% placed" $util $util_target $util_tolerance $spare_util $placed_util]
 
     # Tiles in a row along the south edge, west to east.
     set tile_names [lmap inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $tiles] { $inst getName }]
@@ -800,8 +801,9 @@ if {$level eq "inula_pma"} {
     }
     lassign $corridor corridor_west corridor_east
     set corridor_width [microns [expr {$corridor_east - $corridor_west}]]
-    expect {$corridor_width >= 360.0 && $corridor_width <= 440.0} "corridor width" \
-        [format "%.2f um, 400 um +/- 10%% wanted" $corridor_width]
+    lassign $check_corridor corridor_least corridor_most
+    expect {$corridor_width >= $corridor_least && $corridor_width <= $corridor_most} "corridor width" \
+        [format "%.2f um, %g to %g um wanted" $corridor_width $corridor_least $corridor_most]
 
     set layout_rows {}
     foreach key $row_keys {
@@ -925,8 +927,9 @@ if {$level eq "pma_tile"} {
     set util [expr {100 * $floorplan_cell_area / $core_area}]
     set placed_util [expr {100 * $cell_area / $core_area}]
     set spare_util [expr {100 * ($floorplan_cell_area + [spare_area]) / $core_area}]
-    expect {abs($util - 58.0) <= 0.5} "tile utilization" \
-        [format "%.2f%% at the floorplan, 58%% +/- 0.5 wanted; %.2f%% with the spares; %.2f%% placed" $util $spare_util $placed_util]
+    lassign $check_utilization util_target util_tolerance
+    expect {abs($util - $util_target) <= $util_tolerance} "tile utilization" \
+        [format "%.2f%% at the floorplan, %g%% +/- %g wanted; %.2f%% with the spares; %.2f%% placed" $util $util_target $util_tolerance $spare_util $placed_util]
 
     check_side "all signals" {*} north
     set centre [microns [expr {([$die xMin] + [$die xMax]) / 2}]]

@@ -73,15 +73,16 @@ set row_height 3.78
 # CORE WIDTH
 # The tiles stand in a row on the south edge, 20 um apart and 10 um from the
 # core's edges, and set the width of the die.
-set tile_channel 20.0
+set tile_channel $floor_tile_channel
 set tile_margin 10.0
 set core_width [snap_up [expr {4 * $tile_width + 3 * $tile_channel + 2 * $tile_margin}] $site_width]
 
 # CORE HEIGHT
-# The outline stays release 1.1's, 425 rows, so that the integrators' views
-# stay valid. The command limit's cells then raise the utilization a little
-# above the target, which the floorplan check holds to half a point.
-set core_rows 425
+# The outline stays release 1.1's, 425 rows (setup.tcl), so that the
+# integrators' views stay valid. The command limit's cells then raise the
+# utilization a little above the target, which the floorplan check holds to
+# half a point. A derived layout sets its own rows.
+set core_rows $floor_rows
 set core_height [expr {$core_rows * $row_height}]
 set free_area [expr {$core_height * $core_width - $tile_area}]
 puts [format "floorplan: utilization %.1f%%, target %.0f%%" [expr {100 * ($cell_area + $sram_area) / $free_area}] [expr {100 * $utilization}]]
@@ -96,8 +97,8 @@ puts [format "floorplan: utilization %.1f%%, target %.0f%%" [expr {100 * ($cell_
 # middle and south rows leave the main band as tall as they can.
 set macro_gap 40.0
 set north_margin 10.0
-set shared_band 80.0
-set corridor 400.0
+set shared_band $floor_shared_band
+set corridor $floor_corridor
 set main_band_least 100.0
 
 set side_margin [expr {($core_width - 3 * $sram_width - $corridor - $macro_gap) / 2}]
@@ -226,7 +227,7 @@ cut_rows -halo_width_x [expr {10 * $site_width}] -halo_width_y $row_height
 # neighbours' wiring stay valid: the table holds each pin as release 1.1's
 # floorplan placed it.
 set tech [[ord::get_db] getTech]
-set stream [open flow/inula_pma/pins.tsv]
+set stream [open $floor_pin_table]
 set table [split [read $stream] "\n"]
 close $stream
 foreach line $table {

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # SCAN ORDER
 # A first placement gives the flops their places, and the chains are cut
 # and ordered from them.
-set density 0.60
+set density $place_density
 global_placement -density $density
 
 # SPARE GROUPS

@@ -57,3 +57,26 @@ set port_input_distance 90.0
 # 200 um reach (one on the others' 400 um), five levels of up to eight and
 # a tile pin's own buffer.
 set control_depth_max 12
+
+# FLOORPLAN
+# The core's rows, the tiles' channels, the SRAM rows' corridor and shared
+# band, the pin table and the placement's target density. The mission's
+# outline is release 1.1's, which chip integration has placed.
+set floor_rows 425
+set floor_tile_channel 20.0
+set floor_corridor 400.0
+set floor_shared_band 80.0
+set floor_pin_table flow/inula_pma/pins.tsv
+set place_density 0.60
+
+# FLOORPLAN CHECK
+# The utilization at the floorplan, in percent, and its tolerance; the
+# corridor's width, least and most, in um.
+set check_utilization {53.0 0.5}
+set check_corridor {360.0 440.0}
+
+# VARIANT
+# A derived layout of the same design, named by FLOW_VARIANT, sets its own
+# values after these.
+set variant [flow_setting FLOW_VARIANT]
+if {$variant ne ""} { source $variant }

@@ -9,12 +9,13 @@ read_constraints [flow_setting FLOW_SDC]
 # The core was sized from release 1.1's synthesized cells, with every flop at
 # its scan twin's area, at 58% utilization. Its width is the tile's share of
 # the top's row of four tiles. The outline is frozen since then, because
-# chip integration has placed it, so the core keeps its 267 rows and the
-# floorplan check holds the utilization within its window.
+# chip integration has placed it, so the core keeps the sites and rows that
+# setup.tcl gives (1,496 by 267), and the floorplan check holds the
+# utilization within its window. A derived layout sets its own.
 set row_height 3.78
 set site_width 0.48
-set core_sites 1496
-set rows 267
+set core_sites $floor_sites
+set rows $floor_rows
 set core_width [format %.3f [expr {$core_sites * $site_width}]]
 set cell_area [scan_cell_area $scan_twins]
 set core_height [format %.3f [expr {$rows * $row_height}]]

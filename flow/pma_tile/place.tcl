@@ -8,7 +8,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # SCAN ORDER
 # A first placement gives the flops their places, and the chains are cut
 # and ordered from them, walking bands of two rows.
-set density 0.65
+set density $place_density
 global_placement -density $density
 
 # SPARE GROUPS

@@ -43,3 +43,20 @@ set spare_rows 6
 # each input buffer within the row behind the pins.
 set port_output_distance 25.0
 set port_input_distance 25.0
+
+# FLOORPLAN
+# The core in sites and rows, and the placement's target density. The
+# mission's outline is frozen, since chip integration has placed it.
+set floor_sites 1496
+set floor_rows 267
+set place_density 0.65
+
+# FLOORPLAN CHECK
+# The utilization at the floorplan, in percent, and its tolerance.
+set check_utilization {58.0 0.5}
+
+# VARIANT
+# A derived layout of the same design, named by FLOW_VARIANT, sets its own
+# values after these.
+set variant [flow_setting FLOW_VARIANT]
+if {$variant ne ""} { source $variant }
