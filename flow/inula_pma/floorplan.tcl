@@ -201,8 +201,11 @@ foreach inst [concat $state_macros $trace_macros] {
         set y1 [expr {[microns [$box yMin]] - $side_keepout}]
         set y2 [expr {[microns [$box yMax]] + $pin_keepout}]
     }
-    set x1 [expr {max($x1, $margin_x)}]
-    set x2 [expr {min($x2, $margin_x + $core_width)}]
+    # A strip left between a keep-out and the core's edge that is narrower
+    # than a keep-out traps cells with no way out but across the macro, so
+    # it is closed too.
+    if {$x1 - $margin_x < $side_keepout} { set x1 $margin_x }
+    if {$margin_x + $core_width - $x2 < $side_keepout} { set x2 [expr {$margin_x + $core_width}] }
     set y2 [expr {min($y2, $margin_y + $core_height)}]
     create_blockage -region [list $x1 $y1 $x2 $y2]
 }
