@@ -16,7 +16,11 @@ cell data (run 028). The seventh reviews release 1.4's clock-gate test
 enable ECO against the requirements and the specification alone (run 031).
 The eighth reviews release 1.5's plan for the 143 MHz speed grade (the
 specification's Speed grades section) against the requirements, the limits
-and the constraints alone, before the first layout at 7.0 ns. Every finding below is fixed in
+and the constraints alone, before the first layout at 7.0 ns. The ninth
+reviews the compact derivative's plan (the specification's Compact
+derivative section) against the requirements, its locked limits, the
+constraints and the floorplan scripts alone, after the trial layouts of
+run 036 and before the recorded layouts. Every finding below is fixed in
 the specification. The last column names the testbench run
 (``+test=NAME``), the model check or the layout run that covers it. The
 three sets passed in run 016 (the first two also in run 009), unless the
@@ -892,3 +896,80 @@ serious.
      - minor
      - Kept, since the bench is fixed; stated as a pessimistic assumption.
      - The plan. No run.
+
+Ninth review: the compact derivative
+------------------------------------
+
+The plan lays both levels out again in outlines 10% smaller at 133 MHz.
+The review recomputed every outline, margin, macro place, keep-out and
+pin position of both floorplan scripts with the derivative's values, and
+counted the tile's Metal4 straps on an empty floorplan of the compact
+outline. It found the pins' fit on every side, the SRAM rows and corridor,
+the placement densities, the tile channels, the spare groups' reach, the
+port budgets and the grid's drop sound. Timing statements rest on geometry
+alone, since no delay was measured. One finding was serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 71
+     - The requirements' utilization targets (58% tile, 53% top) cannot
+       hold in outlines that meet the area goals: the tile's 418,832 um2 of
+       cells need 722,100 um2 of core at 58%, and the top at 53% needs 421
+       rows, a die of 4,789,865 um2, 4.7% over its goal. The plan moved the
+       floorplan check's windows without saying so.
+     - serious
+     - The specification states the departure with its arithmetic and
+       holds the derivative at 64.5% and 59.5% +/- 0.5 at the floorplan.
+       The mission's layouts keep 58% and 53%. The README lists the
+       departure.
+     - The compact levels' floorplan check on every placement (runs 036
+       and 037).
+   * - 72
+     - The tile's Metal4 straps, one VDD and one VSS in every 37.8 um,
+       block 135 of 1,417 tracks (9.5%), not the 3.7% the plan gave; the
+       specification's power section had carried that figure, which run 003
+       measured for a 100.8 um pitch. Routing supply falls about 10% with
+       the core while wire falls about 5%.
+     - moderate
+     - Both figures restated (9.5% compact, 9.6% mission), and the tile's
+       global route must end without overflow before detailed routing.
+     - The compact tile's strap report and global route (run 036: one
+       gcell edge one track over the adjusted capacity, none over the
+       real one; detailed route clean).
+   * - 73
+     - The trunk is 37.8 um shorter, not 90.7 um, and the spine between
+       the outer tile clock pins 113.8 um shorter, not 151.7 um; the other
+       52.9 um of height lies inside the tiles.
+     - minor
+     - Corrected.
+     - The own insertion and skew check through the compact tiles.
+   * - 74
+     - The pins beside the middle row's west trace macro are the ten scan
+       and test pins (up to 1,207.18 um), not sample pins, which end
+       14.8 um below its keep-out.
+     - minor
+     - Corrected; their buffers stand below the macro, about 46 um from
+       the pins against the 90 um bound.
+     - The floorplan check's port buffer distances on the compact top.
+   * - 75
+     - Die areas were off by 2 to 26 um2, and the main band measured from
+       the tiles' top edge is 154.98 um, not 156.32 um.
+     - minor
+     - Restated.
+     - The floorplan check's main band item.
+   * - 76
+     - The plan named no hand-off of the derivative, and release 1.5's
+       port register insertion figures do not hold for the new tree.
+     - minor
+     - A hand-off section: the derivative's views in a folder of their
+       own, timed against the flat compact design, and the port register
+       insertion measured again.
+     - ``make`` hand-off and hand-off check of the derivative, and the
+       integration notes' port figures (release run).

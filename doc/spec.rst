@@ -734,7 +734,7 @@ Power
 The tiles route signals on Metal1 to Metal4 and carry their grid on Metal5,
 with Metal5 supply pins. Metal1 and Metal5 both run horizontally, so
 vertical Metal4 straps every 37.8 um join the rails to the Metal5 stripes.
-They take 3.7% of the tile's Metal4 tracks (run 003). The top routes signals
+They take 9.6% of the tile's Metal4 tracks (143 of 1,496, run 003). The top routes signals
 on Metal1 to Metal5 and runs its ring and straps on TopMetal1 and TopMetal2,
 which drop onto the tiles' Metal5 pins and onto Metal5 stripes over the
 SRAMs' Metal4 supply pins. TopMetal2 lines wider than 5 um keep 5 um of space
@@ -1576,3 +1576,169 @@ at their cause:
 Each level's LEF must equal release 1.4's but for antenna figures. A
 script compares the pins, layers, shapes, outline and obstructions with a
 table drawn from release 1.4's LEF.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+A second chip needs the block at 133 MHz in less silicon. The compact
+derivative (release 1.6) is the same RTL, bench and function, laid out
+again at both levels in outlines at least 10% smaller, and signed off under
+the mission's 133 MHz limits with two area goals:
+
+======================  ==================  ==================  ==========
+Outline                 Release 1.5         Goal                Compact
+======================  ==================  ==================  ==========
+Tile die                739,920 um2         <= 665,900 um2      664,860 um2
+Top die                 5,086,556 um2       <= 4,577,000 um2    4,570,650 um2
+======================  ==================  ==================  ==========
+
+Release 1.5's layouts stay as they are, and the mission's build makes them
+byte for byte. The derivative has levels of its own, ``pma_tile_compact``
+and ``inula_pma_compact``, which run the mission levels' stage scripts with
+the values of a variant file (``flow/compact/``) and build in folders of
+their own. The top places the compact tile's abstract, and its sign-off
+reads the compact tile's verdict. There is no 143 MHz grade of the
+derivative, so both netlists are synthesized at 7.52 ns, which gave the tile
+0.7% less cell area than the 7.0 ns netlist of release 1.5.
+
+Every other target holds unchanged: the die's aspect of about 1.8:1, the
+tiles in a row along the south edge at most 30 um apart, the top's logic
+and SRAMs to the north, every pin side and layer, the grid's layers, the
+clock uncertainty, the insertion delay (4.6 ns) and skew (0.7 ns) through
+the tiles, scan shift at 20 MHz, the IR-drop split, TopMetal2 spacing, the
+broadcast rule and the loop latency. The own power goals stay 31.0 mW (tile)
+and 163.8 mW (top with tiles) on the window at the typical corner.
+
+The requirements' utilization targets of 58% (tile) and 53% (top) cannot
+hold in these outlines. The tile's cells need 722,100 um2 of core at 58%,
+and the top at 53% needs 421 rows, a die of 4,789,865 um2, 4.7% over its
+goal. The derivative therefore departs from those two targets and is held
+to what its area goals leave, about 64.5% and 59.5% at the floorplan. The
+mission's layouts keep 58% and 53%.
+
+Sizes
+^^^^^
+
+The tile keeps its margins of 10 sites and one row inside the die, so its
+core is the die less 9.60 x 7.56 um. Its width sets the top's width, and
+the top's SRAM rows need at least 2,793.44 um of core across (three macros
+of 784.48 um, the 400 um corridor and a 40 um gap) plus the two 20 um side
+keep-outs. With 20 um channels and 10 um margins that asks for a tile die
+at least 688.4 um wide. A tile of 689.76 um (1,417 sites) and 963.90 um
+(253 rows) meets the tile's goal with 0.16% to spare, and keeps release
+1.5's aspect of 1.40:1.
+
+========================================  ====================  ====================
+Item                                      Release 1.5           Compact
+========================================  ====================  ====================
+Tile netlist (7.0 / 7.52 ns)              21,692 cells          21,285 cells
+Tile cell area with scan flops            421,924 um2           418,832 um2
+Tile core                                 718.08 x 1,009.26 um  680.16 x 956.34 um
+                                          (1,496 x 267)         (1,417 x 253)
+Tile die                                  727.68 x 1,016.82 um  689.76 x 963.90 um
+Tile utilization at the floorplan         58.22%                64.39%
+Top cell area with scan flops             408,273 um2           407,111 um2
+Top core                                  2,990.88 x 1,606.50   2,839.20 x 1,515.78
+                                          um (425 rows)         um (401 rows)
+Top die                                   3,051.36 x 1,666.98   2,899.68 x 1,576.26
+                                          um (1.83:1)           um (1.84:1)
+Top utilization at the floorplan          53.27%                59.71%
+Main band, south row's pins to the tiles  192.78 um             154.98 um
+SRAM side margin, west                    98.40 um              22.56 um
+========================================  ====================  ====================
+
+The top's core is the tiles' row across (4 x 689.76 + 3 x 20 + 2 x 10 um,
+rounded up to a site) and 401 rows high. The rows come from the die goal:
+at the compact width a die of 4,577,000 um2 allows 1,578.4 um, so the core
+keeps 401 whole rows and the die's margin stays the ring's 30.24 um. Of
+the 24 rows taken out, 14 are the tiles' and 10 come from the main band
+above them. The stack of SRAM rows and the shared band keep their heights.
+Across, the SRAM rows and the corridor keep their widths and places
+relative to each other, and the band they stand in loses 151.7 um, taken
+from the margins beside the rows (75.8 um a side). A strip between an SRAM's
+side keep-out and the core's edge that is narrower than the keep-out
+itself is closed as well, since the placer otherwise leaves cells in it
+that no route reaches without crossing the macro.
+
+The utilization measures are the mission's: at the floorplan, the cells of
+the floorplan's netlist with every flop as its scan twin, over the core (at
+the top, its cells and SRAMs over the core less the tiles' outlines). The
+floorplan check holds the derivative at 64.5% +/- 0.5 (tile) and 59.5% +/-
+0.5 (top). Its other windows are the mission's: tiles at most 20 um above
+the core's edge and at most 30 um apart, three SRAM rows facing south,
+north and south with one macro west of a corridor of 360 to 440 um and two
+east of it, the state macros east of centre, a shared band of 40 um or
+more and a main band of 100 um or more, macros 40 um or more apart, the
+keep-outs, every pin side, the signal and grid layers, the scan chains, the
+spare groups, the port buffers' distances and the control trees' depth.
+The placement's target density rises with the utilization, from 0.65 to
+0.72 in the tile and from 0.60 to 0.67 in the top.
+
+Pins
+^^^^
+
+Every pin keeps its side, layer, shape and order. The top's pin table is
+release 1.5's, moved by ``scripts/shift_pins.py``: the north pins move
+75.84 um west with the corridor, and the west and east pins 52.92 um down
+with the tiles' top edge, so that they keep their distance above the tiles
+and their tracks. The west pins then span 1,015.46 to 1,206.98 um. The
+sample pins end at 1,176.94 um, and the scan and test pins above them lie
+beside the middle row's west trace macro and its keep-out, so their
+buffers stand below the macro, about 46 um from their pins against the
+90 um bound. The tile's pins are placed by its floorplan
+script as before, inputs west of the centred clock pin and results east of
+it, on the narrower north edge (680.16 um against 718.08 um of core).
+
+Clock, grid and spares
+^^^^^^^^^^^^^^^^^^^^^^
+
+The clock trunk runs down the corridor as before, 37.8 um shorter (the
+main band's loss), and the tile clock pins stand 37.92 um closer to each
+other, so the spine between the outer pins is 113.8 um shorter. The top's
+share to the tile clock pins (2.0 ns) and the tile's own share (2.2 ns)
+keep their room. The tile's clock tree spans a core 5% narrower and 5%
+shorter.
+
+Both grids keep their layers, widths and pitches (Metal4 straps and Metal5
+stripes every 37.8 um in the tile; TopMetal1 and TopMetal2 every 75.6 um
+at the top, spread over the new core). The same power in 10% less area
+raises the current density by about 11%, while release 1.5 dropped 0.070%
+(tile) and 0.132% (top) against 1.5% each.
+
+The spare groups keep their grids (5 x 6 in the tile, 12 x 3 over the top's
+core above the tiles) and their bounds: a group within 170 um (tile) and
+260 um (top) of every logic cell, and at most 2.0% and 2.25% of the placed
+cell area.
+
+Risks at the higher density
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The tile's lane datapath routes on Metal2 to Metal4 only, with 9.5% of
+  Metal4 under straps (135 of 1,417 tracks; release 1.5: 9.6%). Routing
+  supply falls by about 10% with the core, while the wire it carries
+  should fall by only about 5%. At 64.4% at the floorplan and about 70% after the
+  tree and repair, global routing must end without overflow before
+  detailed routing starts.
+* The 193 sample inputs come in on the west edge and the broadcast to the
+  four tiles leaves from registers above them, through a main band 37.8 um
+  shorter. The far tile is nearer (the row is 151.7 um narrower), but the
+  band holds the broadcast registers, the collector and the actuator in less
+  area.
+* The SRAM rows' side margins shrink to about 22.6 um, so the capture
+  registers and bank muxes of the west macros sit in the shared band and
+  the corridor only, and the channels at the macros' pin edges carry the
+  same wiring as before.
+* Timing closes at 7.52 ns only. The tile's slowest paths (ripple adders in
+  the lane, the loop and the comb) and the top's SRAM reads and unwrap had
+  0.52 ns more room than in release 1.5's 7.0 ns layouts, but the netlists
+  synthesized at 7.52 ns use smaller cells.
+
+Hand-off
+^^^^^^^^
+
+The derivative is handed over in a folder of its own, as the mission's
+layouts are: GDS, LEF, Liberty views with power per corner, netlists,
+SPEF and the constraints per mode at 133 MHz. Its Liberty views are timed
+against the flat compact design they model, and the clock insertion at
+the sample and command port registers is measured again on the compact
+tree for the integration notes.
