@@ -139,15 +139,28 @@ if {[llength $short]} {
 # the repair finds room. Each kind is repaired only where the extracted
 # layout is short of it, since the repair itself times on global routes,
 # where the hold of paths that hold well once extracted looks short.
+#
+# A round also runs where a pin's load or slew is over its limit on the
+# extracted layout. The repair sees global routes, which read long nets
+# lighter than extraction at the slow corner, so it keeps 15% in hand: a
+# flop output of the compact top came out at 308.7 fF against 300 fF.
 set setup_floor 0.25
 set hold_floor 0.05
+set electrical_margin 15
 set rounds 0
-while {([worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor) && $rounds < 2} {
+
+proc electrical_misses {} {
+    return [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+}
+
+while {([worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor || [electrical_misses]) && $rounds < 2} {
     incr rounds
     set setup_short [expr {[worst_slack -max] < $setup_floor}]
     set hold_short [expr {[worst_slack -min] < $hold_floor}]
+    set electrical_short [expr {[electrical_misses] > 0}]
     remove_fillers
     global_route -start_incremental
+    if {$electrical_short} { repair_design -cap_margin $electrical_margin -slew_margin $electrical_margin }
     if {$setup_short} { repair_timing -setup -setup_margin $setup_floor }
     if {$hold_short} {
         control_delays {scan_en test_mode hresetn compute_reset} -global_routing
@@ -170,6 +183,7 @@ check_supplies {VDD VSS} [report_path 6_final_grid]
 check_legal
 if {[worst_slack -max] < 0} { check_miss [format "setup misses by %.3f ns" [worst_slack -max]] }
 if {[worst_slack -min] < 0} { check_miss [format "hold misses by %.3f ns" [worst_slack -min]] }
+if {[electrical_misses]} { check_miss "[electrical_misses] pins over their load or slew limit" }
 
 set violations [report_path 6_final_drc.rpt]
 detailed_route -check_only -output_drc $violations -bottom_routing_layer Metal1 -top_routing_layer Metal5
