@@ -56,6 +56,25 @@ inula_pma_command_limit,setup_slack_ns,0.237248
 inula_pma_command_limit,synth_cells,17732
 inula_pma_command_limit,timed_endpoints,28283
 inula_pma_command_limit,wire_length_um,2.75463e+06
+inula_pma_compact,bench_frame_updates,16
+inula_pma_compact,bench_loop_latency_cycles,21
+inula_pma_compact,bench_power_from_ns,37385
+inula_pma_compact,bench_power_to_ns,86438
+inula_pma_compact,bench_workload_from_ns,0
+inula_pma_compact,bench_workload_to_ns,278556
+inula_pma_compact,cell_area_um2,551474
+inula_pma_compact,core_area_um2,4.3036e+06
+inula_pma_compact,die_area_um2,4.57065e+06
+inula_pma_compact,excepted_endpoints,10706
+inula_pma_compact,exceptions,10
+inula_pma_compact,hold_slack_ns,0.087732
+inula_pma_compact,max_delays_ns,7.52
+inula_pma_compact,period_ns,7.52
+inula_pma_compact,power_mw,165.482
+inula_pma_compact,setup_slack_ns,0.160374
+inula_pma_compact,synth_cells,17704
+inula_pma_compact,timed_endpoints,28355
+inula_pma_compact,wire_length_um,2.91337e+06
 inula_pma_test_enable,bench_frame_updates,16
 inula_pma_test_enable,bench_loop_latency_cycles,21
 inula_pma_test_enable,bench_power_from_ns,37385
@@ -111,6 +130,24 @@ pma_tile_143,setup_slack_ns,0.369827
 pma_tile_143,synth_cells,21692
 pma_tile_143,timed_endpoints,23980
 pma_tile_143,wire_length_um,937096
+pma_tile_compact,bench_frame_updates,16
+pma_tile_compact,bench_loop_latency_cycles,21
+pma_tile_compact,bench_power_from_ns,37385
+pma_tile_compact,bench_power_to_ns,86438
+pma_tile_compact,bench_workload_from_ns,0
+pma_tile_compact,bench_workload_to_ns,278556
+pma_tile_compact,cell_area_um2,456265
+pma_tile_compact,core_area_um2,650464
+pma_tile_compact,die_area_um2,664860
+pma_tile_compact,excepted_endpoints,0
+pma_tile_compact,exceptions,4
+pma_tile_compact,hold_slack_ns,0.059207
+pma_tile_compact,period_ns,7.52
+pma_tile_compact,power_mw,30.2755
+pma_tile_compact,setup_slack_ns,0.380545
+pma_tile_compact,synth_cells,21285
+pma_tile_compact,timed_endpoints,23980
+pma_tile_compact,wire_length_um,898850
 pma_tile_test_enable,bench_frame_updates,16
 pma_tile_test_enable,bench_loop_latency_cycles,21
 pma_tile_test_enable,bench_power_from_ns,37385
