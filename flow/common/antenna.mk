@@ -23,31 +23,36 @@ $(ANTENNA_DECK): $(ANTENNA_KIT_DECK) flow/common/antenna.mk
 	grep -qF "script_dir = '$(dir $<)'" $@.new
 	mv $@.new $@
 
-# run_antenna GDS,DEF,FOLDER[,TILE_DEF,MACRO_LEFS]
+# run_antenna GDS,DEF,FOLDER,TILE_DEF,MACRO_LEFS
 define run_antenna
 $(ANTENNA_PYTHON) scripts/antenna_check.py check --gds $(1) --top inula_pma --deck $(ANTENNA_DECK) \
   --klayout $(KLAYOUT) --threads $(THREADS) --wall $(ANTENNA_WALL) \
   --lyrdb $(3)/antenna.lyrdb --log $(3)/antenna.log --report $(3)/antenna.txt \
-  --def $(2) --block-def $(or $(4),$(ANTENNA_TILE_DEF)) --lef $(TECH_LEF) $(CELL_LEF) $(or $(5),$(inula_pma_MACRO_LEFS))
+  --def $(2) --block-def $(4) --lef $(TECH_LEF) $(CELL_LEF) $(5)
 endef
 
-.PHONY: inula_pma-antenna inula_pma-antenna-bad
+# antenna_rules LEVEL,FINAL,TILE_DEF,OUT,MACRO_LEFS: the check of a top's
+# final layout (FINAL without its suffix) with its tiles' DEF
+define antenna_rules
+.PHONY: $(1)-antenna $(1)-antenna-bad
 
-inula_pma-antenna: $(ANTENNA_DECK)
-	@for file in $(ANTENNA_FINAL).gds $(ANTENNA_FINAL).def $(ANTENNA_TILE_DEF); do test -f $$file || { echo "$$file is missing"; exit 1; }; done
-	$(call run_antenna,$(ANTENNA_FINAL).gds,$(ANTENNA_FINAL).def,$(ANTENNA_OUT))
+$(1)-antenna: $(ANTENNA_DECK)
+	@for file in $(2).gds $(2).def $(3); do test -f $$$$file || { echo "$$$$file is missing"; exit 1; }; done
+	$$(call run_antenna,$(2).gds,$(2).def,$(4),$(3),$(5))
 
 # BAD INPUT
 # The final GDS without the diodes of the top cell must miss, with gates
 # inside the tiles among the violations.
-inula_pma-antenna-bad: $(ANTENNA_DECK)
-	@for file in $(ANTENNA_FINAL).gds $(ANTENNA_FINAL).def $(ANTENNA_TILE_DEF); do test -f $$file || { echo "$$file is missing"; exit 1; }; done
-	@rm -rf $(ANTENNA_OUT)/bad
-	@mkdir -p $(ANTENNA_OUT)/bad
-	$(ANTENNA_PYTHON) scripts/antenna_check.py strip --gds $(ANTENNA_FINAL).gds --top inula_pma \
-	  --out $(ANTENNA_OUT)/bad/no_diodes.gds
-	! $(call run_antenna,$(ANTENNA_OUT)/bad/no_diodes.gds,$(ANTENNA_FINAL).def,$(ANTENNA_OUT)/bad)
-	test "$$(tail -n 1 $(ANTENNA_OUT)/bad/antenna.txt)" = "$$(printf 'verdict\tmiss')"
-	grep -qP '^violation\tAnt\.b_\S+\tratio [\d.]+\tlimit 200\t\(\S+, \S+\) in u_tile\d/' $(ANTENNA_OUT)/bad/antenna.txt
+$(1)-antenna-bad: $(ANTENNA_DECK)
+	@for file in $(2).gds $(2).def $(3); do test -f $$$$file || { echo "$$$$file is missing"; exit 1; }; done
+	@rm -rf $(4)/bad
+	@mkdir -p $(4)/bad
+	$(ANTENNA_PYTHON) scripts/antenna_check.py strip --gds $(2).gds --top inula_pma \
+	  --out $(4)/bad/no_diodes.gds
+	! $$(call run_antenna,$(4)/bad/no_diodes.gds,$(2).def,$(4)/bad,$(3),$(5))
+	test "$$$$(tail -n 1 $(4)/bad/antenna.txt)" = "$$$$(printf 'verdict\tmiss')"
+	grep -qP '^violation\tAnt\.b_\S+\tratio [\d.]+\tlimit 200\t\(\S+, \S+\) in u_tile\d/' $(4)/bad/antenna.txt
+endef
+$(eval $(call antenna_rules,inula_pma,$(ANTENNA_FINAL),$(ANTENNA_TILE_DEF),$(ANTENNA_OUT),$(inula_pma_MACRO_LEFS)))
 
 checks-bad: inula_pma-antenna-bad

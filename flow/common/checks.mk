@@ -148,5 +148,5 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
 # ALL LEVELS
 .PHONY: checks checks-bad
-checks: $(foreach level,$(LEVELS),$(level)-scan $(level)-reset)
-checks-bad: $(foreach level,$(LEVELS),$(level)-scan-bad $(level)-reset-bad) layout-checks-bad
+checks: $(foreach level,$(MISSION_LEVELS),$(level)-scan $(level)-reset)
+checks-bad: $(foreach level,$(MISSION_LEVELS),$(level)-scan-bad $(level)-reset-bad) layout-checks-bad

@@ -45,7 +45,7 @@ $(1)-capture-bad:
 	$$(call capture_run,$(1),$(CAPTURE_OUT)/$(1)-bad-netlists/$(1).v,$$(foreach block,$(2),$(CAPTURE_OUT)/$(1)-bad-netlists/block_$$(notdir $$(block))),$(CAPTURE_OUT)/$(1)-bad)
 	! $(PYTHON) scripts/scan_capture.py judge --out $(CAPTURE_OUT)/$(1)-bad > $(CAPTURE_OUT)/$(1)-bad/judge.log
 	grep -qP '^fault: \S+ loads with enable 0 ' $(CAPTURE_OUT)/$(1)-bad/report.txt
-	grep -P '^scan capture $(1): (\d+) gates, 0 observed, \1 loading with enable 0, ' $(CAPTURE_OUT)/$(1)-bad/report.txt
+	grep -P '^scan capture $$($(1)_MODULE): (\d+) gates, 0 observed, \1 loading with enable 0, ' $(CAPTURE_OUT)/$(1)-bad/report.txt
 endef
 $(eval $(call capture_rules,pma_tile,))
 $(eval $(call capture_rules,inula_pma,$(BUILD)/pma_tile/6_final.v))
@@ -56,22 +56,25 @@ $(eval $(call capture_rules,inula_pma,$(BUILD)/pma_tile/6_final.v))
 # setup and within the library's slew limit, at both corners. The top is
 # timed flat with its tiles' netlists and parasitics, so the tiles' gates
 # count there too. SCAN_ENABLE_PERIOD replaces the constraints' shift period.
+# The tile's layout is SCAN_ENABLE_TILE_FROM, or LEVEL_SCAN_ENABLE_TILE_FROM
+# for a top around other tiles.
 SCAN_ENABLE_CORNERS := slow fast
 SCAN_ENABLE_TILE_FROM ?= $(BUILD)/pma_tile/6_final
+scan_enable_tile = $(or $($(1)_SCAN_ENABLE_TILE_FROM),$(SCAN_ENABLE_TILE_FROM))
 SCAN_ENABLE_PERIOD ?=
 SCAN_ENABLE_BAD_PERIOD := 10.0
 pma_tile_SCAN_ENABLE_GATES := 52
 inula_pma_SCAN_ENABLE_GATES := 283
 
 # scan_enable_env LEVEL,CORNER,FROM,PERIOD
-scan_enable_env = CHECK_LEVEL=$(1) CHECK_THREADS=$(THREADS) CHECK_CORNER=$(2) CHECK_CAP_SCALE=1.0 \
+scan_enable_env = CHECK_LEVEL=$($(1)_MODULE) CHECK_THREADS=$(THREADS) CHECK_CORNER=$(2) CHECK_CAP_SCALE=1.0 \
   CHECK_LIBERTY="$(call check_liberty,$(1),$(2))" CHECK_SDC=$($(1)_SDC) \
-  CHECK_NETLISTS="$(3).v $(foreach block,$($(1)_BLACKBOXES),$(SCAN_ENABLE_TILE_FROM).v)" CHECK_SPEF=$(3)_$(2).spef \
-  CHECK_BLOCKS="$(foreach block,$($(1)_BLACKBOXES),$(block) $(SCAN_ENABLE_TILE_FROM)_$(2).spef)" \
+  CHECK_NETLISTS="$(3).v $(foreach block,$($(1)_BLACKBOXES),$(call scan_enable_tile,$(1)).v)" CHECK_SPEF=$(3)_$(2).spef \
+  CHECK_BLOCKS="$(foreach block,$($(1)_BLACKBOXES),$(block) $(call scan_enable_tile,$(1))_$(2).spef)" \
   CHECK_TEST_MODE=1 $(if $(4),CHECK_PERIOD=$(4))
 
 scan_enable_files = $(3).v $(foreach corner,$(2),$(3)_$(corner).spef) $($(1)_SDC) \
-  $(foreach block,$($(1)_BLACKBOXES),$(SCAN_ENABLE_TILE_FROM).v $(foreach corner,$(2),$(SCAN_ENABLE_TILE_FROM)_$(corner).spef))
+  $(foreach block,$($(1)_BLACKBOXES),$(call scan_enable_tile,$(1)).v $(foreach corner,$(2),$(call scan_enable_tile,$(1))_$(corner).spef))
 
 # scan_enable_tables LEVEL,CORNERS,FROM,FOLDER,PERIOD: a table a corner
 define scan_enable_tables

@@ -148,7 +148,7 @@ $(HANDOFF_DIR)/MANIFEST.tsv: $(HANDOFF_FILES)
 	{ printf 'commit\t%s\t%s\n' "$$(git rev-parse HEAD)" "$$(test -z "$$(git status --porcelain)" && echo clean || echo modified)"; \
 	  printf 'liberty\t%s\n' "$(if $(HANDOFF_POWER),power views with the power at the sustained rate,timing views without power)"; \
 	  $(foreach grade,$(HANDOFF_GRADES),printf 'grade\t%s MHz\t%s ns\n' $(grade) $(HANDOFF_PERIOD_$(grade));) \
-	  $(foreach level,$(HANDOFF_LEVELS),printf 'layout\t%s\t%s\n' $(level) "$$(cut -c1-64 $($(level)_HANDOFF_FROM)/6_final.hash)";) \
+	  $(foreach level,$(HANDOFF_LEVELS),printf 'layout\t%s\t%s\n' $(notdir $($(level)_HANDOFF_FROM)) "$$(cut -c1-64 $($(level)_HANDOFF_FROM)/6_final.hash)";) \
 	  cd $(HANDOFF_DIR) && for file in $(notdir $(HANDOFF_FILES)); do \
 	    printf 'file\t%s\t%s\t%s\n' $$file "$$(sha256sum $$file | cut -c1-64)" "$$(stat -c %s $$file)"; \
 	  done; } > $@.new
@@ -268,8 +268,8 @@ $(foreach block,$(VIEW_CHECK_BLOCKS),$(eval $(call view_block_rules,$(block))))
 # The fast view of the first block, timed in the top at the slow corner,
 # must show setup optimism in either mode, the functional one at the layout's
 # grade. A copy of its slow view with the reset pin's setup arc cut by 0.1 ns
-# must fail the credited setup in shift mode. The top's shift files of the
-# two grades must not compare alike.
+# must fail the credited setup in shift mode. Where two grades are packed,
+# the top's shift files of the two must not compare alike.
 VIEW_BAD_BLOCK := $(firstword $(VIEW_CHECK_BLOCKS))
 VIEW_BAD_RESET_CUT := 0.1
 VIEW_BAD_FUNC := func_$(HANDOFF_LAYOUT_GRADE)
@@ -280,7 +280,7 @@ view_bad_reset_report = $(LAYOUT_CHECKS_OUT)/$(VIEW_BAD_BLOCK)/bad/view_check_sh
 
 handoff-check-bad: $(VIEW_CHECK_DIR)/flat_$(VIEW_BAD_FUNC)_slow.tsv $(VIEW_CHECK_DIR)/flat_shift_slow.tsv
 	$(call require_files,$(view_bad_sdc))
-	! $(call handoff_same_sdc,$(word 1,$(view_bad_sdc)),$(word 2,$(view_bad_sdc)))
+	$(if $(word 2,$(view_bad_sdc)),! $(call handoff_same_sdc,$(word 1,$(view_bad_sdc)),$(word 2,$(view_bad_sdc))))
 	$(call view_block_run,$(VIEW_BAD_BLOCK),$(VIEW_BAD_FUNC)_slow,$(HANDOFF_DIR)/$(VIEW_BAD_BLOCK)_fast.lib,$(call view_bad_report,$(VIEW_BAD_FUNC)))
 	$(call expect_miss,$(call view_bad_report,$(VIEW_BAD_FUNC)),^miss\tsetup optimism\t)
 	$(call view_block_run,$(VIEW_BAD_BLOCK),shift_slow,$(HANDOFF_DIR)/$(VIEW_BAD_BLOCK)_fast.lib,$(call view_bad_report,shift))

@@ -134,8 +134,8 @@ $(foreach level,$(LEVELS),$(foreach kind,$(POWER_KINDS),$(eval $(call power_rule
 $(foreach level,$(LEVELS),$(eval $(call power_bad_rules,$(level))))
 
 .PHONY: power-views power-table
-power-views: $(foreach level,$(LEVELS),$(level)-power-views)
-power-table: $(foreach level,$(LEVELS),$(level)-power-table)
+power-views: $(foreach level,$(MISSION_LEVELS),$(level)-power-views)
+power-table: $(foreach level,$(MISSION_LEVELS),$(level)-power-table)
 
 # POWER BY UNIT
 # The sign-off's power on the window, split by unit and register group, from

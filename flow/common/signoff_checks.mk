@@ -120,10 +120,13 @@ $$(foreach corner,$(INSERTION_CORNERS),$$($(1)_CHECK_DIR)/clock_insertion_$$(cor
 	mv $$@.new $$@
 
 # FLAT TIMING
-# At the layout's 7.0 ns, and at the 133 MHz grade's 7.52 ns.
+# At the layout's 7.0 ns for the 143 MHz grade, and at the 133 MHz grade's
+# 7.52 ns, for the grades that LEVEL_GRADES names.
+$(1)_GRADES ?= 143 133
+$(1)_FLAT_143 := $$(foreach corner,$(FLAT_CORNERS),$$($(1)_CHECK_DIR)/flat_timing_$$(corner).txt)
 $(1)_FLAT_133 := $$(foreach corner,$(FLAT_CORNERS),$$($(1)_CHECK_DIR)/flat_timing_133_$$(corner).txt)
 
-$(1)-flat-timing: $$(foreach corner,$(FLAT_CORNERS),$$($(1)_CHECK_DIR)/flat_timing_$$(corner).txt) $$($(1)_FLAT_133)
+$(1)-flat-timing: $$(foreach grade,$$($(1)_GRADES),$$($(1)_FLAT_$$(grade)))
 	$$(call judge_reports,$$^)
 
 $$($(1)_FLAT_133): $$($(1)_CHECK_DIR)/flat_timing_133_%.txt: FORCE
@@ -135,7 +138,7 @@ $$($(1)_FLAT_133): $$($(1)_CHECK_DIR)/flat_timing_133_%.txt: FORCE
 	  $$(call run_sta,scripts/flat_timing.tcl,$$(basename $$@).log)
 	mv $$@.new $$@
 
-$$(foreach corner,$(FLAT_CORNERS),$$($(1)_CHECK_DIR)/flat_timing_$$(corner).txt): $$($(1)_CHECK_DIR)/flat_timing_%.txt: FORCE
+$$($(1)_FLAT_143): $$($(1)_CHECK_DIR)/flat_timing_%.txt: FORCE
 	$$(call require_files,$$($(1)_CHECK_FILES))
 	@rm -f $$@
 	@mkdir -p $$(dir $$@)
@@ -220,5 +223,5 @@ $(foreach level,$(LEVELS),$(eval $(call layout_check_rules,$(level))))
 
 # ALL LEVELS
 .PHONY: layout-checks layout-checks-bad
-layout-checks: $(foreach level,$(LEVELS),$(level)-layout-checks)
-layout-checks-bad: $(foreach level,$(LEVELS),$(level)-layout-checks-bad)
+layout-checks: $(foreach level,$(MISSION_LEVELS),$(level)-layout-checks)
+layout-checks-bad: $(foreach level,$(MISSION_LEVELS),$(level)-layout-checks-bad)

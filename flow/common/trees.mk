@@ -46,14 +46,13 @@ $(foreach case,$(TREES_CASES),$(TREES_DIR)/$(case).tsv): $(TREES_DIR)/%.tsv: FOR
 
 define floorplan_final_rules
 .PHONY: $(1)-floorplan-final
-floorplan-final: $(1)-floorplan-final
 $(1)-floorplan-final: $(LAYOUT_CHECKS_OUT)/$(1)/floorplan_final.txt
 
 $(LAYOUT_CHECKS_OUT)/$(1)/floorplan_final.txt: FORCE
 	$$(call require_files,$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/2_floorplan.v)
 	@rm -f $$@
 	@mkdir -p $$(dir $$@)
-	env $$($(1)_FLOW_ENV) CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/6_final.def \
+	env $$($(1)_FLOW_ENV) CHECK_LEVEL=$$($(1)_MODULE) CHECK_DEF=$(BUILD)/$(1)/6_final.def \
 	  CHECK_FLOORPLAN_NETLIST=$(BUILD)/$(1)/2_floorplan.v CHECK_REPORT=$$@.new \
 	  $$(call run_layout,scripts/check_floorplan.tcl,$$(basename $$@).log)
 	mv $$@.new $$@
@@ -63,7 +62,6 @@ $(LAYOUT_CHECKS_OUT)/$(1)/floorplan_final.txt: FORCE
 # a copy of the placed layout, and the check must name its port among
 # those beyond the distance.
 .PHONY: $(1)-ports-bad
-checks-bad: $(1)-ports-bad
 $(1)-ports-bad:
 	$$(call require_files,$(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/2_floorplan.v)
 	@rm -rf $(LAYOUT_CHECKS_OUT)/$(1)/bad_ports
@@ -81,39 +79,44 @@ $(1)-ports-bad:
 	  $$$$inst setLocation $$$$inst_x $$$$inst_y; \
 	  set stream [open $(LAYOUT_CHECKS_OUT)/$(1)/bad_ports/port.txt w]; puts $$$$stream [$$$$term getName]; close $$$$stream; \
 	  write_def $(LAYOUT_CHECKS_OUT)/$(1)/bad_ports/bad.def') > $(LAYOUT_CHECKS_OUT)/$(1)/bad_ports/make.log 2>&1
-	! env $$($(1)_FLOW_ENV) CHECK_LEVEL=$(1) CHECK_DEF=$(LAYOUT_CHECKS_OUT)/$(1)/bad_ports/bad.def \
+	! env $$($(1)_FLOW_ENV) CHECK_LEVEL=$$($(1)_MODULE) CHECK_DEF=$(LAYOUT_CHECKS_OUT)/$(1)/bad_ports/bad.def \
 	  CHECK_FLOORPLAN_NETLIST=$(BUILD)/$(1)/2_floorplan.v CHECK_REPORT=$(LAYOUT_CHECKS_OUT)/$(1)/bad_ports/floorplan_check.txt \
 	  $(PNR) $(PNR_OPTIONS) scripts/check_floorplan.tcl > $(LAYOUT_CHECKS_OUT)/$(1)/bad_ports/check.log 2>&1
 	grep -P '^miss\t(input|output) port buffers\t' $(LAYOUT_CHECKS_OUT)/$(1)/bad_ports/floorplan_check.txt \
 	  | grep -F " $$$$(cat $(LAYOUT_CHECKS_OUT)/$(1)/bad_ports/port.txt) "
 endef
 $(foreach level,$(LEVELS),$(eval $(call floorplan_final_rules,$(level))))
+floorplan-final: $(foreach level,$(MISSION_LEVELS),$(level)-floorplan-final)
+checks-bad: $(foreach level,$(MISSION_LEVELS),$(level)-ports-bad)
 
 # CONTROL TREE ON A BAD LAYOUT
 # A chain of one buffer more than the depth bound is put between scan_en's
 # port net and all its loads in a copy of the placed top, so that every
 # load lies deeper than the bound, and the check must report a depth over
 # its bound.
-.PHONY: inula_pma-trees-bad
+define trees_bad_rules
+.PHONY: $(1)-trees-bad
+$(1)-trees-bad:
+	$$(call require_files,$(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/2_floorplan.v)
+	@rm -rf $(LAYOUT_CHECKS_OUT)/$(1)/bad_trees
+	@mkdir -p $(LAYOUT_CHECKS_OUT)/$(1)/bad_trees
+	env $$($(1)_FLOW_ENV) $(PNR) $(PNR_OPTIONS) <(echo 'source $$($(1)_FLOW_DIR)/setup.tcl; kit_read_lefs; \
+	  read_def $(BUILD)/$(1)/3_place.def; set block [ord::get_db_block]; \
+	  set net [[$$$$block findBTerm scan_en] getNet]; set loads [$$$$net getITerms]; \
+	  set location [[[lindex $$$$loads 0] getInst] getLocation]; \
+	  for {set index 0} {$$$$index <= $$$$control_depth_max} {incr index} { \
+	    set buffer [odb::dbInst_create $$$$block [[ord::get_db] findMaster sg13g2_buf_1] bad_chain_$$$$index]; \
+	    $$$$buffer setLocation {*}$$$$location; $$$$buffer setPlacementStatus PLACED; \
+	    [$$$$buffer findITerm A] connect $$$$net; \
+	    set net [odb::dbNet_create $$$$block bad_chain_net_$$$$index]; [$$$$buffer findITerm X] connect $$$$net }; \
+	  foreach iterm $$$$loads { $$$$iterm disconnect; $$$$iterm connect $$$$net }; \
+	  write_def $(LAYOUT_CHECKS_OUT)/$(1)/bad_trees/bad.def') > $(LAYOUT_CHECKS_OUT)/$(1)/bad_trees/make.log 2>&1
+	! env $$($(1)_FLOW_ENV) CHECK_LEVEL=$$($(1)_MODULE) CHECK_DEF=$(LAYOUT_CHECKS_OUT)/$(1)/bad_trees/bad.def \
+	  CHECK_FLOORPLAN_NETLIST=$(BUILD)/$(1)/2_floorplan.v CHECK_REPORT=$(LAYOUT_CHECKS_OUT)/$(1)/bad_trees/floorplan_check.txt \
+	  $(PNR) $(PNR_OPTIONS) scripts/check_floorplan.tcl > $(LAYOUT_CHECKS_OUT)/$(1)/bad_trees/check.log 2>&1
+	perl -ne '$$$$found = 1 if /^miss\tcontrol tree scan_en\t.* up to (\d+) buffers.*\), (\d+) at most;/ && $$$$1 > $$$$2; END { exit !$$$$found }' \
+	  $(LAYOUT_CHECKS_OUT)/$(1)/bad_trees/floorplan_check.txt
+	grep -P '^miss\tcontrol tree scan_en\t' $(LAYOUT_CHECKS_OUT)/$(1)/bad_trees/floorplan_check.txt
+endef
+$(eval $(call trees_bad_rules,inula_pma))
 checks-bad: inula_pma-trees-bad
-inula_pma-trees-bad:
-	$(call require_files,$(BUILD)/inula_pma/3_place.def $(BUILD)/inula_pma/2_floorplan.v)
-	@rm -rf $(LAYOUT_CHECKS_OUT)/inula_pma/bad_trees
-	@mkdir -p $(LAYOUT_CHECKS_OUT)/inula_pma/bad_trees
-	env $(inula_pma_FLOW_ENV) $(PNR) $(PNR_OPTIONS) <(echo 'source flow/inula_pma/setup.tcl; kit_read_lefs; \
-	  read_def $(BUILD)/inula_pma/3_place.def; set block [ord::get_db_block]; \
-	  set net [[$$block findBTerm scan_en] getNet]; set loads [$$net getITerms]; \
-	  set location [[[lindex $$loads 0] getInst] getLocation]; \
-	  for {set index 0} {$$index <= $$control_depth_max} {incr index} { \
-	    set buffer [odb::dbInst_create $$block [[ord::get_db] findMaster sg13g2_buf_1] bad_chain_$$index]; \
-	    $$buffer setLocation {*}$$location; $$buffer setPlacementStatus PLACED; \
-	    [$$buffer findITerm A] connect $$net; \
-	    set net [odb::dbNet_create $$block bad_chain_net_$$index]; [$$buffer findITerm X] connect $$net }; \
-	  foreach iterm $$loads { $$iterm disconnect; $$iterm connect $$net }; \
-	  write_def $(LAYOUT_CHECKS_OUT)/inula_pma/bad_trees/bad.def') > $(LAYOUT_CHECKS_OUT)/inula_pma/bad_trees/make.log 2>&1
-	! env $(inula_pma_FLOW_ENV) CHECK_LEVEL=inula_pma CHECK_DEF=$(LAYOUT_CHECKS_OUT)/inula_pma/bad_trees/bad.def \
-	  CHECK_FLOORPLAN_NETLIST=$(BUILD)/inula_pma/2_floorplan.v CHECK_REPORT=$(LAYOUT_CHECKS_OUT)/inula_pma/bad_trees/floorplan_check.txt \
-	  $(PNR) $(PNR_OPTIONS) scripts/check_floorplan.tcl > $(LAYOUT_CHECKS_OUT)/inula_pma/bad_trees/check.log 2>&1
-	perl -ne '$$found = 1 if /^miss\tcontrol tree scan_en\t.* up to (\d+) buffers.*\), (\d+) at most;/ && $$1 > $$2; END { exit !$$found }' \
-	  $(LAYOUT_CHECKS_OUT)/inula_pma/bad_trees/floorplan_check.txt
-	grep -P '^miss\tcontrol tree scan_en\t' $(LAYOUT_CHECKS_OUT)/inula_pma/bad_trees/floorplan_check.txt
