@@ -44,6 +44,11 @@ LEVELS := pma_tile
 CI_LEVELS := pma_tile inula_pma
 -include $(wildcard flow/*/block.mk)
 
+# The umbrella targets (checks, layout-checks, power-table and the like)
+# gather the mission's levels. A derived level is listed in DERIVED_LEVELS
+# by its block.mk, which gives it umbrella targets of its own.
+MISSION_LEVELS := $(filter-out $(DERIVED_LEVELS),$(LEVELS))
+
 design_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2) 2>/dev/null)
 
 # block_from LEVEL,BLOCK: the build folder of a block inside a level, the
@@ -213,6 +218,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include flow/common/checks.mk
 -include flow/common/signoff_checks.mk
 include $(wildcard flow/common/antenna.mk flow/common/power.mk flow/common/handoff.mk flow/common/lockstep.mk flow/common/scan_tb.mk flow/common/boundary.mk flow/common/trees.mk flow/common/gates.mk flow/common/grades.mk)
+include $(wildcard flow/compact/checks.mk)
 
 # FUNCTION
 # The lock, the design file, the bench, coverage and the mutants, judged by
@@ -248,7 +254,7 @@ $(1)-spares-bad: $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/2_floorplan.odb scripts
 	  [[$$$$block findInst spare_01_nand_a] findITerm Y] connect $$$$net; \
 	  set pin [[$$$$block findInst spare_01_nand_b] findITerm A]; $$$$pin disconnect; $$$$pin connect $$$$net; \
 	  write_def $(BUILD)/$(1)/bad_spares/bad.def') > $(BUILD)/$(1)/bad_spares/make.log 2>&1
-	! env $$($(1)_FLOW_ENV) CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/bad_spares/bad.def \
+	! env $$($(1)_FLOW_ENV) CHECK_LEVEL=$$($(1)_MODULE) CHECK_DEF=$(BUILD)/$(1)/bad_spares/bad.def \
 	  CHECK_FLOORPLAN_NETLIST=$(BUILD)/$(1)/2_floorplan.v CHECK_REPORT=$(BUILD)/$(1)/bad_spares/floorplan_check.txt \
 	  $(PNR) $(PNR_OPTIONS) scripts/check_floorplan.tcl > $(BUILD)/$(1)/bad_spares/check.log 2>&1
 	grep -P '^miss\tspare groups\t' $(BUILD)/$(1)/bad_spares/floorplan_check.txt
@@ -274,26 +280,41 @@ cases-check:
 synth floorplan place cts route final views equiv early picture: %: $(foreach level,$(LEVELS),$(level)-%)
 
 # The CI steps run in this order, each a make of its own, so that the
-# netlist checks find the placed layouts.
+# netlist checks find the placed layouts. The compact derivative's
+# configurations get the lock and design checks (its RTL and bench are the
+# mission's), and both compact levels are placed with their floorplan check.
 ci:
-	$(MAKE) model-check cases-check grade-designs-check
-	$(foreach level,$(LEVELS),$(MAKE) $(level)-function &&) true
+	$(MAKE) model-check cases-check grade-designs-check compact-pins-check
+	$(foreach level,$(MISSION_LEVELS),$(MAKE) $(level)-function &&) true
+	$(MAKE) compact-function
 	$(foreach level,$(CI_LEVELS),$(MAKE) $(level)-ci &&) true
-	$(MAKE) checks $(foreach level,$(LEVELS),$(level)-scan-bad $(level)-reset-bad $(level)-spares-bad $(level)-ports-bad) inula_pma-trees-bad
+	$(MAKE) checks $(foreach level,$(MISSION_LEVELS),$(level)-scan-bad $(level)-reset-bad $(level)-spares-bad $(level)-ports-bad) inula_pma-trees-bad
 	$(MAKE) scan-tb-bad gate-bench gate-bench-bad
+	$(MAKE) pma_tile_compact-place inula_pma_compact-place pma_tile_compact-spares-bad
 	@echo "ci: every step passed"
 
-# Sign-off of every level at both grades, the tiles first, since each top's
-# level check needs its grade's tile verdict. The project's own checks, the
-# clock-gate checks, the abstracts against release 1.4 and the stricter
-# antenna deck follow on the final layouts. Each step is a make of its own,
-# so the order holds.
+# Sign-off of every configuration: the mission's levels at both grades and
+# the compact derivative, the tiles first, since each top's level check
+# needs its tile's verdict. The project's own checks, the clock-gate checks,
+# the abstracts against release 1.4, the compact pins against release 1.5's
+# and the stricter antenna deck follow on the final layouts. Every step
+# after the layouts runs even where one before it failed, and the target
+# fails at the end if any did, so that one run shows every miss.
+SIGNOFF_TILES := pma_tile pma_tile_143 pma_tile_compact
+SIGNOFF_TOPS := inula_pma inula_pma_143 inula_pma_compact
+SIGNOFF_CHECKS := checks layout-checks inula_pma-antenna gate-checks \
+  $(foreach level,$(MISSION_LEVELS),$(level)-abstract-compare) \
+  compact-checks compact-layout-checks inula_pma_compact-antenna compact-gate-checks compact-pin-compare
+
 signoff:
-	$(MAKE) pma_tile-final pma_tile-views
-	$(MAKE) inula_pma-final
-	$(MAKE) -j2 pma_tile-signoff pma_tile_143-signoff
-	$(MAKE) -j2 inula_pma-signoff inula_pma_143-signoff
-	$(MAKE) -j3 checks layout-checks inula_pma-antenna gate-checks $(foreach level,$(LEVELS),$(level)-abstract-compare)
+	$(MAKE) -j2 pma_tile-final pma_tile-views pma_tile_compact-final pma_tile_compact-views
+	$(MAKE) -j2 inula_pma-final inula_pma_compact-final
+	@status=0; \
+	$(MAKE) -k -j3 $(addsuffix -signoff,$(SIGNOFF_TILES)) || status=1; \
+	$(MAKE) -k -j3 $(addsuffix -signoff,$(SIGNOFF_TOPS)) || status=1; \
+	$(MAKE) -k -j4 $(SIGNOFF_CHECKS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a step above failed"; fi; \
+	exit $$status
 all: final
 
 FORCE:

@@ -34,6 +34,21 @@ inula_pma_compact_EQUIV_KEYS = $(inula_pma_EQUIV_KEYS)
 inula_pma_compact_EQUIV_TIED = $(inula_pma_EQUIV_TIED)
 inula_pma_compact_pma_tile_FROM := pma_tile_compact
 
+# OWN CHECKS
+# The scan, reset, layout, final floorplan and power rules reach the compact
+# levels through LEVELS, and each takes its mission level's settings, limits
+# included. Having no 143 MHz grade, it is timed flat at 7.52 ns alone.
+# flow/compact/checks.mk adds the other rules and the umbrella targets.
+DERIVED_LEVELS += $(COMPACT_LEVELS)
+COMPACT_CHECK_SETTINGS := CONTROL_OUTPUTS RESET_DRIVE RESET_RELEASE RESET_AHB RESET_READS RESET_BREAK \
+  RESET_SHOWS RESET_VALUE_FILE RESET_VALUE_FROM RESET_VALUE_TO RESET_VALUE_SHOWS INSERTION_MAX SKEW_MAX \
+  BLOCK_SHARE_MAX BLOCK_PIN_MAX BLOCK_PIN_CORNERS PORT_GROUPS TM2_EMPTY SCAN_ENABLE_GATES
+
+$(foreach level,$(COMPACT_LEVELS),$(foreach name,$(COMPACT_CHECK_SETTINGS),\
+  $(eval $(level)_$(name) = $$($($(level)_MODULE)_$(name)))))
+pma_tile_compact_GRADES := 133
+inula_pma_compact_GRADES := 133
+
 # The top synthesizes against the compact tile's views and merges its GDS.
 $(BUILD)/inula_pma_compact/1_synth.hash: $(COMPACT_TILE_VIEWS)/pma_tile.lef $(COMPACT_TILE_VIEWS)/pma_tile_slow.lib
 $(BUILD)/inula_pma_compact/6_final.gds: $(BUILD)/pma_tile_compact/6_final.gds
@@ -64,3 +79,31 @@ $(BUILD)/$(1)/reports/floorplan_check.txt: $(BUILD)/$(1)/3_place.odb $(BUILD)/$(
 	mv $$@.new $$@
 endef
 $(foreach level,$(COMPACT_LEVELS),$(eval $(call compact_floorplan_check,$(level))))
+
+# FUNCTION
+# The derivative's RTL, bench and cases are the mission's, so CI judges only
+# its configurations' lock and design items.
+.PHONY: compact-function
+compact-function:
+	$(foreach level,$(COMPACT_LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design \
+	  --out $(BUILD)/ci/$(level)-function &&) true
+
+# PICTURE
+# Release 1.5's routed top and the compact one side by side at 3 um a
+# pixel, with the supply nets hidden.
+.PHONY: compact-picture
+compact-picture: doc/figures/inula_pma_tops.png
+
+define routed_picture
+$(BUILD)/pictures/$(1).png: $(BUILD)/$(1)/6_final.odb
+	@mkdir -p $(BUILD)/pictures
+	env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit \
+	  <(echo 'foreach lef {$(TECH_LEF) $(CELL_LEF) $$($(1)_MACRO_LEFS)} { read_lef $$$$lef }; \
+	  read_def $(BUILD)/$(1)/6_final.def; \
+	  save_image -resolution 3.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} $$@') \
+	  > $(BUILD)/pictures/$(1).log 2>&1
+endef
+$(foreach level,inula_pma inula_pma_compact,$(eval $(call routed_picture,$(level))))
+
+doc/figures/inula_pma_tops.png: $(BUILD)/pictures/inula_pma.png $(BUILD)/pictures/inula_pma_compact.png scripts/side_by_side.py
+	$(KLAYOUT_PYTHON) scripts/side_by_side.py $(BUILD)/pictures/inula_pma.png $(BUILD)/pictures/inula_pma_compact.png $@
