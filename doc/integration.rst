@@ -9,6 +9,11 @@ block on the sample bus, the phase-modulator driver on the command bus and
 the fabric on AHB-Lite. Ports, registers and the outcome of every conflict
 are in *Inula-PMA interface*.
 
+Release 1.6 adds a compact derivative for a second chip: the same block at
+133 MHz in outlines 10% smaller, ``inula_pma`` built around four compact
+tiles. Its figures come from its candidate (run 037) and the release run
+(run 038). Release 1.5's layouts stay the product that they are.
+
 Release 1.5 adds a speed grade: the same block with ``clk`` at 7.0 ns
 (142.9 MHz) beside the mission's 7.52 ns (133 MHz). It is one new layout
 of each level, closed at 7.0 ns and signed off at both periods, in release
@@ -23,6 +28,98 @@ gate's enable. The figures for release 1.4 come from its layouts (run 031,
 recorded as the release candidate, and its release run 032 at commit
 e4c3952, which gave the same figures) and those for release 1.3.1 from run
 030 (commit 3f36869), unless another run is named.
+
+Release 1.6: the compact derivative
+-----------------------------------
+
+The derivative has the same function, ports, pin sides and pin order as
+release 1.5, and the mission's 133 MHz budgets. It has no 143 MHz grade.
+Its hand-off is a folder of its own, with the same kinds of views as
+release 1.5's (GDS, LEF, Liberty with power per corner, netlists, SPEF and
+the constraints per mode).
+
+===========================  ============================  ============================
+Outline                      Release 1.5                   Compact
+===========================  ============================  ============================
+Top die                      3,051.36 x 1,666.98 um        2,899.68 x 1,576.26 um
+Top die area                 5,086,556 um2                 4,570,650 um2 (goal 4,577,000)
+Tile die                     727.68 x 1,016.82 um          689.76 x 963.90 um
+Tile die area                739,920 um2                   664,860 um2 (goal 665,900)
+===========================  ============================  ============================
+
+Every pin keeps its layer and shape. The top's north pins move 75.84 um
+west with the SRAM corridor, and its west and east pins 52.92 um down with
+the tiles' top edge. The tile's pins keep their order on a north edge 37.92
+um narrower. Positions are pin centres:
+
+============================================  =====  ===========================  ===========================
+Top pins                                      Edge   Release 1.5                  Compact
+============================================  =====  ===========================  ===========================
+``sample_data``, ``sample_valid``             west   y 1,068.5 to 1,229.8 um      y 1,015.6 to 1,176.9 um
+``scan_en``, ``test_mode``, ``scan_in[7:0]``  west   y 1,252.4 to 1,260.0 um      y 1,199.5 to 1,207.1 um
+``cmd_data``, ``cmd_channel``, ``cmd_valid``  east   y 1,071.0 to 1,087.8 um      y 1,018.1 to 1,034.9 um
+``scan_out[7:0]``                             east   y 1,172.6 to 1,181.0 um      y 1,119.7 to 1,128.1 um
+AHB-Lite with ``hresetn``                     north  x 963.8 to 1,293.1 um        x 888.0 to 1,217.3 um
+``hclk``, ``clk``, ``rst_n``                  north  x 1,016.6, 1,113.1, 938.9    x 940.8, 1,037.3, 863.1
+``scan_in[8]``, ``scan_out[8]``               north  x 934.1 and 1,081.0 um       x 858.3 and 1,005.1 um
+============================================  =====  ===========================  ===========================
+
+================================================================  ==================  ==================
+Tile pins, x from the west edge                                   Release 1.5         Compact
+================================================================  ==================  ==================
+``in_sample``                                                     21.6 to 158.9 um    21.6 to 151.2 um
+``in_master_phase``                                               162.2 to 229.4 um   154.1 to 217.4 um
+``in_valid``, ``in_frame_last``, ``in_hold``                      232.3 to 238.1 um   220.3 to 225.6 um
+``in_kp``, ``in_ki``                                              241.0 to 331.7 um   228.5 to 314.4 um
+``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``                335.0 to 352.3 um   316.8 to 333.6 um
+``clk``                                                           363.8 um            345.1 um
+``res_valid``, ``res_lane``, ``res_i``, ``res_q``, ``res_phase``  376.3 to 685.4 um   357.1 to 648.5 um
+``scan_out``                                                      690.2 to 705.1 um   653.3 to 667.2 um
+================================================================  ==================  ==================
+
+The registers at the ports, mean clock arrival from the ``clk`` pin
+(``make inula_pma_compact-layout-checks``, run 038), with release 1.5's:
+
+==============================  =====================  =====================
+Ports                           Release 1.5            Compact
+                                (slow / typ / fast)    (slow / typ / fast)
+==============================  =====================  =====================
+``sample_*`` registers          2.515 / 1.564 / 1.035  2.559 / 1.595 / 1.053
+``cmd_*`` registers             2.595 / 1.608 / 1.058  2.566 / 1.596 / 1.060
+==============================  =====================  =====================
+
+The 272 sample registers span 2.547 to 2.574 ns at slow (latest late
+2.702 ns) and the 21 command registers 2.549 to 2.611 ns (latest late
+2.741 ns). The neighbours' registers should follow these arrivals, as for
+release 1.5.
+
+Power on the sustained-rate window at the typical corner, by sign-off
+(run 037):
+
+=========================  ============  ============
+Level                      1.5, 133 MHz  Compact
+=========================  ============  ============
+Tile (goal 31.0)           30.03 mW      30.28 mW
+Top with tiles (goal       163.52 mW     165.48 mW
+163.8)
+=========================  ============  ============
+
+The compact top misses the power goal by 1.68 mW, which its clock trees
+cost on the denser placement (run 037). A chip budget should take the
+measured figure.
+
+For the chip, the derivative is a new block: a new outline, new pin
+positions and new views, and the port registers' clock arrivals above.
+Its ports, protocol and register map are release 1.5's. For the test
+program the scan ports, the nine chains and their lengths (534 or 535
+flops through each tile pair and 89 on ``hclk``) and the capture and shift
+behaviour are release 1.5's. The order of the flops along each chain
+follows the new placement, so the patterns must be generated again from
+the compact netlists.
+
+What stays open for the derivative: its power goal (above), the departure
+from the 58% and 53% utilization targets that the area goals force (the
+specification's Compact derivative section), and release 1.5's open items.
 
 Release 1.5: the 143 MHz grade
 ------------------------------

@@ -1,9 +1,12 @@
 Inula-PMA releases
 ==================
 
-Release 1.5 is the released design of Inula-PMA, signed off with the
-compute clock at 133 MHz (7.52 ns), as every release before it, and in a
-143 MHz grade (7.0 ns) on the same layout. Its figures are in the README.
+Release 1.5 is the released mission design of Inula-PMA, signed off with
+the compute clock at 133 MHz (7.52 ns), as every release before it, and in
+a 143 MHz grade (7.0 ns) on the same layout. Release 1.6 adds a compact
+derivative for a second chip: the same RTL at 133 MHz in outlines 10%
+smaller, built beside release 1.5's layouts, which stay as they were. The
+figures of both are in the README.
 Every release is rebuilt from its own commit in a fresh checkout with an
 empty build folder, by
 ``make signoff`` and ``make handoff`` as they stood at that commit, and its
@@ -20,6 +23,14 @@ Releases
      - Run
      - Commit
      - Change and rebuild
+   * - 1.6
+     - 038
+     - e2c89f0
+     - The compact derivative: both levels laid out again from the same RTL
+       and bench in outlines 10% smaller at 133 MHz (runs 036 and 037), in
+       levels and build folders of their own. Main builds release 1.5's
+       layouts byte for byte beside it. The compact top misses its own
+       power goal (165.48 mW against 163.8).
    * - 1.5
      - 035
      - 62296fb, b5f597f

@@ -44,3 +44,8 @@ run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2
 034,pma_tile,signoff,0.370,0.000,0.042,0,0,458410
 034,inula_pma,signoff,0.098,0.000,0.059,0,0,556650
 035,both,release,0.098,0.000,0.042,0,0,556650
+036,pma_tile_compact,final,0.272,0.000,0.058,1,0,456265
+036,inula_pma_compact,final,0.249,0.000,0.107,6142,0,-
+036,inula_pma_compact,route (corridor 380 um),-0.650,-,0.100,14060,-,-
+037,pma_tile_compact,signoff,0.381,0.000,0.059,1,0,456270
+037,inula_pma_compact,signoff,0.160,0.000,0.088,6142,0,551470

@@ -51,6 +51,7 @@ pma_tile_TM2_EMPTY ?= --allow-empty
 # SPEF, the functional clock period cut from 7.0 ns to 5.0 ns in a copy of
 # the SDC, and a clock path slew limit of 50 ps added to another copy.
 BAD_CLOCK_NET ?= clknet_leaf_*
+# A level may name its own net, where the first leaf net is too short to show.
 BAD_CLOCK_SCALE := 1000
 BAD_SLEW_LIMIT := set_max_transition 0.05 -clock_path [get_clocks clk]
 
@@ -185,7 +186,7 @@ $(1)-layout-checks-bad: $$(if $$($(1)_TM2_EMPTY),,$(1)-tm2-spacing-bad)
 	$$(call require_files,$$($(1)_CHECK_FILES))
 	@rm -rf $$($(1)_CHECK_BAD)/timing
 	@mkdir -p $$($(1)_CHECK_BAD)/timing
-	$(PYTHON) scripts/break_spef.py --spef $$($(1)_CHECK_FINAL).spef --net '$(BAD_CLOCK_NET)' \
+	$(PYTHON) scripts/break_spef.py --spef $$($(1)_CHECK_FINAL).spef --net '$(or $($(1)_BAD_CLOCK_NET),$(BAD_CLOCK_NET))' \
 	  --scale $(BAD_CLOCK_SCALE) --out $$($(1)_CHECK_BAD)/timing/clock_net.spef
 	env $$($(1)_CHECK_ENV) $$(call corner_env,$(1),slow) CHECK_SCRATCH=$$($(1)_CHECK_BAD)/timing/spef \
 	  CHECK_SPEF=$$($(1)_CHECK_BAD)/timing/clock_net.spef CHECK_REPORT=$$($(1)_CHECK_BAD)/timing/clock_insertion.txt \

@@ -47,6 +47,11 @@ COMPACT_CHECK_SETTINGS := CONTROL_OUTPUTS RESET_DRIVE RESET_RELEASE RESET_AHB RE
 $(foreach level,$(COMPACT_LEVELS),$(foreach name,$(COMPACT_CHECK_SETTINGS),\
   $(eval $(level)_$(name) = $$($($(level)_MODULE)_$(name)))))
 pma_tile_compact_GRADES := 133
+
+# The compact top's first leaf net in the SPEF is one short wire to a single
+# flop, whose resistance a thousand times over leaves the skew inside its
+# limit; the west spine net, which feeds two tiles, shows the bad input.
+inula_pma_compact_BAD_CLOCK_NET := clknet_spine_west_1
 inula_pma_compact_GRADES := 133
 
 # The top synthesizes against the compact tile's views and merges its GDS.

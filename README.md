@@ -12,78 +12,69 @@ and a 256-frame phase trace over AHB-Lite.
 
 The block has two levels: four copies of the hardened tile `pma_tile`
 (`u_tile0` to `u_tile3`, west to east) and the top `inula_pma` with eight
-SRAM macros.
+SRAM macros. From release 1.6 it also comes as a compact derivative for a
+second chip: the same RTL at 133 MHz, both levels laid out again in
+outlines 10% smaller.
 
-![Routed top of the release 1.5 candidate (run 034): four tiles along the south edge, SRAM rows and corridor to the north](doc/figures/inula_pma_routed_small.png)
+![Routed tops at one scale, release 1.5 (run 034, left) and the compact derivative (run 037, right): four tiles along the south edge, SRAM rows and corridor to the north](doc/figures/inula_pma_tops.png)
 
 ## Status
 
-Release 1.5 is the released design: one new layout per level, closed at
-7.0 ns with release 1.4's function and footprint, and signed off twice on
-the same files, at 133 MHz (`signoff/LEVEL.toml`) and at 143 MHz
-(`signoff/LEVEL_143.toml`). Its release run (run 035) took commit 62296fb
-into a fresh clone with an empty build folder: `make signoff` gave SIGNOFF
-PASS on all four configurations with every own check passing, `make
-handoff` and `make handoff-check` (12 reports) passed, and `signoff run
---release` passed on `pma_tile`, `pma_tile_143` and `inula_pma_143`. On
-`inula_pma` it took the tile's power from the tile's 143 MHz run and
-failed; commit b5f597f names the tile's report in that configuration, and
-`--release` on `inula_pma` then passed in the same build. The layouts equal
-the candidate's (run 034, commit 6f41828, recorded in `runs/signoff.csv`)
-byte for byte, and the figures below are run 034's. Commits after b5f597f
-change documents and records only. Release 1.4 (run 032, commit e4c3952)
-is rebuilt from its own commit, whose make builds release 1.3.1 and
-applies the metal-only ECO. The specification's section Speed grades
-gives the plan and both grades' limits, and its Test section the reason
-why the tile keeps its unread `test_mode` pin.
+Release 1.5 (run 035, commit 62296fb) is the released mission design,
+signed off at 133 MHz (`signoff/LEVEL.toml`) and 143 MHz
+(`signoff/LEVEL_143.toml`) on one layout per level; main still builds its
+layouts byte for byte. Release 1.6 adds the compact derivative
+(`signoff/LEVEL_compact.toml`, levels `pma_tile_compact` and
+`inula_pma_compact`): the tile's die is 664,860 um2 and the top's
+4,570,650 um2, both under their goals. Its candidate (run 037, commit
+30f86e0, recorded in `runs/signoff.csv`) gives SIGNOFF PASS on the tile
+and fails on the top's power goal alone (165.48 mW against 163.8). The
+release run is run 038 @RELEASE@. The specification's section Compact
+derivative gives the plan.
 
-| Target | Limit 133 MHz | Limit 143 MHz | Measured, run 034 (133 / 143 MHz) | State |
-| --- | --- | --- | --- | --- |
-| Sign-off verdict, tile (`pma_tile`, `pma_tile_143`) | SIGNOFF PASS | SIGNOFF PASS | PASS / PASS (28 checks each) | met |
-| Sign-off verdict, top (`inula_pma`, `inula_pma_143`) | SIGNOFF PASS | SIGNOFF PASS | PASS / PASS (30 checks each) | met |
-| Setup slack at slow, functional / shift, tile | >= 0 at 7.52 ns | >= 0 at 7.0 ns | +0.890 / +36.62; +0.370 / +36.62 ns | met |
-| Setup slack at slow, functional / shift, top | >= 0 at 7.52 ns | >= 0 at 7.0 ns | +0.618 / +1.538; +0.098 / +1.018 ns | met |
-| Hold slack at fast, both modes, tile / top | >= 0 | >= 0 | +0.042 / +0.059 ns at both grades | met |
-| Flat timing through the tiles, setup at slow / hold at fast | >= 0 | >= 0 | +0.594; +0.074 / +0.023 ns | met |
-| Power on the window, typ, tile (goal) | <= 31.0 mW | <= 33.3 mW | 30.03 / 32.26 mW | met |
-| Power on the window, typ, top with tiles (goal) | <= 163.8 mW | <= 176.0 mW | 163.52 / 175.65 mW | met |
-| Insertion delay through the tiles, latest late, slow | <= 4.6 ns | <= 4.6 ns | 2.786 ns | met |
-| Clock skew through the tiles, slow / typ / fast | <= 0.7 ns | <= 0.7 ns | 0.640 / 0.443 / 0.311 ns | met |
-| Static IR drop, worst rail (tile; top) | <= 1.5% each | <= 1.5% each | 0.070%; 0.132% / 0.075%; 0.142% | met |
-| Die area (locked goal) | <= 5.1 mm2 | <= 5.1 mm2 | 5.087 mm2, release 1.4's outline | met |
-| Utilization at the floorplan, logic alone (tile / top) | 58% / 53% +/- 0.5 | same | 58.22% / 53.27% | met |
-| LEF against release 1.4 (outline, pins, shapes, obstructions) | equal | equal | equal, both levels | met |
-| Commands per frame (`bench_frame_updates`) | >= 16 | >= 16 | 16 | met |
-| Loop latency, result register to command port | <= 25 cycles | <= 25 cycles | 21 | met |
-| Mutants caught, all / control (tile; top) | >= 85% / 70% | >= 85% / 70% | 28 of 30 / 18 of 20; 27 of 30 / 19 of 20 | met |
-| Clock gates whose enable a capture observes (tile; top) | every gate | every gate | 52 of 52; 75 of 75 | met |
-| Beat at exactly f_s/64, not acquired | < 1 turn | < 1 turn | 14.0 turns | open, listed |
-
-Weaknesses of release 1.5:
-
-* The layout's repair still estimates that coupling could move five leaf
-  nets of the synchronized reset tree by up to 0.64 of the supply in the
-  final stage. Two cures were tried (run 033), and sign-off has no noise
-  check.
-* The project's own power table reads the top at 163.83 mW at 133 MHz,
-  0.03 mW over the goal that sign-off's 163.52 mW meets (release 1.4: 163.97
-  mW). No power recovery was tried (run 034).
-* The top's skew at slow is 0.640 ns against 0.7, and its setup at 7.0 ns
-  holds +0.098 ns at sign-off. Release 1.4's other weaknesses, in [Inula-PMA releases](doc/releases.rst),
-stand unless run 034 names them fixed (the port buffers' feed slew).
+| Target | Limit | Release 1.5, 133 MHz (run 034) | Release 1.5, 143 MHz (run 034) | Compact, 133 MHz (run 037) | State |
+| --- | --- | --- | --- | --- | --- |
+| Sign-off verdict, tile | SIGNOFF PASS | PASS | PASS | PASS | met |
+| Sign-off verdict, top | SIGNOFF PASS | PASS | PASS | FAIL (power goal) | open |
+| Die area, tile (compact goal) | <= 665,900 um2 | 739,920 um2 | same layout | 664,860 um2 | met |
+| Die area, top (locked goal) | <= 5.1 / 4.577 mm2 | 5.087 mm2 | same layout | 4.571 mm2 | met |
+| Utilization at the floorplan, tile / top | 58% / 53% (compact 64.5% / 59.5%) +/- 0.5 | 58.22% / 53.27% | same layout | 64.39% / 59.71% | met, see Open |
+| Setup at slow, functional, tile / top | >= 0 | +0.890 / +0.618 ns | +0.370 / +0.098 ns | +0.381 / +0.160 ns | met |
+| Hold at fast, tile / top | >= 0 | +0.042 / +0.059 ns | +0.042 / +0.059 ns | +0.059 / +0.088 ns | met |
+| Flat timing through the tiles, setup / hold | >= 0 | +0.594 / +0.023 ns | +0.074 / +0.023 ns | @FLAT@ | @FLATSTATE@ |
+| Power on the window, typ, tile (own goal) | <= 31.0 mW (33.3 at 143 MHz) | 30.03 mW | 32.26 mW | 30.28 mW | met |
+| Power on the window, typ, top with tiles (own goal) | <= 163.8 mW (176.0 at 143 MHz) | 163.52 mW | 175.65 mW | 165.48 mW | missed by 1.68 mW |
+| Insertion delay through the tiles, slow | <= 4.6 ns | 2.786 ns | same | @INS@ | @INSSTATE@ |
+| Clock skew through the tiles, slow / typ / fast | <= 0.7 ns | 0.640 / 0.443 / 0.311 ns | same | @SKEW@ | @SKEWSTATE@ |
+| Static IR drop, worst rail (tile; top) | <= 1.5% each | 0.070%; 0.132% | 0.075%; 0.142% | 0.072%; 0.144% | met |
+| Global route over the adjusted capacity, top (real overflow) | none real | 3,732 tracks (4 edges) | same | 6,142 tracks (0) | met |
+| Commands per frame / loop latency | >= 16 / <= 25 cycles | 16 / 21 | 16 / 21 | 16 / 21 | met |
+| Mutants caught, all / control (tile; top) | >= 85% / 70% | 28/30, 18/20; 27/30, 19/20 | same | 28/30, 18/20; 27/30, 19/20 | met |
+| Clock gates whose enable a capture observes (tile; top) | every gate | 52/52; 75/75 | same | @CAP@ | @CAPSTATE@ |
+| Beat at exactly f_s/64, not acquired | < 1 turn | 14.0 turns | 14.0 turns | 14.0 turns | open, listed |
 
 ## Open
 
-One item is open and listed in `signoff/pending`. A beat at exactly f_s/64
-(1.953125 MHz) from the master LO that the lanes have not acquired is
-unwrapped by noise (14.0 turns against a limit of 1 in the model's check
-`model_beat_half_turn`). Phases sampled once a frame cannot tell +f_s/64
-from -f_s/64, and three attempts missed it. Lanes that track a beat there
-are within 0.003 turn.
+* The compact top misses its own power goal: 165.48 mW against 163.8 mW
+  (release 1.5: 163.52). Its clock trees cost the difference on the denser
+  placement (run 037); power recovery and other cluster spans and skew
+  bounds for the tile's tree were tried and gave nothing. The goal stays,
+  so `inula_pma_compact` is not signed off.
+* The compact derivative departs from the requirements' utilization
+  targets of 58% and 53%, which no outline under its area goals can hold
+  (design review, finding 71). It is held to 64.5% and 59.5%.
+* A beat at exactly f_s/64 (1.953125 MHz) from the master LO that the
+  lanes have not acquired is unwrapped by noise (14.0 turns against a
+  limit of 1 in the model's check `model_beat_half_turn`), listed in
+  `signoff/pending`. Phases sampled once a frame cannot tell +f_s/64 from
+  -f_s/64. Lanes that track a beat there are within 0.003 turn.
+* Release 1.5's weaknesses stand for both (see [Inula-PMA
+  releases](doc/releases.rst)): the reset trees' coupling estimate, the
+  own power table 0.03 mW over at 133 MHz, skew 0.640 of 0.7 ns, and the
+  top's +0.098 ns at 143 MHz.
 
-The release history, release 1.4's measured results and its known
-weaknesses are in [Inula-PMA releases](doc/releases.rst), and what each
-release changed for the chip is in [Integration notes](doc/integration.rst).
+The release history is in [Inula-PMA releases](doc/releases.rst), and what
+each release changed for the chip in [Integration notes](doc/integration.rst).
 
 ## Using the repository
 
@@ -108,16 +99,25 @@ checks run on both placed netlists with each check's broken input, and the
 floorplan check on layouts with a broken spare group, a port buffer moved
 from its pin and a chain of buffers on `scan_en`. Last come the scan bench's
 bad input and the probed bench with the clock-gate checker and its bad
-inputs. It also checks that the 143 MHz design files are the generator's
-output (`make grade-designs-check`).
+inputs. It also checks that the 143 MHz design files and the compact top's
+pin table are their generators' output (`make grade-designs-check
+compact-pins-check`). For the compact derivative it runs the lock and
+design items of both configurations and places both compact levels with
+their floorplan check, the tile routed to its views first, since the top
+synthesizes against them. It leaves out the derivative's bench, coverage
+and mutants, which are the mission's RTL and bench again, and its
+equivalence and early sign-off runs.
 
 Main targets:
 
 | Target | Result |
 | --- | --- |
 | `make LEVEL-STAGE` | one stage of a level: synth, floorplan, place, cts, route, final, views |
-| `make signoff` | both levels rebuilt to GDS, `signoff run` at both grades on the tile and then the top, then the own checks, the layout checks, the clock-gate checks, the abstracts against release 1.4 and the stricter antenna deck on the top's GDS |
-| `make LEVEL-signoff`, `make LEVEL_143-signoff` | `signoff run` on the level's 133 MHz or 143 MHz configuration, both on the same layout; the tile goes first, since the top's level check reads its verdict |
+| `make signoff` | all four levels rebuilt to GDS, `signoff run` on the six configurations (tiles first), then the own checks, layout checks, clock-gate checks and stricter antenna deck of the mission and of the derivative, the mission's abstracts against release 1.4 and the compact pins against release 1.5; every step runs, and the target fails at the end if one failed |
+| `make LEVEL-signoff`, `make LEVEL_143-signoff`, `make LEVEL_compact-signoff` | `signoff run` on one configuration; the tile goes first, since the top's level check reads its verdict |
+| `make compact-checks`, `compact-layout-checks`, `compact-gate-checks`, `compact-checks-bad` | the own checks of the compact levels, as the mission's below, with flat timing at 7.52 ns alone |
+| `make compact-handoff`, `compact-handoff-check` | the derivative's hand-off folder `build/handoff_compact/` and its view check |
+| `make LEVEL_compact-pin-compare` | the compact LEF's pins against release 1.5's, side by side, layer and order |
 | `make checks`, `make checks-bad` | scan shift and reset checks of every level; the project's own checks, each on a broken input that must fail |
 | `make layout-checks` | clock insertion and skew through the tiles at slow, typical and fast; flat timing with every tile linked in, at 7.0 ns and at 7.52 ns; TopMetal2 spacing on the GDS; clock-path slew |
 | `make gate-checks` | scan capture on the final netlists with every clock gate's enable observed, and the `scan_en` report at every `SCE` pin at slow and fast |
@@ -143,7 +143,7 @@ something are recorded in `runs/`.
 | `constraints/` | SDC by level and mode |
 | `designs/` | design files per level, and per grade as `LEVEL_143.json`, written by `make grade-designs` |
 | `scripts/` | the case generator and the project's own checks and reports |
-| `flow/` | the layout scripts per level, the shared Tcl library with the spare groups, the top's pin table, release 1.2's functional ECO stage and netlist difference under `flow/inula_pma/`, and release 1.4's metal-only ECO stage under `flow/eco/` (both run only at their release's commit) |
+| `flow/` | the layout scripts per level, the shared Tcl library with the spare groups, the top's pin table, the compact derivative's settings, pin table and rules under `flow/compact/`, release 1.2's functional ECO stage and netlist difference under `flow/inula_pma/`, and release 1.4's metal-only ECO stage under `flow/eco/` (both run only at their release's commit) |
 | `tools/` | the tool layer: make include, synthesis script, equivalence job |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | the run table and the records of runs that decided something |
