@@ -28,9 +28,14 @@ layouts byte for byte. Release 1.6 adds the compact derivative
 `inula_pma_compact`): the tile's die is 664,860 um2 and the top's
 4,570,650 um2, both under their goals. Its candidate (run 037, commit
 30f86e0, recorded in `runs/signoff.csv`) gives SIGNOFF PASS on the tile
-and fails on the top's power goal alone (165.48 mW against 163.8). The
-release run is run 038 @RELEASE@. The specification's section Compact
-derivative gives the plan.
+and fails on the top's power goal alone (165.48 mW against 163.8). Its
+release run (run 038) took commit e2c89f0 into a fresh clone with an empty
+build folder: `make signoff` gave SIGNOFF PASS on five configurations and
+on every own check of both sets of layouts, and the same FAIL on the
+compact top's power goal; `signoff run --release` gave the same six
+verdicts. Every layout equals its candidate's byte for byte, release 1.5's
+those of run 035. The specification's section Compact derivative gives the
+plan.
 
 | Target | Limit | Release 1.5, 133 MHz (run 034) | Release 1.5, 143 MHz (run 034) | Compact, 133 MHz (run 037) | State |
 | --- | --- | --- | --- | --- | --- |
@@ -41,16 +46,16 @@ derivative gives the plan.
 | Utilization at the floorplan, tile / top | 58% / 53% (compact 64.5% / 59.5%) +/- 0.5 | 58.22% / 53.27% | same layout | 64.39% / 59.71% | met, see Open |
 | Setup at slow, functional, tile / top | >= 0 | +0.890 / +0.618 ns | +0.370 / +0.098 ns | +0.381 / +0.160 ns | met |
 | Hold at fast, tile / top | >= 0 | +0.042 / +0.059 ns | +0.042 / +0.059 ns | +0.059 / +0.088 ns | met |
-| Flat timing through the tiles, setup / hold | >= 0 | +0.594 / +0.023 ns | +0.074 / +0.023 ns | @FLAT@ | @FLATSTATE@ |
+| Flat timing through the tiles, setup / hold | >= 0 | +0.594 / +0.023 ns | +0.074 / +0.023 ns | +0.250 / +0.065 ns (7.52 ns) | met |
 | Power on the window, typ, tile (own goal) | <= 31.0 mW (33.3 at 143 MHz) | 30.03 mW | 32.26 mW | 30.28 mW | met |
 | Power on the window, typ, top with tiles (own goal) | <= 163.8 mW (176.0 at 143 MHz) | 163.52 mW | 175.65 mW | 165.48 mW | missed by 1.68 mW |
-| Insertion delay through the tiles, slow | <= 4.6 ns | 2.786 ns | same | @INS@ | @INSSTATE@ |
-| Clock skew through the tiles, slow / typ / fast | <= 0.7 ns | 0.640 / 0.443 / 0.311 ns | same | @SKEW@ | @SKEWSTATE@ |
+| Insertion delay through the tiles, slow | <= 4.6 ns | 2.786 ns | same | 2.827 ns | met |
+| Clock skew through the tiles, slow / typ / fast | <= 0.7 ns | 0.640 / 0.443 / 0.311 ns | same | 0.611 / 0.407 / 0.287 ns | met |
 | Static IR drop, worst rail (tile; top) | <= 1.5% each | 0.070%; 0.132% | 0.075%; 0.142% | 0.072%; 0.144% | met |
 | Global route over the adjusted capacity, top (real overflow) | none real | 3,732 tracks (4 edges) | same | 6,142 tracks (0) | met |
 | Commands per frame / loop latency | >= 16 / <= 25 cycles | 16 / 21 | 16 / 21 | 16 / 21 | met |
 | Mutants caught, all / control (tile; top) | >= 85% / 70% | 28/30, 18/20; 27/30, 19/20 | same | 28/30, 18/20; 27/30, 19/20 | met |
-| Clock gates whose enable a capture observes (tile; top) | every gate | 52/52; 75/75 | same | @CAP@ | @CAPSTATE@ |
+| Clock gates whose enable a capture observes (tile; top) | every gate | 52/52; 75/75 | same | 52/52; 75/75 | met |
 | Beat at exactly f_s/64, not acquired | < 1 turn | 14.0 turns | 14.0 turns | 14.0 turns | open, listed |
 
 ## Open
