@@ -49,3 +49,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2
 036,inula_pma_compact,route (corridor 380 um),-0.650,-,0.100,14060,-,-
 037,pma_tile_compact,signoff,0.381,0.000,0.059,1,0,456270
 037,inula_pma_compact,signoff,0.160,0.000,0.088,6142,0,551470
+038,all six,release,0.098,0.000,0.042,6142,0,551470
