@@ -72,8 +72,8 @@ Bad inputs and reports
   slew at slow ``scan_en`` 0.553 ns (depth 11 of 12), ``test_mode`` 0.295,
   ``hresetn`` 0.135, ``rst_n`` 0.075, the synchronized compute reset 0.390,
   the fabric reset 0.319 and the toggles' reset 0.100 ns.
-* ``make compact-handoff-check-bad``: started after the control trees; see
-  below.
+* ``make compact-handoff-check-bad``: the bad views fail the view check as
+  they must (with the control trees, 18 min 18 s, rc 0).
 
 Run in the working build, not in this clone
 -------------------------------------------
