@@ -34,8 +34,9 @@ build folder: `make signoff` gave SIGNOFF PASS on five configurations and
 on every own check of both sets of layouts, and the same FAIL on the
 compact top's power goal; `signoff run --release` gave the same six
 verdicts. Every layout equals its candidate's byte for byte, release 1.5's
-those of run 035. The specification's section Compact derivative gives the
-plan.
+those of run 035. Commits after e2c89f0 change one bad input's rule
+(2e2685e) and documents. The specification's section Compact derivative
+gives the plan.
 
 | Target | Limit | Release 1.5, 133 MHz (run 034) | Release 1.5, 143 MHz (run 034) | Compact, 133 MHz (run 037) | State |
 | --- | --- | --- | --- | --- | --- |
