@@ -1699,6 +1699,33 @@ share to the tile clock pins (2.0 ns) and the tile's own share (2.2 ns)
 keep their room. The tile's clock tree spans a core 5% narrower and 5%
 shorter.
 
+The first compact layouts (run 037) kept the mission's tile tree, whose
+leaves aimed at the tree builder's own slew of 83.6 ps at the slow corner
+(about 50 ps at the typical one) and were buf_8 cells nearly everywhere;
+the tile's tree then cost 5.76 of its 30.28 mW on the power window, and
+the top with its tiles missed the own goal of 163.8 mW by 1.68 mW. The
+scan flops' clock pin energy in the typical library is flat up to about
+0.33 ns of slew (0.0107 to 0.0110 pJ an edge), and sign-off bounds the
+slew at the registers' clock pins at 150 ps at the typical corner. The
+compact tile's leaves therefore aim at 150 ps at the slow corner, which
+reads about 95 ps at the typical one, and the tree takes smaller buffers
+and inverters: in the trial, 3.92 mW for the tree and 28.35 mW for the
+tile. Skew inside the tile rises from about 0.08 to about 0.15 ns, within
+the tree's bound and far from the skew through the tiles, which the top's
+registers and the SRAMs set. The mission's tile keeps its tree.
+
+The new tile views change the top's netlist and placement. In the trial
+the top's gated branches came out up to 0.4 ns later once routed, the
+final stage trimmed all eight SRAMs' clocks to within 0.63 ns of the
+latest register, and the trace's read paths, which count on the SRAMs
+leading their registers by 0.5 ns, missed setup by 0.084 ns at sign-off.
+The compact top's final stage therefore lets the trace's read registers
+follow a trim: their branch gets pads at its root until they trail the
+trace SRAMs by 0.5 ns again, never past the latest register, so the skew
+stays within the trim's goal. The mission's top trims its SRAMs too, but
+its layouts stay byte for byte as released, so its final stage leaves the
+read registers where they are (it met setup by 0.618 ns in run 034).
+
 Both grids keep their layers, widths and pitches (Metal4 straps and Metal5
 stripes every 37.8 um in the tile; TopMetal1 and TopMetal2 every 75.6 um
 at the top, spread over the new core). The same power in 10% less area

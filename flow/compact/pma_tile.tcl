@@ -12,3 +12,13 @@ set floor_rows 253
 set place_density 0.72
 
 set check_utilization {64.5 0.5}
+
+# CLOCK TREE POWER
+# The tree builder's own aim, 83.6 ps of slew at the registers at the slow
+# corner (about 50 ps at the typical one), asked for buf_8 leaves and cost
+# 5.76 mW of the tile's 30.28 mW on the power window (run 037). The scan
+# flops' clock pin energy is flat up to about 0.33 ns of slew in the typical
+# library, and sign-off's limit is 150 ps at the typical corner, so the
+# leaves aim at 150 ps at the slow corner (about 95 ps at the typical one)
+# and the tree takes smaller buffers and inverters.
+set clock_leaf_slew 0.15

@@ -88,6 +88,71 @@ proc clock_extremes {} {
     return [list $latest $srams]
 }
 
+# The trace's read registers take the four trace SRAMs through the bank mux
+# and count on the SRAMs leading them by the clock stage's read lead. A trim
+# takes that lead away from the read paths. Where the level sets
+# trim_read_lead, the branch behind the read gate then gets pads at its
+# root until its registers trail the trace SRAMs' mean by that lead, never
+# past the latest register, so the skew stays within the trim's goal. The
+# repair round below takes the hold that the later clock costs.
+proc clock_pins_behind {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set output [[$inst getFirstOutput] getNet]
+            if {$output ne "NULL"} { lappend found {*}[clock_pins_behind $output] }
+        } else {
+            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $found
+}
+
+proc mean_midway {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [midway_arrival $pin]}] }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc follow_trace_trim {latest} {
+    set gate [$::block findInst u_trace.u_read_gate.u_cell]
+    if {$gate eq "NULL"} { error "eco: no trace read gate" }
+    set root_net [[$gate findITerm GCLK] getNet]
+    set sinks [clock_pins_behind $root_net]
+    set srams {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match u_trace.* [$inst getName]]} {
+            lappend srams [$inst getName]/A_CLK
+        }
+    }
+    if {[llength $srams] != 4} { error "eco: [llength $srams] trace SRAMs, 4 expected" }
+    set wanted [expr {min($latest, [mean_midway $srams] + $::trim_read_lead)}]
+    set pads 0
+    while {[mean_midway $sinks] < $wanted - $::trim_tolerance && $pads < 8} {
+        set loads {}
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1} { error "eco: the trace read gate drives [llength $loads] pins, one wanted" }
+        set load [lindex $loads 0]
+        set root [$load getInst]
+        unset_dont_touch [$root getName]
+        lassign [$load getAvgXY] found x y
+        set name [string map {\[ \\[ \] \\]} [$root getName]]
+        insert_buffer -buffer_cell $::read_pad_cell -load_pins [get_pins $name/[[$load getMTerm] getName]] \
+            -location [list [expr {$x / double($::dbu) - 3.0}] [expr {$y / double($::dbu)}]] \
+            -buffer_name [$root getName]_follow -net_name [$root getName]_follow
+        set_dont_touch [$root getName]
+        incr pads
+    }
+    puts [format "eco: %d pads ahead of the trace read registers, now at %.3f ns against %.3f ns wanted" \
+        $pads [mean_midway $sinks] $wanted]
+}
+set read_pad_cell sg13g2_buf_2
+
 lassign [clock_extremes] latest srams
 set short {}
 dict for {sram arrival} $srams {
@@ -116,6 +181,7 @@ if {[llength $short]} {
         puts [format "eco: %s clock at %.3f ns" [$sram getName] [midway_arrival $pin]]
     }
     puts "eco: $pads trim pads"
+    if {$trim_read_lead ne ""} { follow_trace_trim $latest }
     detailed_placement
     global_route -end_incremental
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5

@@ -58,6 +58,12 @@ set port_input_distance 90.0
 # a tile pin's own buffer.
 set control_depth_max 12
 
+# TRACE READ LEAD AFTER THE TRIM
+# The lead of the trace SRAMs' clock over their read registers that the
+# final stage restores after it trims the SRAMs' clocks; empty leaves the
+# read registers where the clock stage put them.
+set trim_read_lead {}
+
 # FLOORPLAN
 # The core's rows, the tiles' channels, the SRAM rows' corridor and shared
 # band, the pin table and the placement's target density. The mission's

@@ -8,8 +8,13 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # CLOCK TREE
 # The skew bound of 2% of the period keeps the port registers together,
 # so the port budgets hold against their mean arrival. Clusters of eight
-# meet the kit's fanout limit, which binds clock nets too.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+# meet the kit's fanout limit, which binds clock nets too. A derived layout
+# may set the slew that the leaves aim at (clock_leaf_slew).
+set tree_options {-sink_clustering_size 8 -max_skew 0.15}
+if {$clock_leaf_slew ne ""} {
+    lappend tree_options -max_slew $clock_leaf_slew
+}
+clock_tree_synthesis {*}$tree_options
 
 # PORT BUDGETS BEHIND THE TREE
 # With the tree built, the SDC counts the port delays from the registers'

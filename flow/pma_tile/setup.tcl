@@ -32,6 +32,10 @@ set scan_chains 4
 # The tile's share of the 4.6 ns insertion delay from the top's clock pin.
 set max_insertion 2.2
 
+# The slew that the tree's leaves aim at on the registers' clock pins at the
+# slow corner; empty leaves the tree builder's own aim.
+set clock_leaf_slew {}
+
 # SPARES
 # One group in each cell of a grid of five columns by six rows over the
 # core.
