@@ -62,19 +62,19 @@ inula_pma_compact,bench_power_from_ns,37385
 inula_pma_compact,bench_power_to_ns,86438
 inula_pma_compact,bench_workload_from_ns,0
 inula_pma_compact,bench_workload_to_ns,278556
-inula_pma_compact,cell_area_um2,551474
+inula_pma_compact,cell_area_um2,565365
 inula_pma_compact,core_area_um2,4.3036e+06
 inula_pma_compact,die_area_um2,4.57065e+06
 inula_pma_compact,excepted_endpoints,10706
 inula_pma_compact,exceptions,10
-inula_pma_compact,hold_slack_ns,0.087732
+inula_pma_compact,hold_slack_ns,0.059227
 inula_pma_compact,max_delays_ns,7.52
 inula_pma_compact,period_ns,7.52
-inula_pma_compact,power_mw,165.482
-inula_pma_compact,setup_slack_ns,0.160374
-inula_pma_compact,synth_cells,17704
+inula_pma_compact,power_mw,158.697
+inula_pma_compact,setup_slack_ns,0.124362
+inula_pma_compact,synth_cells,17668
 inula_pma_compact,timed_endpoints,28355
-inula_pma_compact,wire_length_um,2.91337e+06
+inula_pma_compact,wire_length_um,2.98297e+06
 inula_pma_test_enable,bench_frame_updates,16
 inula_pma_test_enable,bench_loop_latency_cycles,21
 inula_pma_test_enable,bench_power_from_ns,37385
@@ -136,18 +136,18 @@ pma_tile_compact,bench_power_from_ns,37385
 pma_tile_compact,bench_power_to_ns,86438
 pma_tile_compact,bench_workload_from_ns,0
 pma_tile_compact,bench_workload_to_ns,278556
-pma_tile_compact,cell_area_um2,456265
+pma_tile_compact,cell_area_um2,448012
 pma_tile_compact,core_area_um2,650464
 pma_tile_compact,die_area_um2,664860
 pma_tile_compact,excepted_endpoints,0
 pma_tile_compact,exceptions,4
-pma_tile_compact,hold_slack_ns,0.059207
+pma_tile_compact,hold_slack_ns,0.056222
 pma_tile_compact,period_ns,7.52
-pma_tile_compact,power_mw,30.2755
-pma_tile_compact,setup_slack_ns,0.380545
+pma_tile_compact,power_mw,28.353
+pma_tile_compact,setup_slack_ns,0.337384
 pma_tile_compact,synth_cells,21285
 pma_tile_compact,timed_endpoints,23980
-pma_tile_compact,wire_length_um,898850
+pma_tile_compact,wire_length_um,900718
 pma_tile_test_enable,bench_frame_updates,16
 pma_tile_test_enable,bench_loop_latency_cycles,21
 pma_tile_test_enable,bench_power_from_ns,37385
