@@ -11,8 +11,11 @@ are in *Inula-PMA interface*.
 
 Release 1.6 adds a compact derivative for a second chip: the same block at
 133 MHz in outlines 10% smaller, ``inula_pma`` built around four compact
-tiles. Its figures come from its candidate (run 037) and the release run
-(run 038). Release 1.5's layouts stay the product that they are.
+tiles. Release 1.6.1 lays the derivative out again with a leaner clock tree
+in the tile, which brings the top under its power goal. Its figures come
+from its candidate (run 039) and its release run (run 040); release 1.6's
+from runs 037 and 038. Release 1.5's layouts stay the product that they
+are.
 
 Release 1.5 adds a speed grade: the same block with ``clk`` at 7.0 ns
 (142.9 MHz) beside the mission's 7.52 ns (133 MHz). It is one new layout
@@ -29,8 +32,8 @@ recorded as the release candidate, and its release run 032 at commit
 e4c3952, which gave the same figures) and those for release 1.3.1 from run
 030 (commit 3f36869), unless another run is named.
 
-Release 1.6: the compact derivative
------------------------------------
+Release 1.6 and 1.6.1: the compact derivative
+---------------------------------------------
 
 The derivative has the same function, ports, pin sides and pin order as
 release 1.5, and the mission's 133 MHz budgets. It has no 143 MHz grade.
@@ -77,36 +80,44 @@ Tile pins, x from the west edge                                   Release 1.5   
 ``scan_out``                                                      690.2 to 705.1 um   653.3 to 667.2 um
 ================================================================  ==================  ==================
 
-The registers at the ports, mean clock arrival from the ``clk`` pin
-(``make inula_pma_compact-layout-checks``, run 038), with release 1.5's:
+The outline and pins are the same in releases 1.6 and 1.6.1. The
+registers at the ports, mean clock arrival from the ``clk`` pin
+(``make inula_pma_compact-layout-checks``; 1.6 from run 038, 1.6.1 from
+run 039), with release 1.5's:
 
-==============================  =====================  =====================
-Ports                           Release 1.5            Compact
-                                (slow / typ / fast)    (slow / typ / fast)
-==============================  =====================  =====================
-``sample_*`` registers          2.515 / 1.564 / 1.035  2.559 / 1.595 / 1.053
-``cmd_*`` registers             2.595 / 1.608 / 1.058  2.566 / 1.596 / 1.060
-==============================  =====================  =====================
+==============================  =====================  =====================  =====================
+Ports                           Release 1.5            Compact 1.6            Compact 1.6.1
+                                (slow / typ / fast)    (slow / typ / fast)    (slow / typ / fast)
+==============================  =====================  =====================  =====================
+``sample_*`` registers          2.515 / 1.564 / 1.035  2.559 / 1.595 / 1.053  2.548 / 1.583 / 1.051
+``cmd_*`` registers             2.595 / 1.608 / 1.058  2.566 / 1.596 / 1.060  2.659 / 1.643 / 1.073
+==============================  =====================  =====================  =====================
 
-The 272 sample registers span 2.547 to 2.574 ns at slow (latest late
-2.702 ns) and the 21 command registers 2.549 to 2.611 ns (latest late
-2.741 ns). The neighbours' registers should follow these arrivals, as for
-release 1.5.
+In release 1.6.1 the 272 sample registers span 2.515 to 2.579 ns at slow
+(latest late 2.708 ns) and the 21 command registers 2.655 to 2.673 ns
+(latest late 2.807 ns). The neighbours' registers should follow these
+arrivals, as for release 1.5; the command registers come 0.09 ns later
+than in release 1.6.
 
-Power on the sustained-rate window at the typical corner, by sign-off
-(run 037):
+Power on the sustained-rate window at the typical corner, by sign-off:
 
-=========================  ============  ============
-Level                      1.5, 133 MHz  Compact
-=========================  ============  ============
-Tile (goal 31.0)           30.03 mW      30.28 mW
-Top with tiles (goal       163.52 mW     165.48 mW
+=========================  ============  ============  ============
+Level                      1.5, 133 MHz  Compact 1.6   Compact 1.6.1
+                           (run 034)     (run 037)     (run 039)
+=========================  ============  ============  ============
+Tile (goal 31.0)           30.03 mW      30.28 mW      28.35 mW
+Top with tiles (goal       163.52 mW     165.48 mW     158.70 mW
 163.8)
-=========================  ============  ============
+=========================  ============  ============  ============
 
-The compact top misses the power goal by 1.68 mW, which its clock trees
-cost on the denser placement (run 037). A chip budget should take the
-measured figure.
+Release 1.6's compact top missed the power goal by 1.68 mW, which its
+clock trees cost on the denser placement. Release 1.6.1's tile tree aims
+its leaves at a slew of 150 ps at the slow corner (about 95 ps at the
+typical one, within sign-off's 150 ps) in place of 84 ps, which saves
+1.9 mW a tile; the clock edges at the tile's registers are slower, and
+the tile's own skew is about 0.15 ns (0.08 in release 1.6). The top's
+skew through the tiles is 0.643 ns at slow (0.611 in release 1.6), within
+the 0.7 ns limit.
 
 For the chip, the derivative is a new block: a new outline, new pin
 positions and new views, and the port registers' clock arrivals above.
@@ -117,9 +128,13 @@ behaviour are release 1.5's. The order of the flops along each chain
 follows the new placement, so the patterns must be generated again from
 the compact netlists.
 
-What stays open for the derivative: its power goal (above), the departure
-from the 58% and 53% utilization targets that the area goals force (the
-specification's Compact derivative section), and release 1.5's open items.
+Release 1.6.1's layouts of both compact levels are new (the top's
+netlist followed the tile's new views), so its views, netlists and scan
+chain orders replace release 1.6's.
+
+What stays open for the derivative: the departure from the 58% and 53%
+utilization targets that the area goals force (the specification's
+Compact derivative section), and release 1.5's open items.
 
 Release 1.5: the 143 MHz grade
 ------------------------------

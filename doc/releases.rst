@@ -5,7 +5,9 @@ Release 1.5 is the released mission design of Inula-PMA, signed off with
 the compute clock at 133 MHz (7.52 ns), as every release before it, and in
 a 143 MHz grade (7.0 ns) on the same layout. Release 1.6 adds a compact
 derivative for a second chip: the same RTL at 133 MHz in outlines 10%
-smaller, built beside release 1.5's layouts, which stay as they were. The
+smaller, built beside release 1.5's layouts, which stay as they were.
+Release 1.6.1 lays the derivative out again with a leaner clock tree in
+the tile and signs off both of its levels, power goals included. The
 figures of both are in the README.
 Every release is rebuilt from its own commit in a fresh checkout with an
 empty build folder, by
@@ -23,6 +25,15 @@ Releases
      - Run
      - Commit
      - Change and rebuild
+   * - 1.6.1
+     - 040
+     - 2e224df
+     - The compact derivative laid out again: the compact tile's clock tree
+       aims its leaves at 150 ps of slew at slow in place of the builder's
+       84 ps, and the compact top's final stage lets the trace read
+       registers follow an SRAM clock trim (run 039). Both compact levels
+       are signed off, the top at 158.70 mW against its goal of 163.8.
+       Release 1.5's layouts are unchanged.
    * - 1.6
      - 038
      - e2c89f0

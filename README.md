@@ -16,44 +16,42 @@ SRAM macros. From release 1.6 it also comes as a compact derivative for a
 second chip: the same RTL at 133 MHz, both levels laid out again in
 outlines 10% smaller.
 
-![Routed tops at one scale, release 1.5 (run 034, left) and the compact derivative (run 037, right): four tiles along the south edge, SRAM rows and corridor to the north](doc/figures/inula_pma_tops.png)
+![Routed tops at one scale, release 1.5 (run 034, left) and the compact derivative 1.6.1 (run 039, right): four tiles along the south edge, SRAM rows and corridor to the north](doc/figures/inula_pma_tops.png)
 
 ## Status
 
 Release 1.5 (run 035, commit 62296fb) is the released mission design,
 signed off at 133 MHz (`signoff/LEVEL.toml`) and 143 MHz
 (`signoff/LEVEL_143.toml`) on one layout per level; main still builds its
-layouts byte for byte. Release 1.6 adds the compact derivative
+layouts byte for byte. Release 1.6 added the compact derivative
 (`signoff/LEVEL_compact.toml`, levels `pma_tile_compact` and
-`inula_pma_compact`): the tile's die is 664,860 um2 and the top's
-4,570,650 um2, both under their goals. Its candidate (run 037, commit
-30f86e0, recorded in `runs/signoff.csv`) gives SIGNOFF PASS on the tile
-and fails on the top's power goal alone (165.48 mW against 163.8). Its
-release run (run 038) took commit e2c89f0 into a fresh clone with an empty
-build folder: `make signoff` gave SIGNOFF PASS on five configurations and
-on every own check of both sets of layouts, and the same FAIL on the
-compact top's power goal; `signoff run --release` gave the same six
-verdicts. Every layout equals its candidate's byte for byte, release 1.5's
-those of run 035. Commits after e2c89f0 change one bad input's rule
-(2e2685e) and documents. The specification's section Compact derivative
-gives the plan.
+`inula_pma_compact`), whose top missed its own power goal (run 038).
+Release 1.6.1 lays the derivative out again with a leaner clock tree in
+the tile (run 039): the tile's die is 664,860 um2 and the top's 4,570,650
+um2, both under their goals, and both levels give SIGNOFF PASS, the top
+at 158.70 mW against 163.8. Its candidate is commit e7dedb6 (recorded in
+`runs/signoff.csv` at 2e224df). Its release run (run 040) took commit
+2e224df into a fresh clone with an empty build folder; its outcome is in
+[Inula-PMA releases](doc/releases.rst) and the run's record. The
+specification's section Compact derivative gives the plan.
 
-| Target | Limit | Release 1.5, 133 MHz (run 034) | Release 1.5, 143 MHz (run 034) | Compact, 133 MHz (run 037) | State |
+| Target | Limit | Release 1.5, 133 MHz (run 034) | Release 1.5, 143 MHz (run 034) | Compact 1.6.1, 133 MHz (run 039) | State |
 | --- | --- | --- | --- | --- | --- |
 | Sign-off verdict, tile | SIGNOFF PASS | PASS | PASS | PASS | met |
-| Sign-off verdict, top | SIGNOFF PASS | PASS | PASS | FAIL (power goal) | open |
+| Sign-off verdict, top | SIGNOFF PASS | PASS | PASS | PASS | met |
 | Die area, tile (compact goal) | <= 665,900 um2 | 739,920 um2 | same layout | 664,860 um2 | met |
 | Die area, top (locked goal) | <= 5.1 / 4.577 mm2 | 5.087 mm2 | same layout | 4.571 mm2 | met |
 | Utilization at the floorplan, tile / top | 58% / 53% (compact 64.5% / 59.5%) +/- 0.5 | 58.22% / 53.27% | same layout | 64.39% / 59.71% | met, see Open |
-| Setup at slow, functional, tile / top | >= 0 | +0.890 / +0.618 ns | +0.370 / +0.098 ns | +0.381 / +0.160 ns | met |
-| Hold at fast, tile / top | >= 0 | +0.042 / +0.059 ns | +0.042 / +0.059 ns | +0.059 / +0.088 ns | met |
-| Flat timing through the tiles, setup / hold | >= 0 | +0.594 / +0.023 ns | +0.074 / +0.023 ns | +0.250 / +0.065 ns (7.52 ns) | met |
-| Power on the window, typ, tile (own goal) | <= 31.0 mW (33.3 at 143 MHz) | 30.03 mW | 32.26 mW | 30.28 mW | met |
-| Power on the window, typ, top with tiles (own goal) | <= 163.8 mW (176.0 at 143 MHz) | 163.52 mW | 175.65 mW | 165.48 mW | missed by 1.68 mW |
-| Insertion delay through the tiles, slow | <= 4.6 ns | 2.786 ns | same | 2.827 ns | met |
-| Clock skew through the tiles, slow / typ / fast | <= 0.7 ns | 0.640 / 0.443 / 0.311 ns | same | 0.611 / 0.407 / 0.287 ns | met |
-| Static IR drop, worst rail (tile; top) | <= 1.5% each | 0.070%; 0.132% | 0.075%; 0.142% | 0.072%; 0.144% | met |
-| Global route over the adjusted capacity, top (real overflow) | none real | 3,732 tracks (4 edges) | same | 6,142 tracks (0) | met |
+| Setup at slow, functional, tile / top | >= 0 | +0.890 / +0.618 ns | +0.370 / +0.098 ns | +0.337 / +0.124 ns | met |
+| Hold at fast, tile / top | >= 0 | +0.042 / +0.059 ns | +0.042 / +0.059 ns | +0.056 / +0.059 ns | met |
+| Flat timing through the tiles, setup / hold | >= 0 | +0.594 / +0.023 ns | +0.074 / +0.023 ns | +0.122 / +0.033 ns (7.52 ns) | met |
+| Power on the window, typ, tile (own goal) | <= 31.0 mW (33.3 at 143 MHz) | 30.03 mW | 32.26 mW | 28.35 mW | met |
+| Power on the window, typ, top with tiles (own goal) | <= 163.8 mW (176.0 at 143 MHz) | 163.52 mW | 175.65 mW | 158.70 mW | met |
+| Insertion delay through the tiles, slow | <= 4.6 ns | 2.786 ns | same | 2.975 ns | met |
+| Clock skew through the tiles, slow / typ / fast | <= 0.7 ns | 0.640 / 0.443 / 0.311 ns | same | 0.643 / 0.478 / 0.393 ns | met |
+| Static IR drop, worst rail (tile; top) | <= 1.5% each | 0.070%; 0.132% | 0.075%; 0.142% | 0.068%; 0.135% | met |
+| Clock slew at the tile's registers, typ | <= 150 ps | 62.0 ps | same | 94.2 ps | met |
+| Global route over the adjusted capacity, top (real overflow) | none real | 3,732 tracks (4 edges) | same | 16,308 tracks (0) | met |
 | Commands per frame / loop latency | >= 16 / <= 25 cycles | 16 / 21 | 16 / 21 | 16 / 21 | met |
 | Mutants caught, all / control (tile; top) | >= 85% / 70% | 28/30, 18/20; 27/30, 19/20 | same | 28/30, 18/20; 27/30, 19/20 | met |
 | Clock gates whose enable a capture observes (tile; top) | every gate | 52/52; 75/75 | same | 52/52; 75/75 | met |
@@ -61,14 +59,15 @@ gives the plan.
 
 ## Open
 
-* The compact top misses its own power goal: 165.48 mW against 163.8 mW
-  (release 1.5: 163.52). Its clock trees cost the difference on the denser
-  placement (run 037); power recovery and other cluster spans and skew
-  bounds for the tile's tree were tried and gave nothing. The goal stays,
-  so `inula_pma_compact` is not signed off.
 * The compact derivative departs from the requirements' utilization
   targets of 58% and 53%, which no outline under its area goals can hold
   (design review, finding 71). It is held to 64.5% and 59.5%.
+* The compact derivative 1.6.1 holds with little room in places: skew
+  through the tiles 0.643 of 0.7 ns at slow (its trace read registers are
+  now the latest sinks), setup +0.124 ns at the top, flat hold +0.033 ns,
+  and the top's global route 16,308 tracks over the adjusted capacity
+  (none over the real one), more than release 1.6's 6,142, not analysed
+  further (run 039).
 * A beat at exactly f_s/64 (1.953125 MHz) from the master LO that the
   lanes have not acquired is unwrapped by noise (14.0 turns against a
   limit of 1 in the model's check `model_beat_half_turn`), listed in
