@@ -973,3 +973,69 @@ alone, since no delay was measured. One finding was serious.
        insertion measured again.
      - ``make`` hand-off and hand-off check of the derivative, and the
        integration notes' port figures (release run).
+
+Tenth review: the derivative's clock power
+------------------------------------------
+
+Release 1.6.1 changes two things for the compact derivative: the tile's
+tree aims its leaves at 150 ps of slew at slow, and the top's final stage
+pads the trace read registers' branch after an SRAM clock trim. The review
+read the change, the clock and final stage scripts, the constraints, the
+limits, the requirements and the candidate's logs, reports and sign-off
+figures (run 039); it ran no layout or timing. It found hold at the read
+registers and on their paths to the AHB bridge, shift at 20 MHz, the
+tile's slower edges at the fast corner and the pad loop's termination and
+naming sound, and the figures of the specification and run 039 in line
+with the reports. One finding was serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 77
+     - The read registers' pads aim at the latest register on the
+       estimate before routing, and the last pad can step past it: in run
+       039 they ended at 2.833 ns against the 2.808 ns the trim measured,
+       and set the skew through the tiles at 0.643 ns, over the trim's goal
+       of 0.63. A trim that left the trace SRAMs' lead at 0.55 ns would put
+       the skew near 0.71 ns, which the final stage would pass and only the
+       own clock insertion check would catch.
+     - serious
+     - The final stage of both tops checks the skew through the tiles at
+       slow after its last extraction (midway arrivals, each tile at its
+       pin plus its views' range, clock gates left out) and fails above
+       0.7 ns. The pad loop itself is unchanged, so run 039's layouts
+       stand.
+     - The final stage's check on both tops (0.643 ns compact, release
+       run 040 and its follow-up); its bad input, the compact tile's
+       latest register raised to 1.600 ns in a copy of its clock figures,
+       failed with 1.171 ns. The own clock insertion check (``make
+       compact-layout-checks``).
+   * - 78
+     - The specification, the final stage's comment and the variant's
+       comment said the read registers end "never past the latest
+       register, so the skew stays within the trim's goal", which run 039
+       contradicts.
+     - moderate
+     - Restated: the aim is on the estimate before routing, with run 039's
+       outcome.
+     - This review's reading of the specification against run 039.
+   * - 79
+     - Run 039's record and the documents cited run 040 before its record
+       existed.
+     - moderate
+     - Run 040's record and the runs table row land with the release
+       run's results; until then the documents name it as the release run.
+     - Run 040's record.
+   * - 80
+     - The tile's skew was given as "about 0.15 ns, within the tree's
+       bound", sign-off's figure; the own check's measure from the tile's
+       views reads 0.165 ns at slow, over the tree's 0.15 ns once routed.
+     - minor
+     - Both measures given in the specification and run 039.
+     - The compact tile's clock figures (views) and sign-off's report.

@@ -1710,8 +1710,10 @@ slew at the registers' clock pins at 150 ps at the typical corner. The
 compact tile's leaves therefore aim at 150 ps at the slow corner, which
 reads about 95 ps at the typical one, and the tree takes smaller buffers
 and inverters: in the trial, 3.92 mW for the tree and 28.35 mW for the
-tile. Skew inside the tile rises from about 0.08 to about 0.15 ns, within
-the tree's bound and far from the skew through the tiles, which the top's
+tile. Skew inside the tile, from its views' earliest and latest register
+at slow, rises from 0.090 to 0.165 ns (sign-off's own figure: 0.078 to
+0.147 ns), a little over the tree's bound of 0.15 ns once routed and well
+inside the tile's share of the skew through the tiles, which the top's
 registers and the SRAMs set. The mission's tile keeps its tree.
 
 The new tile views change the top's netlist and placement. In the trial
@@ -1721,8 +1723,14 @@ latest register, and the trace's read paths, which count on the SRAMs
 leading their registers by 0.5 ns, missed setup by 0.084 ns at sign-off.
 The compact top's final stage therefore lets the trace's read registers
 follow a trim: their branch gets pads at its root until they trail the
-trace SRAMs by 0.5 ns again, never past the latest register, so the skew
-stays within the trim's goal. The mission's top trims its SRAMs too, but
+trace SRAMs by 0.5 ns again, aimed no later than the latest register on
+the estimate before routing. The last pad can step past the aim and
+routing adds to the pads: in run 039 the read registers ended 0.03 ns
+after the register that the trim had measured, became the latest sinks,
+and set the skew through the tiles at 0.643 ns at slow, over the trim's
+goal of 0.63 ns and within the limit of 0.7 ns. The final stage of both
+tops therefore checks the skew through the tiles at slow again after its
+last extraction and fails above 0.7 ns. The mission's top trims its SRAMs too, but
 its layouts stay byte for byte as released, so its final stage leaves the
 read registers where they are (it met setup by 0.618 ns in run 034).
 

@@ -49,9 +49,11 @@ With an aim the builder also takes inverters (the 150 ps tree: 240 inv_2,
 241 inv_4, 63 inv_8, 115 buf_2 and 54 buf_8 among its cells). The 150 ps
 aim was taken: it saves 1.92 mW a tile, four times 7.7 mW at the top, and
 keeps 56 ps of the typical slew limit, where 200 ps keeps 25 and 250 ps
-only 8. Skew inside the tile doubles but stays within the tree's bound of
-0.15 ns; the skew through the tiles is set by the top's registers against
-the SRAMs.
+only 8. Skew inside the tile, from the views' earliest and latest
+register at slow, rises from 0.090 to 0.165 ns, a little over the tree's
+bound of 0.15 ns once routed (sign-off's own figure: 0.078 to 0.147 ns);
+the skew through the tiles is set by the top's registers against the
+SRAMs.
 
 The top
 -------
@@ -71,11 +73,16 @@ area.
 
 The fix follows the clock stage's own rule for those registers: after a
 trim, the branch behind the trace read gate gets pads at its root until its
-registers trail the trace SRAMs' mean by 0.5 ns, never past the latest
-register (``trim_read_lead``, set by the compact top's variant). In this
-run: 3 pads, the read registers at 2.785 ns against 2.706 ns wanted (one
-pad's step over), and the final stage ended at +0.120 ns setup and +0.081
-ns hold.
+registers trail the trace SRAMs' mean by 0.5 ns, aimed no later than the
+latest register (``trim_read_lead``, set by the compact top's variant). In
+this run: 3 pads, the read registers at 2.785 ns against 2.706 ns wanted
+(one pad's step over), and the final stage ended at +0.120 ns setup and
++0.081 ns hold. Once routed, the read registers ended at 2.833 ns, past the
+2.808 ns of the latest register that the trim had measured: they are now
+the latest sinks and set the skew through the tiles (below). A review of
+the change (design review, tenth set) found that nothing in the stage
+bounded that; the final stage now checks the skew through the tiles at
+slow after its last extraction (commit after 2e224df, see run 040).
 
 Both mission levels were rebuilt with the changed scripts and their final
 DEFs equal release 1.6's (run 038) byte for byte.

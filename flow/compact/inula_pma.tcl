@@ -21,6 +21,6 @@ set check_utilization {59.5 0.5}
 # to within its skew goal of the latest register, and the trace's read
 # paths, which count on the SRAMs leading their registers by the clock
 # stage's 0.5 ns, missed setup by 0.084 ns at sign-off. After a trim the
-# read registers' branch follows the trace SRAMs by that lead again, never
-# past the latest register.
+# read registers' branch follows the trace SRAMs by that lead again, aimed
+# no later than the latest register.
 set trim_read_lead 0.5

@@ -58,13 +58,17 @@ proc midway_arrival {pin} {
     return [expr {($early + $late) / 2}]
 }
 
-proc tile_latest {} {
+proc tile_figure {key} {
     set lef [lsearch -inline -glob [flow_setting MACRO_LEFS] */pma_tile.lef]
     set stream [open [file join [file dirname $lef] pma_tile_clock_slow.txt]]
     set figures [read $stream]
     close $stream
-    if {![regexp -line {^latest (-?\d+\.\d+)$} $figures -> value]} { error "eco: no latest arrival in the tile's slow clock figures" }
+    if {![regexp -line "^$key (-?\\d+\\.\\d+)\$" $figures -> value]} { error "eco: no $key arrival in the tile's slow clock figures" }
     return $value
+}
+
+proc tile_latest {} {
+    return [tile_figure latest]
 }
 
 proc clock_extremes {} {
@@ -92,9 +96,11 @@ proc clock_extremes {} {
 # and count on the SRAMs leading them by the clock stage's read lead. A trim
 # takes that lead away from the read paths. Where the level sets
 # trim_read_lead, the branch behind the read gate then gets pads at its
-# root until its registers trail the trace SRAMs' mean by that lead, never
-# past the latest register, so the skew stays within the trim's goal. The
-# repair round below takes the hold that the later clock costs.
+# root until its registers trail the trace SRAMs' mean by that lead, aimed
+# no later than the latest register. The aim is on the estimate before
+# routing, and the last pad may step past it, so the skew through the
+# tiles is checked again at the end of the stage. The repair round below
+# takes the hold that the later clock costs.
 proc clock_pins_behind {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -287,6 +293,43 @@ foreach inst [$block getInsts] {
     if {[regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late] && $late > $max_tile_pin} {
         check_miss [format "clock at %s/clk %.3f ns, over %.1f ns" [$inst getName] $late $max_tile_pin]
     }
+}
+
+# SKEW THROUGH THE TILES
+# The trims and the trace read registers' pads move sinks after the tree
+# was balanced, and routing adds to the pads, so the spread of midway
+# arrivals at slow, with each tile's registers at its pin's arrival plus
+# the range of its own tree, is held to the limit here as well. Clock gates
+# are no sinks.
+set max_skew 0.7
+set earliest 1e9
+set latest_sink -1e9
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set pins {}
+    if {[$master getName] eq "pma_tile"} {
+        set arrival [midway_arrival [$inst getName]/clk]
+        if {$arrival eq ""} { error "eco: no clock arrival at [$inst getName]/clk" }
+        set earliest [expr {min($earliest, $arrival + [tile_figure earliest])}]
+        set latest_sink [expr {max($latest_sink, $arrival + [tile_figure latest])}]
+        continue
+    } elseif {[$master isBlock]} {
+        set pins A_CLK
+    } elseif {[$master isSequential] && ![string match *lgcp* [$master getName]]} {
+        set pins {CLK GATE_N}
+    }
+    foreach pin $pins {
+        if {[$inst findITerm $pin] eq "NULL"} continue
+        set arrival [midway_arrival [$inst getName]/$pin]
+        if {$arrival eq ""} continue
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest_sink [expr {max($latest_sink, $arrival)}]
+    }
+}
+set skew [expr {$latest_sink - $earliest}]
+tee -append -file $report -quiet [list puts [format "skew through the tiles at slow: %.3f ns, sinks from %.3f to %.3f ns" $skew $earliest $latest_sink]]
+if {$skew > $max_skew} {
+    check_miss [format "clock skew through the tiles %.3f ns at slow, over %.1f ns" $skew $max_skew]
 }
 
 # STATIC DROP
