@@ -82,7 +82,7 @@ this run: 3 pads, the read registers at 2.785 ns against 2.706 ns wanted
 the latest sinks and set the skew through the tiles (below). A review of
 the change (design review, tenth set) found that nothing in the stage
 bounded that; the final stage now checks the skew through the tiles at
-slow after its last extraction (commit after 2e224df, see run 040).
+slow after its last extraction (commit 1e8da4a, see run 040).
 
 Both mission levels were rebuilt with the changed scripts and their final
 DEFs equal release 1.6's (run 038) byte for byte.

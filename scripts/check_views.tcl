@@ -111,9 +111,31 @@ proc name_listed {patterns name} {
 # view as a setup arc against its clock pin. The arc was written with the
 # clock tree behind that pin, so it takes the tree's early arrival at the
 # register off the path, where the flat bound counts the whole path. The
-# credit is that arrival in the flat design: from the one cell that the
-# view's clock pin drives to the clock pin of the register that ends the
-# worst path.
+# credit is that arrival in the flat design: from the cell that the view's
+# clock pin drives on the way to the clock pin of the register that ends
+# the worst path. Where a tree starts with several cells on that net, the
+# entry is found by tracing the register's clock back to it.
+proc clock_entry {register_clock net} {
+    set pin $register_clock
+    set net_name [get_full_name $net]
+    for {set step 0} {$step < 64} {incr step} {
+        set pin_net [get_nets -quiet -of_objects $pin]
+        if {![llength $pin_net]} { error "no net at [get_full_name $pin] on the clock path" }
+        if {[get_full_name $pin_net] eq $net_name} { return $pin }
+        set drivers {}
+        foreach driver [get_pins -quiet -of_objects $pin_net -filter "direction == output"] {
+            if {![get_property $driver is_hierarchical]} { lappend drivers $driver }
+        }
+        if {[llength $drivers] != 1} { error "[get_full_name $pin_net] has [llength $drivers] drivers on the clock path" }
+        set cell [get_cells -of_objects [lindex $drivers 0]]
+        set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        if {[llength $inputs] > 1} { set inputs [get_pins -quiet [get_full_name $cell]/CLK] }
+        if {[llength $inputs] != 1} { error "no clock input on [get_full_name $cell] behind [get_full_name $register_clock]" }
+        set pin [lindex $inputs 0]
+    }
+    error "[get_full_name $register_clock] is not behind $net_name within 64 cells"
+}
+
 proc clock_credit {name clock_pin} {
     set object [get_pins -quiet $name]
     if {[llength $object]} {
@@ -130,10 +152,7 @@ proc clock_credit {name clock_pin} {
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
         if {![get_property $pin is_hierarchical]} { lappend entries $pin }
     }
-    if {[llength $entries] != 1} {
-        error "[get_full_name $net] drives [llength $entries] cells, so the clock entry for $name is not one cell"
-    }
-    set entry [lindex $entries 0]
+    if {![llength $entries]} { error "[get_full_name $net] drives no cell, so $name has no clock entry" }
 
     set ends [find_timing_paths $option $object -path_delay max -group_path_count 1 -sort_by_slack]
     if {![llength $ends]} { error "no setup path $option $name for its clock credit" }
@@ -141,6 +160,11 @@ proc clock_credit {name clock_pin} {
     if {$register_clock eq ""} { error "the worst path $option $name ends at no register clock" }
     if {$option eq "-through" && [string first $instance/ [get_full_name $register_clock]] != 0} {
         error "the worst path through $name ends outside its block, at [get_full_name $register_clock]"
+    }
+    if {[llength $entries] == 1} {
+        set entry [lindex $entries 0]
+    } else {
+        set entry [clock_entry $register_clock $net]
     }
 
     set register_arrival [get_property $register_clock arrival_min_rise]
