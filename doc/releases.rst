@@ -27,13 +27,16 @@ Releases
      - Change and rebuild
    * - 1.6.1
      - 040
-     - 2e224df
+     - 2e224df, 1e8da4a, 83ccd80
      - The compact derivative laid out again: the compact tile's clock tree
        aims its leaves at 150 ps of slew at slow in place of the builder's
        84 ps, and the compact top's final stage lets the trace read
        registers follow an SRAM clock trim (run 039). Both compact levels
        are signed off, the top at 158.70 mW against its goal of 163.8.
-       Release 1.5's layouts are unchanged.
+       Release 1.5's layouts are unchanged. The release run's compact view
+       check stopped on a fault of the check (83ccd80 fixed it; a
+       fresh-clone run of the fix passed both view checks on the same
+       layouts), and 1e8da4a adds a skew check to the tops' final stage.
    * - 1.6
      - 038
      - e2c89f0

@@ -53,3 +53,4 @@ run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2
 039,pma_tile_compact,signoff (leaf slew 150 ps),0.337,0.000,0.056,1,0,448012
 039,inula_pma_compact,signoff (trial without the read lead),-0.084,-0.112,0.047,-,-,-
 039,inula_pma_compact,signoff,0.124,0.000,0.059,16308,0,565365
+040,all six,release,0.098,0.000,0.042,16308,0,565365

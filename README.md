@@ -31,9 +31,18 @@ the tile (run 039): the tile's die is 664,860 um2 and the top's 4,570,650
 um2, both under their goals, and both levels give SIGNOFF PASS, the top
 at 158.70 mW against 163.8. Its candidate is commit e7dedb6 (recorded in
 `runs/signoff.csv` at 2e224df). Its release run (run 040) took commit
-2e224df into a fresh clone with an empty build folder; its outcome is in
-[Inula-PMA releases](doc/releases.rst) and the run's record. The
-specification's section Compact derivative gives the plan.
+2e224df into a fresh clone with an empty build folder: `make signoff` and
+`signoff run --release` gave SIGNOFF PASS on all six configurations and
+every own check passed; `make handoff`, `make compact-handoff` and `make
+handoff-check` passed, and `make compact-handoff-check` stopped on a fault
+of the view check itself, which commit 83ccd80 fixed. A fresh-clone run
+of 83ccd80 (run 040's follow-up) built the same layouts byte for byte and
+passed both hand-offs, both view checks (12 and 8 reports) and the compact
+bad inputs (the antenna deck's had failed as it must in run 040). Commit
+1e8da4a adds a skew check to the tops' final stage, which writes the same
+layouts. The table's compact figures are run 039's (commit e7dedb6), which
+run 040 reproduced. The specification's section Compact derivative gives
+the plan.
 
 | Target | Limit | Release 1.5, 133 MHz (run 034) | Release 1.5, 143 MHz (run 034) | Compact 1.6.1, 133 MHz (run 039) | State |
 | --- | --- | --- | --- | --- | --- |
@@ -67,7 +76,9 @@ specification's section Compact derivative gives the plan.
   now the latest sinks), setup +0.124 ns at the top, flat hold +0.033 ns,
   and the top's global route 16,308 tracks over the adjusted capacity
   (none over the real one), more than release 1.6's 6,142, not analysed
-  further (run 039).
+  further (run 039). Its final stage estimates that coupling could flip
+  six nets ahead of set or reset pins, the worst a `test_mode` net by up
+  to 0.71 of the supply (run 040); sign-off has no noise check.
 * A beat at exactly f_s/64 (1.953125 MHz) from the master LO that the
   lanes have not acquired is unwrapped by noise (14.0 turns against a
   limit of 1 in the model's check `model_beat_half_turn`), listed in
