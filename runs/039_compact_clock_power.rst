@@ -12,9 +12,8 @@ configurations in the working build (rows in ``runs/signoff.csv``, commit
 Cause
 -----
 
-The tile's tree builder reported its aim (laypnr's LPN-0154 note, stage
-log of the tree): leaves at 83.6 ps of slew at the registers at the slow
-corner, taken from the libraries, and at most eight pins each. On run 037's
+The tile's tree builder reported its aim in the clock stage's log:
+leaves at 83.6 ps of slew at the registers at the slow corner, taken from the libraries, and at most eight pins each. On run 037's
 tile that gave 573 buf_8, 133 buf_4 and 24 buf_16 of 759 tree cells, and
 sign-off's power run put 5.76 mW of the tile's 30.28 mW in the clock
 network. Sign-off read 50.7 ps at the registers at the typical corner
