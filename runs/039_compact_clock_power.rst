@@ -28,7 +28,7 @@ Trials (tile, tree stage to GDS, then sign-off's power, clocks, slack and
 electrical checks)
 --------------------------------------------------------------------------
 
-The same placement with the leaves' aim set (``-max_slew``), everything else
+The same placement with the leaves' slew aim set in the tree command, everything else
 as in run 037:
 
 ==================  ========  ========  ========  ========
