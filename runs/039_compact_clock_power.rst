@@ -28,8 +28,8 @@ Trials (tile, tree stage to GDS, then sign-off's power, clocks, slack and
 electrical checks)
 --------------------------------------------------------------------------
 
-The same placement with the leaves' slew aim set in the tree command, everything else
-as in run 037:
+The same placement with the leaves' slew aim set in the tree command,
+everything else as in run 037:
 
 ==================  ========  ========  ========  ========
 Leaf aim at slow    builder   150 ps    200 ps    250 ps
