@@ -136,9 +136,8 @@ folder ran what the two fixes touch:
   layout-check, port-buffer, pin-comparison, control-tree and hand-off
   view check bad inputs all failed as they must, the last three view
   check cases (fast views timed at slow, twice, and a short reset) with
-  them. The stricter antenna deck's bad input was still running when this
-  record was written; it had failed as it must in this run's clone (174
-  markers on 18 instances, 15 violations).
+  them, and the stricter antenna deck's bad input (174 markers on 18
+  instances, 15 violations, as in this run's clone); rc 0, 25 min 44 s.
 
 Since the layouts are the same, this run's sign-off, own checks,
 ``--release`` verdicts and reports stand for 83ccd80.

@@ -37,8 +37,8 @@ every own check passed; `make handoff`, `make compact-handoff` and `make
 handoff-check` passed, and `make compact-handoff-check` stopped on a fault
 of the view check itself, which commit 83ccd80 fixed. A fresh-clone run
 of 83ccd80 (run 040's follow-up) built the same layouts byte for byte and
-passed both hand-offs, both view checks (12 and 8 reports) and the compact
-bad inputs (the antenna deck's had failed as it must in run 040). Commit
+passed both hand-offs, both view checks (12 and 8 reports) and every
+compact bad input. Commit
 1e8da4a adds a skew check to the tops' final stage, which writes the same
 layouts. The table's compact figures are run 039's (commit e7dedb6), which
 run 040 reproduced. The specification's section Compact derivative gives
