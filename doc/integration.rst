@@ -907,8 +907,10 @@ Item                                             Figure
 ===============================================  ==============================================
 Top ``rst_n`` in the functional mode, not        -2.214 ns at slow, reported (run 030)
 judged by the view check
-Beat at exactly 1.953125 MHz from the master     14.0 turns against 1 (run 010), in the
-LO, not acquired by the lanes                    pending list
+Beat at exactly 1.953125 MHz from the master     Error grows without bound, about 0.13 turn
+LO, not acquired by the lanes                    a frame, against 1 turn (the model's check
+                                                 run for 150, 300 and 600 frames gave 14.0,
+                                                 33.0 and 73.0 turns), in the pending list
 ``scan_en`` and ``test_mode`` ports' own         0.761 ns of slew at slow (run 030), within the
 ``buf_1`` drive their trees' first repeater      kit's limit. Both nets are constant in every
 up to 800 um away                                timed mode

@@ -34,7 +34,7 @@ hresp                  out  1     hclk    0 OKAY, 1 ERROR
 hrdata                 out  32    hclk    Read data
 scan_en                in   1     -       Scan shift enable
 test_mode              in   1     -       Test mode: reset synchronizers
-                                          bypassed, clock gates open
+                                          bypassed
 scan_in                in   9     -       Chains 0 to 7 on ``clk``, 8 on
                                           ``hclk``
 scan_out               out  9     -       Chain outputs
@@ -83,13 +83,16 @@ ERROR is the two-cycle response: ``hreadyout`` low with ``hresp`` high, then
   address is not ``STATUS``,
 * ``rst_n`` asserts while the transfer is waiting for the compute side.
 
-``READY`` also reads 0 for the first two ``hclk`` cycles after ``hresetn``
-rises, while its synchronizer refills. A transfer accepted then waits until
-the compute side's state is known, so the first transfer after ``hresetn``
+``READY`` reads 0 from the second ``hclk`` edge after ``rst_n`` asserts,
+and 1 from the second ``hclk`` edge after the compute domain leaves reset.
+It also reads 0 for the first two ``hclk`` cycles after ``hresetn`` rises,
+while its synchronizer refills. A transfer accepted then waits until
+``READY`` is known, and ends with ERROR if ``READY`` reads 0. Otherwise it
 completes normally. Transfers wait six or seven ``hclk`` cycles in normal
-operation.
+operation, and up to eight for a trace read that meets the trace write.
 
-Writes to read-only registers and to the trace window are ignored with OKAY.
+Writes to read-only registers, to unmapped addresses and to the trace
+window are ignored with OKAY. A write that ends with ERROR has no effect.
 Reads of unmapped addresses return 0 with OKAY.
 
 Register map
@@ -158,8 +161,10 @@ Port               Dir  Bits  Description
 clk                in   1     Compute clock
 rst_n              in   1     Compute reset from the top's synchronizer
 in_sample          in   48    Lane ``l`` in bits ``12l+11 : 12l``
-in_valid           in   1     Sample valid
-in_frame_last      in   1     Last sample of a frame
+in_valid           in   1     Sample valid, low on the first two ``clk``
+                              edges after ``rst_n`` rises
+in_frame_last      in   1     Last sample of a frame, high only with
+                              ``in_valid``
 in_master_phase    in   24    Master phase ``M[n]`` paired with the sample
 in_hold            in   1     Loop hold
 in_kp              in   16    Tile loop KP, taken with ``in_frame_last``
@@ -219,11 +224,13 @@ State bank read against write            Cannot meet: frames are 32 cycles or
                                          assertion checks it.
 Access while ``rst_n`` is asserted       ERROR, except ``STATUS``.
 Access waiting when ``rst_n`` asserts    ERROR.
-Access in the first ``hclk`` cycle       ERROR, because ``STATUS.READY`` needs
-after ``rst_n`` rises                    at least two ``hclk`` edges to rise.
+Access after ``rst_n`` rises, while      ERROR, except ``STATUS``.
+``STATUS.READY`` still reads 0
 Access while ``hresetn`` is asserted     Not accepted; ``hreadyout`` is high.
-Access on the first ``hclk`` edge after  Accepted and completed normally.
-``hresetn`` rises
+Access on the first ``hclk`` edge after  Accepted. It waits until ``READY`` is
+``hresetn`` rises                        known, then ends with ERROR if
+                                         ``READY`` reads 0 and completes
+                                         normally if it reads 1.
 ``hresetn`` during a crossing write      The compute side writes the register
                                          completely or not at all.
 ``rst_n`` alone                          Configuration returns to reset

@@ -319,11 +319,14 @@ and the rule for ``rst_n`` in shift mode.
 Open item
 ~~~~~~~~~
 
-A beat at exactly f_s/64 (1.953125 MHz) from the master LO that the lanes
-have not acquired is unwrapped by noise (14.0 turns against a limit of 1).
-Phases sampled once a frame cannot tell +f_s/64 from -f_s/64, and three
-attempts at a fix missed. Lanes that track a beat there are within 0.003
-turn. The item is listed in ``signoff/pending``.
+At a beat of exactly f_s/64 (1.953125 MHz) from the master LO that the
+lanes have not acquired, the relative-phase error grows without bound, by
+about 0.13 turn a frame, against a limit of 1 turn. The model's check gives
+14.0 turns over its 150 frames, and the same check run for 300 and 600
+frames gave 33.0 and 73.0 turns. Phases sampled once a frame cannot
+tell +f_s/64 from -f_s/64, and three attempts at a fix missed. Lanes that
+track a beat there are within 0.003 turn. The item is listed in
+``signoff/pending``.
 
 Known weaknesses of release 1.4
 -------------------------------

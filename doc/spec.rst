@@ -37,8 +37,7 @@ Sizing parameter
 
 ``SINE_DEPTH`` (written ``D`` below) is the number of entries in the
 quarter-wave sine table, a power of two from 128 to 512. ``L = log2(D)``.
-The value used for the implementation is recorded in the README with the cell
-counts of the first synthesis.
+The implementation uses ``D = 256``.
 
 Numerical definition
 --------------------
@@ -262,8 +261,9 @@ For each channel ``c`` of actuator frame ``m``, in issue order:
    Every comparison is between signed values. ``H' >>> 15`` lies in
    ``[lo, hi]`` exactly when ``H'`` lies in the integrator's range, so the
    integrator can neither wind up past a limited command nor wrap.
-7. Hold. In a frame whose hold bit is set, ``H' = H`` and no command is sent
-   for any channel. The CORDIC, unwrap, records and trace go on.
+7. Hold. In a frame whose hold bit is set, ``H' = H``, which a restart has
+   set to 0, and no command is sent for any channel. The CORDIC, unwrap,
+   records and trace go on.
 8. Command. ``cmd_data = cmd``, ``cmd_channel = c``, ``cmd_valid = 1`` for
    one cycle, one channel per cycle in issue order.
 9. Record. ``R``, ``U``, ``H'`` and the last command, as limited, are
@@ -462,11 +462,12 @@ Loop hold
 
 The hold is a configuration bit. It reaches the lanes through its broadcast
 chain on the third cycle after it changes, not at a frame boundary, and
-reaches the actuator with the frame settings. While it is set, every lane's
-PI integrator and frequency offset and every actuator integrator keep their
-values, and no command is sent. The NCOs, filters, CORDIC, unwrap and trace
-keep running. Asserting hold freezes every lane's loop on the same commit
-cycle, and releasing it resumes every lane on the same commit cycle.
+reaches the actuator with the frame settings. While hold is set, every
+lane's PI integrator and frequency offset keep their values, every actuator
+integrator keeps its value except where a restart clears it, and no command
+is sent. The NCOs, filters, CORDIC, unwrap and trace keep running.
+Asserting hold freezes every lane's loop on the same commit cycle, and
+releasing it resumes every lane on the same commit cycle.
 
 Clocks
 ------
@@ -512,9 +513,10 @@ Reset      Min. length  Effect
 rst_n      100 ns       Resets the compute domain: configuration to reset
                         values, record flags, the lanes' offset phases,
                         frequencies, integrators, filters and captured
-                        offset phases, loops, trace status. Samples
-                        are ignored and ``cmd_valid`` is low. AHB accesses,
-                        except to ``STATUS``, end with ERROR.
+                        offset phases, loops, trace status. The trace
+                        contents are kept. Samples are ignored and
+                        ``cmd_valid`` is low. AHB accesses, except to
+                        ``STATUS``, end with ERROR.
 hresetn    100 ns       Resets the ``hclk`` side of the bridge. ``hreadyout``
                         is high and no transfer is accepted. The compute side
                         keeps running with its configuration.

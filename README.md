@@ -64,7 +64,7 @@ the plan.
 | Commands per frame / loop latency | >= 16 / <= 25 cycles | 16 / 21 | 16 / 21 | 16 / 21 | met |
 | Mutants caught, all / control (tile; top) | >= 85% / 70% | 28/30, 18/20; 27/30, 19/20 | same | 28/30, 18/20; 27/30, 19/20 | met |
 | Clock gates whose enable a capture observes (tile; top) | every gate | 52/52; 75/75 | same | 52/52; 75/75 | met |
-| Beat at exactly f_s/64, not acquired | < 1 turn | 14.0 turns | 14.0 turns | 14.0 turns | open, listed |
+| Beat at exactly f_s/64, not acquired | < 1 turn | grows without bound, about 0.13 turn a frame (model: 14.0, 33.0, 73.0 turns at 150, 300, 600 frames) | same | same | open, listed |
 
 ## Open
 
@@ -79,11 +79,14 @@ the plan.
   further (run 039). Its final stage estimates that coupling could flip
   six nets ahead of set or reset pins, the worst a `test_mode` net by up
   to 0.71 of the supply (run 040); sign-off has no noise check.
-* A beat at exactly f_s/64 (1.953125 MHz) from the master LO that the
-  lanes have not acquired is unwrapped by noise (14.0 turns against a
-  limit of 1 in the model's check `model_beat_half_turn`), listed in
-  `signoff/pending`. Phases sampled once a frame cannot tell +f_s/64 from
-  -f_s/64. Lanes that track a beat there are within 0.003 turn.
+* At a beat of exactly f_s/64 (1.953125 MHz) from the master LO that the
+  lanes have not acquired, the relative-phase error grows without bound,
+  by about 0.13 turn a frame, against a limit of 1 turn. The model's check
+  `model_beat_half_turn` gives 14.0 turns over its 150 frames, and the same
+  check run for 300 and 600 frames gave 33.0 and 73.0 turns. The item is
+  listed in `signoff/pending`. Phases sampled once a frame cannot tell
+  +f_s/64 from -f_s/64, and the tile loop cannot pull in from there.
+  Lanes that track a beat there are within 0.003 turn.
 * Release 1.5's weaknesses stand for both (see [Inula-PMA
   releases](doc/releases.rst)): the reset trees' coupling estimate, the
   own power table 0.03 mW over at 133 MHz, skew 0.640 of 0.7 ns, and the
