@@ -140,8 +140,10 @@ unmapped address. While the register holds its reset value, this read is
 the only difference from release 1.1 at the ports.
 
 ``TRACE_STATUS.WRITTEN`` is set by the first trace write after reset. ``LAST``
-is the trace address of the newest frame written. ``FROZEN`` is defined in
-*Inula-PMA specification*, Trace.
+is the trace address of the newest frame written. Written frames take
+consecutive addresses, so the rows from ``LAST + 1`` round to ``LAST`` hold
+the 256 newest frames written, oldest first, and frames issued while frozen
+take none. ``FROZEN`` is defined in *Inula-PMA specification*, Trace.
 
 Trace window
 ~~~~~~~~~~~~

@@ -198,7 +198,9 @@ on the cycle the reference is issued and carried with the frame: the
 reference select, the sixteen setpoints, the actuator gains, the command
 limit, the hold bit, the trace freeze bit, the restart bits, the state bank
 (``m mod 2``) and the trace address. A setting written in or after that
-cycle takes effect from the next frame.
+cycle takes effect from the next frame. The trace address counts the frames
+written to the trace, mod 256. It advances with every frame that latches
+the freeze bit clear, and a frame that latches it set takes no address.
 The restart bits are cleared in the configuration on the cycle they are
 latched.
 
@@ -269,8 +271,8 @@ For each channel ``c`` of actuator frame ``m``, in issue order:
 9. Record. ``R``, ``U``, ``H'`` and the last command, as limited, are
    written back to the channel's record, and the channel's valid flag is
    set.
-10. Trace. ``rel[15:0]`` of every channel is written to the trace at address
-    ``m mod 256``, unless the frame's freeze bit is set.
+10. Trace. ``rel[15:0]`` of every channel is written to the trace at the
+    frame's trace address, unless the frame's freeze bit is set.
 
 The limit gives these ranges:
 
@@ -347,9 +349,9 @@ every other channel.
 Trace
 ~~~~~
 
-Four 256x64 macros hold the last 256 frames of relative phase. Macro ``k``
-holds channels ``4k`` to ``4k+3`` (16 bits each, channel ``4k`` in bits
-15:0) at address ``m mod 256``. The four relative phases of each macro are
+Four 256x64 macros hold the last 256 frames of relative phase written.
+Macro ``k`` holds channels ``4k`` to ``4k+3`` (16 bits each, channel ``4k``
+in bits 15:0) at the frame's trace address. The four relative phases of each macro are
 gathered, and all four macros are written in one cycle, the cycle after the
 frame's last channel leaves the reference subtraction. A trace read from
 AHB-Lite that meets that write waits one cycle.
@@ -359,7 +361,9 @@ The freeze bit is a frame setting. A frame that latched it is not written.
 ``TRACE_STATUS.FROZEN`` is set while the freeze bit is set in the
 configuration and no frame that latched it clear is still waiting for its
 trace write. Firmware sets the freeze bit, polls ``FROZEN``, then reads
-``LAST``: the oldest complete frame is at ``LAST + 1``. A full readout of
+``LAST``: the oldest complete frame is at ``LAST + 1``, and the rows from
+``LAST + 1`` round to ``LAST`` hold the 256 newest frames written, oldest
+first. Frames issued while frozen are not among them. A full readout of
 2,048 words takes about 300 us, against a rewrite of the whole trace every
 62 us or more, so the freeze is required for a consistent readout.
 

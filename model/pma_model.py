@@ -9,7 +9,8 @@ TRACE_DEPTH = 256
 
 # Fault switches for the model checks, all off in normal use
 FAULT_NAMES = ("q-sign", "master-phase", "no-group-delay",
-               "lane-skew", "no-clamp", "no-restart", "no-advance", "low-complement")
+               "lane-skew", "no-clamp", "no-restart", "no-advance", "low-complement",
+               "trace-frame-number")
 faults = set()
 
 
@@ -284,12 +285,15 @@ class Actuator:
 class Trace:
     def __init__(self):
         self.words = [[0] * CHANNELS for _ in range(TRACE_DEPTH)]
+        self.count = 0                  # frames written
         self.last = 0
         self.written = False
 
-    def write(self, frame, relative):
-        address = frame % TRACE_DEPTH
+    # Frames issued while frozen take no address
+    def write(self, number, relative):
+        address = (number if "trace-frame-number" in faults else self.count) % TRACE_DEPTH
         self.words[address] = [unsigned(rel, 16) for rel in relative]
+        self.count += 1
         self.last = address
         self.written = True
 

@@ -381,6 +381,28 @@ def check_beat_unacquired():
                                  f"+-2 LSB noise, worst error {worst:.4f} turn (limit {TRACK_LIMIT:.0f})")
 
 
+# Two freezes 60 frames apart, as firmware's readout after an earlier one meets them. The rows
+# from LAST + 1 round to LAST must hold the 256 newest frames written, oldest first.
+def check_trace_after_freeze():
+    master_word = HALF_TURN_MASTER
+    draw = random.Random(31)
+    beats = [Beat(1600, draw.uniform(-300e3, 300e3), phase=draw.random(), noise=2) for c in range(CHANNELS)]
+    events = setup(master_word) + [write(FRAME * 300 + 7, model.CTRL, 2),
+                                   write(FRAME * 330 + 7, model.CTRL, 0),
+                                   write(FRAME * 390 + 7, model.CTRL, 2)]
+    chip, _ = simulate(beats, 400, events, master_word, seed=31)
+
+    written = [frame for frame in chip.frames if not frame.freeze]
+    expected = [[model.unsigned(rel, 16) for rel in frame.relative] for frame in written[-model.TRACE_DEPTH:]]
+    last = chip.trace.last
+    rows = [chip.trace.words[(last + 1 + j) % model.TRACE_DEPTH] for j in range(model.TRACE_DEPTH)]
+    wrong = sum(row != want for row, want in zip(rows, expected))
+    frozen = len(chip.frames) - len(written)
+    return wrong == 0 and frozen > 0, (f"{len(chip.frames)} frames, {frozen} frozen, LAST {last}: "
+                                       f"{wrong} of {model.TRACE_DEPTH} rows from LAST + 1 differ "
+                                       f"from the newest frames written")
+
+
 # A master LO step within the lanes' pull-in: the beats sit 100 kHz above the master LO until
 # frame 60, when the master moves down by 100 kHz, and every lane must follow to 200 kHz.
 BEAT_BEFORE_STEP_HZ = 100e3
@@ -551,6 +573,7 @@ CHECKS = [
     ("limit_bounds", check_limit_bounds),
     ("limit_recovery", check_limit_recovery),
     ("limit_chip", check_limit_chip),
+    ("trace_after_freeze", check_trace_after_freeze),
 ]
 
 

@@ -29,8 +29,13 @@ module pma_frame_settings (
 
     // Frames are 32 cycles or more apart and one frame fills the actuator for 32 cycles, so a
     // single register set serves every stage of the frame in flight.
+    //
+    // The state bank alternates with every frame latched. The trace address advances only with
+    // the frames that latch the freeze bit clear, which are the frames the trace writes, so the
+    // rows from LAST + 1 round to LAST hold the newest written frames in the order written.
 
-    logic [7:0] frame_count;
+    logic       frame_parity;
+    logic [7:0] trace_count;
     logic       latch_clk;
 
     // COMMAND RANGE
@@ -62,8 +67,10 @@ module pma_frame_settings (
             frame_setpoints <= '0;
             frame_high_code <= '0;
             frame_low_code <= '0;
+            frame_bank <= 1'b0;
+            frame_parity <= 1'b0;
             frame_address <= '0;
-            frame_count <= '0;
+            trace_count <= '0;
         end else begin
             frame_hold <= config_hold;
             frame_freeze <= config_freeze;
@@ -74,12 +81,15 @@ module pma_frame_settings (
             frame_setpoints <= config_setpoints;
             frame_high_code <= ~limit_high;
             frame_low_code <= limit_low ^ 16'h8000;
-            frame_address <= frame_count;
-            frame_count <= frame_count + 8'd1;
+            frame_bank <= frame_parity;
+            frame_parity <= ~frame_parity;
+            frame_address <= trace_count;
+            if (!config_freeze) begin
+                trace_count <= trace_count + 8'd1;
+            end
         end
     end
 
-    assign frame_bank = frame_address[0];
     assign frame_cmd_high = {1'b0, ~frame_high_code};
     assign frame_cmd_low = frame_low_code ^ 16'h8000;
 
