@@ -81,7 +81,9 @@ module pma_bridge (
 
     // RESPONSE
     // The response loads with the acknowledge toggle: a trace read's data when it is done, else
-    // the configuration word or zero for a write.
+    // the configuration word or zero for a write. It has no reset: a compute reset that asserts
+    // after the acknowledge has toggled, too late for READY to end the transfer with ERROR, leaves
+    // it holding the word that the compute side read, which the hclk side then returns.
     logic respond;
     logic response_clk;
 
@@ -94,10 +96,8 @@ module pma_bridge (
         .gated_clk   (response_clk)
     );
 
-    always_ff @(posedge response_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            response_data <= '0;
-        end else if (busy && trace_done) begin
+    always_ff @(posedge response_clk) begin
+        if (busy && trace_done) begin
             response_data <= trace_data;
         end else begin
             response_data <= request_write ? 32'd0 : config_read_data;

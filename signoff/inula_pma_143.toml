@@ -89,7 +89,7 @@ reason = "hresetn, registered on hclk, enters the compute domain through a two-s
 scheme = "other"
 from = ["u_reset_sync.stage2"]
 to = ["u_ahb.request_address", "u_ahb.request_data", "u_ahb.request_write"]
-reason = "the compute reset clears the held request registers; they load only once READY has passed its synchronizer, so a release that meets their clock edge finds them holding their reset value"
+reason = "the compute reset clears the held request registers. The data loads only once READY has passed its synchronizer. The address and direction load with every accepted address phase, so a release can meet their clock edge, but that transfer sees READY at 0 and ends with ERROR, and the next address phase loads them again before the compute side takes them"
 
 [[crossing]]
 scheme = "reset"
@@ -112,7 +112,7 @@ reason = "the request is held from before its toggle until the acknowledge, and 
 scheme = "qualified"
 from = ["u_bridge.response_data"]
 to = ["u_ahb.response_q"]
-reason = "the response is written before the acknowledge toggles, and the hclk side takes it only after the acknowledge synchronizer"
+reason = "the response is written before the acknowledge toggles, and the hclk side takes it only after the acknowledge synchronizer. It has no reset, so a compute reset that asserts after the toggle leaves it holding the word that the compute side read"
 
 # SCAN
 [[inserted]]
