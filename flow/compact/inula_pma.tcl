@@ -13,14 +13,3 @@ set floor_pin_table flow/compact/pins.tsv
 set place_density 0.67
 
 set check_utilization {59.5 0.5}
-
-# TRACE READ LEAD
-# The compact tile's leaner clock tree changed the tile's views, and with
-# them the top's netlist and placement: its gated branches came out up to
-# 0.4 ns later once routed, the final stage trimmed all eight SRAMs' clocks
-# to within its skew goal of the latest register, and the trace's read
-# paths, which count on the SRAMs leading their registers by the clock
-# stage's 0.5 ns, missed setup by 0.084 ns at sign-off. After a trim the
-# read registers' branch follows the trace SRAMs by that lead again, aimed
-# no later than the latest register.
-set trim_read_lead 0.5

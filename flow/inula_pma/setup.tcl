@@ -59,10 +59,12 @@ set port_input_distance 90.0
 set control_depth_max 12
 
 # TRACE READ LEAD AFTER THE TRIM
-# The lead of the trace SRAMs' clock over their read registers that the
-# final stage restores after it trims the SRAMs' clocks; empty leaves the
-# read registers where the clock stage put them.
-set trim_read_lead {}
+# The trace's read paths count on the trace SRAMs leading their read
+# registers by the clock stage's 0.5 ns. The final stage's trim of the
+# SRAMs' clocks towards the latest register takes that lead away and the
+# read paths miss setup, so after a trim the read registers' branch follows
+# the trace SRAMs by this lead again.
+set trim_read_lead 0.5
 
 # FLOORPLAN
 # The core's rows, the tiles' channels, the SRAM rows' corridor and shared
