@@ -810,6 +810,15 @@ registers are balanced to the tile pin plus the tile's own insertion, and
 the SRAM clock pins lead them by about 0.5 ns. The plan gives the top 2.0 ns
 to the tile clock pins and the tile 2.2 ns inside.
 
+The final stage pads an SRAM's clock tap where the SRAM leads the latest
+register by more than 0.63 ns. The trace's read paths count on the trace
+SRAMs leading their read registers by 0.5 ns, so after such a trim the read
+registers' branch gets pads at its root until they trail the trace SRAMs'
+mean by 0.5 ns again, aimed no later than the latest register on the
+estimate before routing. The last pad can step past the aim and routing
+adds to the pads, so the stage checks the skew through the tiles at slow
+after its last extraction and fails above 0.7 ns.
+
 Control trees
 ~~~~~~~~~~~~~
 
@@ -1722,23 +1731,9 @@ at slow, rises from 0.090 to 0.165 ns (sign-off's own figure: 0.078 to
 inside the tile's share of the skew through the tiles, which the top's
 registers and the SRAMs set. The mission's tile keeps its tree.
 
-The new tile views change the top's netlist and placement. In the trial
-the top's gated branches came out up to 0.4 ns later once routed, the
-final stage trimmed all eight SRAMs' clocks to within 0.63 ns of the
-latest register, and the trace's read paths, which count on the SRAMs
-leading their registers by 0.5 ns, missed setup by 0.084 ns at sign-off.
-The compact top's final stage therefore lets the trace's read registers
-follow a trim: their branch gets pads at its root until they trail the
-trace SRAMs by 0.5 ns again, aimed no later than the latest register on
-the estimate before routing. The last pad can step past the aim and
-routing adds to the pads: in run 039 the read registers ended 0.03 ns
-after the register that the trim had measured, became the latest sinks,
-and set the skew through the tiles at 0.643 ns at slow, over the trim's
-goal of 0.63 ns and within the limit of 0.7 ns. The final stage of both
-tops therefore checks the skew through the tiles at slow again after its
-last extraction and fails above 0.7 ns. The mission's top trims its SRAMs too, but
-its layouts stay byte for byte as released, so its final stage leaves the
-read registers where they are (it met setup by 0.618 ns in run 034).
+The new tile views change the top's netlist and placement, and the top's
+clock tree, its SRAM trim and the trace read registers' pads are built
+again for them as in the mission's top (Clock tree).
 
 Both grids keep their layers, widths and pitches (Metal4 straps and Metal5
 stripes every 37.8 um in the tile; TopMetal1 and TopMetal2 every 75.6 um
