@@ -63,8 +63,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=identical,master",
-      "+test=hold",
+      "+test=identical,master,refreeze +seed=2113163075",
+      "+test=hold,late_reset +seed=2915453369",
       "+test=gaps",
       "+test=settings",
       "+test=step,command_limit/writes +seed=3343129103",

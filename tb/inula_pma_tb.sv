@@ -280,11 +280,13 @@ module inula_pma_tb;
   int settings_guessed;
   bit limit_writes_run;
 
-  // Freezes of the ahb run
+  // Freezes written by the bench while frames flow
+  localparam int FREEZES = 64;
   int freeze_count;
-  int freeze_last [64];
-  int unsigned unfreeze_start [64];
-  int unsigned unfreeze_end [64];
+  int freeze_first [FREEZES];            // newest frame issued surely before the freeze
+  int freeze_last [FREEZES];             // newest frame that may have been issued before it
+  int unsigned unfreeze_start [FREEZES];
+  int unsigned unfreeze_end [FREEZES];
 
   // REPORTING
   function automatic void mismatch(string text);
@@ -346,11 +348,21 @@ module inula_pma_tb;
     return 1;
   endfunction
 
+  // Runs of the bench's own that replay another run's case
+  function automatic string case_of(string name);
+    case (name)
+      "refreeze": return "beyond";
+      "late_reset": return "resets";
+      default: return name;
+    endcase
+  endfunction
+
   task automatic load_case();
     int total;
     string names [7];
     names = '{"counts.hex", "samples.hex", "cmds.hex", "frames.hex", "trace.hex", "unwrap.hex", "results.hex"};
-    case_dir = {"tests/cases/", test_name};
+    retire_trace();
+    case_dir = {"tests/cases/", case_of(test_name)};
     foreach (names[i])
       if (!file_exists({case_dir, "/", names[i]})) begin
         $display("MISMATCH case file %s/%s is missing", case_dir, names[i]);
@@ -558,6 +570,7 @@ module inula_pma_tb;
     write_landed = 0;
     cfg_reset();
     recovery_reset();
+    trace_reset();
   endfunction
 
   // OBSERVER
@@ -1404,6 +1417,7 @@ module inula_pma_tb;
   bit bus_error;
   int bus_waits;
   bit bus_aborted;
+  real bus_complete_ns;                  // the hclk edge that completed the transfer
 
   task automatic ahb_transfer(input bit write, input logic [13:0] address, input logic [31:0] data,
                               input logic [2:0] size, output logic [31:0] read_data, output bit error,
@@ -1498,8 +1512,10 @@ module inula_pma_tb;
           end
           @(posedge hclk);
         end
-        if (!bus_aborted)
+        if (!bus_aborted) begin
           @(posedge hclk);
+          bus_complete_ns = $realtime;
+        end
       end
       if (bus_aborted)
         ahb_idle();
@@ -1823,6 +1839,7 @@ module inula_pma_tb;
     rst_n = 1'b0;
     stream_stop = 1;
     handshake_count = 0;
+    retire_trace();
     epoch_start();
   endtask
 
@@ -1948,20 +1965,36 @@ module inula_pma_tb;
   endtask
 
   // Each reset alone, in every cycle of a configuration write and of a trace
-  // read, after an even and after an odd number of earlier transfers.
-  task automatic do_reset_sweep(bit on_rst_n, int trace_frame);
+  // read, after an even and after an odd number of earlier transfers. The
+  // trace reads take trace row `row`, whose words the bench knows, so that
+  // every read that completes is judged.
+  task automatic do_reset_sweep(bit on_rst_n, int row);
     logic [31:0] data;
     logic [31:0] old_gain;
     logic [31:0] new_gain;
     logic [31:0] expected;
+    logic [31:0] words [8];
     bit error;
     bit aborted;
     int steps;
     int cut;
     int completed;
+    int frame;
+    string reset_name;
     cut = 0;
     completed = 0;
     steps = 0;
+    if (on_rst_n)
+      reset_name = "rst_n";
+    else
+      reset_name = "hresetn";
+    for (int w = 0; w < 8; w++)
+      if (row < 0 || !row_word(row, w, words[w])) begin
+        mismatch($sformatf("reset sweep: word %0d of trace row %0d is not known", w, row));
+        words[w] = 32'hx;
+      end
+    if (row < 0)
+      row = 0;
     for (int parity = 0; parity < 2; parity++)
       for (int read = 0; read < 2; read++)
         for (int step = 0; step < 26; step++) begin
@@ -1969,7 +2002,7 @@ module inula_pma_tb;
             write_register(SETPOINT + 14'h3C, {16'h0, cfg_setpoint[15]});
           old_gain = cfg_act_gain;
           new_gain = ~old_gain;
-          transfer_under_reset(!read, read ? TRACE + 14'(32 * (trace_frame % 256) + 4 * (step % 8)) : ACT_GAIN,
+          transfer_under_reset(!read, read ? TRACE + 14'(32 * row + 4 * (step % 8)) : ACT_GAIN,
                                new_gain, on_rst_n, !on_rst_n,
                                real'(step) * clk_period + real'(pick(0, 70)) / 10.0, data, error, aborted);
           steps++;
@@ -1977,6 +2010,9 @@ module inula_pma_tb;
             cut++;
           else
             completed++;
+          expected = words[step % 8];
+          if (read && !aborted && !error && data !== expected)
+            mismatch($sformatf("trace read completed under %s: %h, expected %h", reset_name, data, expected));
           if (on_rst_n) begin
             // The configuration is back at its reset values
             wait_ready();
@@ -1989,19 +2025,13 @@ module inula_pma_tb;
             // The write took effect in full or not at all, and nothing else moved
             if (!read && !aborted && !error)
               cfg_act_gain = new_gain;
-            if (read && !aborted && !error && trace_frame >= 0) begin
-              expected = trace_word(trace_frame, step % 8, 0);
-              if (data !== expected)
-                mismatch($sformatf("trace read completed under hresetn: %h, expected %h", data, expected));
-            end
             read_register(ACT_GAIN, data);
             if (data !== old_gain && data !== new_gain)
               mismatch($sformatf("ACT_GAIN %h after hresetn in a write of %h over %h", data, new_gain, old_gain));
             if (read && data !== old_gain)
               mismatch($sformatf("ACT_GAIN %h after hresetn in a trace read, expected %h", data, old_gain));
             expect_register(CTRL, cfg_ctrl, "CTRL after hresetn in a transfer");
-            if (trace_frame >= 0)
-              check_trace_address(trace_frame % 256, trace_frame, (step + 3) % 8, 1, trace_frame);
+            check_trace_address(row, frames_sent - 1, (step + 3) % 8, 1, frame);
             write_register(ACT_GAIN, old_gain);
             cfg_act_gain = old_gain;
             expect_register(ACT_GAIN, old_gain, "ACT_GAIN restored after hresetn");
@@ -2129,6 +2159,7 @@ module inula_pma_tb;
     int first;
     int frame;
     int third;
+    int row;
     int unsigned start;
     logic [31:0] data;
     bit error;
@@ -2183,11 +2214,13 @@ module inula_pma_tb;
 
     // hresetn in every cycle of a transfer, in a pause, then the loop runs on
     drive_gap(100);
-    reset_sweep(0, frames_judged - 2);
-    expect_register(TRACE_STATUS, {22'h0, 1'b0, 1'b1, 8'((frames_judged - 1) % 256)}, "after the hresetn sweep");
+    reset_sweep(0, frame_address(frames_judged - 2));
+    expect_register(TRACE_STATUS, {22'h0, 1'b0, 1'b1, 8'(frame_address(frames_judged - 1))}, "after the hresetn sweep");
     stream(2 * third, 3 * third);
 
-    // rst_n alone in mid-traffic
+    // rst_n alone in mid-traffic. The trace keeps its rows through rst_n, so
+    // the rst_n sweep below reads a row written in this epoch.
+    row = frame_address(frames_judged - 2);
     fork
       stream(3 * third, n_samples);
       begin
@@ -2219,7 +2252,7 @@ module inula_pma_tb;
     join
 
     // rst_n in every cycle of a transfer
-    reset_sweep(1, -1);
+    reset_sweep(1, row);
 
     // Both together at the minimum length, idle and in a write
     for (int i = 0; i < 4; i++) begin
@@ -2260,20 +2293,268 @@ module inula_pma_tb;
   endtask
 
   // TRACE CHECKS
-  // A frame's trace write is certain (1), ruled out (0) or possible (2).
-  function automatic int written(int m);
+  // A written frame takes the trace address after the previous written
+  // frame, and a frame that latched the freeze bit takes none. Where a freeze
+  // or unfreeze crossed near a frame's issue, that frame's write is open, and
+  // so are the addresses of the frames after it. The bench keeps every
+  // reading of the open frames that fits what TRACE_STATUS and the trace rows
+  // have shown, and settles a frame once all readings agree on it.
+  localparam int OPEN_MOST = 6;
+  localparam int READINGS = 1 << OPEN_MOST;
+  localparam int KEPT_ROW = -2;          // owner: the row as it stood at the last rst_n
+  int settled [MAX_FRAMES];              // the write of a settled open frame, -1 before
+  int open_frame [OPEN_MOST];
+  int open_group [OPEN_MOST];            // 2f: issued while freeze f crossed, 2f + 1: while its unfreeze did
+  int open_count;
+  logic [OPEN_MOST - 1:0] reading [READINGS];  // bit i: open_frame[i] written
+  int reading_count;
+  bit reading_keep [READINGS];
+  int reading_owner [READINGS];
+  int trace_version;                     // moves with every change of the bookkeeping
+  int map_version;
+  int map_frames;
+  int map_address [READINGS][MAX_FRAMES];  // -1 where the frame is not written
+
+  // The trace macros keep their rows through rst_n. Rows whose newest frame
+  // had surely reached the trace stay known into the next epoch.
+  bit kept [256];
+  logic [31:0] kept_word [256][8];
+  bit trace_stale;                       // trace.hex no longer holds this epoch's frames
+
+  function automatic void trace_reset();
+    for (int m = 0; m < MAX_FRAMES; m++)
+      settled[m] = -1;
+    open_count = 0;
+    reading_count = 1;
+    reading[0] = '0;
+    trace_version++;
+    trace_stale = 0;
+  endfunction
+
+  // A frame's trace write is certain (1), ruled out (0) or open (2)
+  function automatic int write_status(int m, output int group);
     int unsigned issue;
+    group = -1;
     if (m < 0 || m >= frames_sent || frames[m][1])
       return 0;
     issue = frame_end[m] + ISSUE_DEPTH;
     for (int f = 0; f < freeze_count; f++)
-      if (m > freeze_last[f]) begin
+      if (m > freeze_first[f]) begin
+        if (m <= freeze_last[f]) begin
+          group = 2 * f;
+          return 2;
+        end
         if (unfreeze_start[f] == 0 || issue + DOUBT < unfreeze_start[f])
           return 0;
-        if (unfreeze_end[f] == 0 || issue <= unfreeze_end[f] + DOUBT)
+        if (unfreeze_end[f] == 0 || issue <= unfreeze_end[f] + DOUBT) begin
+          group = 2 * f + 1;
           return 2;
+        end
       end
     return 1;
+  endfunction
+
+  function automatic int written(int m);
+    int group;
+    int status;
+    status = write_status(m, group);
+    if (status == 2 && settled[m] >= 0)
+      return settled[m];
+    return status;
+  endfunction
+
+  function automatic int open_index(int m);
+    for (int i = 0; i < open_count; i++)
+      if (open_frame[i] == m)
+        return i;
+    return -1;
+  endfunction
+
+  // A freeze lands once, so of the frames issued while it crossed a later one
+  // is written only if every earlier one is, and the reverse for an unfreeze
+  function automatic bit reading_allowed(logic [OPEN_MOST - 1:0] value);
+    for (int i = 0; i < open_count; i++)
+      for (int j = 0; j < open_count; j++)
+        if (open_group[i] == open_group[j] && open_frame[i] < open_frame[j]) begin
+          if (open_group[i] % 2 == 0 && value[j] && !value[i])
+            return 0;
+          if (open_group[i] % 2 == 1 && value[i] && !value[j])
+            return 0;
+        end
+    return 1;
+  endfunction
+
+  function automatic void remove_open(int i);
+    logic [OPEN_MOST - 1:0] low;
+    for (int r = 0; r < reading_count; r++) begin
+      low = reading[r] & OPEN_MOST'((1 << i) - 1);
+      reading[r] = low | OPEN_MOST'((reading[r] >> (i + 1)) << i);
+    end
+    for (int j = i; j < open_count - 1; j++) begin
+      open_frame[j] = open_frame[j + 1];
+      open_group[j] = open_group[j + 1];
+    end
+    open_count--;
+    trace_version++;
+  endfunction
+
+  function automatic void settle_open();
+    bit same;
+    for (int i = open_count - 1; i >= 0; i--) begin
+      same = 1;
+      for (int r = 1; r < reading_count; r++)
+        if (reading[r][i] != reading[0][i])
+          same = 0;
+      if (same) begin
+        settled[open_frame[i]] = int'(reading[0][i]);
+        remove_open(i);
+      end
+    end
+  endfunction
+
+  // Keeps the readings marked in reading_keep
+  function automatic void keep_readings();
+    int kept_count;
+    kept_count = 0;
+    for (int r = 0; r < reading_count; r++)
+      if (reading_keep[r]) begin
+        reading[kept_count] = reading[r];
+        kept_count++;
+      end
+    reading_count = kept_count;
+    trace_version++;
+    settle_open();
+  endfunction
+
+  function automatic void add_open(int m, int group);
+    logic [OPEN_MOST - 1:0] next [READINGS];
+    logic [OPEN_MOST - 1:0] value;
+    int next_count;
+    int i;
+    if (open_count == OPEN_MOST) begin
+      mismatch($sformatf("trace: frame %0d makes more than %0d frames whose write is open", m, OPEN_MOST));
+      settled[m] = 1;
+      return;
+    end
+    i = open_count;
+    open_frame[i] = m;
+    open_group[i] = group;
+    open_count++;
+    next_count = 0;
+    for (int r = 0; r < reading_count; r++)
+      for (int fate = 0; fate < 2; fate++) begin
+        value = reading[r];
+        value[i] = fate[0];
+        if (reading_allowed(value)) begin
+          next[next_count] = value;
+          next_count++;
+        end
+      end
+    for (int r = 0; r < next_count; r++)
+      reading[r] = next[r];
+    reading_count = next_count;
+    trace_version++;
+  endfunction
+
+  // The open list follows the bookkeeping: frames it has since decided leave
+  // with the readings that agree, and frames newly open join
+  function automatic void sync_open();
+    int group;
+    int status;
+    int fitting;
+    int decided;
+    do begin
+      decided = -1;
+      for (int i = 0; i < open_count && decided < 0; i++)
+        if (write_status(open_frame[i], group) != 2)
+          decided = i;
+      if (decided >= 0) begin
+        status = write_status(open_frame[decided], group);
+        fitting = 0;
+        for (int r = 0; r < reading_count; r++) begin
+          reading_keep[r] = reading[r][decided] == status[0];
+          if (reading_keep[r])
+            fitting++;
+        end
+        if (fitting == 0) begin
+          mismatch($sformatf("trace: frame %0d is now %0s, which no reading kept has", open_frame[decided],
+                             status == 1 ? "written" : "frozen"));
+          remove_open(decided);
+        end else begin
+          keep_readings();
+        end
+      end
+    end while (decided >= 0);
+    for (int m = 0; m < frames_sent; m++)
+      if (settled[m] < 0 && write_status(m, group) == 2 && open_index(m) < 0)
+        add_open(m, group);
+  endfunction
+
+  // Each reading's trace address of every frame sent
+  function automatic void trace_map();
+    int count [READINGS];
+    int status;
+    int i;
+    if (map_version == trace_version && map_frames == frames_sent)
+      return;
+    sync_open();
+    for (int r = 0; r < reading_count; r++)
+      count[r] = 0;
+    for (int m = 0; m < frames_sent; m++) begin
+      status = written(m);
+      i = (status == 2) ? open_index(m) : -1;
+      for (int r = 0; r < reading_count; r++)
+        if (status == 1 || (i >= 0 && reading[r][i])) begin
+          map_address[r][m] = count[r] % 256;
+          count[r]++;
+        end else begin
+          map_address[r][m] = -1;
+        end
+    end
+    map_version = trace_version;
+    map_frames = frames_sent;
+  endfunction
+
+  function automatic int owner_in(int r, int a, int newest);
+    if (newest >= frames_sent)
+      newest = frames_sent - 1;
+    for (int m = newest; m >= 0; m--)
+      if (map_address[r][m] == a)
+        return m;
+    return -1;
+  endfunction
+
+  function automatic int newest_in(int r, int newest);
+    if (newest >= frames_sent)
+      newest = frames_sent - 1;
+    for (int m = newest; m >= 0; m--)
+      if (map_address[r][m] >= 0)
+        return m;
+    return -1;
+  endfunction
+
+  // The trace address of frame m, -1 unless every reading writes it there
+  function automatic int frame_address(int m);
+    int a;
+    trace_map();
+    if (m < 0 || m >= frames_sent)
+      return -1;
+    a = map_address[0][m];
+    for (int r = 1; r < reading_count; r++)
+      if (map_address[r][m] != a)
+        return -1;
+    return a;
+  endfunction
+
+  // The newest frame written up to `newest`, -1 unless the readings agree
+  function automatic int newest_frame(int newest);
+    int m;
+    trace_map();
+    m = newest_in(0, newest);
+    for (int r = 1; r < reading_count; r++)
+      if (newest_in(r, newest) != m)
+        return -1;
+    return m;
   endfunction
 
   // The model's trace word, or in the settings run the one of a reading
@@ -2286,63 +2567,184 @@ module inula_pma_tb;
     return settings_trace[m][reading][32 * w +: 32];
   endfunction
 
-  // Newest frame at or before `newest` at trace address a whose write is
-  // certain, with the possible ones in between. -1 when none is certain.
+  function automatic logic [31:0] owner_word(int owner, int a, int w, int reading);
+    if (owner == KEPT_ROW)
+      return kept_word[a][w];
+    return trace_word(owner, w, reading);
+  endfunction
+
+  function automatic string owner_text(int owner);
+    if (owner == KEPT_ROW)
+      return "kept through rst_n";
+    return $sformatf("frame %0d", owner);
+  endfunction
+
+  // What row a holds with the frames up to `newest` written: the owner in
+  // each reading, the distinct owners, and whether every reading has one.
+  // Returns the oldest frame among them, -1 when some reading has none.
   int owner_count;
   int owners [8];
   bit owners_certain;
 
   function automatic int trace_owner(int a, int newest);
-    int m;
+    int owner;
+    int oldest;
+    bit listed;
+    trace_map();
     owner_count = 0;
-    owners_certain = 0;
-    m = newest - ((newest - a) % 256 + 256) % 256;
-    for (; m >= 0; m -= 256) begin
-      if (written(m) == 1) begin
-        owners[owner_count] = m;
-        owner_count++;
-        owners_certain = 1;
-        return m;
+    owners_certain = 1;
+    oldest = -1;
+    for (int r = 0; r < reading_count; r++) begin
+      owner = owner_in(r, a, newest);
+      if (owner < 0 && kept[a])
+        owner = KEPT_ROW;
+      reading_owner[r] = owner;
+      if (owner == -1) begin
+        owners_certain = 0;
+        continue;
       end
-      if (written(m) == 2 && owner_count < 7) begin
-        owners[owner_count] = m;
+      listed = 0;
+      for (int i = 0; i < owner_count; i++)
+        if (owners[i] == owner)
+          listed = 1;
+      if (!listed && owner_count < 8) begin
+        owners[owner_count] = owner;
         owner_count++;
       end
+      if (owner >= 0 && (oldest < 0 || owner < oldest))
+        oldest = owner;
     end
-    return -1;
+    if (!owners_certain)
+      return -1;
+    return oldest;
   endfunction
 
-  function automatic bit word_fits(int w, logic [31:0] data);
-    for (int i = 0; i < owner_count; i++)
-      for (int r = 0; r < 4; r++)
-        if (data === trace_word(owners[i], w, r))
-          return 1;
+  function automatic bit owner_fits(int owner, int a, int w, logic [31:0] data);
+    if (owner == -1)
+      return 0;
+    for (int r = 0; r < 4; r++)
+      if (data === owner_word(owner, a, w, r))
+        return 1;
     return 0;
   endfunction
 
+  function automatic bit word_fits(int a, int w, logic [31:0] data);
+    for (int i = 0; i < owner_count; i++)
+      if (owner_fits(owners[i], a, w, data))
+        return 1;
+    return 0;
+  endfunction
+
+  // A word of row a as it must read, where the row has one known owner
+  function automatic bit row_word(int a, int w, output logic [31:0] value);
+    void'(trace_owner(a, frames_sent - 1));
+    value = 32'hx;
+    if (!owners_certain || owner_count != 1)
+      return 0;
+    value = owner_word(owners[0], a, w, 0);
+    return 1;
+  endfunction
+
+  function automatic void keep_rows();
+    int frame;
+    if (frames_sent == 0)
+      return;
+    for (int a = 0; a < 256; a++) begin
+      frame = trace_owner(a, frames_sent - 1);
+      if (owner_count == 0 || (owner_count == 1 && owners[0] == KEPT_ROW))
+        continue;
+      kept[a] = owners_certain && owner_count == 1 && frame >= 0 && frame <= frames_judged - 2
+                && (!settings_run || settings_trace_count[frame] <= 1);
+      for (int w = 0; w < 8 && kept[a]; w++)
+        kept_word[a][w] = trace_word(frame, w, 0);
+    end
+  endfunction
+
+  // Before rst_n, a new case or the replica changes what the frames of this
+  // epoch hold
+  function automatic void retire_trace();
+    if (!trace_stale)
+      keep_rows();
+    trace_stale = 1;
+  endfunction
+
+  // One word of row a as read back, with the frames up to `newest` written.
+  // Readings under which the row would hold another word are dropped.
+  function automatic void judge_trace_word(int a, int newest, int w, logic [31:0] data);
+    int fitting;
+    void'(trace_owner(a, newest));
+    if (!owners_certain)
+      return;
+    trace_words_checked++;
+    fitting = 0;
+    for (int r = 0; r < reading_count; r++) begin
+      reading_keep[r] = owner_fits(reading_owner[r], a, w, data);
+      if (reading_keep[r])
+        fitting++;
+    end
+    if (fitting == 0)
+      mismatch($sformatf("trace address %0d word %0d (%s, channels %0d and %0d): expected %h, got %h", a, w,
+                         owner_text(owners[0]), 2 * w, 2 * w + 1, owner_word(owners[0], a, w, 0), data));
+    else if (fitting < reading_count)
+      keep_readings();
+  endfunction
+
+  logic [31:0] row_read [8];             // the words of the row read last
+
   task automatic check_trace_address(int a, int newest, int first_word, int words, output int frame);
     logic [31:0] data;
-    frame = trace_owner(a, newest);
     for (int w = first_word; w < first_word + words; w++) begin
       read_register(TRACE + 14'(32 * a + 4 * w), data);
-      if (frame < 0)
-        continue;
-      trace_words_checked++;
-      if (!word_fits(w, data))
-        mismatch($sformatf("trace address %0d word %0d (frame %0d, channels %0d and %0d): expected %h, got %h",
-                           a, w, frame, 2 * w, 2 * w + 1, trace_word(owners[0], w, 0), data));
+      row_read[w] = data;
+      judge_trace_word(a, newest, w, data);
     end
+    frame = trace_owner(a, newest);
   endtask
 
-  // Frames newest-count+1 to newest, oldest first
-  task automatic check_trace_frames(int newest, int count);
+  // TRACE_STATUS with the frames up to `newest` written. Readings whose
+  // newest written frame has another address are dropped. Returns 0 when
+  // the status fits no reading.
+  function automatic bit observe_status(logic [31:0] status, int newest);
+    int fitting;
+    int m;
+    trace_map();
+    fitting = 0;
+    for (int r = 0; r < reading_count; r++) begin
+      m = newest_in(r, newest);
+      if (m < 0)
+        reading_keep[r] = status[8] === 1'b0;
+      else
+        reading_keep[r] = status[8] === 1'b1 && status[7:0] === 8'(map_address[r][m]);
+      if (reading_keep[r])
+        fitting++;
+    end
+    if (fitting == 0)
+      return 0;
+    if (fitting < reading_count)
+      keep_readings();
+    return 1;
+  endfunction
+
+  function automatic string status_text(int newest);
+    string text;
+    int m;
+    trace_map();
+    text = "";
+    for (int r = 0; r < reading_count; r++) begin
+      m = newest_in(r, newest);
+      text = {text, r > 0 ? " or " : "",
+              m < 0 ? "WRITTEN clear" : $sformatf("LAST %0d (frame %0d)", map_address[r][m], m)};
+    end
+    return text;
+  endfunction
+
+  // Count rows ending at row `last`, oldest first
+  task automatic check_trace_rows(int last, int newest, int count);
     int frame;
     int previous;
     previous = -1;
     for (int j = count - 1; j >= 0; j--) begin
-      if (newest - j < 0)
-        continue;
-      check_trace_address((newest - j) % 256, newest, 0, 8, frame);
+      check_trace_address((last - j + 256) % 256, newest, 0, 8, frame);
       if (frame >= 0 && frame <= previous)
         mismatch($sformatf("trace frames out of order: frame %0d after %0d", frame, previous));
       if (frame >= 0)
@@ -2350,15 +2752,98 @@ module inula_pma_tb;
     end
   endtask
 
-  function automatic int newest_written();
-    for (int m = frames_judged - 1; m >= 0; m--)
-      if (written(m) != 0)
-        return m;
-    return -1;
-  endfunction
+  // Reads words on which the readings kept differ, up to `newest`, until one
+  // reading is left or no row tells them apart
+  task automatic settle_rows(int newest);
+    logic [31:0] data;
+    int row;
+    int word;
+    for (int tries = 0; tries < 4 && reading_count > 1; tries++) begin
+      row = -1;
+      for (int a = 0; a < 256 && row < 0; a++) begin
+        void'(trace_owner(a, newest));
+        if (!owners_certain || owner_count < 2)
+          continue;
+        for (int w = 0; w < 8 && row < 0; w++)
+          for (int i = 1; i < owner_count; i++)
+            if (owner_word(owners[i], a, w, 0) !== owner_word(owners[0], a, w, 0)) begin
+              row = a;
+              word = w;
+            end
+      end
+      if (row < 0)
+        break;
+      read_register(TRACE + 14'(32 * row + 4 * word), data);
+      judge_trace_word(row, newest, word, data);
+    end
+  endtask
+
+  // Waits until the open frames and the frame after each are in the trace,
+  // then settles them
+  task automatic settle_trace();
+    int newest;
+    trace_map();
+    if (open_count == 0)
+      return;
+    newest = open_frame[0];
+    for (int i = 1; i < open_count; i++)
+      if (open_frame[i] > newest)
+        newest = open_frame[i];
+    wait (frames_judged >= newest + 3 || frames_judged == n_frames);
+    settle_rows(frames_judged - 2);
+    trace_map();
+    if (open_count > 0)
+      mismatch($sformatf("trace: %0d frames still open after their rows were read", open_count));
+  endtask
+
+  // Freeze with frames flowing. The frames issued while the write crosses
+  // are open, and LAST settles them.
+  task automatic freeze_trace(string what, int tries_most, output logic [31:0] status);
+    int unsigned issue;
+    int f;
+    int tries;
+    write_register(CTRL, cfg_ctrl | 32'h2);
+    f = freeze_count;
+    if (f == FREEZES) begin
+      mismatch($sformatf("%s: more than %0d freezes in one epoch", what, FREEZES));
+      f = FREEZES - 1;
+    end else begin
+      freeze_count++;
+    end
+    freeze_first[f] = -1;
+    freeze_last[f] = -1;
+    unfreeze_start[f] = 0;
+    unfreeze_end[f] = 0;
+    for (int m = 0; m < frames_sent; m++) begin
+      issue = frame_end[m] + ISSUE_DEPTH;
+      if (issue + DOUBT < transfer_start)
+        freeze_first[f] = m;
+      if (issue <= transfer_end + DOUBT)
+        freeze_last[f] = m;
+    end
+    trace_version++;
+    tries = 0;
+    do begin
+      read_register(TRACE_STATUS, status);
+      tries++;
+    end while (status[9] !== 1'b1 && tries < tries_most);
+    if (status[9] !== 1'b1)
+      mismatch($sformatf("%s: FROZEN does not rise (%h)", what, status));
+    if (!observe_status(status, freeze_last[f]))
+      mismatch($sformatf("%s: TRACE_STATUS %h, expected %s", what, status, status_text(freeze_last[f])));
+  endtask
+
+  task automatic unfreeze_trace();
+    write_register(CTRL, cfg_ctrl);
+    if (freeze_count > 0) begin
+      unfreeze_start[freeze_count - 1] = transfer_start;
+      unfreeze_end[freeze_count - 1] = transfer_end;
+    end
+    trace_version++;
+  endtask
 
   // Firmware's readout: freeze, wait for FROZEN, read LAST, then read
-  // `count` frames ending at LAST.
+  // `count` rows ending at LAST. The stream has drained.
   task automatic do_frozen_readout(int count);
     logic [31:0] status;
     int newest;
@@ -2371,15 +2856,11 @@ module inula_pma_tb;
     end while (status[9] !== 1'b1 && tries < 40);
     if (status[9] !== 1'b1)
       mismatch($sformatf("TRACE_STATUS.FROZEN does not rise: %h", status));
-    newest = newest_written();
-    if (newest < 0) begin
-      if (status[8] !== 1'b0)
-        mismatch($sformatf("TRACE_STATUS %h with no frame written", status));
-    end else if (status[8] !== 1'b1 || status[7:0] != 8'(newest % 256)) begin
-      mismatch($sformatf("TRACE_STATUS %h, expected LAST %0d (frame %0d) and WRITTEN", status, newest % 256, newest));
-    end
-    if (newest >= 0)
-      check_trace_frames(newest, (count < newest + 1) ? count : newest + 1);
+    newest = frames_judged - 1;
+    if (!observe_status(status, newest))
+      mismatch($sformatf("TRACE_STATUS %h, expected %s", status, status_text(newest)));
+    if (status[8] === 1'b1 && newest >= 0)
+      check_trace_rows(status[7:0], newest, (count < newest + 1) ? count : newest + 1);
     write_register(CTRL, cfg_ctrl);
   endtask
 
@@ -2486,7 +2967,7 @@ module inula_pma_tb;
   task automatic read_trace_frame(int m, output logic [255:0] value);
     logic [31:0] data;
     for (int w = 0; w < 8; w++) begin
-      read_register(TRACE + 14'(32 * (m % 256) + 4 * w), data);
+      read_register(TRACE + 14'(32 * frame_address(m) + 4 * w), data);
       value[32 * w +: 32] = data;
       trace_words_checked++;
       if (data !== trace[m][32 * w +: 32])
@@ -2531,6 +3012,7 @@ module inula_pma_tb;
     logic [13:0] address;
     logic [11:0] column;
     logic [LANE_BITS - 1:0] lane_result;
+    retire_trace();
     replica_channel = k;
     for (int n = 0; n < n_samples; n++) begin
       column = samples[n][12 * k +: 12];
@@ -2834,55 +3316,23 @@ module inula_pma_tb;
   task automatic freeze_sweep();
     logic [31:0] status;
     logic [31:0] data;
-    int unsigned issue;
     int frame;
-    int low;
-    int high;
-    int tries;
+    int f;
     frame_used = -1;
-    for (int offset = 0; offset < 32 && frames_sent < n_frames - 4 && freeze_count < 64; offset++) begin
+    for (int offset = 0; offset < 32 && frames_sent < n_frames - 4 && freeze_count < FREEZES; offset++) begin
       wait_frame_offset(offset, frame);
-      write_register(CTRL, cfg_ctrl | 32'h2);
-      freeze_last[freeze_count] = -1;
-      unfreeze_start[freeze_count] = 0;
-      unfreeze_end[freeze_count] = 0;
 
       // LAST must be a frame issued before the write, or during it
-      low = -1;
-      high = -1;
-      for (int m = 0; m < frames_sent; m++) begin
-        issue = frame_end[m] + ISSUE_DEPTH;
-        if (issue + DOUBT < transfer_start && written(m) == 1)
-          low = m;
-        if (issue <= transfer_end + DOUBT && written(m) != 0)
-          high = m;
-      end
-      tries = 0;
-      do begin
-        read_register(TRACE_STATUS, status);
-        tries++;
-      end while (status[9] !== 1'b1 && tries < 20);
-      if (status[9] !== 1'b1)
-        mismatch($sformatf("freeze at offset %0d: FROZEN does not rise (%h)", offset, status));
-      frame = -1;
-      for (int m = low; m <= high; m++)
-        if (m >= 0 && written(m) != 0 && status[7:0] == 8'(m % 256))
-          frame = m;
-      if (frame < 0) begin
-        mismatch($sformatf("freeze at offset %0d: LAST %0d is none of frames %0d to %0d", offset,
-                           status[7:0], low, high));
-        frame = high;
-      end
-      freeze_last[freeze_count] = frame;
-      freeze_count++;
-      wait (frames_judged > frame);
-      check_trace_address(frame % 256, frame, offset % 8, 1, frame);
+      freeze_trace($sformatf("freeze at offset %0d", offset), 20, status);
+      f = freeze_count - 1;
+      frame = newest_frame(freeze_last[f]);
+      wait (frames_judged > ((frame >= 0) ? frame : freeze_last[f]));
+      check_trace_address(status[7:0], freeze_last[f], offset % 8, 1, frame);
+      settle_rows(freeze_last[f]);
       read_register(TRACE_STATUS, data);
       if (data !== status)
         mismatch($sformatf("freeze at offset %0d: TRACE_STATUS moved from %h to %h", offset, status, data));
-      write_register(CTRL, cfg_ctrl);
-      unfreeze_start[freeze_count - 1] = transfer_start;
-      unfreeze_end[freeze_count - 1] = transfer_end;
+      unfreeze_trace();
     end
     $display("freeze tried at %0d offsets", freeze_count);
     if (freeze_count < 32)
@@ -2899,11 +3349,19 @@ module inula_pma_tb;
   int slot_other;
   int slot_waits_highest;
 
+  // Whether frame m alone holds its trace row with the frames up to `newest`
+  function automatic bit owns_row(int m, int newest);
+    int a;
+    a = frame_address(m);
+    return a >= 0 && trace_owner(a, newest) == m && owner_count == 1;
+  endfunction
+
   task automatic slot_read(int offset, int i, output bit fresh_word);
     logic [31:0] data;
     logic [31:0] fresh;
     int m;
     int w;
+    int a;
     int older;
     int waits;
     bit error;
@@ -2916,10 +3374,10 @@ module inula_pma_tb;
     if (w == frames[m][7:5])
       w = 1 + w % 7;
     older = m - 2 - i % 16;
-    while (older > 0 && trace_owner(older % 256, m - 1) != older)
+    while (older > 0 && !owns_row(older, m - 1))
       older--;
-    if (i % 2 == 1 && older >= 0 && trace_owner(older % 256, m - 1) == older) begin
-      ahb_transfer(0, TRACE + 14'(32 * (older % 256) + 4 * w), 32'h0, 3'd2, data, error, waits, aborted);
+    if (i % 2 == 1 && older >= 0 && owns_row(older, m - 1)) begin
+      ahb_transfer(0, TRACE + 14'(32 * frame_address(older) + 4 * w), 32'h0, 3'd2, data, error, waits, aborted);
       if (error || aborted)
         mismatch($sformatf("trace read in the write window ended with %s", error ? "ERROR" : "abort"));
       if (waits > slot_waits_highest)
@@ -2931,7 +3389,12 @@ module inula_pma_tb;
                            older, w, m, data, trace_word(older, w, 0)));
       return;
     end
-    ahb_transfer(0, TRACE + 14'(32 * (m % 256) + 4 * w), 32'h0, 3'd2, data, error, waits, aborted);
+    a = frame_address(m);
+    if (a < 0) begin
+      mismatch($sformatf("trace read in the write window: frame %0d has no certain trace address", m));
+      return;
+    end
+    ahb_transfer(0, TRACE + 14'(32 * a + 4 * w), 32'h0, 3'd2, data, error, waits, aborted);
     if (error || aborted)
       mismatch($sformatf("trace read in the write window ended with %s", error ? "ERROR" : "abort"));
     if (waits > slot_waits_highest)
@@ -2945,15 +3408,14 @@ module inula_pma_tb;
     end
 
     // The old word is known where the address was surely written before
-    if (trace_owner(m % 256, m - 1) >= 0 || owner_count > 0) begin
-      if (word_fits(w, data)) begin
-        slot_old++;
-        return;
-      end
+    void'(trace_owner(a, m - 1));
+    if (owner_count > 0 && word_fits(a, w, data)) begin
+      slot_old++;
+      return;
     end
     if (owners_certain)
       mismatch($sformatf("trace read of frame %0d word %0d in the write window: %h, neither new %h nor old %h",
-                         m, w, data, fresh, trace_word(owners[owner_count - 1], w, 0)));
+                         m, w, data, fresh, owner_word(owners[owner_count - 1], a, w, 0)));
     else
       slot_unknown++;
   endtask
@@ -2995,8 +3457,7 @@ module inula_pma_tb;
   endtask
 
   // Register map, freeze at every offset, trace reads against the trace
-  // write (after the trace has wrapped, where the case is long enough), and
-  // a full readout
+  // write, and a full readout
   task automatic run_ahb();
     int first;
     int register_waits;
@@ -3009,6 +3470,7 @@ module inula_pma_tb;
       stream(32 * 48, n_samples);
       begin
         freeze_sweep();
+        settle_trace();
         slot_new = 0;
         slot_old = 0;
         slot_unknown = 0;
@@ -3017,18 +3479,30 @@ module inula_pma_tb;
         slot_turn = -1;
         frame_used = -1;
         slot_sweep(1, register_waits);
-
-        // The old word is known once the trace has wrapped
-        if (n_frames - 257 >= 30)
-          wait (frames_sent >= 257);
-        slot_sweep(0, register_waits);
-        slot_report(register_waits);
       end
     join
     drain();
     expect_register(RECORD_VALID, 32'h0000_FFFF, "after the run");
     expect_register(RESTART, 32'h0, "after the run");
     frozen_readout(256);
+
+    // The freeze sweep leaves so many frames unwritten that the trace does not
+    // wrap within the case. The reads against a known old word come from a
+    // replay after rst_n instead: its frames write rows 0 onwards, which still
+    // hold the first pass's frames, shifted against the replay's by the
+    // freezes.
+    reset_and_start(0, RESET_NS, first);
+    stream(first, 32 * 48);
+    fork
+      stream(32 * 48, n_samples);
+      begin
+        frame_used = -1;
+        slot_sweep(0, register_waits);
+        slot_report(register_waits);
+        stream_stop = 1;
+      end
+    join
+    drain();
   endtask
 
   task automatic register_map();
@@ -3385,6 +3859,252 @@ module inula_pma_tb;
     expect_register(CMD_LIMIT, 32'h8000, "CMD_LIMIT after both resets in a write");
   endtask
 
+  // READOUT AFTER AN EARLIER FREEZE
+  // Firmware's readout of the whole trace, with a sample on every clk cycle,
+  // taken 60 frames after an earlier freeze held the trace for 30 frames.
+  // The rows from LAST + 1 round to LAST must hold the 256 newest frames
+  // written, oldest first, and none of the frames issued while frozen. Each
+  // row is also told by its data among all frames of the epoch.
+  localparam int REFREEZE_FIRST = 260;   // frames before the first freeze
+  localparam int REFREEZE_HELD = 30;
+  localparam int REFREEZE_GAP = 60;
+  localparam int REFREEZE_TAIL = 16;     // frames streamed after the second freeze is written, at most
+
+  task automatic run_refreeze();
+    logic [31:0] status;
+    logic [31:0] rows [256][8];
+    int expected [256];
+    int found [256];
+    int first;
+    int start;
+    int newest;
+    int last;
+    int frame;
+    int unwritten;
+    int held_first;
+    int held_last;
+    bit same;
+    string text;
+    gap_style = 3;
+    reset_and_start(0, RESET_NS, first);
+    fork
+      stream(first, 32 * (REFREEZE_FIRST + REFREEZE_HELD + REFREEZE_GAP + REFREEZE_TAIL));
+      begin
+        wait (frames_sent >= REFREEZE_FIRST);
+        freeze_trace("first freeze", 40, status);
+        start = frames_sent;
+        wait (frames_sent >= start + REFREEZE_HELD);
+        unfreeze_trace();
+        start = frames_sent;
+        wait (frames_sent >= start + REFREEZE_GAP);
+        freeze_trace("second freeze", 40, status);
+        newest = freeze_last[freeze_count - 1];
+        wait (frames_judged > newest);
+        last = int'(status[7:0]);
+        for (int j = 0; j < 256; j++) begin
+          check_trace_address((last + 1 + j) % 256, newest, 0, 8, frame);
+          for (int w = 0; w < 8; w++)
+            rows[j][w] = row_read[w];
+        end
+      end
+    join
+    drain();
+    unfreeze_trace();
+
+    // The rows against the frames written, in the reading that the readout left
+    trace_map();
+    if (reading_count != 1)
+      mismatch($sformatf("refreeze: %0d readings of the open frames are left after the readout", reading_count));
+    unwritten = 0;
+    held_first = -1;
+    held_last = -1;
+    for (int m = 0; m <= newest; m++)
+      if (map_address[0][m] < 0) begin
+        unwritten++;
+        if (held_first < 0)
+          held_first = m;
+        held_last = m;
+      end
+    for (int j = 0; j < 256; j++) begin
+      expected[j] = owner_in(0, (last + 1 + j) % 256, newest);
+      found[j] = -1;
+      for (int m = newest; m >= 0 && found[j] != expected[j]; m--) begin
+        same = 1;
+        for (int w = 0; w < 8; w++)
+          if (rows[j][w] !== trace_word(m, w, 0))
+            same = 0;
+        if (same && (found[j] < 0 || m == expected[j]))
+          found[j] = m;
+      end
+      if (found[j] != expected[j])
+        mismatch($sformatf("refreeze: row %0d holds %s, expected frame %0d", (last + 1 + j) % 256,
+                           found[j] < 0 ? "no frame" : $sformatf("frame %0d", found[j]), expected[j]));
+      if (j > 0 && found[j] >= 0 && found[j - 1] >= 0 && found[j] <= found[j - 1])
+        mismatch($sformatf("refreeze: row %0d holds frame %0d after frame %0d", (last + 1 + j) % 256, found[j],
+                           found[j - 1]));
+    end
+
+    // Rows by the frame their data belongs to, in runs
+    text = "";
+    for (int j = 0; j < 256; j++)
+      if (j == 0 || found[j] < 0 || found[j - 1] < 0 || found[j] != found[j - 1] + 1) begin
+        text = {text, j > 0 ? ", " : "", found[j] < 0 ? "?" : $sformatf("%0d", found[j])};
+        if (j + 1 < 256 && found[j] >= 0 && found[j + 1] == found[j] + 1) begin
+          frame = j + 1;
+          while (frame + 1 < 256 && found[frame + 1] == found[frame] + 1)
+            frame++;
+          text = {text, $sformatf(" to %0d", found[frame])};
+        end
+      end
+    $display("refreeze: %0d of frames 0 to %0d not written (%0d to %0d), LAST %0d; rows from LAST + 1 hold frames %s",
+             unwritten, newest, held_first, held_last, last, text);
+  endtask
+
+  // rst_n AT THE END OF A READ
+  // rst_n at the minimum length, its fall stepped by 1.5 ns across the last
+  // hclk cycles of reads of CMD_LIMIT, SETPOINT9 and a trace word. READY falls
+  // two hclk edges after rst_n, so a read may still complete with OKAY where
+  // rst_n falls after the third hclk edge before the completing edge, and it
+  // must then return the word that the compute side read. Earlier falls must
+  // end the read with ERROR.
+  localparam logic [31:0] LATE_LIMIT = 32'h0000_64FD;
+  localparam logic [31:0] LATE_SETPOINT = 32'h0000_9C47;
+  localparam int LATE_FRAMES = 12;
+  localparam int LATE_STEPS = 90;
+  localparam real LATE_STEP_NS = 1.5;
+  localparam int LATE_EDGES = 2;         // hclk edges between the fall and the completing edge, for OKAY
+
+  // From the edge that takes the address phase. The quarter nanosecond keeps
+  // every fall 0.25 ns or more from an hclk edge.
+  localparam real LATE_FIRST_NS = 30.25;
+
+  int late_okay;
+  int late_error;
+  int late_edges_most;
+  real late_gap_most;
+
+  // Register reads write the register first, since rst_n clears it
+  task automatic late_reset_reads(string what, logic [13:0] address, bit register, logic [31:0] words [8]);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [13:0] target;
+    bit error;
+    bit aborted;
+    int waits;
+    int edges;
+    int okay;
+    int failed;
+    int after;
+    int edges_most;
+    real fall;
+    real gap;
+    real gap_most;
+    real error_latest;
+    real okay_earliest;
+    okay = 0;
+    failed = 0;
+    after = 0;
+    edges_most = -1;
+    gap_most = 0.0;
+    error_latest = -1.0;
+    okay_earliest = -1.0;
+    for (int step = 0; step < LATE_STEPS; step++) begin
+      target = register ? address : address + 14'(4 * (step % 8));
+      expected = words[register ? 0 : step % 8];
+      if (register)
+        write_register(address, expected);
+      fork
+        ahb_transfer(0, target, 32'h0, 3'd2, data, error, waits, aborted);
+        begin
+          @(address_driven);
+          #(2.0 * HCLK_HALF - DRIVE_DELAY + LATE_FIRST_NS + LATE_STEP_NS * real'(step));
+          fall = $realtime;
+          assert_rst_n();
+          #(RESET_NS);
+          release_rst_n();
+        end
+      join
+
+      // Time and hclk edges from the fall to the completing edge
+      gap = bus_complete_ns - fall;
+      edges = int'($ceil(gap / (2.0 * HCLK_HALF))) - 1;
+      if (aborted) begin
+        mismatch($sformatf("%s read with rst_n late in it was aborted", what));
+      end else if (error) begin
+        failed++;
+        error_latest = LATE_FIRST_NS + LATE_STEP_NS * real'(step);
+      end else begin
+        if (data !== expected)
+          mismatch($sformatf("%s read with rst_n falling %.2f ns before its completing edge: OKAY with %h, expected %h",
+                             what, gap, data, expected));
+        if (gap < 0.0) begin
+          after++;
+        end else begin
+          okay++;
+          if (okay_earliest < 0.0)
+            okay_earliest = LATE_FIRST_NS + LATE_STEP_NS * real'(step);
+          if (edges > edges_most)
+            edges_most = edges;
+          if (gap > gap_most)
+            gap_most = gap;
+          if (edges > LATE_EDGES)
+            mismatch($sformatf("%s read completed with OKAY %.2f ns after rst_n fell, %0d hclk edges between, at most %0d allowed",
+                               what, gap, edges, LATE_EDGES));
+        end
+      end
+      wait_ready();
+    end
+    $display("late rst_n in %0d %s reads: %0d ERROR, %0d OKAY after the fall (from %0d hclk edges, %.2f ns, before the completing edge), %0d completed before it",
+             LATE_STEPS, what, failed, okay, edges_most, gap_most, after);
+    $display("late rst_n in %s reads: ERROR up to a fall %.2f ns after the address phase's edge, OKAY from %.2f ns", what,
+             error_latest, okay_earliest);
+    if (failed == 0 || okay == 0 || after == 0)
+      mismatch($sformatf("%s: the late rst_n sweep did not reach ERROR, OKAY after the fall and completion before it",
+                         what));
+    late_okay += okay;
+    late_error += failed;
+    if (edges_most > late_edges_most)
+      late_edges_most = edges_most;
+    if (gap_most > late_gap_most)
+      late_gap_most = gap_most;
+  endtask
+
+  task automatic run_late_reset();
+    logic [31:0] words [8];
+    logic [31:0] row_words [8];
+    int first;
+    int row;
+    int frame;
+    late_okay = 0;
+    late_error = 0;
+    late_edges_most = -1;
+    late_gap_most = 0.0;
+    reset_and_start(0, RESET_NS, first);
+    stream(first, 32 * LATE_FRAMES);
+    drain();
+
+    // A row written before the sweeps, which rst_n leaves in the trace
+    row = frame_address(LATE_FRAMES - 2);
+    for (int w = 0; w < 8; w++)
+      if (!row_word(row, w, row_words[w]))
+        mismatch($sformatf("late rst_n: word %0d of trace row %0d is not known", w, row));
+    if (row >= 0)
+      check_trace_address(row, LATE_FRAMES - 1, 0, 8, frame);
+
+    write_register(CMD_LIMIT, LATE_LIMIT);
+    expect_register(CMD_LIMIT, LATE_LIMIT, "CMD_LIMIT before the late rst_n sweep");
+    for (int w = 0; w < 8; w++)
+      words[w] = LATE_LIMIT;
+    late_reset_reads("CMD_LIMIT", CMD_LIMIT, 1, words);
+    for (int w = 0; w < 8; w++)
+      words[w] = LATE_SETPOINT;
+    late_reset_reads("SETPOINT9", SETPOINT + 14'h24, 1, words);
+    if (row >= 0)
+      late_reset_reads("trace", TRACE + 14'(32 * row), 0, row_words);
+    $display("late rst_n: %0d OKAY and %0d ERROR with rst_n falling before the completing edge; OKAY from at most %0d hclk edges (%.2f ns) before it, %0d allowed",
+             late_okay, late_error, late_edges_most, late_gap_most, LATE_EDGES);
+  endtask
+
 `ifdef TILE_PROBES
   // CLOCK GATES IN TEST MODE
   always @(test_mode or scan_en) begin
@@ -3452,6 +4172,10 @@ module inula_pma_tb;
     release_moves = 0;
     release_least = ADVANCE_LIMIT;
     tiles_reset();
+    trace_version = 0;
+    map_version = -1;
+    for (int a = 0; a < 256; a++)
+      kept[a] = 0;
     power_window = 0;
     power_inside = 0;
     power_samples = 0;
@@ -3553,6 +4277,8 @@ module inula_pma_tb;
       "command_limit/recovery": run_limit_recovery();
       "command_limit/writes": run_limit_writes();
       "command_limit/resets": run_limit_resets();
+      "refreeze": run_refreeze();
+      "late_reset": run_late_reset();
       default: begin
         $display("MISMATCH no run is named %s", test_name);
         errors++;
@@ -3572,6 +4298,8 @@ module inula_pma_tb;
         case (names[i])
           "ahb": limit_us += 1600.0;
           "resets": limit_us += 1200.0;
+          "refreeze": limit_us += 1500.0;
+          "late_reset": limit_us += 600.0;
           "workload", "settings", "gaps", "edge", "beyond": limit_us += 900.0;
           default: limit_us += 300.0;
         endcase
