@@ -81,7 +81,13 @@ ERROR is the two-cycle response: ``hreadyout`` low with ``hresp`` high, then
 * ``hsize`` is not 2,
 * the compute domain is in reset, as seen by the ``hclk`` side, and the
   address is not ``STATUS``,
-* ``rst_n`` asserts while the transfer is waiting for the compute side.
+* ``rst_n`` asserts while the transfer is waiting for the compute side,
+  before the third ``hclk`` edge ahead of the edge that would complete it.
+
+``rst_n`` that asserts after that edge can be too late to end the transfer,
+since ``READY`` falls two ``hclk`` edges after it. The transfer then
+completes with OKAY. A read returns the word that the compute side read,
+and a write takes effect until the reset clears it.
 
 ``READY`` reads 0 from the second ``hclk`` edge after ``rst_n`` asserts,
 and 1 from the second ``hclk`` edge after the compute domain leaves reset.
@@ -225,7 +231,10 @@ State bank read against write            Cannot meet: frames are 32 cycles or
                                          read within 12 cycles. An RTL
                                          assertion checks it.
 Access while ``rst_n`` is asserted       ERROR, except ``STATUS``.
-Access waiting when ``rst_n`` asserts    ERROR.
+Access waiting when ``rst_n`` asserts    ERROR if ``rst_n`` asserts before the
+                                         third ``hclk`` edge ahead of the
+                                         completing edge. Later, OKAY with
+                                         the word that the compute side read.
 Access after ``rst_n`` rises, while      ERROR, except ``STATUS``.
 ``STATUS.READY`` still reads 0
 Access while ``hresetn`` is asserted     Not accepted; ``hreadyout`` is high.

@@ -547,7 +547,10 @@ already crossing therefore completes on the compute side entirely or not at
 all, and the held request (address, direction and write data) is not reset
 by ``hresetn``. Each toggle passes one more flop after its synchronizer, so
 the other domain's synchronous clear always arrives first or together with
-it, and a reset never replays the last transfer.
+it, and a reset never replays the last transfer. The compute side's
+response register has no reset, so a transfer that ``rst_n`` asserts too
+late to end with ERROR returns the word that the compute side read
+(*Inula-PMA interface*, AHB-Lite slave).
 
 The minimum length of 100 ns is five ``hclk`` cycles: two for the
 synchronizer into the other domain, one for the synchronous clear, and two of
