@@ -52,18 +52,18 @@ set skew_goal 0.63
 set trim_tolerance 0.01
 set trim_cell sg13g2_buf_1
 
-proc midway_arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+proc midway_arrival {pin {corner slow}} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
     if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} { return {} }
     return [expr {($early + $late) / 2}]
 }
 
-proc tile_figure {key} {
+proc tile_figure {key {corner slow}} {
     set lef [lsearch -inline -glob [flow_setting MACRO_LEFS] */pma_tile.lef]
-    set stream [open [file join [file dirname $lef] pma_tile_clock_slow.txt]]
+    set stream [open [file join [file dirname $lef] pma_tile_clock_$corner.txt]]
     set figures [read $stream]
     close $stream
-    if {![regexp -line "^$key (-?\\d+\\.\\d+)\$" $figures -> value]} { error "eco: no $key arrival in the tile's slow clock figures" }
+    if {![regexp -line "^$key (-?\\d+(?:\\.\\d+)?)\$" $figures -> value]} { error "eco: no $key in the tile's $corner clock figures" }
     return $value
 }
 
@@ -221,6 +221,38 @@ set hold_floor 0.05
 set electrical_margin 15
 set rounds 0
 
+# INPUT HOLD AT THE FLAT REFERENCE
+# The port budgets count from the register nearest the mean clock arrival.
+# Timed flat, the tiles' registers join clk's sinks and outnumber the top's,
+# so at the fast corner that register sits earlier than the top's own, and
+# the clk inputs' hold is shorter by the difference (0.12 ns on the compact
+# top). The repair rounds take the clk inputs' minimum delay lowered by that
+# difference, and the checks below take it back.
+proc flat_reference_shift {corner} {
+    set count 0
+    set total 0.0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] eq "pma_tile"} {
+            set registers [tile_figure registers $corner]
+            set count [expr {$count + $registers}]
+            set total [expr {$total + $registers * ([midway_arrival [$inst getName]/clk $corner] + [tile_figure mean $corner])}]
+        } elseif {[$master isSequential] && ![string match *lgcp* [$master getName]]} {
+            if {[$inst findITerm CLK] eq "NULL"} continue
+            set arrival [midway_arrival [$inst getName]/CLK $corner]
+            if {$arrival eq ""} continue
+            incr count
+            set total [expr {$total + $arrival}]
+        }
+    }
+    set reference [midway_arrival [get_full_name [lindex $::clk_outside 3]] $corner]
+    return [expr {max(0.0, $reference - $total / $count)}]
+}
+set clk_inputs [concat $sample_inputs $scan_clk_inputs]
+set input_shift [flat_reference_shift fast]
+puts [format "eco: clk inputs' hold repaired %.3f ns early, at the flat reference" $input_shift]
+set_input_delay -min [expr {-$input_shift}] {*}$clk_outside $clk_inputs
+
 proc electrical_misses {} {
     return [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
 }
@@ -248,6 +280,7 @@ while {([worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor ||
     extract_routed
 }
 puts "repair rounds: $rounds"
+set_input_delay -min 0.0 {*}$clk_outside $clk_inputs
 
 # CHECKS
 check_constraints [report_path 6_final_setup.txt]
