@@ -13,3 +13,8 @@ set floor_pin_table flow/compact/pins.tsv
 set place_density 0.67
 
 set check_utilization {59.5 0.5}
+
+# CLOCK TREE LEAVES
+# The compact top's power has room and its skew through the tiles less:
+# buf_4 leaves took that skew from 0.625 to 0.672 ns at slow, against 0.7.
+set register_leaf_cell sg13g2_buf_8

@@ -310,8 +310,9 @@ detailed_placement
 # that with buf_1 and buf_2 cells on long wires, which came out up to 0.4 ns
 # later once routed, and with gated trees that waited up to 0.21 ns to spare
 # hold cells. Both broke the skew limit, so the trees take no cell weaker
-# than a buf_4, the leaves are buf_8, no tree waits, and hold repair takes
-# those paths.
+# than a buf_4, no tree waits, and hold repair takes those paths. The gated
+# trees' leaves are buf_8, and the free-running register trees' leaves are
+# the level's register_leaf_cell.
 set gated_nets {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
@@ -322,7 +323,7 @@ set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_
 clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size 8 -max_skew 0.15 -buf_list $tree_cells \
     -sink_clustering_buffer sg13g2_buf_8 -no_tree_balance
 clock_tree_synthesis -clk_nets [concat [lmap net $register_taps { $net getName }] [list hclk]] \
-    -sink_clustering_size 8 -max_skew 0.15 -buf_list $tree_cells -sink_clustering_buffer sg13g2_buf_8 \
+    -sink_clustering_size 8 -max_skew 0.15 -buf_list $tree_cells -sink_clustering_buffer $register_leaf_cell \
     -no_tree_balance
 
 # The tree builder can leave a root driving more leaves than the kit's

@@ -58,6 +58,12 @@ set port_input_distance 90.0
 # a tile pin's own buffer.
 set control_depth_max 12
 
+# CLOCK TREE LEAVES
+# The free-running register trees switch on every cycle. buf_4 leaves drive
+# a cluster of eight within the slew limit and take about 0.9 mW less than
+# buf_8 leaves at the top, for some 0.07 ns more skew through the tiles.
+set register_leaf_cell sg13g2_buf_4
+
 # TRACE READ LEAD AFTER THE TRIM
 # The trace's read paths count on the trace SRAMs leading their read
 # registers by the clock stage's 0.5 ns. The final stage's trim of the
