@@ -811,7 +811,12 @@ the corridor to a node in the shared band and on to an H-shaped spine above
 the tiles, so the four tile clock pins see the same run. The top's own
 registers are balanced to the tile pin plus the tile's own insertion, and
 the SRAM clock pins lead them by about 0.5 ns. The plan gives the top 2.0 ns
-to the tile clock pins and the tile 2.2 ns inside.
+to the tile clock pins and the tile 2.2 ns inside. The trees behind the
+clock gates have ``buf_8`` leaves. The free-running register trees switch
+on every cycle, so the mission's top gives them ``buf_4`` leaves, which
+drive a cluster of eight within the slew limit for about 0.9 mW less on
+the power window, at some 0.07 ns more skew through the tiles. The compact
+top, whose skew has less room and whose power has more, keeps ``buf_8``.
 
 The final stage pads an SRAM's clock tap where the SRAM leads the latest
 register by more than 0.63 ns. The trace's read paths count on the trace
@@ -821,6 +826,13 @@ mean by 0.5 ns again, aimed no later than the latest register on the
 estimate before routing. The last pad can step past the aim and routing
 adds to the pads, so the stage checks the skew through the tiles at slow
 after its last extraction and fails above 0.7 ns.
+
+The port budgets count from the register nearest the mean clock arrival.
+Timed flat, the tiles' registers join ``clk``'s sinks and outnumber the
+top's, so at the fast corner that register sits earlier than the top's own
+(0.136 ns on the compact top) and the ``clk`` inputs' hold is shorter by
+the difference. The final stage works the difference out from the tile
+views and repairs the ``clk`` inputs' hold against the earlier reference.
 
 Control trees
 ~~~~~~~~~~~~~
