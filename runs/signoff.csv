@@ -5,38 +5,38 @@ inula_pma,bench_power_from_ns,37385
 inula_pma,bench_power_to_ns,86438
 inula_pma,bench_workload_from_ns,0
 inula_pma,bench_workload_to_ns,278556
-inula_pma,cell_area_um2,556645
+inula_pma,cell_area_um2,563567
 inula_pma,core_area_um2,4.80485e+06
 inula_pma,die_area_um2,5.08656e+06
-inula_pma,excepted_endpoints,10706
+inula_pma,excepted_endpoints,10646
 inula_pma,exceptions,10
-inula_pma,hold_slack_ns,0.059307
+inula_pma,hold_slack_ns,0.085304
 inula_pma,max_delays_ns,7.52
 inula_pma,period_ns,7.52
-inula_pma,power_mw,163.522
-inula_pma,setup_slack_ns,0.617702
-inula_pma,synth_cells,17918
-inula_pma,timed_endpoints,28355
-inula_pma,wire_length_um,2.86687e+06
+inula_pma,power_mw,163.368
+inula_pma,setup_slack_ns,0.659537
+inula_pma,synth_cells,17864
+inula_pma,timed_endpoints,28303
+inula_pma,wire_length_um,2.94083e+06
 inula_pma_143,bench_frame_updates,16
 inula_pma_143,bench_loop_latency_cycles,21
 inula_pma_143,bench_power_from_ns,35374
 inula_pma_143,bench_power_to_ns,81035
 inula_pma_143,bench_workload_from_ns,0
 inula_pma_143,bench_workload_to_ns,267376
-inula_pma_143,cell_area_um2,556645
+inula_pma_143,cell_area_um2,563567
 inula_pma_143,core_area_um2,4.80485e+06
 inula_pma_143,die_area_um2,5.08656e+06
-inula_pma_143,excepted_endpoints,10706
+inula_pma_143,excepted_endpoints,10646
 inula_pma_143,exceptions,10
-inula_pma_143,hold_slack_ns,0.059307
+inula_pma_143,hold_slack_ns,0.085304
 inula_pma_143,max_delays_ns,7
 inula_pma_143,period_ns,7
-inula_pma_143,power_mw,175.646
-inula_pma_143,setup_slack_ns,0.097702
-inula_pma_143,synth_cells,17918
-inula_pma_143,timed_endpoints,28355
-inula_pma_143,wire_length_um,2.86687e+06
+inula_pma_143,power_mw,175.482
+inula_pma_143,setup_slack_ns,0.139537
+inula_pma_143,synth_cells,17864
+inula_pma_143,timed_endpoints,28303
+inula_pma_143,wire_length_um,2.94083e+06
 inula_pma_command_limit,bench_frame_updates,16
 inula_pma_command_limit,bench_loop_latency_cycles,21
 inula_pma_command_limit,bench_power_from_ns,37385
@@ -62,19 +62,19 @@ inula_pma_compact,bench_power_from_ns,37385
 inula_pma_compact,bench_power_to_ns,86438
 inula_pma_compact,bench_workload_from_ns,0
 inula_pma_compact,bench_workload_to_ns,278556
-inula_pma_compact,cell_area_um2,565365
+inula_pma_compact,cell_area_um2,548023
 inula_pma_compact,core_area_um2,4.3036e+06
 inula_pma_compact,die_area_um2,4.57065e+06
-inula_pma_compact,excepted_endpoints,10706
+inula_pma_compact,excepted_endpoints,10646
 inula_pma_compact,exceptions,10
-inula_pma_compact,hold_slack_ns,0.059227
+inula_pma_compact,hold_slack_ns,0.09223
 inula_pma_compact,max_delays_ns,7.52
 inula_pma_compact,period_ns,7.52
-inula_pma_compact,power_mw,158.697
-inula_pma_compact,setup_slack_ns,0.124362
-inula_pma_compact,synth_cells,17668
-inula_pma_compact,timed_endpoints,28355
-inula_pma_compact,wire_length_um,2.98297e+06
+inula_pma_compact,power_mw,157.104
+inula_pma_compact,setup_slack_ns,0.234537
+inula_pma_compact,synth_cells,17662
+inula_pma_compact,timed_endpoints,28303
+inula_pma_compact,wire_length_um,2.75797e+06
 inula_pma_test_enable,bench_frame_updates,16
 inula_pma_test_enable,bench_loop_latency_cycles,21
 inula_pma_test_enable,bench_power_from_ns,37385

@@ -162,7 +162,7 @@ something are recorded in `runs/`.
 | `constraints/` | SDC by level and mode |
 | `designs/` | design files per level, and per grade as `LEVEL_143.json`, written by `make grade-designs` |
 | `scripts/` | the case generator and the project's own checks and reports |
-| `flow/` | the layout scripts per level, the shared Tcl library with the spare groups, the top's pin table, the compact derivative's settings, pin table and rules under `flow/compact/`, release 1.2's functional ECO stage and netlist difference under `flow/inula_pma/`, and release 1.4's metal-only ECO stage under `flow/eco/` (both run only at their release's commit) |
+| `flow/` | the layout scripts per level, the shared Tcl library with the spare groups, the top's pin table, the compact derivative's settings, pin table and rules under `flow/compact/`, release 1.2's functional ECO stage and netlist difference under `flow/inula_pma/` (`functional_eco.tcl`, `eco_netlist.py`; they run at commit d2cd30e), and release 1.4's metal-only ECO stage `flow/eco/test_enable.tcl` (it runs at commit e4c3952); main's build and CI run neither |
 | `tools/` | the tool layer: make include, synthesis script, equivalence job |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | the run table and the records of runs that decided something |
