@@ -280,6 +280,47 @@ while {([worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor ||
     extract_routed
 }
 puts "repair rounds: $rounds"
+
+# PORT BUFFERS BEHIND THEIR PINS
+# Hold repair grows port buffers into delay cells, and legalization can
+# then move one past its bound from the pin (the compact top's
+# sample_data[169], 96 um). Such a buffer goes back behind its pin, and the
+# nets that the move touches are routed again.
+proc far_port_buffers {} {
+    set far {}
+    foreach {bterm inst} [port_buffers] {
+        set bound [expr {[$bterm getIoType] eq "INPUT" ? $::port_input_distance : $::port_output_distance}]
+        if {[port_buffer_distance $bterm $inst] > $bound} { lappend far $bterm $inst }
+    }
+    return $far
+}
+set far [far_port_buffers]
+if {[llength $far]} {
+    remove_fillers
+    global_route -start_incremental
+    set core [$block getCoreArea]
+    foreach {bterm inst} $far {
+        puts [format "eco: %s's buffer %s %.1f um from its pin, put back behind it" \
+            [$bterm getName] [$inst getName] [port_buffer_distance $bterm $inst]]
+        lassign [port_pin_centre $bterm] x y
+        set master [$inst getMaster]
+        set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    global_route -end_incremental
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    stage_save 6_final
+    extract_routed
+    foreach {bterm inst} [far_port_buffers] {
+        check_miss [format "%s's buffer %.1f um from its pin after the move" [$bterm getName] [port_buffer_distance $bterm $inst]]
+    }
+}
 set_input_delay -min 0.0 {*}$clk_outside $clk_inputs
 
 # CHECKS
