@@ -9,6 +9,10 @@ block on the sample bus, the phase-modulator driver on the command bus and
 the fabric on AHB-Lite. Ports, registers and the outcome of every conflict
 are in *Inula-PMA interface*.
 
+Release 1.7 repairs two faults of the top's RTL in both designs and lays
+out both tops again (run 041). The tiles do not change. Its figures come
+from run 041, in the working build.
+
 Release 1.6 adds a compact derivative for a second chip: the same block at
 133 MHz in outlines 10% smaller, ``inula_pma`` built around four compact
 tiles. Release 1.6.1 lays the derivative out again with a leaner clock tree
@@ -31,6 +35,54 @@ gate's enable. The figures for release 1.4 come from its layouts (run 031,
 recorded as the release candidate, and its release run 032 at commit
 e4c3952, which gave the same figures) and those for release 1.3.1 from run
 030 (commit 3f36869), unless another run is named.
+
+Release 1.7: the trace address and the response register
+--------------------------------------------------------
+
+Firmware sees two changes, both in *Inula-PMA interface*:
+
+* The trace address advances with the frames written, so after any
+  earlier freeze the rows from ``LAST + 1`` round to ``LAST`` hold the 256
+  newest frames written, oldest first. Before, a readout that started
+  within 256 frames of the end of the previous one found older frames in
+  the middle. The start-up sequence's readout (freeze, poll ``FROZEN``,
+  read ``LAST``, read from ``LAST + 1`` onwards) is unchanged.
+* A transfer ends with ERROR when ``rst_n`` asserts while it waits, before
+  the third ``hclk`` edge ahead of the edge that would complete it. Later,
+  the transfer can complete with OKAY, and a read then returns the word
+  that the compute side read, where it returned 0 before.
+
+Ports, pins, outlines, the register map and the scan ports and chains are
+unchanged. Both tops are new layouts: their views, netlists, SPEF and scan
+chain orders replace release 1.5's and 1.6.1's, and the patterns must be
+generated again from the new netlists. The tiles' views are unchanged. The
+registers at the ports, mean clock arrival from the ``clk`` pin (``make
+layout-checks`` and ``make compact-layout-checks``):
+
+==============================  =====================  =====================  =====================  =====================
+Ports                           Release 1.5            Release 1.7            Compact 1.6.1          Compact 1.7
+                                (slow / typ / fast)    (slow / typ / fast)    (slow / typ / fast)    (slow / typ / fast)
+==============================  =====================  =====================  =====================  =====================
+``sample_*`` registers          2.515 / 1.564 / 1.035  2.651 / 1.641 / 1.077  2.548 / 1.583 / 1.051  2.477 / 1.540 / 1.020
+``cmd_*`` registers             2.595 / 1.608 / 1.058  2.703 / 1.678 / 1.112  2.659 / 1.643 / 1.073  2.500 / 1.555 / 1.029
+==============================  =====================  =====================  =====================  =====================
+
+The mission's port registers come about 0.13 ns later at slow than in
+release 1.5, and the compact top's up to 0.16 ns earlier than in release
+1.6.1. The neighbours' registers should follow these arrivals.
+
+Power on the sustained-rate window at the typical corner, by sign-off:
+
+=========================  ============  ============  ============  ============
+Level                      1.5, 133 MHz  1.7, 133 MHz  1.7, 143 MHz  Compact 1.7
+=========================  ============  ============  ============  ============
+Top with tiles             163.52 mW     163.37 mW     175.48 mW     157.10 mW
+Own goal                   163.8 mW      163.8 mW      176.0 mW      163.8 mW
+=========================  ============  ============  ============  ============
+
+The mission top's free-running register trees end in ``buf_4`` leaves,
+which keep it under its goal on the new placement; its skew through the
+tiles is 0.636 ns at slow, within the 0.7 ns limit.
 
 Release 1.6 and 1.6.1: the compact derivative
 ---------------------------------------------

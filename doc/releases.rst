@@ -7,12 +7,14 @@ a 143 MHz grade (7.0 ns) on the same layout. Release 1.6 adds a compact
 derivative for a second chip: the same RTL at 133 MHz in outlines 10%
 smaller, built beside release 1.5's layouts, which stay as they were.
 Release 1.6.1 lays the derivative out again with a leaner clock tree in
-the tile and signs off both of its levels, power goals included. The
-figures of both are in the README.
-Every release is rebuilt from its own commit in a fresh checkout with an
-empty build folder, by
-``make signoff`` and ``make handoff`` as they stood at that commit, and its
-release run is recorded in ``runs/``.
+the tile and signs off both of its levels, power goals included. Release
+1.7 repairs two faults of the top's RTL in both designs, the trace address
+after a freeze and the read data under a late ``rst_n``, and lays out both
+tops again. The figures are in the README.
+Every release up to 1.6.1 was rebuilt from its own commit in a fresh
+checkout with an empty build folder, by ``make signoff`` and ``make
+handoff`` as they stood at that commit, and its release run is recorded in
+``runs/``. Release 1.7's release run is still to be made.
 
 Releases
 --------
@@ -25,6 +27,17 @@ Releases
      - Run
      - Commit
      - Change and rebuild
+   * - 1.7
+     - 041
+     - f771ddb, 4b54a60
+     - The trace address advances with the frames written, and the bridge's
+       response register has no reset, so that a read that ``rst_n`` meets
+       too late for ERROR returns its word. Both tops laid out again from
+       the new netlists: the mission top's register trees end in ``buf_4``
+       leaves for its power goal, both tops' final stages let the trace
+       read registers follow an SRAM trim and repair the ``clk`` inputs'
+       hold at the flat reference. The tiles are unchanged. Signed off in
+       the working build (run 041); no release run from a fresh clone yet.
    * - 1.6.1
      - 040
      - 2e224df, 1e8da4a, 83ccd80

@@ -54,3 +54,8 @@ run,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2
 039,inula_pma_compact,signoff (trial without the read lead),-0.084,-0.112,0.047,-,-,-
 039,inula_pma_compact,signoff,0.124,0.000,0.059,16308,0,565365
 040,all six,release,0.098,0.000,0.042,16308,0,565365
+041,inula_pma,final (trace read lead off),-0.143,-0.500,0.041,-,-,-
+041,inula_pma,signoff slack and power (143 MHz; buf_8 register leaves; 164.39 mW at 133 MHz),0.122,0.000,0.074,-,0,564509
+041,inula_pma,signoff (143 MHz),0.140,0.000,0.085,4452,0,563567
+041,inula_pma_compact,signoff slack and power (first layout; flat hold -0.004 ns),0.129,0.000,0.066,3990,0,546247
+041,inula_pma_compact,signoff,0.235,0.000,0.092,3990,0,548023

@@ -16,53 +16,45 @@ SRAM macros. From release 1.6 it also comes as a compact derivative for a
 second chip: the same RTL at 133 MHz, both levels laid out again in
 outlines 10% smaller.
 
-![Routed tops at one scale, release 1.5 (run 034, left) and the compact derivative 1.6.1 (run 039, right): four tiles along the south edge, SRAM rows and corridor to the north](doc/figures/inula_pma_tops.png)
+![Routed tops at one scale, release 1.7 (run 041): the mission top (left) and the compact derivative (right), four tiles along the south edge, SRAM rows and corridor to the north](doc/figures/inula_pma_tops.png)
 
 ## Status
 
-Release 1.5 (run 035, commit 62296fb) is the released mission design,
-signed off at 133 MHz (`signoff/LEVEL.toml`) and 143 MHz
-(`signoff/LEVEL_143.toml`) on one layout per level; main still builds its
-layouts byte for byte. Release 1.6 added the compact derivative
-(`signoff/LEVEL_compact.toml`, levels `pma_tile_compact` and
-`inula_pma_compact`), whose top missed its own power goal (run 038).
-Release 1.6.1 lays the derivative out again with a leaner clock tree in
-the tile (run 039): the tile's die is 664,860 um2 and the top's 4,570,650
-um2, both under their goals, and both levels give SIGNOFF PASS, the top
-at 158.70 mW against 163.8. Its candidate is commit e7dedb6 (recorded in
-`runs/signoff.csv` at 2e224df). Its release run (run 040) took commit
-2e224df into a fresh clone with an empty build folder: `make signoff` and
-`signoff run --release` gave SIGNOFF PASS on all six configurations and
-every own check passed; `make handoff`, `make compact-handoff` and `make
-handoff-check` passed, and `make compact-handoff-check` stopped on a fault
-of the view check itself, which commit 83ccd80 fixed. A fresh-clone run
-of 83ccd80 (run 040's follow-up) built the same layouts byte for byte and
-passed both hand-offs, both view checks (12 and 8 reports) and every
-compact bad input. Commit
-1e8da4a adds a skew check to the tops' final stage, which writes the same
-layouts. The table's compact figures are run 039's (commit e7dedb6), which
-run 040 reproduced. The specification's section Compact derivative gives
-the plan.
+Release 1.7 (run 041) repairs two faults of the top's RTL, the trace
+address after a freeze and the read data when `rst_n` meets a read's last
+`hclk` cycles, and lays out both tops again. The mission top is signed off at 133 MHz (`signoff/LEVEL.toml`) and
+143 MHz (`signoff/LEVEL_143.toml`) on one layout, and the compact
+derivative (`signoff/LEVEL_compact.toml`, levels `pma_tile_compact` and
+`inula_pma_compact`) at 133 MHz. The tiles are release 1.5's and 1.6.1's
+(the same scripts and RTL; their sign-off figures equal the record).
 
-| Target | Limit | Release 1.5, 133 MHz (run 034) | Release 1.5, 143 MHz (run 034) | Compact 1.6.1, 133 MHz (run 039) | State |
+The candidate is commit f771ddb, signed off with `signoff run --record` on
+all six configurations in the working build (recorded in
+`runs/signoff.csv` at 4b54a60): SIGNOFF PASS on each, the power goals
+included. `signoff run --release` gave SIGNOFF PASS on all six, every own
+check passed, and `make handoff`, `make compact-handoff` and both view
+checks (12 and 8 reports) passed on the same layouts. The table's figures
+are run 041's.
+
+| Target | Limit | Release 1.7, 133 MHz (run 041) | Release 1.7, 143 MHz (run 041) | Compact 1.7, 133 MHz (run 041) | State |
 | --- | --- | --- | --- | --- | --- |
 | Sign-off verdict, tile | SIGNOFF PASS | PASS | PASS | PASS | met |
 | Sign-off verdict, top | SIGNOFF PASS | PASS | PASS | PASS | met |
 | Die area, tile (compact goal) | <= 665,900 um2 | 739,920 um2 | same layout | 664,860 um2 | met |
 | Die area, top (locked goal) | <= 5.1 / 4.577 mm2 | 5.087 mm2 | same layout | 4.571 mm2 | met |
-| Utilization at the floorplan, tile / top | 58% / 53% (compact 64.5% / 59.5%) +/- 0.5 | 58.22% / 53.27% | same layout | 64.39% / 59.71% | met, see Open |
-| Setup at slow, functional, tile / top | >= 0 | +0.890 / +0.618 ns | +0.370 / +0.098 ns | +0.337 / +0.124 ns | met |
-| Hold at fast, tile / top | >= 0 | +0.042 / +0.059 ns | +0.042 / +0.059 ns | +0.056 / +0.059 ns | met |
-| Flat timing through the tiles, setup / hold | >= 0 | +0.594 / +0.023 ns | +0.074 / +0.023 ns | +0.122 / +0.033 ns (7.52 ns) | met |
+| Utilization at the floorplan, tile / top | 58% / 53% (compact 64.5% / 59.5%) +/- 0.5 | 58.22% / 53.28% | same layout | 64.39% / 59.73% | met, see Open |
+| Setup at slow, functional, tile / top | >= 0 | +0.890 / +0.660 ns | +0.370 / +0.140 ns | +0.337 / +0.235 ns | met |
+| Hold at fast, tile / top | >= 0 | +0.042 / +0.085 ns | +0.042 / +0.085 ns | +0.056 / +0.092 ns | met |
+| Flat timing through the tiles, setup / hold | >= 0 | +0.731 / +0.080 ns | +0.211 / +0.080 ns | +0.210 / +0.061 ns (7.52 ns) | met |
 | Power on the window, typ, tile (own goal) | <= 31.0 mW (33.3 at 143 MHz) | 30.03 mW | 32.26 mW | 28.35 mW | met |
-| Power on the window, typ, top with tiles (own goal) | <= 163.8 mW (176.0 at 143 MHz) | 163.52 mW | 175.65 mW | 158.70 mW | met |
-| Insertion delay through the tiles, slow | <= 4.6 ns | 2.786 ns | same | 2.975 ns | met |
-| Clock skew through the tiles, slow / typ / fast | <= 0.7 ns | 0.640 / 0.443 / 0.311 ns | same | 0.643 / 0.478 / 0.393 ns | met |
+| Power on the window, typ, top with tiles (own goal) | <= 163.8 mW (176.0 at 143 MHz) | 163.37 mW | 175.48 mW | 157.10 mW | met |
+| Insertion delay through the tiles, slow | <= 4.6 ns | 2.891 ns | same | 2.770 ns | met |
+| Clock skew through the tiles, slow / typ / fast | <= 0.7 ns | 0.636 / 0.415 / 0.277 ns | same | 0.625 / 0.409 / 0.296 ns | met |
 | Static IR drop, worst rail (tile; top) | <= 1.5% each | 0.070%; 0.132% | 0.075%; 0.142% | 0.068%; 0.135% | met |
 | Clock slew at the tile's registers, typ | <= 150 ps | 62.0 ps | same | 94.2 ps | met |
-| Global route over the adjusted capacity, top (real overflow) | none real | 3,732 tracks (4 edges) | same | 16,308 tracks (0) | met |
+| Global route over the adjusted capacity, top (real overflow) | none real | 4,452 tracks (15 edges real) | same | 3,990 tracks (0) | see Open |
 | Commands per frame / loop latency | >= 16 / <= 25 cycles | 16 / 21 | 16 / 21 | 16 / 21 | met |
-| Mutants caught, all / control (tile; top) | >= 85% / 70% | 28/30, 18/20; 27/30, 19/20 | same | 28/30, 18/20; 27/30, 19/20 | met |
+| Mutants caught, all / control (tile; top) | >= 85% / 70% | 28/30, 18/20; 28/30, 19/20 | same | 28/30, 18/20; 28/30, 19/20 | met |
 | Clock gates whose enable a capture observes (tile; top) | every gate | 52/52; 75/75 | same | 52/52; 75/75 | met |
 | Beat at exactly f_s/64, not acquired | < 1 turn | grows without bound, about 0.13 turn a frame (model: 14.0, 33.0, 73.0 turns at 150, 300, 600 frames) | same | same | open, listed |
 
@@ -71,14 +63,29 @@ the plan.
 * The compact derivative departs from the requirements' utilization
   targets of 58% and 53%, which no outline under its area goals can hold
   (design review, finding 71). It is held to 64.5% and 59.5%.
-* The compact derivative 1.6.1 holds with little room in places: skew
-  through the tiles 0.643 of 0.7 ns at slow (its trace read registers are
-  now the latest sinks), setup +0.124 ns at the top, flat hold +0.033 ns,
-  and the top's global route 16,308 tracks over the adjusted capacity
-  (none over the real one), more than release 1.6's 6,142, not analysed
-  further (run 039). Its final stage estimates that coupling could flip
-  six nets ahead of set or reset pins, the worst a `test_mode` net by up
-  to 0.71 of the supply (run 040); sign-off has no noise check.
+* Release 1.7 has had no release run from a fresh clone: its layouts,
+  sign-off runs, own checks and hand-off come from the working build
+  (run 041).
+* The mission top 1.7 holds with little room in places: power 163.37 of
+  163.8 mW and 175.48 of 176.0 mW at 143 MHz, skew through the tiles 0.636
+  of 0.7 ns at slow (0.567 with `buf_8` register leaves, which missed the
+  power goal), setup +0.140 ns at 143 MHz. Its global route left 15 gcell
+  edges with more wires than free tracks (68 after the repair's
+  incremental route); detailed routing ended clean and sign-off's routing
+  and DRC checks pass, and the overflow was not analysed further.
+* The compact top 1.7 holds skew through the tiles at 0.625 of 0.7 ns and
+  flat hold at +0.061 ns. Both tops' final stages estimate that coupling
+  could flip nets ahead of set or reset pins (mission: 4 nets,
+  `compute_reset_1_129_net` up to 0.65 of the supply; compact: 2 nets,
+  `test_mode_root_net` up to 0.66); sign-off has no noise check.
+* Three mutants survive the top's draws in sign-off (all and control):
+  a stuck bit of the CORDIC's `y_stage`, and the tile loop's
+  `product_valid` and `update_valid` left without reset (run 018 found
+  those two equivalent). `make lockstep`
+  against release 1.0.1 was not run for release 1.7, whose repairs change
+  what the ports show after a second freeze and under a late `rst_n`.
+  `scripts/run_bench.sh` writes no log for a run whose name holds a `/`
+  (the four `command_limit` runs), since it makes no subfolder for it.
 * At a beat of exactly f_s/64 (1.953125 MHz) from the master LO that the
   lanes have not acquired, the relative-phase error grows without bound,
   by about 0.13 turn a frame, against a limit of 1 turn. The model's check
@@ -87,10 +94,8 @@ the plan.
   listed in `signoff/pending`. Phases sampled once a frame cannot tell
   +f_s/64 from -f_s/64, and the tile loop cannot pull in from there.
   Lanes that track a beat there are within 0.003 turn.
-* Release 1.5's weaknesses stand for both (see [Inula-PMA
-  releases](doc/releases.rst)): the reset trees' coupling estimate, the
-  own power table 0.03 mW over at 133 MHz, skew 0.640 of 0.7 ns, and the
-  top's +0.098 ns at 143 MHz.
+* Release 1.5's other weaknesses are in [Inula-PMA
+  releases](doc/releases.rst).
 
 The release history is in [Inula-PMA releases](doc/releases.rst), and what
 each release changed for the chip in [Integration notes](doc/integration.rst).
