@@ -41,12 +41,14 @@ Release 1.7: the trace address and the response register
 
 Firmware sees two changes, both in *Inula-PMA interface*:
 
-* The trace address advances with the frames written, so after any
-  earlier freeze the rows from ``LAST + 1`` round to ``LAST`` hold the 256
-  newest frames written, oldest first. Before, a readout that started
-  within 256 frames of the end of the previous one found older frames in
-  the middle. The start-up sequence's readout (freeze, poll ``FROZEN``,
-  read ``LAST``, read from ``LAST + 1`` onwards) is unchanged.
+* The trace address advances with the frames written. Once 256 frames
+  have been written since ``rst_n``, the rows from ``LAST + 1`` round to
+  ``LAST`` hold the 256 newest frames, oldest first, after any earlier
+  freeze; before that, rows 0 to ``LAST`` hold the frames written since
+  ``rst_n``. Before release 1.7, a readout that started within 256 frames
+  of the end of the previous one found older frames in the middle. The
+  start-up sequence's readout (freeze, poll ``FROZEN``, read ``LAST``,
+  read the rows) is unchanged.
 * A transfer ends with ERROR when ``rst_n`` asserts while it waits, before
   the third ``hclk`` edge ahead of the edge that would complete it. Later,
   the transfer can complete with OKAY, and a read then returns the word
@@ -698,8 +700,11 @@ side keeps running with its settings. The start-up sequence:
 * Write ``MASTER_FREQ``, ``TILE_GAIN``, ``ACT_GAIN``, the setpoints and
   ``CTRL``, then write ``RESTART`` with every channel once the beats are
   present. Until then the unwrapped phases follow noise.
-* To read the trace, set ``CTRL.FREEZE``, poll ``TRACE_STATUS.FROZEN``, read
-  ``TRACE_STATUS.LAST``, and read from ``LAST + 1`` onwards.
+* To read the trace, set ``CTRL.FREEZE``, poll ``TRACE_STATUS.FROZEN`` and
+  read ``TRACE_STATUS.LAST``. Once 256 frames have been written since
+  ``rst_n``, read the rows from ``LAST + 1`` round to ``LAST``, which hold
+  the 256 newest frames; before that, read rows 0 to ``LAST``
+  (*Inula-PMA interface*, ``TRACE_STATUS``).
 
 Firmware sets the master LO within the lanes' pull-in range before it
 restarts the channels, and moves it in steps that the lanes follow. A beat

@@ -147,9 +147,12 @@ the only difference from release 1.1 at the ports.
 
 ``TRACE_STATUS.WRITTEN`` is set by the first trace write after reset. ``LAST``
 is the trace address of the newest frame written. Written frames take
-consecutive addresses, so the rows from ``LAST + 1`` round to ``LAST`` hold
-the 256 newest frames written, oldest first, and frames issued while frozen
-take none. ``FROZEN`` is defined in *Inula-PMA specification*, Trace.
+consecutive addresses, the first written after ``rst_n`` address 0, and
+frames issued while frozen take none. Once 256 frames have been written
+since ``rst_n``, the rows from ``LAST + 1`` round to ``LAST`` hold the 256
+newest, oldest first. Until then rows 0 to ``LAST`` hold every frame
+written since ``rst_n``, oldest first, and the other rows keep what they
+held. ``FROZEN`` is defined in *Inula-PMA specification*, Trace.
 
 Trace window
 ~~~~~~~~~~~~

@@ -199,8 +199,9 @@ reference select, the sixteen setpoints, the actuator gains, the command
 limit, the hold bit, the trace freeze bit, the restart bits, the state bank
 (``m mod 2``) and the trace address. A setting written in or after that
 cycle takes effect from the next frame. The trace address counts the frames
-written to the trace, mod 256. It advances with every frame that latches
-the freeze bit clear, and a frame that latches it set takes no address.
+written to the trace since ``rst_n``, mod 256. It advances with every frame
+that latches the freeze bit clear, and a frame that latches it set takes no
+address.
 The restart bits are cleared in the configuration on the cycle they are
 latched.
 
@@ -349,23 +350,24 @@ every other channel.
 Trace
 ~~~~~
 
-Four 256x64 macros hold the last 256 frames of relative phase written.
-Macro ``k`` holds channels ``4k`` to ``4k+3`` (16 bits each, channel ``4k``
-in bits 15:0) at the frame's trace address. The four relative phases of each macro are
-gathered, and all four macros are written in one cycle, the cycle after the
-frame's last channel leaves the reference subtraction. A trace read from
-AHB-Lite that meets that write waits one cycle.
+Four 256x64 macros hold the trace: at each of the 256 trace addresses, the
+relative phases of one frame written. Macro ``k`` holds channels ``4k`` to
+``4k+3`` (16 bits each, channel ``4k`` in bits 15:0) at the frame's trace
+address. The four relative phases of each macro are gathered, and all four
+macros are written in one cycle, the cycle after the frame's last channel
+leaves the reference subtraction. A trace read from AHB-Lite that meets
+that write waits one cycle.
 
 The freeze bit is a frame setting. A frame that latched it is not written.
 ``TRACE_STATUS.LAST`` holds the address of the last frame written.
 ``TRACE_STATUS.FROZEN`` is set while the freeze bit is set in the
 configuration and no frame that latched it clear is still waiting for its
 trace write. Firmware sets the freeze bit, polls ``FROZEN``, then reads
-``LAST``: the oldest complete frame is at ``LAST + 1``, and the rows from
-``LAST + 1`` round to ``LAST`` hold the 256 newest frames written, oldest
-first. Frames issued while frozen are not among them. A full readout of
-2,048 words takes about 300 us, against a rewrite of the whole trace every
-62 us or more, so the freeze is required for a consistent readout.
+``LAST`` and the rows that *Inula-PMA interface*, ``TRACE_STATUS``, gives
+for the frames written since ``rst_n``. Frames issued while frozen are not
+among them. A full readout of 2,048 words takes about 300 us, against a
+rewrite of the whole trace every 62 us or more, so the freeze is required
+for a consistent readout.
 
 Pipeline depths
 ---------------
@@ -518,9 +520,10 @@ rst_n      100 ns       Resets the compute domain: configuration to reset
                         values, record flags, the lanes' offset phases,
                         frequencies, integrators, filters and captured
                         offset phases, loops, trace status. The trace
-                        contents are kept. Samples are ignored and
-                        ``cmd_valid`` is low. AHB accesses, except to
-                        ``STATUS``, end with ERROR.
+                        contents are kept, and the trace address starts
+                        again at 0. Samples are ignored and ``cmd_valid``
+                        is low. AHB accesses, except to ``STATUS``, end
+                        with ERROR.
 hresetn    100 ns       Resets the ``hclk`` side of the bridge. ``hreadyout``
                         is high and no transfer is accepted. The compute side
                         keeps running with its configuration.

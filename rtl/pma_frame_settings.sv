@@ -30,9 +30,9 @@ module pma_frame_settings (
     // Frames are 32 cycles or more apart and one frame fills the actuator for 32 cycles, so a
     // single register set serves every stage of the frame in flight.
     //
-    // The state bank alternates with every frame latched. The trace address advances only with
-    // the frames that latch the freeze bit clear, which are the frames the trace writes, so the
-    // rows from LAST + 1 round to LAST hold the newest written frames in the order written.
+    // The state bank alternates with every frame latched. The trace address counts, from 0 at
+    // rst_n, only the frames that latch the freeze bit clear, which are the frames the trace
+    // writes, so the frames written since rst_n take consecutive rows in the order written.
 
     logic       frame_parity;
     logic [7:0] trace_count;

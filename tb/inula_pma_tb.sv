@@ -2293,12 +2293,13 @@ module inula_pma_tb;
   endtask
 
   // TRACE CHECKS
-  // A written frame takes the trace address after the previous written
-  // frame, and a frame that latched the freeze bit takes none. Where a freeze
-  // or unfreeze crossed near a frame's issue, that frame's write is open, and
-  // so are the addresses of the frames after it. The bench keeps every
-  // reading of the open frames that fits what TRACE_STATUS and the trace rows
-  // have shown, and settles a frame once all readings agree on it.
+  // The first frame written after rst_n takes trace address 0, each later
+  // one the address after the previous written frame, and a frame that
+  // latched the freeze bit takes none. Where a freeze or unfreeze crossed
+  // near a frame's issue, that frame's write is open, and so are the
+  // addresses of the frames after it. The bench keeps every reading of the
+  // open frames that fits what TRACE_STATUS and the trace rows have shown,
+  // and settles a frame once all readings agree on it.
   localparam int OPEN_MOST = 6;
   localparam int READINGS = 1 << OPEN_MOST;
   localparam int KEPT_ROW = -2;          // owner: the row as it stood at the last rst_n

@@ -34,7 +34,11 @@ all six configurations in the working build (recorded in
 included. `signoff run --release` gave SIGNOFF PASS on all six, every own
 check passed, and `make handoff`, `make compact-handoff` and both view
 checks (12 and 8 reports) passed on the same layouts. The table's figures
-are run 041's.
+are run 041's. The commits after the candidate change documents and
+comments only: the trace readout after `rst_n` is given as the design
+does it (*Inula-PMA interface*, `TRACE_STATUS`), and one RTL comment says
+the same, on the same lines; nothing was synthesized or laid out again
+for them.
 
 | Target | Limit | Release 1.7, 133 MHz (run 041) | Release 1.7, 143 MHz (run 041) | Compact 1.7, 133 MHz (run 041) | State |
 | --- | --- | --- | --- | --- | --- |
